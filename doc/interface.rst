@@ -209,9 +209,13 @@ A record not visited for 2^23 ticks or more can be aged wrongly.
 
 A flush is ordered with the packets in each slice. It exports, with
 reason 4, every record that exists when the flush reaches the head of the
-slice input queue, and no record that a later packet creates. A packet
-accepted before the flush is applied before it, and its record is exported
-by that flush. A record that is evicted or expired during the flush is
+slice input queue. A packet accepted before the flush is applied before it,
+and its record is exported by that flush. Packets behind the flush go on
+while the pass runs. The pass notes the valid ways of a set at its first
+visit and expires only those. A record that a later packet creates in a set
+that the pass has not yet visited is exported by the flush, and one created
+in a set already visited survives it. A later packet that hits a record not
+yet flushed is counted in the flushed record. A record that is evicted or expired during the flush is
 exported once, with that reason. The flush reply follows every record that
 the flush exported. A second flush is accepted but not dispatched until the
 first flush reply is queued.
