@@ -1,0 +1,190 @@
+=============================
+Cenote-FMC plan review record
+=============================
+
+1. Findings
+===========
+
+The plan of Cenote-FMC was reviewed against the statement of work before
+any design work, by working concrete cases through it. Findings R1 to R15
+come from the first review and S1 to S5 from a second review of the same
+plan. The specification (:doc:`spec`) and :doc:`interface` carry every
+fix. Each row gives the failing case, its severity, the fix or the reason
+for none, and the test or run that covers it. A run marked planned does
+not exist yet.
+
+The findings are listed in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 9 30 26
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Cover
+   * - R1
+     - An expiry visit right behind an update or an expiry of the same set
+       read it before the write landed, so it exported a record twice or
+       expired it without its last packet.
+     - high
+     - Every operation passes the update stage and its forwarding overlay
+       (specification, section 4.2).
+     - Slice bench, planned. Pipeline model in :doc:`protocol_models`,
+       planned.
+   * - R2
+     - One flow at line rate kept its slice input queue full, and the
+       scanner used idle slots only, so that slice never expired a record
+       or finished a flush.
+     - high
+     - The scanner takes one read slot in 128 while updates wait, and the
+       single-slice rate is stated (sections 7 and 9).
+     - Top bench single-flow saturation run, planned.
+   * - R3
+     - During a flush, a flow that reached one set every few cycles was
+       expired and allocated again without end. An idle timeout of 0 did
+       the same.
+     - medium
+     - A flush pass expires only the ways valid at its first visit, visits
+       a set at most ``WAYS`` times, and a timeout of 0 disables it.
+     - Top bench flush under steady traffic to one set, and zero
+       timeouts, planned.
+   * - R4
+     - Random new keys fill the 4,096 records within a few thousand cycles,
+       after which nearly every descriptor evicts and the port settles near
+       500 descriptors per 1,000 cycles.
+     - medium
+     - The rate law of 0.5/m is stated, and the throughput figure is
+       defined on 2,048 live flows after a warm-up (section 9).
+     - Top bench ``+test=workload`` for the figure. New-flows-only run,
+       planned.
+   * - R5
+     - A separate done signal overtook the last flushed record still in a
+       top receive buffer. Two flushes back to back gave one done, so no
+       later reply came.
+     - high
+     - Flush marker words on the eviction buses, the reply after all four
+       markers, and a second flush held at dispatch (section 8).
+     - Top bench flush with full receive buffers, and two flushes back to
+       back, planned.
+   * - R6
+     - During a flush or a mass expiry the scanner took every freed
+       eviction entry, so hits waited and ``desc_ready`` fell for
+       thousands of cycles.
+     - medium
+     - A visit issues only when one more entry is free than an update
+       needs (section 4.4).
+     - Top bench flush during hashed traffic with the rate measured,
+       planned.
+   * - R7
+     - A timeout of 2^24 - 1 was reached for one tick only, and a scanner
+       without guaranteed progress could miss it and keep the record
+       another 2^24 ticks.
+     - medium
+     - Timeouts from 1 to 2^23 - 1, the reserved slot bounds the pass, and
+       the unvisited-record caveat is stated (section 7).
+     - Runs at the largest timeout and across the wrap of ``now``,
+       planned.
+   * - R8
+     - Commands were decoded in cycle 3, so a descriptor accepted one or
+       two cycles after a seed write was hashed with the old seed.
+     - medium
+     - A seed write is decoded in cycle 2 and loads at the end of it
+       (section 6).
+     - Top bench seed write followed at once by descriptors, checked
+       against the reference model, planned.
+   * - R9
+     - The ports kept handshaking for about two cycles after ``rst_n`` was
+       first sampled low.
+     - low
+     - ``desc_ready`` is reset with the ingress registers, and the
+       transfers around a reset are defined edge by edge (interface
+       reference, section 10).
+     - Top bench mid-traffic reset, planned.
+   * - R10
+     - The cell limits of 48,000 and 32,000 are twice the estimates, and
+       sign-off allows 1.5 times that.
+     - high (no change)
+     - The limits are ceilings, because synthesis settings alone move a
+       count by half. The size is held by the outline at RTL freeze and
+       the count is reported against the estimate (section 11).
+     - First synthesis count and the ``WAYS`` decision, to be measured.
+   * - R11
+     - The SRAM power was counted twice (Liberty and 2 mW), about 5.1 mW
+       per macro. With one feed point per bump the top read 3.7% against
+       its share.
+     - medium
+     - The Liberty figure alone, several feed points per bump, and a split
+       of 2.5% top and 0.5% slice (section 14).
+     - First IR runs at both levels, planned.
+   * - R12
+     - Two ways of data and the write bus over an inner SRAM needed about
+       86% of its reduced M6 tracks.
+     - medium
+     - Ways 0 and 1, and ways 2 and 3, are merged before the crossing, so
+       one 242-bit bundle crosses each inner SRAM (section 12).
+     - Slice global route congestion map and M6 usage over the inner
+       SRAMs, planned.
+   * - R13
+     - 3,500 um2 of cells in a 200 by 93 um slice is 47.5%, not 56%, and a
+       narrower slice shrinks the spine below what the eviction buses
+       need.
+     - medium
+     - The outline rests on 4,100 um2 routed, the spine height on its
+       track count, and the outline is derived again at RTL freeze
+       (sections 12 and 13).
+     - Floorplan check and top global route, planned.
+   * - R14
+     - The CRC is affine in its seed, so keys that share a set share one
+       under every seed.
+     - low (no change)
+     - The statement of work fixes a seeded CRC. The property is stated
+       (section 6).
+     - Bench check that two colliding keys still collide after a seed
+       change, planned.
+   * - R15
+     - A 3-bit tree fits four ways only, while ``WAYS`` may be 3 to 6.
+     - medium
+     - A tree over the next power of two (3 or 7 bits) that never picks a
+       missing way (section 4.3).
+     - Elaboration and synthesis at 3, 5 and 6 ways, to be measured at
+       the first synthesis.
+   * - S1
+     - While new flows saturate the export port, every freed eviction
+       entry goes to an update, and a visit, which needs two, never
+       issues. Expiry and flush starve.
+     - high
+     - Once the reserved visit is due, no update issues until it has
+       (section 7).
+     - Top bench new-flows-only run with a flush, planned.
+   * - S2
+     - A flush on a separate wire overtook packets accepted before it, and
+       clearing ``learn_en`` discarded new flows already queued.
+     - high
+     - The flush is an ordered input queue entry (``upd_flush``), and
+       ``learn_en`` travels with each update (``upd_learn``) (sections 6
+       and 8).
+     - Top bench flush and ``learn_en`` write right behind packets,
+       planned.
+   * - S3
+     - A flush that tracked ways rather than records could expire a record
+       created behind it and leave an old one.
+     - high
+     - A mask of the ways valid at the first visit, cleared on expiry or
+       replacement, with revisits until it is empty (section 8).
+     - Slice bench flush with allocations and evictions in the visited
+       set, planned.
+   * - S4
+     - With expiry disabled a flush could never finish, and a second
+       flush, held at dispatch, then blocked the port until reset.
+     - high
+     - ``cfg_expire_en`` gates idle and active expiry only (section 7).
+     - Top bench flush with ``expire_en`` at 0, planned.
+   * - S5
+     - Packets held by backpressure were stamped at update, not at
+       acceptance.
+     - medium
+     - The acceptance stamp travels with the update as ``upd_time``
+       (section 6).
+     - Top bench timestamps under export backpressure, planned.

@@ -1,0 +1,629 @@
+========================
+Cenote-FMC specification
+========================
+
+1. Design
+=========
+
+Cenote-FMC is the IPFIX flow metering cache of a 400GbE flow monitor ASIC.
+It keeps a record for each live flow of one port, counts the packets,
+octets and TCP flags of the flow into it, and exports the record when it
+expires, is evicted or is flushed. It is built in ASAP7 for a clock of
+1.125 GHz (889 ps). The ports, the descriptor and export words, the
+registers and the ordering rules are given in :doc:`interface`, and this
+document does not repeat them.
+
+The design has two levels. The top level ``fmc_top`` takes packet
+descriptors and commands on its west edge, hashes each flow key with a
+seeded CRC-32 to one of four slices and one of 256 sets, and sends the
+update to that slice. It drains the records that the slices export, and
+the replies to commands, through a 256-entry export queue to the export
+port on its east edge. The partition ``fmc_slice`` is one slice of the
+cache, a set-associative store of 256 sets by ``WAYS`` ways. It is hardened
+once and placed four times, as ``u_slice0`` to ``u_slice3``.
+
+The following table gives the size of each level at the planned ``WAYS``
+of 4. The cell counts are the estimates of the statement of work.
+
+=============  =========  =====  ===============  =======
+Level          Instances  SRAMs  Cells, estimate  Records
+=============  =========  =====  ===============  =======
+``fmc_slice``  4          8      24,000           1,024
+``fmc_top``    1          2      16,000
+Whole design              34     112,000          4,096
+=============  =========  =====  ===============  =======
+
+2. Clock and reset
+==================
+
+The design has one clock, ``clk``, with a period of 889 ps, and no other
+clock domain. The timestamp input ``tick`` is a one-cycle pulse synchronous
+to ``clk``. It advances the 24-bit tick count ``now``, which is held in
+``fmc_csr`` and sent to every slice.
+
+The reset ``rst_n`` is synchronous and active low. It passes two registers
+at the top, whose output resets every top register and feeds the four
+slices, and one more register inside each slice. These are plain
+registers and not synchronizers, because the reset is synchronous to
+``clk``. The reset must stay low for at least 8 cycles. That is longer
+than the three register stages between the pin and the slice logic, so
+every register of both levels samples the reset at several edges.
+
+A reset clears no SRAM. Each slice instead clears the valid bit of every
+way in its 256 sets after the reset, one set per cycle, through the write
+port of its key banks. A slice returns its initial input queue credits
+only when this sweep is complete. The top holds ``desc_ready`` low from
+the reset until all four slices have returned their credits, so that no
+descriptor is accepted while any logic behind the port is in reset or
+still sweeping. ``desc_ready`` is reset in the same register stage as the
+ingress registers. The behaviour of both ports at each edge around a
+reset, including the descriptors taken before the reset reaches the logic,
+is given in :doc:`interface`, section 10.
+
+3. Modes
+========
+
+The design has two modes, named ``func`` and ``shift`` in the constraints
+and the sign-off limits. The following table lists them.
+
+=========  =========  ===========  ================================
+Mode       ``clk``    ``scan_en``  Use
+=========  =========  ===========  ================================
+``func``   1.125 GHz  low          Normal operation
+``shift``  100 MHz    high         Shift through every scan chain
+=========  =========  ===========  ================================
+
+The design is full scan, and every flip-flop is a scan flip-flop. Every
+clock gate is an integrated gate behind the wrapper ``fmc_clock_gate``,
+whose test enable is driven by ``scan_en``, so that gated registers shift
+with the rest. The chains are listed in the following table.
+
+===========  ===================  ========================
+Level        Chains of its own    Chains at its ports
+===========  ===================  ========================
+Slice        2                    2
+Top          2                    10 (2 own, 8 of slices)
+===========  ===================  ========================
+
+The chains enter on ``scan_in`` at the west edge of the top and leave on
+``scan_out`` at the east edge.
+
+The signal name ``scan`` and the prefix ``scan_`` are reserved for test
+logic. The logic that ages records is therefore called the expiry scanner,
+and its enable is ``cfg_expire_en``.
+
+4. Pipeline
+===========
+
+4.1 Stages
+----------
+
+The following table gives the position of an uncontended update in each
+cycle, counted from the cycle in which its descriptor is accepted. Every
+stage registers its result at the end of its cycle.
+
+=====  =====  ========  ====================================================
+Cycle  Level  Stage     Work
+=====  =====  ========  ====================================================
+1      top    ingress   Descriptor and its stamp (``now``) registered at
+                        the port
+2      top    hash A    Type decoded, a seed write loaded, first half of
+                        the seeded CRC-32 over the 112-bit key
+3      top    hash B    CRC completed, slice taken from CRC[1:0] and set
+                        from CRC[9:2]
+4      top    dispatch  Credit of the slice taken, broadcast registers
+                        loaded
+5      slice  receive   Broadcast captured at the slice port registers
+6      slice  issue     Entry taken from the input queue in a read slot,
+                        set address registered at the SRAMs
+7      slice  read      Key and record banks read, key compared in every
+                        way, hits, keys and records registered
+8      slice  update    Way select, forwarding overlay, victim choice,
+                        counter and pseudo-LRU update, write registers
+                        loaded
+9      slice  write     Key or record bank written at the end of the cycle,
+                        eviction word entered
+=====  =====  ========  ====================================================
+
+The slice SRAMs are single port. Reads are started on even edges and
+writes land on odd edges, so a bank never sees a read and a write at the
+same edge, and a slice completes one operation every two cycles. An update
+that waits one cycle for its read slot is written back 10 cycles after its
+acceptance. The bound from acceptance to write-back is 14 cycles without
+contention, and the 4 spare cycles are kept for repeater stages that flat
+timing may need across the spine. Such a stage is added at the top, on the
+path to all four slices alike, so that the slices keep one abstract and
+one constraint set.
+
+4.2 Forwarding
+--------------
+
+An operation reads its set at edge t and its write lands at edge t+3. The
+next operation in the same slice reads at t+2, before that write. The
+update stage therefore overlays the pending write-back (the way that it
+writes, with its key, valid bit and record) on the set that it has read.
+Operations issue at most once in two cycles, so exactly one write-back can
+be pending and forwarding spans exactly one cycle. Every operation passes
+the update stage and its overlay, whether it is an update, an expiry visit
+or a flush visit, and every hit, victim and expiry decision is taken on
+the overlaid set.
+
+The following table lists the cases that the overlay covers. In each, the
+second operation reads the set at t+2, before the write of the first.
+
+==========================  ==========================  ====================================
+First operation             Second operation            Outcome on the overlaid set
+==========================  ==========================  ====================================
+Update that hits F          Update of F                 Hits F with the first packet counted
+Update that creates F       Update of F                 Hits the new record
+Update that evicts F for G  Update of F                 Misses, F has already left
+Expiry of F                 Update of F                 Misses and creates a new record
+Expiry of F                 Revisit of the same set     Sees F invalid and does not export
+                                                        it again
+Update that hits F          Expiry visit to the set     Ages F from the last tick of that
+                                                        packet
+Update that hits F          Flush visit to the set      Exports F with that packet counted
+==========================  ==========================  ====================================
+
+4.3 Pseudo-LRU
+--------------
+
+The pseudo-LRU state of each set is a binary tree over the next power of
+two at or above ``WAYS``. A hit or a creation points every node on the
+path of its way away from that way. The victim walk follows the nodes from
+the root and takes the other half wherever the named half holds no way
+below ``WAYS``, so a missing way is never chosen. Expiry, flush and
+eviction leave the tree alone. The state is held in flip-flops for the 256
+sets of a slice and is read and written in the update stage, so it needs
+no forwarding. The following table gives its size.
+
+========  ======  ============
+``WAYS``  Leaves  Bits per set
+========  ======  ============
+3         4       3
+4         4       3
+5         8       7
+6         8       7
+========  ======  ============
+
+A miss takes the lowest-numbered invalid way of its set, or else evicts
+the way that the tree names. The node numbering is that of the reference
+model ``model/fmc_ref_pkg.sv``.
+
+4.4 Issue and backpressure
+--------------------------
+
+Nothing stalls between the read and the write, so an operation must hold
+an eviction buffer entry before it issues. An update issues only when the
+slice eviction buffer has a free entry for itself and one for every
+operation already in flight. An expiry or flush visit issues only when one
+entry more than that is free, so that the scanner cannot take the entries
+that waiting updates need. When the export path backs up, the slices stop
+issuing, their input queues fill, dispatch stops at the head descriptor
+and ``desc_ready`` falls. The credits that carry this across the partition
+edge are given in :doc:`interface`, section 11.
+
+5. Units
+========
+
+The top contains the units below, one module per file.
+
+=================  ==========================================================
+Unit               Function
+=================  ==========================================================
+``fmc_ingress``    Port register, stamp, descriptor type decode
+``fmc_hash``       Seeded CRC-32 in two stages
+``fmc_dispatch``   Credit counter of each slice, broadcast registers, flush
+                   hold
+``fmc_csr``        Configuration registers, tick count ``now``, statistics
+                   counters, replies
+``fmc_export``     Receive buffers of the four eviction buses, round-robin
+                   arbiter, flush markers, export queue control, output
+                   skid buffer
+=================  ==========================================================
+
+The slice contains the units below.
+
+====================  =======================================================
+Unit                  Function
+====================  =======================================================
+``fmc_slice_fifo``    Input queue of 8 entries
+``fmc_slice_issue``   Slot scheduler for updates, the expiry scanner and the
+                      reset sweep
+``fmc_slice_way``     One instance for each way, with its two SRAMs and its
+                      key compare
+``fmc_slice_update``  Way select, forwarding, victim choice, counter and
+                      timestamp update
+``fmc_slice_plru``    Pseudo-LRU state of the 256 sets
+``fmc_slice_expiry``  Expiry scanner for idle, active and forced end
+``fmc_slice_evict``   Eviction buffer and credits toward the top
+====================  =======================================================
+
+The SRAMs and clock gates are reached only through the wrappers
+``fmc_sram_256x128`` and ``fmc_clock_gate``.
+
+6. Updates and commands
+=======================
+
+The result of each update on its record is given in :doc:`interface`,
+section 6. This section gives what the pipeline must carry to reach it.
+
+A packet is stamped with ``now`` at the edge that accepts it, and the
+stamp travels with the update as ``upd_time`` through the pipeline and the
+slice input queue. A packet held by backpressure therefore keeps the time
+of its acceptance and not the time of its update.
+
+The value of ``learn_en`` that applies to a packet is the one left by
+every command accepted ahead of it. It is taken in order with the
+commands at the top and travels with the update as ``upd_learn``, so a
+write that clears ``learn_en`` affects only the packets behind it, and the
+packets already queued in a slice are applied as they were accepted.
+
+A seed write is decoded in cycle 2 and loads the seed at the end of that
+cycle, so the new seed applies to every descriptor accepted after the
+write. Records stored under the old seed are not found again and leave by
+timeout, eviction or flush, so no count is lost.
+
+The CRC has no final XOR, so it is linear in its initial value and the
+message together: the CRC of key k from seed s equals the CRC of k from
+zero, XOR the CRC of an all-zero key from s. A seed change therefore moves
+the slice and set index of every key by the same XOR, and keys that share
+a slice and set under one seed share them under every seed. The statement
+of work fixes a seeded CRC, so the design keeps this property, and a seed
+change cannot separate flows that collide.
+
+Command replies leave through the export queue in the order of their
+commands. The slices send one pulse per event on their ``stat_`` outputs,
+and the top counts them in 48-bit counters. The ``packets`` counter is
+counted at the top.
+
+7. Expiry scanner
+=================
+
+The expiry scanner of each slice visits the 256 sets in turn. A visit is
+an operation like an update. It reads one set, passes the forwarding
+overlay, and expires at most one way, the lowest-numbered valid way whose
+idle age (``now`` minus the last tick) or active age (``now`` minus the
+first tick) has reached its timeout. Idle takes precedence where both are
+reached. Ages are taken modulo 2^24 ticks. Timeouts run from 1 to 2^23 - 1
+ticks, and 0 disables that timeout. A visit that expires a way is followed
+by another visit to the same set, and the scanner moves on after a visit
+that expires nothing or after ``WAYS`` visits to the set in one pass.
+
+The scanner takes the read slots that no update uses. While updates wait,
+it still takes one read slot in every 128. Once that reserved visit is due,
+no further update issues until the visit has issued. A visit needs two
+free eviction entries, and without this rule every entry freed while new
+flows saturate the export port would be taken by an update. A slice with
+waiting updates therefore still completes at least 496 updates in 1,000
+cycles when its eviction buffer is not full.
+
+The reserved slot bounds the time between visits to a record. A pass makes
+at most 256 times ``WAYS`` visits and gets at least one read slot in every
+256 cycles, so it ends within 262,144 cycles at ``WAYS`` = 4 while the
+export port takes words. ``now`` advances at most once per cycle, so this
+is far below 2^23 ticks. A record that the scanner does not visit for 2^23
+ticks or more, because expiry is disabled or the export port stops for
+that long, can be aged wrongly, since its age is known only modulo 2^24.
+
+``cfg_expire_en`` (bit 1 of ``control``) gates idle and active expiry only.
+The scanner keeps running while it is 0, so that a flush pass completes.
+
+8. Flush
+========
+
+A flush is a command on the descriptor port. It is carried through the
+pipeline as an ordered entry in the input queue of every slice
+(``upd_flush``), behind every packet accepted before it, and not on a wire
+of its own. When the entry reaches the head of a slice input queue, that
+slice starts its flush pass, and the packets behind it go on while the
+pass runs.
+
+The pass is run by the expiry scanner over all 256 sets. At its first
+visit to a set it notes a mask of the ways that are valid there. Each
+visit exports one way of the mask with reason 4. A mask bit is cleared
+when its record is expired for any reason or replaced by an eviction,
+because that record has then left with its own reason. The pass visits the
+set again until its mask is empty and then moves on. The mask never gains
+a bit, so a busy set cannot hold the pass, and a record created in a set
+after its first visit survives the flush.
+
+Each slice ends its pass with the flush marker (``kind`` = 2) on its
+eviction bus, behind its last flushed record. The top takes the markers
+from its receive buffers and never exports them. It queues the flush reply
+once it has taken all four, so the reply follows every record of the
+flush. A second flush is accepted but held at dispatch until the reply of
+the first is queued, so that the markers of two flushes never mix.
+
+9. Rates
+========
+
+Three limits bound the descriptor rate. They are listed in the following
+table.
+
+=============  ===============================  ==========================
+Limit          Rate                             Set by
+=============  ===============================  ==========================
+Top            1 descriptor per cycle           Ingress and dispatch
+Slice          1 operation per 2 cycles, less   Single-port banks, expiry
+               one read slot in 128             scanner
+Export         0.5 records per cycle            Export queue on alternate
+                                                cycles
+=============  ===============================  ==========================
+
+Every record that is created leaves exactly once. If a fraction m of the
+descriptors creates a record, the sustained rate is therefore at most
+0.5/m descriptors per cycle. One flow, or any mix that sends more than
+about half of the descriptors to one slice, is held to the rate of that
+slice, about 558 M updates/s, which is below the 595 Mpps of minimum-size
+400GbE frames. This is a limit of the design. One descriptor per cycle
+holds for hashed traffic over a population of live flows that the cache
+holds.
+
+The rate figures of the benches are defined as follows. The goals that
+they are held to are the specification's limits in ``signoff/``.
+
+==============================  ==============================================
+Figure                          Run
+==============================  ==============================================
+``bench_desc_per_kcycle``       Top bench workload. Descriptors accepted per
+                                1,000 cycles over a window of at least 20,000
+                                cycles, offered one per cycle, on 2,048 live
+                                flows chosen uniformly after a warm-up that
+                                allocates them, with the exporter always
+                                ready, no commands and timeouts longer than
+                                the run
+``bench_updates_per_kcycle``    Slice bench. Updates completed per 1,000
+                                cycles with updates offered back to back
+==============================  ==============================================
+
+A second top run offers only new flows and checks the rate law and that no
+count is lost.
+
+10. Memories
+============
+
+Every SRAM is ``fakeram_256x128``, reached through the wrapper
+``fmc_sram_256x128``. It is a single-port macro of 256 words by 128 bits,
+16.72 um wide and 84 um high, with a 218 ps read and its pins on the west
+edge on M4. Its views are characterized at the typical corner only, so
+timing sign-off derates it by 10% (a 240 ps read), and every power, IR
+drop and timing figure that rests on it is an estimate.
+
+The word layout of each memory is given in the following table.
+
+===============  =================  =========================================
+Memory           Count              Word
+===============  =================  =========================================
+Key bank         1 per way, 4 per   Flow key 112, valid 1, zero 15
+                 slice
+Record bank      1 per way, 4 per   Packets 32, octets 40, first tick 24,
+                 slice              last tick 24, TCP flags 8
+Export queue     2 in the top       Low and high halves of the 256-bit
+                                    export word
+===============  =================  =========================================
+
+The export queue holds 256 words. It is written and read on alternate
+cycles, so it moves at most one word every two cycles in each direction.
+
+11. Size and the WAYS parameter
+===============================
+
+``WAYS`` sets the ways of each slice. It is planned at 4 and accepted from
+3 to 6. Each way costs two SRAMs in every slice, so only ``WAYS`` = 4 gives
+the planned 34 macros. The following table gives what follows from each
+accepted value.
+
+========  ===============  ==========  ===============  ============
+``WAYS``  SRAMs per slice  SRAMs, all  Pseudo-LRU bits  Records, all
+========  ===============  ==========  ===============  ============
+3         6                26          3                3,072
+4         8                34          3                4,096
+5         10               42          7                5,120
+6         12               50          7                6,144
+========  ===============  ==========  ===============  ============
+
+The cells of both levels are counted at the first synthesis at ``WAYS`` =
+4. The parameter is then set to the value that comes nearest the planned
+size of about 24,000 cells for the slice, 16,000 for the top and 34
+macros. A count that still lies off the estimate corrects the planned
+size, and logic is never added to reach a size. The sign-off cell limits
+(48,000 for the slice and 32,000 for the top) are ceilings at twice each
+estimate, because synthesis settings alone move a count by about half.
+The size itself is held by the outline, which joins the limits at RTL
+freeze.
+
+The counts are recorded in the following table. The first synthesis has
+not finished, and the rows marked as placeholders will be filled from it.
+
+=============  ===========================================  ========  =======
+Level          Cells at ``WAYS`` = 4                        Estimate  Limit
+=============  ===========================================  ========  =======
+``fmc_slice``  Placeholder: to be measured at the first     24,000    48,000
+               synthesis
+``fmc_top``    Placeholder: to be measured at the first     16,000    32,000
+               synthesis
+=============  ===========================================  ========  =======
+
+Placeholder: the elaboration and synthesis of the slice at 3, 5 and 6 ways,
+and the value of ``WAYS`` taken from these counts, are to be measured at
+the first synthesis. Until then ``WAYS`` stays at 4.
+
+12. Slice floorplan
+===================
+
+Utilization is the standard-cell area (logic, sequential, clock, repair
+buffers, taps and ties, without fill or decap) over the core area less the
+SRAM footprints. It is measured on the routed slice and must be 56%. The
+sign-off figure ``utilisation_pct`` counts the SRAMs as well and is a
+different number.
+
+The first outline is derived in the following table from the estimated
+cell count. The routed area is used because utilization is measured after
+routing, and 3,500 um2 in the same outline would give only 47.5%.
+
+=====================================  ================================
+Quantity                               Value
+=====================================  ================================
+Synthesized cell area, estimate        3,500 um2
+Growth for taps, clock tree, repair    15%
+Routed cell area                       4,100 um2
+Free area at 56%                       7,300 um2
+SRAM footprints (8 of 16.72 x 84 um)   11,236 um2
+Core area                              18,540 um2
+Outline                                about 200 x 93 um
+=====================================  ================================
+
+The outline is derived again from the measured area at RTL freeze.
+
+The slice is drawn as it stands in the north row of the top, with its pins
+on its south edge. The eight SRAMs stand in one row along the north edge
+in four way pairs. In each pair the key bank is mirrored (MY) so that its
+pins face east, and the record bank is unrotated with its pins facing
+west, and the way logic fills the channel between them. Two pairs lie west
+of a central column and two east of it. The central column holds the
+update stage, the pseudo-LRU state and the expiry scanner. The band along
+the south edge holds the port registers, the input queue and the eviction
+buffer. The SRAMs are only unrotated or mirrored, so that their M4 pins
+are reached along M4.
+
+Only M5 and M6 are free over an SRAM, and M6 is the only horizontal layer
+there, so the way data reaches the central column across the inner SRAMs
+on M6. To keep that crossing near half of the M6 tracks, ways 0 and 1 are
+merged in the channel of way 1 and ways 2 and 3 in the channel of way 2.
+One 242-bit bundle and the hit bits then cross each inner SRAM, and the
+central column makes the last choice. Global route must confirm the M6
+usage over the inner SRAMs before detailed routing.
+
+The pins are placed on the south edge as listed in the following table.
+
+=====================================  ==========================
+Pins                                   Position on the south edge
+=====================================  ==========================
+``upd_``                               West part
+``clk``                                Middle
+``cfg_``, ``now``, ``stat_``, scan     Between the two buses
+``evt_``                               East part
+=====================================  ==========================
+
+The slice routes on M1 to M6.
+
+13. Top floorplan
+=================
+
+The top is a 2:1 rectangle. Slices 0 and 1 form the north row unflipped,
+and slices 2 and 3 form the south row flipped about the x axis (MX), so
+that all four pin edges face a horizontal spine between the rows. The
+channel between the two slices of a row is at most 10 um. The spine holds
+the ingress, hash and dispatch at its west end and the configuration and
+statistics logic, and it carries the broadcast east and the eviction buses
+toward the east. A column along the east edge holds the two export queue
+SRAMs as a facing pair, the export logic and the output registers. Each
+slice therefore sits at its own distance from the broadcast source and
+from the export column, and all four share one abstract and one
+constraint set.
+
+The main sizes are given in the following table. Their derivation from
+track counts and areas is given in :doc:`floorplan_top`.
+
+===================  ===============  =============================================
+Quantity             Value            Basis
+===================  ===============  =============================================
+Spine height         about 45 um      1,032 eviction bus nets and the
+                                      configuration and statistics wires on M2,
+                                      M4 and M6, under 60% of the tracks after
+                                      the router's reductions
+East column width    about 55 um      Facing SRAM pair and the export logic
+Slice channel        at most 10 um    Statement of work
+Outline              470 x 235 um     First estimate, two slice rows, spine and
+                                      east column
+===================  ===============  =============================================
+
+The top routes signals on M1 to M7 and uses M8 and M9 for power only.
+
+14. Power grid and IR drop
+==========================
+
+The slice grid has M1 and M2 rails, M5 straps, which also cross the SRAMs
+and reach their M4 supply stripes, and M6 straps. The supply pins of the
+slice are its M6 straps. The top grid has the same lower layers in its own
+regions, M7 straps, and an M8 and M9 mesh that reaches the slice M6 pins
+through M7. The top is fed at points on M9 that stand for the chip bumps,
+and each bump is modelled as several feed points across its pad, not as a
+single point.
+
+The static drop of the two levels adds, so the 3% limit on each rail is
+shared out as given in the following table.
+
+=========  ==========  ==============================================
+Level      Drop limit  Reason
+=========  ==========  ==============================================
+Top        2.5%        Remainder of the 3%
+Slice      0.5%        Fed over its M6 straps across its whole area
+Sum        3.0%        Statement of work
+=========  ==========  ==============================================
+
+The statement of work assumes 2 mW per SRAM at full rate. The SRAM Liberty
+charges about 1.35 pJ on each clock edge, about 3.1 mW per macro at
+1.125 GHz with leakage. Power and drop analysis takes the Liberty figure
+alone and adds nothing for the SRAMs, so power and drop figures are
+conservative estimates.
+
+15. Timing
+==========
+
+The top port delays are given in the following table. They are counted
+from the mean clock arrival at the registers.
+
+==============  ===========  ============
+Ports           Input delay  Output delay
+==============  ===========  ============
+``desc_``       355 ps       355 ps
+``tick``        445 ps
+``exp_``        485 ps       485 ps
+==============  ===========  ============
+
+Setup uncertainty is 25 ps and hold uncertainty 8 ps, and the on-chip
+variation derate is 5%. Setup is signed off at the SS corner (0.63 V,
+100 C) and hold at SS and FF. The SRAMs take their 10% derate on top.
+
+Each slice port budget is derived from the floorplan. An input budget is
+the clock-to-output of the top launch register plus the wire to the
+farthest slice, and an output budget is the wire from the farthest slice
+plus the setup of the top capture register. One constraint set serves all
+four instances unchanged. After the first complete flat run, each port
+budget is set once to the worst case over the four instances, and the
+slice is closed again. Flat timing reads the netlists and parasitics of
+both levels, each slice with its parasitics at its instance path. The
+budget table, and the per-port budget and flat slack before and after the
+rebudget, are kept in :doc:`budgets`.
+
+No multicycle or false path inside ``clk`` is planned. One that is added
+needs a written reason and a proof or a bench assertion.
+
+16. Risks
+=========
+
+The known risks are listed in the following table.
+
+=========================  ====================================================
+Risk                       Content
+=========================  ====================================================
+Read cycle                 SRAM access (240 ps with the derate), the wire to
+                           the way logic and a 112-bit compare
+Update cycle               4-to-1 select of 128 bits, the forwarding overlay
+                           and a 40-bit add
+Spine                      The broadcast and the eviction buses cross up to
+                           400 um. Repeater stages use the 4 spare cycles
+SRAM hold                  About 50 ps of hold at every corner on the SRAM
+                           inputs, so the channels must leave room for hold
+                           buffers
+Clock balance              The SRAM clock pins and the slice clock latency
+                           must be balanced against the top registers on every
+                           port path
+M6 over the SRAMs          Way data crosses the inner SRAMs on one horizontal
+                           layer
+Single-slice rate          One flow is held to about 558 M updates/s
+Unvisited records          A record not visited for 2^23 ticks can be aged
+                           wrongly
+=========================  ====================================================
