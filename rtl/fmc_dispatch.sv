@@ -1,0 +1,248 @@
+// ==========================================================================
+// fmc_dispatch.sv : dispatch queue, slice credits and broadcast registers
+// ==========================================================================
+module fmc_dispatch #(
+  parameter int QUEUE_DEPTH = 6
+) (
+  input  logic         clk,
+  input  logic         rst_n,
+  input  logic         scan_en,
+
+  // Hash B stage
+  input  logic         hashed_valid,
+  input  logic         hashed_packet,
+  input  logic         hashed_flush,
+  input  logic         hashed_learn,
+  input  logic [111:0] hashed_key,
+  input  logic [15:0]  hashed_bytes,
+  input  logic [7:0]   hashed_flags,
+  input  logic [23:0]  hashed_time,
+  input  logic [1:0]   hashed_slice,
+  input  logic [7:0]   hashed_set,
+
+  // Ingress
+  output logic [3:0]   queue_used,
+  output logic         slices_ready,
+
+  // Slice broadcast
+  output logic [3:0]   upd_valid,
+  output logic         upd_flush,
+  output logic         upd_learn,
+  output logic [7:0]   upd_set,
+  output logic [111:0] upd_key,
+  output logic [15:0]  upd_bytes,
+  output logic [7:0]   upd_flags,
+  output logic [23:0]  upd_time,
+  input  logic [3:0]   upd_credit,
+
+  // Reply queue
+  output logic         reply_valid,
+  output logic [76:0]  reply_payload,
+  input  logic         reply_ready,
+  input  logic         flush_done
+);
+
+  localparam int SLICE_CREDITS = 8;
+
+  // Queue storage
+  logic         queue_packet [QUEUE_DEPTH];
+  logic         queue_flush  [QUEUE_DEPTH];
+  logic         queue_learn  [QUEUE_DEPTH];
+  logic [111:0] queue_key    [QUEUE_DEPTH];
+  logic [15:0]  queue_bytes  [QUEUE_DEPTH];
+  logic [7:0]   queue_flags  [QUEUE_DEPTH];
+  logic [23:0]  queue_time   [QUEUE_DEPTH];
+  logic [1:0]   queue_slice  [QUEUE_DEPTH];
+  logic [7:0]   queue_set    [QUEUE_DEPTH];
+  logic [QUEUE_DEPTH-1:0] entry_clk;
+
+  logic [2:0]   write_pointer;
+  logic [2:0]   read_pointer;
+  logic [3:0]   queue_count;
+
+  // Head
+  logic         head_valid;
+  logic         head_packet;
+  logic         head_flush;
+  logic [1:0]   head_slice;
+
+  // Credits
+  logic [3:0]   credit_return;
+  logic [3:0]   credit_count [4];
+  logic [3:0]   credit_available;
+  logic [3:0]   credit_take;
+  logic         credits_full;
+
+  logic         flush_outstanding;
+  logic         packet_go;
+  logic         flush_go;
+  logic         command_go;
+  logic         fire;
+  logic         broadcast_load;
+  logic         broadcast_clk;
+
+  // Queue write
+  for (genvar e = 0; e < QUEUE_DEPTH; e++) begin : g_entry
+    fmc_clock_gate u_entry_gate (
+      .clk         (clk),
+      .enable      (hashed_valid & (write_pointer == 3'(e))),
+      .test_enable (scan_en),
+      .gated_clk   (entry_clk[e])
+    );
+
+    logic         entry_packet;
+    logic         entry_flush;
+    logic         entry_learn;
+    logic [111:0] entry_key;
+    logic [15:0]  entry_bytes;
+    logic [7:0]   entry_flags;
+    logic [23:0]  entry_time;
+    logic [1:0]   entry_slice;
+    logic [7:0]   entry_set;
+
+    always_ff @(posedge entry_clk[e]) begin
+      entry_packet <= hashed_packet;
+      entry_flush  <= hashed_flush;
+      entry_learn  <= hashed_learn;
+      entry_key    <= hashed_key;
+      entry_bytes  <= hashed_bytes;
+      entry_flags  <= hashed_flags;
+      entry_time   <= hashed_time;
+      entry_slice  <= hashed_slice;
+      entry_set    <= hashed_set;
+    end
+
+    assign queue_packet[e] = entry_packet;
+    assign queue_flush[e]  = entry_flush;
+    assign queue_learn[e]  = entry_learn;
+    assign queue_key[e]    = entry_key;
+    assign queue_bytes[e]  = entry_bytes;
+    assign queue_flags[e]  = entry_flags;
+    assign queue_time[e]   = entry_time;
+    assign queue_slice[e]  = entry_slice;
+    assign queue_set[e]    = entry_set;
+  end
+
+  // Head decision
+  assign head_valid  = (queue_count != 4'd0);
+  assign head_packet = queue_packet[read_pointer];
+  assign head_flush  = queue_flush[read_pointer];
+  assign head_slice  = queue_slice[read_pointer];
+
+  for (genvar k = 0; k < 4; k++) begin : g_available
+    assign credit_available[k] = (credit_count[k] != 4'd0);
+  end
+
+  // A second flush waits here until the reply of the first has left the
+  // reply queue, because the export side counts one marker per slice.
+  assign packet_go  = head_valid & head_packet & credit_available[head_slice];
+  assign flush_go   = head_valid & head_flush & (&credit_available) & ~flush_outstanding & reply_ready;
+  assign command_go = head_valid & ~head_packet & ~head_flush & reply_ready;
+  assign fire       = packet_go | flush_go | command_go;
+
+  // Queue pointers
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      write_pointer <= 3'd0;
+      read_pointer  <= 3'd0;
+      queue_count   <= 4'd0;
+    end else begin
+      if (hashed_valid) begin
+        write_pointer <= (write_pointer == 3'(QUEUE_DEPTH - 1)) ? 3'd0 : write_pointer + 3'd1;
+      end
+      if (fire) begin
+        read_pointer <= (read_pointer == 3'(QUEUE_DEPTH - 1)) ? 3'd0 : read_pointer + 3'd1;
+      end
+      queue_count <= queue_used;
+    end
+  end
+
+  assign queue_used = queue_count + 4'(hashed_valid) - 4'(fire);
+
+  // Slice credits
+  for (genvar k = 0; k < 4; k++) begin : g_credit
+    assign credit_take[k] = flush_go | (packet_go & (head_slice == 2'(k)));
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        credit_return[k] <= 1'b0;
+        credit_count[k]  <= 4'd0;
+      end else begin
+        credit_return[k] <= upd_credit[k];
+        credit_count[k]  <= credit_count[k] + 4'(credit_return[k]) - 4'(credit_take[k]);
+      end
+    end
+  end
+
+  // Slices are ready once every one has returned its full set of credits
+  // after its reset sweep. Nothing is dispatched before that.
+  assign credits_full = (credit_count[0] == 4'(SLICE_CREDITS))
+                      & (credit_count[1] == 4'(SLICE_CREDITS))
+                      & (credit_count[2] == 4'(SLICE_CREDITS))
+                      & (credit_count[3] == 4'(SLICE_CREDITS));
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      slices_ready <= 1'b0;
+    end else if (credits_full) begin
+      slices_ready <= 1'b1;
+    end
+  end
+
+  // Flush in flight
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      flush_outstanding <= 1'b0;
+    end else if (flush_go) begin
+      flush_outstanding <= 1'b1;
+    end else if (flush_done) begin
+      flush_outstanding <= 1'b0;
+    end
+  end
+
+  // Broadcast registers
+  // Repeater stages toward the slices, if flat timing needs them, belong
+  // after these registers and must be added on all four paths alike.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      upd_valid <= 4'd0;
+    end else begin
+      upd_valid <= credit_take;
+    end
+  end
+
+  assign broadcast_load = packet_go | flush_go;
+
+  fmc_clock_gate u_broadcast_gate (
+    .clk         (clk),
+    .enable      (broadcast_load),
+    .test_enable (scan_en),
+    .gated_clk   (broadcast_clk)
+  );
+
+  always_ff @(posedge broadcast_clk) begin
+    upd_flush <= head_flush;
+    upd_learn <= queue_learn[read_pointer];
+    upd_set   <= queue_set[read_pointer];
+    upd_key   <= queue_key[read_pointer];
+    upd_bytes <= queue_bytes[read_pointer];
+    upd_flags <= queue_flags[read_pointer];
+    upd_time  <= queue_time[read_pointer];
+  end
+
+  // Reply push
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reply_valid <= 1'b0;
+    end else begin
+      reply_valid <= flush_go | command_go;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (flush_go | command_go) begin
+      reply_payload <= queue_key[read_pointer][76:0];
+    end
+  end
+
+endmodule
