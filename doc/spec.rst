@@ -105,12 +105,13 @@ stage registers its result at the end of its cycle.
 =====  =====  ========  ====================================================
 Cycle  Level  Stage     Work
 =====  =====  ========  ====================================================
-1      top    ingress   Descriptor and its stamp (``now``) registered at
-                        the port
-2      top    hash A    Type decoded, a seed write loaded, first half of
-                        the seeded CRC-32 over the 112-bit key
-3      top    hash B    CRC completed, slice taken from CRC[1:0] and set
-                        from CRC[9:2]
+1      top    ingress   Descriptor registered at the port
+2      top    hash A    Type decoded, a command applied, stamp and
+                        ``learn_en`` taken, first half of the seeded CRC-32
+                        over the 112-bit key
+3      top    hash B    Slice and set bits of the CRC completed, slice taken
+                        from CRC[1:0] and set from CRC[9:2], entry written to
+                        the dispatch queue
 4      top    dispatch  Credit of the slice taken, broadcast registers
                         loaded
 5      slice  receive   Broadcast captured at the slice port registers
@@ -211,15 +212,16 @@ The top contains the units below, one module per file.
 =================  ==========================================================
 Unit               Function
 =================  ==========================================================
-``fmc_ingress``    Port register, stamp, descriptor type decode
-``fmc_hash``       Seeded CRC-32 in two stages
-``fmc_dispatch``   Credit counter of each slice, broadcast registers, flush
-                   hold
+``fmc_ingress``    Port registers, registered ``desc_ready``, type decode
+``fmc_hash``       Seeded CRC-32 in two stages, stamp and ``learn_en``
+                   taken with each packet
+``fmc_dispatch``   Dispatch queue of 6 entries, credit counter of each
+                   slice, flush hold, broadcast registers
 ``fmc_csr``        Configuration registers, tick count ``now``, statistics
-                   counters, replies
-``fmc_export``     Receive buffers of the four eviction buses, round-robin
-                   arbiter, flush markers, export queue control, output
-                   skid buffer
+                   counters, reply words
+``fmc_export``     Receive buffers of 2 words for each slice, reply queue of
+                   4 entries, round-robin arbiter, flush markers, export
+                   queue control, output skid buffer
 =================  ==========================================================
 
 The slice contains the units below.
@@ -248,16 +250,21 @@ The SRAMs and clock gates are reached only through the wrappers
 The result of each update on its record is given in :doc:`interface`,
 section 6. This section gives what the pipeline must carry to reach it.
 
-A packet is stamped with ``now`` at the edge that accepts it, and the
-stamp travels with the update as ``upd_time`` through the pipeline and the
-slice input queue. A packet held by backpressure therefore keeps the time
-of its acceptance and not the time of its update.
+A packet is stamped with the tick count at its acceptance, and the stamp
+travels with the update as ``upd_time`` through the dispatch queue, the
+broadcast and the slice input queue. A packet held by backpressure
+therefore keeps the time of its acceptance and not the time of its update.
+The stamp is taken in hash A. ``tick`` is registered once before it
+advances ``now``, so the value taken there counts every tick sampled up to
+and including the edge that accepted the packet.
 
 The value of ``learn_en`` that applies to a packet is the one left by
-every command accepted ahead of it. It is taken in order with the
-commands at the top and travels with the update as ``upd_learn``, so a
-write that clears ``learn_en`` affects only the packets behind it, and the
-packets already queued in a slice are applied as they were accepted.
+every command accepted ahead of it. A configuration write loads its
+register at the end of hash A, and each packet takes ``learn_en`` at the
+end of the same stage, so a write that clears
+``learn_en`` affects only the packets behind it. The value travels with
+the update as ``upd_learn``, and the packets already queued in a slice are
+applied as they were accepted.
 
 A seed write is decoded in cycle 2 and loads the seed at the end of that
 cycle, so the new seed applies to every descriptor accepted after the
@@ -330,10 +337,14 @@ after its first visit survives the flush.
 
 Each slice ends its pass with the flush marker (``kind`` = 2) on its
 eviction bus, behind its last flushed record. The top takes the markers
-from its receive buffers and never exports them. It queues the flush reply
-once it has taken all four, so the reply follows every record of the
-flush. A second flush is accepted but held at dispatch until the reply of
-the first is queued, so that the markers of two flushes never mix.
+from the heads of its receive buffers and never exports them. The flush
+reply enters the reply queue at dispatch like any other reply, and waits
+at its head until all four markers have been taken. The records ahead of
+each marker have left its receive buffer by then, so the reply follows
+every record of the flush, and later replies keep their command order
+behind it. A second flush is accepted but held at dispatch until the reply
+of the first has entered the export queue, so that the markers of two
+flushes never mix.
 
 9. Rates
 ========
