@@ -293,6 +293,17 @@ package fmc_ref_pkg;
         stat[counter] = 0;
     endfunction
 
+    // Empties the cache without export, as after a completed flush with no
+    // operation behind it. The counters stay.
+    function void clear_records();
+      for (int set = 0; set < SETS; set++) begin
+        tree[set] = '0;
+        for (int way = 0; way < MAX_WAYS; way++)
+          valid[set][way] = 1'b0;
+      end
+      exported.delete();
+    endfunction
+
     function int find(logic [7:0] set, key_t key);
       for (int way = 0; way < ways; way++)
         if (valid[set][way] && entry[set][way].key == key)
