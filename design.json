@@ -41,7 +41,16 @@
     "data": [],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=new_flows",
+      "+test=sets",
+      "+test=expiry",
+      "+test=backpressure",
+      "+test=commands",
+      "+test=reset",
+      "+test=single_flow",
+      "+test=flush_traffic",
+      "+test=flush_stall"
     ]
   },
   "spec": "doc/spec.rst",
