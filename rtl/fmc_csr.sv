@@ -39,6 +39,7 @@ module fmc_csr (
 
   logic              tick_sampled;
   logic [6:0][3:0]   event_pulse;
+  logic [6:0][2:0]   event_count;
   logic [47:0]       counter [COUNTERS];
   logic [15:0]       command_tag;
   logic [7:0]        command_address;
@@ -48,8 +49,8 @@ module fmc_csr (
   logic              reply_error;
   logic [47:0]       reply_data;
 
-  function automatic logic [47:0] count_ones(input logic [3:0] pulses);
-    return 48'(pulses[0]) + 48'(pulses[1]) + 48'(pulses[2]) + 48'(pulses[3]);
+  function automatic logic [2:0] count_ones(input logic [3:0] pulses);
+    return 3'(pulses[0]) + 3'(pulses[1]) + 3'(pulses[2]) + 3'(pulses[3]);
   endfunction
 
   // Tick count
@@ -111,10 +112,16 @@ module fmc_csr (
   end
 
   // Event pulses
+  // The pulses are registered as they arrive from the slices, and their sum
+  // over the four slices is registered again to keep the 48-bit adds short.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       event_pulse <= '0;
+      event_count <= '0;
     end else begin
+      for (int i = 0; i < COUNTERS - 1; i++) begin
+        event_count[i] <= count_ones(event_pulse[i]);
+      end
       event_pulse[0] <= stat_hit;
       event_pulse[1] <= stat_created;
       event_pulse[2] <= stat_dropped;
@@ -133,7 +140,7 @@ module fmc_csr (
       end
     end else begin
       for (int i = 0; i < COUNTERS - 1; i++) begin
-        counter[i] <= counter[i] + count_ones(event_pulse[i]);
+        counter[i] <= counter[i] + 48'(event_count[i]);
       end
       counter[COUNTERS-1] <= counter[COUNTERS-1] + 48'(stage_packet);
     end

@@ -61,10 +61,17 @@ module fmc_dispatch #(
   logic [3:0]   queue_count;
 
   // Head
+  logic [QUEUE_DEPTH-1:0] head_select;
   logic         head_valid;
   logic         head_packet;
   logic         head_flush;
+  logic         head_learn;
+  logic [111:0] head_key;
+  logic [15:0]  head_bytes;
+  logic [7:0]   head_flags;
+  logic [23:0]  head_time;
   logic [1:0]   head_slice;
+  logic [7:0]   head_set;
 
   // Credits
   logic [3:0]   credit_return;
@@ -123,11 +130,38 @@ module fmc_dispatch #(
     assign queue_set[e]    = entry_set;
   end
 
+  // Head select
+  // An AND-OR select over the decoded pointer, which keeps the mux shallow
+  // and never reads past the last entry.
+  for (genvar e = 0; e < QUEUE_DEPTH; e++) begin : g_select
+    assign head_select[e] = (read_pointer == 3'(e));
+  end
+
+  always_comb begin
+    head_packet = 1'b0;
+    head_flush  = 1'b0;
+    head_learn  = 1'b0;
+    head_key    = '0;
+    head_bytes  = '0;
+    head_flags  = '0;
+    head_time   = '0;
+    head_slice  = '0;
+    head_set    = '0;
+    for (int e = 0; e < QUEUE_DEPTH; e++) begin
+      head_packet = head_packet | (queue_packet[e] & head_select[e]);
+      head_flush  = head_flush  | (queue_flush[e]  & head_select[e]);
+      head_learn  = head_learn  | (queue_learn[e]  & head_select[e]);
+      head_key    = head_key    | (queue_key[e]    & {112{head_select[e]}});
+      head_bytes  = head_bytes  | (queue_bytes[e]  & {16{head_select[e]}});
+      head_flags  = head_flags  | (queue_flags[e]  & {8{head_select[e]}});
+      head_time   = head_time   | (queue_time[e]   & {24{head_select[e]}});
+      head_slice  = head_slice  | (queue_slice[e]  & {2{head_select[e]}});
+      head_set    = head_set    | (queue_set[e]    & {8{head_select[e]}});
+    end
+  end
+
   // Head decision
-  assign head_valid  = (queue_count != 4'd0);
-  assign head_packet = queue_packet[read_pointer];
-  assign head_flush  = queue_flush[read_pointer];
-  assign head_slice  = queue_slice[read_pointer];
+  assign head_valid = (queue_count != 4'd0);
 
   for (genvar k = 0; k < 4; k++) begin : g_available
     assign credit_available[k] = (credit_count[k] != 4'd0);
@@ -222,12 +256,12 @@ module fmc_dispatch #(
 
   always_ff @(posedge broadcast_clk) begin
     upd_flush <= head_flush;
-    upd_learn <= queue_learn[read_pointer];
-    upd_set   <= queue_set[read_pointer];
-    upd_key   <= queue_key[read_pointer];
-    upd_bytes <= queue_bytes[read_pointer];
-    upd_flags <= queue_flags[read_pointer];
-    upd_time  <= queue_time[read_pointer];
+    upd_learn <= head_learn;
+    upd_set   <= head_set;
+    upd_key   <= head_key;
+    upd_bytes <= head_bytes;
+    upd_flags <= head_flags;
+    upd_time  <= head_time;
   end
 
   // Reply push
@@ -241,7 +275,7 @@ module fmc_dispatch #(
 
   always_ff @(posedge clk) begin
     if (flush_go | command_go) begin
-      reply_payload <= queue_key[read_pointer][76:0];
+      reply_payload <= head_key[76:0];
     end
   end
 

@@ -58,7 +58,7 @@ module fmc_export (
   logic                     reply_pop;
 
   // Arbiter
-  logic [SOURCES-1:0]       eligible;
+  logic [7:0]               eligible;
   logic [2:0]               last_grant;
   logic [2:0]               grant;
   logic                     grant_valid;
@@ -84,6 +84,8 @@ module fmc_export (
   logic [1:0]               output_space;
   logic                     output_taken;
   logic                     output_move;
+  logic                     output_load;
+  logic [255:0]             output_candidate;
   logic                     skid_valid;
   logic [255:0]             skid_data;
   logic                     skid_clk;
@@ -208,7 +210,8 @@ module fmc_export (
   // ------------------------------------------------------------------------
   // Round-robin arbiter
   // ------------------------------------------------------------------------
-  assign eligible = {reply_eligible, head_record};
+  // Padded to the reach of the 3-bit source index
+  assign eligible = {3'b000, reply_eligible, head_record};
 
   always_comb begin
     grant       = last_grant;
@@ -330,7 +333,9 @@ module fmc_export (
     skid_data <= ram_read_data;
   end
 
-  assign output_move = ~exp_valid | exp_ready;
+  assign output_move      = ~exp_valid | exp_ready;
+  assign output_load      = output_move & (skid_valid | read_pending);
+  assign output_candidate = skid_valid ? skid_data : ram_read_data;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -345,10 +350,8 @@ module fmc_export (
   end
 
   always_ff @(posedge clk) begin
-    if (output_move & skid_valid) begin
-      exp_data <= skid_data;
-    end else if (output_move & read_pending) begin
-      exp_data <= ram_read_data;
+    if (output_load) begin
+      exp_data <= output_candidate;
     end
   end
 
