@@ -37,8 +37,8 @@ module fmc_slice_expiry #(
   // --------------------------------------------------------------------------
   // Age window
   // --------------------------------------------------------------------------
-  // A stamp is young while it lies in (now - timeout, now]. The low bound is
-  // now - timeout + 1; the window wraps past zero when that is negative.
+  // A stamp is young while it lies in (now - timeout, now]. The window wraps
+  // past zero when now - timeout is negative.
   logic [24:0] idle_bound;
   logic [24:0] active_bound;
   logic [23:0] now_snap_q;
@@ -49,8 +49,8 @@ module fmc_slice_expiry #(
   logic        idle_on_q;
   logic        active_on_q;
 
-  assign idle_bound   = {1'b0, now} - {1'b0, idle_timeout} + 25'd1;
-  assign active_bound = {1'b0, now} - {1'b0, active_timeout} + 25'd1;
+  assign idle_bound   = {1'b0, now} - {1'b0, idle_timeout};
+  assign active_bound = {1'b0, now} - {1'b0, active_timeout};
 
   always_ff @(posedge clk) begin
     now_snap_q    <= now;

@@ -93,6 +93,22 @@ module fmc_slice_update #(
   // --------------------------------------------------------------------------
   // Helpers
   // --------------------------------------------------------------------------
+  // Magnitude compare as a tree of (greater, equal) pairs, five levels deep
+  // over 32 bits, so that it stays short behind the SRAM access.
+  function automatic logic greater(input logic [23:0] a, input logic [23:0] b);
+    logic [31:0] above;
+    logic [31:0] equal;
+    above = {8'd0, a & ~b};
+    equal = {8'hFF, ~(a ^ b)};
+    for (int level = 1; level <= 5; level++) begin
+      for (int i = 0; i < (32 >> level); i++) begin
+        above[i] = above[2*i+1] | (equal[2*i+1] & above[2*i]);
+        equal[i] = equal[2*i+1] & equal[2*i];
+      end
+    end
+    return above[0];
+  endfunction
+
   function automatic logic is_young(
     input logic [23:0] stamp,
     input logic [23:0] low,
@@ -101,8 +117,8 @@ module fmc_slice_update #(
   );
     logic above;
     logic below;
-    above = stamp >= low;
-    below = stamp <= high;
+    above = greater(stamp, low);
+    below = !greater(stamp, high);
     return wrap ? (above | below) : (above & below);
   endfunction
 
@@ -345,64 +361,88 @@ module fmc_slice_update #(
   // Record sources
   // --------------------------------------------------------------------------
   // The chosen way comes from the write-back registers when the write-back
-  // rewrote it, and otherwise from the bundle of its pair. The hit source is
-  // found separately from registered flags alone, ahead of the adders.
+  // rewrote it, and otherwise from the bundle of its pair.
   logic             source_forward;
   logic [PAIRS-1:0] source_pair;
-  logic [PAIRS-1:0] hit_pair;
   logic [111:0]     old_key;
   logic [127:0]     old_record;
-  logic [127:0]     hit_record;
 
   assign source_forward = |(chosen & fwd_way_q);
 
   for (genvar p = 0; p < PAIRS; p++) begin : g_source
     if (2 * p + 1 < WAYS) begin : g_two
       assign source_pair[p] = |(chosen[2*p +: 2] & ~fwd_way_q[2*p +: 2]);
-      assign hit_pair[p]    = |(way_hit[2*p +: 2] & ~fwd_way_q[2*p +: 2]);
     end else begin : g_one
       assign source_pair[p] = chosen[2*p] & !fwd_way_q[2*p];
-      assign hit_pair[p]    = way_hit[2*p] & !fwd_way_q[2*p];
     end
   end
 
   always_comb begin
     old_key    = {112{source_forward}} & wb_key_q;
     old_record = {128{source_forward}} & wb_record_q;
-    hit_record = {128{fwd_hit_q}} & wb_record_q;
     for (int p = 0; p < PAIRS; p++) begin
       old_key    = old_key | ({112{source_pair[p]}} & pair_key[p]);
       old_record = old_record | ({128{source_pair[p]}} & pair_record[p]);
-      hit_record = hit_record | ({128{hit_pair[p]}} & pair_record[p]);
     end
   end
 
   // --------------------------------------------------------------------------
   // Counter update
   // --------------------------------------------------------------------------
-  logic [31:0]      hit_packets;
-  logic [39:0]      hit_octets;
-  logic [23:0]      hit_first;
-  logic [7:0]       hit_flags;
-  logic [40:0]      octets_sum;
-  logic             overflow;
-  logic             keep_record;
-  logic [127:0]     updated_record;
-  logic [127:0]     fresh_record;
-  logic [127:0]     new_record;
+  // Every source is counted up in parallel, the write-back registers as
+  // source 0 and the pairs after it, and the hit selects one result. This
+  // keeps the adders off the end of the way select. The hit source needs
+  // registered flags only.
+  localparam int SOURCES = PAIRS + 1;
 
-  assign hit_packets = hit_record[31:0];
-  assign hit_octets  = hit_record[71:32];
-  assign hit_first   = hit_record[95:72];
-  assign hit_flags   = hit_record[127:120];
+  logic [SOURCES-1:0]         hit_source;
+  logic [SOURCES-1:0][127:0]  source_record;
+  logic [SOURCES-1:0][127:0]  source_updated;
+  logic [SOURCES-1:0]         source_overflow;
+  logic [SOURCES-1:0]         take_updated;
+  logic                       keep_record;
+  logic [127:0]               fresh_record;
+  logic [127:0]               new_record;
 
-  assign octets_sum  = {1'b0, hit_octets} + {25'd0, rd_bytes_q};
-  assign overflow    = (&hit_packets) | octets_sum[40];
-  assign keep_record = any_hit & !overflow;
+  assign hit_source[0]    = fwd_hit_q;
+  assign source_record[0] = wb_record_q;
 
-  assign updated_record = {hit_flags | rd_flags_q, rd_time_q, hit_first, octets_sum[39:0], hit_packets + 32'd1};
-  assign fresh_record   = {rd_flags_q, rd_time_q, rd_time_q, 24'd0, rd_bytes_q, 32'd1};
-  assign new_record     = keep_record ? updated_record : fresh_record;
+  for (genvar p = 0; p < PAIRS; p++) begin : g_hit
+    if (2 * p + 1 < WAYS) begin : g_two
+      assign hit_source[p+1] = |(way_hit[2*p +: 2] & ~fwd_way_q[2*p +: 2]);
+    end else begin : g_one
+      assign hit_source[p+1] = way_hit[2*p] & !fwd_way_q[2*p];
+    end
+    assign source_record[p+1] = pair_record[p];
+  end
+
+  for (genvar s = 0; s < SOURCES; s++) begin : g_count
+    logic [31:0] packets;
+    logic [39:0] octets;
+    logic [23:0] first;
+    logic [7:0]  flags;
+    logic [40:0] octets_sum;
+
+    assign packets    = source_record[s][31:0];
+    assign octets     = source_record[s][71:32];
+    assign first      = source_record[s][95:72];
+    assign flags      = source_record[s][127:120];
+    assign octets_sum = {1'b0, octets} + {25'd0, rd_bytes_q};
+
+    assign source_overflow[s] = (&packets) | octets_sum[40];
+    assign source_updated[s]  = {flags | rd_flags_q, rd_time_q, first, octets_sum[39:0], packets + 32'd1};
+    assign take_updated[s]    = hit_source[s] & !source_overflow[s];
+  end
+
+  assign keep_record  = |take_updated;
+  assign fresh_record = {rd_flags_q, rd_time_q, rd_time_q, 24'd0, rd_bytes_q, 32'd1};
+
+  always_comb begin
+    new_record = {128{!keep_record}} & fresh_record;
+    for (int s = 0; s < SOURCES; s++) begin
+      new_record = new_record | ({128{take_updated[s]}} & source_updated[s]);
+    end
+  end
 
   // --------------------------------------------------------------------------
   // Outcome
@@ -423,7 +463,7 @@ module fmc_slice_update #(
   assign writes_record = update_op & (any_hit | rd_learn_q);
   assign writes_key    = (update_op & !any_hit & rd_learn_q) | (visit_op & expiring);
   assign write_any     = writes_record | writes_key;
-  assign overflowed    = update_op & any_hit & overflow;
+  assign overflowed    = update_op & any_hit & !keep_record;
   assign evicting      = update_op & !any_hit & !any_free & rd_learn_q;
   assign expired       = visit_op & expiring;
 
@@ -485,7 +525,7 @@ module fmc_slice_update #(
       mask_q     <= masked_now & ~write_key_ways;
       mask_set_q <= rd_set_q;
     end else if (update_op & (rd_set_q == mask_set_q)) begin
-      mask_q     <= mask_q & ~write_key_ways & ~(write_record_ways & {WAYS{overflow}});
+      mask_q     <= mask_q & ~write_key_ways & ~(write_record_ways & {WAYS{overflowed}});
     end
   end
 

@@ -85,8 +85,24 @@ module fmc_slice_way (
   // --------------------------------------------------------------------------
   // A record is young while its stamp lies in the window (now - timeout, now],
   // taken modulo 2^24. The window bounds are registered beforehand, so each
-  // age test is two 24-bit comparisons in parallel instead of a subtract and
-  // a compare in series after the SRAM access.
+  // age test is two comparisons against registers, in parallel, right after
+  // the SRAM access.
+  // Magnitude compare as a tree of (greater, equal) pairs, five levels deep
+  // over 32 bits, so that it stays short behind the SRAM access.
+  function automatic logic greater(input logic [23:0] a, input logic [23:0] b);
+    logic [31:0] above;
+    logic [31:0] equal;
+    above = {8'd0, a & ~b};
+    equal = {8'hFF, ~(a ^ b)};
+    for (int level = 1; level <= 5; level++) begin
+      for (int i = 0; i < (32 >> level); i++) begin
+        above[i] = above[2*i+1] | (equal[2*i+1] & above[2*i]);
+        equal[i] = equal[2*i+1] & equal[2*i];
+      end
+    end
+    return above[0];
+  endfunction
+
   function automatic logic is_young(
     input logic [23:0] stamp,
     input logic [23:0] low,
@@ -95,8 +111,8 @@ module fmc_slice_way (
   );
     logic above;
     logic below;
-    above = stamp >= low;
-    below = stamp <= high;
+    above = greater(stamp, low);
+    below = !greater(stamp, high);
     return wrap ? (above | below) : (above & below);
   endfunction
 
