@@ -1,0 +1,130 @@
+# ==========================================================================
+# Makefile : build stages of the slice and the top
+# ==========================================================================
+include tools/tools.mk
+
+SHELL  := /bin/bash
+BUILD  := build
+LEVEL  ?= slice
+LEVELS := slice top
+
+slice_TOP    := fmc_slice
+slice_DESIGN := designs/fmc_slice.json
+top_TOP      := fmc_top
+top_DESIGN   := design.json
+
+.PHONY: FORCE
+FORCE:
+
+# $(call json,file,python expression on the design description d)
+json = $(shell python3 -c 'import json, sys; d = json.load(open(sys.argv[1])); print(" ".join($(2)))' $(1))
+
+# --------------------------------------------------------------------------
+# Content stamps
+# --------------------------------------------------------------------------
+# A stage reruns when the content of its inputs changes, not their dates.
+# STAMP.sum is rewritten only when the hash of its inputs differs, and the
+# stage's STAMP.done depends on it alone; earlier stages are order-only.
+# $(call stamp,sum file,input files)
+define stamp
+	@mkdir -p $(dir $(1))
+	@sha256sum $(2) > $(1).new
+	@if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); echo "inputs changed: $(1)"; fi
+endef
+
+# --------------------------------------------------------------------------
+# Synthesis
+# --------------------------------------------------------------------------
+define synth_rules
+$(1)_WORK    := $(BUILD)/$($(1)_TOP)
+$(1)_SOURCES := $(call json,$($(1)_DESIGN),d["files"])
+$(1)_SDC     := $(call json,$($(1)_DESIGN),d["flow"]["sdc"][:1])
+$(1)_CONFIG  := flow/$(1)/config.mk
+
+$$($(1)_WORK)/stamps/synth.sum: FORCE
+	$$(call stamp,$$@,$$($(1)_SOURCES) $$($(1)_SDC) tools/synth.tcl tools/tools.mk $$($(1)_CONFIG))
+
+$$($(1)_WORK)/stamps/synth.done: $$($(1)_WORK)/stamps/synth.sum
+	rm -rf $$($(1)_WORK)/synth
+	mkdir -p $$($(1)_WORK)/synth
+	$$(call synthesize,$($(1)_TOP),$$($(1)_SOURCES),$$($(1)_SDC),$$($(1)_WORK)/synth,$$($(1)_SYNTH_WORDS))
+	cat $$($(1)_WORK)/synth/results.txt $$($(1)_WORK)/synth/flavours.txt
+	$$(call layout,$$($(1)_CONFIG),$$($(1)_WORK),synth)
+	touch $$@
+
+.PHONY: $(1)-synth
+$(1)-synth: $$($(1)_WORK)/stamps/synth.done
+endef
+
+# --------------------------------------------------------------------------
+# Layout stages
+# --------------------------------------------------------------------------
+# $(call stage_rules,level,stage,previous stage,flow targets,first input)
+define stage_rules
+$$($(1)_WORK)/stamps/$(2).sum: FORCE | $$($(1)_WORK)/stamps/$(3).done
+	$$(call stamp,$$@,$(5) $$($(1)_WORK)/stamps/$(3).sum $$(wildcard flow/$(1)/*) tools/tools.mk)
+
+$$($(1)_WORK)/stamps/$(2).done: $$($(1)_WORK)/stamps/$(2).sum
+	$$(call layout,$$($(1)_CONFIG),$$($(1)_WORK),$(4))
+	touch $$@
+
+.PHONY: $(1)-$(2)
+$(1)-$(2): $$($(1)_WORK)/stamps/$(2).done
+endef
+
+$(foreach level,$(LEVELS),$(eval $(call synth_rules,$(level))))
+$(foreach level,$(LEVELS),$(eval $(call stage_rules,$(level),floorplan,synth,do-floorplan,$$($(level)_WORK)/synth/$$($(level)_TOP).v)))
+$(foreach level,$(LEVELS),$(eval $(call stage_rules,$(level),place,floorplan,do-place)))
+
+# --------------------------------------------------------------------------
+# Placed views and checks
+# --------------------------------------------------------------------------
+# The top reads the slice as a hardened block.
+top_SYNTH_WORDS = blocks=fmc_slice
+
+define placed_rules
+$$($(1)_WORK)/results/3_place.def: $$($(1)_WORK)/stamps/place.done scripts/write_def.tcl
+	$$(call router_script,scripts/write_def.tcl,$$($(1)_WORK)/logs/3_place_def.log,DATABASE=$$($(1)_WORK)/results/3_place.odb DEF=$$@)
+
+.PHONY: $(1)-def $(1)-check $(1)-picture $(1)-early
+$(1)-def: $$($(1)_WORK)/results/3_place.def
+
+$(1)-check: $$($(1)_WORK)/results/3_place.def
+	LEVEL=$(1) STAGE=place DEF=$$< openroad -threads $(THREADS) -no_init -no_splash -exit scripts/check_floorplan.tcl
+
+$(1)-picture: $$($(1)_WORK)/results/3_place.def
+	QT_QPA_PLATFORM=offscreen DEF=$$< IMAGE=doc/$($(1)_TOP)_place.png \
+	  openroad -no_init -no_splash -exit scripts/place_image.tcl
+
+$(1)-early: $$($(1)_WORK)/results/3_place.def
+	signoff run signoff/$($(1)_TOP).toml --early $$<
+endef
+
+$(foreach level,$(LEVELS),$(eval $(call placed_rules,$(level))))
+
+# --------------------------------------------------------------------------
+# Level shorthands
+# --------------------------------------------------------------------------
+.PHONY: synth floorplan place def check picture early
+synth floorplan place def check picture early: %: $(LEVEL)-%
+
+# --------------------------------------------------------------------------
+# Models
+# --------------------------------------------------------------------------
+.PHONY: model
+ifneq ($(wildcard model/model.mk),)
+include model/model.mk
+else
+model:
+	@echo "model/model.mk is missing" >&2; exit 1
+endif
+
+# --------------------------------------------------------------------------
+# Project checks
+# --------------------------------------------------------------------------
+.PHONY: test-check-floorplan
+test-check-floorplan:
+	@mkdir -p $(BUILD)/tests
+	! LEVEL=slice STAGE=place DEF=tests/cases/rotated_sram.def \
+	  openroad -no_init -no_splash -exit scripts/check_floorplan.tcl > $(BUILD)/tests/rotated_sram.log 2>&1
+	grep '^FAIL macro_orientation:.*R270' $(BUILD)/tests/rotated_sram.log
