@@ -40,7 +40,9 @@ word is taken. ``desc_ready`` may fall while ``desc_valid`` is high, and the
 descriptor is then not taken. ``desc_valid`` needs no hold rule.
 
 ``tick`` is sampled at every edge. Each edge that samples it high advances
-the 24-bit tick count ``now`` by one, modulo 2^24. ``now`` is 0 after reset.
+the 24-bit tick count ``now`` by one, modulo 2^24. ``now`` is 0 after reset
+and counts the edges from D + 1 on (section 10). Section 6 states which
+ticks a packet stamp and a read of ``now`` include.
 
 3. Descriptor
 =============
@@ -80,16 +82,16 @@ Bits       Width  Field
 The command types are listed in the following table. Every command gets
 exactly one reply.
 
-====  ==================  ============================================
-Type  Command             Action
-====  ==================  ============================================
-0     packet              Updates the record of its flow
-1     configuration write Writes ``wdata`` to register ``address``
-2     configuration read  Returns register ``address``
-3     statistics read     Returns statistics counter ``address``
-4     flush               Exports every record held at the flush
-5-15  unknown             No action, reply with ``error`` set
-====  ==================  ============================================
+====  ===================  ============================================
+Type  Command              Action
+====  ===================  ============================================
+0     packet               Updates the record of its flow
+1     configuration write  Writes ``wdata`` to register ``address``
+2     configuration read   Returns register ``address``
+3     statistics read      Returns statistics counter ``address``
+4     flush                Exports every record held at the flush
+5-15  unknown              No action, reply with ``error`` set
+====  ===================  ============================================
 
 4. Registers
 ============
@@ -108,6 +110,8 @@ Address  Register              Width  Reset        Function
 0x04     ``now``               24     0            Tick count, read only
 =======  ====================  =====  ===========  =====================================
 
+A write accepted at edge E is applied at edge E + 2, before any later
+command is decoded, so a read returns what every earlier write left.
 Timeouts take values from 1 to 2^23 - 1. A write of a larger value sets
 ``error`` and is ignored. ``learn_en`` = 0 stops new records: a packet that
 misses is counted as dropped. ``expire_en`` = 0 stops idle and active
@@ -179,14 +183,19 @@ The slice and set of a key come from a CRC-32 with the generator
 final XOR. Key bits are taken from bit 111 down to bit 0. The slice is
 CRC[1:0] and the set is CRC[9:2].
 
-A packet is stamped with the value of ``now`` in the cycle in which it is
-accepted, and keeps that stamp however long it waits. A packet that hits a
-valid record adds 1 to the packet count and its byte length to the octet
-count, ORs its flags in, and sets the last tick to its stamp. A packet that
-misses creates a record with a packet count of 1, its byte length, its
-flags, and its stamp as first and last tick. It takes an invalid way of the
-set, the lowest-numbered one, or else evicts the way that the pseudo-LRU
-tree of the set names (reason 5). A hit or a creation makes its way the most
+A packet is stamped with the value of ``now`` at the edge that accepts it,
+and keeps that stamp however long it waits. For a packet accepted at edge
+E the stamp is the number of edges from D + 1 up to and including E that
+sampled ``tick`` high, modulo 2^24, so a tick sampled at the same edge as
+the packet is counted. A read of ``now`` accepted at edge E returns the same
+count.
+
+A packet that hits a valid record adds 1 to the packet count and its byte
+length to the octet count, ORs its flags in, and sets the last tick to its
+stamp. A packet that misses creates a record with a packet count of 1, its
+byte length, its flags, and its stamp as first and last tick. It takes an
+invalid way of the set, the lowest-numbered one, or else evicts the way that
+the pseudo-LRU tree of the set names (reason 5). A hit or a creation makes its way the most
 recently used.
 
 A packet whose packet count or octet count would wrap exports the record
@@ -257,6 +266,22 @@ cycles. If a fraction m of packets creates a record, the sustained rate is
 at most 0.5/m descriptors per cycle. Traffic that sends more than about half
 of its packets to one slice is held to that slice's rate.
 
+The shortest latencies through the top are listed below, counted in edges
+from the edge that takes the input to the first edge at which the output
+can be taken. Writes and reads of the export queue take alternate cycles,
+so a word may wait one edge more for its slot.
+
+======  ===================================================================
+Edges   Path
+======  ===================================================================
+5       A packet accepted, to its ``upd_valid`` sampled by the slice
+10, 11  A command accepted, to its reply taken on the export port
+5, 6    A word sampled from ``evt_data``, to the same word taken on the
+        export port
+4       The last initial ``upd_credit`` sampled, to ``desc_ready`` sampled
+        high
+======  ===================================================================
+
 10. Reset
 =========
 
@@ -268,7 +293,9 @@ to its reset value. The SRAM contents are not cleared. Each slice instead
 clears the valid bits of its 256 sets, one set per cycle, after reset.
 
 Let R be the first edge that samples ``rst_n`` low, and D the first edge
-that samples it high again. The ports behave as follows.
+that samples it high again. The top registers are held in reset at the
+edges from R + 2 to D + 1, and the slices at the edges from R + 3 to D + 2.
+The ports behave as follows.
 
 ==========================  =================================================
 Edge                        Behaviour
@@ -276,11 +303,14 @@ Edge                        Behaviour
 up to R + 2                 Transfers still take place on both ports. A
                             descriptor taken at these edges, and every
                             descriptor and word still inside, is discarded
-after R + 2 until D + 2     ``desc_ready`` and ``exp_valid`` are low
-after D + 2                 Slices sweep their sets, 256 cycles, then return
-                            their input credits
-when all credits are back   ``desc_ready`` rises and the next edge can take
-                            a descriptor
+R + 3 to D + 2              ``desc_ready`` and ``exp_valid`` are sampled low
+D + 1 on                    Ticks count toward ``now``
+D + 3 on                    Slices sweep their sets, 256 cycles, then return
+                            their input credits. ``exp_valid`` stays low
+                            until a word is queued
+when all credits are back   ``desc_ready`` is sampled high at the fourth
+                            edge after the top samples the last of the 32
+                            credit pulses (D + 271 with the 256-cycle sweep)
 ==========================  =================================================
 
 11. Slice ports
