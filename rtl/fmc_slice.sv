@@ -294,40 +294,40 @@ module fmc_slice #(
   logic [111:0]             entry_key    [2*PAIRS];
   logic [127:0]             entry_record [2*PAIRS];
 
-  for (genvar w = 0; w < 2 * PAIRS; w++) begin : g_way
-    if (w < WAYS) begin : g_present
-      fmc_slice_way u_way (
-        .clk          (clk),
-        .reset_n      (reset_n_q),
-        .bank_address (bank_address),
-        .bank_read    (bank_read),
-        .key_write    (bank_key_write[w]),
-        .record_write (bank_record_write[w]),
-        .write_key    (write_key),
-        .write_record (write_record),
-        .compare_key  (iss_key),
-        .now_snap     (now_snap),
-        .idle_on      (idle_on),
-        .idle_low     (idle_low),
-        .idle_wrap    (idle_wrap),
-        .active_on    (active_on),
-        .active_low   (active_low),
-        .active_wrap  (active_wrap),
-        .entry_valid  (entry_valid[w]),
-        .entry_hit    (entry_hit[w]),
-        .entry_idle   (entry_idle[w]),
-        .entry_active (entry_active[w]),
-        .entry_key    (entry_key[w]),
-        .entry_record (entry_record[w])
-      );
-    end else begin : g_absent
-      assign entry_valid[w]  = 1'b0;
-      assign entry_hit[w]    = 1'b0;
-      assign entry_idle[w]   = 1'b0;
-      assign entry_active[w] = 1'b0;
-      assign entry_key[w]    = '0;
-      assign entry_record[w] = '0;
-    end
+  for (genvar w = 0; w < WAYS; w++) begin : g_way
+    fmc_slice_way u_way (
+      .clk          (clk),
+      .reset_n      (reset_n_q),
+      .bank_address (bank_address),
+      .bank_read    (bank_read),
+      .key_write    (bank_key_write[w]),
+      .record_write (bank_record_write[w]),
+      .write_key    (write_key),
+      .write_record (write_record),
+      .compare_key  (iss_key),
+      .now_snap     (now_snap),
+      .idle_on      (idle_on),
+      .idle_low     (idle_low),
+      .idle_wrap    (idle_wrap),
+      .active_on    (active_on),
+      .active_low   (active_low),
+      .active_wrap  (active_wrap),
+      .entry_valid  (entry_valid[w]),
+      .entry_hit    (entry_hit[w]),
+      .entry_idle   (entry_idle[w]),
+      .entry_active (entry_active[w]),
+      .entry_key    (entry_key[w]),
+      .entry_record (entry_record[w])
+    );
+  end
+
+  if (WAYS % 2 == 1) begin : g_pad
+    assign entry_valid[WAYS]  = 1'b0;
+    assign entry_hit[WAYS]    = 1'b0;
+    assign entry_idle[WAYS]   = 1'b0;
+    assign entry_active[WAYS] = 1'b0;
+    assign entry_key[WAYS]    = '0;
+    assign entry_record[WAYS] = '0;
   end
 
   // --------------------------------------------------------------------------
