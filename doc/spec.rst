@@ -117,8 +117,9 @@ Cycle  Level  Stage     Work
 5      slice  receive   Broadcast captured at the slice port registers
 6      slice  issue     Entry taken from the input queue in a read slot,
                         set address registered at the SRAMs
-7      slice  read      Key and record banks read, key compared in every
-                        way, hits, keys and records registered
+7      slice  read      Key and record banks read, key compared and ages
+                        tested in every way, each pair of ways merged, the
+                        pair bundles registered
 8      slice  update    Way select, forwarding overlay, victim choice,
                         counter and pseudo-LRU update, write registers
                         loaded
@@ -232,13 +233,15 @@ Unit                  Function
 ``fmc_slice_fifo``    Input queue of 8 entries
 ``fmc_slice_issue``   Slot scheduler for updates, the expiry scanner and the
                       reset sweep
-``fmc_slice_way``     One instance for each way, with its two SRAMs and its
-                      key compare
+``fmc_slice_way``     One instance for each way, with its two SRAMs, its key
+                      compare and its age tests
+``fmc_slice_pair``    One instance for each pair of ways, which merges the
+                      pair into one bundle in the read stage
 ``fmc_slice_update``  Way select, forwarding, victim choice, counter and
-                      timestamp update
+                      timestamp update, flush mask
 ``fmc_slice_plru``    Pseudo-LRU state of the 256 sets
 ``fmc_slice_expiry``  Expiry scanner for idle, active and forced end
-``fmc_slice_evict``   Eviction buffer and credits toward the top
+``fmc_slice_evict``   Eviction buffer of 4 entries and credits toward the top
 ====================  =======================================================
 
 The SRAMs and clock gates are reached only through the wrappers
@@ -254,9 +257,10 @@ A packet is stamped with the tick count at its acceptance, and the stamp
 travels with the update as ``upd_time`` through the dispatch queue, the
 broadcast and the slice input queue. A packet held by backpressure
 therefore keeps the time of its acceptance and not the time of its update.
-The stamp is taken in hash A. ``tick`` is registered once before it
-advances ``now``, so the value taken there counts every tick sampled up to
-and including the edge that accepted the packet.
+The stamp is defined in :doc:`interface`, section 6, and counts the ticks
+up to and including the accepting edge. It is taken in hash A from
+``now``, which lags ``tick`` by one register, so the value taken there is
+the count at the accepting edge.
 
 The value of ``learn_en`` that applies to a packet is the one left by
 every command accepted ahead of it. A configuration write loads its
@@ -297,6 +301,10 @@ ticks, and 0 disables that timeout. A visit that expires a way is followed
 by another visit to the same set, and the scanner moves on after a visit
 that expires nothing or after ``WAYS`` visits to the set in one pass.
 
+Only one visit is in flight at a time, because whether the set is
+visited again is known only when the visit leaves the update stage. An
+idle slice therefore visits one set in every 4 cycles.
+
 The scanner takes the read slots that no update uses. While updates wait,
 it still takes one read slot in every 128. Once that reserved visit is due,
 no further update issues until the visit has issued. A visit needs two
@@ -326,7 +334,8 @@ of its own. When the entry reaches the head of a slice input queue, that
 slice starts its flush pass, and the packets behind it go on while the
 pass runs.
 
-The pass is run by the expiry scanner over all 256 sets. At its first
+The pass is run by the expiry scanner. It starts at the set where the
+scanner stands and covers all 256 sets once. At its first
 visit to a set it notes a mask of the ways that are valid there. Each
 visit exports one way of the mask with reason 4. A mask bit is cleared
 when its record is expired for any reason or replaced by an eviction,
@@ -336,7 +345,8 @@ a bit, so a busy set cannot hold the pass, and a record created in a set
 after its first visit survives the flush.
 
 Each slice ends its pass with the flush marker (``kind`` = 2) on its
-eviction bus, behind its last flushed record. The top takes the markers
+eviction bus, behind its last flushed record. The marker takes a scanner
+slot and the eviction entries of a visit, so it cannot overtake a record. The top takes the markers
 from the heads of its receive buffers and never exports them. The flush
 reply enters the reply queue at dispatch like any other reply, and waits
 at its head until all four markers have been taken. The records ahead of
