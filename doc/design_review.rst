@@ -10,7 +10,10 @@ any design work, by working concrete cases through it. Findings R1 to R15
 come from the first review and S1 to S5 from a second review of the same
 plan. The specification (:doc:`spec`) and :doc:`interface` carry every
 fix. Each row gives the failing case, its severity, the fix or the reason
-for none, and the test or run that covers it. A run marked planned does
+for none, and the test or run that covers it. A top bench run is named by
+its plusargs in ``tb/fmc_top_tb.sv`` and a slice bench run in
+``tb/fmc_slice_tb.sv``. The cover column names the run that checks the
+case, not its result, which the bench records. A run marked planned does
 not exist yet.
 
 The findings are listed in the following table.
@@ -31,8 +34,8 @@ The findings are listed in the following table.
      - high
      - Every operation passes the update stage and its forwarding overlay
        (specification, section 4.2).
-     - Slice bench, planned. Pipeline model in :doc:`protocol_models`,
-       planned.
+     - Top bench ``+test=expiry`` (hits racing the idle expiry of their
+       own record). Slice bench and pipeline model, planned.
    * - R2
      - One flow at line rate kept its slice input queue full, and the
        scanner used idle slots only, so that slice never expired a record
@@ -40,7 +43,8 @@ The findings are listed in the following table.
      - high
      - The scanner takes one read slot in 128 while updates wait, and the
        single-slice rate is stated (sections 7 and 9).
-     - Top bench single-flow saturation run, planned.
+     - Top bench ``+test=single_flow`` (idle expiry and a flush complete
+       in the saturated slice).
    * - R3
      - During a flush, a flow that reached one set every few cycles was
        expired and allocated again without end. An idle timeout of 0 did
@@ -48,8 +52,8 @@ The findings are listed in the following table.
      - medium
      - A flush pass expires only the ways valid at its first visit, visits
        a set at most ``WAYS`` times, and a timeout of 0 disables it.
-     - Top bench flush under steady traffic to one set, and zero
-       timeouts, planned.
+     - Top bench ``+test=flush_traffic`` (one set hammered through a
+       flush with zero timeouts) and ``+test=expiry`` (zero timeouts).
    * - R4
      - Random new keys fill the 4,096 records within a few thousand cycles,
        after which nearly every descriptor evicts and the port settles near
@@ -57,8 +61,8 @@ The findings are listed in the following table.
      - medium
      - The rate law of 0.5/m is stated, and the throughput figure is
        defined on 2,048 live flows after a warm-up (section 9).
-     - Top bench ``+test=workload`` for the figure. New-flows-only run,
-       planned.
+     - Top bench ``+test=workload`` (the figure) and ``+test=new_flows``
+       (the rate law at m = 1, no count lost).
    * - R5
      - A separate done signal overtook the last flushed record still in a
        top receive buffer. Two flushes back to back gave one done, so no
@@ -66,8 +70,9 @@ The findings are listed in the following table.
      - high
      - Flush marker words on the eviction buses, the reply after all four
        markers, and a second flush held at dispatch (section 8).
-     - Top bench flush with full receive buffers, and two flushes back to
-       back, planned.
+     - Top bench ``+test=flush_stall`` (full receive buffers, a second
+       flush behind the first) and ``+test=sets`` (packets right before a
+       flush).
    * - R6
      - During a flush or a mass expiry the scanner took every freed
        eviction entry, so hits waited and ``desc_ready`` fell for
@@ -75,8 +80,8 @@ The findings are listed in the following table.
      - medium
      - A visit issues only when one more entry is free than an update
        needs (section 4.4).
-     - Top bench flush during hashed traffic with the rate measured,
-       planned.
+     - Top bench ``+test=flush_traffic`` (at least 900 descriptors per
+       1,000 cycles during the pass).
    * - R7
      - A timeout of 2^24 - 1 was reached for one tick only, and a scanner
        without guaranteed progress could miss it and keep the record
@@ -84,16 +89,16 @@ The findings are listed in the following table.
      - medium
      - Timeouts from 1 to 2^23 - 1, the reserved slot bounds the pass, and
        the unvisited-record caveat is stated (section 7).
-     - Runs at the largest timeout and across the wrap of ``now``,
-       planned.
+     - Top bench ``+test=expiry`` (timeout limits and writes beyond
+       them). The wrap of ``now`` is not reached by any run, planned.
    * - R8
      - Commands were decoded in cycle 3, so a descriptor accepted one or
        two cycles after a seed write was hashed with the old seed.
      - medium
      - A seed write is decoded in cycle 2 and loads at the end of it
        (section 6).
-     - Top bench seed write followed at once by descriptors, checked
-       against the reference model, planned.
+     - Top bench ``+test=commands`` (seed writes followed at once by
+       packets, checked against the reference model).
    * - R9
      - The ports kept handshaking for about two cycles after ``rst_n`` was
        first sampled low.
@@ -101,7 +106,8 @@ The findings are listed in the following table.
      - ``desc_ready`` is reset with the ingress registers, and the
        transfers around a reset are defined edge by edge (interface
        reference, section 10).
-     - Top bench mid-traffic reset, planned.
+     - Top bench ``+test=reset`` (mid-traffic reset, the edges around it
+       and a descriptor at the first ready edge).
    * - R10
      - The cell limits of 48,000 and 32,000 are twice the estimates, and
        sign-off allows 1.5 times that.
@@ -141,8 +147,8 @@ The findings are listed in the following table.
      - low (no change)
      - The statement of work fixes a seeded CRC. The property is stated
        (section 6).
-     - Bench check that two colliding keys still collide after a seed
-       change, planned.
+     - Top bench ``+test=commands`` (two colliding keys after a seed
+       change).
    * - R15
      - A 3-bit tree fits four ways only, while ``WAYS`` may be 3 to 6.
      - medium
@@ -157,7 +163,8 @@ The findings are listed in the following table.
      - high
      - Once the reserved visit is due, no update issues until it has
        (section 7).
-     - Top bench new-flows-only run with a flush, planned.
+     - Top bench ``+test=flush_stall`` (new flows saturate export while
+       idle records age and a flush runs).
    * - S2
      - A flush on a separate wire overtook packets accepted before it, and
        clearing ``learn_en`` discarded new flows already queued.
@@ -165,26 +172,28 @@ The findings are listed in the following table.
      - The flush is an ordered input queue entry (``upd_flush``), and
        ``learn_en`` travels with each update (``upd_learn``) (sections 6
        and 8).
-     - Top bench flush and ``learn_en`` write right behind packets,
-       planned.
+     - Top bench ``+test=sets`` (packets right before a flush, packets
+       right before a ``learn_en`` write).
    * - S3
      - A flush that tracked ways rather than records could expire a record
        created behind it and leave an old one.
      - high
      - A mask of the ways valid at the first visit, cleared on expiry or
        replacement, with revisits until it is empty (section 8).
-     - Slice bench flush with allocations and evictions in the visited
-       set, planned.
+     - Top bench ``+test=flush_traffic`` (new flows take ways during the
+       pass). Slice bench case, planned.
    * - S4
      - With expiry disabled a flush could never finish, and a second
        flush, held at dispatch, then blocked the port until reset.
      - high
      - ``cfg_expire_en`` gates idle and active expiry only (section 7).
-     - Top bench flush with ``expire_en`` at 0, planned.
+     - Top bench ``+test=expiry`` (a flush with ``expire_en`` at 0,
+       retried at once).
    * - S5
      - Packets held by backpressure were stamped at update, not at
        acceptance.
      - medium
      - The acceptance stamp travels with the update as ``upd_time``
        (section 6).
-     - Top bench timestamps under export backpressure, planned.
+     - Top bench ``+test=backpressure`` (first and last ticks of every
+       record checked while export is held).
