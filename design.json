@@ -6,6 +6,7 @@
     "rtl/fmc_slice_fifo.sv",
     "rtl/fmc_slice_plru.sv",
     "rtl/fmc_slice_way.sv",
+    "rtl/fmc_slice_pair.sv",
     "rtl/fmc_slice_update.sv",
     "rtl/fmc_slice_expiry.sv",
     "rtl/fmc_slice_issue.sv",
