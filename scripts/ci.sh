@@ -1,0 +1,76 @@
+#!/usr/bin/env bash
+# ==========================================================================
+# ci.sh : checks run on every landing
+# ==========================================================================
+# Every step runs, and the summary line counts the steps that passed.
+set -u
+cd "$(dirname "$0")/.."
+mkdir -p build/ci
+passed=0
+failed=0
+failures=()
+
+step() {
+  local name=$1
+  shift
+  local log=build/ci/$name.log
+  local start=$SECONDS
+  if "$@" > "$log" 2>&1; then
+    passed=$((passed + 1))
+    echo "PASS $name ($((SECONDS - start)) s)"
+  else
+    failed=$((failed + 1))
+    failures+=("$name")
+    echo "FAIL $name ($((SECONDS - start)) s), last lines of $log:"
+    tail -15 "$log" | sed 's/^/    /'
+  fi
+}
+
+verdict() {
+  grep -q "^SIGNOFF \(PASS\|PARTIAL\|OPEN\)" "$1"
+}
+
+function_check() {
+  local level=$1
+  signoff run signoff/$level.toml --only "$FUNCTION_CHECKS" -j 4 \
+    --out build/ci/${level}_function > build/ci/${level}_function.out 2>&1
+  cat build/ci/${level}_function.out
+  verdict build/ci/${level}_function.out
+}
+
+early_check() {
+  local level=$1 database=$2
+  signoff run signoff/$level.toml --early "$database" -j 2 \
+    --out build/ci/${level}_early > build/ci/${level}_early.out 2>&1
+  cat build/ci/${level}_early.out
+  verdict build/ci/${level}_early.out
+}
+
+FUNCTION_CHECKS=${FUNCTION_CHECKS:-lock,design,bench,mutants}
+
+# Function of both levels, beside the slice layout
+step slice_function function_check fmc_slice &
+slice_job=$!
+step top_function function_check fmc_top &
+top_job=$!
+
+# Slice through global placement
+step slice_place make slice-place slice-def
+step slice_placed_checks make slice-placed-check
+step slice_floorplan make slice-check
+step floorplan_check_fails_on_bad_input make test-check-floorplan
+step placed_check_fails_on_bad_input make test-check-placed
+step slice_equivalence make slice-equivalence
+
+# Constraints and taps before routing
+step slice_early early_check fmc_slice build/fmc_slice/results/3_place.def
+step top_synth make top-synth
+step top_early early_check fmc_top build/fmc_top/synth/fmc_top.v
+
+wait $slice_job $top_job
+for level in fmc_slice fmc_top; do
+  grep -h "^\(PASS\|FAIL\) ${level}_function" build/ci/*.status 2>/dev/null
+done
+
+echo "${passed} passed, ${failed} failed"
+[ "$failed" -eq 0 ]
