@@ -91,7 +91,7 @@ module fmc_slice_update #(
   localparam logic [2:0] REASON_RESOURCE = 3'd5;
 
   // --------------------------------------------------------------------------
-  // Helpers
+  // Functions
   // --------------------------------------------------------------------------
   // Magnitude compare as a tree of (greater, equal) pairs, five levels deep
   // over 32 bits, so that it stays short behind the SRAM access.
