@@ -1,0 +1,176 @@
+================================
+Cenote-FMC slice floorplan
+================================
+
+1. Outline
+==========
+
+The slice ``fmc_slice`` is drawn as it stands in the north row of the top,
+with every signal pin on its south edge. Its eight SRAMs stand in one row
+along the north edge, and the standard cells fill the way channels between
+them, a central column and a band along the south edge. The outline is sized
+so that standard cells take 56% of the core less the SRAM footprints once the
+slice is routed.
+
+The outline is derived from the first synthesis of the slice RTL at
+``WAYS = 4`` (``make slice-synth``, 14,621 cells, 4,954 of them registers).
+Its cell area is the flow's design area less the SRAMs. The scan swap after
+the floorplan replaces each DFFHQNxN with SDFHxN, and its added area is
+counted apart, because it is known exactly (``scripts/area_by_unit.tcl``).
+Taps, the clock tree and repair are allowed 15% on top. The derivation is
+given in the following table.
+
+================================  ================  =====================================
+Quantity                          Value             Basis
+================================  ================  =====================================
+Synthesized cell area             2,399 um2         flow design area less 8 SRAMs
+Scan swap, 4,954 flip-flops       +361 um2          SDFHxN less DFFHQNxN, Liberty areas
+Growth for taps, tree and repair  x 1.15
+Routed standard-cell area         3,174 um2
+Free area at 56%                  5,668 um2
+SRAM footprints                   11,236 um2        8 x 16.72 x 84 um
+Core area                         16,904 um2
+Core height                       95.04 um          352 rows of 0.27 um
+Core width                        177.66 um         3,290 sites of 0.054 um, rounded down
+Core margin                       1.08 um           each side
+Die                               179.82 x 97.2 um
+================================  ================  =====================================
+
+The core as drawn has 5,649 um2 of free area. The RTL of commit 72a9919
+synthesizes to 2,409 um2 with the same 4,954 registers, which puts the routed
+estimate at 56.4%. The outline is derived again from the measured area when
+the RTL is frozen.
+
+2. SRAM row and channels
+========================
+
+Each way has a key bank and a record bank (``fakeram_256x128``, 16.72 by
+84 um, pins on its west edge on M4). In each way pair the key bank is
+mirrored (MY) so that its pins face east, the record bank is unrotated (R0)
+with its pins facing west, and the way logic fills the channel between them.
+The backs of neighbouring pairs abut. The SRAMs are never rotated, so their
+M4 pins are reached along M4. The columns from west to east are listed in
+the following table, in core coordinates of the placed run.
+
+=================  ======  =====  ===========  =================================
+Column             x (um)  Width  Orientation  Contents
+=================  ======  =====  ===========  =================================
+Way 0 key bank     1.08    16.72  MY
+Way 0 channel      17.80   6.48                way 0 compare, SRAM inputs
+Way 0 record bank  24.28   16.72  R0
+Way 1 key bank     41.00   16.72  MY
+Way 1 channel      57.72   6.48                way 1, merge of ways 0 and 1
+Way 1 record bank  64.20   16.72  R0
+Central column     80.92   17.98               update stage, pseudo-LRU, scanner
+Way 2 key bank     98.90   16.72  MY
+Way 2 channel      115.62  6.48                way 2, merge of ways 2 and 3
+Way 2 record bank  122.10  16.72  R0
+Way 3 key bank     138.82  16.72  MY
+Way 3 channel      155.54  6.48                way 3 compare, SRAM inputs
+Way 3 record bank  162.02  16.72  R0
+=================  ======  =====  ===========  =================================
+
+The banks sit at y = 11.904 um, 0.216 um below the core's north edge (their
+position is snapped so that the pins fall on M4 tracks). The south band runs
+under the whole row and holds the port registers, the input FIFO and the
+eviction buffer.
+
+Over an SRAM only M5 and M6 are free, and M6 is the only horizontal layer
+there. Ways 0 and 1 merge in the way 1 channel and ways 2 and 3 in the way 2
+channel, so that one bundle of about 242 bits crosses each inner SRAM on M6
+into the central column. The way channels are 6.48 um wide, which leaves
+5.40 um of rows after the keep-outs. A channel also holds the hold buffers
+of its two banks' 276 inputs, at about five buffers an input (about 80 um2 of
+BUFx2), which is about a third of its row area at 56%.
+
+Rows keep 0.54 um from every SRAM. Every row piece starts and ends with a
+tap cell, and taps are placed every 25 um along the longer rows.
+
+3. Pins
+=======
+
+Every signal pin is on M5 at the south edge, on the M5 track grid, in five
+groups from west to east. Each group is spread evenly over its stretch of the
+edge, given in the following table as a share of the die width.
+
+=======================================================  ===========  ====  ===================
+Ports                                                    Stretch      Pins  Partner at the top
+=======================================================  ===========  ====  ===================
+``upd_*``                                                0.04 - 0.40  172   dispatch, west end
+``rst_n``, ``cfg_*``, ``now``, ``scan_en``, ``scan_in``  0.41 - 0.49  77    spine, west end
+``clk``                                                  0.50         1     clock tree
+``stat_*``, ``scan_out``                                 0.51 - 0.56  9     spine, east edge
+``evt_*``                                                0.58 - 0.96  258   export column, east
+=======================================================  ===========  ====  ===================
+
+The top places slices 2 and 3 flipped about the x axis, so their pins face
+the spine from the north.
+
+4. Power grid
+=============
+
+The grid is listed in the following table. The M6 straps are the slice's
+supply pins, which the top reaches from M7.
+
+======  ===================  ==========  ==========  =======  =======================
+Layer   Use                  Width (um)  Pitch (um)  Offset   Connection
+======  ===================  ==========  ==========  =======  =======================
+M1, M2  rails on every row   0.018       0.54        on rows  M1 to M2
+M5      VDD and VSS straps   0.120       5.40        0.300    M2 to M5, SRAM M4 to M5
+M6      straps, supply pins  0.288       5.40        0.513    M5 to M6
+======  ===================  ==========  ==========  =======  =======================
+
+The M5 straps cross the SRAMs and drop onto their M4 supply stripes. Over the
+SRAMs the M6 straps take about one track in seven.
+
+5. Scan
+=======
+
+After the floorplan every flip-flop (DFFHQNxN) is replaced by SDFHxN of the
+same drive and flavour, with SE on ``scan_en``. After the first global
+placement the scan flip-flops are stitched into two chains by location. The
+west half of the flip-flops forms chain 0 and the east half chain 1; each
+chain runs outward through the lower half of its flip-flops and back through
+the upper half in 6 um strips, so that both ends lie near the scan pins. The
+last flip-flop of each chain drives ``scan_out``, which the RTL ties low.
+SDFH has only a QN output, so each chain inverts at every stage.
+
+6. Placement results
+====================
+
+The placed slice was built with ``make slice-place`` from commit 9cff908 (RTL
+of commit 72a9919, six threads). The results are given in the following
+table. Timing is at the slow corner with scan flip-flops, clock gates, 5% OCV
+(10% on the SRAMs), 25 ps setup uncertainty and ideal clocks.
+
+=================================  ================================
+Figure                             Value
+=================================  ================================
+Placed cells                       20,418 (3,356 taps)
+RVT, LVT, SLVT cells               17,419, 1,490, 1,509 (SLVT 7.4%)
+Standard-cell area                 3,049 um2
+Utilization (core less SRAMs)      54.0%
+WNS, TNS at global placement       -42.4 ps, -77.1 ps
+WNS, TNS after detailed placement  -21.9 ps, -37.7 ps
+Global placement overflow          0.0997
+Run time, synthesis to placement   36 s
+=================================  ================================
+
+The project check (``make slice-check``) passes all of its 13 items on this
+layout. The picture ``fmc_slice_place.png`` is made by ``make
+slice-picture`` (``scripts/place_image.tcl``).
+
+.. image:: fmc_slice_place.png
+
+The worst path at global placement runs from the update stage's valid
+register ``u_update.rd_update_q`` to the eviction count ``u_evict.count_q[2]``
+in 14 stages, where an AND3x1 drives 15.6 fF at 245 ps slew before repair.
+After repair and detailed placement the worst path runs from
+``g_pair[0].u_pair.carried_record_q[2]`` into ``u_evict.count_q[2]`` in 22
+stages (-21.9 ps): ten OR, NOR and NAND gates of the packet counter's
+all-ones test, the overflow term of ``evict_push``, and the count's adder.
+The eviction count takes the update stage's push decision in the same cycle,
+so the counter overflow test and the count update are in series.
+
+Not yet checked at this stage: the clock tree, hold, routing, the M6 crossing
+over the inner SRAMs, and the routed utilization.
