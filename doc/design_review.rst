@@ -115,7 +115,9 @@ The findings are listed in the following table.
      - The limits are ceilings, because synthesis settings alone move a
        count by half. The size is held by the outline at RTL freeze and
        the count is reported against the estimate (section 11).
-     - First synthesis count and the ``WAYS`` decision, to be measured.
+     - First slice synthesis (``make slice-synth``, 14,621 cells, in
+       :doc:`floorplan`). The top count and the ``WAYS`` decision, to be
+       measured.
    * - R11
      - The SRAM power was counted twice (Liberty and 2 mW), about 5.1 mW
        per macro. With one feed point per bump the top read 3.7% against
@@ -140,7 +142,9 @@ The findings are listed in the following table.
      - The outline rests on 4,100 um2 routed, the spine height on its
        track count, and the outline is derived again at RTL freeze
        (sections 12 and 13).
-     - Floorplan check and top global route, planned.
+     - Floorplan check (``make slice-check``) on the first placed slice,
+       outline rederived from the synthesized area in :doc:`floorplan`.
+       Routed utilization and the top global route, planned.
    * - R14
      - The CRC is affine in its seed, so keys that share a set share one
        under every seed.

@@ -454,21 +454,24 @@ estimate, because synthesis settings alone move a count by about half.
 The size itself is held by the outline, which joins the limits at RTL
 freeze.
 
-The counts are recorded in the following table. The first synthesis has
-not finished, and the rows marked as placeholders will be filled from it.
+The counts are recorded in the following table. The slice count is that
+of the first synthesis of the slice (``make slice-synth``), as recorded in
+:doc:`floorplan`, section 1. The top has not been synthesized yet, and its
+row is a placeholder.
 
-=============  ===========================================  ========  =======
-Level          Cells at ``WAYS`` = 4                        Estimate  Limit
-=============  ===========================================  ========  =======
-``fmc_slice``  Placeholder: to be measured at the first     24,000    48,000
-               synthesis
-``fmc_top``    Placeholder: to be measured at the first     16,000    32,000
-               synthesis
-=============  ===========================================  ========  =======
+=============  ============================================  ========  =======
+Level          Cells at ``WAYS`` = 4                         Estimate  Limit
+=============  ============================================  ========  =======
+``fmc_slice``  14,621, of which 4,954 are registers          24,000    48,000
+``fmc_top``    Placeholder: to be measured at the first      16,000    32,000
+               synthesis of the top
+=============  ============================================  ========  =======
 
-Placeholder: the elaboration and synthesis of the slice at 3, 5 and 6 ways,
-and the value of ``WAYS`` taken from these counts, are to be measured at
-the first synthesis. Until then ``WAYS`` stays at 4.
+The slice count lies well below its estimate. Placeholder: the synthesis
+of the slice at 3, 5 and 6 ways, and the value of ``WAYS`` taken from
+these counts and the top count, are to be measured. Until then ``WAYS``
+stays at 4, and the planned size is corrected from the counts once they
+are in.
 
 12. Slice floorplan
 ===================
@@ -495,7 +498,9 @@ Core area                              18,540 um2
 Outline                                about 200 x 93 um
 =====================================  ================================
 
-The outline is derived again from the measured area at RTL freeze.
+The first synthesis gave a smaller cell area than this estimate. The
+outline in use, 179.82 by 97.2 um, is derived from that measured area in
+:doc:`floorplan`, and it is derived again at RTL freeze.
 
 The slice is drawn as it stands in the north row of the top, with its pins
 on its south edge. The eight SRAMs stand in one row along the north edge
@@ -516,16 +521,19 @@ One 242-bit bundle and the hit bits then cross each inner SRAM, and the
 central column makes the last choice. Global route must confirm the M6
 usage over the inner SRAMs before detailed routing.
 
-The pins are placed on the south edge as listed in the following table.
+The pins are placed on M5 along the south edge in the groups listed in the
+following table, from west to east.
 
-=====================================  ==========================
-Pins                                   Position on the south edge
-=====================================  ==========================
-``upd_``                               West part
-``clk``                                Middle
-``cfg_``, ``now``, ``stat_``, scan     Between the two buses
-``evt_``                               East part
-=====================================  ==========================
+==============================================  ==========================
+Pins                                            Partner at the top
+==============================================  ==========================
+``upd_``                                        Dispatch
+``rst_n``, ``cfg_``, ``now``, ``scan_en``,      West end of the spine
+``scan_in``
+``clk``                                         Clock tree
+``stat_``, ``scan_out``                         Spine
+``evt_``                                        Export column
+==============================================  ==========================
 
 The slice routes on M1 to M6.
 
