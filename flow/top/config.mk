@@ -1,0 +1,85 @@
+# ==========================================================================
+# config.mk : top level layout flow settings, by stage
+# ==========================================================================
+export TOP_FLOW_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+PROJECT_ROOT        := $(abspath $(TOP_FLOW_DIR)/../..)
+
+export DESIGN_NAME     = fmc_top
+export DESIGN_NICKNAME = fmc_top
+export PLATFORM        = asap7
+
+# --------------------------------------------------------------------------
+# Libraries and corners
+# --------------------------------------------------------------------------
+# The slice is a hardened block, read through the views of its placed
+# abstract. The queue SRAMs have a typical view only.
+SLICE_VIEWS    ?= $(PROJECT_ROOT)/build/fmc_slice/abstract
+SLICE_LEF      ?= $(SLICE_VIEWS)/fmc_slice.lef
+SLICE_LIB_SLOW ?= $(SLICE_VIEWS)/fmc_slice_slow.lib
+SLICE_LIB_FAST ?= $(SLICE_VIEWS)/fmc_slice_fast.lib
+SRAM_LEF        = $(PLATFORM_DIR)/lef/fakeram_256x128.lef
+SRAM_LIB        = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib
+
+# Flops and clock buffers take the first flavour.
+export ASAP7_USE_VT    = RVT LVT SLVT
+export CORNER          = WC
+export CORNERS         = slow fast
+export ADDITIONAL_LEFS = $(SRAM_LEF) $(SLICE_LEF)
+export ADDITIONAL_LIBS = $(SRAM_LIB) $(SLICE_LIB_SLOW)
+export SLOW_LIB_FILES  = $(WC_NLDM_LIB_FILES) $(SRAM_LIB) $(SLICE_LIB_SLOW)
+export FAST_LIB_FILES  = $(BC_NLDM_LIB_FILES) $(SRAM_LIB) $(SLICE_LIB_FAST)
+
+# DFFHQx4 has no scan twin. The platform sets this list after the design's
+# settings, hence the override.
+override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4*
+
+# --------------------------------------------------------------------------
+# Synthesis
+# --------------------------------------------------------------------------
+# The netlist comes from the project's own synthesis step.
+export SYNTH_NETLIST_FILES = $(FLOW_WORK)/synth/fmc_top.v
+export SDC_FILE            = $(TOP_FLOW_DIR)/flow.sdc
+
+# --------------------------------------------------------------------------
+# Floorplan
+# --------------------------------------------------------------------------
+# outline.tcl computes the die from the slice view. The spine height and
+# the margins are derived in the top floorplan document.
+export TOP_EDGE_MARGIN   = 0.9
+export TOP_SPINE_HEIGHT  = 44.0
+export TOP_SLICE_CHANNEL = 4.0
+export TOP_SRAM_GAP      = 2.0
+export TOP_SRAM_CHANNEL  = 20.0
+export MACRO_ROWS_HALO_X = 2.0
+export MACRO_ROWS_HALO_Y = 2.0
+
+export PRE_FLOORPLAN_TCL   = $(TOP_FLOW_DIR)/outline.tcl
+export POST_FLOORPLAN_TCL  = $(PROJECT_ROOT)/flow/slice/scan_swap.tcl
+export IO_CONSTRAINTS      = $(TOP_FLOW_DIR)/io_pins.tcl
+export MACRO_PLACEMENT_TCL = $(TOP_FLOW_DIR)/macro_place.tcl
+export TAPCELL_TCL         = $(TOP_FLOW_DIR)/tapcell.tcl
+export PDN_TCL             = $(TOP_FLOW_DIR)/pdn.tcl
+
+# Bumps stand for the chip's supply bumps over the top (bump_sources.tcl).
+export TOP_BUMP_PITCH = 40.0
+export TOP_BUMP_PAD   = 20.0
+
+# --------------------------------------------------------------------------
+# Placement
+# --------------------------------------------------------------------------
+export PLACE_DENSITY          = 0.45
+export GPL_TIMING_DRIVEN      = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export IO_PLACER_H            = M4
+export IO_PLACER_V            = M5
+export POST_GLOBAL_PLACE_TCL  = $(TOP_FLOW_DIR)/scan_stitch.tcl
+export TOP_SCAN_FIRST_CHAIN   = 8
+export SCAN_STRIP_WIDTH       = 6.0
+
+# --------------------------------------------------------------------------
+# Routing
+# --------------------------------------------------------------------------
+# M8 and M9 carry the supply mesh alone.
+export MIN_ROUTING_LAYER     = M2
+export MIN_CLK_ROUTING_LAYER = M4
+export MAX_ROUTING_LAYER     = M7

@@ -1,0 +1,13 @@
+# ==========================================================================
+# flow.sdc : layout copy of the top functional constraints
+# ==========================================================================
+source constraints/fmc_top_func.sdc
+
+# The layout flow leaves scan_en free, so that shift paths are repaired for
+# hold alongside the functional ones. Sign-off holds it in each mode.
+unset_case_analysis [get_ports scan_en]
+
+# scan_en is constant in functional mode and changes on a 10 ns clock in
+# shift mode, where sign-off times it. Its setup paths at 889 ps would only
+# draw the placer and repair towards the scan enable tree.
+set_false_path -setup -from [get_ports scan_en]
