@@ -39,7 +39,44 @@ simulate = $(SIMULATOR) sim -f $(1) --top $(2) --seed $(3)
 # --------------------------------------------------------------------------
 # Equivalence (eqcheck, reference from gatesyn)
 # --------------------------------------------------------------------------
-# $(call reference,top,sources,file,more words)
-reference = $(SYNTHESIZER) ref --top $(1) -o $(3) --findings $(3).found $(4) $(2)
-# $(call prove,job file)
-prove = eqcheck --config $(1)
+KIT_LIBRARIES = $(foreach flavour,RVT LVT SLVT,$(foreach family,SEQ INVBUF SIMPLE AO OA, \
+                  $(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_$(family)_$(flavour)_SS_nldm_*.lib*))) \
+                $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram_256x128.lib
+
+# $(call reference,top,sources,file)
+# The scan outputs leave the reference, since the RTL ties them low.
+reference = $(SYNTHESIZER) ref --top $(1) $(addprefix --lib ,$(KIT_LIBRARIES)) --remove-port scan_out \
+            -o $(3) --findings $(3).found $(2) > $(3).log 2>&1 || { tail -20 $(3).log; exit 1; }
+
+# $(call equivalence_netlist,layout netlist,netlist for the proof)
+# The scan outputs leave the netlist as well; they stay as wires.
+equivalence_netlist = sed -e 's/^\( *\)output \(\[1:0\] \)\?scan_out;/\1wire \2scan_out;/' \
+                          -e '/^module /,/);/s/\bscan_out, *//; /^module /,/);/s/, *scan_out)/)/' $(1) > $(2)
+
+# $(call equivalence_job,folder,top,hints)
+# Written into the real folder, with every input one folder below it.
+equivalence_job = { \
+  echo "input_paths:"; \
+  echo "  - ['in/ref.v', 'in/ref.v.boxes']"; \
+  echo "  - ['in/net.v', 'in/ref.v.boxes']"; \
+  echo "verilog_design1_top: '$(2)'"; \
+  echo "verilog_design2_top: '$(2)'"; \
+  echo "liberty_files: [$(subst $(space),$(comma)$(space),$(strip $(KIT_LIBRARIES)))]"; \
+  echo "mode: replace"; \
+  echo "golden_x: free"; \
+  echo "coarse_cells: true"; \
+  echo "clock: ['clk']"; \
+  echo "constants: {scan_en: 0}"; \
+  echo "ignored_cells: [TAPCELL_ASAP7_75t_R, TAPCELL_ASAP7_75t_L, TAPCELL_ASAP7_75t_SL]"; \
+  echo "hints: ['in/$(3)']"; \
+  echo "threads: $(THREADS)"; \
+  echo "budget_wall_s: 1500"; \
+  echo "report_json: report.json"; \
+  echo "log_file: eqcheck.log"; \
+  } > $(1)/job.yaml
+empty :=
+space := $(empty) $(empty)
+comma := ,
+
+# $(call prove,folder)
+prove = cd "$$(realpath $(1))" && eqcheck --config job.yaml > prove.log 2>&1; status=$$?; tail -5 prove.log; exit $$status
