@@ -86,7 +86,7 @@ define placed_rules
 $$($(1)_WORK)/results/3_place.def: $$($(1)_WORK)/stamps/place.done scripts/write_def.tcl
 	$$(call router_script,scripts/write_def.tcl,$$($(1)_WORK)/logs/3_place_def.log,DATABASE=$$($(1)_WORK)/results/3_place.odb DEF=$$@)
 
-.PHONY: $(1)-def $(1)-check $(1)-picture $(1)-early
+.PHONY: $(1)-def $(1)-check $(1)-picture $(1)-early $(1)-equiv
 $(1)-def: $$($(1)_WORK)/results/3_place.def
 
 $(1)-check: $$($(1)_WORK)/results/3_place.def
@@ -95,6 +95,17 @@ $(1)-check: $$($(1)_WORK)/results/3_place.def
 $(1)-picture: $$($(1)_WORK)/results/3_place.def
 	QT_QPA_PLATFORM=offscreen DEF=$$< IMAGE=doc/$($(1)_TOP)_place.png \
 	  openroad -no_init -no_splash -exit scripts/place_image.tcl
+
+# The last netlist of the flow against the RTL, with scan held off
+$(1)-equiv: $$($(1)_WORK)/stamps/place.done
+	rm -rf $$($(1)_WORK)/equiv
+	mkdir -p $$($(1)_WORK)/equiv/in
+	$$(call router_script,scripts/write_netlist.tcl,$$($(1)_WORK)/equiv/netlist.log,DATABASE=$$($(1)_WORK)/results/3_place.odb NETLIST=$$($(1)_WORK)/equiv/placed.v)
+	$$(call equivalence_netlist,$$($(1)_WORK)/equiv/placed.v,$$($(1)_WORK)/equiv/in/net.v)
+	$$(call reference,$($(1)_TOP),$$($(1)_SOURCES),$$($(1)_WORK)/equiv/in/ref.v)
+	cp -r $$($(1)_WORK)/synth/stages $$($(1)_WORK)/equiv/in/stages
+	$$(call equivalence_job,$$($(1)_WORK)/equiv,$($(1)_TOP),stages)
+	$$(call prove,$$($(1)_WORK)/equiv)
 
 $(1)-early: $$($(1)_WORK)/results/3_place.def
 	signoff run signoff/$($(1)_TOP).toml --early $$<
@@ -105,8 +116,8 @@ $(foreach level,$(LEVELS),$(eval $(call placed_rules,$(level))))
 # --------------------------------------------------------------------------
 # Level shorthands
 # --------------------------------------------------------------------------
-.PHONY: synth floorplan place def check picture early
-synth floorplan place def check picture early: %: $(LEVEL)-%
+.PHONY: synth floorplan place def check picture early equiv
+synth floorplan place def check picture early equiv: %: $(LEVEL)-%
 
 # --------------------------------------------------------------------------
 # Models

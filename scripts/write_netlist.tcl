@@ -1,0 +1,5 @@
+# ==========================================================================
+# write_netlist.tcl : Verilog netlist of a saved layout database
+# ==========================================================================
+read_db $::env(DATABASE)
+write_verilog $::env(NETLIST)
