@@ -1,0 +1,226 @@
+==========================
+Cenote-FMC top floorplan
+==========================
+
+1. Design
+=========
+
+The top ``fmc_top`` places the four slices ``u_slice0`` to ``u_slice3`` in two
+rows around a horizontal spine. Slices 0 and 1 form the north row as drawn
+(R0), and slices 2 and 3 the south row flipped about the x axis (MX), so that
+every slice pin edge faces the spine. The spine carries the descriptor
+broadcast east from the ingress, hash and dispatch logic at its west end,
+brings the four eviction buses east to the export logic, and holds the
+configuration and statistics logic. The two export queue SRAMs stand as a
+facing pair in a column along the east edge, with the queue logic between
+them and the output registers below them.
+
+The outline is computed by ``flow/top/outline.tcl`` from the slice view, so
+a new slice abstract moves the whole floorplan. The figures below are those
+of the slice abstract of 179.82 by 97.20 um. They are estimates until the
+slice is routed and its final views are written.
+
+.. image:: fmc_top_place.png
+   :width: 100%
+
+The picture shows the placement density of the run of section 8. It is drawn
+by ``flow/top/place_image.tcl`` from the placed DEF.
+
+2. Outline
+==========
+
+The outline is a 2:1 rectangle. Its height is set by the two slice rows and
+the spine, and its width is twice the height. The following table gives the
+derivation, in um.
+
+==============  ==============  =================================================
+Quantity        Value           Derivation
+==============  ==============  =================================================
+Slice view      179.82 x 97.20  slice abstract
+Row height      0.27            ASAP7 site
+Edge margin, x  1.296           0.9 rounded up to the 0.432 slice grid
+Edge margin, y  1.08            0.9 rounded up to rows
+Spine height    44.01           section 4
+Die height      240.57          2 x 1.08 + 2 x 97.20 + 44.01
+Die width       481.14          2 x die height
+Slice channel   4.212           4.0 rounded up so the east slices stay on grid
+Export column   53.46           2 x 16.72 + 20.0 between the SRAMs
+Spine east end  61.236          width left between the east slices and the column
+==============  ==============  =================================================
+
+The slice is narrower than the first estimate (200 um), so the 2:1 outline
+leaves 61 um between the east slices and the export column. That space
+widens the east end of the spine, where the eviction buses end in the
+receive buffers. The export column itself keeps its planned width.
+
+3. Placement grid
+=================
+
+Every slice origin lies on a 0.432 um grid in x, the least common multiple
+of the 0.054 um site and the 0.048 um M5 pitch, so the slice pins on M5 land
+on the top's tracks in both orientations. Every origin lies on the row grid
+in y. Each SRAM origin lies on a 2.16 um grid in y, which puts its M4 pins on
+the top's M4 tracks. ``flow/top/macro_place.tcl`` checks every macro signal
+pin against the tracks of its layer after placement and stops the flow on a
+miss. The following table lists the placed macros.
+
+===============================  ===========  ================  =========
+Instance                         Orientation  Origin, um        Pins face
+===============================  ===========  ================  =========
+``u_slice0``                     R0           1.296, 142.290    south
+``u_slice1``                     R0           185.328, 142.290  south
+``u_slice2``                     MX           1.296, 1.080      north
+``u_slice3``                     MX           185.328, 1.080    north
+``u_export.u_queue_high.u_ram``  MY           426.384, 144.720  east
+``u_export.u_queue_low.u_ram``   R0           463.104, 144.720  west
+===============================  ===========  ================  =========
+
+Rows are cut 2 um around every macro. Row pieces shorter than 14 um, as in
+the slice channel and beside the SRAMs, get no tap, so they are removed and
+left to routing.
+
+4. Spine
+========
+
+The spine height is set by its horizontal tracks. Only M2, M4 and M6 run
+east to west there, because the slices take M1 to M6 and the top routes
+nothing above M7. The spine must carry the following nets at its busiest
+cut.
+
+==================================  =====
+Group                               Nets
+==================================  =====
+Eviction buses, 4 x 258             1,032
+Tick count and timeouts, to slices  73
+Statistics pulses, 4 x 7            28
+Total                               1,133
+==================================  =====
+
+The following table gives the tracks per um of spine height. One of the seven
+M2 tracks of each row lies on a supply rail. The router reduces every layer
+by 25%.
+
+=====  ==========  =========  ===============
+Layer  Pitch, um   Tracks/um  After reduction
+=====  ==========  =========  ===============
+M2     6 per 0.27  22.2       16.7
+M4     0.048       20.8       15.6
+M6     0.064       15.6       11.7
+Total  58.7        44.0
+=====  ==========  =========  ===============
+
+At 60% of the reduced tracks the spine carries 26.4 nets per um, so 1,133
+nets need 42.9 um. The spine is 44.01 um (163 rows).
+
+Global routing of the placed top confirms the figure. The following table
+gives the nets that cross each vertical cut through the spine, against the
+tracks of the band after the 25% reduction (run of section 8).
+
+======================================  ======  =====  =====
+Cut                                     Usable  Nets   Use
+======================================  ======  =====  =====
+x = 91.2, middle of west slices         2,059   521    25.3%
+x = 275.2, middle of east slices 2,059  1,061   51.5%
+x = 425.4, west of the column           2,059   115    5.6%
+======================================  ======  =====  =====
+
+The busiest cut lies over the east slices, where the eviction buses of the
+west slices run beside the broadcast to the east slices. M4 is the fullest
+layer there, at 66%. West of the export column few nets remain, because the
+receive buffers sit at the east end of the spine.
+
+5. Ports
+========
+
+The slices reach from the edge margins to the spine, and the top routes
+only M7 over them, so the west pins stay within the spine band. The queue
+SRAMs stand against the east edge above the spine, so the east pins take
+the edge from the south margin to the top of the spine. The following table
+lists the bands.
+
+=========================================  ====  ===============
+Ports                                      Edge  Band, y in um
+=========================================  ====  ===============
+``clk rst_n desc_* tick scan_en scan_in``  west  99.28 to 141.29
+``exp_* scan_out``                         east  2.08 to 141.29
+=========================================  ====  ===============
+
+Pins are placed on M4 by the pin placer within these bands.
+
+6. Power grid
+=============
+
+The top grid is fed at the chip bumps on M9 and reaches the slices through
+their M6 supply straps. The following table lists the layers.
+
+=====  ===========  ==========  ==========================
+Layer  Width, um    Pitch, um   Use
+=====  ===========  ==========  ==========================
+M1/M2  0.018        0.54        Rails in the top's rows
+M5/M6  0.12, 0.288  2.16, 4.32  Over the queue SRAMs only
+M7     0.544        10.8        Straps over the whole die
+M8     1.6          10.0        Mesh, horizontal
+M9     1.6          10.0        Mesh, vertical, bump layer
+=====  ===========  ==========  ==========================
+
+VDD and VSS straps alternate at half the pitch. The vias from M6 to M7 and
+from M7 to M8 use a cut pitch of 0.078 um, and those from M8 to M9 one of
+0.114 um, because the default via arrays break the cut spacing of V6, V7
+and V8.
+
+7. Bumps
+========
+
+The bumps stand on a square grid of 40 um, centred on the core, with VDD and
+VSS in a checkerboard, so each supply has a bump within 40 um of every
+point of the die. Each pad is 20 um wide and lies over two straps of its own
+net on M9. Sign-off feeds each bump at three points along each of those
+straps (at the pad centre and 6.7 um either side), not at one point.
+``flow/top/bump_sources.tcl`` writes these points for the sign-off
+configuration. The following table summarizes the array.
+
+=============================  ======
+Quantity                       Value
+=============================  ======
+Pitch                          40 um
+Pad                            20 um
+Array                          12 x 6
+Bumps per supply               36
+Feed points per supply         216
+Static drop budget at the top  2.5%
+=============================  ======
+
+The static drop of this grid has not been computed yet.
+
+8. Placed results
+=================
+
+The figures below come from one run of the flow to detailed placement in
+``build/fmc_top``, on a rough slice abstract written from the placed slice
+(no clock tree, so the slice arcs leave out its insertion delay). Timing is
+at the slow corner with placement parasitics. The following table gives
+them.
+
+==============================  ====================
+Figure                          Value
+==============================  ====================
+Synthesized cells               12,378 (5,520 flops)
+Placed cells, taps left out     15,895, 3,020 um2
+SLVT share                      2.8%
+Utilization (core less macros)  7.7%
+Global placement overflow       0.099
+WNS at global placement         -148.8 ps
+TNS at global placement         -720.9 ps
+WNS after detailed placement    -146.3 ps
+Worst hold                      +10.7 ps
+==============================  ====================
+
+Every failing endpoint is one of two kinds. The slice scan outputs
+(``scan_out[0]`` to ``scan_out[6]``) miss by up to 146 ps, because the
+slice's own clock-to-output on ``scan_out`` (about 280 ps into the load of
+the spine wire) and the wire from the west slices to the east edge do not
+fit in the 419 ps that the 445 ps port budget leaves. The register path into
+``u_ingress.desc_ready`` misses by 38 ps through the dispatch queue pointer
+and the credit logic. Every other path meets. The worst path into a slice
+(``u_slice1/scan_in[0]``) has 94 ps to spare, the worst eviction path into
+the receive buffers 108 ps, and the worst path into a queue SRAM 336 ps.
