@@ -115,9 +115,9 @@ The findings are listed in the following table.
      - The limits are ceilings, because synthesis settings alone move a
        count by half. The size is held by the outline at RTL freeze and
        the count is reported against the estimate (section 11).
-     - First slice synthesis (``make slice-synth``, 14,621 cells, in
-       :doc:`floorplan`). The top count and the ``WAYS`` decision, to be
-       measured.
+     - First synthesis of both levels (14,621 slice cells in
+       :doc:`floorplan`, 12,378 top cells in :doc:`floorplan_top`). The
+       ``WAYS`` decision, to be measured.
    * - R11
      - The SRAM power was counted twice (Liberty and 2 mW), about 5.1 mW
        per macro. With one feed point per bump the top read 3.7% against
@@ -143,8 +143,9 @@ The findings are listed in the following table.
        track count, and the outline is derived again at RTL freeze
        (sections 12 and 13).
      - Floorplan check (``make slice-check``) on the first placed slice,
-       outline rederived from the synthesized area in :doc:`floorplan`.
-       Routed utilization and the top global route, planned.
+       with the outline derived from the synthesized area. Top global
+       route, 51.5% at the busiest spine cut (:doc:`floorplan_top`,
+       section 4). Routed slice utilization, planned.
    * - R14
      - The CRC is affine in its seed, so keys that share a set share one
        under every seed.
@@ -158,8 +159,9 @@ The findings are listed in the following table.
      - medium
      - A tree over the next power of two (3 or 7 bits) that never picks a
        missing way (section 4.3).
-     - Elaboration and synthesis at 3, 5 and 6 ways, to be measured at
-       the first synthesis.
+     - The slice elaborates at 3, 5 and 6 ways without error (lint run
+       against the slice file list). Synthesis at those sizes, to be
+       measured.
    * - S1
      - While new flows saturate the export port, every freed eviction
        entry goes to an update, and a visit, which needs two, never

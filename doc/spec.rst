@@ -454,24 +454,24 @@ estimate, because synthesis settings alone move a count by about half.
 The size itself is held by the outline, which joins the limits at RTL
 freeze.
 
-The counts are recorded in the following table. The slice count is that
-of the first synthesis of the slice (``make slice-synth``), as recorded in
-:doc:`floorplan`, section 1. The top has not been synthesized yet, and its
-row is a placeholder.
+The counts of the first synthesis of each level are recorded in the
+following table. The slice count comes from ``make slice-synth``, as
+recorded in :doc:`floorplan`, section 1. The top count comes from the
+synthesis of the top with the slice as a black box, in the run of
+:doc:`floorplan_top`, section 8.
 
-=============  ============================================  ========  =======
-Level          Cells at ``WAYS`` = 4                         Estimate  Limit
-=============  ============================================  ========  =======
-``fmc_slice``  14,621, of which 4,954 are registers          24,000    48,000
-``fmc_top``    Placeholder: to be measured at the first      16,000    32,000
-               synthesis of the top
-=============  ============================================  ========  =======
+=============  ======================================  ========  =======
+Level          Cells at ``WAYS`` = 4                   Estimate  Limit
+=============  ======================================  ========  =======
+``fmc_slice``  14,621, of which 4,954 are registers    24,000    48,000
+``fmc_top``    12,378, of which 5,520 are registers    16,000    32,000
+=============  ======================================  ========  =======
 
-The slice count lies well below its estimate. Placeholder: the synthesis
-of the slice at 3, 5 and 6 ways, and the value of ``WAYS`` taken from
-these counts and the top count, are to be measured. Until then ``WAYS``
-stays at 4, and the planned size is corrected from the counts once they
-are in.
+Both counts lie below their estimates, the slice by about 40% and the top
+by about 23%. Placeholder: the synthesis of the slice at 3, 5 and 6 ways,
+which decides the value of ``WAYS``, is to be measured. Until then
+``WAYS`` stays at 4, the only value that gives the planned 34 macros, and
+the planned size is corrected from the counts once they are all in.
 
 12. Slice floorplan
 ===================
@@ -552,8 +552,7 @@ slice therefore sits at its own distance from the broadcast source and
 from the export column, and all four share one abstract and one
 constraint set.
 
-The main sizes are given in the following table. Their derivation from
-track counts and areas is given in :doc:`floorplan_top`.
+The first estimate of the main sizes is given in the following table.
 
 ===================  ===============  =============================================
 Quantity             Value            Basis
@@ -568,6 +567,12 @@ Outline              470 x 235 um     First estimate, two slice rows, spine and
                                       east column
 ===================  ===============  =============================================
 
+The outline in use is computed from the slice view and derived in
+:doc:`floorplan_top`. With the slice view of 179.82 by 97.2 um it is 481.14
+by 240.57 um, with a 44.01 um spine and a 53.46 um export column. The slice
+is narrower than first estimated, so the 2:1 outline leaves a wider east
+end of the spine, which takes the receive buffers of the eviction buses.
+
 The top routes signals on M1 to M7 and uses M8 and M9 for power only.
 
 14. Power grid and IR drop
@@ -579,7 +584,8 @@ slice are its M6 straps. The top grid has the same lower layers in its own
 regions, M7 straps, and an M8 and M9 mesh that reaches the slice M6 pins
 through M7. The top is fed at points on M9 that stand for the chip bumps,
 and each bump is modelled as several feed points across its pad, not as a
-single point.
+single point. The bump array and its feed points are given in
+:doc:`floorplan_top`, section 7.
 
 The static drop of the two levels adds, so the 3% limit on each rail is
 shared out as given in the following table.
