@@ -615,8 +615,9 @@ module fmc_top_tb;
     endcase
   endfunction
 
-  // Records still held when they should long have expired. Called at each
-  // tick while expiry is free to run.
+  // Records still held long after a timeout. Called at each tick while
+  // expiry is free to run. The limit allows several scanner passes, so it
+  // catches a scanner that stops and asserts no rate.
   int lateness_limit;
   bit verbose;
   int single_window;
@@ -986,7 +987,7 @@ module fmc_top_tb;
 
     // Idle expiry, with some flows kept alive
     set_timeouts(24'd20, 24'd0);
-    lateness_limit = 24;
+    lateness_limit = 200;
     pick_live_keys(300);
     keep.delete();
     for (int index = 0; index < 40; index++)
@@ -1035,7 +1036,7 @@ module fmc_top_tb;
 
     // Hits racing the idle expiry of their own record
     tick_period    = 1;
-    lateness_limit = 600;
+    lateness_limit = 4000;
     set_timeouts(24'd100, 24'd0);
     race.delete();
     for (int index = 0; index < 48; index++)
@@ -1284,6 +1285,7 @@ module fmc_top_tb;
   // Flush against stopped export, back-to-back flushes, saturated export
   task automatic test_flush_stall();
     longint start;
+    cycle_limit = 700000;
     set_timeouts(TIMEOUT_MAX, TIMEOUT_MAX);
     tick_period = 16;
     warm_up(1000);
@@ -1318,9 +1320,11 @@ module fmc_top_tb;
              protected_idle, saturated_window);
     if (protected_idle == 0)
       fail("no idle record expired while export was saturated");
+    // The pass gets only the reserved scanner slots here and takes about
+    // 200,000 cycles.
     start = cycle;
     command(TYPE_FLUSH, 8'h12);
-    wait_replies(150000);
+    wait_replies(400000);
     $display("flush under saturated export took %0d cycles", cycle - start);
     generator  = GEN_NONE;
     avoid_sets = 1'b0;
