@@ -86,7 +86,7 @@ define placed_rules
 $$($(1)_WORK)/results/3_place.def: $$($(1)_WORK)/stamps/place.done scripts/write_def.tcl
 	$$(call router_script,scripts/write_def.tcl,$$($(1)_WORK)/logs/3_place_def.log,DATABASE=$$($(1)_WORK)/results/3_place.odb DEF=$$@)
 
-.PHONY: $(1)-def $(1)-check $(1)-picture $(1)-early $(1)-equiv
+.PHONY: $(1)-def $(1)-check $(1)-picture $(1)-early $(1)-equiv slice-crossing
 $(1)-def: $$($(1)_WORK)/results/3_place.def
 
 $(1)-check: $$($(1)_WORK)/results/3_place.def
@@ -112,6 +112,18 @@ $(1)-early: $$($(1)_WORK)/results/3_place.def
 endef
 
 $(foreach level,$(LEVELS),$(eval $(call placed_rules,$(level))))
+
+# --------------------------------------------------------------------------
+# M6 over the inner SRAMs
+# --------------------------------------------------------------------------
+# A global route of the placed slice, before the clock tree, gives the share
+# of M6 tracks that the way bundles take over each inner SRAM, and a map.
+slice-crossing: $(slice_WORK)/stamps/place.done
+	mkdir -p $(slice_WORK)/crossing
+	$(call router_script,scripts/m6_crossing.tcl,$(slice_WORK)/crossing/route.log,DATABASE=$(slice_WORK)/results/3_place.odb OUT=$(slice_WORK)/crossing)
+	cat $(slice_WORK)/crossing/m6_crossing.txt
+	grep -A12 'Final congestion report' $(slice_WORK)/crossing/route.log
+	python3 scripts/congestion_image.py $(slice_WORK)/crossing/route.guide $(slice_WORK)/crossing/macros.txt doc/fmc_slice_m6.png
 
 # --------------------------------------------------------------------------
 # Level shorthands

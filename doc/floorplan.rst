@@ -172,5 +172,40 @@ all-ones test, the overflow term of ``evict_push``, and the count's adder.
 The eviction count takes the update stage's push decision in the same cycle,
 so the counter overflow test and the count update are in series.
 
-Not yet checked at this stage: the clock tree, hold, routing, the M6 crossing
-over the inner SRAMs, and the routed utilization.
+7. M6 over the inner SRAMs
+==========================
+
+A global route of the placed slice, before the clock tree, gives an early
+count of the nets that cross each inner bank on M6 (``make slice-crossing``,
+``scripts/m6_crossing.tcl``). A net counts where its M6 guides cover the
+bank's vertical centre line. The free tracks are the bank's 1,312 M6 tracks
+less the 160 under the supply straps. The counts of the run of section 6 are
+given in the following table.
+
+=======================  ====  ==========  ================================
+Inner bank               Nets  M6 tracks   Share of the free tracks
+=======================  ====  ==========  ================================
+Way 1 record bank        557   1,152       48.4%
+Way 2 key bank           694   1,152       60.2%
+=======================  ====  ==========  ================================
+
+About 237 of the nets over each inner bank fan out from the central column to
+all four ways, which is the write data of the banks. The rest are the way
+and merge outputs and update-stage nets. The global route uses 52.9% of the
+M6 resource over the whole slice and leaves 101 tracks of overflow on 100
+cell edges, with 0.6% of the die above 100% at its tightest (95.8, 11.4 um),
+where the central column meets the way 2 key bank. The map
+``fmc_slice_m6.png`` (``scripts/congestion_image.py``) shows the M6 demand of
+each global-route cell over its tracks, from blue (empty) to red (full),
+with the SRAM outlines in white.
+
+.. image:: fmc_slice_m6.png
+
+The crossing over the way 2 key bank is above the half that the floorplan
+aims at. Holding the way and merge registers in their channels by inclusive
+regions was tried once on the same netlist: it raised the crossings to 927
+and 845 nets and the M6 overflow to 9,525 edges, although the placed WNS
+improved to -2.3 ps, so the regions were not kept.
+
+Not yet checked at this stage: the clock tree, hold, detailed routing, the
+global route after the clock tree, and the routed utilization.
