@@ -482,6 +482,8 @@ module fmc_top_tb;
           break;
         end
       flows.delete();
+      foreach (expected[slice])
+        expected[slice].delete();
       foreach (model.slice[slice])
         model.slice[slice].clear_records();
       exact        = exact_allowed;
