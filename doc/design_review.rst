@@ -95,8 +95,8 @@ The findings are listed in the following table.
      - Commands were decoded in cycle 3, so a descriptor accepted one or
        two cycles after a seed write was hashed with the old seed.
      - medium
-     - A seed write is decoded in cycle 2 and loads at the end of it
-       (section 6).
+     - A seed write loads the seed at the end of hash A, the stage that
+       uses it, so the next descriptor already sees it (section 6).
      - Top bench ``+test=commands`` (seed writes followed at once by
        packets, checked against the reference model).
    * - R9

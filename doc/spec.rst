@@ -99,43 +99,51 @@ and its enable is ``cfg_expire_en``.
 ----------
 
 The following table gives the position of an uncontended update in each
-cycle, counted from the cycle in which its descriptor is accepted. Every
-stage registers its result at the end of its cycle.
+cycle, counted from the cycle that ends with the edge that accepts its
+descriptor. Every stage registers its result at the end of its cycle.
 
 =====  =====  ========  ====================================================
 Cycle  Level  Stage     Work
 =====  =====  ========  ====================================================
 1      top    ingress   Descriptor registered at the port
-2      top    hash A    Type decoded, a command applied, stamp and
-                        ``learn_en`` taken, first half of the seeded CRC-32
-                        over the 112-bit key
-3      top    hash B    Slice and set bits of the CRC completed, slice taken
+2      top    decode    Type decoded
+3      top    hash A    A command applied, stamp and ``learn_en`` taken,
+                        first half of the seeded CRC-32 over the 112-bit
+                        key
+4      top    hash B    Slice and set bits of the CRC completed, slice taken
                         from CRC[1:0] and set from CRC[9:2], entry written to
                         the dispatch queue
-4      top    dispatch  Credit of the slice taken, broadcast registers
+5      top    dispatch  Credit of the slice taken, broadcast registers
                         loaded
-5      slice  receive   Broadcast captured at the slice port registers
-6      slice  issue     Entry taken from the input queue in a read slot,
-                        set address registered at the SRAMs
-7      slice  read      Key and record banks read, key compared and ages
-                        tested in every way, each pair of ways merged, the
-                        pair bundles registered
-8      slice  update    Way select, forwarding overlay, victim choice,
-                        counter and pseudo-LRU update, write registers
-                        loaded
-9      slice  write     Key or record bank written at the end of the cycle,
-                        eviction word entered
+6      slice  receive   Broadcast captured at the slice port registers
+7      slice  queue     Entry written to the input queue
+8      slice  issue     Entry taken from the input queue in a read slot,
+                        set address loaded into the SRAM input registers
+9      slice  access    Banks driven from their input registers, address
+                        taken by the banks at the end of the cycle
+10     slice  read      Banks read, key compared and ages tested in every
+                        way, each pair of ways merged, the pair bundles
+                        registered
+11     slice  update    Way select, forwarding overlay, victim choice,
+                        counter and pseudo-LRU update, eviction word
+                        entered, write loaded into the SRAM input registers
+12     slice  write     Key or record bank written at the end of the cycle
 =====  =====  ========  ====================================================
 
-The slice SRAMs are single port. Reads are started on even edges and
-writes land on odd edges, so a bank never sees a read and a write at the
-same edge, and a slice completes one operation every two cycles. An update
-that waits one cycle for its read slot is written back 10 cycles after its
-acceptance. The bound from acceptance to write-back is 14 cycles without
-contention, and the 4 spare cycles are kept for repeater stages that flat
-timing may need across the spine. Such a stage is added at the top, on the
-path to all four slices alike, so that the slices keep one abstract and
-one constraint set.
+The SRAM inputs are driven only from registers, so that no logic lies in
+front of the setup and hold of the banks. The slice SRAMs are single
+port. Reads take place on edges of one parity and writes on edges of the
+other, so a bank never sees a read and a write at the same edge, and a
+slice completes one operation every two cycles.
+
+An uncontended update is written back at the end of cycle 12, and at the
+end of cycle 13 if it waits one cycle for its read slot. The bound from
+acceptance to write-back is 14 cycles without contention, so one cycle is
+left for a repeater stage that flat timing may need across the spine. Such
+a stage is added at the top, after the broadcast registers, on the path to
+all four slices alike, so that the slices keep one abstract and one
+constraint set. The shortest latencies through the top as seen at its
+ports are given in :doc:`interface`, section 9.
 
 4.2 Forwarding
 --------------
@@ -270,9 +278,9 @@ end of the same stage, so a write that clears
 the update as ``upd_learn``, and the packets already queued in a slice are
 applied as they were accepted.
 
-A seed write is decoded in cycle 2 and loads the seed at the end of that
-cycle, so the new seed applies to every descriptor accepted after the
-write. Records stored under the old seed are not found again and leave by
+A seed write loads the seed at the end of hash A (cycle 3), and the seed
+is used in hash A, so the new seed applies to every descriptor accepted
+after the write. Records stored under the old seed are not found again and leave by
 timeout, eviction or flush, so no count is lost.
 
 The CRC has no final XOR, so it is linear in its initial value and the
@@ -649,7 +657,8 @@ Read cycle                 SRAM access (240 ps with the derate), the wire to
 Update cycle               4-to-1 select of 128 bits, the forwarding overlay
                            and a 40-bit add
 Spine                      The broadcast and the eviction buses cross up to
-                           400 um. Repeater stages use the 4 spare cycles
+                           400 um. One spare cycle is left for a repeater
+                           stage
 SRAM hold                  About 50 ps of hold at every corner on the SRAM
                            inputs, so the channels must leave room for hold
                            buffers
