@@ -42,7 +42,7 @@ $(1)_SDC     := $(call json,$($(1)_DESIGN),d["flow"]["sdc"][:1])
 $(1)_CONFIG  := flow/$(1)/config.mk
 
 $$($(1)_WORK)/stamps/synth.sum: FORCE
-	$$(call stamp,$$@,$$($(1)_SOURCES) $$($(1)_SDC) tools/synth.tcl tools/tools.mk $$($(1)_CONFIG))
+	$$(call stamp,$$@,$$($(1)_SOURCES) $$($(1)_SDC) tools/synth.tcl tools/tools.mk $$($(1)_CONFIG) $$($(1)_SYNTH_INPUTS))
 
 $$($(1)_WORK)/stamps/synth.done: $$($(1)_WORK)/stamps/synth.sum
 	rm -rf $$($(1)_WORK)/synth
@@ -79,8 +79,11 @@ $(foreach level,$(LEVELS),$(eval $(call stage_rules,$(level),place,floorplan,do-
 # --------------------------------------------------------------------------
 # Placed views and checks
 # --------------------------------------------------------------------------
-# The top reads the slice as a hardened block.
-top_SYNTH_WORDS = blocks=fmc_slice
+# The top reads the slice as a hardened block, with the slow timing view of
+# its abstract once that exists.
+SLICE_VIEW       = $(wildcard $(BUILD)/fmc_slice/abstract/fmc_slice_slow.lib)
+top_SYNTH_WORDS  = blocks=fmc_slice $(if $(SLICE_VIEW),block_libs=$(SLICE_VIEW))
+top_SYNTH_INPUTS = $(SLICE_VIEW)
 
 define placed_rules
 $$($(1)_WORK)/results/3_place.def: $$($(1)_WORK)/stamps/place.done scripts/write_def.tcl
