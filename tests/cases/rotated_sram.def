@@ -1,3 +1,6 @@
+# ==========================================================================
+# rotated_sram.def : slice floorplan with a rotated SRAM, bad input
+# ==========================================================================
 VERSION 5.8 ;
 DIVIDERCHAR "/" ;
 BUSBITCHARS "[]" ;
