@@ -8,6 +8,8 @@ BUILD  := build
 LEVEL  ?= slice
 LEVELS := slice top
 
+.DEFAULT_GOAL := place
+
 slice_TOP    := fmc_slice
 slice_DESIGN := designs/fmc_slice.json
 top_TOP      := fmc_top
