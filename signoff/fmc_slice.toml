@@ -9,6 +9,37 @@ synth = "build/fmc_slice/synth/fmc_slice.v"
 def   = "build/fmc_slice/results/final.def"
 gds   = "build/fmc_slice/results/final.gds"
 
+
+[[macro]]
+name = "fakeram_256x128"
+
+# --------------------------------------------------------------------------
+# Port budgets, derived in the budget document
+# --------------------------------------------------------------------------
+[[timing.port]]
+name      = "*"
+input_ns  = [0.035, 0.29]
+output_ns = [0.0, 0.245]
+driver    = "BUFx2_ASAP7_75t_R"
+load_ff   = 5
+
+[[timing.port]]
+name      = "evt_*"
+input_ns  = [0.035, 0.345]
+output_ns = [0.0, 0.305]
+
+[[timing.port]]
+name      = "stat_*"
+output_ns = [0.0, 0.27]
+
+[[timing.port]]
+name      = "scan_out*"
+output_ns = [0.0, 0.315]
+
+[[timing.port]]
+name      = "rst_n"
+input_ns  = [0.035, 0.30]
+
 # --------------------------------------------------------------------------
 # Modes
 # --------------------------------------------------------------------------
