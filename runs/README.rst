@@ -11,5 +11,6 @@ earlier. Area is the standard-cell area in um2, without fill.
 =========================  =========  ========  ======  =======  ====  ========  ===  ======  ==================
 Record                     Commit     Stage     WNS     TNS      Hold  Overflow  DRC  Area    Note
 =========================  =========  ========  ======  =======  ====  ========  ===  ======  ==================
+fmc_slice_place_1          6640e2d    place     -21.9   -37.7    --    0.100     --   3049    54.0% utilization
 fmc_top_place_1            a722dfa    place     -146.3  -679.1   10.7  0.099     --   3020    rough slice view
 =========================  =========  ========  ======  =======  ====  ========  ===  ======  ==================
