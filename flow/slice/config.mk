@@ -62,8 +62,25 @@ export SCAN_STRIP_WIDTH       = 6.0
 # --------------------------------------------------------------------------
 # Clock tree
 # --------------------------------------------------------------------------
-export CTS_BUF_LIST      = BUFx12_ASAP7_75t_R
-export HOLD_SLACK_MARGIN = 10
+# CTS_ARGS replaces the flow's own tree options. Without a skew bound the
+# tree builder spends skew on data paths, and the port registers must stay
+# within 30 ps of the mean arrival.
+export SLICE_CLOCK_BUFFER = BUFx12_ASAP7_75t_R
+export CTS_BUF_LIST       = $(SLICE_CLOCK_BUFFER)
+export CTS_ARGS           = -buf_list $(SLICE_CLOCK_BUFFER) -max_skew 25
+
+# Repair runs after the tree in POST_CTS_TCL, once the constraints have
+# been read again against the built tree. SDC_FILE is gone by then.
+export SKIP_CTS_REPAIR_TIMING = 1
+export SLICE_FLOW_SDC         = $(SLICE_DIR)/flow.sdc
+export PRE_CTS_TCL            = $(SLICE_DIR)/cts_detach.tcl
+export POST_CTS_TCL           = $(SLICE_DIR)/cts_attach.tcl
+
+# The SRAM inputs need about 50 ps of hold at every corner, which the
+# Liberty holds. The margin covers extraction against the estimate and the
+# flat timing of the top.
+export HOLD_SLACK_MARGIN  = 15
+export SETUP_SLACK_MARGIN = 0
 
 # --------------------------------------------------------------------------
 # Routing
@@ -71,3 +88,9 @@ export HOLD_SLACK_MARGIN = 10
 export MIN_ROUTING_LAYER     = M2
 export MIN_CLK_ROUTING_LAYER = M4
 export MAX_ROUTING_LAYER     = M6
+
+# --------------------------------------------------------------------------
+# Finish
+# --------------------------------------------------------------------------
+# fakeram_256x128 has an abstract only and no layout.
+export GDS_ALLOW_EMPTY = fakeram_256x128

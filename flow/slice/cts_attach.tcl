@@ -1,0 +1,117 @@
+# ==========================================================================
+# cts_attach.tcl : SRAM clocks on the register tree, then repair
+# ==========================================================================
+set block [ord::get_db_block]
+
+proc output_net {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} { return [$iterm getNet] }
+  }
+  return NULL
+}
+
+proc centre {box} {
+  list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+# --------------------------------------------------------------------------
+# Leaf nets of the register tree
+# --------------------------------------------------------------------------
+# From the clock net through tree buffers only, so that gated branches are
+# left out; a leaf is a net that reaches register clock pins.
+proc register_leaves {root} {
+  set leaves {}
+  set todo [list $root]
+  while {$todo ne ""} {
+    set todo [lassign $todo net]
+    set registers 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} continue
+      set master [[$iterm getInst] getMaster]
+      if {[string match BUF* [$master getName]]} {
+        set next [output_net [$iterm getInst]]
+        if {$next ne "NULL"} { lappend todo $next }
+      } elseif {[regexp {^(SDF|DFF)} [$master getName]] && [[$iterm getMTerm] getName] eq "CLK"} {
+        incr registers
+      }
+    }
+    if {$registers} { lappend leaves $net }
+  }
+  return $leaves
+}
+
+# --------------------------------------------------------------------------
+# SRAM clock pins
+# --------------------------------------------------------------------------
+# Each SRAM joins the leaf whose driver is nearest to its clock pin, so that
+# it is clocked with the registers of its own way channel.
+foreach entry $::sram_clock_pins {
+  lassign $entry pin root_name
+  set root [$block findNet $root_name]
+  set leaves [register_leaves $root]
+  if {$leaves eq ""} {
+    utl::error FLW 953 "no register leaf under $root_name"
+  }
+  lassign [centre [$pin getBBox]] pin_x pin_y
+  set best ""
+  set best_distance 0
+  foreach leaf $leaves {
+    foreach iterm [$leaf getITerms] {
+      if {![$iterm isOutputSignal]} continue
+      lassign [centre [[$iterm getInst] getBBox]] x y
+      set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+      if {$best eq "" || $distance < $best_distance} {
+        set best $leaf
+        set best_distance $distance
+      }
+    }
+  }
+  $pin connect $best
+  utl::info FLW 954 [format "[[$pin getInst] getName] clocked from [$best getName], driver %.1f um away" \
+    [expr {$best_distance / double([$block getDbUnitsPerMicron])}]]
+}
+
+# --------------------------------------------------------------------------
+# Gated clocks without a tree
+# --------------------------------------------------------------------------
+# The tree builder may leave a gate with ten registers or fewer driving
+# them directly. Each such net gets one tree buffer.
+set count 0
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} continue
+  set net [output_net $inst]
+  if {$net eq "NULL"} continue
+  set direct 0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal] && [regexp {^(SDF|DFF)} [[[$iterm getInst] getMaster] getName]]} { incr direct }
+  }
+  if {$direct == 0} continue
+  incr count
+  insert_buffer -buffer_cell $::env(SLICE_CLOCK_BUFFER) -net [$net getName] \
+    -buffer_name clkbuf_gate_$count -net_name clknet_gate_$count
+}
+utl::info FLW 955 "$count gated clock nets buffered"
+
+# --------------------------------------------------------------------------
+# Constraints with the built tree
+# --------------------------------------------------------------------------
+# The port budgets count from the mean register clock arrival, which exists
+# only now, so the constraints are read again before repair.
+set ::clock_tree_built 1
+source $::env(SLICE_FLOW_SDC)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+report_clock_skew
+report_worst_slack -max
+report_worst_slack -min
+
+# --------------------------------------------------------------------------
+# Setup and hold repair
+# --------------------------------------------------------------------------
+repair_timing_helper
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+report_worst_slack -max
+report_worst_slack -min
+report_tns
