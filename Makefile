@@ -131,6 +131,73 @@ slice-crossing: $(slice_WORK)/stamps/place.done
 	python3 scripts/congestion_image.py $(slice_WORK)/crossing/route.guide $(slice_WORK)/crossing/macros.txt doc/fmc_slice_m6.png
 
 # --------------------------------------------------------------------------
+# Slice from the clock tree to GDS
+# --------------------------------------------------------------------------
+# Global route is a stage of its own, so that overflow, the M6 crossing and
+# timing can be judged before detailed routing starts.
+$(eval $(call stage_rules,slice,cts,place,do-cts))
+$(eval $(call stage_rules,slice,grt,cts,do-5_1_grt))
+$(eval $(call stage_rules,slice,route,grt,do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc))
+$(eval $(call stage_rules,slice,finish,route,do-finish do-gds))
+
+slice_RESULTS := $(slice_WORK)/results
+
+.PHONY: slice-grt-report slice-final slice-route-check slice-route-picture
+
+# Overflow, timing and the M6 crossing of the flow's own global route
+slice-grt-report: $(slice_WORK)/stamps/grt.done
+	mkdir -p $(slice_WORK)/grt
+	$(call router_script,flow/slice/grt_report.tcl,$(slice_WORK)/grt/report.log,DATABASE=$(slice_RESULTS)/5_1_grt.odb GUIDES=$(slice_RESULTS)/route.guide OUT=$(slice_WORK)/grt)
+	cat $(slice_WORK)/grt/summary.txt
+	grep -A12 'Final congestion report' $(slice_WORK)/logs/5_1_grt.log | tail -13
+	grep -E '^(tns|wns|worst slack) (max|min)' $(slice_WORK)/reports/5_global_route.rpt
+
+# Sign-off reads a DEF and the GDS
+$(slice_RESULTS)/final.def: $(slice_WORK)/stamps/finish.done scripts/write_def.tcl
+	$(call router_script,scripts/write_def.tcl,$(slice_WORK)/logs/final_def.log,DATABASE=$(slice_RESULTS)/6_final.odb DEF=$@)
+
+$(slice_RESULTS)/final.gds: $(slice_WORK)/stamps/finish.done
+	cp $(slice_RESULTS)/6_final.gds $@
+
+slice-final: $(slice_RESULTS)/final.def $(slice_RESULTS)/final.gds
+
+slice-route-check: $(slice_RESULTS)/final.def
+	LEVEL=slice STAGE=route DEF=$< openroad -threads $(THREADS) -no_init -no_splash -exit scripts/check_floorplan.tcl
+
+slice-route-picture: $(slice_RESULTS)/final.def
+	QT_QPA_PLATFORM=offscreen DEF=$< IMAGE=doc/fmc_slice_route.png \
+	  openroad -no_init -no_splash -exit scripts/place_image.tcl
+
+# --------------------------------------------------------------------------
+# Slice hand-off views
+# --------------------------------------------------------------------------
+# Each timing view is written in a session with its corner alone, because
+# with several corners loaded the fast view takes the slow clock-to-output.
+slice_VIEWS   := $(slice_WORK)/abstract
+slice_CORNERS := slow typical fast
+
+$(slice_VIEWS)/fmc_slice.lef: $(slice_WORK)/stamps/finish.done flow/slice/abstract.tcl constraints/fmc_slice_func.sdc
+	mkdir -p $(slice_VIEWS)
+	$(call router_script,flow/slice/abstract.tcl,$(slice_VIEWS)/abstract.log,DATABASE=$(slice_RESULTS)/6_final.odb OUT=$(slice_VIEWS))
+
+$(slice_VIEWS)/fmc_slice_%.lib: $(slice_WORK)/stamps/finish.done flow/slice/views.tcl flow/slice/views.sdc
+	mkdir -p $(slice_VIEWS)
+	$(call router_script,flow/slice/views.tcl,$(slice_VIEWS)/$*.log,DATABASE=$(slice_RESULTS)/6_final.odb CORNER=$* OUT=$(slice_VIEWS))
+
+.PHONY: slice-views
+slice-views: $(slice_VIEWS)/fmc_slice.lef $(foreach corner,$(slice_CORNERS),$(slice_VIEWS)/fmc_slice_$(corner).lib)
+
+# --------------------------------------------------------------------------
+# Slice sign-off
+# --------------------------------------------------------------------------
+.PHONY: slice-signoff slice-slack
+slice-signoff: slice-final
+	signoff run signoff/fmc_slice.toml -j $(THREADS) --out $(BUILD)/signoff/fmc_slice
+
+slice-slack: slice-final
+	signoff run signoff/fmc_slice.toml -j $(THREADS) --only slack,electrical --out $(BUILD)/signoff/fmc_slice_slack
+
+# --------------------------------------------------------------------------
 # Level shorthands
 # --------------------------------------------------------------------------
 .PHONY: synth floorplan place def check picture early equiv
