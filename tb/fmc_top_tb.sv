@@ -120,7 +120,7 @@ module fmc_top_tb;
   bit              expiry_forbidden;
   bit              settled;
   longint          accepted_total;
-  longint          last_packet_sequence;
+  longint          last_packet_order;
   longint          packets_since_reset;
   longint          drops_since_reset;
   longint          records_since_reset;
@@ -136,10 +136,14 @@ module fmc_top_tb;
   bit              exp_held;
   logic [255:0]    exp_held_data;
 
-  // Windows
+  // Windows and limits
   longint          window_cycle;
   longint          window_accepted;
   longint          desc_low_cycles;
+  int              lateness_limit;
+  int              single_window;
+  int              saturated_window;
+  bit              verbose;
 
   // ------------------------------------------------------------------------
   // Reporting
@@ -306,7 +310,7 @@ module fmc_top_tb;
     packets_since_reset  = 0;
     drops_since_reset    = 0;
     records_since_reset  = 0;
-    last_packet_sequence = -1;
+    last_packet_order = -1;
     protected_idle       = 0;
     idle_floor           = model.idle_timeout;
     active_floor         = model.active_timeout;
@@ -329,6 +333,8 @@ module fmc_top_tb;
   function automatic void leave_exact(string why);
     if (!exact)
       return;
+    if (verbose)
+      $display("cycle %0d: exact prediction off, %s", cycle, why);
     exact = 1'b0;
     foreach (expected[slice])
       expected[slice].delete();
@@ -352,7 +358,7 @@ module fmc_top_tb;
     sent.cycle    = cycle;
     outcome = model.packet(key, sent.bytes, sent.flags, slice, set);
     packets_since_reset++;
-    last_packet_sequence = accepted_total;
+    last_packet_order = accepted_total;
     settled = 1'b0;
     if (outcome == OUTCOME_DROPPED) begin
       if (!exact)
@@ -474,7 +480,7 @@ module fmc_top_tb;
           end
     foreach (visited_cycle[index])
       visited_cycle[index] = -1;
-    if (flush_pending.size() == 0 && last_packet_sequence < order) begin
+    if (flush_pending.size() == 0 && last_packet_order < order) begin
       foreach (flows[location])
         if (flows[location].size() > 0) begin
           fail($sformatf("%0d packets of key %028h never exported", flows[location].size(),
@@ -620,13 +626,7 @@ module fmc_top_tb;
   // Records still held long after a timeout. Called at each tick while
   // expiry is free to run. The limit allows several scanner passes, so it
   // catches a scanner that stops and asserts no rate.
-  int lateness_limit;
-  bit verbose;
-  int single_window;
-  int saturated_window;
-
   function automatic void check_lateness();
-    logic [23:0] limit;
     if (lateness_limit <= 0 || !model.expire_en() ||
         age(model.now, timeout_change_now) <= 24'(lateness_limit))
       return;
@@ -896,7 +896,7 @@ module fmc_top_tb;
   // Same record, same set, full sets and pseudo-LRU victims
   task automatic test_sets();
     key_t collide[$];
-    key_t early[$];
+    key_t learn_keys[$];
     logic [1:0] slice;
     logic [7:0] set;
     set_timeouts(TIMEOUT_MAX, TIMEOUT_MAX);
@@ -945,23 +945,23 @@ module fmc_top_tb;
     quiesce();
 
     // learn_en = 0 keeps packets accepted before the write
-    early.delete();
+    learn_keys.delete();
     for (int index = 0; index < 6; index++)
-      early.push_back(random_key());
-    send(packet_of(early[0]));
-    send(packet_of(early[1]));
-    send(packet_of(early[2]));
+      learn_keys.push_back(random_key());
+    send(packet_of(learn_keys[0]));
+    send(packet_of(learn_keys[1]));
+    send(packet_of(learn_keys[2]));
     write_register(ADDR_CONTROL, 32'h2);
-    send(packet_of(early[3]));
-    send(packet_of(early[0]));
-    send(packet_of(early[4]));
-    send(packet_of(early[1]));
+    send(packet_of(learn_keys[3]));
+    send(packet_of(learn_keys[0]));
+    send(packet_of(learn_keys[4]));
+    send(packet_of(learn_keys[1]));
     wait_replies();
     for (int index = 0; index < 40; index++)
-      send(packet_of(early[$urandom_range(5)]));
+      send(packet_of(learn_keys[$urandom_range(5)]));
     write_register(ADDR_CONTROL, 32'h3);
-    send(packet_of(early[5]));
-    send(packet_of(early[3]));
+    send(packet_of(learn_keys[5]));
+    send(packet_of(learn_keys[3]));
     wait_replies();
     if (drops_since_reset == 0)
       fail("no packet dropped with learn_en = 0");
