@@ -57,7 +57,8 @@
   "spec": "doc/spec.rst",
   "model": "model/fmc_ref_pkg.sv",
   "macros": [
-    "fakeram_256x128"
+    "fakeram_256x128",
+    "fmc_slice"
   ],
   "platform": "asap7",
   "flow": {
