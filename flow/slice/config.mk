@@ -78,8 +78,8 @@ export POST_CTS_TCL           = $(SLICE_DIR)/cts_attach.tcl
 
 # The SRAM inputs need about 50 ps of hold at every corner, which the
 # Liberty holds. The margin covers extraction against the estimate and the
-# flat timing of the top.
-export HOLD_SLACK_MARGIN  = 15
+# 4 to 6 ps that flat timing of the top loses inside a block.
+export HOLD_SLACK_MARGIN  = 10
 export SETUP_SLACK_MARGIN = 0
 
 # --------------------------------------------------------------------------
