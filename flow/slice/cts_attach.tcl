@@ -92,6 +92,8 @@ foreach inst [$block getInsts] {
 }
 utl::info FLW 955 "$count gated clock nets buffered"
 
+source [file join [file dirname [info script]] scan_reorder.tcl]
+
 # --------------------------------------------------------------------------
 # Constraints with the built tree
 # --------------------------------------------------------------------------
