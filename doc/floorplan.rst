@@ -12,34 +12,39 @@ them, a central column and a band along the south edge. The outline is sized
 so that standard cells take 56% of the core less the SRAM footprints once the
 slice is routed.
 
-The outline is derived from the first synthesis of the slice RTL at
-``WAYS = 4`` (``make slice-synth``, 14,621 cells, 4,954 of them registers).
-Its cell area is the flow's design area less the SRAMs. The scan swap after
-the floorplan replaces each DFFHQNxN with SDFHxN, and its added area is
-counted apart, because it is known exactly (``scripts/area_by_unit.tcl``).
-Taps, the clock tree and repair are allowed 15% on top. The derivation is
-given in the following table.
+The first outline was derived from the first synthesis of the slice RTL at
+``WAYS = 4`` (``make slice-synth``, 14,621 cells, 4,954 of them registers),
+with 15% allowed on top of the synthesized area for taps, the clock tree and
+repair. It gave a core of 177.66 by 95.04 um. The routed slice of commit
+42f2e89 (RTL of commit 72a9919) measured 3,278 um2 of standard cells with
+taps in that core, which is 58.0% of its 5,649 um2 of free area. The
+growth was 7.5% from the placed 3,049 um2, mostly hold buffers on the SRAM
+inputs and on the flops' data inputs.
+
+The outline is therefore derived again from the measured routed area, as
+given in the following table. Only the central column grows, so that the
+SRAM row, the channels and the south band keep their sizes, and the width
+is rounded to whole sites.
 
 ================================  ================  =====================================
 Quantity                          Value             Basis
 ================================  ================  =====================================
-Synthesized cell area             2,399 um2         flow design area less 8 SRAMs
-Scan swap, 4,954 flip-flops       +361 um2          SDFHxN less DFFHQNxN, Liberty areas
-Growth for taps, tree and repair  x 1.15
-Routed standard-cell area         3,174 um2
-Free area at 56%                  5,668 um2
+Routed standard-cell area         3,278 um2         taps included, fill and decap not
+Free area at 56%                  5,854 um2
 SRAM footprints                   11,236 um2        8 x 16.72 x 84 um
-Core area                         16,904 um2
-Core height                       95.04 um          352 rows of 0.27 um
-Core width                        177.66 um         3,290 sites of 0.054 um, rounded down
+Core area                         17,090 um2
+Core height                       95.04 um          352 rows of 0.27 um, unchanged
+Core width                        179.82 um         3,330 sites of 0.054 um
+Central column                    20.14 um          core width less 8 banks and 4 channels
 Core margin                       1.08 um           each side
-Die                               179.82 x 97.2 um
+Die                               181.98 x 97.2 um
 ================================  ================  =====================================
 
-The core as drawn has 5,649 um2 of free area. The RTL of commit 72a9919
-synthesizes to 2,409 um2 with the same 4,954 registers, which puts the routed
-estimate at 56.4%. The outline is derived again from the measured area when
-the RTL is frozen.
+The added 2.16 um lie in the central column, whose rows already start and
+end with taps, so the tap count does not change. Repair and hold buffers
+follow the netlist and not the outline, so the routed area is expected to
+stay near 3,278 um2, which gives 56.0%. The outline is derived again from
+the measured area when the RTL is frozen.
 
 2. SRAM row and channels
 ========================
@@ -50,7 +55,7 @@ mirrored (MY) so that its pins face east, the record bank is unrotated (R0)
 with its pins facing west, and the way logic fills the channel between them.
 The backs of neighbouring pairs abut. The SRAMs are never rotated, so their
 M4 pins are reached along M4. The columns from west to east are listed in
-the following table, in core coordinates of the placed run.
+the following table, in die coordinates of the outline in use.
 
 =================  ======  =====  ===========  =================================
 Column             x (um)  Width  Orientation  Contents
@@ -61,13 +66,13 @@ Way 0 record bank  24.28   16.72  R0
 Way 1 key bank     41.00   16.72  MY
 Way 1 channel      57.72   6.48                way 1, merge of ways 0 and 1
 Way 1 record bank  64.20   16.72  R0
-Central column     80.92   17.98               update stage, pseudo-LRU, scanner
-Way 2 key bank     98.90   16.72  MY
-Way 2 channel      115.62  6.48                way 2, merge of ways 2 and 3
-Way 2 record bank  122.10  16.72  R0
-Way 3 key bank     138.82  16.72  MY
-Way 3 channel      155.54  6.48                way 3 compare, SRAM inputs
-Way 3 record bank  162.02  16.72  R0
+Central column     80.92   20.14               update stage, pseudo-LRU, scanner
+Way 2 key bank     101.06  16.72  MY
+Way 2 channel      117.78  6.48                way 2, merge of ways 2 and 3
+Way 2 record bank  124.26  16.72  R0
+Way 3 key bank     140.98  16.72  MY
+Way 3 channel      157.70  6.48                way 3 compare, SRAM inputs
+Way 3 record bank  164.18  16.72  R0
 =================  ======  =====  ===========  =================================
 
 The banks sit at y = 11.904 um, 0.216 um below the core's north edge (their
