@@ -16,7 +16,7 @@ foreach liberty [glob $::env(FLOW_HOME)/platforms/asap7/lib/NLDM/*_SS_*.lib*] {
   if {[regexp {SRAM|FAKE} $liberty]} { continue }
   read_liberty $liberty
 }
-foreach liberty [split $::env(EXTRA_LIBERTY)] {
+foreach liberty [regexp -all -inline {\S+} $::env(EXTRA_LIBERTY)] {
   read_liberty $liberty
 }
 read_sdc $::env(SDC)
@@ -39,7 +39,7 @@ if {$unconstrained > 0} { fail "unconstrained_endpoints: $unconstrained" }
 # --------------------------------------------------------------------------
 # Macros
 # --------------------------------------------------------------------------
-set allowed [split $::env(MACRO_ORIENTATIONS)]
+set allowed [regexp -all -inline {\S+} $::env(MACRO_ORIENTATIONS)]
 set macros {}
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} { continue }

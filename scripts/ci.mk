@@ -12,7 +12,7 @@ placed_check = $(call router_script,scripts/check_placed.tcl,$(3), \
   EXTRA_LIBERTY="$(PLATFORM_LIB)/fakeram_256x128.lib $($(1)_BLOCK_LIBERTY)" \
   MACRO_ORIENTATIONS="$($(1)_ORIENTATIONS)")
 
-.PHONY: slice-placed-check top-placed-check test-check-placed ci
+.PHONY: slice-placed-check top-placed-check test-check-placed top-netlist ci
 
 define placed_check_rule
 $(1)-placed-check: $$(BUILD)/$$($(1)_TOP)/stamps/place.done
@@ -29,6 +29,12 @@ test-check-placed: $(BUILD)/fmc_slice/stamps/place.done
 	! $(call placed_check,slice,tests/cases/clock_only.sdc,$(BUILD)/tests/clock_only.log)
 	grep '^FAIL unconstrained_endpoints' $(BUILD)/tests/clock_only.log
 	grep 'STA-0366' $(BUILD)/tests/clock_only.log
+
+# The top's netlist alone, for the early sign-off, which needs no slice views
+top-netlist:
+	rm -rf $(BUILD)/fmc_top/synth
+	mkdir -p $(BUILD)/fmc_top/synth
+	$(call synthesize,fmc_top,$(top_SOURCES),$(top_SDC),$(BUILD)/fmc_top/synth,$(top_SYNTH_WORDS))
 
 ci:
 	bash scripts/ci.sh

@@ -60,11 +60,11 @@ step slice_placed_checks make slice-placed-check
 step slice_floorplan make slice-check
 step floorplan_check_fails_on_bad_input make test-check-floorplan
 step placed_check_fails_on_bad_input make test-check-placed
-step slice_equivalence make slice-equivalence
+step slice_equivalence make slice-equiv
 
 # Constraints and taps before routing
 step slice_early early_check fmc_slice build/fmc_slice/results/3_place.def
-step top_synth make top-synth
+step top_netlist make top-netlist
 step top_early early_check fmc_top build/fmc_top/synth/fmc_top.v
 
 wait $slice_job $top_job
