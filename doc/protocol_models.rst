@@ -1,0 +1,400 @@
+==============================
+Cenote-FMC protocol models
+==============================
+
+1. Models
+=========
+
+Two explicit-state models in Murphi check the protocols of Cenote-FMC at
+the smallest sizes at which requests collide. ``model/fmc_messages.m``
+holds the messages between ``fmc_top`` and its slices.
+``model/fmc_slice_pipeline.m`` holds one slice pipeline, cycle by cycle,
+with its tables. Both are checked with rumur, whose generated C is
+compiled with ``-std=c11 -O2 -mcx16``. ``make model`` builds and runs both
+under ``build/model/`` and then runs each seeded fault (section 5), which
+must be reported as an error. The models are run outside CI.
+
+Idle fields are undefined in both models, so that a state that differs
+only in a dead field is stored once. Flow keys are a symmetric type, so
+states that differ only by a renaming of the keys are stored once.
+
+2. Message model
+================
+
+2.1 Contents
+------------
+
+The top accepts descriptors one at a time into its dispatch register. A
+packet goes to one slice against an input credit. A flush goes to every
+slice in the same cycle and so needs a credit from each. Every command
+takes a place in the reply queue at dispatch, and the flush reply waits at
+its head until the markers of all slices have been taken. A second flush
+is held at dispatch while the reply of the first is not yet in the export
+queue.
+
+Each slice takes entries from its input queue in order and returns a
+credit for each. A packet may export one record (an eviction or a counter
+overflow). A flush at the head starts a pass, which may export a record
+tagged with its flush and ends with the marker. The scanner may also
+export a record at any time. Every word waits in the slice eviction
+buffer until the slice holds a receive credit. The top moves words from
+its receive buffers into the export queue in any order between slices and
+returns a credit for each. It takes a marker from the head of its buffer
+and never exports it.
+
+Each wire is an ordered queue with any delay, so every relative timing of
+the two levels is explored. A message that its receiver does not expect
+is an error: an entry into a full input queue, a word into a full receive
+buffer, a credit beyond its depth, a flush at the head of a queue while a
+pass runs, or a marker that no open flush awaits.
+
+2.2 Size
+--------
+
+The following table gives the sizes of the model against the design.
+
+=========================  =====  ======
+Item                       Model  Design
+=========================  =====  ======
+Slices                     2      4
+Input queue entries        1      8
+Eviction buffer entries    2      4
+Receive buffer words       2      2
+Export queue entries       2      256
+Reply queue entries        2      4
+Commands                   2      any
+Packets                    1      any
+Scanner expiries           1      any
+Flushed records per slice  1      any
+=========================  =====  ======
+
+The receive buffer is kept at 2 words. At 1 word a marker can enter the
+buffer only after the record ahead of it has left, so a top that counted
+markers as they arrived would pass (section 5).
+
+2.3 Checks
+----------
+
+The following table lists the checks of the message model.
+
+===============================  ==============================================
+Check                            Form
+===============================  ==============================================
+Input credits conserved          Credits at the top, entries on the wire and
+                                 in the queue, and credits on the way back add
+                                 up to the queue depth, for every slice
+Receive credits conserved        The same for the receive buffer
+No record lost or duplicated     Records made equal records delivered plus
+                                 records in any queue or wire
+Replies in command order         Each reply at the export port carries the
+                                 next command number
+Flush reply after its records    At the flush reply, no record of that flush
+                                 is left in a slice, a wire, a receive buffer
+                                 or the export queue, and no pass of it runs
+Unexpected message               Assertion at each receiver
+No deadlock                      Every state but the end state has a rule
+                                 that leads out of it, and the end state has
+                                 every reply and every record delivered
+===============================  ==============================================
+
+Every path of the model ends, so a state with no enabled rule is the only
+form of deadlock.
+
+3. Slice pipeline model
+=======================
+
+3.1 Contents
+------------
+
+One rule is one clock cycle. Operations issue on even edges into the read
+stage, the read data is registered on the next odd edge, the update stage
+loads the write-back register on the following even edge, and the write
+lands on the odd edge after that, three cycles after the read. The update
+stage overlays the write-back register on the set that it read, for every
+kind of operation. The pseudo-LRU bit and the flush mask are read and
+written in the update stage only.
+
+An update issues when the eviction buffer has a free entry for itself and
+one for the operation in flight. A scanner visit or the flush marker needs
+one entry more. Only one scanner operation is in flight, so the next visit
+issues in the slot after its predecessor has left the update stage. The
+reserved scanner slot comes due after one update slot taken while the
+scanner waited, and then no update issues until the visit has issued.
+
+A flush leaves the input queue in a read slot of its own and starts the
+pass. The first visit notes the valid ways of the set as the mask, each
+visit exports the lowest masked way with reason 4, and the pass revisits
+until the mask is empty. A mask bit is cleared when its record is expired
+or replaced. The marker then takes a scanner slot and the entries of a
+visit, passes the write-back register and enters the eviction buffer
+behind the last flushed record. Idle and active expiry are a free choice
+at each visit, made only while ``cfg_expire_en`` is 1, so that every age
+is covered.
+
+Every cycle may bring a packet (any of three keys, with ``learn_en`` 0 or
+1) or a flush into the input queue. A packet carries a sequence bit for
+its key. The eviction buffer sends a word whenever it holds a receive
+credit, and the top returns credits at any time. A run starts once with
+``cfg_expire_en`` at 0 and once at 1.
+
+3.2 Size
+--------
+
+The following table gives the sizes of the model against the design.
+
+=========================  ======  ========
+Item                       Model   Design
+=========================  ======  ========
+Sets                       1       256
+Ways                       2       3 to 6
+Keys                       3       2^112
+Packet counter range       1 to 2  32 bits
+Input queue entries        2       8
+Eviction buffer entries    3       4
+Receive credits            2       2
+Reserved scanner slot      1 in 2  1 in 128
+Pseudo-LRU bits            1       3 or 7
+=========================  ======  ========
+
+Three eviction entries is the smallest buffer in which a visit can issue
+in the slot right behind another operation, which is the case that the
+forwarding overlay must cover for visits. With two entries a visit
+issues only into an empty buffer with nothing in flight (section 5).
+
+3.3 Checks
+----------
+
+The following table lists the checks of the pipeline model.
+
+===============================  ==============================================
+Check                            Form
+===============================  ==============================================
+Ownership                        No key is valid in two ways, in the SRAM and
+                                 in the overlaid set of every update
+Data                             Packets applied equal the packets of every
+                                 exported record plus those of the records
+                                 held, where held counts a write that has
+                                 not landed yet
+No record exported twice         An export that takes more packets than are
+                                 held is an error (every record holds at
+                                 least one)
+Order                            A packet finds the record that the previous
+                                 packet of its key left, by its sequence bit,
+                                 or misses if that record has left
+Flush semantics                  When the marker enters the eviction buffer,
+                                 no record that existed as the flush left the
+                                 queue is still held or behind the marker, and
+                                 a reason 4 export only takes a record that
+                                 was valid at the first visit
+Scanner progress                 The scanner never loses more than one slot
+                                 in two to waiting updates
+No deadlock                      From any state, with no more input and every
+                                 credit returned, the queue, the pipeline, the
+                                 pass and the eviction buffer drain within
+                                 40 cycles
+===============================  ==============================================
+
+The drain check may start in any reachable state, so it holds for every
+state and stands in for a liveness property, which rumur checks far more
+slowly. The model also reports cover points for a visit right behind an
+update, an update right behind a write of its own key, and a reserved
+visit taken while an update waits. A cover point that is never hit is
+reported as an error.
+
+4. Runs
+=======
+
+The following table gives the runs of ``make model`` at 4 threads on the
+development machine (15-core AMD EPYC). Both passed, with every cover
+point hit.
+
+=====================  ==========  ===========  ========
+Model                  States      Rules fired  Time, s
+=====================  ==========  ===========  ========
+fmc_messages           6,447,723   36,939,580   42
+fmc_slice_pipeline     10,305,088  45,705,202   73
+=====================  ==========  ===========  ========
+
+The whole target, with the seeded faults, took 3 minutes 37 seconds. An
+earlier pipeline run in which the scanner could issue a visit in every
+slot, the plan's timing before the specification allowed one visit in
+flight, also passed, with 10,806,972 states in 75 seconds.
+
+5. Seeded faults
+================
+
+Each seeded fault is one constant of a model. ``make model`` sets it and
+passes only when the checker stops with an error. The following table
+lists the faults and the check that caught each in the last run. With
+several threads the first error found can differ between runs.
+
+===================  ===========================================  ==================================
+Variant              Fault                                        Caught by
+===================  ===========================================  ==================================
+messages FAULT=1     Command replies written at dispatch, and     Replies in command order
+                     only a second flush held
+messages FAULT=2     Second flush not held at dispatch            Unexpected message (flush while a
+                                                                  pass runs)
+messages FAULT=3     Markers counted as they enter the receive    Flush reply after its records
+                     buffer
+messages FAULT=4     No input credit returned for a flush         Input credits conserved
+pipeline FAULT=1     Visits skip the forwarding overlay           Data
+pipeline FAULT=2     No forwarding overlay                        Order (Data in an earlier run)
+pipeline FAULT=3     Mask bit kept when its record is replaced    Flush semantics
+pipeline FAULT=4     Marker entered when the pass ends, outside   Flush semantics
+                     the pipeline
+pipeline FAULT=5     No reserved scanner slot                     Scanner progress
+EVICT_DEPTH=1        One-entry eviction buffer                    No deadlock
+EVICT_DEPTH=2        Two-entry eviction buffer                    Cover point (visit right behind
+                                                                  an update)
+===================  ===========================================  ==================================
+
+6. Counterexamples and the tests that must cover them
+=====================================================
+
+Neither model found an error in the design as the specification states
+it. Every trace below comes from a seeded fault or a smaller size, and is
+given as a sequence that a testbench can replay at the ports. Flows A, B
+and C are new flows in one slice and one set unless stated.
+
+6.1 Reply behind a flush
+------------------------
+
+Messages FAULT=1 is the plan read literally, which holds only a second
+flush at dispatch. A flush is followed at once by a configuration read.
+The read reply is written to the export queue while the flush pass still
+runs, and leaves ahead of the flush reply. The top bench must send a
+flush to a full cache followed by a configuration read, a statistics read
+and an unknown command, and check that the four replies leave in command
+order.
+
+6.2 Second flush
+----------------
+
+Messages FAULT=2 sends two flush commands back to back. The second flush
+entry reaches the head of a slice input queue while that slice still runs
+the first pass, so the markers of the two flushes mix. The top bench must
+send two flushes back to back, with records in every slice, and check two
+replies in order, each after every record of its flush.
+
+6.3 Flush reply ahead of a record
+---------------------------------
+
+Messages FAULT=3 runs a flush in which one slice exports a flushed record
+and its marker back to back. Both words sit in the receive buffer, the
+marker is counted on arrival, and the flush reply enters the export queue
+ahead of the record. The top bench must hold ``exp_ready`` low during a
+flush until the receive buffers are full, then release it and check that
+the reply follows every reason 4 record.
+
+6.4 Visit behind an update
+--------------------------
+
+Pipeline FAULT=1 takes packets A, A and a flush on consecutive cycles
+with ``expire_en`` at 0. The first visit of the pass issues in the slot
+right behind the second update of A and, without the overlay, exports A
+with one packet, and its write-back then drops the second packet. The
+slice bench must replay this sequence and expect one reason 4 record of A
+with a packet count of 2 before the marker. The same case with idle
+expiry in place of the flush needs an idle timeout that A has reached.
+
+6.5 Update behind an allocation
+-------------------------------
+
+Pipeline FAULT=2 stopped in one run on packets B and A of two new flows
+on consecutive cycles. A reads the set before the write of B lands, takes
+the same free way, and B is lost. In another run it stopped on two packets
+of A on consecutive cycles, the second with ``learn_en`` at 0, which
+misses the record that the first is still writing and is dropped. The slice bench must send two and three new flows of
+one set back to back and expect a record for each, and two packets of one
+new flow back to back and expect one record with a packet count of 2.
+
+6.6 Record replaced during a pass
+---------------------------------
+
+Pipeline FAULT=3 takes packets B, A, A and a flush, then A again once the
+first visit has flushed B. The packet counter of the model holds 2, so the
+last A overflows. A leaves with reason 2, and a new A takes the same way.
+With its mask bit kept, the next visit flushes the new A, which must
+survive. In the design the overflow needs a record near 2^32 packets or
+2^40 octets, so the slice bench must preload such a record. The same mask
+rule is reached when a packet evicts a masked way during the pass (B, A,
+flush, then C and D of the same set after the first visit), which the
+slice bench must also run. The model reported only the overflow trace.
+
+6.7 Marker ahead of a record
+----------------------------
+
+Pipeline FAULT=4 takes packets A and B and a flush. The second visit
+flushes B and ends the pass, and a marker written at that point enters the
+eviction buffer ahead of B. The top bench must flush a set that holds two
+records in one slice and check that the flush reply follows both.
+
+6.8 Scanner starved
+-------------------
+
+Pipeline FAULT=5 runs back-to-back updates with ``expire_en`` at 1, and
+the scanner gets no slot. The top bench must run one flow at line rate
+while a flush and an idle expiry are pending and check that both
+complete.
+
+6.9 Eviction buffer size
+------------------------
+
+With one eviction entry, a flush followed by one packet never completes.
+The first visit needs two free entries and the buffer holds one, so the
+pass never starts. With two entries no visit ever issues right behind an
+update, so the hazard of section 6.4 cannot occur, and every visit waits
+for an empty buffer and an empty pipeline. The design uses 4 entries.
+
+7. Decisions
+============
+
+The following decisions were taken where the plan left a choice. The
+specification states the same choice for each, except where noted.
+
+* A flush is dispatched to every slice in one cycle, against a credit of
+  each. The specification does not state this.
+* Every reply takes its place in the reply queue at dispatch, and the
+  flush reply waits at its head for all markers, so replies keep command
+  order behind a flush.
+* The flush marker takes a scanner slot and the eviction entries of a
+  visit and passes the pipeline behind the last flushed record.
+* A flush leaves the input queue in a read slot of its own, after every
+  earlier packet has passed the update stage. The records that exist when
+  the flush reaches the head are those of that state.
+* A flush visit exports a masked way in preference to one whose timeout
+  has been reached, with reason 4. The specification does not state this.
+* An operation holds its eviction entry from issue until its write lands.
+  The specification enters the eviction word in the update stage, one
+  cycle earlier, and the reservation is the same.
+* The eviction buffer has at least 3 entries (section 6.9).
+
+Note that a second flush held at dispatch also stops every descriptor
+behind it. Under traffic that keeps a slice saturated, a pass can take up
+to 262,144 cycles at ``WAYS`` = 4, so ``desc_ready`` can stay low that
+long. This follows from the specification and was not run in a model.
+
+8. What the models leave out
+============================
+
+The message model leaves out the content of records and updates, the
+latency of each stage, the round-robin order of the arbiter, the rate of
+the export queue, reset, and the pipeline inside a slice. It has two
+slices, one packet, one scanner expiry, at most one flushed record per
+slice and flush, and the smaller queues of section 2.2. A fault that needs
+a third slice, more than two outstanding replies, or more than one record
+of a flush in one slice is not seen.
+
+The pipeline model leaves out every set but one, so the set compare of
+the overlay and the mask, a pass that moves between sets, and a pass that
+starts in the middle of the scanner walk are not checked. It has two ways
+and a 1-bit pseudo-LRU, so the 3-bit and 7-bit trees are not checked. Ages
+are not modelled, and expiry is a free choice, so the age arithmetic, the
+wrap of ``now`` and the precedence of idle over active expiry are not
+checked. Octets, flags and ticks are not held, and the packet counter is
+reduced to 2. The top is a receive credit counter. The reset sweep, the
+initial credits, statistics pulses and the issue and access stages of the
+specification, which the model folds into one issue edge, are not
+modelled. The reserved slot comes due every second slot rather than every
+128th.
