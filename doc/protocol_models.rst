@@ -217,8 +217,8 @@ fmc_slice_pipeline     10,305,088  45,705,202   73
 
 The whole target, with the seeded faults, took 3 minutes 37 seconds. An
 earlier pipeline run in which the scanner could issue a visit in every
-slot, the plan's timing before the specification allowed one visit in
-flight, also passed, with 10,806,972 states in 75 seconds.
+slot, before the specification allowed only one visit in flight, also
+passed, with 10,806,972 states in 75 seconds.
 
 5. Seeded faults
 ================
@@ -260,8 +260,8 @@ and C are new flows in one slice and one set unless stated.
 6.1 Reply behind a flush
 ------------------------
 
-Messages FAULT=1 is the plan read literally, which holds only a second
-flush at dispatch. A flush is followed at once by a configuration read.
+Messages FAULT=1 holds only a second flush at dispatch, which is all that
+the flush ordering rule asks for on its own. A flush is followed at once by a configuration read.
 The read reply is written to the export queue while the flush pass still
 runs, and leaves ahead of the flush reply. The top bench must send a
 flush to a full cache followed by a configuration read, a statistics read
@@ -350,8 +350,9 @@ for an empty buffer and an empty pipeline. The design uses 4 entries.
 7. Decisions
 ============
 
-The following decisions were taken where the plan left a choice. The
-specification states the same choice for each, except where noted.
+The following decisions were taken in the models where the ordering rules
+left a choice. The specification states the same choice for each, except
+where noted.
 
 * A flush is dispatched to every slice in one cycle, against a credit of
   each. The specification does not state this.

@@ -17,7 +17,7 @@ const
   PACKETS      : 1;
   EXPIRIES     : 1;
 
-  -- Seeded faults, 0 for the design as planned. model.mk sets each of
+  -- Seeded faults, 0 for the design. model.mk sets each of
   -- them in turn and expects the checker to report an error.
   FAULT        : 0;
 
@@ -100,7 +100,7 @@ var
   next_reply  : cmd_t;
 
 -- ==========================================================================
--- Helpers
+-- Functions
 -- ==========================================================================
 
 procedure clear_word(var w : word_t);

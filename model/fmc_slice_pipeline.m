@@ -16,7 +16,7 @@ const
   RESERVE     : 2;
   DRAIN_LIMIT : 40;
 
-  -- Seeded faults, 0 for the design as planned. model.mk sets each of
+  -- Seeded faults, 0 for the design. model.mk sets each of
   -- them in turn and expects the checker to report an error.
   FAULT       : 0;
 
@@ -105,7 +105,7 @@ var
   sum         : sum_t;
 
 -- ==========================================================================
--- Helpers
+-- Functions
 -- ==========================================================================
 
 procedure clear_rec(var r : rec_t);
