@@ -15,10 +15,10 @@ export PLATFORM        = asap7
 # abstract. The queue SRAMs have a typical view only.
 SLICE_VIEWS    ?= $(PROJECT_ROOT)/build/fmc_slice/abstract
 SLICE_LEF      ?= $(SLICE_VIEWS)/fmc_slice.lef
-SLICE_LIB_SLOW ?= $(SLICE_VIEWS)/fmc_slice_slow.lib
-SLICE_LIB_FAST ?= $(SLICE_VIEWS)/fmc_slice_fast.lib
+export SLICE_LIB_SLOW ?= $(SLICE_VIEWS)/fmc_slice_slow.lib
+export SLICE_LIB_FAST ?= $(SLICE_VIEWS)/fmc_slice_fast.lib
 SRAM_LEF        = $(PLATFORM_DIR)/lef/fakeram_256x128.lef
-SRAM_LIB        = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib
+export SRAM_LIB = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib
 
 # Flops and clock buffers take the first flavour.
 export ASAP7_USE_VT    = RVT LVT SLVT
@@ -77,9 +77,35 @@ export TOP_SCAN_FIRST_CHAIN   = 8
 export SCAN_STRIP_WIDTH       = 6.0
 
 # --------------------------------------------------------------------------
+# Clock tree
+# --------------------------------------------------------------------------
+# The tree runs on M4 and above, so clock wires are estimated as M5.
+# Without a bound the tree builder spends skew on data paths, and the port
+# registers must stay within 44 ps of the mean arrival.
+export LAYER_PARASITICS_FILE  = $(TOP_FLOW_DIR)/wire_rc.tcl
+export TOP_CLOCK_BUFFER       = BUFx12_ASAP7_75t_R
+export CTS_BUF_LIST           = $(TOP_CLOCK_BUFFER)
+export CTS_ARGS               = -buf_list $(TOP_CLOCK_BUFFER) -max_skew 25
+export PRE_CTS_TCL            = $(TOP_FLOW_DIR)/cts_macros.tcl
+export POST_CTS_TCL           = $(TOP_FLOW_DIR)/cts_balance.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export TOP_SDC                = $(SDC_FILE)
+export HOLD_SLACK_MARGIN      = 10
+
+# --------------------------------------------------------------------------
 # Routing
 # --------------------------------------------------------------------------
 # M8 and M9 carry the supply mesh alone.
 export MIN_ROUTING_LAYER     = M2
 export MIN_CLK_ROUTING_LAYER = M4
 export MAX_ROUTING_LAYER     = M7
+
+# --------------------------------------------------------------------------
+# Finish
+# --------------------------------------------------------------------------
+export PRE_FINAL_REPORT_TCL = $(TOP_FLOW_DIR)/final_rc.tcl
+
+# The slice layout is merged from a run-time copy with its pin shapes drawn
+# as metal too (slice_gds.py).
+SLICE_GDS            ?= $(PROJECT_ROOT)/build/fmc_slice/results/final.gds
+export ADDITIONAL_GDS = $(FLOW_WORK)/objects/fmc_slice.gds

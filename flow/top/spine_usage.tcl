@@ -2,14 +2,23 @@
 # spine_usage.tcl : global route track use across the spine
 # ==========================================================================
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 3_place.odb 3_place.sdc
-source $::env(FASTROUTE_TCL)
 source [file join $::env(TOP_FLOW_DIR) geometry.tcl]
+
+# The flow's own guides where a global route stage has run, else a global
+# route of the placed top
+if {[info exists ::env(SPINE_GUIDE)]} {
+  load_design 5_1_grt.odb 5_1_grt.sdc
+  set guide_file $::env(SPINE_GUIDE)
+} else {
+  load_design 3_place.odb 3_place.sdc
+  source $::env(FASTROUTE_TCL)
+  global_route -verbose
+  set guide_file $::env(OBJECTS_DIR)/spine_usage.guide
+  write_guides $guide_file
+}
 
 set top [top_geometry]
 dict with top {}
-global_route -verbose
-write_guides $::env(OBJECTS_DIR)/spine_usage.guide
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -29,7 +38,7 @@ set y1 [expr {round($spine_y1 * $dbu)}]
 
 # guide boxes on horizontal layers that cross each cut
 set crossings [dict create]
-set guides [open $::env(OBJECTS_DIR)/spine_usage.guide]
+set guides [open $guide_file]
 while {[gets $guides line] >= 0} {
   if {[llength $line] != 5} continue
   lassign $line x0 gy0 x1 gy1 layer

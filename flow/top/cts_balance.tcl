@@ -1,0 +1,239 @@
+# ==========================================================================
+# cts_balance.tcl : macro clock pins joined to the built tree
+# ==========================================================================
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+proc centre {box} {
+  list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+proc distance {a b} {
+  expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}
+}
+
+# Rising clock arrival at a pin, midway between early and late, in ps
+proc rise_arrival {pin scene} {
+  with_output_to_variable text {report_arrival -scene $scene [get_pins $pin]}
+  if {![regexp {\(clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+    utl::error FLW 981 "no rising clock arrival at $pin in scene $scene"
+  }
+  expr {($early + $late) / 2.0}
+}
+
+# Clock latency inside a hardened block, from its timing view; an SRAM
+# view has none.
+proc block_latency {liberty cell pin} {
+  set stream [open $liberty]
+  set text [read $stream]
+  close $stream
+  if {![regexp -indices "cell\\s*\\(\\s*\"?$cell\"?\\s*\\)" $text found]
+      || ![regexp -indices -start [lindex $found 1] "pin\\s*\\(\\s*\"?$pin\"?\\s*\\)" $text found]} {
+    utl::error FLW 982 "no $cell/$pin in $liberty"
+  }
+  set start [lindex $found 1]
+  regexp -indices -start $start {pin\s*\(} $text following
+  set body [string range $text $start [expr {[info exists following] ? [lindex $following 0] : "end"}]]
+  if {![regexp {max_clock_tree_path.*?values\("([^"]+)"\)} $body -> values]} {
+    return 0.0
+  }
+  tcl::mathfunc::max {*}[split [string map {" " ""} $values] ,]
+}
+
+# --------------------------------------------------------------------------
+# Register tree
+# --------------------------------------------------------------------------
+# Nets from the clock port through the tree's buffers, each with the place
+# of its driver. Clock gates end the walk, so no macro is gated.
+set clock_port [$block findBTerm clk]
+set root [$clock_port getNet]
+set tree [dict create]
+set queue [list $root]
+while {[llength $queue]} {
+  set net [lindex $queue 0]
+  set queue [lrange $queue 1 end]
+  if {$net eq $root} {
+    dict set tree [$net getName] [list "" [centre [$clock_port getBBox]]]
+  } else {
+    set driver [$net getFirstOutput]
+    set name "[[$driver getInst] getName]/[[$driver getMTerm] getName]"
+    dict set tree [$net getName] [list $name [centre [$driver getBBox]]]
+  }
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    if {![regexp {^(BUF|INV)} [[[$iterm getInst] getMaster] getName]]} continue
+    set output [[$iterm getInst] getFirstOutput]
+    if {$output ne "NULL" && [$output getNet] ne "NULL"} {
+      lappend queue [$output getNet]
+    }
+  }
+}
+
+# --------------------------------------------------------------------------
+# Timing with the tree
+# --------------------------------------------------------------------------
+set ::clock_tree_built 1
+source $::env(TOP_SDC)
+estimate_parasitics -placement
+
+set register_mean [dict create]
+foreach scene {slow fast} {
+  dict set register_mean $scene [mean_clock_arrival clk $scene]
+}
+set tap_arrival [dict create]
+dict for {net entry} $tree {
+  set driver [lindex $entry 0]
+  dict set tap_arrival $net [expr {$driver eq "" ? 0.0 : [rise_arrival $driver slow]}]
+}
+utl::info FLW 983 [format "register tree of %d nets, mean register clock arrival %.1f ps slow, %.1f ps fast" \
+  [dict size $tree] [dict get $register_mean slow] [dict get $register_mean fast]]
+
+# --------------------------------------------------------------------------
+# Macro branches
+# --------------------------------------------------------------------------
+# A macro's registers see its clock pin plus its own latency, which its
+# timing view gives (none for an SRAM). Each macro gets a branch of its
+# own from the tree net whose arrival, with the branch, comes nearest to
+# the register mean less that latency. The branch is a chain of buffers no
+# more than 80 um apart, the last one beside the macro pin. Delay cells
+# take up what is left early. Arrivals are balanced at the slow corner.
+set buffer_cell $::env(TOP_CLOCK_BUFFER)
+set delay_cell  BUFx2_ASAP7_75t_R
+set tolerance   8.0
+set reach       [expr {80.0 * $dbu}]
+
+proc build_branch {macro pin tap from to} {
+  upvar buffer_cell buffer_cell reach reach dbu dbu block block
+  [[$block findInst $macro] findITerm $pin] connect [$block findNet $tap]
+  set stages [expr {max(1, int(ceil([distance $from $to] / $reach)))}]
+  set loads [get_pins $macro/$pin]
+  set added {}
+  for {set stage 0} {$stage < $stages} {incr stage} {
+    set share [expr {double($stage) / $stages}]
+    set x [expr {([lindex $to 0] + $share * ([lindex $from 0] - [lindex $to 0])) / double($dbu)}]
+    set y [expr {([lindex $to 1] + $share * ([lindex $from 1] - [lindex $to 1])) / double($dbu)}]
+    set name [get_full_name [insert_buffer -buffer_cell $buffer_cell -load_pins $loads \
+      -location [list $x $y] -buffer_name ${macro}_clock -net_name ${macro}_clock]]
+    lappend added $name
+    set loads [get_pins $name/A]
+  }
+  return $added
+}
+
+proc remove_branch {macro pin added} {
+  upvar block block
+  set tap [[[$block findInst [lindex $added end]] findITerm A] getNet]
+  [[$block findInst $macro] findITerm $pin] disconnect
+  foreach name $added {
+    set inst [$block findInst $name]
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      $iterm disconnect
+      if {$net ne "NULL" && $net ne $tap && [llength [$net getITerms]] == 0} {
+        odb::dbNet_destroy $net
+      }
+    }
+    odb::dbInst_destroy $inst
+  }
+}
+
+set core [$block getCoreArea]
+set middle_y [expr {([$core yMin] + [$core yMax]) / 2}]
+set reports {}
+foreach entry $::macro_clock_pins {
+  lassign $entry macro pin master
+  if {$master eq "fmc_slice"} {
+    set views [list $::env(SLICE_LIB_SLOW) $::env(SLICE_LIB_FAST)]
+  } else {
+    set views [list $::env(SRAM_LIB) $::env(SRAM_LIB)]
+  }
+  set latency [dict create]
+  foreach scene {slow fast} liberty $views {
+    dict set latency $scene [block_latency $liberty $master $pin]
+  }
+  set target [expr {[dict get $register_mean slow] - [dict get $latency slow]}]
+
+  # The last buffer stands 3 um off the pin, in the spine for a slice and
+  # in the queue channel for an SRAM.
+  set at [centre [[[$block findInst $macro] findITerm $pin] getBBox]]
+  if {$master eq "fmc_slice"} {
+    set step [expr {[lindex $at 1] > $middle_y ? -3 : 3}]
+    set at [list [lindex $at 0] [expr {[lindex $at 1] + $step * $dbu}]]
+  } else {
+    set step [expr {[[$block findInst $macro] getOrient] eq "MY" ? 3 : -3}]
+    set at [list [expr {[lindex $at 0] + $step * $dbu}] [lindex $at 1]]
+  }
+
+  # Taps are tried in the order of a guess of the branch delay, 25 ps and
+  # a share per um, and the share is fitted again after every trial. The
+  # trial nearest the target wins, unless it is late.
+  set slope 0.4
+  set samples {}
+  set tried {}
+  set best ""
+  for {set trial 0} {$trial < 20} {incr trial} {
+    set ranked {}
+    dict for {net entry} $tree {
+      if {$net in $tried} continue
+      set gap [expr {[distance [lindex $entry 1] $at] / double($dbu)}]
+      set guess [expr {[dict get $tap_arrival $net] + 25.0 + $slope * $gap}]
+      lappend ranked [list [expr {abs($guess - $target)}] $net $gap]
+    }
+    lassign [lindex [lsort -real -index 0 $ranked] 0] - tap gap
+    lappend tried $tap
+    set added [build_branch $macro $pin $tap [lindex [dict get $tree $tap] 1] $at]
+    estimate_parasitics -placement
+    set arrival [rise_arrival $macro/$pin slow]
+    remove_branch $macro $pin $added
+    set offset [expr {$arrival - $target}]
+    # An early branch can be padded and a late one cannot.
+    set cost [expr {$offset <= $tolerance ? abs($offset) : 1000.0 + $offset}]
+    if {$best eq "" || $cost < [lindex $best 2]} {
+      set best [list $tap $offset $cost]
+    }
+    if {abs($offset) <= $tolerance} break
+    if {$gap > 20.0} {
+      lappend samples [expr {max(0.0, ($arrival - [dict get $tap_arrival $tap] - 25.0) / $gap)}]
+      set slope [expr {[tcl::mathop::+ {*}$samples] / [llength $samples]}]
+    }
+  }
+
+  set tap [lindex $best 0]
+  set added [build_branch $macro $pin $tap [lindex [dict get $tree $tap] 1] $at]
+  estimate_parasitics -placement
+  set offset [expr {[rise_arrival $macro/$pin slow] - $target}]
+  set delays 0
+  # delay cells until the pin is no longer early
+  while {$offset < -$tolerance && $delays < 16} {
+    insert_buffer -buffer_cell $delay_cell -load_pins [get_pins $macro/$pin] \
+      -location [list [expr {[lindex $at 0] / double($dbu)}] [expr {[lindex $at 1] / double($dbu)}]] \
+      -buffer_name ${macro}_clock_delay -net_name ${macro}_clock_delay
+    incr delays
+    estimate_parasitics -placement
+    set offset [expr {[rise_arrival $macro/$pin slow] - $target}]
+  }
+
+  set arrival [dict create]
+  foreach scene {slow fast} {
+    dict set arrival $scene [rise_arrival $macro/$pin $scene]
+  }
+  lappend reports [format "%-30s %-22s %2d %2d %7.1f %7.1f %+7.1f %+7.1f" $macro $tap \
+    [llength $added] $delays [dict get $arrival slow] [dict get $arrival fast] \
+    [expr {[dict get $arrival slow] + [dict get $latency slow] - [dict get $register_mean slow]}] \
+    [expr {[dict get $arrival fast] + [dict get $latency fast] - [dict get $register_mean fast]}]]
+}
+
+puts "Macro clock branches: buffers, delay cells, pin arrival slow and fast,"
+puts "and the macro's registers against the register mean, slow and fast (ps)"
+puts [join $reports \n]
+
+# --------------------------------------------------------------------------
+# Repair with the tree
+# --------------------------------------------------------------------------
+# The port delays follow the built tree, so the constraints are read again
+# before repair.
+source $::env(TOP_SDC)
+estimate_parasitics -placement
+repair_timing_helper
+detailed_placement
+check_placement -verbose
