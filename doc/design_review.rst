@@ -34,8 +34,10 @@ The findings are listed in the following table.
      - high
      - Every operation passes the update stage and its forwarding overlay
        (specification, section 4.2).
-     - Top bench ``+test=expiry`` (hits racing the idle expiry of their
-       own record). Slice bench and pipeline model, planned.
+     - Pipeline model in :doc:`protocol_models` (a seeded fault that
+       lets visits skip the overlay is caught). Top bench
+       ``+test=expiry`` (hits racing the idle expiry of their own
+       record). Slice bench, planned.
    * - R2
      - One flow at line rate kept its slice input queue full, and the
        scanner used idle slots only, so that slice never expired a record
@@ -70,9 +72,10 @@ The findings are listed in the following table.
      - high
      - Flush marker words on the eviction buses, the reply after all four
        markers, and a second flush held at dispatch (section 8).
-     - Top bench ``+test=flush_stall`` (full receive buffers, a second
-       flush behind the first) and ``+test=sets`` (packets right before a
-       flush).
+     - Message model (seeded faults on the second flush and on markers
+       counted on arrival are caught). Top bench ``+test=flush_stall``
+       (full receive buffers, a second flush behind the first) and
+       ``+test=sets`` (packets right before a flush).
    * - R6
      - During a flush or a mass expiry the scanner took every freed
        eviction entry, so hits waited and ``desc_ready`` fell for
@@ -169,8 +172,9 @@ The findings are listed in the following table.
      - high
      - Once the reserved visit is due, no update issues until it has
        (section 7).
-     - Top bench ``+test=flush_stall`` (new flows saturate export while
-       idle records age and a flush runs).
+     - Pipeline model (a seeded fault without the reserved slot is
+       caught). Top bench ``+test=flush_stall`` (new flows saturate export
+       while idle records age and a flush runs).
    * - S2
      - A flush on a separate wire overtook packets accepted before it, and
        clearing ``learn_en`` discarded new flows already queued.
@@ -186,8 +190,9 @@ The findings are listed in the following table.
      - high
      - A mask of the ways valid at the first visit, cleared on expiry or
        replacement, with revisits until it is empty (section 8).
-     - Top bench ``+test=flush_traffic`` (new flows take ways during the
-       pass). Slice bench case, planned.
+     - Pipeline model (a seeded fault that keeps the mask bit of a
+       replaced record is caught). Top bench ``+test=flush_traffic`` (new
+       flows take ways during the pass). Slice bench case, planned.
    * - S4
      - With expiry disabled a flush could never finish, and a second
        flush, held at dispatch, then blocked the port until reset.
