@@ -198,6 +198,64 @@ slice-slack: slice-final
 	signoff run signoff/fmc_slice.toml -j $(THREADS) --only slack,electrical --out $(BUILD)/signoff/fmc_slice_slack
 
 # --------------------------------------------------------------------------
+# Top from the clock tree to GDS
+# --------------------------------------------------------------------------
+# Global route is a stage of its own, so that overflow, the spine's tracks
+# and timing can be judged before detailed routing starts. The slice GDS is
+# merged from a copy with its pin shapes drawn as metal.
+SLICE_GDS ?= $(BUILD)/fmc_slice/results/final.gds
+
+$(eval $(call stage_rules,top,cts,place,do-cts))
+$(eval $(call stage_rules,top,grt,cts,do-5_1_grt))
+$(eval $(call stage_rules,top,route,grt,do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc))
+$(eval $(call stage_rules,top,finish,route,do-finish do-gds,$(top_WORK)/objects/fmc_slice.gds))
+
+top_RESULTS := $(top_WORK)/results
+
+$(top_WORK)/objects/fmc_slice.gds: $(SLICE_GDS) flow/top/slice_gds.py
+	mkdir -p $(dir $@) $(top_WORK)/logs
+	klayout -zz -r flow/top/slice_gds.py -rd source=$(abspath $<) -rd target=$(abspath $@) \
+	  > $(top_WORK)/logs/slice_gds.log 2>&1 || { tail -5 $(top_WORK)/logs/slice_gds.log; exit 1; }
+
+.PHONY: top-grt-report top-final top-bumps top-route-picture top-signoff top-slack
+
+# Overflow, timing and the spine's tracks of the flow's own global route
+top-grt-report: $(top_WORK)/stamps/grt.done
+	$(call layout,$(top_CONFIG),$(top_WORK),run RUN_SCRIPT=$(abspath flow/top/spine_usage.tcl) \
+	  RUN_LOG_NAME_STEM=spine_usage_grt SPINE_GUIDE=$(abspath $(top_RESULTS)/route.guide)) > /dev/null
+	grep -A8 '^cut' $(top_WORK)/logs/spine_usage_grt.log
+	grep -A12 'Final congestion report' $(top_WORK)/logs/5_1_grt.log | tail -13
+	grep -E '^(tns|wns|worst slack) (max|min)' $(top_WORK)/reports/5_global_route.rpt
+
+# Sign-off reads a DEF and the GDS
+$(top_RESULTS)/final.def: $(top_WORK)/stamps/finish.done scripts/write_def.tcl
+	$(call router_script,scripts/write_def.tcl,$(top_WORK)/logs/final_def.log,DATABASE=$(top_RESULTS)/6_final.odb DEF=$@)
+
+$(top_RESULTS)/final.gds: $(top_WORK)/stamps/finish.done
+	cp $(top_RESULTS)/6_final.gds $@
+
+top-final: $(top_RESULTS)/final.def $(top_RESULTS)/final.gds
+
+# Feed points under the bumps, for [power] of the sign-off configuration
+top-bumps: $(top_WORK)/stamps/finish.done
+	$(call layout,$(top_CONFIG),$(top_WORK),run RUN_SCRIPT=$(abspath flow/top/bump_sources.tcl) \
+	  RUN_LOG_NAME_STEM=bump_sources BUMP_DB=6_final.odb BUMP_SOURCES=$(abspath $(top_RESULTS)/bump_sources.toml)) > /dev/null
+	head -1 $(top_RESULTS)/bump_sources.toml
+	grep -E '^(VDD|VSS):' $(top_WORK)/logs/bump_sources.log
+
+# The router draws no picture, so the open tool draws it from the DEF.
+top-route-picture: $(top_RESULTS)/final.def
+	QT_QPA_PLATFORM=offscreen $(call layout,$(top_CONFIG),$(top_WORK),run RUN_SCRIPT=$(abspath flow/top/place_image.tcl) \
+	  RUN_LOG_NAME_STEM=route_image OPENROAD_EXE=$$(command -v openroad) IMAGE_DEF=$(abspath $<) \
+	  IMAGE_PNG=$(abspath doc/fmc_top_route.png) IMAGE_WIDTH=1000 IMAGE_ROUTED=1) > /dev/null
+
+top-signoff: top-final
+	signoff run signoff/fmc_top.toml -j $(THREADS) --out $(BUILD)/signoff/fmc_top
+
+top-slack: top-final
+	signoff run signoff/fmc_top.toml -j $(THREADS) --only slack,electrical --out $(BUILD)/signoff/fmc_top_slack
+
+# --------------------------------------------------------------------------
 # Level shorthands
 # --------------------------------------------------------------------------
 .PHONY: synth floorplan place def check picture early equiv
