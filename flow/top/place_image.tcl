@@ -23,4 +23,18 @@ set draw {
   gui::set_display_controls "Shape Types/Pins" visible true
   save_image -width $::env(IMAGE_WIDTH) $::env(IMAGE_PNG)
 }
+
+# A routed layout is drawn with its signal and clock wires instead of the
+# density map, and without the supply mesh and fill cells, which hide them.
+if {[info exists ::env(IMAGE_ROUTED)]} {
+  set draw {
+    gui::fit
+    gui::set_display_controls "Nets/Power" visible false
+    gui::set_display_controls "Nets/Ground" visible false
+    gui::set_display_controls "Instances/Physical/*" visible false
+    gui::set_display_controls "Misc/Instances/Names" visible true
+    gui::set_display_controls "Misc/Scale bar" visible true
+    save_image -width $::env(IMAGE_WIDTH) $::env(IMAGE_PNG)
+  }
+}
 gui::show $draw false
