@@ -135,6 +135,13 @@ module fmc_slice_expiry #(
     end
   end
 
+  // Pass start
+  always_ff @(posedge clk) begin
+    if (reset_n) begin
+      assert (!(flush_start && scan_issue));
+    end
+  end
+
   assign scan_busy   = expire_en | flush_active_q | marker_pending_q;
   assign scan_want   = scan_busy & !in_flight_q;
   assign scan_marker = marker_pending_q;

@@ -115,6 +115,8 @@ module fmc_slice_issue #(
   // --------------------------------------------------------------------------
   // Every operation still before its update stage holds one eviction entry
   // in reserve. A packet needs one more free entry, a visit or marker two.
+  // No visit issues at the edge that starts a flush pass, because that visit
+  // would carry no mask and still count as the first set of the pass.
   logic       iss_valid_q;
   logic       read_valid_q;
   logic [2:0] in_flight;
@@ -129,8 +131,8 @@ module fmc_slice_issue #(
   assign room_update  = evict_free > in_flight;
   assign room_scan    = evict_free > in_flight + 3'd1;
   assign issue_update = slot & head_valid & !head_flush & room_update & !reserve_due;
-  assign issue_scan   = slot & scan_want & room_scan & !issue_update;
   assign flush_start  = !sweeping_q & head_valid & head_flush & flush_idle;
+  assign issue_scan   = slot & scan_want & room_scan & !issue_update & !flush_start;
   assign head_pop     = issue_update | flush_start;
   assign scan_issue   = issue_scan;
 
