@@ -121,9 +121,9 @@ Cycle  Level  Stage     Work
                         set address loaded into the SRAM input registers
 9      slice  access    Banks driven from their input registers, address
                         taken by the banks at the end of the cycle
-10     slice  read      Banks read, key compared and ages tested in every
-                        way, each pair of ways merged, the pair bundles
-                        registered
+10     slice  read      Banks read, key compared, ages and counter overflow
+                        tested in every way, each pair of ways merged, the
+                        pair bundles registered
 11     slice  update    Way select, forwarding overlay, victim choice,
                         counter and pseudo-LRU update, eviction word
                         entered, write loaded into the SRAM input registers
@@ -244,7 +244,8 @@ Unit                  Function
 ``fmc_slice_way``     One instance for each way, with its two SRAMs, its key
                       compare and its age tests
 ``fmc_slice_pair``    One instance for each pair of ways, which merges the
-                      pair into one bundle in the read stage
+                      pair into one bundle in the read stage with the
+                      overflow test of its counters
 ``fmc_slice_update``  Way select, forwarding, victim choice, counter and
                       timestamp update, flush mask
 ``fmc_slice_plru``    Pseudo-LRU state of the 256 sets

@@ -340,6 +340,7 @@ module fmc_slice #(
   logic [2*PAIRS-1:0]       mask_padded;
   logic [PAIRS-1:0][111:0]  pair_key;
   logic [PAIRS-1:0][127:0]  pair_record;
+  logic [PAIRS-1:0]         pair_overflow;
   // the top bit is padding when WAYS is odd
   // verilator lint_off UNUSEDSIGNAL
   logic [2*PAIRS-1:0]       pair_valid;
@@ -355,27 +356,29 @@ module fmc_slice #(
     fmc_slice_pair #(
       .SECOND (2 * p + 1 < WAYS)
     ) u_pair (
-      .clk            (clk),
-      .scan_en        (scan_en),
-      .read_valid     (read_valid),
-      .op_visit       (iss_visit),
-      .forward_way    (forward_padded[2*p +: 2]),
-      .visit_mask     (mask_padded[2*p +: 2]),
-      .pick_second    (pick_second[p]),
-      .entry_valid    (entry_valid[2*p +: 2]),
-      .entry_hit      (entry_hit[2*p +: 2]),
-      .entry_idle     (entry_idle[2*p +: 2]),
-      .entry_active   (entry_active[2*p +: 2]),
-      .first_key      (entry_key[2*p]),
-      .first_record   (entry_record[2*p]),
-      .second_key     (entry_key[2*p+1]),
-      .second_record  (entry_record[2*p+1]),
-      .carried_key    (pair_key[p]),
-      .carried_record (pair_record[p]),
-      .way_valid      (pair_valid[2*p +: 2]),
-      .way_hit        (pair_hit[2*p +: 2]),
-      .way_idle       (pair_idle[2*p +: 2]),
-      .way_active     (pair_active[2*p +: 2])
+      .clk              (clk),
+      .scan_en          (scan_en),
+      .read_valid       (read_valid),
+      .op_visit         (iss_visit),
+      .forward_way      (forward_padded[2*p +: 2]),
+      .visit_mask       (mask_padded[2*p +: 2]),
+      .pick_second      (pick_second[p]),
+      .bytes            (iss_bytes),
+      .entry_valid      (entry_valid[2*p +: 2]),
+      .entry_hit        (entry_hit[2*p +: 2]),
+      .entry_idle       (entry_idle[2*p +: 2]),
+      .entry_active     (entry_active[2*p +: 2]),
+      .first_key        (entry_key[2*p]),
+      .first_record     (entry_record[2*p]),
+      .second_key       (entry_key[2*p+1]),
+      .second_record    (entry_record[2*p+1]),
+      .carried_key      (pair_key[p]),
+      .carried_record   (pair_record[p]),
+      .carried_overflow (pair_overflow[p]),
+      .way_valid        (pair_valid[2*p +: 2]),
+      .way_hit          (pair_hit[2*p +: 2]),
+      .way_idle         (pair_idle[2*p +: 2]),
+      .way_active       (pair_active[2*p +: 2])
     );
   end
 
@@ -422,6 +425,7 @@ module fmc_slice #(
     .pick_second       (pick_second),
     .pair_key          (pair_key),
     .pair_record       (pair_record),
+    .pair_overflow     (pair_overflow),
     .way_valid         (pair_valid[WAYS-1:0]),
     .way_hit           (pair_hit[WAYS-1:0]),
     .way_idle          (pair_idle[WAYS-1:0]),

@@ -12,6 +12,7 @@ module fmc_slice_pair #(
   input  logic [1:0]   forward_way,
   input  logic [1:0]   visit_mask,
   input  logic         pick_second,
+  input  logic [15:0]  bytes,
 
   input  logic [1:0]   entry_valid,
   input  logic [1:0]   entry_hit,
@@ -24,6 +25,7 @@ module fmc_slice_pair #(
 
   output logic [111:0] carried_key,
   output logic [127:0] carried_record,
+  output logic         carried_overflow,
   output logic [1:0]   way_valid,
   output logic [1:0]   way_hit,
   output logic [1:0]   way_idle,
@@ -53,11 +55,24 @@ module fmc_slice_pair #(
   assign take_second = present[1] & !preferred[0] & (preferred[1] | (fallback[1] & !fallback[0]));
 
   // --------------------------------------------------------------------------
+  // Counter overflow
+  // --------------------------------------------------------------------------
+  // Tested here on both ways, beside the key compare, so the update stage
+  // gets the overflow of its hit from a register. The octet count carries out
+  // only when its upper 24 bits are all ones and its low 16 bits exceed
+  // 0xFFFF minus the byte length.
+  logic [1:0] entry_overflow;
+
+  assign entry_overflow[0] = (&first_record[31:0]) | ((&first_record[71:48]) & (first_record[47:32] > ~bytes));
+  assign entry_overflow[1] = (&second_record[31:0]) | ((&second_record[71:48]) & (second_record[47:32] > ~bytes));
+
+  // --------------------------------------------------------------------------
   // Pair bundle
   // --------------------------------------------------------------------------
   logic         gated_clk;
   logic [111:0] carried_key_q;
   logic [127:0] carried_record_q;
+  logic         carried_overflow_q;
 
   fmc_clock_gate u_gate (
     .clk         (clk),
@@ -67,8 +82,9 @@ module fmc_slice_pair #(
   );
 
   always_ff @(posedge gated_clk) begin
-    carried_key_q    <= take_second ? second_key : first_key;
-    carried_record_q <= take_second ? second_record : first_record;
+    carried_key_q      <= take_second ? second_key : first_key;
+    carried_record_q   <= take_second ? second_record : first_record;
+    carried_overflow_q <= take_second ? entry_overflow[1] : entry_overflow[0];
   end
 
   // Flags are cleared outside read cycles, so undefined read data after an
@@ -85,11 +101,12 @@ module fmc_slice_pair #(
     way_active_q <= entry_active & present & {2{read_valid & op_visit}};
   end
 
-  assign carried_key    = carried_key_q;
-  assign carried_record = carried_record_q;
-  assign way_valid      = way_valid_q;
-  assign way_hit        = way_hit_q;
-  assign way_idle       = way_idle_q;
-  assign way_active     = way_active_q;
+  assign carried_key      = carried_key_q;
+  assign carried_record   = carried_record_q;
+  assign carried_overflow = carried_overflow_q;
+  assign way_valid        = way_valid_q;
+  assign way_hit          = way_hit_q;
+  assign way_idle         = way_idle_q;
+  assign way_active       = way_active_q;
 
 endmodule

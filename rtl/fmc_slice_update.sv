@@ -42,6 +42,7 @@ module fmc_slice_update #(
   // read stage bundles
   input  logic [PAIRS-1:0][111:0] pair_key,
   input  logic [PAIRS-1:0][127:0] pair_record,
+  input  logic [PAIRS-1:0]        pair_overflow,
   input  logic [WAYS-1:0]         way_valid,
   input  logic [WAYS-1:0]         way_hit,
   input  logic [WAYS-1:0]         way_idle,
@@ -206,6 +207,7 @@ module fmc_slice_update #(
   logic             forward_key_match;
   logic             forward_idle_now;
   logic             forward_active_now;
+  logic             forward_overflow;
   logic [WAYS-1:0]  mask_q;
   logic [7:0]       mask_set_q;
 
@@ -214,6 +216,7 @@ module fmc_slice_update #(
   assign forward_key_match  = wb_key_q == iss_key;
   assign forward_idle_now   = idle_on & !is_young(wb_record_q[119:96], idle_low, idle_wrap, now_snap);
   assign forward_active_now = active_on & !is_young(wb_record_q[95:72], active_low, active_wrap, now_snap);
+  assign forward_overflow   = (&wb_record_q[31:0]) | ((&wb_record_q[71:48]) & (wb_record_q[47:32] > ~iss_bytes));
 
   assign visit_mask = {WAYS{iss_visit & iss_flush}} & (iss_first ? {WAYS{1'b1}} : mask_q);
 
@@ -280,6 +283,7 @@ module fmc_slice_update #(
   logic [7:0]       rd_flags_q;
   logic [23:0]      rd_time_q;
   logic [NODES-1:0] rd_tree_q;
+  logic             fwd_overflow_q;
 
   fmc_clock_gate u_read_gate (
     .clk         (clk),
@@ -289,12 +293,13 @@ module fmc_slice_update #(
   );
 
   always_ff @(posedge read_clk) begin
-    rd_set_q   <= iss_set;
-    rd_key_q   <= iss_key;
-    rd_bytes_q <= iss_bytes;
-    rd_flags_q <= iss_flags;
-    rd_time_q  <= iss_time;
-    rd_tree_q  <= read_tree;
+    rd_set_q       <= iss_set;
+    rd_key_q       <= iss_key;
+    rd_bytes_q     <= iss_bytes;
+    rd_flags_q     <= iss_flags;
+    rd_time_q      <= iss_time;
+    rd_tree_q      <= read_tree;
+    fwd_overflow_q <= forward_overflow;
   end
 
   // --------------------------------------------------------------------------
@@ -391,8 +396,9 @@ module fmc_slice_update #(
   // --------------------------------------------------------------------------
   // Every source is counted up in parallel, the write-back registers as
   // source 0 and the pairs after it, and the hit selects one result. This
-  // keeps the adders off the end of the way select. The hit source needs
-  // registered flags only.
+  // keeps the adders off the end of the way select. The hit source and its
+  // overflow come from registers, because the overflow decides the eviction
+  // push and the buffer count behind it in this cycle.
   localparam int SOURCES = PAIRS + 1;
 
   logic [SOURCES-1:0]         hit_source;
@@ -404,8 +410,9 @@ module fmc_slice_update #(
   logic [127:0]               fresh_record;
   logic [127:0]               new_record;
 
-  assign hit_source[0]    = fwd_hit_q;
-  assign source_record[0] = wb_record_q;
+  assign hit_source[0]      = fwd_hit_q;
+  assign source_record[0]   = wb_record_q;
+  assign source_overflow[0] = fwd_overflow_q;
 
   for (genvar p = 0; p < PAIRS; p++) begin : g_hit
     if (2 * p + 1 < WAYS) begin : g_two
@@ -413,7 +420,8 @@ module fmc_slice_update #(
     end else begin : g_one
       assign hit_source[p+1] = way_hit[2*p] & !fwd_way_q[2*p];
     end
-    assign source_record[p+1] = pair_record[p];
+    assign source_record[p+1]   = pair_record[p];
+    assign source_overflow[p+1] = pair_overflow[p];
   end
 
   for (genvar s = 0; s < SOURCES; s++) begin : g_count
@@ -421,16 +429,15 @@ module fmc_slice_update #(
     logic [39:0] octets;
     logic [23:0] first;
     logic [7:0]  flags;
-    logic [40:0] octets_sum;
+    logic [39:0] octets_sum;
 
     assign packets    = source_record[s][31:0];
     assign octets     = source_record[s][71:32];
     assign first      = source_record[s][95:72];
     assign flags      = source_record[s][127:120];
-    assign octets_sum = {1'b0, octets} + {25'd0, rd_bytes_q};
+    assign octets_sum = octets + {24'd0, rd_bytes_q};
 
-    assign source_overflow[s] = (&packets) | octets_sum[40];
-    assign source_updated[s]  = {flags | rd_flags_q, rd_time_q, first, octets_sum[39:0], packets + 32'd1};
+    assign source_updated[s]  = {flags | rd_flags_q, rd_time_q, first, octets_sum, packets + 32'd1};
     assign take_updated[s]    = hit_source[s] & !source_overflow[s];
   end
 
