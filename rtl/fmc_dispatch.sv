@@ -21,7 +21,8 @@ module fmc_dispatch #(
   input  logic [7:0]   hashed_set,
 
   // Ingress
-  output logic [3:0]   queue_used,
+  output logic [3:0]   queue_count,
+  output logic         queue_pop,
   output logic         slices_ready,
 
   // Slice broadcast
@@ -58,7 +59,7 @@ module fmc_dispatch #(
 
   logic [2:0]   write_pointer;
   logic [2:0]   read_pointer;
-  logic [3:0]   queue_count;
+  logic [3:0]   queue_used;
 
   // Head
   logic [QUEUE_DEPTH-1:0] head_select;
@@ -192,6 +193,7 @@ module fmc_dispatch #(
   end
 
   assign queue_used = queue_count + 4'(hashed_valid) - 4'(fire);
+  assign queue_pop  = fire;
 
   // Slice credits
   for (genvar k = 0; k < 4; k++) begin : g_credit

@@ -15,7 +15,9 @@ module fmc_ingress #(
 
   // Dispatch state
   input  logic         slices_ready,
-  input  logic [3:0]   queue_used,
+  input  logic [3:0]   queue_count,
+  input  logic         queue_push,
+  input  logic         queue_pop,
 
   // Hash A stage
   output logic         stage_valid,
@@ -36,6 +38,8 @@ module fmc_ingress #(
   logic         port_taken;
   logic [3:0]   port_type;
   logic [3:0]   queue_claim;
+  logic         room_if_pop;
+  logic         room_if_stay;
   logic         stage_clk;
 
   // Port registers
@@ -62,17 +66,22 @@ module fmc_ingress #(
   // as well as every entry already in the port, hash A and hash B stages.
   // desc_ready is assumed to take a descriptor at every edge where it is high,
   // because desc_valid is not known early enough to be used here.
-  assign queue_claim = queue_used
+  // The claim is summed from registers and compared for both outcomes of the
+  // dispatch pop, which arrives late from the head decision and only selects.
+  assign queue_claim = queue_count
+                     + {3'b000, queue_push}
                      + {3'b000, desc_ready}
                      + {3'b000, port_taken}
-                     + {3'b000, stage_valid}
-                     + 4'd1;
+                     + {3'b000, stage_valid};
+
+  assign room_if_pop  = queue_claim <= 4'(QUEUE_DEPTH);
+  assign room_if_stay = queue_claim <= 4'(QUEUE_DEPTH - 1);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       desc_ready <= 1'b0;
     end else begin
-      desc_ready <= slices_ready & (queue_claim <= 4'(QUEUE_DEPTH));
+      desc_ready <= slices_ready & (queue_pop ? room_if_pop : room_if_stay);
     end
   end
 

@@ -28,7 +28,8 @@ module fmc_top (
 
   // Ingress to hash A
   logic         slices_ready;
-  logic [3:0]   queue_used;
+  logic [3:0]   queue_count;
+  logic         queue_pop;
   logic         stage_valid;
   logic         stage_packet;
   logic         stage_write;
@@ -111,7 +112,9 @@ module fmc_top (
     .desc_data        (desc_data[139:0]),
     .desc_ready       (desc_ready),
     .slices_ready     (slices_ready),
-    .queue_used       (queue_used),
+    .queue_count      (queue_count),
+    .queue_push       (hashed_valid),
+    .queue_pop        (queue_pop),
     .stage_valid      (stage_valid),
     .stage_packet     (stage_packet),
     .stage_write      (stage_write),
@@ -194,7 +197,8 @@ module fmc_top (
     .hashed_time   (hashed_time),
     .hashed_slice  (hashed_slice),
     .hashed_set    (hashed_set),
-    .queue_used    (queue_used),
+    .queue_count   (queue_count),
+    .queue_pop     (queue_pop),
     .slices_ready  (slices_ready),
     .upd_valid     (upd_valid),
     .upd_flush     (upd_flush),
