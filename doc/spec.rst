@@ -86,7 +86,9 @@ Top          2                    10 (2 own, 8 of slices)
 ===========  ===================  ========================
 
 The chains enter on ``scan_in`` at the west edge of the top and leave on
-``scan_out`` at the east edge.
+``scan_out`` at the east edge. A slice chain passes one top register on its
+way in and two on its way out, so each of chains 0 to 7 is three flip-flops
+longer at the top ports than inside its slice.
 
 The signal name ``scan`` and the prefix ``scan_`` are reserved for test
 logic. The logic that ages records is therefore called the expiry scanner,

@@ -91,6 +91,12 @@ module fmc_top (
   logic [3:0]        stat_active;
   logic [3:0]        stat_forced;
 
+  // Slice scan chains
+  logic [7:0]        slice_scan_out;
+  logic [7:0]        scan_in_near_q;
+  logic [7:0]        scan_out_near_q;
+  logic [7:0]        scan_out_east_q;
+
   // ------------------------------------------------------------------------
   // Reset
   // ------------------------------------------------------------------------
@@ -247,8 +253,8 @@ module fmc_top (
     .stat_active        (stat_active[0]),
     .stat_forced        (stat_forced[0]),
     .scan_en            (scan_en),
-    .scan_in            (scan_in[1:0]),
-    .scan_out           (scan_out[1:0])
+    .scan_in            (scan_in_near_q[1:0]),
+    .scan_out           (slice_scan_out[1:0])
   );
 
   fmc_slice u_slice1 (
@@ -278,8 +284,8 @@ module fmc_top (
     .stat_active        (stat_active[1]),
     .stat_forced        (stat_forced[1]),
     .scan_en            (scan_en),
-    .scan_in            (scan_in[3:2]),
-    .scan_out           (scan_out[3:2])
+    .scan_in            (scan_in_near_q[3:2]),
+    .scan_out           (slice_scan_out[3:2])
   );
 
   fmc_slice u_slice2 (
@@ -309,8 +315,8 @@ module fmc_top (
     .stat_active        (stat_active[2]),
     .stat_forced        (stat_forced[2]),
     .scan_en            (scan_en),
-    .scan_in            (scan_in[5:4]),
-    .scan_out           (scan_out[5:4])
+    .scan_in            (scan_in_near_q[5:4]),
+    .scan_out           (slice_scan_out[5:4])
   );
 
   fmc_slice u_slice3 (
@@ -340,9 +346,25 @@ module fmc_top (
     .stat_active        (stat_active[3]),
     .stat_forced        (stat_forced[3]),
     .scan_en            (scan_en),
-    .scan_in            (scan_in[7:6]),
-    .scan_out           (scan_out[7:6])
+    .scan_in            (scan_in_near_q[7:6]),
+    .scan_out           (slice_scan_out[7:6])
   );
+
+  // ------------------------------------------------------------------------
+  // Scan pipeline
+  // ------------------------------------------------------------------------
+  // Bits 2k and 2k+1 belong to slice k. The layout places scan_in_near_q and
+  // scan_out_near_q beside the scan pins of that slice and scan_out_east_q at
+  // the east edge, because a chain cannot cross from the west port to a far
+  // slice, or from a slice to the east port, within one cycle. These are
+  // plain registers and stay out of the stitched top chains.
+  always_ff @(posedge clk) begin
+    scan_in_near_q  <= scan_in[7:0];
+    scan_out_near_q <= slice_scan_out;
+    scan_out_east_q <= scan_out_near_q;
+  end
+
+  assign scan_out[7:0] = scan_out_east_q;
 
   // Chains 8 and 9 belong to the top registers and are stitched after
   // placement. Until then their outputs are held at 0.
