@@ -210,7 +210,10 @@ an eviction buffer entry before it issues. An update issues only when the
 slice eviction buffer has a free entry for itself and one for every
 operation already in flight. An expiry or flush visit issues only when one
 entry more than that is free, so that the scanner cannot take the entries
-that waiting updates need. When the export path backs up, the slices stop
+that waiting updates need. The eviction buffer holds 4 entries. It must
+hold at least 3, because a visit needs two free entries and with fewer it
+can issue only into an empty pipeline, or, with one entry, never. When the
+export path backs up, the slices stop
 issuing, their input queues fill, dispatch stops at the head descriptor
 and ``desc_ready`` falls. The credits that carry this across the partition
 edge are given in :doc:`interface`, section 11.
@@ -341,31 +344,36 @@ The scanner keeps running while it is 0, so that a flush pass completes.
 A flush is a command on the descriptor port. It is carried through the
 pipeline as an ordered entry in the input queue of every slice
 (``upd_flush``), behind every packet accepted before it, and not on a wire
-of its own. When the entry reaches the head of a slice input queue, that
-slice starts its flush pass, and the packets behind it go on while the
-pass runs.
+of its own. Dispatch sends it to all four slices in one cycle, so it waits
+there until it holds a credit of each slice. When the entry reaches the
+head of a slice input queue, that slice starts its flush pass, and the
+packets behind it go on while the pass runs.
 
 The pass is run by the expiry scanner. It starts at the set where the
-scanner stands and covers all 256 sets once. At its first
-visit to a set it notes a mask of the ways that are valid there. Each
-visit exports one way of the mask with reason 4. A mask bit is cleared
-when its record is expired for any reason or replaced by an eviction,
-because that record has then left with its own reason. The pass visits the
-set again until its mask is empty and then moves on. The mask never gains
-a bit, so a busy set cannot hold the pass, and a record created in a set
-after its first visit survives the flush.
+scanner stands and covers all 256 sets once. At its first visit to a set it
+notes a mask of the ways that are valid there. Each visit exports the
+lowest way of the mask with reason 4, in preference to a way whose timeout
+has been reached. A mask bit is cleared when its record is expired for any
+reason or replaced by an eviction or a counter overflow, because that
+record has then left with its own reason. The pass visits the set again
+until its mask is empty and then moves on. The mask never gains a bit, so a
+busy set cannot hold the pass, and a record created in a set after its
+first visit survives the flush.
 
 Each slice ends its pass with the flush marker (``kind`` = 2) on its
 eviction bus, behind its last flushed record. The marker takes a scanner
-slot and the eviction entries of a visit, so it cannot overtake a record. The top takes the markers
-from the heads of its receive buffers and never exports them. The flush
-reply enters the reply queue at dispatch like any other reply, and waits
-at its head until all four markers have been taken. The records ahead of
-each marker have left its receive buffer by then, so the reply follows
-every record of the flush, and later replies keep their command order
-behind it. A second flush is accepted but held at dispatch until the reply
-of the first has entered the export queue, so that the markers of two
-flushes never mix.
+slot and the eviction entries of a visit, so it cannot overtake a record.
+The top takes the markers from the heads of its receive buffers and never
+exports them. The flush reply enters the reply queue at dispatch like any
+other reply, and waits at its head until all four markers have been taken.
+The records ahead of each marker have left its receive buffer by then, so
+the reply follows every record of the flush, and later replies keep their
+command order behind it. A second flush is accepted but held at dispatch
+until the reply of the first has entered the export queue, so that the
+markers of two flushes never mix. Every descriptor behind the second flush
+waits with it. A pass in a slice that updates saturate gets one read slot
+in 128 and can take up to 262,144 cycles at ``WAYS`` = 4 (section 7), so
+``desc_ready`` can stay low that long.
 
 9. Rates
 ========
@@ -647,7 +655,44 @@ rebudget, are kept in :doc:`budgets`.
 No multicycle or false path inside ``clk`` is planned. One that is added
 needs a written reason and a proof or a bench assertion.
 
-16. Risks
+16. Protocol models
+===================
+
+The messages between the top and its slices, and the slice pipeline cycle
+by cycle, are checked in two Murphi models at the smallest sizes at which
+requests collide. Their contents, sizes, runs and omissions are given in
+:doc:`protocol_models`. Neither model found an error in the design as
+this specification states it, and every seeded fault was reported as an
+error. The choices that the models had to make are stated in sections 4.4
+and 8: the flush sent to all slices in one cycle, the reply queue entry
+taken at dispatch, the marker passed through the pipeline, the mask taken
+before age, and at least 3 eviction entries.
+
+Each counterexample of a seeded fault is a case that a bench must replay.
+The cases and the runs that replay them are listed in the following table.
+
+============================  ==========================================  ===============================
+Case                          Sequence                                    Run
+============================  ==========================================  ===============================
+Reply behind a flush          Flush of a full cache, then a               Top bench, planned
+                              configuration read, a statistics read
+                              and an unknown command
+Second flush                  Two flushes back to back                    Top ``+test=flush_stall``
+Flush reply ahead of a        Export held during a flush until the        Top ``+test=flush_stall``
+record                        receive buffers are full
+Visit behind an update        Packets A, A and a flush on consecutive     Slice bench, planned
+                              cycles, expiry disabled
+Update behind an allocation   Two and three new flows of one set back     Top ``+test=sets``, slice bench
+                              to back, two packets of a new flow          planned
+Record replaced during a      Counter overflow, or an eviction of a       Slice bench, planned
+pass                          masked way, after the first visit
+Marker ahead of a record      Flush of a set holding two records in one   Top ``+test=flush_stall``
+                              slice
+Scanner starved               One flow at line rate with a flush and an   Top ``+test=single_flow``
+                              idle expiry pending
+============================  ==========================================  ===============================
+
+17. Risks
 =========
 
 The known risks are listed in the following table.
