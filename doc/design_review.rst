@@ -135,8 +135,10 @@ The findings are listed in the following table.
      - medium
      - Ways 0 and 1, and ways 2 and 3, are merged before the crossing, so
        one 242-bit bundle crosses each inner SRAM (section 12).
-     - Slice global route congestion map and M6 usage over the inner
-       SRAMs, planned.
+     - Slice early global route with its M6 map (``make
+       slice-crossing``, :doc:`floorplan`, section 7): 48.4% and 60.2% of
+       the free M6 tracks over the two inner banks, the second above the
+       half aimed at. Global route after the clock tree, planned.
    * - R13
      - 3,500 um2 of cells in a 200 by 93 um slice is 47.5%, not 56%, and a
        narrower slice shrinks the spine below what the eviction buses
@@ -145,10 +147,11 @@ The findings are listed in the following table.
      - The outline rests on 4,100 um2 routed, the spine height on its
        track count, and the outline is derived again at RTL freeze
        (sections 12 and 13).
-     - Floorplan check (``make slice-check``) on the first placed slice,
-       with the outline derived from the synthesized area. Top global
-       route, 51.5% at the busiest spine cut (:doc:`floorplan_top`,
-       section 4). Routed slice utilization, planned.
+     - Floorplan check (``make slice-check``) on the placed slice. The
+       first routed slice read 58.0%, and the outline was derived again
+       from it (:doc:`floorplan`, section 1). Top global route, 51.5% at
+       the busiest spine cut (:doc:`floorplan_top`, section 4). Routed
+       utilization of the new outline, planned.
    * - R14
      - The CRC is affine in its seed, so keys that share a set share one
        under every seed.

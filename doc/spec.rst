@@ -272,29 +272,28 @@ travels with the update as ``upd_time`` through the dispatch queue, the
 broadcast and the slice input queue. A packet held by backpressure
 therefore keeps the time of its acceptance and not the time of its update.
 The stamp is defined in :doc:`interface`, section 6, and counts the ticks
-up to and including the accepting edge. It is taken in hash A from
-``now``, which lags ``tick`` by one register, so the value taken there is
-the count at the accepting edge.
+up to and including the accepting edge. It is taken in hash A from ``now``,
+which lags ``tick`` by one register, so the value taken there is the count
+at the accepting edge.
 
-The value of ``learn_en`` that applies to a packet is the one left by
-every command accepted ahead of it. A configuration write loads its
-register at the end of hash A, and each packet takes ``learn_en`` at the
-end of the same stage, so a write that clears
-``learn_en`` affects only the packets behind it. The value travels with
-the update as ``upd_learn``, and the packets already queued in a slice are
-applied as they were accepted.
+The value of ``learn_en`` that applies to a packet is the one left by every
+command accepted ahead of it. A configuration write loads its register at
+the end of hash A, and each packet takes ``learn_en`` at the end of the
+same stage, so a write that clears ``learn_en`` affects only the packets
+behind it. The value travels with the update as ``upd_learn``, and the
+packets already queued in a slice are applied as they were accepted.
 
-A seed write loads the seed at the end of hash A (cycle 3), and the seed
-is used in hash A, so the new seed applies to every descriptor accepted
-after the write. Records stored under the old seed are not found again and leave by
-timeout, eviction or flush, so no count is lost.
+A seed write loads the seed at the end of hash A (cycle 3), and the seed is
+used in hash A, so the new seed applies to every descriptor accepted after
+the write. Records stored under the old seed are not found again and leave
+by timeout, eviction or flush, so no count is lost.
 
 The CRC has no final XOR, so it is linear in its initial value and the
 message together: the CRC of key k from seed s equals the CRC of k from
 zero, XOR the CRC of an all-zero key from s. A seed change therefore moves
-the slice and set index of every key by the same XOR, and keys that share
-a slice and set under one seed share them under every seed. The statement
-of work fixes a seeded CRC, so the design keeps this property, and a seed
+the slice and set index of every key by the same XOR, and keys that share a
+slice and set under one seed share them under every seed. The statement of
+work fixes a seeded CRC, so the design keeps this property, and a seed
 change cannot separate flows that collide.
 
 Command replies leave through the export queue in the order of their
@@ -517,9 +516,10 @@ Core area                              18,540 um2
 Outline                                about 200 x 93 um
 =====================================  ================================
 
-The first synthesis gave a smaller cell area than this estimate. The
-outline in use, 179.82 by 97.2 um, is derived from that measured area in
-:doc:`floorplan`, and it is derived again at RTL freeze.
+The first synthesis gave a smaller cell area than this estimate, and the
+outline was derived from it and then again from the area of the first
+routed slice. The outline in use is 181.98 by 97.2 um. Its derivation is
+given in :doc:`floorplan`, and it is derived again at RTL freeze.
 
 The slice is drawn as it stands in the north row of the top, with its pins
 on its south edge. The eight SRAMs stand in one row along the north edge
@@ -538,7 +538,11 @@ on M6. To keep that crossing near half of the M6 tracks, ways 0 and 1 are
 merged in the channel of way 1 and ways 2 and 3 in the channel of way 2.
 One 242-bit bundle and the hit bits then cross each inner SRAM, and the
 central column makes the last choice. Global route must confirm the M6
-usage over the inner SRAMs before detailed routing.
+usage over the inner SRAMs before detailed routing. The early global route
+of :doc:`floorplan`, section 7, uses 48.4% of the free M6 tracks over the
+way 1 record bank and 60.2% over the way 2 key bank, where the write data
+of all four ways also crosses, so the second crossing lies above the half
+aimed at.
 
 The pins are placed on M5 along the south edge in the groups listed in the
 following table, from west to east.
@@ -587,8 +591,9 @@ Outline              470 x 235 um     First estimate, two slice rows, spine and
 ===================  ===============  =============================================
 
 The outline in use is computed from the slice view and derived in
-:doc:`floorplan_top`. With the slice view of 179.82 by 97.2 um it is 481.14
-by 240.57 um, with a 44.01 um spine and a 53.46 um export column. The slice
+:doc:`floorplan_top`, so it moves with the slice outline. With a slice view
+of 179.82 by 97.2 um it is 481.14 by 240.57 um, with a 44.01 um spine and a
+53.46 um export column. The slice
 is narrower than first estimated, so the 2:1 outline leaves a wider east
 end of the spine, which takes the receive buffers of the eviction buses.
 
@@ -702,8 +707,9 @@ Risk                       Content
 =========================  ====================================================
 Read cycle                 SRAM access (240 ps with the derate), the wire to
                            the way logic and a 112-bit compare
-Update cycle               4-to-1 select of 128 bits, the forwarding overlay
-                           and a 40-bit add
+Update cycle               Select between the pair bundles and the pending
+                           write-back, the 40-bit add, and the eviction count
+                           that follows the push decision
 Spine                      The broadcast and the eviction buses cross up to
                            400 um. One spare cycle is left for a repeater
                            stage
@@ -713,8 +719,9 @@ SRAM hold                  About 50 ps of hold at every corner on the SRAM
 Clock balance              The SRAM clock pins and the slice clock latency
                            must be balanced against the top registers on every
                            port path
-M6 over the SRAMs          Way data crosses the inner SRAMs on one horizontal
-                           layer
+M6 over the SRAMs          Way data and write data cross the inner SRAMs on
+                           one horizontal layer, 60.2% of the free tracks
+                           over the way 2 key bank in the early global route
 Single-slice rate          One flow is held to about 558 M updates/s
 Unvisited records          A record not visited for 2^23 ticks can be aged
                            wrongly
