@@ -559,6 +559,8 @@ package fmc_ref_pkg;
       return control[1];
     endfunction
 
+    // Called for each edge that samples tick high, before a descriptor taken
+    // at the same edge, which is then stamped with the advanced count.
     function void advance(int unsigned ticks = 1);
       now = now + ticks[23:0];
     endfunction

@@ -66,8 +66,6 @@ module fmc_top_tb;
     reply_t      reply;
     longint      order;
     bit          check_data;
-    bit          is_now;
-    logic [23:0] now_low;
   } expected_reply_t;
 
   typedef enum int {PHASE_START, PHASE_HELD, PHASE_SWEEP, PHASE_RUNNING} phase_t;
@@ -407,8 +405,6 @@ module fmc_top_tb;
     end
     entry.order   = accepted_total;
     entry.check_data = 1'b1;
-    entry.is_now     = command_type == TYPE_CFG_READ && address == ADDR_NOW;
-    entry.now_low    = model.now;
     if (command_type == TYPE_STAT_READ && int'(address) < STATS) begin
       // Counters match the bench only once the design is empty and idle.
       entry.check_data = settled;
@@ -428,8 +424,6 @@ module fmc_top_tb;
   function automatic void check_reply(logic [255:0] word);
     reply_t          got;
     expected_reply_t want;
-    logic [23:0]     low_age;
-    logic [23:0]     read_age;
     got = decode_reply(word);
     replies_total++;
     if (!reply_padding_clear(word))
@@ -444,12 +438,7 @@ module fmc_top_tb;
       fail($sformatf("reply %s, expected %s", reply_text(got), reply_text(want.reply)));
       return;
     end
-    if (want.is_now) begin
-      low_age  = model.now - want.now_low;
-      read_age = model.now - got.data[23:0];
-      if (got.data[63:24] != 0 || read_age > low_age)
-        fail($sformatf("now read %0d outside %0d to %0d", got.data, want.now_low, model.now));
-    end else if (want.check_data && got.data != want.reply.data) begin
+    if (want.check_data && got.data != want.reply.data) begin
       fail($sformatf("reply data %s, expected %s", reply_text(got), reply_text(want.reply)));
     end else if (!want.check_data && got.data[63:48] != 0) begin
       fail($sformatf("counter wider than 48 bits: %s", reply_text(got)));
@@ -706,6 +695,13 @@ module fmc_top_tb;
       exp_held      = exp_valid === 1'b1 && !exp_ready;
       exp_held_data = exp_data;
 
+      // A tick sampled at the accepting edge is in the stamp and in a read
+      // of now, so the count moves before the descriptor is taken.
+      if (tick) begin
+        model.advance();
+        check_lateness();
+      end
+
       // Descriptor port
       if (desc_ready !== 1'b1)
         desc_low_cycles++;
@@ -718,11 +714,6 @@ module fmc_top_tb;
         desc_taken = 1'b1;
         if (cycle == ready_edge)
           taken_at_ready = 1'b1;
-      end
-
-      if (tick) begin
-        model.advance();
-        check_lateness();
       end
     end
   end
