@@ -1,10 +1,82 @@
 # ==========================================================================
-# scan_stitch.tcl : the top's own two chains, stitched west to east
+# scan_stitch.tcl : scan pipeline placement and the top's own chains
 # ==========================================================================
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set strip [expr {round($::env(SCAN_STRIP_WIDTH) * $dbu)}]
 set first_chain $::env(TOP_SCAN_FIRST_CHAIN)
+
+# --------------------------------------------------------------------------
+# Scan pipeline registers
+# --------------------------------------------------------------------------
+# Each slice chain passes a register beside the slice on the way in and on
+# the way out, and one at the east edge before its port, because neither
+# the spine nor the die can be crossed within a cycle. They are placed
+# there, each held in a small region, and take no part in the top's own
+# chains. Their SI joins their D, so that they shift what they capture.
+set pipeline {}
+foreach inst [$block getInsts] {
+  if {[regexp {^(scan_(?:in|out)_(?:near|east)_q)\\?\[([0-9]+)\\?\]} [$inst getName] -> stage bit]} {
+    dict set pipeline $stage $bit $inst
+  }
+}
+
+# Spot of each register: 5 um inside the east edge at its port, or 5 um
+# off its slice pin into the spine, clear of the rows cut around the slices
+proc pipeline_spot {block stage bit} {
+  set dbu [$block getDbUnitsPerMicron]
+  set core [$block getCoreArea]
+  if {$stage eq "scan_out_east_q"} {
+    set box [[$block findBTerm "scan_out\[$bit\]"] getBBox]
+    return [list [expr {[$core xMax] - 5 * $dbu}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+  }
+  set slice [$block findInst "u_slice[expr {$bit / 2}]"]
+  set pin [expr {$stage eq "scan_in_near_q" ? "scan_in" : "scan_out"}]
+  set box [[$slice findITerm "$pin\[[expr {$bit % 2}]\]"] getBBox]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set step [expr {$y > ([$core yMin] + [$core yMax]) / 2 ? -5 : 5}]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {$y + $step * $dbu}]]
+}
+
+# One region holds the four near registers of each slice and one the east
+# registers, since the placer takes regions that do not overlap. Each spans
+# its spots with 6 um to spare, on the row and site grid.
+set site [[lindex [$block getRows] 0] getSite]
+set row_height [$site getHeight]
+set site_width [$site getWidth]
+set core [$block getCoreArea]
+set spare [expr {6 * $dbu}]
+set areas [dict create]
+dict for {stage bits} $pipeline {
+  dict for {bit inst} $bits {
+    set area [expr {$stage eq "scan_out_east_q" ? "scan_east" : "scan_slice[expr {$bit / 2}]"}]
+    dict lappend areas $area [list $inst {*}[pipeline_spot $block $stage $bit]]
+  }
+}
+
+set held 0
+dict for {area members} $areas {
+  set xs [lmap member $members { lindex $member 1 }]
+  set ys [lmap member $members { lindex $member 2 }]
+  set x0 [expr {max([$core xMin], ([tcl::mathfunc::min {*}$xs] - $spare) / $site_width * $site_width)}]
+  set x1 [expr {min([$core xMax], [tcl::mathfunc::max {*}$xs] + $spare)}]
+  set y0 [expr {max([$core yMin], [$core yMin] + ([tcl::mathfunc::min {*}$ys] - $spare - [$core yMin]) / $row_height * $row_height)}]
+  set y1 [expr {min([$core yMax], [tcl::mathfunc::max {*}$ys] + $spare)}]
+  set region [odb::dbRegion_create $block $area]
+  odb::dbBox_create $region $x0 $y0 $x1 $y1
+  set group [odb::dbGroup_create $region $area]
+  foreach member $members {
+    lassign $member inst x y
+    $group addInst $inst
+    $inst setLocation $x $y
+    [$inst findITerm SI] connect [[$inst findITerm D] getNet]
+    incr held
+  }
+}
+if {$held != 0 && $held != 24} {
+  utl::error FLW 954 "found $held scan pipeline registers, not 3 for each of the 8 slice chains"
+}
+utl::info FLW 955 "$held scan pipeline registers placed beside their pins"
 
 # --------------------------------------------------------------------------
 # Order
@@ -14,7 +86,7 @@ set first_chain $::env(TOP_SCAN_FIRST_CHAIN)
 # chain runs east through vertical strips taken alternately up and down.
 set flops {}
 foreach inst [$block getInsts] {
-  if {[string match SDFH* [[$inst getMaster] getName]]} {
+  if {[string match SDFH* [[$inst getMaster] getName]] && [$inst getGroup] eq "NULL"} {
     set box [$inst getBBox]
     lappend flops [list $inst [expr {([$box xMin] + [$box xMax]) / 2}] \
                               [expr {([$box yMin] + [$box yMax]) / 2}]]
