@@ -30,13 +30,23 @@
     "top": "fmc_slice_tb",
     "files": [
       "model/fmc_ref_pkg.sv",
+      "tb/fmc_slice_tb_if.sv",
+      "tb/fmc_slice_tb_pkg.sv",
       "tb/fmc_slice_tb.sv"
     ],
     "inc": [],
     "data": [],
     "seconds": 40,
     "plusargs": [
-      "+test=back_to_back"
+      "+test=back_to_back +verilator+rand+reset+2",
+      "+test=evict +verilator+rand+reset+2",
+      "+test=expiry +verilator+rand+reset+2",
+      "+test=flush +verilator+rand+reset+2",
+      "+test=starve +verilator+rand+reset+2",
+      "+test=hazard +verilator+rand+reset+2",
+      "+test=reset +verilator+rand+reset+2",
+      "+test=random +seed=1 +verilator+rand+reset+2",
+      "+test=random +seed=2 +verilator+rand+reset+2"
     ]
   },
   "spec": "doc/spec.rst",
