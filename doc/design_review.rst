@@ -34,10 +34,11 @@ The findings are listed in the following table.
      - high
      - Every operation passes the update stage and its forwarding overlay
        (specification, section 4.2).
-     - Pipeline model in :doc:`protocol_models` (a seeded fault that
-       lets visits skip the overlay is caught). Top bench
-       ``+test=expiry`` (hits racing the idle expiry of their own
-       record). Slice bench, planned.
+     - Slice bench ``+test=hazard`` (visits right behind updates and
+       expiries of one record). Pipeline model in :doc:`protocol_models`
+       (a seeded fault that lets visits skip the overlay is caught). Top
+       bench ``+test=expiry`` (hits racing the idle expiry of their own
+       record).
    * - R2
      - One flow at line rate kept its slice input queue full, and the
        scanner used idle slots only, so that slice never expired a record
@@ -46,7 +47,7 @@ The findings are listed in the following table.
      - The scanner takes one read slot in 128 while updates wait, and the
        single-slice rate is stated (sections 7 and 9).
      - Top bench ``+test=single_flow`` (idle expiry and a flush complete
-       in the saturated slice).
+       in the saturated slice). Slice bench ``+test=starve``.
    * - R3
      - During a flush, a flow that reached one set every few cycles was
        expired and allocated again without end. An idle timeout of 0 did
@@ -56,6 +57,7 @@ The findings are listed in the following table.
        a set at most ``WAYS`` times, and a timeout of 0 disables it.
      - Top bench ``+test=flush_traffic`` (one set hammered through a
        flush with zero timeouts) and ``+test=expiry`` (zero timeouts).
+       Slice bench ``+test=expiry`` (zero timeouts disable).
    * - R4
      - Random new keys fill the 4,096 records within a few thousand cycles,
        after which nearly every descriptor evicts and the port settles near
@@ -92,8 +94,9 @@ The findings are listed in the following table.
      - medium
      - Timeouts from 1 to 2^23 - 1, the reserved slot bounds the pass, and
        the unvisited-record caveat is stated (section 7).
-     - Top bench ``+test=expiry`` (timeout limits and writes beyond
-       them). The wrap of ``now`` is not reached by any run, planned.
+     - Slice bench ``+test=expiry`` (the largest timeout and ages across
+       the wrap of ``now``). Top bench ``+test=expiry`` (timeout limits
+       and writes beyond them).
    * - R8
      - Commands were decoded in cycle 3, so a descriptor accepted one or
        two cycles after a seed write was hashed with the old seed.
@@ -110,7 +113,9 @@ The findings are listed in the following table.
        transfers around a reset are defined edge by edge (interface
        reference, section 10).
      - Top bench ``+test=reset`` (mid-traffic reset, the edges around it
-       and a descriptor at the first ready edge).
+       and a descriptor at the first ready edge). Slice bench
+       ``+test=reset`` (resets at the minimum length, during traffic and
+       during the sweep).
    * - R10
      - The cell limits of 48,000 and 32,000 are twice the estimates, and
        sign-off allows 1.5 times that.
@@ -166,8 +171,9 @@ The findings are listed in the following table.
      - A tree over the next power of two (3 or 7 bits) that never picks a
        missing way (section 4.3).
      - The slice elaborates at 3, 5 and 6 ways without error (lint run
-       against the slice file list). Synthesis at those sizes, to be
-       measured.
+       against the slice file list). Slice bench ``+test=evict`` checks
+       the victims at 4 ways against the reference model. Synthesis at 3,
+       5 and 6 ways, to be measured.
    * - S1
      - While new flows saturate the export port, every freed eviction
        entry goes to an update, and a visit, which needs two, never
@@ -175,9 +181,10 @@ The findings are listed in the following table.
      - high
      - Once the reserved visit is due, no update issues until it has
        (section 7).
-     - Pipeline model (a seeded fault without the reserved slot is
-       caught). Top bench ``+test=flush_stall`` (new flows saturate export
-       while idle records age and a flush runs).
+     - Slice bench ``+test=starve`` (expiry and flush progress while
+       every update evicts). Pipeline model (a seeded fault without the
+       reserved slot is caught). Top bench ``+test=flush_stall`` (new
+       flows saturate export while idle records age and a flush runs).
    * - S2
      - A flush on a separate wire overtook packets accepted before it, and
        clearing ``learn_en`` discarded new flows already queued.
@@ -186,23 +193,28 @@ The findings are listed in the following table.
        ``learn_en`` travels with each update (``upd_learn``) (sections 6
        and 8).
      - Top bench ``+test=sets`` (packets right before a flush, packets
-       right before a ``learn_en`` write).
+       right before a ``learn_en`` write). Slice bench ``+test=flush``
+       (flush right behind queued packets) and ``+test=evict``
+       (``upd_learn`` low).
    * - S3
      - A flush that tracked ways rather than records could expire a record
        created behind it and leave an old one.
      - high
      - A mask of the ways valid at the first visit, cleared on expiry or
        replacement, with revisits until it is empty (section 8).
-     - Pipeline model (a seeded fault that keeps the mask bit of a
-       replaced record is caught). Top bench ``+test=flush_traffic`` (new
-       flows take ways during the pass). Slice bench case, planned.
+     - Slice bench ``+test=flush`` (a record created after the first
+       visit to its set survives, one created before it is flushed).
+       Pipeline model (a seeded fault that keeps the mask bit of a
+       replaced record is caught). Top bench ``+test=flush_traffic``. A
+       bench case that replaces a masked record during the pass, planned.
    * - S4
      - With expiry disabled a flush could never finish, and a second
        flush, held at dispatch, then blocked the port until reset.
      - high
      - ``cfg_expire_en`` gates idle and active expiry only (section 7).
      - Top bench ``+test=expiry`` (a flush with ``expire_en`` at 0,
-       retried at once).
+       retried at once). Slice bench ``+test=expiry`` and ``+test=flush``
+       (flushes with ``cfg_expire_en`` low).
    * - S5
      - Packets held by backpressure were stamped at update, not at
        acceptance.

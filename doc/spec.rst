@@ -405,19 +405,20 @@ they are held to are the specification's limits in ``signoff/``.
 ==============================  ==============================================
 Figure                          Run
 ==============================  ==============================================
-``bench_desc_per_kcycle``       Top bench workload. Descriptors accepted per
-                                1,000 cycles over a window of at least 20,000
-                                cycles, offered one per cycle, on 2,048 live
-                                flows chosen uniformly after a warm-up that
-                                allocates them, with the exporter always
-                                ready, no commands and timeouts longer than
-                                the run
-``bench_updates_per_kcycle``    Slice bench. Updates completed per 1,000
-                                cycles with updates offered back to back
+``bench_desc_per_kcycle``       Top bench ``+test=workload``. Descriptors
+                                accepted per 1,000 cycles over a window of
+                                at least 20,000 cycles, offered one per
+                                cycle, on 2,048 live flows chosen uniformly
+                                after a warm-up that allocates them, with
+                                the exporter always ready, no commands and
+                                timeouts longer than the run
+``bench_updates_per_kcycle``    Slice bench ``+test=back_to_back``. Updates
+                                completed per 1,000 cycles with updates
+                                offered back to back
 ==============================  ==============================================
 
-A second top run offers only new flows and checks the rate law and that no
-count is lost.
+A second top run (``+test=new_flows``) offers only new flows and checks
+the rate law and that no count is lost.
 
 10. Memories
 ============
@@ -685,16 +686,17 @@ Reply behind a flush          Flush of a full cache, then a               Top be
 Second flush                  Two flushes back to back                    Top ``+test=flush_stall``
 Flush reply ahead of a        Export held during a flush until the        Top ``+test=flush_stall``
 record                        receive buffers are full
-Visit behind an update        Packets A, A and a flush on consecutive     Slice bench, planned
-                              cycles, expiry disabled
-Update behind an allocation   Two and three new flows of one set back     Top ``+test=sets``, slice bench
-                              to back, two packets of a new flow          planned
-Record replaced during a      Counter overflow, or an eviction of a       Slice bench, planned
+Visit behind an update        Packets A, A and a flush on consecutive     Slice ``+test=hazard`` at
+                              cycles, expiry disabled                     random, the exact sequence
+                                                                          planned
+Update behind an allocation   Two and three new flows of one set back     Top ``+test=sets``, slice
+                              to back, two packets of a new flow          ``+test=evict``
+Record replaced during a      Counter overflow, or an eviction of a       Planned
 pass                          masked way, after the first visit
 Marker ahead of a record      Flush of a set holding two records in one   Top ``+test=flush_stall``
                               slice
-Scanner starved               One flow at line rate with a flush and an   Top ``+test=single_flow``
-                              idle expiry pending
+Scanner starved               One flow at line rate with a flush and an   Top ``+test=single_flow``,
+                              idle expiry pending                         slice ``+test=starve``
 ============================  ==========================================  ===============================
 
 17. Risks
