@@ -87,6 +87,8 @@ package fmc_slice_tb_pkg;
     bit              flush_open;
     longint          flush_sequence;
     int              last_expiry_set;
+    int              close_behind;
+    int              close_ahead;
     int              previous_flow;
     int              flow_group [MAX_FLOWS];
 
@@ -305,6 +307,10 @@ package fmc_slice_tb_pkg;
       // the visit must have seen its timeout reached
       if (record.reason == REASON_IDLE || record.reason == REASON_ACTIVE) begin
         last_expiry_set = int'(record.set);
+        if (arrived - last_sent < 16)
+          close_behind++;
+        if (pending[id].size() > 0 && arrived - pending[id][0].sent < 16)
+          close_ahead++;
         lower = arrived - HISTORY + 1;
         if (lower < last_sent)
           lower = last_sent;
@@ -1176,11 +1182,13 @@ package fmc_slice_tb_pkg;
           step();
       end
 
-      drain_gap     = 1;
+      drain_gap          = 1;
       port.cfg_expire_en = 1'b0;
       settle();
       flush_quiet();
       report_counts();
+      $display("expiries exported within 16 cycles of a packet of their flow: %0d sent before, %0d after",
+               close_behind, close_ahead);
       check_end();
     endtask
 
@@ -1302,7 +1310,7 @@ package fmc_slice_tb_pkg;
       end
       report_counts();
 
-      drain_gap     = 1;
+      drain_gap          = 1;
       port.cfg_expire_en = 1'b0;
       wait_marker(300000);
       settle();
@@ -1325,39 +1333,43 @@ package fmc_slice_tb_pkg;
         random_state = random_state * 64'd1099511628211 + longint'(test_name[index]);
       void'(random32());
 
-      model           = new(0, WAYS);
-      port.rst_n           = 1'b0;
-      port.scan_en         = 1'b0;
-      port.scan_in         = 2'b00;
-      port.upd_valid       = 1'b0;
-      port.upd_flush       = 1'b0;
-      port.upd_learn       = 1'b1;
-      port.upd_set         = '0;
-      port.upd_key         = '0;
-      port.upd_bytes       = '0;
-      port.upd_flags       = '0;
-      port.upd_time        = '0;
-      port.evt_credit      = 1'b0;
-      port.now             = '0;
+      model                   = new(0, WAYS);
+      port.rst_n              = 1'b0;
+      port.scan_en            = 1'b0;
+      port.scan_in            = 2'b00;
+      port.upd_valid          = 1'b0;
+      port.upd_flush          = 1'b0;
+      port.upd_learn          = 1'b1;
+      port.upd_set            = '0;
+      port.upd_key            = '0;
+      port.upd_bytes          = '0;
+      port.upd_flags          = '0;
+      port.upd_time           = '0;
+      port.evt_credit         = 1'b0;
+      port.now                = '0;
       port.cfg_idle_timeout   = '0;
       port.cfg_active_timeout = '0;
       port.cfg_expire_en      = 1'b0;
-      cycle           = 0;
-      errors          = 0;
-      flow_count      = 0;
-      packet_sequence = 0;
-      watching        = 1'b0;
-      quiet_check     = 1'b0;
-      flush_open      = 1'b0;
-      markers         = 0;
-      completions     = 0;
-      figure_start    = -1;
-      figure_end      = -1;
-      last_take       = 0;
-      drain_gap       = 1;
-      upd_credits     = 0;
+      cycle                   = 0;
+      errors                  = 0;
+      flow_count              = 0;
+      packet_sequence         = 0;
+      watching                = 1'b0;
+      quiet_check             = 1'b0;
+      flush_open              = 1'b0;
+      markers                 = 0;
+      completions             = 0;
+      close_behind            = 0;
+      close_ahead             = 0;
+      figure_start            = -1;
+      figure_end              = -1;
+      last_take               = 0;
+      drain_gap               = 1;
+      upd_credits             = 0;
       clear_counts();
 
+      // Counter overflow needs 2^32 packets or 2^40 octets in one record,
+      // which no run can send through the ports, so it is not covered here.
       case (test_name)
         "back_to_back": begin cycle_limit = 40000;  test_back_to_back(); end
         "evict":        begin cycle_limit = 80000;  test_evict();        end
