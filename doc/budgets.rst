@@ -73,9 +73,13 @@ Ports                          Dir  Farthest  Route   Wire   Register  Sum    Ma
 ``scan_out``                   out  slice 0   401 um  298.2  none      313.1  315  0
 =============================  ===  ========  ======  =====  ========  =====  ===  ===
 
-The scan ports run straight to the top's own ports on the west and east
-edges, with no register at the top. Their budgets only bound the slice's own
-share of those paths, and ``scan_en`` and ``scan_in`` share the
+The scan chains of each slice pass a register of the top placed beside the
+slice pins on the way in (``scan_in_near_q``) and on the way out
+(``scan_out_near_q``), and a second output register at the east edge
+(``scan_out_east_q``). The wire between the slice pin and those registers is
+short, so the scan budgets above, derived before the registers were added
+for a path straight to the top's ports, bound more than the paths need and
+are kept. ``scan_en`` runs unregistered from the west edge and shares the
 configuration budget.
 
 After the first complete flat run each budget is set once to the worst case
