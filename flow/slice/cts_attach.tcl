@@ -14,6 +14,15 @@ proc centre {box} {
   list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
 }
 
+# The timer's pin for a database pin; names differ in their escapes
+proc timer_pin {iterm} {
+  set wanted [string map {\\ {}} "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+  foreach pin [get_pins -of_objects [get_nets [[$iterm getNet] getName]]] {
+    if {[string map {\\ {}} [get_full_name $pin]] eq $wanted} { return $pin }
+  }
+  error "no timer pin for $wanted"
+}
+
 # --------------------------------------------------------------------------
 # Leaf nets of the register tree
 # --------------------------------------------------------------------------
@@ -43,8 +52,12 @@ proc register_leaves {root} {
 # --------------------------------------------------------------------------
 # SRAM clock pins
 # --------------------------------------------------------------------------
-# Each SRAM joins the leaf whose driver is nearest to its clock pin, so that
-# it is clocked with the registers of its own way channel.
+# Each SRAM gets a tree buffer of its own beside its clock pin, driven from
+# the net that feeds the nearest register leaf. It is then clocked at the
+# registers' level, and the leaves keep their slew. Hung straight on a leaf,
+# the SRAM pins stretched four leaves over the banks' height, which broke
+# the clock slew limit at 68 registers and put the SRAMs 30 ps behind them.
+set count 0
 foreach entry $::sram_clock_pins {
   lassign $entry pin root_name
   set root [$block findNet $root_name]
@@ -61,14 +74,19 @@ foreach entry $::sram_clock_pins {
       lassign [centre [[$iterm getInst] getBBox]] x y
       set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
       if {$best eq "" || $distance < $best_distance} {
-        set best $leaf
+        set best [$iterm getInst]
         set best_distance $distance
       }
     }
   }
-  $pin connect $best
-  utl::info FLW 954 [format "[[$pin getInst] getName] clocked from [$best getName], driver %.1f um away" \
-    [expr {$best_distance / double([$block getDbUnitsPerMicron])}]]
+  set parent [[$best findITerm A] getNet]
+  $pin connect $parent
+  incr count
+  set dbu [$block getDbUnitsPerMicron]
+  set location [list [expr {$pin_x / double($dbu)}] [expr {$pin_y / double($dbu)}]]
+  insert_buffer -buffer_cell $::env(SLICE_CLOCK_BUFFER) -load_pins [list [timer_pin $pin]] -location $location \
+    -buffer_name clkbuf_sram_$count -net_name clknet_sram_$count
+  utl::info FLW 954 "[[$pin getInst] getName] clocked beside the leaf buffer [$best getName], from [$parent getName]"
 }
 
 # --------------------------------------------------------------------------
