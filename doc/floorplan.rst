@@ -15,35 +15,33 @@ slice is routed.
 The first outline was derived from the first synthesis of the slice RTL at
 ``WAYS = 4`` (``make slice-synth``, 14,621 cells, 4,954 of them registers),
 with 15% allowed on top of the synthesized area for taps, the clock tree and
-repair. It gave a core of 177.66 by 95.04 um. The routed slice of commit
-42f2e89 (RTL of commit 72a9919) measured 3,278 um2 of standard cells with
-taps in that core, which is 58.0% of its 5,649 um2 of free area. The
-growth was 7.5% from the placed 3,049 um2, mostly hold buffers on the SRAM
-inputs and on the flops' data inputs.
+repair. It gave a core of 177.66 by 95.04 um, in which the routed slice of
+commit 42f2e89 (RTL of commit 72a9919) held 3,278 um2 of standard cells,
+58.0% of the free area. Most of the growth from the placed 3,049 um2 was
+hold buffers on the SRAM inputs and on the flops' data inputs.
 
-The outline is therefore derived again from the measured routed area, as
-given in the following table. Only the central column grows, so that the
-SRAM row, the channels and the south band keep their sizes, and the width
-is rounded to whole sites.
+The outline is therefore derived from the routed area. A core of 179.82 um
+gave 55.4% (3,246 um2, commit 3c35805), and the outline in use is derived
+from that area, as given in the following table. Only the central column
+changes, so that the SRAM row, the channels and the south band keep their
+sizes, and the width is rounded to whole sites.
 
 ================================  ================  =====================================
 Quantity                          Value             Basis
 ================================  ================  =====================================
-Routed standard-cell area         3,278 um2         taps included, fill and decap not
-Free area at 56%                  5,854 um2
+Routed standard-cell area         3,246 um2         taps included, fill and decap not
+Free area at 56%                  5,796 um2
 SRAM footprints                   11,236 um2        8 x 16.72 x 84 um
-Core area                         17,090 um2
+Core area                         17,039 um2        5,803 um2 free after rounding
 Core height                       95.04 um          352 rows of 0.27 um, unchanged
-Core width                        179.82 um         3,330 sites of 0.054 um
-Central column                    20.14 um          core width less 8 banks and 4 channels
+Core width                        179.28 um         3,320 sites of 0.054 um
+Central column                    19.60 um          core width less 8 banks and 4 channels
 Core margin                       1.08 um           each side
-Die                               181.98 x 97.2 um
+Die                               181.44 x 97.2 um
 ================================  ================  =====================================
 
-The added 2.16 um lie in the central column, whose rows already start and
-end with taps, so the tap count does not change. Repair and hold buffers
-follow the netlist and not the outline, so the routed area is expected to
-stay near 3,278 um2, which gives 56.0%. The outline is derived again from
+The central column's rows start and end with taps whatever its width, so
+the tap count does not change with it. The outline is derived again from
 the measured area when the RTL is frozen.
 
 2. SRAM row and channels
@@ -66,13 +64,13 @@ Way 0 record bank  24.28   16.72  R0
 Way 1 key bank     41.00   16.72  MY
 Way 1 channel      57.72   6.48                way 1, merge of ways 0 and 1
 Way 1 record bank  64.20   16.72  R0
-Central column     80.92   20.14               update stage, pseudo-LRU, scanner
-Way 2 key bank     101.06  16.72  MY
-Way 2 channel      117.78  6.48                way 2, merge of ways 2 and 3
-Way 2 record bank  124.26  16.72  R0
-Way 3 key bank     140.98  16.72  MY
-Way 3 channel      157.70  6.48                way 3 compare, SRAM inputs
-Way 3 record bank  164.18  16.72  R0
+Central column     80.92   19.60               update stage, pseudo-LRU, scanner
+Way 2 key bank     100.52  16.72  MY
+Way 2 channel      117.24  6.48                way 2, merge of ways 2 and 3
+Way 2 record bank  123.72  16.72  R0
+Way 3 key bank     140.44  16.72  MY
+Way 3 channel      157.16  6.48                way 3 compare, SRAM inputs
+Way 3 record bank  163.64  16.72  R0
 =================  ======  =====  ===========  =================================
 
 The banks sit at y = 11.904 um, 0.216 um below the core's north edge (their
