@@ -20,25 +20,27 @@ commit 42f2e89 (RTL of commit 72a9919) held 3,278 um2 of standard cells,
 58.0% of the free area. Most of the growth from the placed 3,049 um2 was
 hold buffers on the SRAM inputs and on the flops' data inputs.
 
-The outline is therefore derived from the routed area. A core of 179.82 um
-gave 55.4% (3,246 um2, commit 3c35805), and the outline in use is derived
-from that area, as given in the following table. Only the central column
-changes, so that the SRAM row, the channels and the south band keep their
-sizes, and the width is rounded to whole sites.
+The outline is therefore derived from the routed area. Cores of 179.82 and
+179.28 um gave 55.4% each (3,246 um2 at commit 3c35805, 3,215 um2 at commit
+de7d6ad), which shows how far repair moves the routed area between runs.
+The outline in use is derived from the later area, as given in the
+following table. Only the central column changes, so that the SRAM row, the
+channels and the south band keep their sizes, and the width is rounded to
+whole sites.
 
-================================  ================  =====================================
-Quantity                          Value             Basis
-================================  ================  =====================================
-Routed standard-cell area         3,246 um2         taps included, fill and decap not
-Free area at 56%                  5,796 um2
-SRAM footprints                   11,236 um2        8 x 16.72 x 84 um
-Core area                         17,039 um2        5,803 um2 free after rounding
-Core height                       95.04 um          352 rows of 0.27 um, unchanged
-Core width                        179.28 um         3,320 sites of 0.054 um
-Central column                    19.60 um          core width less 8 banks and 4 channels
-Core margin                       1.08 um           each side
-Die                               181.44 x 97.2 um
-================================  ================  =====================================
+================================  ==================  ======================================
+Quantity                          Value               Basis
+================================  ==================  ======================================
+Routed standard-cell area         3,215 um2           taps included, fill and decap not
+Free area at 56%                  5,741 um2
+SRAM footprints                   11,236 um2          8 x 16.72 x 84 um
+Core area                         16,977 um2          5,742 um2 free after rounding
+Core height                       95.04 um            352 rows of 0.27 um, unchanged
+Core width                        178.632 um          3,308 sites of 0.054 um
+Central column                    18.952 um           core width less 8 banks and 4 channels
+Core margin                       1.08 um             each side
+Die                               180.792 x 97.2 um
+================================  ==================  ======================================
 
 The central column's rows start and end with taps whatever its width, so
 the tap count does not change with it. The outline is derived again from
@@ -55,23 +57,23 @@ The backs of neighbouring pairs abut. The SRAMs are never rotated, so their
 M4 pins are reached along M4. The columns from west to east are listed in
 the following table, in die coordinates of the outline in use.
 
-=================  ======  =====  ===========  =================================
-Column             x (um)  Width  Orientation  Contents
-=================  ======  =====  ===========  =================================
-Way 0 key bank     1.08    16.72  MY
-Way 0 channel      17.80   6.48                way 0 compare, SRAM inputs
-Way 0 record bank  24.28   16.72  R0
-Way 1 key bank     41.00   16.72  MY
-Way 1 channel      57.72   6.48                way 1, merge of ways 0 and 1
-Way 1 record bank  64.20   16.72  R0
-Central column     80.92   19.60               update stage, pseudo-LRU, scanner
-Way 2 key bank     100.52  16.72  MY
-Way 2 channel      117.24  6.48                way 2, merge of ways 2 and 3
-Way 2 record bank  123.72  16.72  R0
-Way 3 key bank     140.44  16.72  MY
-Way 3 channel      157.16  6.48                way 3 compare, SRAM inputs
-Way 3 record bank  163.64  16.72  R0
-=================  ======  =====  ===========  =================================
+=================  =======  ======  ===========  =================================
+Column             x (um)   Width   Orientation  Contents
+=================  =======  ======  ===========  =================================
+Way 0 key bank     1.08     16.72   MY
+Way 0 channel      17.80    6.48                 way 0 compare, SRAM inputs
+Way 0 record bank  24.28    16.72   R0
+Way 1 key bank     41.00    16.72   MY
+Way 1 channel      57.72    6.48                 way 1, merge of ways 0 and 1
+Way 1 record bank  64.20    16.72   R0
+Central column     80.92    18.952               update stage, pseudo-LRU, scanner
+Way 2 key bank     99.872   16.72   MY
+Way 2 channel      116.592  6.48                 way 2, merge of ways 2 and 3
+Way 2 record bank  123.072  16.72   R0
+Way 3 key bank     139.792  16.72   MY
+Way 3 channel      156.512  6.48                 way 3 compare, SRAM inputs
+Way 3 record bank  162.992  16.72   R0
+=================  =======  ======  ===========  =================================
 
 The banks sit at y = 11.904 um, 0.216 um below the core's north edge (their
 position is snapped so that the pins fall on M4 tracks). The south band runs
