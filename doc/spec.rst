@@ -319,10 +319,12 @@ visited again is known only when the visit leaves the update stage. An
 idle slice therefore visits one set in every 4 cycles.
 
 The scanner takes the read slots that no update uses. While updates wait,
-it still takes one read slot in every 128. Once that reserved visit is due,
-no further update issues until the visit has issued. A visit needs two
-free eviction entries, and without this rule every entry freed while new
-flows saturate the export port would be taken by an update. A slice with
+it still takes one read slot in every 128. Every read slot since the last
+visit counts toward the 128, including one in which an update waits for
+eviction entries. Once that reserved visit is due, no further update issues
+until the visit has issued. A visit needs two free eviction entries, and
+without this rule every entry freed while new flows saturate the export
+port would be taken by an update. A slice with
 waiting updates therefore still completes at least 496 updates in 1,000
 cycles when its eviction buffer is not full.
 

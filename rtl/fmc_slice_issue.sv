@@ -105,6 +105,10 @@ module fmc_slice_issue #(
   // --------------------------------------------------------------------------
   // Reserved scanner slot
   // --------------------------------------------------------------------------
+  // Every read slot is counted, whether or not an update uses it, because
+  // while the eviction buffer drains on credits only one update in many slots
+  // can issue. The count holds once due, so the visit stays due until it
+  // issues.
   logic [6:0] reserve_q;
   logic       reserve_due;
 
@@ -141,8 +145,15 @@ module fmc_slice_issue #(
       reserve_q <= 7'd0;
     end else if (issue_scan) begin
       reserve_q <= 7'd0;
-    end else if (issue_update & scan_busy) begin
+    end else if (slot & scan_busy & !reserve_due) begin
       reserve_q <= reserve_q + 7'd1;
+    end
+  end
+
+  // Reserved visit ahead of updates
+  always_ff @(posedge clk) begin
+    if (reset_n) begin
+      assert (!(reserve_due && issue_update));
     end
   end
 
