@@ -221,7 +221,9 @@ reason 4, every record that exists when the flush reaches the head of the
 slice input queue. A packet accepted before the flush is applied before it,
 and its record is exported by that flush. Packets behind the flush go on
 while the pass runs. The pass notes the valid ways of a set at its first
-visit and expires only those. A record that a later packet creates in a set
+visit and expires only those. A noted record whose idle or active timeout
+has also been reached when the pass visits it is exported with reason 4.
+A record that a later packet creates in a set
 that the pass has not yet visited is exported by the flush, and one created
 in a set already visited survives it. A later packet that hits a record not
 yet flushed is counted in the flushed record. A record that is evicted or expired during the flush is
