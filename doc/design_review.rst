@@ -154,9 +154,9 @@ The findings are listed in the following table.
        (sections 12 and 13).
      - Floorplan check (``make slice-check``) on the placed slice. The
        first routed slice read 58.0%, and the outline was derived again
-       from it (:doc:`floorplan`, section 1). Top global route, 51.5% at
-       the busiest spine cut (:doc:`floorplan_top`, section 4). Routed
-       utilization of the new outline, planned.
+       from the routed area (:doc:`floorplan`, section 1). Top global
+       route, 51.5% at the busiest spine cut (:doc:`floorplan_top`,
+       section 4). Routed utilization of the outline in use, planned.
    * - R14
      - The CRC is affine in its seed, so keys that share a set share one
        under every seed.

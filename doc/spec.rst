@@ -519,10 +519,10 @@ Core area                              18,540 um2
 Outline                                about 200 x 93 um
 =====================================  ================================
 
-The first synthesis gave a smaller cell area than this estimate, and the
-outline was derived from it and then again from the area of the first
-routed slice. The outline in use is 181.98 by 97.2 um. Its derivation is
-given in :doc:`floorplan`, and it is derived again at RTL freeze.
+The first synthesis gave a smaller cell area than this estimate. The
+outline in use is derived from the measured area of the routed slice, with
+only the central column changing width, and is given with its derivation
+in :doc:`floorplan`. It is derived again at RTL freeze.
 
 The slice is drawn as it stands in the north row of the top, with its pins
 on its south edge. The eight SRAMs stand in one row along the north edge
