@@ -2,18 +2,20 @@
 # libraries.tcl : kit Liberty files of one corner
 # ==========================================================================
 
-# $process is SS, TT or FF. The SRAM view is typical only and serves every
+# $process is SS, TT or FF, and $corner names the timer's corner where a
+# session holds several. The SRAM view is typical only and serves every
 # corner.
-proc read_corner_libraries {process} {
+proc read_corner_libraries {process {corner ""}} {
   set folder $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
+  set scope [expr {$corner eq "" ? {} : [list -corner $corner]}]
   foreach flavour {RVT LVT SLVT} {
     foreach {family issue} {AO 211120 INVBUF 220122 OA 211120 SEQ 220123 SIMPLE 211120} {
       set file [glob -nocomplain $folder/asap7sc7p5t_${family}_${flavour}_${process}_nldm_${issue}.lib*]
       if {[llength $file] != 1} {
         error "expected one $family $flavour $process library, found {$file}"
       }
-      read_liberty $file
+      read_liberty {*}$scope $file
     }
   }
-  read_liberty $folder/fakeram_256x128.lib
+  read_liberty {*}$scope $folder/fakeram_256x128.lib
 }
