@@ -152,12 +152,36 @@ slice-grt-report: $(slice_WORK)/stamps/grt.done
 	grep -A12 'Final congestion report' $(slice_WORK)/logs/5_1_grt.log | tail -13
 	grep -E '^(tns|wns|worst slack) (max|min)' $(slice_WORK)/reports/5_global_route.rpt
 
-# Sign-off reads a DEF and the GDS
-$(slice_RESULTS)/final.def: $(slice_WORK)/stamps/finish.done scripts/write_def.tcl
-	$(call router_script,scripts/write_def.tcl,$(slice_WORK)/logs/final_def.log,DATABASE=$(slice_RESULTS)/6_final.odb DEF=$@)
+# --------------------------------------------------------------------------
+# Slice ECO on the routed database
+# --------------------------------------------------------------------------
+# Timing is taken from extracted parasitics, and the last hold or setup
+# misses are repaired on the routed database. With nothing to repair the
+# database passes through unchanged. The GDS is streamed again from it.
+slice_ECO      := $(slice_WORK)/eco
+slice_FINAL_DB := $(slice_ECO)/eco.odb
 
-$(slice_RESULTS)/final.gds: $(slice_WORK)/stamps/finish.done
-	cp $(slice_RESULTS)/6_final.gds $@
+$(slice_WORK)/stamps/eco.sum: FORCE | $(slice_WORK)/stamps/finish.done
+	$(call stamp,$@,$(slice_WORK)/stamps/finish.sum flow/slice/eco.tcl flow/slice/libraries.tcl flow/slice/wire_rc.tcl flow/slice/flow.sdc tools/tools.mk)
+
+$(slice_WORK)/stamps/eco.done: $(slice_WORK)/stamps/eco.sum
+	rm -rf $(slice_ECO)
+	mkdir -p $(slice_ECO)/results $(slice_ECO)/logs
+	$(call router_script,flow/slice/eco.tcl,$(slice_ECO)/eco.log,DATABASE=$(slice_RESULTS)/6_final.odb OUT=$(slice_ECO) PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7)
+	grep FLW-097 $(slice_ECO)/eco.log
+	$(call router_script,scripts/write_def.tcl,$(slice_ECO)/def.log,DATABASE=$(slice_FINAL_DB) DEF=$(slice_ECO)/results/6_final.def)
+	$(call layout,$(slice_CONFIG),$(slice_ECO),do-gds)
+	touch $@
+
+.PHONY: slice-eco
+slice-eco: $(slice_WORK)/stamps/eco.done
+
+# Sign-off reads a DEF and the GDS
+$(slice_RESULTS)/final.def: $(slice_WORK)/stamps/eco.done scripts/write_def.tcl
+	$(call router_script,scripts/write_def.tcl,$(slice_WORK)/logs/final_def.log,DATABASE=$(slice_FINAL_DB) DEF=$@)
+
+$(slice_RESULTS)/final.gds: $(slice_WORK)/stamps/eco.done
+	cp $(slice_ECO)/results/6_final.gds $@
 
 slice-final: $(slice_RESULTS)/final.def $(slice_RESULTS)/final.gds
 
@@ -176,13 +200,13 @@ slice-route-picture: $(slice_RESULTS)/final.def
 slice_VIEWS   := $(slice_WORK)/abstract
 slice_CORNERS := slow typical fast
 
-$(slice_VIEWS)/fmc_slice.lef: $(slice_WORK)/stamps/finish.done flow/slice/abstract.tcl constraints/fmc_slice_func.sdc
+$(slice_VIEWS)/fmc_slice.lef: $(slice_WORK)/stamps/eco.done flow/slice/abstract.tcl constraints/fmc_slice_func.sdc
 	mkdir -p $(slice_VIEWS)
-	$(call router_script,flow/slice/abstract.tcl,$(slice_VIEWS)/abstract.log,DATABASE=$(slice_RESULTS)/6_final.odb OUT=$(slice_VIEWS))
+	$(call router_script,flow/slice/abstract.tcl,$(slice_VIEWS)/abstract.log,DATABASE=$(slice_FINAL_DB) OUT=$(slice_VIEWS))
 
-$(slice_VIEWS)/fmc_slice_%.lib: $(slice_WORK)/stamps/finish.done flow/slice/views.tcl flow/slice/views.sdc
+$(slice_VIEWS)/fmc_slice_%.lib: $(slice_WORK)/stamps/eco.done flow/slice/views.tcl flow/slice/views.sdc
 	mkdir -p $(slice_VIEWS)
-	$(call router_script,flow/slice/views.tcl,$(slice_VIEWS)/$*.log,DATABASE=$(slice_RESULTS)/6_final.odb CORNER=$* OUT=$(slice_VIEWS))
+	$(call router_script,flow/slice/views.tcl,$(slice_VIEWS)/$*.log,DATABASE=$(slice_FINAL_DB) CORNER=$* OUT=$(slice_VIEWS))
 
 .PHONY: slice-views
 slice-views: $(slice_VIEWS)/fmc_slice.lef $(foreach corner,$(slice_CORNERS),$(slice_VIEWS)/fmc_slice_$(corner).lib)
