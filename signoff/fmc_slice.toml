@@ -41,6 +41,17 @@ name      = "rst_n"
 input_ns  = [0.035, 0.30]
 
 # --------------------------------------------------------------------------
+# Outputs held at 0 by the word layout
+# --------------------------------------------------------------------------
+# The slice field [244:243] of a record is filled in by the top, [253] is
+# zero and [254] is the low bit of kind, which is 0 for every word that a
+# slice sends.
+[[allow]]
+what   = "constant_output"
+names  = ["evt_data[243]", "evt_data[244]", "evt_data[253]", "evt_data[254]"]
+reason = "export word layout: slice field set at the top, bit 253 zero, kind 0 or 2 from a slice"
+
+# --------------------------------------------------------------------------
 # Modes
 # --------------------------------------------------------------------------
 [[mode]]
