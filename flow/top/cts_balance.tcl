@@ -12,6 +12,28 @@ proc distance {a b} {
   expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}
 }
 
+# Least-squares line through {x y} pairs: {intercept slope}
+proc line_fit {points} {
+  set count [llength $points]
+  set sum_x 0.0
+  set sum_y 0.0
+  set sum_xx 0.0
+  set sum_xy 0.0
+  foreach point $points {
+    lassign $point x y
+    set sum_x [expr {$sum_x + $x}]
+    set sum_y [expr {$sum_y + $y}]
+    set sum_xx [expr {$sum_xx + $x * $x}]
+    set sum_xy [expr {$sum_xy + $x * $y}]
+  }
+  set spread [expr {$count * $sum_xx - $sum_x * $sum_x}]
+  if {abs($spread) < 1e-9} {
+    return [list [expr {$sum_y / $count}] 0.0]
+  }
+  set slope [expr {($count * $sum_xy - $sum_x * $sum_y) / $spread}]
+  list [expr {($sum_y - $slope * $sum_x) / $count}] $slope
+}
+
 # Rising clock arrival at a pin, midway between early and late, in ps
 proc rise_arrival {pin scene} {
   with_output_to_variable text {report_arrival -scene $scene [get_pins $pin]}
@@ -21,9 +43,10 @@ proc rise_arrival {pin scene} {
   expr {($early + $late) / 2.0}
 }
 
-# Clock latency inside a hardened block, from its timing view; an SRAM
-# view has none.
-proc block_latency {liberty cell pin} {
+# Clock latency inside a hardened block from its timing view: midway
+# between its earliest and latest sinks (min_ and max_clock_tree_path),
+# for a rising edge of the given slew at its pin. An SRAM view has none.
+proc block_latency {liberty cell pin slew} {
   set stream [open $liberty]
   set text [read $stream]
   close $stream
@@ -34,10 +57,27 @@ proc block_latency {liberty cell pin} {
   set start [lindex $found 1]
   regexp -indices -start $start {pin\s*\(} $text following
   set body [string range $text $start [expr {[info exists following] ? [lindex $following 0] : "end"}]]
-  if {![regexp {max_clock_tree_path.*?values\("([^"]+)"\)} $body -> values]} {
-    return 0.0
+  set ends {}
+  foreach kind {min max} {
+    set pattern "${kind}_clock_tree_path.*?cell_rise\\((\\w+)\\)\\s*.\\s*values\\(\"(\[^\"\]+)\"\\)"
+    if {![regexp $pattern $body -> template values]} {
+      return 0.0
+    }
+    set values [split [string map {" " ""} $values] ,]
+    if {[llength $values] == 1} {
+      lappend ends [lindex $values 0]
+      continue
+    }
+    regexp "lu_table_template\\($template\\).*?index_1\\(\"(\[^\"\]+)\"\\)" $text -> index
+    set index [split [string map {" " ""} $index] ,]
+    set at [expr {max(1, min([llength $index] - 1, [llength [lmap edge $index { if {$edge < $slew} { set edge } else continue }]]))}]
+    set x0 [lindex $index [expr {$at - 1}]]
+    set x1 [lindex $index $at]
+    set y0 [lindex $values [expr {$at - 1}]]
+    set y1 [lindex $values $at]
+    lappend ends [expr {$y0 + ($y1 - $y0) * ($slew - $x0) / ($x1 - $x0)}]
   }
-  tcl::mathfunc::max {*}[split [string map {" " ""} $values] ,]
+  expr {([lindex $ends 0] + [lindex $ends 1]) / 2.0}
 }
 
 # --------------------------------------------------------------------------
@@ -45,28 +85,34 @@ proc block_latency {liberty cell pin} {
 # --------------------------------------------------------------------------
 # Nets from the clock port through the tree's buffers, each with the place
 # of its driver. Clock gates end the walk, so no macro is gated.
-set clock_port [$block findBTerm clk]
-set root [$clock_port getNet]
-set tree [dict create]
-set queue [list $root]
-while {[llength $queue]} {
-  set net [lindex $queue 0]
-  set queue [lrange $queue 1 end]
-  if {$net eq $root} {
-    dict set tree [$net getName] [list "" [centre [$clock_port getBBox]]]
-  } else {
-    set driver [$net getFirstOutput]
-    set name "[[$driver getInst] getName]/[[$driver getMTerm] getName]"
-    dict set tree [$net getName] [list $name [centre [$driver getBBox]]]
-  }
-  foreach iterm [$net getITerms] {
-    if {![$iterm isInputSignal]} continue
-    if {![regexp {^(BUF|INV)} [[[$iterm getInst] getMaster] getName]]} continue
-    set output [[$iterm getInst] getFirstOutput]
-    if {$output ne "NULL" && [$output getNet] ne "NULL"} {
-      lappend queue [$output getNet]
+proc register_tree {block} {
+  set clock_port [$block findBTerm clk]
+  set root [$clock_port getNet]
+  set tree [dict create]
+  set queue [list $root]
+  while {[llength $queue]} {
+    set queue [lassign $queue net]
+    if {$net eq $root} {
+      dict set tree [$net getName] [list "" [centre [$clock_port getBBox]]]
+    } else {
+      set driver [$net getFirstOutput]
+      set name "[[$driver getInst] getName]/[[$driver getMTerm] getName]"
+      dict set tree [$net getName] [list $name [centre [$driver getBBox]]]
+    }
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      if {![regexp {^(BUF|INV)} [[[$iterm getInst] getMaster] getName]]} continue
+      set output [[$iterm getInst] getFirstOutput]
+      if {$output ne "NULL" && [$output getNet] ne "NULL"} {
+        lappend queue [$output getNet]
+      }
     }
   }
+  return $tree
+}
+
+proc register_mean {} {
+  dict create slow [mean_clock_arrival clk slow] fast [mean_clock_arrival clk fast]
 }
 
 # --------------------------------------------------------------------------
@@ -75,28 +121,49 @@ while {[llength $queue]} {
 set ::clock_tree_built 1
 source $::env(TOP_SDC)
 estimate_parasitics -placement
-
-set register_mean [dict create]
-foreach scene {slow fast} {
-  dict set register_mean $scene [mean_clock_arrival clk $scene]
-}
-set tap_arrival [dict create]
-dict for {net entry} $tree {
-  set driver [lindex $entry 0]
-  dict set tap_arrival $net [expr {$driver eq "" ? 0.0 : [rise_arrival $driver slow]}]
-}
+set tree [register_tree $block]
+set register_mean [register_mean]
 utl::info FLW 983 [format "register tree of %d nets, mean register clock arrival %.1f ps slow, %.1f ps fast" \
   [dict size $tree] [dict get $register_mean slow] [dict get $register_mean fast]]
 
 # --------------------------------------------------------------------------
-# Macro branches
+# Macro pins
 # --------------------------------------------------------------------------
 # A macro's registers see its clock pin plus its own latency, which its
-# timing view gives (none for an SRAM). Each macro gets a branch of its
-# own from the tree net whose arrival, with the branch, comes nearest to
-# the register mean less that latency. The branch is a chain of buffers no
-# more than 80 um apart, the last one beside the macro pin. Delay cells
-# take up what is left early. Arrivals are balanced at the slow corner.
+# timing view gives (none for an SRAM); a buffer beside the pin drives it
+# with an edge of about 20 ps. The last buffer of each branch stands 3 um
+# off the pin, in the spine for a slice and in the queue channel for an
+# SRAM.
+set core [$block getCoreArea]
+set middle_y [expr {([$core yMin] + [$core yMax]) / 2}]
+set macros [dict create]
+foreach entry $::macro_clock_pins {
+  lassign $entry macro pin master
+  if {$master eq "fmc_slice"} {
+    set views [list $::env(SLICE_LIB_SLOW) $::env(SLICE_LIB_FAST)]
+  } else {
+    set views [list $::env(SRAM_LIB) $::env(SRAM_LIB)]
+  }
+  set latency [dict create]
+  foreach scene {slow fast} liberty $views {
+    dict set latency $scene [block_latency $liberty $master $pin 20.0]
+  }
+  set at [centre [[[$block findInst $macro] findITerm $pin] getBBox]]
+  if {$master eq "fmc_slice"} {
+    set step [expr {[lindex $at 1] > $middle_y ? -3 : 3}]
+    set at [list [lindex $at 0] [expr {[lindex $at 1] + $step * $dbu}]]
+  } else {
+    set step [expr {[[$block findInst $macro] getOrient] eq "MY" ? 3 : -3}]
+    set at [list [expr {[lindex $at 0] + $step * $dbu}] [lindex $at 1]]
+  }
+  dict set macros $macro [list $pin $master $latency $at]
+}
+
+# --------------------------------------------------------------------------
+# Branches
+# --------------------------------------------------------------------------
+# A branch is a chain of buffers no more than 80 um apart from a tap net of
+# the tree to the macro pin, the last buffer beside the pin.
 set buffer_cell $::env(TOP_CLOCK_BUFFER)
 set delay_cell  BUFx2_ASAP7_75t_R
 set tolerance   8.0
@@ -137,48 +204,77 @@ proc remove_branch {macro pin added} {
   }
 }
 
-set core [$block getCoreArea]
-set middle_y [expr {([$core yMin] + [$core yMax]) / 2}]
+# --------------------------------------------------------------------------
+# Delay ahead of the register tree
+# --------------------------------------------------------------------------
+# A slice far from the clock port cannot be reached early enough, even by
+# a branch straight from the port, when its own latency is long. The whole
+# register tree is then delayed at its root, behind the port net from which
+# the slice branches leave, until every slice can meet the register mean.
+set clock_port [$block findBTerm clk]
+set port_net [[$clock_port getNet] getName]
+set port_at [centre [$clock_port getBBox]]
+set needed [dict get $register_mean slow]
+dict for {macro entry} $macros {
+  lassign $entry pin master latency at
+  if {[dict get $latency slow] == 0.0} continue
+  set added [build_branch $macro $pin $port_net $port_at $at]
+  estimate_parasitics -placement
+  set needed [expr {max($needed, [rise_arrival $macro/$pin slow] + [dict get $latency slow])}]
+  remove_branch $macro $pin $added
+}
+set root_x [expr {[$core xMin] / double($dbu) + 3.0}]
+set root_y [expr {[lindex $port_at 1] / double($dbu)}]
+set root_delays 0
+while {[dict get $register_mean slow] < $needed - $tolerance && $root_delays < 20} {
+  set loads [lmap iterm [[$block findNet $port_net] getITerms] { get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName] }]
+  insert_buffer -buffer_cell $buffer_cell -load_pins $loads -location [list $root_x $root_y] \
+    -buffer_name clock_root_delay -net_name clock_root_delay
+  incr root_delays
+  estimate_parasitics -placement
+  set register_mean [register_mean]
+}
+if {$root_delays} {
+  set tree [register_tree $block]
+}
+utl::info FLW 984 [format "%d root delay cells, mean register clock arrival %.1f ps slow, %.1f ps fast" \
+  $root_delays [dict get $register_mean slow] [dict get $register_mean fast]]
+
+set tap_arrival [dict create]
+dict for {net entry} $tree {
+  set driver [lindex $entry 0]
+  dict set tap_arrival $net [expr {$driver eq "" ? 0.0 : [rise_arrival $driver slow]}]
+}
+
+# --------------------------------------------------------------------------
+# Macro branches
+# --------------------------------------------------------------------------
+# Each macro gets its branch from the tree net whose arrival, with the
+# branch, comes nearest to the register mean less the macro's latency.
+# Delay cells take up what is left early. Arrivals are balanced at the
+# slow corner.
 set reports {}
-foreach entry $::macro_clock_pins {
-  lassign $entry macro pin master
-  if {$master eq "fmc_slice"} {
-    set views [list $::env(SLICE_LIB_SLOW) $::env(SLICE_LIB_FAST)]
-  } else {
-    set views [list $::env(SRAM_LIB) $::env(SRAM_LIB)]
-  }
-  set latency [dict create]
-  foreach scene {slow fast} liberty $views {
-    dict set latency $scene [block_latency $liberty $master $pin]
-  }
+dict for {macro entry} $macros {
+  lassign $entry pin master latency at
   set target [expr {[dict get $register_mean slow] - [dict get $latency slow]}]
 
-  # The last buffer stands 3 um off the pin, in the spine for a slice and
-  # in the queue channel for an SRAM.
-  set at [centre [[[$block findInst $macro] findITerm $pin] getBBox]]
-  if {$master eq "fmc_slice"} {
-    set step [expr {[lindex $at 1] > $middle_y ? -3 : 3}]
-    set at [list [lindex $at 0] [expr {[lindex $at 1] + $step * $dbu}]]
-  } else {
-    set step [expr {[[$block findInst $macro] getOrient] eq "MY" ? 3 : -3}]
-    set at [list [expr {[lindex $at 0] + $step * $dbu}] [lindex $at 1]]
-  }
-
-  # Taps are tried in the order of a guess of the branch delay, 25 ps and
-  # a share per um, and the share is fitted again after every trial. The
+  # Taps are tried in the order of a guess of the branch delay, a fixed
+  # part and a part per um, both fitted again to the trials so far. The
   # trial nearest the target wins, unless it is late.
+  set fixed 25.0
   set slope 0.4
   set samples {}
   set tried {}
   set best ""
-  for {set trial 0} {$trial < 20} {incr trial} {
+  for {set trial 0} {$trial < 40} {incr trial} {
     set ranked {}
     dict for {net entry} $tree {
       if {$net in $tried} continue
       set gap [expr {[distance [lindex $entry 1] $at] / double($dbu)}]
-      set guess [expr {[dict get $tap_arrival $net] + 25.0 + $slope * $gap}]
+      set guess [expr {[dict get $tap_arrival $net] + $fixed + $slope * $gap}]
       lappend ranked [list [expr {abs($guess - $target)}] $net $gap]
     }
+    if {![llength $ranked]} break
     lassign [lindex [lsort -real -index 0 $ranked] 0] - tap gap
     lappend tried $tap
     set added [build_branch $macro $pin $tap [lindex [dict get $tree $tap] 1] $at]
@@ -192,9 +288,9 @@ foreach entry $::macro_clock_pins {
       set best [list $tap $offset $cost]
     }
     if {abs($offset) <= $tolerance} break
-    if {$gap > 20.0} {
-      lappend samples [expr {max(0.0, ($arrival - [dict get $tap_arrival $tap] - 25.0) / $gap)}]
-      set slope [expr {[tcl::mathop::+ {*}$samples] / [llength $samples]}]
+    lappend samples [list $gap [expr {$arrival - [dict get $tap_arrival $tap]}]]
+    if {[llength $samples] >= 2} {
+      lassign [line_fit $samples] fixed slope
     }
   }
 
@@ -203,9 +299,10 @@ foreach entry $::macro_clock_pins {
   estimate_parasitics -placement
   set offset [expr {[rise_arrival $macro/$pin slow] - $target}]
   set delays 0
-  # delay cells until the pin is no longer early
+  # Delay cells go ahead of the last buffer, which keeps the pin's edge
+  # sharp, until the pin is no longer early.
   while {$offset < -$tolerance && $delays < 16} {
-    insert_buffer -buffer_cell $delay_cell -load_pins [get_pins $macro/$pin] \
+    insert_buffer -buffer_cell $delay_cell -load_pins [get_pins [lindex $added 0]/A] \
       -location [list [expr {[lindex $at 0] / double($dbu)}] [expr {[lindex $at 1] / double($dbu)}]] \
       -buffer_name ${macro}_clock_delay -net_name ${macro}_clock_delay
     incr delays
