@@ -236,6 +236,8 @@ $(eval $(call stage_rules,top,finish,route,do-finish do-gds,$(top_WORK)/objects/
 
 top_RESULTS := $(top_WORK)/results
 
+$(top_WORK)/stamps/finish.sum: $(top_WORK)/objects/fmc_slice.gds
+
 $(top_WORK)/objects/fmc_slice.gds: $(SLICE_GDS) flow/top/slice_gds.py
 	mkdir -p $(dir $@) $(top_WORK)/logs
 	klayout -zz -r flow/top/slice_gds.py -rd source=$(abspath $<) -rd target=$(abspath $@) \
