@@ -51,7 +51,8 @@
       "+test=reset",
       "+test=single_flow",
       "+test=flush_traffic",
-      "+test=flush_stall"
+      "+test=flush_stall",
+      "+test=protocol"
     ]
   },
   "spec": "doc/spec.rst",

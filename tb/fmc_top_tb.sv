@@ -116,6 +116,7 @@ module fmc_top_tb;
   bit              exact;
   bit              exact_allowed;
   bit              expiry_forbidden;
+  bit              timeouts_steady;
   bit              settled;
   longint          accepted_total;
   longint          last_packet_order;
@@ -215,6 +216,31 @@ module fmc_top_tb;
       key    = random_key();
       bucket = int'(slice_of(key, model.seed)) * SETS + int'(set_of(key, model.seed));
       if (load[bucket] < 4 && !key_avoided(key)) begin
+        load[bucket]++;
+        live_keys.push_back(key);
+      end
+    end
+  endfunction
+
+  // Live keys that fill every way of a few sets in each slice
+  function automatic void pick_dense_keys(int sets_per_slice);
+    int   load[SLICES*SETS];
+    int   chosen[SLICES];
+    key_t key;
+    int   bucket;
+    foreach (load[index])
+      load[index] = 0;
+    foreach (chosen[slice])
+      chosen[slice] = 0;
+    live_keys.delete();
+    while (live_keys.size() < 4 * SLICES * sets_per_slice) begin
+      key    = random_key();
+      bucket = int'(slice_of(key, model.seed)) * SETS + int'(set_of(key, model.seed));
+      if (load[bucket] == 0 && chosen[bucket / SETS] < sets_per_slice) begin
+        chosen[bucket / SETS]++;
+        load[bucket]++;
+        live_keys.push_back(key);
+      end else if (load[bucket] > 0 && load[bucket] < 4) begin
         load[bucket]++;
         live_keys.push_back(key);
       end
@@ -546,6 +572,14 @@ module fmc_top_tb;
             !timeout_reached(model.now, got.first, active_floor))
           fail($sformatf("active expiry at now %0d before timeout %0d: %s", model.now,
                          active_floor, record_text(got)));
+        // The active age exceeds the idle age by last - first, so where the
+        // idle timeout plus that span is no more than the active timeout, the
+        // idle timeout is reached first and must give the reason.
+        if (got.reason == REASON_ACTIVE && timeouts_steady && model.idle_timeout != 0 &&
+            {1'b0, model.idle_timeout} + {1'b0, age(got.last, got.first)} <=
+            {1'b0, model.active_timeout})
+          fail($sformatf("active expiry where idle timeout %0d came first: %s",
+                         model.idle_timeout, record_text(got)));
         if (got.reason == REASON_IDLE && avoid_sets && got.slice == avoid_slice &&
             int'(got.set) < avoid_below)
           protected_idle++;
@@ -935,24 +969,31 @@ module fmc_top_tb;
     wait_replies();
     quiesce();
 
-    // learn_en = 0 keeps packets accepted before the write
+    // learn_en = 0 keeps packets accepted before the write. Two keys of
+    // each slice: the first is learnt before the write and then hit, the
+    // second is dropped.
     learn_keys.delete();
-    for (int index = 0; index < 6; index++)
-      learn_keys.push_back(random_key());
+    for (int index = 0; index < 8; index++)
+      learn_keys.push_back(key_in_slice(2'(index)));
     send(packet_of(learn_keys[0]));
     send(packet_of(learn_keys[1]));
     send(packet_of(learn_keys[2]));
-    write_register(ADDR_CONTROL, 32'h2);
     send(packet_of(learn_keys[3]));
-    send(packet_of(learn_keys[0]));
+    write_register(ADDR_CONTROL, 32'h2);
     send(packet_of(learn_keys[4]));
+    send(packet_of(learn_keys[0]));
+    send(packet_of(learn_keys[5]));
     send(packet_of(learn_keys[1]));
+    send(packet_of(learn_keys[6]));
+    send(packet_of(learn_keys[2]));
+    send(packet_of(learn_keys[7]));
+    send(packet_of(learn_keys[3]));
     wait_replies();
     for (int index = 0; index < 40; index++)
-      send(packet_of(learn_keys[$urandom_range(5)]));
+      send(packet_of(learn_keys[$urandom_range(7)]));
     write_register(ADDR_CONTROL, 32'h3);
     send(packet_of(learn_keys[5]));
-    send(packet_of(learn_keys[3]));
+    send(packet_of(learn_keys[4]));
     wait_replies();
     if (drops_since_reset == 0)
       fail("no packet dropped with learn_en = 0");
@@ -962,8 +1003,10 @@ module fmc_top_tb;
 
   // Idle, active and flush expiry, limits and disabled expiry
   task automatic test_expiry();
-    key_t keep[$];
-    key_t race[$];
+    key_t   keep[$];
+    key_t   race[$];
+    longint idle_before;
+    longint active_before;
     tick_period    = 32;
     exact_allowed  = 1'b0;
     leave_exact("expiry run");
@@ -981,7 +1024,7 @@ module fmc_top_tb;
     // Idle expiry, with some flows kept alive
     set_timeouts(24'd20, 24'd0);
     lateness_limit = 200;
-    pick_live_keys(300);
+    pick_dense_keys(20);
     keep.delete();
     for (int index = 0; index < 40; index++)
       keep.push_back(live_keys[index]);
@@ -1026,6 +1069,44 @@ module fmc_top_tb;
     write_register(ADDR_CONTROL, 32'h3);
     wait_replies();
     expiry_forbidden = 1'b0;
+
+    // Idle before active: single packets under equal timeouts must leave
+    // idle, and flows hit for part of the active timeout as well.
+    set_timeouts(24'd24, 24'd24);
+    wait_cycles(1000);
+    timeouts_steady = 1'b1;
+    idle_before     = reason_count[REASON_IDLE];
+    active_before   = reason_count[REASON_ACTIVE];
+    pick_dense_keys(12);
+    foreach (live_keys[index])
+      send(packet_of(live_keys[index]));
+    wait_cycles(3000);
+    if (reason_count[REASON_IDLE] - idle_before != live_keys.size() ||
+        reason_count[REASON_ACTIVE] != active_before)
+      fail($sformatf("%0d idle and %0d active expiries of %0d single packets under equal timeouts",
+                     reason_count[REASON_IDLE] - idle_before,
+                     reason_count[REASON_ACTIVE] - active_before, live_keys.size()));
+
+    timeouts_steady = 1'b0;
+    set_timeouts(24'd16, 24'd48);
+    wait_cycles(1000);
+    timeouts_steady = 1'b1;
+    idle_before     = reason_count[REASON_IDLE];
+    active_before   = reason_count[REASON_ACTIVE];
+    pick_dense_keys(5);
+    for (int round = 0; round < 16; round++) begin
+      foreach (live_keys[index])
+        if (index % 2 == 0 || round < 3)
+          send(packet_of(live_keys[index]));
+      wait_cycles(4 * 32);
+    end
+    wait_cycles(3000);
+    if (reason_count[REASON_IDLE] - idle_before < 40 ||
+        reason_count[REASON_ACTIVE] - active_before < 20)
+      fail($sformatf("%0d idle and %0d active expiries with both timeouts on",
+                     reason_count[REASON_IDLE] - idle_before,
+                     reason_count[REASON_ACTIVE] - active_before));
+    timeouts_steady = 1'b0;
 
     // Hits racing the idle expiry of their own record
     tick_period    = 1;
@@ -1325,6 +1406,66 @@ module fmc_top_tb;
     final_check();
   endtask
 
+  // Replies and flush ordering at the cases of the protocol models
+  task automatic test_protocol();
+    key_t first;
+    key_t second;
+    set_timeouts(TIMEOUT_MAX, TIMEOUT_MAX);
+
+    // Reads of now at edges with and without a tick
+    for (int period = 1; period <= 3; period++) begin
+      tick_period = period;
+      repeat (6)
+        command(TYPE_CFG_READ, ADDR_NOW);
+      wait_replies();
+    end
+    tick_period = 16;
+
+    // Replies behind the flush of a full cache
+    warm_up(4096);
+    command(TYPE_FLUSH, 8'h61);
+    command(TYPE_CFG_READ, ADDR_IDLE);
+    command(TYPE_STAT_READ, 8'(STAT_PACKETS));
+    command(4'd9, 8'h61, $urandom);
+    wait_replies(40000);
+    if (!settled)
+      fail("flush of a full cache left records");
+
+    // Two flushes back to back with records in every slice
+    warm_up(1024);
+    command(TYPE_FLUSH, 8'h62);
+    command(TYPE_FLUSH, 8'h62);
+    wait_replies(40000);
+
+    // Receive buffers full while the pass runs
+    warm_up(1024);
+    ready_mode = READY_NEVER;
+    command(TYPE_FLUSH, 8'h63);
+    wait_sent();
+    wait_cycles(2000);
+    ready_mode = READY_ALWAYS;
+    wait_replies(40000);
+
+    // Two records of one set in each slice, the flush right behind them
+    for (int slice = 0; slice < SLICES; slice++) begin
+      first  = key_in(2'(slice), 8'($urandom));
+      second = key_in(2'(slice), set_of(first, model.seed));
+      send(packet_of(first));
+      send(packet_of(second));
+      command(TYPE_FLUSH, 8'h67);
+      wait_replies();
+    end
+    for (int slice = 0; slice < SLICES; slice++) begin
+      first  = key_in(2'(slice), 8'($urandom));
+      second = key_in(2'(slice), set_of(first, model.seed));
+      send(packet_of(first));
+      send(packet_of(second));
+    end
+    command(TYPE_FLUSH, 8'h67);
+    wait_replies();
+    final_check();
+  endtask
+
   // ------------------------------------------------------------------------
   // Run
   // ------------------------------------------------------------------------
@@ -1365,6 +1506,7 @@ module fmc_top_tb;
     exact                   = 1'b1;
     exact_allowed           = 1'b1;
     expiry_forbidden        = 1'b0;
+    timeouts_steady         = 1'b0;
     settled                 = 1'b1;
     accepted_total          = 0;
     records_total           = 0;
@@ -1405,6 +1547,7 @@ module fmc_top_tb;
       "single_flow":   test_single_flow();
       "flush_traffic": test_flush_traffic();
       "flush_stall":   test_flush_stall();
+      "protocol":      test_protocol();
       default:         fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();
