@@ -308,3 +308,4 @@ test-check-floorplan:
 	  openroad -no_init -no_splash -exit scripts/check_floorplan.tcl > $(BUILD)/tests/rotated_sram.log 2>&1
 	grep '^FAIL macro_orientation:.*R270' $(BUILD)/tests/rotated_sram.log
 include scripts/ci.mk
+include tests/tests.mk

@@ -1,0 +1,87 @@
+# ==========================================================================
+# tests.mk : own tests outside the sign-off benches
+# ==========================================================================
+TESTS_WORK  := $(BUILD)/verif/tests
+CELL_MODELS := tests/models/fmc_cell_models.sv
+SLICE_RTL    = $(call json,designs/fmc_slice.json,d["files"])
+TOP_RTL      = $(call json,design.json,d["files"])
+
+.PHONY: tests test-overflow test-wrap bench-sim
+tests: test-overflow test-wrap
+
+# $(call broken_rtl,folder,file,sed expression)
+# A copy of the RTL with one rule broken. A pattern that no longer matches
+# stops the target, so that a reworded line cannot pass unnoticed.
+define broken_rtl
+	rm -rf $(1) && mkdir -p $(1)/rtl && cp rtl/*.sv $(1)/rtl/
+	sed -i -e $(3) $(1)/rtl/$(2)
+	! cmp -s rtl/$(2) $(1)/rtl/$(2) || { echo "$(1): patch did not apply to $(2)"; exit 1; }
+endef
+
+# $(call file_list,list file,sources)
+define file_list
+	mkdir -p $(dir $(1))
+	printf '%s\n' $(CELL_MODELS) $(2) > $(1)
+endef
+
+# --------------------------------------------------------------------------
+# Counter overflow on preloaded records
+# --------------------------------------------------------------------------
+OVERFLOW      := $(TESTS_WORK)/overflow
+OVERFLOW_TB   := model/fmc_ref_pkg.sv tests/overflow/fmc_overflow_tb.sv
+OVERFLOW_RUN   = tests/expect.sh $(1) $(2).log "TEST PASS" $(call simulate,$(2).f,fmc_overflow_tb,1)
+
+test-overflow:
+	$(call file_list,$(OVERFLOW)/good.f,$(SLICE_RTL) $(OVERFLOW_TB))
+	$(call OVERFLOW_RUN,pass,$(OVERFLOW)/good)
+	$(call broken_rtl,$(OVERFLOW)/no_overflow,fmc_slice_update.sv,'s/= hit_source\[s\] & !source_overflow\[s\];/= hit_source[s];/')
+	$(call file_list,$(OVERFLOW)/no_overflow.f,$(addprefix $(OVERFLOW)/no_overflow/,$(SLICE_RTL)) $(OVERFLOW_TB))
+	$(call OVERFLOW_RUN,fail,$(OVERFLOW)/no_overflow)
+	$(call broken_rtl,$(OVERFLOW)/mask_kept,fmc_slice_update.sv,'s/ & ~(write_record_ways & {WAYS{overflowed}})//')
+	$(call file_list,$(OVERFLOW)/mask_kept.f,$(addprefix $(OVERFLOW)/mask_kept/,$(SLICE_RTL)) $(OVERFLOW_TB))
+	$(call OVERFLOW_RUN,fail,$(OVERFLOW)/mask_kept)
+	$(call broken_rtl,$(OVERFLOW)/mask_kept_evict,fmc_slice_update.sv,'s/<= mask_q & ~write_key_ways &/<= mask_q \&/')
+	$(call file_list,$(OVERFLOW)/mask_kept_evict.f,$(addprefix $(OVERFLOW)/mask_kept_evict/,$(SLICE_RTL)) $(OVERFLOW_TB))
+	$(call OVERFLOW_RUN,fail,$(OVERFLOW)/mask_kept_evict)
+
+# --------------------------------------------------------------------------
+# Ages across the wrap of now
+# --------------------------------------------------------------------------
+# Each run starts now below 2^24, so that the wrap falls into the idle phase
+# (80 ticks below), the active phase (250) or the phase of short timeouts
+# with expire_en low (600) of the expiry run.
+WRAP      := $(TESTS_WORK)/wrap
+WRAP_TB   := model/fmc_ref_pkg.sv tb/fmc_top_tb.sv tests/wrap/fmc_top_wrap_tb.sv
+WRAP_RUN   = tests/expect.sh $(1) $(2).log "BENCH PASS" $(call simulate,$(3),fmc_top_wrap_tb,1) +test=$(4) +now_start=$(5)
+
+test-wrap:
+	$(call file_list,$(WRAP)/good.f,$(TOP_RTL) $(WRAP_TB))
+	$(call WRAP_RUN,pass,$(WRAP)/expiry_80,$(WRAP)/good.f,expiry,16777136)
+	$(call WRAP_RUN,pass,$(WRAP)/expiry_250,$(WRAP)/good.f,expiry,16776966)
+	$(call WRAP_RUN,pass,$(WRAP)/expiry_600,$(WRAP)/good.f,expiry,16776616)
+	$(call WRAP_RUN,pass,$(WRAP)/commands_200,$(WRAP)/good.f,commands,16777016)
+	$(call WRAP_RUN,pass,$(WRAP)/protocol_100,$(WRAP)/good.f,protocol,16777116)
+	$(call broken_rtl,$(WRAP)/no_window_wrap,fmc_slice_expiry.sv,'s/<= \(idle\|active\)_bound\[24\];/<= 1'"'"'b0;/')
+	$(call file_list,$(WRAP)/no_window_wrap.f,$(addprefix $(WRAP)/no_window_wrap/,$(TOP_RTL)) $(WRAP_TB))
+	$(call WRAP_RUN,fail,$(WRAP)/no_window_wrap_80,$(WRAP)/no_window_wrap.f,expiry,16777136)
+	$(call WRAP_RUN,fail,$(WRAP)/no_window_wrap_250,$(WRAP)/no_window_wrap.f,expiry,16776966)
+
+# --------------------------------------------------------------------------
+# Sign-off benches in the simulator
+# --------------------------------------------------------------------------
+# Every run of both benches, as design.json and designs/fmc_slice.json list
+# them, in the simulator of tools/ in place of Verilator.
+BENCH_SIM := $(TESTS_WORK)/bench_sim
+bench_field = python3 -c 'import json, sys; d = json.load(open(sys.argv[1]))["bench"]; print("\n".join($(2)))' $(1)
+
+bench-sim:
+	$(call file_list,$(BENCH_SIM)/top.f,$(TOP_RTL) $(call json,design.json,d["bench"]["files"]))
+	$(call file_list,$(BENCH_SIM)/slice.f,$(SLICE_RTL) $(call json,designs/fmc_slice.json,d["bench"]["files"]))
+	$(call bench_field,design.json,d["plusargs"]) | while read -r plusargs; do \
+	  tests/expect.sh pass $(BENCH_SIM)/top/$$(echo $$plusargs | tr -cd 'a-z0-9_=+' | tr '+=' '.-').log "BENCH PASS" \
+	    $(call simulate,$(BENCH_SIM)/top.f,fmc_top_tb,1) $$plusargs +period_ns=0.889 || exit 1; \
+	done
+	$(call bench_field,designs/fmc_slice.json,d["plusargs"]) | while read -r plusargs; do \
+	  tests/expect.sh pass $(BENCH_SIM)/slice/$$(echo $$plusargs | tr -cd 'a-z0-9_=+' | tr '+=' '.-').log "BENCH PASS" \
+	    $(call simulate,$(BENCH_SIM)/slice.f,fmc_slice_tb,1) $$plusargs +period_ns=0.889 || exit 1; \
+	done
