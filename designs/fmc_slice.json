@@ -46,7 +46,8 @@
       "+test=hazard +verilator+rand+reset+2",
       "+test=reset +verilator+rand+reset+2",
       "+test=random +seed=1 +verilator+rand+reset+2",
-      "+test=random +seed=2 +verilator+rand+reset+2"
+      "+test=random +seed=2 +verilator+rand+reset+2",
+      "+test=protocol +verilator+rand+reset+2"
     ]
   },
   "spec": "doc/spec.rst",

@@ -1320,6 +1320,112 @@ package fmc_slice_tb_pkg;
     endtask
 
     // ----------------------------------------------------------------------
+    // protocol: counterexamples of the pipeline model, at the ports
+    // ----------------------------------------------------------------------
+    // With expire_en low from reset the scanner stands at set 0, and every
+    // complete pass brings it back there, so each flush visits set 0 first.
+    task test_protocol();
+      int flows [4];
+      int late [2];
+      int filler;
+      int id;
+
+      exact      = 1'b1;
+      tick_every = 0;
+      drain_gap  = 1;
+      configure(1'b0, 24'd100, 24'd0, 24'd5000);
+      start_run();
+
+      // Visit right behind an update: A, A and a flush on consecutive
+      // cycles, A in the first set of the pass.
+      for (int round = 0; round < 4; round++) begin
+        id = new_flow(8'd0);
+        packet(id);
+        packet(id);
+        send_flush();
+        wait_marker(20000);
+        settle();
+        if (reason_count[REASON_FORCED] != round + 1)
+          fail($sformatf("%0d flushed records after %0d flushes of one record each",
+                         reason_count[REASON_FORCED], round + 1));
+      end
+      check_statistics();
+
+      // Update right behind an allocation: two and three new flows of one
+      // set, one new flow twice, and once more with learn_en low behind it.
+      for (int count = 2; count <= 4; count++) begin
+        for (int index = 0; index < count; index++)
+          flows[index] = new_flow(8'(7 + count));
+        for (int index = 0; index < count; index++)
+          packet(flows[index]);
+      end
+      id = new_flow(8'd20);
+      packet(id);
+      packet(id);
+      id = new_flow(8'd21);
+      packet(id);
+      packet(id, 1'b0);
+      id = new_flow(8'd22);
+      packet(id, 1'b0);
+      packet(id);
+      settle();
+      check_statistics();
+      flush_quiet();
+      check_statistics();
+
+      // A masked way replaced by an eviction during the pass. Filler packets
+      // of another set take every slot, so the pass has only the reserved
+      // one, and the two late packets land between the first and second
+      // visits of set 0.
+      for (int index = 0; index < 4; index++) begin
+        flows[index] = new_flow(8'd0);
+        packet(flows[index]);
+      end
+      filler = new_flow(8'd5);
+      settle();
+      send_flush();
+      while (pending[flows[0]].size() != 0 && flush_open)
+        packet(filler);
+      late[0] = new_flow(8'd0);
+      late[1] = new_flow(8'd0);
+      packet(late[0]);
+      packet(late[1]);
+      while (flush_open && pending[flows[1]].size() + pending[flows[2]].size() +
+                           pending[flows[3]].size() != 0)
+        packet(filler);
+      wait_marker(20000);
+      settle();
+      if (reason_count[REASON_EVICTED] != 1)
+        fail($sformatf("%0d evictions in the flushed set, one expected", reason_count[REASON_EVICTED]));
+      if (pending[late[0]].size() != 1 || pending[late[1]].size() != 1)
+        fail("a record created in set 0 after its first flush visit did not survive the pass");
+      check_statistics();
+      flush_quiet();
+      check_statistics();
+
+      // Idle expiry right behind an update: A twice with a stamp that the
+      // idle timeout has reached, the scanner started as the first A
+      // reaches the queue head, at four offsets.
+      exact = 1'b0;
+      for (int offset = 0; offset < 4; offset++) begin
+        apply_reset(RESET_CYCLES, 1'b0);
+        wait_credits(QUEUE_DEPTH);
+        id = new_flow(8'd0);
+        packet_at(id, 24'd4000);
+        packet_at(id, 24'd4000);
+        wait_cycles(offset);
+        port.cfg_expire_en = 1'b1;
+        wait_cycles(64);
+        port.cfg_expire_en = 1'b0;
+        settle();
+        if (pending[id].size() != 0)
+          fail($sformatf("record of A not expired with offset %0d", offset));
+      end
+      report_counts();
+      check_end();
+    endtask
+
+    // ----------------------------------------------------------------------
     // Run
     // ----------------------------------------------------------------------
     task run();
@@ -1369,7 +1475,8 @@ package fmc_slice_tb_pkg;
       clear_counts();
 
       // Counter overflow needs 2^32 packets or 2^40 octets in one record,
-      // which no run can send through the ports, so it is not covered here.
+      // which no run can send through the ports. The own test in
+      // tests/overflow preloads such records instead.
       case (test_name)
         "back_to_back": begin cycle_limit = 40000;  test_back_to_back(); end
         "evict":        begin cycle_limit = 80000;  test_evict();        end
@@ -1379,6 +1486,7 @@ package fmc_slice_tb_pkg;
         "hazard":       begin cycle_limit = 100000; test_hazard();       end
         "reset":        begin cycle_limit = 60000;  test_reset();        end
         "random":       begin cycle_limit = 400000; test_random();       end
+        "protocol":     begin cycle_limit = 200000; test_protocol();     end
         default: fail($sformatf("unknown test %s", test_name));
       endcase
       $display("test %s: %0d cycles", test_name, cycle);

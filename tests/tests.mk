@@ -78,10 +78,10 @@ bench-sim:
 	$(call file_list,$(BENCH_SIM)/top.f,$(TOP_RTL) $(call json,design.json,d["bench"]["files"]))
 	$(call file_list,$(BENCH_SIM)/slice.f,$(SLICE_RTL) $(call json,designs/fmc_slice.json,d["bench"]["files"]))
 	$(call bench_field,design.json,d["plusargs"]) | while read -r plusargs; do \
-	  tests/expect.sh pass $(BENCH_SIM)/top/$$(echo $$plusargs | tr -cd 'a-z0-9_=+' | tr '+=' '.-').log "BENCH PASS" \
+	  tests/expect.sh pass $(BENCH_SIM)/top/$$(echo $$plusargs | sed -e 's/^+//' -e 's/ +/_/g' -e 's/=/-/g').log "BENCH PASS" \
 	    $(call simulate,$(BENCH_SIM)/top.f,fmc_top_tb,1) $$plusargs +period_ns=0.889 || exit 1; \
 	done
 	$(call bench_field,designs/fmc_slice.json,d["plusargs"]) | while read -r plusargs; do \
-	  tests/expect.sh pass $(BENCH_SIM)/slice/$$(echo $$plusargs | tr -cd 'a-z0-9_=+' | tr '+=' '.-').log "BENCH PASS" \
+	  tests/expect.sh pass $(BENCH_SIM)/slice/$$(echo $$plusargs | sed -e 's/^+//' -e 's/ +/_/g' -e 's/=/-/g').log "BENCH PASS" \
 	    $(call simulate,$(BENCH_SIM)/slice.f,fmc_slice_tb,1) $$plusargs +period_ns=0.889 || exit 1; \
 	done
