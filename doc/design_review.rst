@@ -8,13 +8,13 @@ Cenote-FMC plan review record
 The plan of Cenote-FMC was reviewed against the statement of work before
 any design work, by working concrete cases through it. Findings R1 to R15
 come from the first review and S1 to S5 from a second review of the same
-plan. The specification (:doc:`spec`) and :doc:`interface` carry every
-fix. Each row gives the failing case, its severity, the fix or the reason
-for none, and the test or run that covers it. A top bench run is named by
-its plusargs in ``tb/fmc_top_tb.sv`` and a slice bench run in
-``tb/fmc_slice_tb.sv``. The cover column names the run that checks the
-case, not its result, which the bench records. A run marked planned does
-not exist yet.
+plan. The specification (:doc:`spec`) and :doc:`interface` carry every fix.
+Each row gives the failing case, its severity, the fix or the reason for
+none, and the test or run that covers it. A top bench run is named by its
+plusargs in ``tb/fmc_top_tb.sv`` and a slice bench run in
+``tb/fmc_slice_tb.sv``, and any other run by its make target. The cover
+column names the run that checks the case, not its result, which the bench
+records. A run marked planned does not exist yet.
 
 The findings are listed in the following table.
 
@@ -34,8 +34,9 @@ The findings are listed in the following table.
      - high
      - Every operation passes the update stage and its forwarding overlay
        (specification, section 4.2).
-     - Slice bench ``+test=hazard`` (visits right behind updates and
-       expiries of one record). Pipeline model in :doc:`protocol_models`
+     - Slice bench ``+test=protocol`` (a flush visit and an idle expiry
+       visit right behind updates of their record) and ``+test=hazard``
+       (visits right behind updates and expiries of one record). Pipeline model in :doc:`protocol_models`
        (a seeded fault that lets visits skip the overlay is caught). Top
        bench ``+test=expiry`` (hits racing the idle expiry of their own
        record).
@@ -75,7 +76,9 @@ The findings are listed in the following table.
      - Flush marker words on the eviction buses, the reply after all four
        markers, and a second flush held at dispatch (section 8).
      - Message model (seeded faults on the second flush and on markers
-       counted on arrival are caught). Top bench ``+test=flush_stall``
+       counted on arrival are caught). Top bench ``+test=protocol`` (two
+       flushes back to back, full receive buffers during a pass, two
+       records of one set ahead of a flush), ``+test=flush_stall``
        (full receive buffers, a second flush behind the first) and
        ``+test=sets`` (packets right before a flush).
    * - R6
@@ -95,8 +98,9 @@ The findings are listed in the following table.
      - Timeouts from 1 to 2^23 - 1, the reserved slot bounds the pass, and
        the unvisited-record caveat is stated (section 7).
      - Slice bench ``+test=expiry`` (the largest timeout and ages across
-       the wrap of ``now``). Top bench ``+test=expiry`` (timeout limits
-       and writes beyond them).
+       the wrap of ``now``). ``make test-wrap`` (the top bench with
+       ``now`` started just below 2^24). Top bench ``+test=expiry``
+       (timeout limits and writes beyond them).
    * - R8
      - Commands were decoded in cycle 3, so a descriptor accepted one or
        two cycles after a seed write was hashed with the old seed.
@@ -204,9 +208,10 @@ The findings are listed in the following table.
        replacement, with revisits until it is empty (section 8).
      - Slice bench ``+test=flush`` (a record created after the first
        visit to its set survives, one created before it is flushed).
-       Pipeline model (a seeded fault that keeps the mask bit of a
-       replaced record is caught). Top bench ``+test=flush_traffic``. A
-       bench case that replaces a masked record during the pass, planned.
+       Slice bench ``+test=protocol`` and ``make test-overflow`` (a
+       masked record replaced by an eviction or an overflow during the
+       pass). Pipeline model (a seeded fault that keeps the mask bit of a
+       replaced record is caught). Top bench ``+test=flush_traffic``.
    * - S4
      - With expiry disabled a flush could never finish, and a second
        flush, held at dispatch, then blocked the port until reset.

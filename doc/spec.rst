@@ -679,27 +679,27 @@ before age, and at least 3 eviction entries.
 Each counterexample of a seeded fault is a case that a bench must replay.
 The cases and the runs that replay them are listed in the following table.
 
-============================  ==========================================  ===============================
+============================  ==========================================  ==============================
 Case                          Sequence                                    Run
-============================  ==========================================  ===============================
-Reply behind a flush          Flush of a full cache, then a               Top bench, planned
+============================  ==========================================  ==============================
+Reply behind a flush          Flush of a full cache, then a               Top ``+test=protocol``
                               configuration read, a statistics read
                               and an unknown command
-Second flush                  Two flushes back to back                    Top ``+test=flush_stall``
-Flush reply ahead of a        Export held during a flush until the        Top ``+test=flush_stall``
-record                        receive buffers are full
-Visit behind an update        Packets A, A and a flush on consecutive     Slice ``+test=hazard`` at
-                              cycles, expiry disabled                     random, the exact sequence
-                                                                          planned
-Update behind an allocation   Two and three new flows of one set back     Top ``+test=sets``, slice
-                              to back, two packets of a new flow          ``+test=evict``
-Record replaced during a      Counter overflow, or an eviction of a       Planned
-pass                          masked way, after the first visit
-Marker ahead of a record      Flush of a set holding two records in one   Top ``+test=flush_stall``
+Second flush                  Two flushes back to back                    Top ``+test=protocol``,
+                                                                          ``+test=flush_stall``
+Flush reply ahead of a        Export held during a flush until the        Top ``+test=protocol``,
+record                        receive buffers are full                    ``+test=flush_stall``
+Visit behind an update        Packets A, A and a flush on consecutive     Slice ``+test=protocol``,
+                              cycles, expiry disabled                     ``+test=hazard``
+Update behind an allocation   Two and three new flows of one set back     Slice ``+test=protocol``,
+                              to back, two packets of a new flow          top ``+test=sets``
+Record replaced during a      Counter overflow, or an eviction of a       Slice ``+test=protocol``,
+pass                          masked way, after the first visit           ``make test-overflow``
+Marker ahead of a record      Flush of a set holding two records in one   Top ``+test=protocol``
                               slice
 Scanner starved               One flow at line rate with a flush and an   Top ``+test=single_flow``,
                               idle expiry pending                         slice ``+test=starve``
-============================  ==========================================  ===============================
+============================  ==========================================  ==============================
 
 17. Risks
 =========
