@@ -118,8 +118,12 @@ An update issues when the eviction buffer has a free entry for itself and
 one for the operation in flight. A scanner visit or the flush marker needs
 one entry more. Only one scanner operation is in flight, so the next visit
 issues in the slot after its predecessor has left the update stage. The
-reserved scanner slot comes due after one update slot taken while the
-scanner waited, and then no update issues until the visit has issued.
+reserved scanner slot comes due after one read slot passed while the
+scanner waited, whether an update took that slot or waited for eviction
+entries, and then no update issues until the visit has issued. An earlier
+version counted only the slots that updates took, as the RTL then did, and
+the slice bench run ``starve`` showed the visit coming due far too seldom
+when eviction credits trickle back.
 
 A flush leaves the input queue in a read slot of its own and starts the
 pass. The first visit notes the valid ways of the set as the mask, each
@@ -211,11 +215,11 @@ point hit.
 =====================  ==========  ===========  ========
 Model                  States      Rules fired  Time, s
 =====================  ==========  ===========  ========
-fmc_messages           6,447,723   36,939,580   42
-fmc_slice_pipeline     10,305,088  45,705,202   73
+fmc_messages           6,447,723   36,939,580   41
+fmc_slice_pipeline     10,267,132  45,677,134   69
 =====================  ==========  ===========  ========
 
-The whole target, with the seeded faults, took 3 minutes 37 seconds. An
+The whole target, with the seeded faults, took 3 minutes 18 seconds. An
 earlier pipeline run in which the scanner could issue a visit in every
 slot, before the specification allowed only one visit in flight, also
 passed, with 10,806,972 states in 75 seconds.

@@ -399,7 +399,6 @@ begin
     rd_op.seq := fifo[0].seq;
     rd_op.learn := fifo[0].learn;
     pop_fifo();
-    if want then wait := wait + 1; endif;
   elsif want & !scanning & free >= reserved() + 2 then
     if mark_due then
       rd_op.kind := MARK;
@@ -410,6 +409,10 @@ begin
     endif;
     wait := 0;
   endif;
+
+  -- every read slot counts toward the reserve, held once the visit is due
+  if want & rd_op.kind = UPDATE then wait := wait + 1; endif;
+  if want & rd_op.kind = NOP & waiting & wait < RESERVE - 1 then wait := wait + 1; endif;
 end;
 
 -- ==========================================================================
