@@ -124,12 +124,16 @@ supply pins, which the top reaches from M7.
 Layer   Use                  Width (um)  Pitch (um)  Offset   Connection
 ======  ===================  ==========  ==========  =======  =======================
 M1, M2  rails on every row   0.018       0.54        on rows  M1 to M2
-M5      VDD and VSS straps   0.120       5.40        0.300    M2 to M5, SRAM M4 to M5
+M5      VDD and VSS straps   0.120       2.70        0.300    M2 to M5, SRAM M4 to M5
 M6      straps, supply pins  0.288       5.40        0.513    M5 to M6
 ======  ===================  ==========  ==========  =======  =======================
 
 The M5 straps cross the SRAMs and drop onto their M4 supply stripes. Over the
-SRAMs the M6 straps take about one track in seven.
+SRAMs the M6 straps take about one track in seven. The M5 pitch is half the
+M6 pitch because the drop lies mostly in the rails. A way channel row is
+5.4 um long, and at a 5.4 um M5 pitch it reached the straps at one end only:
+the cells at its other end dropped 0.81% of VDD in the sign-off of commit
+3decca1, against the slice's 0.5%.
 
 5. Scan
 =======
