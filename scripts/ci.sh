@@ -6,9 +6,7 @@
 set -u
 cd "$(dirname "$0")/.."
 mkdir -p build/ci
-passed=0
-failed=0
-failures=()
+rm -f build/ci/*.status
 
 step() {
   local name=$1
@@ -16,11 +14,9 @@ step() {
   local log=build/ci/$name.log
   local start=$SECONDS
   if "$@" > "$log" 2>&1; then
-    passed=$((passed + 1))
-    echo "PASS $name ($((SECONDS - start)) s)"
+    echo "PASS $name ($((SECONDS - start)) s)" | tee build/ci/$name.status
   else
-    failed=$((failed + 1))
-    failures+=("$name")
+    echo "FAIL $name ($((SECONDS - start)) s)" > build/ci/$name.status
     echo "FAIL $name ($((SECONDS - start)) s), last lines of $log:"
     tail -15 "$log" | sed 's/^/    /'
   fi
@@ -68,9 +64,9 @@ step top_netlist make top-netlist
 step top_early early_check fmc_top build/fmc_top/synth/fmc_top.v
 
 wait $slice_job $top_job
-for level in fmc_slice fmc_top; do
-  grep -h "^\(PASS\|FAIL\) ${level}_function" build/ci/*.status 2>/dev/null
-done
 
+# Steps that ran in the background report through their status files
+passed=$(cat build/ci/*.status | grep -c '^PASS')
+failed=$(cat build/ci/*.status | grep -c '^FAIL')
 echo "${passed} passed, ${failed} failed"
 [ "$failed" -eq 0 ]
