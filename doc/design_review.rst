@@ -34,12 +34,9 @@ The findings are listed in the following table.
      - high
      - Every operation passes the update stage and its forwarding overlay
        (specification, section 4.2).
-     - Slice bench ``+test=protocol`` (a flush visit and an idle expiry
-       visit right behind updates of their record) and ``+test=hazard``
-       (visits right behind updates and expiries of one record). Pipeline model in :doc:`protocol_models`
-       (a seeded fault that lets visits skip the overlay is caught). Top
-       bench ``+test=expiry`` (hits racing the idle expiry of their own
-       record).
+     - Slice bench ``+test=protocol`` and ``+test=hazard``. Top bench
+       ``+test=expiry``. Pipeline model of :doc:`protocol_models`, seeded
+       fault 1.
    * - R2
      - One flow at line rate kept its slice input queue full, and the
        scanner used idle slots only, so that slice never expired a record
@@ -75,12 +72,8 @@ The findings are listed in the following table.
      - high
      - Flush marker words on the eviction buses, the reply after all four
        markers, and a second flush held at dispatch (section 8).
-     - Message model (seeded faults on the second flush and on markers
-       counted on arrival are caught). Top bench ``+test=protocol`` (two
-       flushes back to back, full receive buffers during a pass, two
-       records of one set ahead of a flush), ``+test=flush_stall``
-       (full receive buffers, a second flush behind the first) and
-       ``+test=sets`` (packets right before a flush).
+     - Top bench ``+test=protocol``, ``+test=flush_stall`` and
+       ``+test=sets``. Message model, seeded faults 2 and 3.
    * - R6
      - During a flush or a mass expiry the scanner took every freed
        eviction entry, so hits waited and ``desc_ready`` fell for
@@ -97,10 +90,9 @@ The findings are listed in the following table.
      - medium
      - Timeouts from 1 to 2^23 - 1, the reserved slot bounds the pass, and
        the unvisited-record caveat is stated (section 7).
-     - Slice bench ``+test=expiry`` (the largest timeout and ages across
-       the wrap of ``now``). ``make test-wrap`` (the top bench with
-       ``now`` started just below 2^24). Top bench ``+test=expiry``
-       (timeout limits and writes beyond them).
+     - Slice bench ``+test=expiry`` (largest timeout, wrap of ``now``).
+       ``make test-wrap`` (top bench across the wrap). Top bench
+       ``+test=expiry`` (timeout limits).
    * - R8
      - Commands were decoded in cycle 3, so a descriptor accepted one or
        two cycles after a seed write was hashed with the old seed.
@@ -116,10 +108,9 @@ The findings are listed in the following table.
      - ``desc_ready`` is reset with the ingress registers, and the
        transfers around a reset are defined edge by edge (interface
        reference, section 10).
-     - Top bench ``+test=reset`` (mid-traffic reset, the edges around it
-       and a descriptor at the first ready edge). Slice bench
-       ``+test=reset`` (resets at the minimum length, during traffic and
-       during the sweep).
+     - Top bench ``+test=reset`` (the edges around a mid-traffic reset,
+       a descriptor at the first ready edge). Slice bench
+       ``+test=reset``.
    * - R10
      - The cell limits of 48,000 and 32,000 are twice the estimates, and
        sign-off allows 1.5 times that.
@@ -185,10 +176,9 @@ The findings are listed in the following table.
      - high
      - Once the reserved visit is due, no update issues until it has
        (section 7).
-     - Slice bench ``+test=starve`` (expiry and flush progress while
-       every update evicts). Pipeline model (a seeded fault without the
-       reserved slot is caught). Top bench ``+test=flush_stall`` (new
-       flows saturate export while idle records age and a flush runs).
+     - Slice bench ``+test=starve``. Top bench ``+test=flush_stall``
+       (new flows saturate export while a flush runs). Pipeline model,
+       seeded fault 5.
    * - S2
      - A flush on a separate wire overtook packets accepted before it, and
        clearing ``learn_en`` discarded new flows already queued.
@@ -206,12 +196,9 @@ The findings are listed in the following table.
      - high
      - A mask of the ways valid at the first visit, cleared on expiry or
        replacement, with revisits until it is empty (section 8).
-     - Slice bench ``+test=flush`` (a record created after the first
-       visit to its set survives, one created before it is flushed).
-       Slice bench ``+test=protocol`` and ``make test-overflow`` (a
-       masked record replaced by an eviction or an overflow during the
-       pass). Pipeline model (a seeded fault that keeps the mask bit of a
-       replaced record is caught). Top bench ``+test=flush_traffic``.
+     - Slice bench ``+test=flush`` and ``+test=protocol``, ``make
+       test-overflow`` (a masked record replaced during the pass). Top
+       bench ``+test=flush_traffic``. Pipeline model, seeded fault 3.
    * - S4
      - With expiry disabled a flush could never finish, and a second
        flush, held at dispatch, then blocked the port until reset.
