@@ -151,6 +151,13 @@ foreach chain $chains offset {0 1} {
   }
   $sink disconnect
   $sink connect $net
+
+  # Where the port sat on the tie net itself, that net still carries the
+  # port's name and other constant loads. It is renamed, or the netlist
+  # would join those loads to the port again.
+  if {[$tied getName] eq [$output getName]} {
+    $tied rename "scan_tie_$index"
+  }
   foreach iterm [$tied getITerms] {
     set inst [$iterm getInst]
     if {[string match TIE* [[$inst getMaster] getName]] && [llength [$tied getITerms]] == 1
