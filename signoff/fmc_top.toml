@@ -39,6 +39,31 @@ stage  = "layout"
 reason = "scan flops are swapped in and chains stitched after placement"
 
 # --------------------------------------------------------------------------
+# Allowed structure
+# --------------------------------------------------------------------------
+[[allow]]
+what   = "unread_input"
+names  = ["desc_data[140]", "desc_data[141]", "desc_data[142]",
+          "desc_data[143]", "desc_data[144]", "desc_data[145]",
+          "desc_data[146]", "desc_data[147]", "desc_data[148]",
+          "desc_data[149]", "desc_data[150]", "desc_data[151]",
+          "desc_data[152]", "desc_data[153]", "desc_data[154]",
+          "desc_data[155]", "desc_data[156]", "desc_data[157]",
+          "desc_data[158]", "desc_data[159]", "desc_data[160]",
+          "desc_data[161]", "desc_data[162]", "desc_data[163]",
+          "desc_data[164]", "desc_data[165]", "desc_data[166]",
+          "desc_data[167]", "desc_data[168]", "desc_data[169]",
+          "desc_data[170]", "desc_data[171]", "desc_data[172]",
+          "desc_data[173]", "desc_data[174]", "desc_data[175]",
+          "desc_data[176]", "desc_data[177]", "desc_data[178]",
+          "desc_data[179]", "desc_data[180]", "desc_data[181]",
+          "desc_data[182]", "desc_data[183]", "desc_data[184]",
+          "desc_data[185]", "desc_data[186]", "desc_data[187]",
+          "desc_data[188]", "desc_data[189]", "desc_data[190]",
+          "desc_data[191]"]
+reason = "desc_data[191:140] is reserved and ignored by the descriptor port, as the interface specification states"
+
+# --------------------------------------------------------------------------
 # Power
 # --------------------------------------------------------------------------
 # The feed points below are generated: flow/top/bump_sources.tcl (make
