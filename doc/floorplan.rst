@@ -20,29 +20,31 @@ commit 42f2e89 (RTL of commit 72a9919) held 3,278 um2 of standard cells,
 58.0% of the free area. Most of the growth from the placed 3,049 um2 was
 hold buffers on the SRAM inputs and on the flops' data inputs.
 
-The outline is therefore derived from the routed area, as given in the
-following table for the RTL of commit 71ef7b8 (flow of commit ae8679b). The
-routed area moves by about 30 um2, half a point, between runs of the same
-RTL: cores of 179.82 and 179.28 um both routed at 55.4% (3,246 and 3,215
-um2, commits 3c35805 and de7d6ad). A change of the RTL moves it further,
-because the repair after the clock tree grows with the placed timing. The
-RTL of 71ef7b8 placed at -73 ps where the earlier RTL placed at -11 ps, and
-routed at 3,287 um2 against 3,219 um2 in the same outline. Only the central
-column changes, so that the SRAM row, the channels and the south band keep
-their sizes, and the width is rounded to whole sites.
+The outline is therefore derived from the routed area. The routed area
+moves by about 30 um2, half a point, between runs of the same RTL: cores of
+179.82 and 179.28 um both routed at 55.4% (3,246 and 3,215 um2, commits
+3c35805 and de7d6ad). A change of the RTL moves it further, because the
+repair after the clock tree grows with the placed timing. The RTL of commit
+71ef7b8 placed at -73 ps where the earlier RTL placed at -11 ps, and routed
+at 3,287 um2 against 3,219 um2 in the same outline. Three runs of that RTL
+routed at 3,287, 3,270 and 3,245 um2 (commits ae8679b, 3decca1 and
+3f7273a), and the outline in use is derived from their mean, as given in
+the following table. Only the central column changes, so that the SRAM row,
+the channels and the south band keep their sizes, and the width is rounded
+to whole sites.
 
 ================================  ==================  ======================================
 Quantity                          Value               Basis
 ================================  ==================  ======================================
-Routed standard-cell area         3,287 um2           taps included, fill and decap not
-Free area at 56%                  5,870 um2
+Routed standard-cell area         3,267 um2           mean of three runs, taps included
+Free area at 56%                  5,834 um2
 SRAM footprints                   11,236 um2          8 x 16.72 x 84 um
-Core area                         17,106 um2          5,870 um2 free after rounding
+Core area                         17,070 um2          5,834 um2 free after rounding
 Core height                       95.04 um            352 rows of 0.27 um, unchanged
-Core width                        179.982 um          3,333 sites of 0.054 um
-Central column                    20.302 um           core width less 8 banks and 4 channels
+Core width                        179.604 um          3,326 sites of 0.054 um
+Central column                    19.924 um           core width less 8 banks and 4 channels
 Core margin                       1.08 um             each side
-Die                               182.142 x 97.2 um
+Die                               181.764 x 97.2 um
 ================================  ==================  ======================================
 
 The central column's rows start and end with taps whatever its width, so
@@ -69,13 +71,13 @@ Way 0 record bank  24.28    16.72   R0
 Way 1 key bank     41.00    16.72   MY
 Way 1 channel      57.72    6.48                 way 1, merge of ways 0 and 1
 Way 1 record bank  64.20    16.72   R0
-Central column     80.92    20.302               update stage, pseudo-LRU, scanner
-Way 2 key bank     101.222  16.72   MY
-Way 2 channel      117.942  6.48                 way 2, merge of ways 2 and 3
-Way 2 record bank  124.422  16.72   R0
-Way 3 key bank     141.142  16.72   MY
-Way 3 channel      157.862  6.48                 way 3 compare, SRAM inputs
-Way 3 record bank  164.342  16.72   R0
+Central column     80.92    19.924               update stage, pseudo-LRU, scanner
+Way 2 key bank     100.844  16.72   MY
+Way 2 channel      117.564  6.48                 way 2, merge of ways 2 and 3
+Way 2 record bank  124.044  16.72   R0
+Way 3 key bank     140.764  16.72   MY
+Way 3 channel      157.484  6.48                 way 3 compare, SRAM inputs
+Way 3 record bank  163.964  16.72   R0
 =================  =======  ======  ===========  =================================
 
 The banks sit at y = 11.904 um, 0.216 um below the core's north edge (their

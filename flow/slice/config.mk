@@ -35,8 +35,8 @@ export SDC_FILE            = $(SLICE_DIR)/flow.sdc
 # Floorplan
 # --------------------------------------------------------------------------
 # Outline and channel widths are derived in the floorplan document.
-export DIE_AREA        = 0 0 182.142 97.2
-export CORE_AREA       = 1.08 1.08 181.062 96.12
+export DIE_AREA        = 0 0 181.764 97.2
+export CORE_AREA       = 1.08 1.08 180.684 96.12
 export FLOORPLAN_WAY_CHANNEL = 6.48
 export FLOORPLAN_KEY_BANK    = way[^0-9]*([0-9]+)[^0-9].*key
 export FLOORPLAN_RECORD_BANK = way[^0-9]*([0-9]+)[^0-9].*rec
