@@ -52,7 +52,8 @@
       "+test=single_flow",
       "+test=flush_traffic",
       "+test=flush_stall",
-      "+test=protocol"
+      "+test=protocol",
+      "+test=long_ages"
     ]
   },
   "spec": "doc/spec.rst",

@@ -1306,6 +1306,20 @@ module fmc_top_tb;
     command(TYPE_FLUSH, 8'h01);
     wait_replies(200000);
     $display("flush of a saturated slice took %0d cycles", cycle - start);
+
+    // Each slice saturated in turn. The reserved scanner slot holds it to
+    // 127 updates in 128 read slots, one slot in every two cycles.
+    for (int slice = 0; slice < SLICES; slice++) begin
+      single_key = key_in_slice(2'(slice));
+      wait_cycles(300);
+      open_window();
+      wait_cycles(8000);
+      $display("slice %0d saturated: %0d descriptors in 8,000 cycles", slice,
+               accepted_total - window_accepted);
+      if (accepted_total - window_accepted > 4000 - 4000 / 128 + 8)
+        fail($sformatf("slice %0d took %0d descriptors in 8,000 cycles, above 127 in 128 read slots",
+                       slice, accepted_total - window_accepted));
+    end
     generator = GEN_NONE;
     final_check();
   endtask
@@ -1403,6 +1417,32 @@ module fmc_top_tb;
     generator  = GEN_NONE;
     avoid_sets = 1'b0;
     set_timeouts(TIMEOUT_MAX, TIMEOUT_MAX);
+    final_check();
+  endtask
+
+  // Ages past 2^16 and 2^17 ticks, with every way of some sets in use
+  task automatic test_long_ages();
+    exact_allowed  = 1'b0;
+    leave_exact("long ages");
+    tick_period    = 1;
+    set_timeouts(24'd1500, 24'd2500);
+    timeouts_steady = 1'b1;
+    pick_dense_keys(24);
+    group_gap = 1;
+    generator = GEN_GROUP;
+    for (int half = 0; model.now < 24'd140000; half++) begin
+      group_keys.delete();
+      foreach (live_keys[index])
+        if (index % 2 == half % 2 || index % 8 == 1)
+          group_keys.push_back(live_keys[index]);
+      wait_cycles(6000);
+    end
+    generator       = GEN_NONE;
+    timeouts_steady = 1'b0;
+    $display("%0d idle and %0d active expiries up to now %0d", reason_count[REASON_IDLE],
+             reason_count[REASON_ACTIVE], model.now);
+    if (reason_count[REASON_IDLE] == 0 || reason_count[REASON_ACTIVE] == 0)
+      fail("no idle or no active expiry over the long run");
     final_check();
   endtask
 
@@ -1548,6 +1588,7 @@ module fmc_top_tb;
       "flush_traffic": test_flush_traffic();
       "flush_stall":   test_flush_stall();
       "protocol":      test_protocol();
+      "long_ages":     test_long_ages();
       default:         fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();
