@@ -44,8 +44,9 @@ The findings are listed in the following table.
      - high
      - The scanner takes one read slot in 128 while updates wait, and the
        single-slice rate is stated (sections 7 and 9).
-     - Top bench ``+test=single_flow`` (idle expiry and a flush complete
-       in the saturated slice). Slice bench ``+test=starve``.
+     - Top bench ``+test=single_flow`` (each slice saturated in turn and
+       held to 127 updates in 128 read slots, idle expiry and a flush
+       complete). Slice bench ``+test=starve``.
    * - R3
      - During a flush, a flow that reached one set every few cycles was
        expired and allocated again without end. An idle timeout of 0 did
@@ -92,7 +93,8 @@ The findings are listed in the following table.
        the unvisited-record caveat is stated (section 7).
      - Slice bench ``+test=expiry`` (largest timeout, wrap of ``now``).
        ``make test-wrap`` (top bench across the wrap). Top bench
-       ``+test=expiry`` (timeout limits).
+       ``+test=expiry`` (timeout limits) and ``+test=long_ages`` (ages past
+       2^17 ticks).
    * - R8
      - Commands were decoded in cycle 3, so a descriptor accepted one or
        two cycles after a seed write was hashed with the old seed.
