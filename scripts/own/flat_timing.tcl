@@ -71,9 +71,6 @@ if {$context eq "flat"} {
 }
 
 proc has_load {pin} {
-  if {[get_property $pin is_port]} {
-    return [expr {[llength [get_pins -quiet -of_objects [get_nets -quiet -of_objects $pin]]] > 0}]
-  }
   set iterator [$pin connected_pin_iterator]
   set found 0
   while {[$iterator has_next]} {
@@ -84,8 +81,8 @@ proc has_load {pin} {
   return $found
 }
 
-# Drivers without loads (spare SRAM outputs, ties) carry no parasitics and
-# are left out of the count.
+# Drivers without loads (spare SRAM outputs) and tie cells, which hold a
+# constant, are left out. The search stops at 20 loaded nets.
 with_output_to_variable annotation { report_parasitic_annotation -report_unannotated }
 set lines [split [string trim $annotation] \n]
 if {![regexp {Found\s+(\d+)\s+unannotated} [lindex $lines 0] -> listed]} {
@@ -96,13 +93,19 @@ foreach line [lrange $lines 1 end] {
   set name [string trim $line]
   if {$name eq "" || [string match Found* $name]} continue
   set pin [get_pins -quiet $name]
-  if {$pin eq ""} { set pin [get_ports -quiet $name] }
-  if {$pin eq ""} { fail "unannotated driver $name not found" }
+  if {$pin eq ""} {
+    set port [get_ports -quiet $name]
+    if {$port eq ""} { fail "unannotated driver $name not found" }
+    if {[llength [get_pins -quiet -of_objects [get_nets -quiet $name]]]} { lappend unannotated $name }
+    continue
+  }
+  if {[string match TIE* [get_property [get_cells -of_objects $pin] ref_name]]} continue
   if {[has_load $pin]} { lappend unannotated $name }
+  if {[llength $unannotated] >= 20} break
 }
 puts $result "annotation\t$mode\t$corner\t$context\t$listed\t[llength $unannotated]"
 if {[llength $unannotated]} {
-  fail "[llength $unannotated] loaded nets have no parasitics, as [lrange $unannotated 0 3]"
+  fail "loaded nets without parasitics, as [lrange $unannotated 0 3]"
 }
 
 # --------------------------------------------------------------------------
@@ -194,6 +197,9 @@ foreach entry $slice_ports {
     }
   } else {
     set object [get_ports $port]
+    if {$direction eq "input"} {
+      set object [get_pins -quiet -of_objects [get_nets $port] -filter "direction == input"]
+    }
     puts $result "port\t$mode\t$corner\tslice\t$port\t$direction\t[slack $object slack_max]\t[slack $object slack_min]"
   }
 }

@@ -1,0 +1,213 @@
+#!/usr/bin/env python3
+# ==========================================================================
+# flat_report.py : flat slack by slice port group and instance
+# ==========================================================================
+import argparse
+import fnmatch
+import pathlib
+import re
+import sys
+
+INSTANCES = ["u_slice0", "u_slice1", "u_slice2", "u_slice3"]
+
+# Port groups of the slice, with the direction that each covers
+GROUPS = [
+    ("upd_*", "input", ["upd_*"]),
+    ("upd_credit", "output", ["upd_credit"]),
+    ("evt_*", "output", ["evt_valid", "evt_data*"]),
+    ("evt_credit", "input", ["evt_credit"]),
+    ("now", "input", ["now*"]),
+    ("cfg_*", "input", ["cfg_*"]),
+    ("stat_*", "output", ["stat_*"]),
+    ("rst_n", "input", ["rst_n"]),
+    ("scan_*", "input", ["scan_en", "scan_in*"]),
+    ("scan_out", "output", ["scan_out*"]),
+]
+
+DELAY = re.compile(r"^(set_input_delay|set_output_delay)\s+\{\*\}\$outside\s+-(max|min)\s+([0-9.]+)\s+"
+                   r"\[get_ports\s+(\{[^}]*\}|\S+?)\]\s*$")
+
+
+def fail(message):
+    print(f"FAIL flat-timing: {message}")
+    sys.exit(1)
+
+
+def group_of(port, direction):
+    base = port.split("[")[0]
+    found = [name for name, way, patterns in GROUPS
+             if way == direction and any(fnmatch.fnmatchcase(base, pattern) or fnmatch.fnmatchcase(port, pattern)
+                                         for pattern in patterns)]
+    if len(found) != 1:
+        fail(f"port {port} ({direction}) falls in {len(found)} groups")
+    return found[0]
+
+
+def read_budgets(sdc):
+    """Last -max and -min delay that names each port pattern, as in the SDC."""
+    rules = []
+    for number, line in enumerate(pathlib.Path(sdc).read_text().splitlines(), 1):
+        text = line.strip()
+        if not text.startswith(("set_input_delay", "set_output_delay")):
+            continue
+        match = DELAY.match(text)
+        if not match:
+            fail(f"{sdc}:{number}: delay line not understood: {text}")
+        kind, bound, value, ports = match.groups()
+        direction = "input" if kind == "set_input_delay" else "output"
+        rules.append((direction, bound, float(value), ports.strip("{}").split()))
+    if not rules:
+        fail(f"{sdc} holds no port delays")
+    return rules
+
+
+def budget(rules, port, direction, bound):
+    value = None
+    base = port.split("[")[0]
+    for way, limit, delay, patterns in rules:
+        if way == direction and limit == bound and any(
+                fnmatch.fnmatchcase(port, pattern) or fnmatch.fnmatchcase(base, pattern) for pattern in patterns):
+            value = delay
+    return value
+
+
+def read_results(folder):
+    rows = {"summary": [], "port": [], "clock": [], "annotation": []}
+    for path in sorted(pathlib.Path(folder).glob("*.tsv")):
+        for number, line in enumerate(path.read_text().splitlines(), 1):
+            fields = line.split("\t")
+            if fields[0] not in rows:
+                fail(f"{path}:{number}: line not understood")
+            rows[fields[0]].append(fields[1:])
+    if not rows["summary"]:
+        fail(f"no results in {folder}")
+    return rows
+
+
+def number(text):
+    return None if text == "none" else float(text)
+
+
+def worst(values):
+    present = [value for value in values if value is not None]
+    return min(present) if present else None
+
+
+def show(value, digits=1):
+    return "none" if value is None else f"{value:.{digits}f}"
+
+
+def port_slacks(rows):
+    """{(mode, corner, context, port): (direction, setup, hold)}"""
+    slacks = {}
+    for mode, corner, context, port, direction, setup, hold in rows["port"]:
+        slacks[(mode, corner, context, port)] = (direction, number(setup), number(hold))
+    return slacks
+
+
+def table(lines, header, body):
+    widths = [max(len(str(row[column])) for row in [header] + body) for column in range(len(header))]
+    rule = "  ".join("=" * width for width in widths)
+    lines.append(rule)
+    lines.append("  ".join(str(cell).ljust(width) for cell, width in zip(header, widths)).rstrip())
+    lines.append(rule)
+    for row in body:
+        lines.append("  ".join(str(cell).ljust(width) for cell, width in zip(row, widths)).rstrip())
+    lines.append(rule)
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--results", required=True)
+    parser.add_argument("--sdc", required=True)
+    parser.add_argument("--clocks", required=True)
+    parser.add_argument("--views", required=True)
+    parser.add_argument("--table", required=True)
+    options = parser.parse_args()
+
+    rows = read_results(options.results)
+    rules = read_budgets(options.sdc)
+    slacks = port_slacks(rows)
+    lines = [f"Flat timing of {options.views}, {options.clocks} clocks, budgets of {options.sdc}", ""]
+
+    # Whole design
+    body = []
+    for mode, corner, context, setup_wns, setup_tns, hold_wns, hold_tns in sorted(rows["summary"]):
+        body.append([context, mode, corner, setup_wns, setup_tns, hold_wns, hold_tns])
+    table(lines, ["Context", "Mode", "Corner", "Setup WNS", "Setup TNS", "Hold WNS", "Hold TNS"], body)
+    lines.append("")
+
+    # Port groups, functional mode: setup at SS, hold at the worse of SS and FF
+    ports = sorted({(port, direction) for (mode, corner, context, port), (direction, _, _) in slacks.items()
+                    if context == "slice" and mode == "func" and port != "clk"})
+    if not ports:
+        fail("no slice ports in the results")
+    body = []
+    for name, direction, _ in GROUPS:
+        members = [port for port, way in ports if way == direction and group_of(port, way) == name]
+        if not members:
+            fail(f"no port of group {name}")
+        maximum = {budget(rules, port, direction, "max") for port in members}
+        minimum = {budget(rules, port, direction, "min") for port in members}
+        if None in maximum or None in minimum:
+            fail(f"group {name} has ports without a budget")
+        row = [name, direction[:3], "/".join(f"{value:g}" for value in sorted(maximum)),
+               "/".join(f"{value:g}" for value in sorted(minimum))]
+        row.append(show(worst(slacks.get(("func", "SS", "slice", port), (0, None, None))[1] for port in members)))
+        for instance in INSTANCES:
+            setup = worst(slacks.get(("func", "SS", instance, port), (0, None, None))[1] for port in members)
+            row.append(show(setup))
+        for instance in INSTANCES:
+            hold = worst(slacks.get(("func", corner, instance, port), (0, None, None))[2]
+                         for port in members for corner in ("SS", "FF"))
+            row.append(show(hold))
+        body.append(row)
+    header = ["Group", "Dir", "Max", "Min", "Alone"] + [f"Setup {i}" for i in range(4)] + [f"Hold {i}" for i in range(4)]
+    lines.append("Budgets in ps; slack in ps, setup at SS, hold the worse of SS and FF, functional mode.")
+    lines.append("Alone is the slice timed by itself against its budgets.")
+    table(lines, header, body)
+    lines.append("")
+
+    # Clock arrival at the port registers
+    if rows["clock"]:
+        arrivals = {}
+        for mode, corner, tag, pin, value in rows["clock"]:
+            if mode == "func":
+                arrivals.setdefault((corner, tag), []).append(float(value))
+        body = []
+        for corner in ("SS", "FF"):
+            top = arrivals.get((corner, "top_ports"))
+            if not top:
+                fail(f"no top port registers found at {corner}")
+            body.append([corner, "top ports", len(top), show(min(top)), show(sum(top) / len(top)), show(max(top)),
+                         show(max(top) - min(top)), ""])
+            for instance in INSTANCES:
+                inner = arrivals.get((corner, instance))
+                outer = arrivals.get((corner, f"top_{instance}"))
+                if not inner or not outer:
+                    fail(f"no port registers found for {instance} at {corner}")
+                offset = sum(inner) / len(inner) - sum(outer) / len(outer)
+                body.append([corner, instance, len(inner), show(min(inner)), show(sum(inner) / len(inner)),
+                             show(max(inner)), show(max(inner) - min(inner)), show(offset)])
+                body.append([corner, f"top to {instance}", len(outer), show(min(outer)), show(sum(outer) / len(outer)),
+                             show(max(outer)), show(max(outer) - min(outer)), ""])
+        lines.append("Late clock arrival at the port registers in ps, functional mode. Offset is the slice's mean")
+        lines.append("less the mean of the top registers that face it.")
+        table(lines, ["Corner", "Registers", "Count", "Least", "Mean", "Most", "Spread", "Offset"], body)
+    else:
+        lines.append("Clock arrival: not measured, because the clocks are ideal.")
+
+    text = "\n".join(lines) + "\n"
+    pathlib.Path(options.table).write_text(text)
+    print(text, end="")
+    misses = [f"{context} {mode} {corner} {kind} {value}"
+              for mode, corner, context, setup_wns, _, hold_wns, _ in rows["summary"] if context == "flat"
+              for kind, value in (("setup", setup_wns), ("hold", hold_wns)) if float(value) < 0]
+    if misses:
+        print(f"FAIL flat-timing: negative slack in {', '.join(misses)}; table in {options.table}")
+        sys.exit(1)
+    print(f"PASS flat-timing: every mode and corner met; table in {options.table}")
+
+
+if __name__ == "__main__":
+    main()

@@ -1,0 +1,159 @@
+# ==========================================================================
+# own_checks.mk : checks of the project beside sign-off
+# ==========================================================================
+include tools/own.mk
+
+OWN        := $(BUILD)/own
+KIT_MODELS := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
+
+# Final views of both levels, as sign-off writes them after a whole run:
+# NAME/layout/final.v and NAME/parasitics/CORNER.spef under OWN_VIEWS.
+# make own-placed-views writes the same from the placed databases.
+OWN_VIEWS  ?= $(BUILD)/signoff
+OWN_CLOCKS ?= propagated
+
+# The kit's RVT models in place, the other flavours over them, and the
+# project's SRAM and clock gate models ahead of the kit's
+CELL_LIBRARY = $(addprefix -v ,$(wildcard $(KIT_MODELS)/asap7sc7p5t_*_RVT_*.v) $(KIT_MODELS)/empty.v) \
+               $(OWN)/models/flavours.v
+
+.PHONY: own-placed-views flat-timing rebudget scan-sim xcheck targets-check own-checks own-models
+.PHONY: test-flat-timing test-scan-sim test-xcheck test-targets-check test-own-checks
+
+own-checks: flat-timing scan-sim xcheck targets-check
+
+own-models:
+	@mkdir -p $(OWN)/models
+	python3 scripts/own/cell_flavours.py --models $(KIT_MODELS) --out $(OWN)/models/flavours.v
+
+# --------------------------------------------------------------------------
+# Views of the placed levels
+# --------------------------------------------------------------------------
+own-placed-views: THREADS := 4
+own-placed-views:
+	@mkdir -p $(OWN)/placed
+	$(call router_script,scripts/own/placed_views.tcl,$(OWN)/placed/fmc_slice.log, \
+	  DATABASE=$(BUILD)/fmc_slice/results/3_place.odb OUT=$(OWN)/placed/fmc_slice EXTRA_LIBERTY=)
+	$(call router_script,scripts/own/placed_views.tcl,$(OWN)/placed/fmc_top.log, \
+	  DATABASE=$(BUILD)/fmc_top/results/3_place.odb OUT=$(OWN)/placed/fmc_top EXTRA_LIBERTY=)
+
+# --------------------------------------------------------------------------
+# Flat timing and the rebudget
+# --------------------------------------------------------------------------
+flat-timing:
+	bash scripts/own/flat_timing.sh $(OWN_VIEWS) $(OWN_CLOCKS) $(OWN)/flat
+
+rebudget:
+	python3 scripts/own/rebudget.py --results $(OWN)/flat --sdc constraints/fmc_slice_func.sdc
+
+# --------------------------------------------------------------------------
+# Scan shift through every chain
+# --------------------------------------------------------------------------
+SCAN_SLICE_NETLIST ?= $(OWN_VIEWS)/fmc_slice/layout/final.v
+SCAN_TOP_NETLIST   ?= $(OWN_VIEWS)/fmc_top/layout/final.v
+SCAN_LEVELS        ?= fmc_slice fmc_top
+
+# $(call scan_run,work folder,slice netlist,top netlist,levels), one command
+scan_run = mkdir -p $(1) && \
+  python3 scripts/own/scan_chains.py --netlist fmc_slice=$(2) $(if $(3),--netlist fmc_top=$(3)) \
+    --order $(subst $(space),$(comma),$(strip $(4))) --out $(1)/chains.json && \
+  for level in $(4); do \
+    python3 scripts/own/scan_tb.py --chains $(1)/chains.json --top $$level --out $(1)/scan_tb_$$level.sv || exit 1; \
+    scripts/own/run_check.sh scan-sim $(1)/$$level.log "^PASS scan-sim" 600 \
+      $(call netlist_simulate,tests/models/fmc_cell_models.sv $(CELL_LIBRARY) $(2) $(3) $(1)/scan_tb_$$level.sv,scan_tb) \
+      || exit 1; \
+  done
+
+scan-sim: own-models
+	$(call scan_run,$(OWN)/scan,$(SCAN_SLICE_NETLIST),$(SCAN_TOP_NETLIST),$(SCAN_LEVELS))
+
+# --------------------------------------------------------------------------
+# Unknown control outputs after reset
+# --------------------------------------------------------------------------
+XCHECK_SLICE_NETLIST ?= $(BUILD)/fmc_slice/synth/fmc_slice.v
+XCHECK_TOP_NETLIST   ?= $(BUILD)/fmc_top/synth/fmc_top.v
+XCHECK_RTL            = $(call json,design.json,d["files"])
+
+# $(call xcheck_run,name,log,sources)
+xcheck_run = scripts/own/run_check.sh $(1) $(2) "^PASS xcheck" 600 \
+             $(call netlist_simulate,tests/models/fmc_cell_models.sv $(3) scripts/own/xcheck_tb.sv,xcheck_tb)
+
+xcheck: own-models
+	@mkdir -p $(OWN)/xcheck
+	scripts/own/run_check.sh xcheck $(OWN)/xcheck/rtl.log "^PASS xcheck" 600 \
+	  $(call rtl_simulate,tests/models/fmc_cell_models.sv $(XCHECK_RTL) scripts/own/xcheck_tb.sv,xcheck_tb)
+	$(call xcheck_run,xcheck,$(OWN)/xcheck/netlist.log,$(CELL_LIBRARY) $(XCHECK_SLICE_NETLIST) $(XCHECK_TOP_NETLIST))
+
+# --------------------------------------------------------------------------
+# Targets that sign-off does not judge
+# --------------------------------------------------------------------------
+TARGETS_STAGE     ?= route
+TARGETS_SLICE_DEF ?= $(BUILD)/fmc_slice/results/final.def
+TARGETS_TOP_DEF   ?= $(BUILD)/fmc_top/results/final.def
+TARGETS_SLICE_LEF ?= $(BUILD)/fmc_slice/abstract/fmc_slice.lef
+TARGETS_REPORTS   ?= $(BUILD)/signoff
+TARGETS_FLAT      ?= $(OWN)/flat
+
+# $(call floorplan_log,level,def,log,slice LEF)
+floorplan_log = LEVEL=$(1) STAGE=$(TARGETS_STAGE) DEF=$(2) SLICE_LEF=$(4) \
+                timeout 600 openroad -threads 4 -no_init -no_splash -exit scripts/check_floorplan.tcl > $(3) 2>&1 || true
+
+# $(call targets_run,work folder,slice DEF,top DEF,slice LEF,flat results,reports), one command
+targets_run = mkdir -p $(1) && \
+  { $(call floorplan_log,slice,$(2),$(1)/slice_floorplan.log,$(4)); } && \
+  { $(call floorplan_log,top,$(3),$(1)/top_floorplan.log,$(4)); } && \
+  python3 scripts/own/targets_check.py --top-def $(3) --slice-lef $(4) --flat $(5) \
+    --top-report $(6)/fmc_top/report.json --slice-report $(6)/fmc_slice/report.json \
+    --floorplan slice=$(1)/slice_floorplan.log:utilization,slvt_share,pin_side,macro_orientation \
+    --floorplan top=$(1)/top_floorplan.log:slvt_share,macro_orientation
+
+targets-check:
+	$(call targets_run,$(OWN)/targets,$(TARGETS_SLICE_DEF),$(TARGETS_TOP_DEF),$(TARGETS_SLICE_LEF),$(TARGETS_FLAT),$(TARGETS_REPORTS))
+
+# --------------------------------------------------------------------------
+# Bad inputs
+# --------------------------------------------------------------------------
+OWN_TESTS := $(OWN)/tests
+
+# Flat timing with a missing SPEF, then with one that covers a single net
+# of the slice, on the placed views
+test-flat-timing:
+	@mkdir -p $(OWN_TESTS)
+	! bash scripts/own/flat_timing.sh $(OWN_TESTS)/no_views ideal $(OWN_TESTS)/flat_missing > $(OWN_TESTS)/flat_missing.log 2>&1
+	grep '^FAIL flat-timing: .*fmc_top/layout/final.v is missing' $(OWN_TESTS)/flat_missing.log
+	rm -rf $(OWN_TESTS)/partial_views && mkdir -p $(OWN_TESTS)/partial_views/fmc_slice/parasitics
+	ln -s $(abspath $(OWN)/placed/fmc_top) $(OWN_TESTS)/partial_views/fmc_top
+	ln -s $(abspath $(OWN)/placed/fmc_slice/layout) $(OWN_TESTS)/partial_views/fmc_slice/layout
+	for corner in SS FF; do cp tests/cases/flat_partial.spef $(OWN_TESTS)/partial_views/fmc_slice/parasitics/$$corner.spef; done
+	! bash scripts/own/flat_timing.sh $(OWN_TESTS)/partial_views ideal $(OWN_TESTS)/flat_partial > $(OWN_TESTS)/flat_partial.log 2>&1
+	grep '^FAIL flat-timing: loaded nets without parasitics' $(OWN_TESTS)/flat_partial.log
+
+# A slice whose second chain has a flop off the scan enable
+test-scan-sim: own-models
+	@mkdir -p $(OWN_TESTS)
+	! ( $(call scan_run,$(OWN_TESTS)/scan,tests/cases/scan_se_tied.v,,fmc_slice) ) > $(OWN_TESTS)/scan.log 2>&1
+	grep '^fmc_slice chain 0: 3 flops, 300 bits compared, 0 mismatches' $(OWN_TESTS)/scan/fmc_slice.log
+	grep '^FAIL scan-sim: fmc_slice chain 1' $(OWN_TESTS)/scan/fmc_slice.log
+
+# The RTL with the slice hit pulse out of reset
+test-xcheck:
+	rm -rf $(OWN_TESTS)/xcheck && mkdir -p $(OWN_TESTS)/xcheck/rtl && cp rtl/*.sv $(OWN_TESTS)/xcheck/rtl/
+	sed -i -f tests/cases/xcheck_stat_hit_unreset.sed $(OWN_TESTS)/xcheck/rtl/fmc_slice_update.sv
+	! cmp -s rtl/fmc_slice_update.sv $(OWN_TESTS)/xcheck/rtl/fmc_slice_update.sv
+	! scripts/own/run_check.sh xcheck $(OWN_TESTS)/xcheck/rtl.log "^PASS xcheck" 600 \
+	  $(call rtl_simulate,tests/models/fmc_cell_models.sv $(addprefix $(OWN_TESTS)/xcheck/,$(XCHECK_RTL)) scripts/own/xcheck_tb.sv,xcheck_tb)
+	grep 'stat_\* first unknown' $(OWN_TESTS)/xcheck/rtl.log
+
+# A top with a 12 um channel and an export pin on the west edge, a rotated
+# slice SRAM, port registers 57 ps off their mean and 3.1% of summed drop
+test-targets-check:
+	@mkdir -p $(OWN_TESTS)
+	! ( $(call targets_run,$(OWN_TESTS)/targets,tests/cases/rotated_sram.def,tests/cases/targets/top.def,tests/cases/targets/fmc_slice.lef,tests/cases/targets/flat,tests/cases/targets/signoff) ) > $(OWN_TESTS)/targets.log 2>&1
+	grep '^FAIL channel_width: u_slice0|u_slice1 11.988 um' $(OWN_TESTS)/targets.log
+	grep '^FAIL top_pin_sides: .*exp_data\[0\] not east' $(OWN_TESTS)/targets.log
+	grep '^FAIL port_register_skew' $(OWN_TESTS)/targets.log
+	grep '^FAIL ir_drop_sum: top 2.600% + slice 0.500% = 3.100%' $(OWN_TESTS)/targets.log
+	grep '^FAIL slice_macro_orientation' $(OWN_TESTS)/targets.log
+	grep '^FAIL top_slvt_share: 100.0% SLVT of 0 cells' $(OWN_TESTS)/targets.log
+
+test-own-checks: test-flat-timing test-scan-sim test-xcheck test-targets-check
