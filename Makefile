@@ -304,3 +304,4 @@ test-check-floorplan:
 	grep '^FAIL macro_orientation:.*R270' $(BUILD)/tests/rotated_sram.log
 include scripts/ci.mk
 include tests/tests.mk
+include scripts/own_checks.mk
