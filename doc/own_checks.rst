@@ -1,0 +1,372 @@
+==============================
+Cenote-FMC project checks
+==============================
+
+1. Checks
+=========
+
+Sign-off judges the slice and the top each on its own. The slice is timed
+against its port budgets and the top against the slice's Liberty view, so
+no run of it sees a path that crosses the partition edge as it is built,
+shifts a scan chain, or measures a target that is set across both levels.
+The project's own checks cover these. Each is a make target
+(``scripts/own_checks.mk``), prints one ``PASS`` or ``FAIL`` line per item
+and exits non-zero on any ``FAIL``. A missing input, a line that cannot be
+read, a crash or a time-out is a ``FAIL``, never a pass.
+
+The following table lists the checks and the limit that each applies.
+
+=================  ==========================================  ============================================
+Target             Measures                                    Limit
+=================  ==========================================  ============================================
+``flat-timing``    Setup and hold WNS and TNS of the whole     Every slack at least 0, setup at SS, hold at
+                   design, both modes, SS and FF, and the      SS and FF
+                   worst slack through each slice port group
+                   in each instance
+``rebudget``       New slice port budgets from the last        None, it prints and changes nothing
+                   flat run
+``scan-sim``       A pattern shifted through every chain of    No bit lost or changed, inversions counted
+                   both levels on the final netlists
+``xcheck``         Control outputs of the top and of every     No unknown value from four edges after the
+                   slice after reset, in four states, on the   reset is asserted to the end of the run
+                   RTL and the synthesized netlists
+``targets-check``  Utilization, SLVT share, channels, pin      56% utilization on the routed slice, SLVT at
+                   sides, macro orientation, port register     most 32% at each level, channels at most
+                   skew across the levels, summed static       10 um, pins on their edges, no rotated macro,
+                   drop                                        3% summed drop
+=================  ==========================================  ============================================
+
+``make own-checks`` runs the four checks and ``make test-own-checks`` runs
+each of them on its bad input (section 7). Scripts and the testbenches are
+kept in ``scripts/own/``. The simulator command lines are in ``tools/``.
+
+2. Inputs
+=========
+
+Every input is a make variable, so that the same targets run on the placed
+databases now and on the routed ones later. The defaults are the files
+that the layout flow and sign-off leave after a whole run.
+
+======================  ===================================================  =============
+Variable                Default                                              Used by
+======================  ===================================================  =============
+``OWN_VIEWS``           ``build/signoff``, holding ``NAME/layout/final.v``   flat-timing,
+                        and ``NAME/parasitics/SS.spef`` and ``FF.spef``      scan-sim
+``OWN_CLOCKS``          ``propagated`` (``ideal`` before the clock tree)     flat-timing
+``SCAN_SLICE_NETLIST``  the slice netlist under ``OWN_VIEWS``                scan-sim
+``SCAN_TOP_NETLIST``    the top netlist under ``OWN_VIEWS``                  scan-sim
+``SCAN_LEVELS``         ``fmc_slice fmc_top``                                scan-sim
+``XCHECK_*_NETLIST``    ``build/NAME/synth/NAME.v``                          xcheck
+``TARGETS_STAGE``       ``route``                                            targets-check
+``TARGETS_SLICE_DEF``   ``build/fmc_slice/results/final.def``                targets-check
+``TARGETS_TOP_DEF``     ``build/fmc_top/results/final.def``                  targets-check
+``TARGETS_SLICE_LEF``   ``build/fmc_slice/abstract/fmc_slice.lef``           targets-check
+``TARGETS_REPORTS``     ``build/signoff`` (``NAME/report.json``)             targets-check
+``TARGETS_FLAT``        ``build/own/flat``                                   targets-check
+======================  ===================================================  =============
+
+``make own-placed-views`` writes netlists and placement estimates of the
+parasitics of both placed levels into ``build/own/placed`` in the same
+layout, so that ``OWN_VIEWS=build/own/placed`` serves until the final
+views exist. ASAP7 has one set of layer values, so the SS and FF estimates
+are the same file.
+
+3. Flat timing
+==============
+
+3.1 Method
+----------
+
+Each of six sessions of the static timer (``scripts/own/flat_timing.tcl``)
+reads the Liberty of one corner, the slice netlist and the top netlist,
+links ``fmc_top``, reads the top's SPEF and the slice's SPEF once for each
+of ``u_slice0`` to ``u_slice3`` with ``read_spef -path``, and then the
+top's SDC of the mode. With ``OWN_CLOCKS=propagated`` the clocks are
+propagated and the port budgets of the top count from the mean arrival of
+the built tree. Four sessions time the flat design in ``func`` and
+``shift`` at SS and FF. Two time the slice alone against its own SDC in
+``func`` at SS and FF, which the rebudget needs. The sessions run four at
+a time on one thread each (``scripts/own/flat_timing.sh``), each within
+1,200 s.
+
+A session fails when a loaded net has no parasitics. Drivers with no load
+(spare SRAM outputs) and tie cells are left out of that count.
+
+The slack through a slice input in an instance is the worst slack at the
+leaf pins inside the instance that the port net reaches. The slack through
+an output is the worst slack at the leaf pins and top ports outside the
+instance. Every path through those pins crosses the port. The report
+(``scripts/own/flat_report.py``) groups the ports as in the following
+table, with the budget that ``constraints/fmc_slice_func.sdc`` gives each.
+
+==============  =========  ======================================
+Group           Direction  Ports
+==============  =========  ======================================
+``upd_*``       in         every ``upd_`` input
+``upd_credit``  out        ``upd_credit``
+``evt_*``       out        ``evt_valid``, ``evt_data``
+``evt_credit``  in         ``evt_credit``
+``now``         in         ``now``
+``cfg_*``       in         ``cfg_idle_timeout``, ``cfg_active_timeout``,
+                           ``cfg_expire_en``
+``stat_*``      out        the seven ``stat_`` pulses
+``rst_n``       in         ``rst_n``
+``scan_*``      in         ``scan_en``, ``scan_in``
+``scan_out``    out        ``scan_out``
+==============  =========  ======================================
+
+The table is written to ``build/own/flat/ports.txt``. Clock arrivals at
+the port registers are measured only with propagated clocks (section 6).
+
+3.2 Rebudget
+------------
+
+``make rebudget`` (``scripts/own/rebudget.py``) reads the results of the
+last ``flat-timing``. For a port with budget B, the delay outside the slice
+in instance i, counted from the slice's mean clock arrival, is B plus the
+slack of the slice alone less the flat slack in i, for setup at SS. For
+hold it is B plus the flat hold slack in i less the hold slack alone, at SS
+and FF. The new budget of each group is the worst of these over its ports
+and the four instances, rounded outward to 5 ps as in :doc:`budgets`. The
+script prints the new budgets beside the old ones and where each worst
+case lies. It writes no file, so that the single rebudget is applied once
+by hand.
+
+3.3 Latest figures
+------------------
+
+The figures below come from ``make own-placed-views`` and ``make
+flat-timing OWN_VIEWS=build/own/placed OWN_CLOCKS=ideal`` at commit
+831985b. The inputs were the placed slice
+(``build/fmc_slice/results/3_place.odb``, sha256 24e5b1232cab..., of the
+182.142 um outline) and the placed top
+(``build/fmc_top/results/3_place.odb``, 45f43a8fac41..., placed on the
+earlier 179.82 um slice view), with placement estimates of the parasitics
+and ideal clocks. Neither level had a clock tree, so these figures only
+show that the check runs. They are not the "before" column of the
+rebudget, which must come from the routed levels with propagated clocks.
+The whole design is given in the following table, in ps.
+
+=======  =====  ======  =========  =========  ========  ========
+Context  Mode   Corner  Setup WNS  Setup TNS  Hold WNS  Hold TNS
+=======  =====  ======  =========  =========  ========  ========
+flat     func   SS      -95.56     -465.35    28.73     0.00
+flat     func   FF      85.02      0.00       -6.57     -134.01
+flat     shift  SS      5460.44    0.00       28.73     0.00
+flat     shift  FF      5641.02    0.00       -6.57     -134.01
+slice    func   SS      27.57      0.00       27.77     0.00
+slice    func   FF      271.51     0.00       -6.57     -33.50
+=======  =====  ======  =========  =========  ========  ========
+
+The check failed on these inputs, as it must, because of the setup and
+hold misses above. The port groups of the same run are listed in the
+following table. Slack is in ps, setup at SS and hold the worse of SS and
+FF, in the functional mode. Alone is the slice timed by itself.
+
+==========  ===  ===  =====  =======  =======  =======  =======  ======  ======  ======  ======
+Group       Max  Min  Alone  Setup 0  Setup 1  Setup 2  Setup 3  Hold 0  Hold 1  Hold 2  Hold 3
+==========  ===  ===  =====  =======  =======  =======  =======  ======  ======  ======  ======
+upd_*       290  35   359.1  81.9     307.4    103.2    300.6    65.9    63.4    72.3    64.4
+upd_credit  245  0    459.4  521.4    564.5    564.2    556.0    117.5   101.2   100.6   105.5
+evt_*       305  0    222.5  140.1    332.6    110.3    322.6    80.2    46.8    98.4    55.5
+evt_credit  345  35   356.1  499.0    548.0    515.8    568.9    134.6   100.2   129.0   96.7
+now         300  35   482.0  390.9    366.0    432.7    366.7    103.1   150.9   102.8   149.7
+cfg_*       300  35   454.6  429.6    331.9    401.5    333.6    89.6    148.5   91.7    147.7
+stat_*      270  0    349.2  544.1    405.2    533.1    409.6    86.5    151.3   93.0    141.3
+rst_n       300  35   492.7  355.2    443.7    358.1    357.9    182.7   158.4   180.2   194.2
+scan_*      300  35   523.3  250.7    92.6     250.6    117.7    47.5    134.3   47.8    132.4
+scan_out    315  0    317.5  -85.7    -18.0    -95.6    -56.5    254.3   206.3   265.3   205.8
+==========  ===  ===  =====  =======  =======  =======  =======  ======  ======  ======  ======
+
+The worst setup path is a slice ``scan_out`` into the top's ``scan_out``
+port, as in the top placement record. The hold misses of -6.57 ps lie
+inside the slice, where the slice alone shows the same figure at FF.
+``make rebudget`` on the same results printed budgets between 185 ps
+(``upd_credit``) and 735 ps (``scan_*``), which are not to be applied,
+because they rest on ideal clocks and estimates.
+
+4. Scan shift
+=============
+
+``scripts/own/scan_chains.py`` follows every chain in the netlists, from
+``scan_in[i]`` to ``scan_out[i]``, through repeaters and inverters and
+through each slice instance, whose chain it takes from the slice netlist.
+It fails on a chain that forks into two scan inputs, ends nowhere or loops.
+It gives each chain's length and its count of inversions, which includes
+one for every SDFH flip-flop, since SDFH has only a QN output.
+``scripts/own/scan_tb.py`` then writes a testbench for each level that
+holds ``scan_en`` high, shifts a 32-bit LFSR sequence into every chain at
+once, and compares 300 bits at each ``scan_out`` from the chain's length
+on, inverted where the chain has an odd count. The simulator runs it on
+the netlists with the kit's cell models in place, without their specify
+blocks, from unknown state. Each run is stopped after 600 s.
+
+The simulator was chosen over Verilator because Verilator ignores the
+kit models' specify blocks, which drive the delayed copies of their inputs,
+so that every flip-flop of a Verilator run stays at its start value (a
+first run of the slice chains lost about half of the bits).
+
+The latest results are listed in the following table, from ``make
+scan-sim`` at commit 831985b. The placed netlists were those of section
+3.3, and the routed slice netlist was ``build/fmc_slice/results/6_final.v``
+(sha256 8f4a06e4330e...), run with ``SCAN_LEVELS=fmc_slice``.
+
+============  =====  ==============================  ======================  ==========
+Netlists      Level  Chains                          Flops                   Mismatches
+============  =====  ==============================  ======================  ==========
+Placed views  slice  2                               2,479 and 2,478         0
+Placed views  top    8 through the slices, 2 own     2,479 or 2,478; 2,760   0
+Routed slice  slice  2, with 6 and 20 inverters      2,479 and 2,478         0
+============  =====  ==============================  ======================  ==========
+
+Not run yet: the routed top, which does not exist. The top netlist of the
+run above has no scan pipeline registers at the top.
+
+5. Unknown outputs after reset
+==============================
+
+``scripts/own/xcheck_tb.sv`` holds ``rst_n`` low from the first edge for
+ten cycles with every register unknown, then runs the reset sweep, 64
+packets of 12 flows with ticks between them, a timeout write, a register
+read, a counter read, a flush and 40 ticks with the export port stalled
+one cycle in four. From the fourth edge on it samples ``desc_ready``,
+``exp_valid`` and, at each slice instance, ``upd_credit``, ``evt_valid``
+and the seven ``stat_`` outputs at every falling edge, and fails if any of
+them is unknown, if a descriptor waits more than 3,000 cycles, or if fewer
+than 68 descriptors are taken or no word is exported. It runs in four
+states on the RTL and on the synthesized netlists of both levels.
+
+The SRAM and clock gate models are those of ``tests/models``. The kit's
+SRAM model ORs each write into the old word, so that a word that starts
+unknown stays unknown after the reset sweep has written it. With that
+model the first run showed ``stat_active`` unknown in every slice from the
+sweep's end and ``evt_valid`` unknown ten cycles later, after which the
+descriptor port stopped. Those values come from the model and not from
+the design.
+
+The latest results are listed in the following table, from ``make xcheck``
+at commit 831985b, whose RTL is that of commit 71ef7b8. The netlists were ``build/fmc_slice/synth/fmc_slice.v``
+(sha256 e92fe1977e53...) and ``build/fmc_top/synth/fmc_top.v``
+(fd4a297f8648...).
+
+========  =======  ========  ========  =======
+Design    Samples  Accepted  Exported  Unknown
+========  =======  ========  ========  =======
+RTL       1,322    68        12        0
+Netlists  1,322    68        12        0
+========  =======  ========  ========  =======
+
+The synthesized netlists have no scan, so the netlist run does not cover
+the scan multiplexers of the final netlists.
+
+6. Targets
+==========
+
+``scripts/own/targets_check.py`` judges the items below. Utilization, the
+SLVT share, the slice pin side and macro orientation are items of the
+project's floorplan check (``scripts/check_floorplan.tcl``), which
+``targets-check`` runs on each level's DEF and whose lines it reads. The
+others it measures itself, from the top's DEF, the slice LEF, the
+``flat-timing`` results and the sign-off reports.
+
+=============================  =============================================  =========================
+Item                           Measure                                        Limit
+=============================  =============================================  =========================
+``slice_utilization``          Standard cells over the core less the SRAMs    55.5 to 56.5% at route
+``slice_slvt_share``           SLVT cells of all cells, slice                 32%
+``top_slvt_share``             SLVT cells of all cells, top                   32%
+``slice_pin_side``             Every signal pin on the south edge             none off it
+``slice_macro_orientation``    SRAMs R0 or MY                                 none rotated
+``top_macro_orientation``      Slices R0 or MX, SRAMs R0 or MY                none rotated
+``channel_width``              Gap between the two slices of each row         10 um
+``top_pin_sides``              Each signal pin on the edge that the           none off it
+                               interface gives (west: ``clk``, ``rst_n``,
+                               ``desc_``, ``tick``, ``scan_en``,
+                               ``scan_in``; east: ``exp_``, ``scan_out``)
+``port_register_skew``         Late clock arrival at the port registers of    44.45 ps from the mean
+                               each slice instance and at the top registers
+                               that face it, farthest from their joint mean
+``ir_drop_sum``                Top ``ir_drop_pct`` plus slice                 3%
+                               ``ir_drop_pct``, from each level's
+                               ``report.json``
+=============================  =============================================  =========================
+
+The specification gives no number for the skew across the levels. The
+slice budgets count from the slice's mean arrival and the top's from its
+own, so any offset between them is taken from the port paths. The check
+applies the window that sign-off holds each level's port registers to on
+ASAP7, 5% of the period, to both levels together. The mean and spread of
+each group, the insertion delay, are printed as ``INFO`` lines and are not
+judged.
+
+The latest results are listed in the following table, from ``make
+targets-check TARGETS_SLICE_DEF=build/fmc_slice/results/6_final.def
+TARGETS_TOP_DEF=build/fmc_top/results/3_place.def
+TARGETS_SLICE_LEF=build/try/slice_views/fmc_slice.lef`` at commit
+831985b, which is the routed slice (``6_final.def``, sha256
+8500e29754fa...), the placed top and the slice view that the top was
+placed with.
+
+=============================  ======  ============================================
+Item                           Result  Figure
+=============================  ======  ============================================
+``slice_utilization``          pass    55.8% (3,266 of 5,854 um2)
+``slice_slvt_share``           pass    1.6% of 42,952 cells
+``slice_pin_side``             pass    517 signal pins on the south edge
+``slice_macro_orientation``    pass    8 SRAMs, none rotated
+``top_slvt_share``             pass    2.2% of 20,883 cells
+``top_macro_orientation``      pass    6 macros, none rotated
+``channel_width``              pass    4.212 um in both rows
+``top_pin_sides``              pass    476 signal pins on their edges
+``port_register_skew``         fail    could not run, the flat results hold no
+                                       clock arrivals (ideal clocks)
+``ir_drop_sum``                fail    could not run, no sign-off report of either
+                                       level
+=============================  ======  ============================================
+
+7. Bad inputs
+=============
+
+Each check was seen to fail on the inputs in the following table. The
+cases are in ``tests/cases``, and each make target passes only when the
+check fails with the line given.
+
+=======================  ==============================================  =============================================
+Target                   Bad input                                       Line seen
+=======================  ==============================================  =============================================
+``test-flat-timing``     A views folder without netlists, then the       ``FAIL flat-timing: ... final.v is missing``
+                         placed views with ``flat_partial.spef``, which  and ``FAIL flat-timing: loaded nets without
+                         annotates one net of the slice                  parasitics, as u_slice0/...``
+``test-scan-sim``        ``scan_se_tied.v``, a slice whose second chain  ``fmc_slice chain 0: 3 flops, 300 bits
+                         has a flop with its scan enable tied low        compared, 0 mismatches`` and ``FAIL
+                                                                         scan-sim: fmc_slice chain 1``
+``test-xcheck``          The RTL with ``xcheck_stat_hit_unreset.sed``    ``FAIL xcheck: 10 samples with an unknown
+                         applied, which takes ``stat_hit`` out of reset  control output``
+``test-targets-check``   ``targets/``: slices 11.988 um apart, an        ``FAIL`` on ``channel_width``,
+                         ``exp_`` pin on the west edge, a slice port     ``top_pin_sides``, ``port_register_skew``,
+                         register 57.5 ps off the joint mean, drops of   ``ir_drop_sum``, ``top_slvt_share`` and, with
+                         2.6% and 0.5%; and ``rotated_sram.def``         ``rotated_sram.def``,
+                                                                         ``slice_macro_orientation``
+=======================  ==============================================  =============================================
+
+The rebudget has no bad-input case of its own. It reads the results
+through the same reader as the flat report, which fails on a line it does
+not understand.
+
+8. Open items
+=============
+
+The following were not run, or run only on stand-in inputs.
+
+* Flat timing with propagated clocks and extracted parasitics of both
+  levels, and so the "before" table of the rebudget, waits for the routed
+  top and the final views of both levels. The clock arrival part of
+  ``flat_timing.tcl`` was run once on the placed views, without a tree,
+  only to see that it runs.
+* ``port_register_skew`` and ``ir_drop_sum`` could not run (section 6).
+* The scan shift of the routed top, and the unknown-output run on the
+  routed netlists, which carry scan.
+* The top netlist of the placed run does not yet hold the top's scan
+  pipeline registers that the RTL now adds ahead of the slices.
+  ``scan_chains.py`` follows any flip-flop on the path, but it was not
+  seen on such a netlist.
