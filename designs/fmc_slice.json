@@ -47,7 +47,8 @@
       "+test=reset +verilator+rand+reset+2",
       "+test=random +seed=1 +verilator+rand+reset+2",
       "+test=random +seed=2 +verilator+rand+reset+2",
-      "+test=protocol +verilator+rand+reset+2"
+      "+test=protocol +verilator+rand+reset+2",
+      "+test=ages +verilator+rand+reset+2"
     ]
   },
   "spec": "doc/spec.rst",

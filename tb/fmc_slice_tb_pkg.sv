@@ -85,6 +85,7 @@ package fmc_slice_tb_pkg;
     fmc_slice_model  model;
     logic [2:0]      expected_expiry [logic [111:0]];
     bit              flush_open;
+    int              flush_queued;
     longint          flush_sequence;
     int              last_expiry_set;
     int              close_behind;
@@ -237,6 +238,10 @@ package fmc_slice_tb_pkg;
         end
       if (exact && packet_sequence == flush_sequence && model.records() != 0)
         fail($sformatf("flush left %0d records that the model holds", model.records()));
+      if (flush_queued > 0) begin
+        flush_queued--;
+        flush_open = 1'b1;
+      end
     endfunction
 
     function void check_word(logic [255:0] word, int arrived);
@@ -825,6 +830,28 @@ package fmc_slice_tb_pkg;
       evict_traffic(flows, 1000, 1'b1, 1);
       settle();
       check_statistics();
+      flush_quiet();
+
+      // Every set: four ways filled, hit in random order, then two misses
+      // that take the victims of its tree, so that the tree of each set is
+      // read after its own writes.
+      for (int set = 0; set < 256; set++) begin
+        int set_flows [6];
+        for (int index = 0; index < 6; index++)
+          set_flows[index] = new_flow(8'(set));
+        for (int index = 0; index < 4; index++)
+          packet(set_flows[index]);
+        repeat (3)
+          packet(set_flows[below(4)]);
+        packet(set_flows[4]);
+        repeat (3)
+          packet(set_flows[below(5)]);
+        packet(set_flows[5]);
+        packet(set_flows[below(6)]);
+      end
+      settle();
+      check_statistics();
+      report_counts();
 
       flush_quiet();
       check_end();
@@ -1320,6 +1347,146 @@ package fmc_slice_tb_pkg;
     endtask
 
     // ----------------------------------------------------------------------
+    // ages: age compares at their boundaries, at every carry length
+    // ----------------------------------------------------------------------
+    // A stamp one tick younger than the timeout lies one above the low end
+    // of the age window, and the two differ first at the lowest zero bit of
+    // that end. The low end is given k trailing ones, so that the compare is
+    // decided at bit k, for every k.
+    function logic [23:0] low_with_carry(int k);
+      logic [23:0] low;
+      low = 24'(random32());
+      for (int bit_index = 0; bit_index < 24; bit_index++)
+        if (bit_index < k)
+          low[bit_index] = 1'b1;
+        else if (bit_index == k)
+          low[bit_index] = 1'b0;
+      return low;
+    endfunction
+
+    function logic [23:0] timeout_to(logic [23:0] time_now, logic [23:0] low);
+      logic [23:0] timeout;
+      timeout = time_now - low;
+      if (timeout == 0 || timeout > TIMEOUT_MAX)
+        return 24'd0;
+      return timeout;
+    endfunction
+
+    // Picks now, the two timeouts and the low ends of both windows.
+    task pick_windows(int k, int k_active, output logic [23:0] time_now,
+                      output logic [23:0] idle, output logic [23:0] active,
+                      output logic [23:0] idle_low, output logic [23:0] active_low);
+      do begin
+        idle_low   = low_with_carry(k);
+        time_now   = idle_low + 24'(1 + below(int'(TIMEOUT_MAX)));
+        active_low = low_with_carry(k_active);
+        idle       = timeout_to(time_now, idle_low);
+        active     = timeout_to(time_now, active_low);
+      end while (idle == 0 || active == 0);
+    endtask
+
+    task test_ages();
+      logic [23:0] time_now;
+      logic [23:0] idle;
+      logic [23:0] active;
+      logic [23:0] idle_low;
+      logic [23:0] active_low;
+      logic [23:0] stamps [8];
+      logic [23:0] first_stamp [16];
+      logic [23:0] last_stamp [16];
+      int          kinds;
+      int          id;
+      int          flood;
+      bit          due;
+
+      exact      = 1'b1;
+      tick_every = 0;
+      drain_gap  = 1;
+      configure(1'b0, 24'd100, 24'd100, 24'd5000);
+      start_run();
+
+      // Stored records: both windows at their boundaries, and stamps a power
+      // of two older or younger than each low end, each kind of record in
+      // each of the four ways.
+      for (int k = 0; k < 24; k++) begin
+        pick_windows(k, (k + 7 + below(17)) % 24, time_now, idle, active, idle_low, active_low);
+        configure(1'b0, idle, active, time_now);
+        stamps[0] = idle_low;
+        stamps[1] = idle_low + 24'd1;
+        stamps[2] = active_low;
+        stamps[3] = active_low + 24'd1;
+        stamps[4] = idle_low - (24'd1 << below(23));
+        stamps[5] = time_now - (age(time_now, idle_low) >> (1 + below(23)));
+        stamps[6] = active_low - (24'd1 << below(23));
+        stamps[7] = time_now - (age(time_now, active_low) >> (1 + below(23)));
+        kinds = 0;
+        for (int older = 0; older < 8; older++)
+          for (int newer = 0; newer < 8; newer++)
+            if (older == newer || age(time_now, stamps[older]) > age(time_now, stamps[newer]))
+              if (kinds < 16 && below(3) != 0) begin
+                first_stamp[kinds] = stamps[older];
+                last_stamp[kinds]  = stamps[newer];
+                kinds++;
+              end
+        for (int set = 0; set < kinds; set++)
+          for (int way = 0; way < WAYS; way++) begin
+            id = new_flow(8'(16 * (k % 8) + set));
+            packet_at(id, first_stamp[(set + way) % kinds]);
+            if (last_stamp[(set + way) % kinds] != first_stamp[(set + way) % kinds])
+              packet_at(id, last_stamp[(set + way) % kinds]);
+          end
+        expect_scan(1'b1, idle, active, time_now);
+        configure(1'b0, idle, active, time_now);
+        flush_quiet();
+        check_statistics();
+      end
+
+      // Write-back overlay: set 0 holds A, and A is hit back to back while
+      // the scanner starts from set 0. Its first visit takes the reserved
+      // slot right behind a hit, so the age of A is tested on the
+      // write-back registers. Idle cases hit at the stamp under test, active
+      // cases at now, with the first packet at the stamp under test. The
+      // model cannot tell which hits land before the visit, so these rounds
+      // are checked on the packets of each record and on the history of
+      // ages, and each ends in a reset.
+      exact = 1'b0;
+      for (int round = 0; round < 192; round++) begin
+        logic [23:0] low;
+        logic [23:0] stamp;
+        bit          idle_case;
+        apply_reset(RESET_CYCLES, 1'b0);
+        wait_credits(QUEUE_DEPTH);
+        pick_windows(round / 8, round / 8, time_now, idle, active, idle_low, active_low);
+        idle_case = round % 2 == 0;
+        low       = idle_case ? idle_low : active_low;
+        case ((round / 2) % 4)
+          0:       stamp = low;
+          1:       stamp = low + 24'd1;
+          2:       stamp = low - (24'd1 << below(23));
+          default: stamp = time_now - (age(time_now, low) >> (1 + below(23)));
+        endcase
+        due = age(time_now, stamp) >= age(time_now, low);
+        id  = new_flow(8'd0);
+        configure(1'b0, idle_case ? idle : 24'd0, idle_case ? 24'd0 : active, time_now);
+        packet_at(id, stamp);
+        settle();
+        for (flood = 0; flood < 8; flood++)
+          packet_at(id, idle_case ? stamp : time_now);
+        configure(1'b1, port.cfg_idle_timeout, port.cfg_active_timeout, time_now);
+        for (flood = 0; flood < (due ? 400 : 200) &&
+                        reason_count[REASON_IDLE] + reason_count[REASON_ACTIVE] == 0; flood++)
+          packet_at(id, idle_case ? stamp : time_now);
+        if (due && reason_count[REASON_IDLE] + reason_count[REASON_ACTIVE] == 0)
+          fail($sformatf("round %0d: no expiry of A at the first visit behind its hits", round));
+        port.cfg_expire_en = 1'b0;
+        settle();
+      end
+      flush_quiet();
+      report_counts();
+      check_end();
+    endtask
+
+    // ----------------------------------------------------------------------
     // protocol: counterexamples of the pipeline model, at the ports
     // ----------------------------------------------------------------------
     // With expire_en low from reset the scanner stands at set 0, and every
@@ -1371,6 +1538,21 @@ package fmc_slice_tb_pkg;
       settle();
       check_statistics();
       flush_quiet();
+      check_statistics();
+
+      // Two flushes back to back: the second starts its pass only after the
+      // marker of the first.
+      for (int index = 0; index < 40; index++)
+        packet(new_flow(8'(below(256))));
+      settle();
+      id = markers;
+      send_flush();
+      send_entry(1'b1, 1'b1, 8'(random32()), random_key(), '0, '0, '0);
+      flush_queued++;
+      wait_marker(40000);
+      settle();
+      if (markers != id + 2 || flush_queued != 0)
+        fail($sformatf("%0d markers for two flushes back to back", markers - id));
       check_statistics();
 
       // A masked way replaced by an eviction during the pass. Filler packets
@@ -1463,6 +1645,7 @@ package fmc_slice_tb_pkg;
       watching                = 1'b0;
       quiet_check             = 1'b0;
       flush_open              = 1'b0;
+      flush_queued            = 0;
       markers                 = 0;
       completions             = 0;
       close_behind            = 0;
@@ -1487,6 +1670,7 @@ package fmc_slice_tb_pkg;
         "reset":        begin cycle_limit = 60000;  test_reset();        end
         "random":       begin cycle_limit = 400000; test_random();       end
         "protocol":     begin cycle_limit = 200000; test_protocol();     end
+        "ages":         begin cycle_limit = 400000; test_ages();         end
         default: fail($sformatf("unknown test %s", test_name));
       endcase
       $display("test %s: %0d cycles", test_name, cycle);
