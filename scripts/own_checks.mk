@@ -117,7 +117,7 @@ OWN_TESTS := $(OWN)/tests
 
 # Flat timing with a missing SPEF, then with one that covers a single net
 # of the slice, on the placed views
-test-flat-timing:
+test-flat-timing: own-placed-views
 	@mkdir -p $(OWN_TESTS)
 	! bash scripts/own/flat_timing.sh $(OWN_TESTS)/no_views ideal $(OWN_TESTS)/flat_missing > $(OWN_TESTS)/flat_missing.log 2>&1
 	grep '^FAIL flat-timing: .*fmc_top/layout/final.v is missing' $(OWN_TESTS)/flat_missing.log

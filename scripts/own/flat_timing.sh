@@ -2,8 +2,6 @@
 # ==========================================================================
 # flat_timing.sh : flat and slice timing sessions, four at once
 # ==========================================================================
-# Arguments: views folder (holding fmc_top/ and fmc_slice/ with
-# layout/final.v and parasitics/CORNER.spef), clocks, output folder.
 set -u
 views=$1
 clocks=$2

@@ -1,9 +1,6 @@
 # ==========================================================================
 # flat_timing.tcl : one mode and corner of the flat or slice timing
 # ==========================================================================
-# Environment: CONTEXT (flat or slice), MODE, CORNER (SS or FF), CLOCKS
-# (propagated or ideal), TOP_NETLIST, SLICE_NETLIST, TOP_SPEF, SLICE_SPEF,
-# TOP_SDC, SLICE_SDC, INSTANCES, RESULT (tab-separated output).
 
 proc fail {message} {
   puts "FAIL flat-timing: $message"

@@ -2,8 +2,6 @@
 # ==========================================================================
 # run_check.sh : one command under a time limit, judged by its log
 # ==========================================================================
-# Arguments: check name, log, line that a passing run prints, seconds,
-# then the command.
 set -u
 name=$1
 log=$2
