@@ -185,6 +185,21 @@ inside the slice, where the slice alone shows the same figure at FF.
 (``upd_credit``) and 735 ps (``scan_*``), which are not to be applied,
 because they rest on ideal clocks and estimates.
 
+The slice context was also run once by hand on the routed slice, with
+propagated clocks, on ``build/fmc_slice/results/6_final.v`` and the
+flow's ``6_final.spef`` (sha256 6d1f00849dc1...), to see the clock and
+annotation parts work on an extracted, clocked design. Every loaded net was
+annotated. The following table gives the result, in ps. It was not
+compared with sign-off's own extraction, and the setup figure lies 23 ps
+below the +44.1 ps that the slice routing record quotes from sign-off.
+
+======  =========  ========
+Corner  Setup WNS  Hold WNS
+======  =========  ========
+SS      +20.92     +20.39
+FF      +280.65    +9.04
+======  =========  ========
+
 4. Scan shift
 =============
 
