@@ -58,6 +58,11 @@ step floorplan_check_fails_on_bad_input make test-check-floorplan
 step placed_check_fails_on_bad_input make test-check-placed
 step slice_equivalence make slice-equiv
 
+# Project checks seen to fail on their bad inputs
+step scan_sim_fails_on_bad_input make test-scan-sim
+step xcheck_fails_on_bad_input make test-xcheck
+step targets_check_fails_on_bad_input make test-targets-check
+
 # Constraints and taps before routing
 step slice_early early_check fmc_slice build/fmc_slice/results/3_place.def
 step top_netlist make top-netlist
