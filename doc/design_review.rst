@@ -94,7 +94,8 @@ The findings are listed in the following table.
      - Slice bench ``+test=expiry`` (largest timeout, wrap of ``now``).
        ``make test-wrap`` (top bench across the wrap). Top bench
        ``+test=expiry`` (timeout limits) and ``+test=long_ages`` (ages past
-       2^17 ticks).
+       2^17 ticks). Slice bench ``+test=ages`` (both age compares at
+       their boundaries).
    * - R8
      - Commands were decoded in cycle 3, so a descriptor accepted one or
        two cycles after a seed write was hashed with the old seed.
@@ -130,7 +131,9 @@ The findings are listed in the following table.
      - medium
      - The Liberty figure alone, several feed points per bump, and a split
        of 2.5% top and 0.5% slice (section 14).
-     - First IR runs at both levels, planned.
+     - First IR runs at both levels and the summed drop of the targets
+       check, planned (the sum could not run yet, :doc:`own_checks`,
+       section 6).
    * - R12
      - Two ways of data and the write bus over an inner SRAM needed about
        86% of its reduced M6 tracks.
@@ -153,7 +156,8 @@ The findings are listed in the following table.
        first routed slice read 58.0%, and the outline was derived again
        from the routed area (:doc:`floorplan`, section 1). Top global
        route, 51.5% at the busiest spine cut (:doc:`floorplan_top`,
-       section 4). Routed utilization of the outline in use, planned.
+       section 4). Routed slice at 55.8% in the targets check
+       (:doc:`own_checks`, section 6).
    * - R14
      - The CRC is affine in its seed, so keys that share a set share one
        under every seed.

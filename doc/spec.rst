@@ -629,7 +629,8 @@ The statement of work assumes 2 mW per SRAM at full rate. The SRAM Liberty
 charges about 1.35 pJ on each clock edge, about 3.1 mW per macro at
 1.125 GHz with leakage. Power and drop analysis takes the Liberty figure
 alone and adds nothing for the SRAMs, so power and drop figures are
-conservative estimates.
+conservative estimates. The sum of the two drops is checked against 3% by
+the project's targets check (:doc:`own_checks`, section 6).
 
 15. Timing
 ==========
@@ -658,7 +659,15 @@ budget is set once to the worst case over the four instances, and the
 slice is closed again. Flat timing reads the netlists and parasitics of
 both levels, each slice with its parasitics at its instance path. The
 budget table, and the per-port budget and flat slack before and after the
-rebudget, are kept in :doc:`budgets`.
+rebudget, are kept in :doc:`budgets`. The flat run and the rebudget are
+project checks (:doc:`own_checks`, section 3).
+
+For each slice instance, the late clock arrival at its port registers and
+at the top registers that face them must lie within 44.45 ps (5% of the
+period) of their joint mean. This is the window that sign-off holds the
+port registers of each level to, applied across the two levels, because
+the slice budgets count from the mean clock arrival of the slice and the
+top budgets from that of the top.
 
 No multicycle or false path inside ``clk`` is planned. One that is added
 needs a written reason and a proof or a bench assertion.
