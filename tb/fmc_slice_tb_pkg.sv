@@ -832,22 +832,21 @@ package fmc_slice_tb_pkg;
       check_statistics();
       flush_quiet();
 
-      // Every set: four ways filled, hit in random order, then two misses
-      // that take the victims of its tree, so that the tree of each set is
-      // read after its own writes.
-      for (int set = 0; set < 256; set++) begin
-        int set_flows [6];
-        for (int index = 0; index < 6; index++)
-          set_flows[index] = new_flow(8'(set));
-        for (int index = 0; index < 4; index++)
-          packet(set_flows[index]);
-        repeat (3)
-          packet(set_flows[below(4)]);
-        packet(set_flows[4]);
-        repeat (3)
-          packet(set_flows[below(5)]);
-        packet(set_flows[5]);
-        packet(set_flows[below(6)]);
+      // Every set: four ways filled, then hits and misses over random sets,
+      // so that the tree of each set is read after the writes of others.
+      begin
+        int set_flows [256][6];
+        int set;
+        for (set = 0; set < 256; set++) begin
+          for (int index = 0; index < 6; index++)
+            set_flows[set][index] = new_flow(8'(set));
+          for (int index = 0; index < 4; index++)
+            packet(set_flows[set][index]);
+        end
+        for (int index = 0; index < 4000; index++) begin
+          set = below(256);
+          packet(set_flows[set][below(6)]);
+        end
       end
       settle();
       check_statistics();
@@ -1353,14 +1352,16 @@ package fmc_slice_tb_pkg;
     // of the age window, and the two differ first at the lowest zero bit of
     // that end. The low end is given k trailing ones, so that the compare is
     // decided at bit k, for every k.
-    function logic [23:0] low_with_carry(int k);
+    // A low end with k trailing zeros and a one at k is the same for a
+    // stamp one tick older, and stamps ahead of now test the upper end.
+    function logic [23:0] low_with_carry(int k, bit borrow = 1'b0);
       logic [23:0] low;
       low = 24'(random32());
       for (int bit_index = 0; bit_index < 24; bit_index++)
         if (bit_index < k)
-          low[bit_index] = 1'b1;
+          low[bit_index] = !borrow;
         else if (bit_index == k)
-          low[bit_index] = 1'b0;
+          low[bit_index] = borrow;
       return low;
     endfunction
 
@@ -1373,13 +1374,13 @@ package fmc_slice_tb_pkg;
     endfunction
 
     // Picks now, the two timeouts and the low ends of both windows.
-    task pick_windows(int k, int k_active, output logic [23:0] time_now,
+    task pick_windows(int k, int k_active, bit borrow, output logic [23:0] time_now,
                       output logic [23:0] idle, output logic [23:0] active,
                       output logic [23:0] idle_low, output logic [23:0] active_low);
       do begin
-        idle_low   = low_with_carry(k);
+        idle_low   = low_with_carry(k, borrow);
         time_now   = idle_low + 24'(1 + below(int'(TIMEOUT_MAX)));
-        active_low = low_with_carry(k_active);
+        active_low = low_with_carry(k_active, !borrow);
         idle       = timeout_to(time_now, idle_low);
         active     = timeout_to(time_now, active_low);
       end while (idle == 0 || active == 0);
@@ -1391,7 +1392,7 @@ package fmc_slice_tb_pkg;
       logic [23:0] active;
       logic [23:0] idle_low;
       logic [23:0] active_low;
-      logic [23:0] stamps [8];
+      logic [23:0] stamps [10];
       logic [23:0] first_stamp [16];
       logic [23:0] last_stamp [16];
       int          kinds;
@@ -1409,21 +1410,24 @@ package fmc_slice_tb_pkg;
       // of two older or younger than each low end, each kind of record in
       // each of the four ways.
       for (int k = 0; k < 24; k++) begin
-        pick_windows(k, (k + 7 + below(17)) % 24, time_now, idle, active, idle_low, active_low);
+        pick_windows(k, (k + 7 + below(17)) % 24, k % 2 == 1, time_now, idle, active,
+                     idle_low, active_low);
         configure(1'b0, idle, active, time_now);
         stamps[0] = idle_low;
-        stamps[1] = idle_low + 24'd1;
+        stamps[1] = k % 2 == 1 ? idle_low - 24'd1 : idle_low + 24'd1;
         stamps[2] = active_low;
-        stamps[3] = active_low + 24'd1;
+        stamps[3] = k % 2 == 1 ? active_low + 24'd1 : active_low - 24'd1;
         stamps[4] = idle_low - (24'd1 << below(23));
         stamps[5] = time_now - (age(time_now, idle_low) >> (1 + below(23)));
         stamps[6] = active_low - (24'd1 << below(23));
         stamps[7] = time_now - (age(time_now, active_low) >> (1 + below(23)));
+        stamps[8] = time_now + (24'd1 << k);
+        stamps[9] = time_now + (24'd1 << below(24));
         kinds = 0;
-        for (int older = 0; older < 8; older++)
-          for (int newer = 0; newer < 8; newer++)
+        for (int older = 0; older < 10; older++)
+          for (int newer = 0; newer < 10; newer++)
             if (older == newer || age(time_now, stamps[older]) > age(time_now, stamps[newer]))
-              if (kinds < 16 && below(3) != 0) begin
+              if (kinds < 16 && (older >= 8 || below(3) != 0)) begin
                 first_stamp[kinds] = stamps[older];
                 last_stamp[kinds]  = stamps[newer];
                 kinds++;
@@ -1456,14 +1460,16 @@ package fmc_slice_tb_pkg;
         bit          idle_case;
         apply_reset(RESET_CYCLES, 1'b0);
         wait_credits(QUEUE_DEPTH);
-        pick_windows(round / 8, round / 8, time_now, idle, active, idle_low, active_low);
         idle_case = round % 2 == 0;
+        pick_windows(round / 8, round / 8, (round / 2) % 4 == 2 ? idle_case : !idle_case,
+                     time_now, idle, active, idle_low, active_low);
         low       = idle_case ? idle_low : active_low;
         case ((round / 2) % 4)
           0:       stamp = low;
           1:       stamp = low + 24'd1;
-          2:       stamp = low - (24'd1 << below(23));
-          default: stamp = time_now - (age(time_now, low) >> (1 + below(23)));
+          2:       stamp = low - 24'd1;
+          default: stamp = below(2) == 0 ? time_now + (24'd1 << (round / 8))
+                                         : time_now - (age(time_now, low) >> (1 + below(23)));
         endcase
         due = age(time_now, stamp) >= age(time_now, low);
         id  = new_flow(8'd0);
