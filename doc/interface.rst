@@ -359,8 +359,11 @@ Port                    Width  Direction  Function
 The input queue holds 8 entries. After its sweep, a slice sends 8
 ``upd_credit`` pulses, then one for each entry that leaves the queue. The
 top sends an entry only against a credit. The top receive buffer holds 2
-words for each slice. After reset the top sends 2 ``evt_credit`` pulses to
-each slice, then one for each word that it takes from that buffer. A slice
+words for each slice. Once all four slices have returned their 8 input
+credits after reset, the top sends 2 ``evt_credit`` pulses to each slice,
+then one for each word that it takes from that buffer. A slice counts
+``evt_credit`` pulses from the first edge after its own reset ends, so it
+also takes credits sent earlier. A slice
 sends a word only against a credit.
 
 An eviction word uses the record layout of section 5 with the slice field at
