@@ -18,9 +18,11 @@ define_pdn_grid -name core -voltage_domains CORE -pins {M9}
 
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 4.856 -pitch 10.8 -offset 2.7
-add_pdn_stripe -grid core -layer M8 -width 1.600 -spacing 3.400 -pitch 10.0 -offset 2.5
-add_pdn_stripe -grid core -layer M9 -width 1.600 -spacing 3.400 -pitch 10.0 -offset 2.5
+# Every slice draws about 34 mW through this mesh. At half this density the
+# static drop under a slice was 2.7% against the 2.5% share of the top.
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 2.156 -pitch 5.4 -offset 1.35
+add_pdn_stripe -grid core -layer M8 -width 1.500 -spacing 1.000 -pitch 5.0 -offset 1.25
+add_pdn_stripe -grid core -layer M9 -width 1.500 -spacing 1.000 -pitch 5.0 -offset 1.25
 
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M7}
