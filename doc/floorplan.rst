@@ -223,3 +223,88 @@ improved to -2.3 ps, so the regions were not kept.
 
 Not yet checked at this stage: the clock tree, hold, detailed routing, the
 global route after the clock tree, and the routed utilization.
+
+8. Routed results
+=================
+
+The routed slice is built with ``make slice-final slice-views`` from commit
+5c4e0c9 (RTL of commit 71ef7b8, six threads) in 1 min 16 s, from synthesis
+to the hand-off views. The clock tree is BUFx12 throughout, with a 25 ps
+skew bound and clock wires estimated on M5. Each SRAM is clocked by a
+BUFx12 of its own, fed from the net that drives the nearest register leaf,
+and the scan chains visit one clock leaf after another. Setup and hold are
+repaired after the tree with a 10 ps hold margin, again at global route,
+and the ECO stage on the routed database found nothing to repair. The
+results are given in the following table, with timing, power and drop from
+sign-off (``--only slack,electrical,clocks,power,ir,placement``).
+
+=====================================  ====================================
+Figure                                 Value
+=====================================  ====================================
+Placed cells, no fill or taps          18,441
+Standard-cell area with taps           3,241 um2
+Utilization (core less SRAMs)          55.6%
+``utilisation_pct`` (SRAMs counted)    84.8%
+Setup slack, SS                        +41.4 ps, both modes
+Hold slack, FF                         +10.0 ps, both modes
+Mean register clock arrival            326, 231 and 176 ps at SS, TT, FF
+Clock skew, port register skew         34.0 ps, 12.8 ps
+Worst register clock slew, TT          30.5 ps
+Global route overflow                  642 tracks over the adjusted
+                                       capacity, none over the tracks
+Router violations                      0
+Power, of which SRAMs                  34.2 mW, 26.6 mW (estimate)
+Static drop                            0.40% (2.78 mV)
+=====================================  ====================================
+
+The picture ``fmc_slice_route.png`` is made by ``make slice-route-picture``
+(``flow/slice/route_image.tcl``).
+
+.. image:: fmc_slice_route.png
+
+The global route of the same run (``make slice-grt-report``) puts 602 nets
+over the way 1 record bank and 697 over the way 2 key bank on M6, 52.3% and
+60.5% of their 1,152 free tracks, and uses 55.2% of the M6 resource. The
+crossing over the way 2 key bank stays above the half that the floorplan
+aims at, as it did at placement, and routes without a violation.
+
+9. Hand-off views
+=================
+
+``make slice-views`` writes the views of the routed slice from the ECO
+database into ``build/fmc_slice/abstract/``. Each timing view is written in
+a session that holds its corner alone, from ``flow/slice/views.sdc``, which
+has the clock and nothing else. The top applies its own driving cells,
+uncertainty and derates. The files are listed in the following table.
+
+=============================  =============================================
+File                           Content
+=============================  =============================================
+``fmc_slice.lef``              Abstract for all four instances, 181.764 by
+                               97.2 um, signal pins on M5, supply pins on
+                               the M6 straps, M1 to M6 blocked
+``fmc_slice_slow.lib``         Timing model at SS
+``fmc_slice_typical.lib``      Timing model at TT
+``fmc_slice_fast.lib``         Timing model at FF
+``fmc_slice_CORNER.spef``      Extracted parasitics, one set of rules for
+                               every corner
+``fmc_slice.v``                Netlist without taps, fill and decap cells
+``fmc_slice.sdc``              Slice constraints as closed, with the port
+                               budgets' reference register
+=============================  =============================================
+
+The timing models count the slice's clock tree into every arc. The clock
+latencies inside the slice are given in the following table for the run
+of section 8, as the view sessions report them.
+
+======  =====================  =====================
+Corner  Earliest register pin  Latest pin (an SRAM)
+======  =====================  =====================
+SS      294 ps                 345 ps
+TT      206 ps                 247 ps
+FF      155 ps                 190 ps
+======  =====================  =====================
+
+The GDS carries the pin shapes on the pin datatype of the platform's layer
+map, with their labels, so no copy of the pins is needed at the top.
+
