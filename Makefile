@@ -305,3 +305,4 @@ test-check-floorplan:
 include scripts/ci.mk
 include tests/tests.mk
 include scripts/own_checks.mk
+include scripts/ways.mk

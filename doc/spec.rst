@@ -489,10 +489,28 @@ Level          Cells at ``WAYS`` = 4                   Estimate  Limit
 =============  ======================================  ========  =======
 
 Both counts lie below their estimates, the slice by about 40% and the top
-by about 23%. Placeholder: the synthesis of the slice at 3, 5 and 6 ways,
-which decides the value of ``WAYS``, is to be measured. Until then
-``WAYS`` stays at 4, the only value that gives the planned 34 macros, and
-the planned size is corrected from the counts once they are all in.
+by about 23%.
+
+The slice was then synthesized at every accepted value with ``make
+ways-trial``, which edits the default of ``WAYS`` in a copy of
+``fmc_slice.sv`` under ``build/ways/``. The following table gives that run
+on the RTL of commit 5fb26dd. The area includes the SRAMs.
+
+========  ======  =========  ======  ========
+``WAYS``  Cells   Registers  Macros  Area, um2
+========  ======  =========  ======  ========
+3         13,038  4,681      6       10,436
+4         14,725  4,957      8       13,411
+5         16,828  5,474      10      16,481
+6         19,244  5,750      12      19,492
+========  ======  =========  ======  ========
+
+Every value elaborates and synthesizes. Six ways would come nearest the
+24,000 cells of the slice estimate, but it gives 50 macros against the
+planned 34, and four ways is the only value that gives 34. ``WAYS`` stays
+at 4, and the planned size is corrected to the measured counts: about
+14,700 synthesized cells for the slice and 12,400 for the top. The cell
+limits of sign-off are not changed by this.
 
 12. Slice floorplan
 ===================
