@@ -122,8 +122,9 @@ The findings are listed in the following table.
        count by half. The size is held by the outline at RTL freeze and
        the count is reported against the estimate (section 11).
      - First synthesis of both levels (14,621 slice cells in
-       :doc:`floorplan`, 12,378 top cells in :doc:`floorplan_top`). The
-       ``WAYS`` decision, to be measured.
+       :doc:`floorplan`, 12,378 top cells in :doc:`floorplan_top`), and
+       ``make ways-trial`` with the ``WAYS`` decision (specification,
+       section 11).
    * - R11
      - The SRAM power was counted twice (Liberty and 2 mW), about 5.1 mW
        per macro. With one feed point per bump the top read 3.7% against
@@ -173,8 +174,10 @@ The findings are listed in the following table.
        missing way (section 4.3).
      - The slice elaborates at 3, 5 and 6 ways without error (lint run
        against the slice file list). Slice bench ``+test=evict`` checks
-       the victims at 4 ways against the reference model. Synthesis at 3,
-       5 and 6 ways, to be measured.
+       the victims at 4 ways against the reference model. ``make
+       ways-trial`` synthesizes the slice at 3, 4, 5 and 6 ways. The
+       trees at 3, 5 and 6 ways are not simulated, since the benches run
+       at 4.
    * - S1
      - While new flows saturate the export port, every freed eviction
        entry goes to an update, and a visit, which needs two, never
