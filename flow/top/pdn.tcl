@@ -25,9 +25,9 @@ add_pdn_stripe -grid core -layer M8 -width 1.500 -spacing 1.000 -pitch 5.0 -offs
 add_pdn_stripe -grid core -layer M9 -width 1.500 -spacing 1.000 -pitch 5.0 -offset 1.25
 
 add_pdn_connect -grid core -layers {M1 M2}
-add_pdn_connect -grid core -layers {M2 M7}
-# Default via arrays between these wide straps break the cut spacing of V7
-# and V8, so the cut pitch is set by hand.
+# Default via arrays break the cut spacing of V6 (34 nm against 45 nm in the
+# stack from the rails to M7), V7 and V8, so the cut pitch is set by hand.
+add_pdn_connect -grid core -layers {M2 M7} -cut_pitch 0.078
 add_pdn_connect -grid core -layers {M7 M8} -cut_pitch 0.078
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
