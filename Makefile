@@ -226,17 +226,22 @@ slice-slack: slice-final
 # --------------------------------------------------------------------------
 # Global route is a stage of its own, so that overflow, the spine's tracks
 # and timing can be judged before detailed routing starts. The slice GDS is
-# merged as the slice flow wrote it.
+# merged from a copy whose own via cells are renamed (slice_gds.py).
 SLICE_GDS ?= $(BUILD)/fmc_slice/results/final.gds
 
 $(eval $(call stage_rules,top,cts,place,do-cts))
 $(eval $(call stage_rules,top,grt,cts,do-5_1_grt))
 $(eval $(call stage_rules,top,route,grt,do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc))
-$(eval $(call stage_rules,top,finish,route,do-finish do-gds,$(SLICE_GDS)))
+$(eval $(call stage_rules,top,finish,route,do-finish do-gds,$(top_WORK)/objects/fmc_slice.gds))
 
 top_RESULTS := $(top_WORK)/results
 
-$(top_WORK)/stamps/finish.sum: $(SLICE_GDS)
+$(top_WORK)/stamps/finish.sum: $(top_WORK)/objects/fmc_slice.gds
+
+$(top_WORK)/objects/fmc_slice.gds: $(SLICE_GDS) flow/top/slice_gds.py
+	mkdir -p $(dir $@) $(top_WORK)/logs
+	klayout -zz -r flow/top/slice_gds.py -rd source=$(abspath $<) -rd target=$(abspath $@) \
+	  > $(top_WORK)/logs/slice_gds.log 2>&1 || { tail -5 $(top_WORK)/logs/slice_gds.log; exit 1; }
 
 .PHONY: top-grt-report top-final top-bumps top-route-picture top-signoff top-slack
 

@@ -105,8 +105,7 @@ export MAX_ROUTING_LAYER     = M7
 # --------------------------------------------------------------------------
 export PRE_FINAL_REPORT_TCL = $(TOP_FLOW_DIR)/final_rc.tcl
 
-# The slice layout is merged as the slice flow wrote it. Its pin shapes lie
-# under its own wires on the drawing datatype, so the top's wires meet
-# metal there, and the cell stays the one that the slice signed off.
-SLICE_GDS            ?= $(PROJECT_ROOT)/build/fmc_slice/results/final.gds
-export ADDITIONAL_GDS = $(SLICE_GDS)
+# The slice layout is merged from a run-time copy whose own via cells are
+# renamed (slice_gds.py). Its pin shapes already lie under its own wires on
+# the drawing datatype, so the top's wires meet metal there.
+export ADDITIONAL_GDS = $(FLOW_WORK)/objects/fmc_slice.gds
