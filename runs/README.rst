@@ -6,11 +6,25 @@ Each layout run that decided something has a record beside this file. The
 table below lists every such run of both levels. Setup and hold are at the
 slow and fast corners as each record states, in ps. Overflow is the global
 route overflow, or the global placement overflow where the run stopped
-earlier. Area is the standard-cell area in um2, without fill.
+earlier. Area is the standard-cell area in um2, without fill. For the
+routed slice, setup and hold come from sign-off where a run had it, or else
+from the flow at global route (GR) or the ECO stage's extraction, as the
+note says. Overflow is then counted against the router's adjusted capacity,
+and DRC is the router's count.
 
-=========================  =========  ========  ======  =======  ====  ========  ===  ======  ==================
-Record                     Commit     Stage     WNS     TNS      Hold  Overflow  DRC  Area    Note
-=========================  =========  ========  ======  =======  ====  ========  ===  ======  ==================
-fmc_slice_place_1          6640e2d    place     -21.9   -37.7    --    0.100     --   3049    54.0% utilization
-fmc_top_place_1            a722dfa    place     -146.3  -679.1   10.7  0.099     --   3020    rough slice view
-=========================  =========  ========  ======  =======  ====  ========  ===  ======  ==================
+===================  =======  =====  ======  ======  =====  ========  ===  ====  ============================
+Record               Commit   Stage  WNS     TNS     Hold   Overflow  DRC  Area  Note
+===================  =======  =====  ======  ======  =====  ========  ===  ====  ============================
+fmc_slice_place_1    6640e2d  place  -21.9   -37.7   --     0.100     --   3049  54.0% utilization
+fmc_slice_route_1    9d3cf4f  route  +15.3   0       +15.0  422       0    3508  margin 15, flow at GR, 62.1%
+fmc_slice_route_1    42f2e89  route  +44.1   0       +10.1  319       0    3278  scan by leaf, 58.0%
+fmc_slice_signoff_1  d51ed22  route  +76.5   0       -4.1   211       0    3260  whole sign-off, 55.7%
+fmc_slice_signoff_1  3c35805  route  +57.7   0       +2.1   --        0    3246  SRAM clock buffers, 55.4%
+fmc_slice_route_1    de7d6ad  route  +19.7   0       --     111       0    3215  flow at GR, 55.4%
+fmc_slice_route_1    1186cc1  route  +39.1   0       +10.0  420       0    3219  56.1%
+fmc_slice_route_1    ae8679b  route  +51.9   0       +11.0  220       0    3287  ECO timing, 57.3%
+fmc_slice_signoff_2  3decca1  route  +36.4   0       +10.5  365       0    3270  whole sign-off, ir 0.81%
+fmc_slice_signoff_2  3f7273a  route  +21.7   0       +10.4  670       0    3245  M5 at 2.7 um, ir 0.43%
+fmc_slice_signoff_3  5c4e0c9  route  +41.4   0       +10.0  642       0    3241  whole sign-off, 55.6%
+fmc_top_place_1      a722dfa  place  -146.3  -679.1  10.7   0.099     --   3020  rough slice view
+===================  =======  =====  ======  ======  =====  ========  ===  ====  ============================
