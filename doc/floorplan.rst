@@ -236,7 +236,7 @@ and the scan chains visit one clock leaf after another. Setup and hold are
 repaired after the tree with a 10 ps hold margin, again at global route,
 and the ECO stage on the routed database found nothing to repair. The
 results are given in the following table, with timing, power and drop from
-sign-off (``--only slack,electrical,clocks,power,ir,placement``).
+the whole sign-off of the same commit, which failed only its mutants check.
 
 =====================================  ====================================
 Figure                                 Value
