@@ -274,7 +274,8 @@ run_check pin_order {
 # Scan
 # --------------------------------------------------------------------------
 proc is_flop {master} { regexp {^(DFF|SDF|ASYNC|DHL|DLL)} [$master getName] }
-proc is_repeater {master} { regexp {^(BUF|HB|INV)} [$master getName] }
+proc is_repeater {master} { regexp {^(BUF|HB|INV|CKINV|CKBUF)} [$master getName] }
+proc is_inverter {master} { regexp {^(INV|CKINV)} [$master getName] }
 
 proc output_net {inst} {
   foreach iterm [$inst getITerms] {
@@ -363,18 +364,23 @@ run_check scan_enable {
     incr total
     set net [[$inst findITerm SE] getNet]
     set found 0
+    set inversions 0
     for {set depth 0} {$depth < 32 && $net ne "NULL"} {incr depth} {
-      if {[llength [$net getBTerms]] && [[lindex [$net getBTerms] 0] getName] eq $port} { set found 1; break }
+      if {[llength [$net getBTerms]] && [[lindex [$net getBTerms] 0] getName] eq $port} {
+        set found [expr {$inversions % 2 == 0}]
+        break
+      }
       set driver NULL
       foreach iterm [$net getITerms] {
         if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
       }
       if {$driver eq "NULL" || ![is_repeater [$driver getMaster]]} break
+      if {[is_inverter [$driver getMaster]]} { incr inversions }
       set net [[lindex [lmap iterm [$driver getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }] 0] getNet]
     }
     if {!$found} { incr open }
   }
-  verdict [expr {$total > 0 && $open == 0}] scan_enable "$open of $total scan flops not driven from $port"
+  verdict [expr {$total > 0 && $open == 0}] scan_enable "$open of $total scan flops not driven from $port through repeaters of even inversion"
 }
 
 # --------------------------------------------------------------------------
@@ -390,16 +396,23 @@ run_check routing_layers {
     lappend faults "MIN_ROUTING_LAYER [setting MIN_ROUTING_LAYER] below $lowest"
   }
   set top [layer_level $highest]
+
+  # Signal wiring as the DEF's regular NETS section states it
+  set handle [open $::env(DEF)]
+  set text [read $handle]
+  close $handle
+  set start [string first "\nNETS " $text]
+  set end [string first "\nEND NETS" $text]
+  if {$start < 0 || $end < $start} { error "no NETS section in $::env(DEF)" }
   set wires 0
-  foreach net [$block getNets] {
-    if {[$net getSigType] in {POWER GROUND}} continue
-    set wire [$net getWire]
-    if {$wire eq "NULL"} continue
+  foreach statement [split [string range $text $start $end] ";"] {
+    if {![regexp {^\s*-\s+(\S+)} $statement -> name]} continue
+    set layers [regexp -all -inline {(?:ROUTED|NEW)\s+(\S+)} $statement]
+    if {$layers eq ""} continue
     incr wires
-    foreach shape [odb::getWireShapes $wire] {
-      set layer [$shape getTechLayer]
-      if {$layer ne "NULL" && [$layer getRoutingLevel] > $top} {
-        lappend faults "[$net getName] on [$layer getName]"
+    foreach {match layer} $layers {
+      if {[layer_level $layer] > $top} {
+        lappend faults "$name on $layer"
         break
       }
     }

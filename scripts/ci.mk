@@ -38,3 +38,12 @@ top-netlist:
 
 ci:
 	bash scripts/ci.sh
+
+# Seen to fail on a copy of the routed slice with one wire moved to M7
+.PHONY: test-check-route
+test-check-route: $(BUILD)/fmc_slice/results/final.def
+	@mkdir -p $(BUILD)/tests
+	sed '0,/ROUTED M2/s//ROUTED M7/' $< > $(BUILD)/tests/m7_wire.def
+	! LEVEL=slice STAGE=route DEF=$(BUILD)/tests/m7_wire.def openroad -threads $(THREADS) -no_init -no_splash -exit \
+	  scripts/check_floorplan.tcl > $(BUILD)/tests/m7_wire.log 2>&1
+	grep '^FAIL routing_layers: .* on M7' $(BUILD)/tests/m7_wire.log
