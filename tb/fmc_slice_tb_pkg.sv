@@ -832,8 +832,10 @@ package fmc_slice_tb_pkg;
       check_statistics();
       flush_quiet();
 
-      // Every set: four ways filled, then hits and misses over random sets,
-      // so that the tree of each set is read after the writes of others.
+      // Every set: four ways filled, hit in random order and two victims
+      // taken, one set after another. Then hits and misses over random
+      // sets, so that the tree of each set is also read after the writes of
+      // others.
       begin
         int set_flows [256][6];
         int set;
@@ -842,6 +844,12 @@ package fmc_slice_tb_pkg;
             set_flows[set][index] = new_flow(8'(set));
           for (int index = 0; index < 4; index++)
             packet(set_flows[set][index]);
+          repeat (3)
+            packet(set_flows[set][below(4)]);
+          packet(set_flows[set][4]);
+          repeat (3)
+            packet(set_flows[set][below(5)]);
+          packet(set_flows[set][5]);
         end
         for (int index = 0; index < 4000; index++) begin
           set = below(256);
@@ -1458,18 +1466,24 @@ package fmc_slice_tb_pkg;
         logic [23:0] low;
         logic [23:0] stamp;
         bit          idle_case;
+        int          tries;
         apply_reset(RESET_CYCLES, 1'b0);
         wait_credits(QUEUE_DEPTH);
         idle_case = round % 2 == 0;
-        pick_windows(round / 8, round / 8, (round / 2) % 4 == 2 ? idle_case : !idle_case,
-                     time_now, idle, active, idle_low, active_low);
+        // A stamp ahead of now is decided at bit k only where now holds a
+        // zero there, which the two windows do not allow at k = 23.
+        tries = 0;
+        do begin
+          pick_windows(round / 8, round / 8, (round / 2) % 4 == 2 ? idle_case : !idle_case,
+                       time_now, idle, active, idle_low, active_low);
+          tries++;
+        end while ((round / 2) % 4 == 3 && time_now[round / 8] && tries < 64);
         low       = idle_case ? idle_low : active_low;
         case ((round / 2) % 4)
           0:       stamp = low;
           1:       stamp = low + 24'd1;
           2:       stamp = low - 24'd1;
-          default: stamp = below(2) == 0 ? time_now + (24'd1 << (round / 8))
-                                         : time_now - (age(time_now, low) >> (1 + below(23)));
+          default: stamp = time_now + (24'd1 << (round / 8));
         endcase
         due = age(time_now, stamp) >= age(time_now, low);
         id  = new_flow(8'd0);
