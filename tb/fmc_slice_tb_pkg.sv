@@ -850,8 +850,10 @@ package fmc_slice_tb_pkg;
           repeat (3)
             packet(set_flows[set][below(5)]);
           packet(set_flows[set][5]);
+          repeat (12)
+            packet(set_flows[set][below(6)]);
         end
-        for (int index = 0; index < 4000; index++) begin
+        for (int index = 0; index < 8000; index++) begin
           set = below(256);
           packet(set_flows[set][below(6)]);
         end
