@@ -42,7 +42,7 @@ early_check() {
   verdict build/ci/${level}_early.out
 }
 
-FUNCTION_CHECKS=${FUNCTION_CHECKS:-lock,design,bench,mutants}
+FUNCTION_CHECKS=${FUNCTION_CHECKS:-lock,design,bench,mutants,coverage}
 
 # Function of both levels, beside the slice layout
 step slice_function function_check fmc_slice &
