@@ -512,6 +512,30 @@ at 4, and the planned size is corrected to the measured counts: about
 14,700 synthesized cells for the slice and 12,400 for the top. The cell
 limits of sign-off are not changed by this.
 
+11.1 RTL freeze and outlines
+----------------------------
+
+The RTL is frozen at commit 71ef7b8, the last commit that changes
+``rtl/``. Every later change to the RTL needs a reason from a report, a
+review or a failing test, named in its commit. Coverage runs in the landing
+check from this point.
+
+The outlines below become the outline targets. The slice outline is derived
+from its measured routed cell area at the 56% utilization of section 12,
+and the top outline from the slice outline, the spine and the export column
+(:doc:`floorplan_top`). The slice figures come from the whole sign-off of
+commit 5c4e0c9, and the top figures from the routed top of commit bc5fc64.
+
+=============  ================  ================  ==========  ===========
+Level          Die, um           Core, um          Die, um2    Cells, um2
+=============  ================  ================  ==========  ===========
+``fmc_slice``  181.764 x 97.20   179.604 x 95.04   17,667      3,241
+``fmc_top``    481.14 x 240.57   478.98 x 238.41   115,748     see record
+=============  ================  ================  ==========  ===========
+
+The slice cell area is 55.6% of its core less the SRAM footprints
+(5,834 um2). Its die holds 11,236 um2 of SRAMs.
+
 12. Slice floorplan
 ===================
 
