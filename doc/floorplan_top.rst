@@ -16,9 +16,11 @@ facing pair in a column along the east edge, with the queue logic between
 them and the output registers below them.
 
 The outline is computed by ``flow/top/outline.tcl`` from the slice view, so
-a new slice abstract moves the whole floorplan. The figures below are those
-of the slice abstract of 179.82 by 97.20 um. They are estimates until the
-slice is routed and its final views are written.
+a new slice abstract moves the whole floorplan. Sections 2 to 8 give the
+figures of the first placement, on a rough slice abstract of 179.82 by
+97.20 um. Sections 9 to 11 give those of the routed top on the routed slice
+views of 182.142 by 97.20 um, which change the channel and the spine's east
+end but not the outline.
 
 .. image:: fmc_top_place.png
    :width: 100%
@@ -158,12 +160,17 @@ Layer  Width, um    Pitch, um   Use
 =====  ===========  ==========  ==========================
 M1/M2  0.018        0.54        Rails in the top's rows
 M5/M6  0.12, 0.288  2.16, 4.32  Over the queue SRAMs only
-M7     0.544        10.8        Straps over the whole die
-M8     1.6          10.0        Mesh, horizontal
-M9     1.6          10.0        Mesh, vertical, bump layer
+M7     0.544        5.4         Straps over the whole die
+M8     1.5          5.0         Mesh, horizontal
+M9     1.5          5.0         Mesh, vertical, bump layer
 =====  ===========  ==========  ==========================
 
-VDD and VSS straps alternate at half the pitch. The vias from M6 to M7 and
+VDD and VSS straps alternate at half the pitch. The M7 straps and the mesh
+are twice as dense as first drawn (10.8 and 10.0 um, 1.6 um on M8 and M9),
+because each slice draws about 34 mW through them, and the static drop
+under a slice was then 2.74% (sign-off run 1 of ``runs/fmc_top_signoff_1.rst``).
+On M8 and M9 the spacing of 1.0 um is the least that the technology allows
+between straps of 1 um and wider. The vias from M6 to M7 and
 from M7 to M8 use a cut pitch of 0.078 um, and those from M8 to M9 one of
 0.114 um, because the default via arrays break the cut spacing of V6, V7
 and V8.
@@ -174,8 +181,9 @@ and V8.
 The bumps stand on a square grid of 40 um, centred on the core, with VDD and
 VSS in a checkerboard, so each supply has a bump within 40 um of every
 point of the die. Each pad is 20 um wide and lies over two straps of its own
-net on M9. Sign-off feeds each bump at three points along each of those
-straps (at the pad centre and 6.7 um either side), not at one point.
+net on M9 (four straps since the mesh went to a 5 um pitch). Sign-off feeds
+each bump at three points along each of those straps (at the pad centre and
+6.7 um either side), not at one point.
 ``flow/top/bump_sources.tcl`` writes these points for the sign-off
 configuration. The following table summarizes the array.
 
@@ -186,11 +194,12 @@ Pitch                          40 um
 Pad                            20 um
 Array                          12 x 6
 Bumps per supply               36
-Feed points per supply         216
+Feed points per supply         432
 Static drop budget at the top  2.5%
 =============================  ======
 
-The static drop of this grid has not been computed yet.
+The routed top uses exactly this array. Its static drop is given in
+section 11.
 
 8. Placed results
 =================
@@ -224,3 +233,111 @@ fit in the 419 ps that the 445 ps port budget leaves. The register path into
 and the credit logic. Every other path meets. The worst path into a slice
 (``u_slice1/scan_in[0]``) has 94 ps to spare, the worst eviction path into
 the receive buffers 108 ps, and the worst path into a queue SRAM 336 ps.
+
+9. Scan pipeline
+================
+
+Each slice chain passes three registers of the top: one beside the slice's
+``scan_in`` pin, one beside its ``scan_out`` pin, and one at the east edge
+before the top's ``scan_out`` port, because neither the spine nor the die
+can be crossed within a cycle. ``flow/top/scan_stitch.tcl`` finds them by
+name after global placement and holds them in regions that do not overlap.
+Their SI is tied to their D, so that they shift what they capture and stay
+out of the top's own chains 8 and 9. The following table lists the regions.
+
+================  =====================================  ==========================
+Region            Registers                              Place
+================  =====================================  ==========================
+``scan_slice0``   ``scan_*_near_q[1:0]``                 5 um into the spine from
+                                                         the scan pins of slice 0
+``scan_slice1``   ``scan_*_near_q[3:2]``                 the same for slice 1
+``scan_slice2``   ``scan_*_near_q[5:4]``                 the same for slice 2
+``scan_slice3``   ``scan_*_near_q[7:6]``                 the same for slice 3
+``scan_east``     ``scan_out_east_q[7:0]``               5 um inside the east edge,
+                                                         at each port's height
+================  =====================================  ==========================
+
+Each region spans its registers' spots with 6 um to spare. The remaining
+5,520 scan flip-flops of the top form chains 8 and 9 of 2,760 each.
+
+10. Clock tree
+==============
+
+The clock enters at the west edge. The tree builder builds the register
+tree alone, with a skew bound of 25 ps, because it would put the slices and
+SRAMs on a macro tree of their own, clocked well apart from the registers.
+``flow/top/cts_macros.tcl`` takes the six macro clock pins off the clock net
+before the tree is built, and ``flow/top/cts_balance.tcl`` joins them again
+after it, each through a branch of its own.
+
+A slice's registers see its clock pin plus its own latency, taken midway
+between the earliest and latest sinks that its timing view gives
+(``min_clock_tree_path`` and ``max_clock_tree_path``) for a 20 ps edge. That
+is 327 ps at SS and 179 ps at FF for the routed slice of section 11. Each branch is a
+chain of BUFx12 no more than 80 um apart, from the tree net whose arrival
+comes nearest to the mean register arrival less that latency, without
+being late. BUFx2 delay cells ahead of the last buffer take up what is left
+early. The east slices lie about 280 um from the clock port, and even a
+branch straight from the port reaches them too late for a register mean
+of about 530 ps, so the register tree is first delayed at its root by BUFx12
+cells until every slice can meet it. The SRAMs have no latency of their own
+and meet the mean directly.
+
+The constraints are then read again against the built tree, so that the
+port budgets count from the mean register arrival, and timing is repaired.
+The following table gives the branches of the routed run of section 11, at
+the slow and fast corners, as the offset of each macro's registers (or of
+the SRAM clock pin) from the mean register arrival. Three root delay cells
+moved that mean from 536 to 601 ps at SS (339 ps at FF).
+
+================================  ==============  =======  ======  =======  =======
+Macro                             Tap             Buffers  Delays  SS, ps   FF, ps
+================================  ==============  =======  ======  =======  =======
+``u_slice0``                      tree root       2        1       +6.6     -9.4
+``u_slice1``                      root delay      4        0       +1.6     -3.7
+``u_slice2``                      tree root       2        1       +1.1     -13.3
+``u_slice3``                      root delay      4        0       +0.3     -4.8
+``u_export.u_queue_high.u_ram``   root delay      7        1       +12.5    +20.8
+``u_export.u_queue_low.u_ram``    register leaf   2        0       +3.7     +5.6
+================================  ==============  =======  ======  =======  =======
+
+Sign-off's clocks check holds only the top's own registers to the mean, so
+the slice offsets are judged through boundary setup and hold. The window
+that the plan sets for the slices' port registers is 44 ps (5% of the
+period), and no slice is more than 14 ps off the mean at either corner.
+
+11. Routed results
+==================
+
+The figures below come from the run of ``runs/fmc_top_route_1.rst``
+(commit ``012adac``) on the routed slice of ``5c4e0c9``, and from its whole
+sign-off, run 2 of ``runs/fmc_top_signoff_1.rst``. The slice is 181.764 um
+wide, so the channel between the slices of a row is 4.428 um and the
+spine's east end 57.132 um. The following table gives them.
+
+==============================  =================================
+Figure                          Value
+==============================  =================================
+Standard cells, taps left out   32,307, 4,434 um2
+Hold buffers                    8,693
+Setup slack, SS                 +18.3 ps
+Hold slack, SS and FF           +10.5 ps, +5.5 ps
+Mean register clock arrival     610 ps at SS
+Largest port register offset    20.6 ps
+Busiest spine cut               61.4%
+Router and deck markers         0
+Static drop, VDD and VSS        1.44%, 1.28%
+Power                           152.2 mW, 143.3 mW of it in macros
+==============================  =================================
+
+The busiest spine cut lies over the east slices, above the 60% of section 4,
+and routes clean. Power and drop are estimates, because each slice counts
+with the power of its own run and the export SRAMs with their Liberty alone.
+
+.. image:: fmc_top_route.png
+   :width: 100%
+
+The picture shows the routed signal and clock wires without the supply
+mesh, drawn by ``flow/top/place_image.tcl`` from the final DEF. The grey
+boxes are the scan pipeline regions.
+
