@@ -524,14 +524,16 @@ The outlines below become the outline targets. The slice outline is derived
 from its measured routed cell area at the 56% utilization of section 12,
 and the top outline from the slice outline, the spine and the export column
 (:doc:`floorplan_top`). The slice figures come from the whole sign-off of
-commit 5c4e0c9, and the top figures from the routed top of commit bc5fc64.
+commit 5c4e0c9, and the top figures from the whole sign-off of commit
+012adac. The slice cell area counts taps, the sign-off figure
+``cell_area_um2`` leaves them out.
 
-=============  ================  ================  ==========  ===========
-Level          Die, um           Core, um          Die, um2    Cells, um2
-=============  ================  ================  ==========  ===========
-``fmc_slice``  181.764 x 97.20   179.604 x 95.04   17,667      3,241
-``fmc_top``    481.14 x 240.57   478.98 x 238.41   115,748     see record
-=============  ================  ================  ==========  ===========
+=============  ================  ==========  ===========  ===========
+Level          Die, um           Die, um2    Core, um2    Cells, um2
+=============  ================  ==========  ===========  ===========
+``fmc_slice``  181.764 x 97.20   17,667      17,070       3,241
+``fmc_top``    481.14 x 240.57   115,748     114,091      4,434
+=============  ================  ==========  ===========  ===========
 
 The slice cell area is 55.6% of its core less the SRAM footprints
 (5,834 um2). Its die holds 11,236 um2 of SRAMs.
