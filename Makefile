@@ -311,3 +311,4 @@ include scripts/ci.mk
 include tests/tests.mk
 include scripts/own_checks.mk
 include scripts/ways.mk
+include scripts/signoff.mk
