@@ -59,6 +59,11 @@ export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL  = $(SLICE_DIR)/scan_stitch.tcl
 export SCAN_STRIP_WIDTH       = 6.0
 
+# The tie repair of the floorplan sees a buffer on every port. The port
+# buffers go at global placement, and constant ports then share a tie, so
+# they are split after detailed placement.
+export POST_DETAIL_PLACE_TCL  = $(SLICE_DIR)/tie_ports.tcl
+
 # --------------------------------------------------------------------------
 # Clock tree
 # --------------------------------------------------------------------------
