@@ -26,6 +26,7 @@ fmc_slice_route_1    ae8679b  route  +51.9   0       +11.0  220       0    3287 
 fmc_slice_signoff_2  3decca1  route  +36.4   0       +10.5  365       0    3270  whole sign-off, ir 0.81%
 fmc_slice_signoff_2  3f7273a  route  +21.7   0       +10.4  670       0    3245  M5 at 2.7 um, ir 0.43%
 fmc_slice_signoff_3  5c4e0c9  route  +41.4   0       +10.0  642       0    3241  whole sign-off, 55.6%
+fmc_slice_signoff_4  f137cb8  route  +48.7   0       +10.3  1015      0    3239  split ties, PASS, 55.5%
 fmc_top_place_1      a722dfa  place  -146.3  -679.1  10.7   0.099     --   3020  rough slice view
 fmc_top_signoff_1    5dfa7f6  GDS    +30.8   0       +3.1   0         42k  4522  sign-off 1, ir 2.74%
 fmc_top_route_1      012adac  GDS    +18.3   0       +5.5   0         0    4434  sign-off 2, slice 5c4e0c9

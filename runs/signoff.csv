@@ -1,17 +1,17 @@
 name,figure,value
 fmc_slice,bench_updates_per_kcycle,496.1
-fmc_slice,cell_area_um2,3143.27
+fmc_slice,cell_area_um2,3140.65
 fmc_slice,core_area_um2,17069.6
 fmc_slice,die_area_um2,17667.5
 fmc_slice,excepted_endpoints,0
 fmc_slice,exceptions,2
-fmc_slice,hold_slack_ns,0.009993
+fmc_slice,hold_slack_ns,0.010322
 fmc_slice,period_ns,0.889
-fmc_slice,power_mw,34.2272
-fmc_slice,setup_slack_ns,0.041391
+fmc_slice,power_mw,34.2157
+fmc_slice,setup_slack_ns,0.048715
 fmc_slice,synth_cells,14717
 fmc_slice,timed_endpoints,22478
-fmc_slice,wire_length_um,254064
+fmc_slice,wire_length_um,257534
 fmc_top,bench_desc_per_kcycle,1000
 fmc_top,bench_flush_desc_per_kcycle,1000
 fmc_top,bench_new_flow_desc_per_kcycle,498
