@@ -334,3 +334,14 @@ estimate_parasitics -placement
 repair_timing_helper
 detailed_placement
 check_placement -verbose
+
+# Port nets held
+# Repair after global routing once moved a load of exp_ready onto its port
+# net, which left the port with no buffer and its hold 7 ps short. The port
+# nets are held from here on, so that later repair works behind the port
+# buffers.
+foreach bterm [[ord::get_db_block] getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$bterm getName] eq "clk" || [$net getSigType] in {POWER GROUND}} continue
+  $net setDoNotTouch 1
+}
