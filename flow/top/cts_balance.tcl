@@ -335,13 +335,16 @@ repair_timing_helper
 detailed_placement
 check_placement -verbose
 
-# Port nets held
+# Port nets and port buffers held
 # Repair after global routing once moved a load of exp_ready onto its port
-# net, which left the port with no buffer and its hold 7 ps short. The port
-# nets are held from here on, so that later repair works behind the port
-# buffers.
+# net, and with the net held it removed the buffer of scan_out[8] instead.
+# Both leave a port with no buffer. The port nets and the cells on them are
+# held from here on, so that later repair works behind the port buffers.
 foreach bterm [[ord::get_db_block] getBTerms] {
   set net [$bterm getNet]
   if {$net eq "NULL" || [$bterm getName] eq "clk" || [$net getSigType] in {POWER GROUND}} continue
   $net setDoNotTouch 1
+  foreach iterm [$net getITerms] {
+    [$iterm getInst] setDoNotTouch 1
+  }
 }
