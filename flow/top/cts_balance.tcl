@@ -327,6 +327,38 @@ puts [join $reports \n]
 # --------------------------------------------------------------------------
 # Repair with the tree
 # --------------------------------------------------------------------------
+# Output port buffers
+# The scan stitch hangs the port of a top chain on the last flop's own net,
+# which also feeds logic, so such a port gets a buffer of its own here.
+set block [ord::get_db_block]
+set port_buffer [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {[$bterm getIoType] ne "OUTPUT" || $net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+  set driver ""
+  set loads 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [[[$iterm getInst] getMaster] getName]
+    } else {
+      incr loads
+    }
+  }
+  if {[string match TIE* $driver] || ([string match BUF* $driver] && $loads == 0)} continue
+  set name [string map {[ _ ] {}} [$bterm getName]]
+  set port_net [odb::dbNet_create $block port_net_$name]
+  set buffer [odb::dbInst_create $block $port_buffer port_buffer_$name]
+  $bterm disconnect
+  $bterm connect $port_net
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $port_net
+  set box [$bterm getBBox]
+  $buffer setLocation [$box xMin] [$box yMin]
+  $buffer setPlacementStatus PLACED
+  utl::info FLW 981 "[$bterm getName] buffered by port_buffer_$name"
+}
+global_connect
+
 # The port delays follow the built tree, so the constraints are read again
 # before repair.
 source $::env(TOP_SDC)
