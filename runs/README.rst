@@ -31,4 +31,5 @@ fmc_top_place_1      a722dfa  place  -146.3  -679.1  10.7   0.099     --   3020 
 fmc_top_signoff_1    5dfa7f6  GDS    +30.8   0       +3.1   0         42k  4522  sign-off 1, ir 2.74%
 fmc_top_route_1      012adac  GDS    +18.3   0       +5.5   0         0    4434  sign-off 2, slice 5c4e0c9
 fmc_top_signoff_2    d053a97  GDS    +45.0   0       -6.7   0         0    4456  sign-off 3, slice f137cb8
+fmc_top_ports_1      733de73  GDS    +20.5   0       +4.3   --        --   --    port buffers, slack only
 ===================  =======  =====  ======  ======  =====  ========  ===  ====  ============================
