@@ -32,4 +32,5 @@ fmc_top_signoff_1    5dfa7f6  GDS    +30.8   0       +3.1   0         42k  4522 
 fmc_top_route_1      012adac  GDS    +18.3   0       +5.5   0         0    4434  sign-off 2, slice 5c4e0c9
 fmc_top_signoff_2    d053a97  GDS    +45.0   0       -6.7   0         0    4456  sign-off 3, slice f137cb8
 fmc_top_ports_1      733de73  GDS    +20.5   0       +4.3   --        --   --    port buffers, slack only
+fmc_top_signoff_3    980488f  GDS    +20.5   0       +4.3   --        0    4190  SIGNOFF PASS, slice f137cb8
 ===================  =======  =====  ======  ======  =====  ========  ===  ====  ============================

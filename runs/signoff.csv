@@ -16,15 +16,15 @@ fmc_top,bench_desc_per_kcycle,1000
 fmc_top,bench_flush_desc_per_kcycle,1000
 fmc_top,bench_new_flow_desc_per_kcycle,498
 fmc_top,bench_slice_desc_per_kcycle,496
-fmc_top,cell_area_um2,4455.84
+fmc_top,cell_area_um2,4189.72
 fmc_top,core_area_um2,114091
 fmc_top,die_area_um2,115748
 fmc_top,excepted_endpoints,0
 fmc_top,exceptions,2
-fmc_top,hold_slack_ns,-0.007523
+fmc_top,hold_slack_ns,0.004323
 fmc_top,period_ns,0.889
-fmc_top,power_mw,152.15
-fmc_top,setup_slack_ns,0.045045
+fmc_top,power_mw,152.038
+fmc_top,setup_slack_ns,0.020485
 fmc_top,synth_cells,12687
 fmc_top,timed_endpoints,25290
-fmc_top,wire_length_um,392726
+fmc_top,wire_length_um,388900

@@ -9,44 +9,46 @@ records and command replies on a 256-bit port. The slice `fmc_slice` is a
 update. It is hardened once and placed four times. The design holds 34
 SRAMs, eight in each slice and two in the top's export queue.
 
-![Routed top level](doc/fmc_top_route.png)
+![Routed top level, commit 012adac](doc/fmc_top_route.png)
 
 ## Status
 
-The design is not signed off yet. Both levels are routed at full size and
-have run the whole sign-off. The slice's last whole run failed only its
-mutant score, which the testbench has since raised to 28 of 30 and 20 of 20
-in `--only mutants` runs. The top's last whole run failed two items, both
-caused by the slice: four LVS shorts through one tie cell that drives four
-constant slice outputs, and the levels check, which needs a passing slice
-run. Both are listed in `signoff/pending`, and the slice flow is being
-changed to give each constant output its own tie. The RTL is frozen at
-commit 71ef7b8.
+Both levels pass the whole sign-off: the slice at commit f137cb8
+(`runs/fmc_slice_signoff_4.rst`) and the top, with that slice merged, at
+commit 980488f (`runs/fmc_top_signoff_3.rst`), each ending in SIGNOFF PASS.
+The project's own flat timing of the two layouts meets setup everywhere but
+misses hold at FF by 3.45 ps on three `exp_ready` paths of the top
+(`runs/flat_timing_2.rst`), so the design is not yet signed off as a whole.
+That miss stands in `signoff/pending`. The single rebudget of the slice
+ports has not been applied. The RTL is frozen at commit 71ef7b8. Both
+whole runs were made in clean worktrees without the locked limits beside
+them, so their lock check reads N/A; `signoff lock` passes in the checkout
+and in CI.
 
 The following table gives the targets of the specification against the
 measured results. Slice figures come from the whole sign-off of commit
-5c4e0c9, top figures from the whole sign-off of commit 012adac, flat timing
-from `make flat-timing` on those two layouts (`runs/flat_timing_1.rst`).
-Power and IR drop rest on the SRAMs' typical-only Liberty and are estimates.
+f137cb8, top figures from the whole sign-off of commit 980488f, and flat
+timing from `runs/flat_timing_2.rst`. Power and IR drop rest on the SRAMs'
+typical-only Liberty and are estimates.
 
 | Target | Specification | Slice | Top |
 |---|---|---|---|
-| Setup at SS, 889 ps, 25 ps uncertainty, 5% OCV | slack >= 0 | +41.4 ps | +18.3 ps |
-| Hold at FF, 8 ps uncertainty | slack >= 0 | +10.0 ps | +5.5 ps |
-| Flat setup and hold, four instances | slack >= 0 | | +29.9 ps setup at SS, +1.75 ps hold at FF |
-| Slice utilization, core less SRAMs | 56% | 55.6% | |
+| Setup at SS, 889 ps, 25 ps uncertainty, 5% OCV | slack >= 0 | +48.7 ps | +20.5 ps |
+| Hold, SS and FF, 8 ps uncertainty | slack >= 0 | +10.3 ps | +4.3 ps |
+| Flat setup and hold, four instances | slack >= 0 | | +28.9 ps setup, -3.45 ps hold at FF (open) |
+| Slice utilization, core less SRAMs | 56% | 55.5% | |
 | SLVT share | at most 32% of cells | 2.2% | 2.2% at placement |
 | Static IR drop | 0.5% slice, 2.5% top, 3% summed | 0.40% | 1.44% (1.84% summed) |
 | Channel between slices | at most 10 um | | 4.2 um |
-| Port-register skew window | 5% of the period | 12.8 ps | 20.6 ps |
-| DRC and LVS | clean | clean | DRC clean, LVS 4 shorts (open) |
+| Port-register skew | within the sign-off window | 12.8 ps at 5c4e0c9 | 9.1 ps |
+| DRC and LVS | clean | clean | clean |
 | Descriptor rate, 2,048 live flows | at least 990 per 1,000 cycles | | 1000 |
 | Slice update rate, back to back | at least 495 per 1,000 cycles | 496.1 | |
 | Mutants caught | 26 of 30, 14 of 20 control | 28, 20 | 28, 18 |
 | Coverage, lines and branches | 90% | 99.5%, 99.2% | 99.7%, 99.6% |
-| Sign-off verdict | SIGNOFF PASS | FAIL (mutants, since raised) | FAIL (lvs, levels) |
+| Sign-off verdict | SIGNOFF PASS | PASS | PASS |
 
-Synthesized cells are 14,717 in the slice and 12,393 in the top against
+Synthesized cells are 14,717 in the slice and 12,687 in the top against
 estimates of 24,000 and 16,000. Four ways is the only way count that gives
 the planned 34 SRAMs (specification, section 11).
 
