@@ -25,3 +25,8 @@ uncertainty_ns = [0.008, 0.025]
 [[goal]]
 figure = "bench_updates_per_kcycle"
 min = 495
+
+# Outline from the specification at RTL freeze, 56% utilization
+[[goal]]
+figure = "die_area_um2"
+max = 17668

@@ -71,3 +71,8 @@ load_ff = 5
 [[goal]]
 figure = "bench_desc_per_kcycle"
 min = 990
+
+# Outline from the specification at RTL freeze
+[[goal]]
+figure = "die_area_um2"
+max = 115748
