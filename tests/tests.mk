@@ -6,8 +6,8 @@ CELL_MODELS := tests/models/fmc_cell_models.sv
 SLICE_RTL    = $(call json,designs/fmc_slice.json,d["files"])
 TOP_RTL      = $(call json,design.json,d["files"])
 
-.PHONY: tests test-overflow test-wrap bench-sim
-tests: test-overflow test-wrap
+.PHONY: tests test-overflow test-wrap test-flush-hold bench-sim
+tests: test-overflow test-wrap test-flush-hold
 
 # $(call broken_rtl,folder,file,sed expression)
 # A copy of the RTL with one rule broken. A pattern that no longer matches
@@ -85,3 +85,26 @@ bench-sim:
 	  tests/expect.sh pass $(BENCH_SIM)/slice/$$(echo $$plusargs | sed -e 's/^+//' -e 's/ +/_/g' -e 's/=/-/g').log "BENCH PASS" \
 	    $(call simulate,$(BENCH_SIM)/slice.f,fmc_slice_tb,1) $$plusargs +period_ns=0.889 || exit 1; \
 	done
+
+# --------------------------------------------------------------------------
+# Second flush held at dispatch
+# --------------------------------------------------------------------------
+# Slice 0 takes new flows at its full rate on a full cache. The second flush
+# follows the first after 0, 60,000 or 240,000 cycles of that traffic. The
+# last run sends one flush and times its whole pass under the same traffic.
+FLUSH_HOLD     := $(TESTS_WORK)/flush_hold
+FLUSH_HOLD_TB  := model/fmc_ref_pkg.sv tests/flush_hold/fmc_flush_hold_tb.sv
+FLUSH_HOLD_RUN  = tests/expect.sh $(1) $(2).log "TEST PASS" $(call simulate,$(3),fmc_flush_hold_tb,1) $(4)
+
+test-flush-hold:
+	$(call file_list,$(FLUSH_HOLD)/good.f,$(TOP_RTL) $(FLUSH_HOLD_TB))
+	$(call FLUSH_HOLD_RUN,pass,$(FLUSH_HOLD)/between_0,$(FLUSH_HOLD)/good.f,+between=0)
+	$(call FLUSH_HOLD_RUN,pass,$(FLUSH_HOLD)/between_60000,$(FLUSH_HOLD)/good.f,+between=60000)
+	$(call FLUSH_HOLD_RUN,pass,$(FLUSH_HOLD)/between_240000,$(FLUSH_HOLD)/good.f,+between=240000)
+	$(call broken_rtl,$(FLUSH_HOLD)/hold_stuck,fmc_dispatch.sv,'s/end else if (flush_done) begin/end else if (1'"'"'b0) begin/')
+	$(call file_list,$(FLUSH_HOLD)/hold_stuck.f,$(addprefix $(FLUSH_HOLD)/hold_stuck/,$(TOP_RTL)) $(FLUSH_HOLD_TB))
+	$(call FLUSH_HOLD_RUN,fail,$(FLUSH_HOLD)/hold_stuck,$(FLUSH_HOLD)/hold_stuck.f,+between=60000)
+	$(call broken_rtl,$(FLUSH_HOLD)/no_hold,fmc_dispatch.sv,'s/ & ~flush_outstanding//')
+	$(call file_list,$(FLUSH_HOLD)/no_hold.f,$(addprefix $(FLUSH_HOLD)/no_hold/,$(TOP_RTL)) $(FLUSH_HOLD_TB))
+	$(call FLUSH_HOLD_RUN,fail,$(FLUSH_HOLD)/no_hold,$(FLUSH_HOLD)/no_hold.f,+between=60000)
+	$(call FLUSH_HOLD_RUN,pass,$(FLUSH_HOLD)/pass_only,$(FLUSH_HOLD)/good.f,+pass_only)

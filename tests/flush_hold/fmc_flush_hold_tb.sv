@@ -1,0 +1,439 @@
+// ==========================================================================
+// fmc_flush_hold_tb.sv : second flush held at dispatch, measured
+// ==========================================================================
+`timescale 1ns/1ps
+
+module fmc_flush_hold_tb;
+
+  import fmc_ref_pkg::*;
+
+  // ------------------------------------------------------------------------
+  // Ports and clock
+  // ------------------------------------------------------------------------
+  logic         clk;
+  logic         rst_n;
+  logic         desc_valid;
+  logic [191:0] desc_data;
+  logic         desc_ready;
+  logic         tick;
+  logic         exp_valid;
+  logic [255:0] exp_data;
+  logic         exp_ready;
+  logic [9:0]   scan_out;
+
+  fmc_top dut (
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .desc_valid (desc_valid),
+    .desc_data  (desc_data),
+    .desc_ready (desc_ready),
+    .tick       (tick),
+    .exp_valid  (exp_valid),
+    .exp_data   (exp_data),
+    .exp_ready  (exp_ready),
+    .scan_en    (1'b0),
+    .scan_in    (10'd0),
+    .scan_out   (scan_out)
+  );
+
+  initial begin
+    clk = 1'b0;
+    forever #0.4445 clk = ~clk;
+  end
+
+  // ------------------------------------------------------------------------
+  // Settings
+  // ------------------------------------------------------------------------
+  // A pass of 256 sets by 4 visits, each in one read slot of 128
+  localparam longint      PASS_BOUND    = 262144;
+  localparam int          RELEASE_LIMIT = 16;
+  localparam logic [15:0] FIRST_TAG     = 16'hF001;
+  localparam logic [15:0] SECOND_TAG    = 16'hF002;
+
+  int     between;
+  int     warm;
+  bit     pass_only;
+  longint cycle_limit;
+
+  // ------------------------------------------------------------------------
+  // State
+  // ------------------------------------------------------------------------
+  longint       cycle;
+  int           errors;
+  bit           running;
+
+  logic [191:0] stimulus[$];
+  bit           saturate;
+  longint       offered_new;
+  longint       accepted;
+
+  // Events of the two flushes
+  longint first_taken;
+  longint second_taken;
+  longint first_go;
+  longint second_head;
+  longint second_go;
+  longint first_done;
+  longint first_reply;
+  longint second_reply;
+  longint pass_start;
+  longint pass_end[SLICES];
+  int     flush_goes;
+
+  // Slice 0 pass at the second flush
+  int     visits_saturated;
+  int     visits_after;
+  longint due_slots_room;
+  longint due_slots_other;
+  int     sets_left_at_head;
+
+  // Descriptor port while held
+  longint ready_low_run;
+  longint ready_low_longest;
+  longint ready_low_total;
+  longint ready_back;
+
+  // Export port
+  longint records;
+  longint reason_count[SLICES][8];
+  longint replies;
+  logic [15:0] reply_tags[$];
+
+  function automatic void fail(string text);
+    errors++;
+    $display("ERROR cycle %0d: %s", cycle, text);
+  endfunction
+
+  // ------------------------------------------------------------------------
+  // Keys
+  // ------------------------------------------------------------------------
+  function automatic key_t random_key();
+    logic [127:0] bits;
+    bits = {$urandom, $urandom, $urandom, $urandom};
+    return bits[111:0];
+  endfunction
+
+  function automatic key_t new_key_in(logic [1:0] slice);
+    key_t key;
+    do
+      key = random_key();
+    while (slice_of(key, RESET_SEED) != slice);
+    return key;
+  endfunction
+
+  function automatic logic [191:0] packet_of(key_t key);
+    return packet_descriptor(key, 16'(64 + $urandom_range(1400)), 8'h10);
+  endfunction
+
+  // ------------------------------------------------------------------------
+  // Driver
+  // ------------------------------------------------------------------------
+  // Queued descriptors go first. With saturate set, every free cycle offers
+  // a new flow of slice 0, so that slice has an update waiting in every
+  // read slot and each one evicts a record.
+  bit taken;
+
+  always @(negedge clk) begin
+    if (!running) begin
+      desc_valid = 1'b0;
+    end else if (taken || !desc_valid) begin
+      if (stimulus.size() > 0) begin
+        desc_valid = 1'b1;
+        desc_data  = stimulus.pop_front();
+      end else if (saturate) begin
+        desc_valid = 1'b1;
+        desc_data  = packet_of(new_key_in(2'd0));
+        offered_new++;
+      end else begin
+        desc_valid = 1'b0;
+      end
+    end
+  end
+
+  // ------------------------------------------------------------------------
+  // Monitor
+  // ------------------------------------------------------------------------
+  always @(posedge clk) begin
+    record_t entry;
+    reply_t  reply;
+
+    cycle++;
+    if (cycle > cycle_limit) begin
+      $display("ERROR cycle %0d: watchdog", cycle);
+      $display("TEST FAIL");
+      $finish;
+    end
+
+    taken = desc_valid && desc_ready;
+    if (running && taken) begin
+      accepted++;
+      if (descriptor_type(desc_data) == TYPE_FLUSH) begin
+        if (desc_data[15:0] == FIRST_TAG)
+          first_taken = cycle;
+        else if (desc_data[15:0] == SECOND_TAG)
+          second_taken = cycle;
+      end
+    end
+
+    // Dispatch of each flush
+    if (dut.u_dispatch.flush_go) begin
+      flush_goes++;
+      if (first_taken > 0 && first_go == 0) begin
+        first_go = cycle;
+      end else if (second_taken > 0 && second_go == 0) begin
+        second_go = cycle;
+        if (first_done == 0)
+          fail("second flush dispatched before the first reply entered the export queue");
+      end
+    end
+    if (second_taken > 0 && second_head == 0 && dut.u_dispatch.head_valid &&
+        dut.u_dispatch.head_flush && first_go > 0 && !dut.u_dispatch.flush_go) begin
+      second_head       = cycle;
+      sets_left_at_head = int'(dut.u_slice0.u_expiry.sets_left_q);
+      if (first_done != 0)
+        fail("the first reply was queued before the second flush reached dispatch");
+    end
+    if (second_head > 0 && second_go == 0 && dut.u_dispatch.fire)
+      fail("an entry left dispatch while the second flush was held");
+
+    // Release of the hold
+    if (dut.flush_done && first_done == 0 && first_go > 0)
+      first_done = cycle;
+    if (first_done > 0 && second_go == 0 && second_head > 0 &&
+        cycle == first_done + RELEASE_LIMIT)
+      fail($sformatf("second flush still held %0d cycles after the first reply entered the export queue",
+                     RELEASE_LIMIT));
+
+    // Slice 0 pass
+    if (dut.u_slice0.u_expiry.flush_start && pass_start == 0 && first_go > 0)
+      pass_start = cycle;
+    if (pass_start > 0 && dut.u_slice0.u_expiry.flush_active_q && dut.u_slice0.u_issue.issue_scan) begin
+      if (second_head == 0)
+        visits_saturated++;
+      else if (second_go == 0)
+        visits_after++;
+    end
+
+    // Read slots in which the reserved visit was due and did not issue
+    if (pass_start > 0 && second_head == 0 && dut.u_slice0.u_expiry.flush_active_q &&
+        dut.u_slice0.u_issue.reserve_due && dut.u_slice0.u_issue.slot && !dut.u_slice0.u_issue.issue_scan) begin
+      if (!dut.u_slice0.u_issue.room_scan)
+        due_slots_room++;
+      else
+        due_slots_other++;
+    end
+    if (first_go > 0 && second_go == 0) begin
+      if (dut.u_slice0.u_expiry.marker_pending_q && dut.u_slice0.scan_issue && pass_end[0] == 0)
+        pass_end[0] = cycle;
+      if (dut.u_slice1.u_expiry.marker_pending_q && dut.u_slice1.scan_issue && pass_end[1] == 0)
+        pass_end[1] = cycle;
+      if (dut.u_slice2.u_expiry.marker_pending_q && dut.u_slice2.scan_issue && pass_end[2] == 0)
+        pass_end[2] = cycle;
+      if (dut.u_slice3.u_expiry.marker_pending_q && dut.u_slice3.scan_issue && pass_end[3] == 0)
+        pass_end[3] = cycle;
+    end
+
+    // desc_ready from the second flush to its release
+    if (second_taken > 0 && ready_back == 0) begin
+      if (desc_ready !== 1'b1) begin
+        ready_low_run++;
+        ready_low_total++;
+        if (ready_low_run > ready_low_longest)
+          ready_low_longest = ready_low_run;
+      end else begin
+        ready_low_run = 0;
+        if (second_go > 0)
+          ready_back = cycle;
+      end
+    end
+
+    // Export port
+    if (running && exp_valid && exp_ready) begin
+      if (word_kind(exp_data) == KIND_REPLY) begin
+        reply = decode_reply(exp_data);
+        replies++;
+        reply_tags.push_back(reply.tag);
+        if (reply.tag == FIRST_TAG)
+          first_reply = cycle;
+        else if (reply.tag == SECOND_TAG)
+          second_reply = cycle;
+      end else if (word_kind(exp_data) == KIND_RECORD) begin
+        entry = decode_record(exp_data);
+        records++;
+        reason_count[entry.slice][entry.reason]++;
+      end else begin
+        fail($sformatf("export word of kind %0d", word_kind(exp_data)));
+      end
+    end
+  end
+
+  // ------------------------------------------------------------------------
+  // Steps
+  // ------------------------------------------------------------------------
+  function automatic logic [191:0] flush_of(logic [15:0] tag);
+    return command_descriptor(TYPE_FLUSH, tag, 8'h00, 32'd0);
+  endfunction
+
+  task automatic wait_sent();
+    @(negedge clk);
+    while (stimulus.size() > 0 || (desc_valid && !taken))
+      @(negedge clk);
+  endtask
+
+  // Four flows in every set of every slice, so that each pass has WAYS
+  // visits to make in every set.
+  task automatic fill_cache();
+    int   load[SLICES*SETS];
+    int   total;
+    key_t key;
+    int   bucket;
+    foreach (load[index])
+      load[index] = 0;
+    total = 0;
+    while (total < SLICES * SETS * 4) begin
+      key    = random_key();
+      bucket = int'(slice_of(key, RESET_SEED)) * SETS + int'(set_of(key, RESET_SEED));
+      if (load[bucket] < 4) begin
+        load[bucket]++;
+        total++;
+        stimulus.push_back(packet_of(key));
+      end
+    end
+    wait_sent();
+    repeat (200) @(negedge clk);
+    if (records != 0)
+      fail($sformatf("%0d records left while the cache was filled", records));
+  endtask
+
+  // ------------------------------------------------------------------------
+  // Run
+  // ------------------------------------------------------------------------
+  initial begin
+    between = 60000;
+    warm    = 4000;
+    void'($value$plusargs("between=%d", between));
+    void'($value$plusargs("warm=%d", warm));
+    pass_only = $test$plusargs("pass_only");
+    cycle_limit = longint'(between) + longint'(warm) + 3 * PASS_BOUND / 2;
+
+    rst_n      = 1'b0;
+    desc_valid = 1'b0;
+    desc_data  = '0;
+    tick       = 1'b0;
+    exp_ready  = 1'b1;
+    running    = 1'b0;
+    saturate   = 1'b0;
+    cycle      = 0;
+    errors     = 0;
+    foreach (pass_end[slice])
+      pass_end[slice] = 0;
+    foreach (reason_count[slice, reason])
+      reason_count[slice][reason] = 0;
+
+    repeat (10) @(negedge clk);
+    rst_n = 1'b1;
+    while (desc_ready !== 1'b1)
+      @(negedge clk);
+    running = 1'b1;
+
+    fill_cache();
+    $display("cycle %0d: cache filled with %0d flows", cycle, accepted);
+
+    // Slice 0 saturated with new flows before and between the flushes
+    saturate = 1'b1;
+    repeat (warm) @(negedge clk);
+    stimulus.push_back(flush_of(FIRST_TAG));
+    wait_sent();
+    if (pass_only) begin
+      while (first_reply == 0)
+        @(negedge clk);
+      saturate = 1'b0;
+      wait_sent();
+      repeat (100) @(negedge clk);
+    end else begin
+      repeat (between) @(negedge clk);
+      stimulus.push_back(flush_of(SECOND_TAG));
+      wait_sent();
+
+      // New flows go on behind the second flush until it is released. A
+      // caught fault ends the run early.
+      while ((second_go == 0 || ready_back == 0) && errors == 0)
+        @(negedge clk);
+      saturate = 1'b0;
+      if (errors == 0) begin
+        wait_sent();
+        while (second_reply == 0 && errors == 0)
+          @(negedge clk);
+        repeat (100) @(negedge clk);
+      end
+    end
+
+    // Result
+    $display("slice 0 saturated: %0d new flows offered, %0d descriptors accepted in all",
+             offered_new, accepted);
+    $display("first flush: taken %0d, dispatched %0d, pass of slice 0 from %0d, reply queued %0d, exported %0d",
+             first_taken, first_go, pass_start, first_done, first_reply);
+    $display("pass ends (marker issued): slice 0 %0d, slice 1 %0d, slice 2 %0d, slice 3 %0d",
+             pass_end[0], pass_end[1], pass_end[2], pass_end[3]);
+    if (!pass_only)
+      $display("second flush: taken %0d, at the dispatch head %0d, dispatched %0d, reply exported %0d",
+               second_taken, second_head, second_go, second_reply);
+    if (visits_saturated > 0 && !pass_only)
+      $display("slice 0 pass under saturation: %0d visits in %0d cycles, %0.1f cycles per visit",
+               visits_saturated, second_head - pass_start,
+               real'(second_head - pass_start) / real'(visits_saturated));
+    $display("slice 0 pass under saturation: reserved visit due and not issued in %0d read slots for want of eviction entries, %0d for other reasons",
+             due_slots_room, due_slots_other);
+    if (!pass_only)
+      $display("slice 0 pass while held: %0d sets of 256 left, %0d visits in %0d cycles",
+               sets_left_at_head, visits_after, second_go - second_head);
+    $display("records exported: %0d; reason 4 by slice %0d %0d %0d %0d; reason 5 by slice %0d %0d %0d %0d",
+             records, reason_count[0][REASON_FORCED], reason_count[1][REASON_FORCED],
+             reason_count[2][REASON_FORCED], reason_count[3][REASON_FORCED],
+             reason_count[0][REASON_EVICTED], reason_count[1][REASON_EVICTED],
+             reason_count[2][REASON_EVICTED], reason_count[3][REASON_EVICTED]);
+
+    // Checks
+    for (int slice = 1; slice < SLICES; slice++)
+      if (reason_count[slice][REASON_FORCED] != 4 * SETS)
+        fail($sformatf("slice %0d flushed %0d records of its %0d", slice,
+                       reason_count[slice][REASON_FORCED], 4 * SETS));
+    if (pass_only) begin
+      if (pass_end[0] == 0 || pass_end[0] - pass_start > PASS_BOUND)
+        fail($sformatf("saturated pass took %0d cycles, above %0d", pass_end[0] - pass_start, PASS_BOUND));
+      $display("RESULT pass only: saturated pass of slice 0 took %0d cycles for %0d visits, %0.1f cycles per visit, reply exported %0d cycles after the flush was taken",
+               pass_end[0] - pass_start, visits_saturated,
+               real'(pass_end[0] - pass_start) / real'(visits_saturated), first_reply - first_taken);
+      $display("FIGURE saturated_pass_cycles %0d", pass_end[0] - pass_start);
+      if (errors == 0)
+        $display("TEST PASS");
+      else
+        $display("TEST FAIL: %0d errors", errors);
+      $finish;
+    end
+    if (first_go == 0 || second_go == 0 || second_head == 0)
+      fail("a flush was never dispatched or never held");
+    if (second_go - second_head > PASS_BOUND)
+      fail($sformatf("second flush held %0d cycles, above %0d", second_go - second_head, PASS_BOUND));
+    if (second_go > 0 && second_go > first_done + RELEASE_LIMIT)
+      fail("second flush released late");
+    if (ready_back == 0 || ready_back > second_go + RELEASE_LIMIT)
+      fail("desc_ready not back after the release");
+    if (reply_tags.size() != 2 || reply_tags[0] != FIRST_TAG || reply_tags[1] != SECOND_TAG)
+      fail($sformatf("%0d replies, tags not in the order of the flushes", reply_tags.size()));
+    if (flush_goes != 2)
+      fail($sformatf("%0d flushes dispatched, 2 sent", flush_goes));
+
+    $display("RESULT between %0d: second flush held %0d cycles at dispatch, desc_ready low %0d cycles (longest run %0d), released %0d cycles after the first reply was queued",
+             between, second_go - second_head, ready_low_total, ready_low_longest,
+             second_go - first_done);
+    $display("FIGURE flush_hold_cycles %0d", second_go - second_head);
+    $display("FIGURE desc_ready_low_cycles %0d", ready_low_longest);
+    if (errors == 0)
+      $display("TEST PASS");
+    else
+      $display("TEST FAIL: %0d errors", errors);
+    $finish;
+  end
+
+endmodule
