@@ -372,9 +372,43 @@ the reply follows every record of the flush, and later replies keep their
 command order behind it. A second flush is accepted but held at dispatch
 until the reply of the first has entered the export queue, so that the
 markers of two flushes never mix. Every descriptor behind the second flush
-waits with it. A pass in a slice that updates saturate gets one read slot
-in 128 and can take up to 262,144 cycles at ``WAYS`` = 4 (section 7), so
-``desc_ready`` can stay low that long.
+waits with it, and ``desc_ready`` falls as the dispatch queue fills behind
+it. The cost of this hold is given in section 8.1.
+
+8.1 Second flush hold
+---------------------
+
+While the second flush is held, no entry leaves dispatch, so no update
+reaches a slice beyond those already in its input queue. The passes of the
+first flush then end at the rate of a slice without updates, one visit in
+4 cycles, or at the export rate of one record in 2 cycles where that is
+lower. A pass slowed by saturated updates before the second flush arrives
+therefore holds ``desc_ready`` low only for the rest of the pass at these
+rates. The longest hold follows a flush of a full cache at once, when all
+4,096 records must leave through the export port. The whole descriptor
+port then stops for about 8,200 cycles (7.3 us) even with the export port
+always ready, so the source of the descriptors must hold them that long.
+
+The following table gives the hold measured in ``runs/flush_hold_1.rst``
+(``make test-flush-hold``, RTL of commit 71ef7b8). The cache is full and new
+flows reach slice 0 at its full rate before and between the two flushes.
+
+==================  =============  ================  ====================
+Cycles between the  Sets left in   Hold at dispatch  ``desc_ready`` low,
+flushes             the pass       (cycles)          longest (cycles)
+==================  =============  ================  ====================
+0                   256            8,227             8,227
+60,000              198            3,197             3,197
+240,000             24             411               411
+==================  =============  ================  ====================
+
+The pass itself can be longer than section 7 states. The bound there counts
+read slots only, but a reserved visit also needs two free eviction entries,
+and while new flows keep the export port busy it waits about one read slot
+more for them. A single flush under that traffic took 264,217 cycles from
+the start of the pass in slice 0 to its marker (235 us), 2,073 cycles above
+262,144, at 258.3 cycles per visit. This length delays the reply of the
+first flush, and the descriptor port only for its rest as given above.
 
 9. Rates
 ========
