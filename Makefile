@@ -312,3 +312,4 @@ include tests/tests.mk
 include scripts/own_checks.mk
 include scripts/ways.mk
 include scripts/signoff.mk
+include scripts/handoff.mk
