@@ -66,6 +66,7 @@ module fmc_top_tb;
     reply_t      reply;
     longint      order;
     bit          check_data;
+    bit          after_command;
   } expected_reply_t;
 
   typedef enum int {PHASE_START, PHASE_HELD, PHASE_SWEEP, PHASE_RUNNING} phase_t;
@@ -130,6 +131,10 @@ module fmc_top_tb;
   logic [23:0]     timeout_change_now;
   longint          records_total;
   longint          replies_total;
+  longint          last_command_order;
+  longint          records_at_reply;
+  bit              turn_check;
+  int              turn_checks;
 
   // Export port
   bit              exp_held;
@@ -429,8 +434,10 @@ module fmc_top_tb;
       active_floor       = lower_timeout(active_floor, model.active_timeout);
       timeout_change_now = model.now;
     end
-    entry.order   = accepted_total;
-    entry.check_data = 1'b1;
+    entry.order         = accepted_total;
+    entry.check_data    = 1'b1;
+    entry.after_command = last_command_order == accepted_total - 1;
+    last_command_order  = accepted_total;
     if (command_type == TYPE_STAT_READ && int'(address) < STATS) begin
       // Counters match the bench only once the design is empty and idle.
       entry.check_data = settled;
@@ -459,6 +466,16 @@ module fmc_top_tb;
       return;
     end
     want = replies.pop_front();
+
+    // Round-robin export: once a reply is granted, the next one waiting in
+    // the reply queue follows after at most one record of each slice.
+    if (turn_check && want.after_command) begin
+      turn_checks++;
+      if (records_total - records_at_reply > SLICES)
+        fail($sformatf("%0d records between the replies of two commands sent back to back: %s",
+                       records_total - records_at_reply, reply_text(got)));
+    end
+    records_at_reply = records_total;
     if (got.tag != want.reply.tag || got.command != want.reply.command ||
         got.address != want.reply.address || got.error != want.reply.error) begin
       fail($sformatf("reply %s, expected %s", reply_text(got), reply_text(want.reply)));
@@ -905,6 +922,20 @@ module fmc_top_tb;
     wait_cycles(6000);
     rate = window_rate();
     exported = records_total - exported;
+
+    // Replies of commands sent four at a time while every receive buffer
+    // holds a record
+    turn_check = 1'b1;
+    for (int batch = 0; batch < 8; batch++) begin
+      repeat (4)
+        command(TYPE_CFG_READ, ADDR_IDLE);
+      wait_replies();
+      wait_cycles(100);
+    end
+    turn_check = 1'b0;
+    $display("%0d replies checked against the arbiter turn under saturated export", turn_checks);
+    if (turn_checks < 24)
+      fail($sformatf("only %0d replies checked against the arbiter turn", turn_checks));
     generator = GEN_NONE;
     $display("FIGURE new_flow_desc_per_kcycle %0d", rate);
     if (rate > 505)
@@ -1551,6 +1582,10 @@ module fmc_top_tb;
     accepted_total          = 0;
     records_total           = 0;
     replies_total           = 0;
+    last_command_order      = -2;
+    records_at_reply        = 0;
+    turn_check              = 1'b0;
+    turn_checks             = 0;
     exp_held                = 1'b0;
     exp_held_data           = '0;
     window_cycle            = 0;
