@@ -91,7 +91,8 @@ bench-sim:
 # --------------------------------------------------------------------------
 # Slice 0 takes new flows at its full rate on a full cache. The second flush
 # follows the first after 0, 60,000 or 240,000 cycles of that traffic. The
-# last run sends one flush and times its whole pass under the same traffic.
+# pass runs send one flush and time its whole pass under the same traffic,
+# or with new flows for all four slices in turn.
 FLUSH_HOLD     := $(TESTS_WORK)/flush_hold
 FLUSH_HOLD_TB  := model/fmc_ref_pkg.sv tests/flush_hold/fmc_flush_hold_tb.sv
 FLUSH_HOLD_RUN  = tests/expect.sh $(1) $(2).log "TEST PASS" $(call simulate,$(3),fmc_flush_hold_tb,1) $(4)
@@ -108,3 +109,10 @@ test-flush-hold:
 	$(call file_list,$(FLUSH_HOLD)/no_hold.f,$(addprefix $(FLUSH_HOLD)/no_hold/,$(TOP_RTL)) $(FLUSH_HOLD_TB))
 	$(call FLUSH_HOLD_RUN,fail,$(FLUSH_HOLD)/no_hold,$(FLUSH_HOLD)/no_hold.f,+between=60000)
 	$(call FLUSH_HOLD_RUN,pass,$(FLUSH_HOLD)/pass_only,$(FLUSH_HOLD)/good.f,+pass_only)
+	$(call FLUSH_HOLD_RUN,pass,$(FLUSH_HOLD)/pass_contend,$(FLUSH_HOLD)/good.f,+pass_only +contend +warm=60000)
+	$(call broken_rtl,$(FLUSH_HOLD)/reserve_late,fmc_slice_issue.sv,'s/else if (slot & scan_busy & !reserve_due) begin/else if (slot \& scan_busy \& !reserve_due \& !issue_update) begin/')
+	$(call file_list,$(FLUSH_HOLD)/reserve_late.f,$(addprefix $(FLUSH_HOLD)/reserve_late/,$(TOP_RTL)) $(FLUSH_HOLD_TB))
+	$(call FLUSH_HOLD_RUN,fail,$(FLUSH_HOLD)/reserve_late,$(FLUSH_HOLD)/reserve_late.f,+pass_only)
+	$(call broken_rtl,$(FLUSH_HOLD)/visit_three,fmc_slice_issue.sv,'s/room_scan    = evict_free > in_flight + 3.d1;/room_scan    = evict_free > in_flight + 3'"'"'d2;/')
+	$(call file_list,$(FLUSH_HOLD)/visit_three.f,$(addprefix $(FLUSH_HOLD)/visit_three/,$(TOP_RTL)) $(FLUSH_HOLD_TB))
+	$(call FLUSH_HOLD_RUN,fail,$(FLUSH_HOLD)/visit_three,$(FLUSH_HOLD)/visit_three.f,+pass_only +contend +warm=60000)

@@ -44,15 +44,23 @@ module fmc_flush_hold_tb;
   // ------------------------------------------------------------------------
   // Settings
   // ------------------------------------------------------------------------
-  // A pass of 256 sets by 4 visits, each in one read slot of 128
-  localparam longint      PASS_BOUND    = 262144;
+  // Pass bound: 4 visits in each set and the marker, each due 128 read
+  // slots after the last scanner issue and then waiting for two free
+  // eviction entries. SLOTS_ONLY is the bound without that wait.
+  localparam longint      SLOT_GAP      = 256;
+  localparam longint      ROOM_WAIT     = 24;
+  localparam longint      VISIT_GAP     = SLOT_GAP + ROOM_WAIT;
+  localparam longint      PASS_BOUND    = (4 * SETS + 1) * VISIT_GAP;
+  localparam longint      SLOTS_ONLY    = 4 * SETS * SLOT_GAP;
   localparam int          RELEASE_LIMIT = 16;
   localparam logic [15:0] FIRST_TAG     = 16'hF001;
   localparam logic [15:0] SECOND_TAG    = 16'hF002;
+  localparam logic [15:0] READ_TAG      = 16'h0100;
 
   int     between;
   int     warm;
   bit     pass_only;
+  bit     contend;
   longint cycle_limit;
 
   // ------------------------------------------------------------------------
@@ -65,6 +73,7 @@ module fmc_flush_hold_tb;
   logic [191:0] stimulus[$];
   bit           saturate;
   longint       offered_new;
+  longint       offered_reads;
   longint       accepted;
 
   // Events of the two flushes
@@ -86,6 +95,16 @@ module fmc_flush_hold_tb;
   longint due_slots_room;
   longint due_slots_other;
   int     sets_left_at_head;
+
+  // Slice 0 scanner from the start of saturation to the first marker
+  bit     scan_watch;
+  longint last_scan;
+  longint due_since;
+  longint gap_longest;
+  longint wait_longest;
+  int     gaps_over;
+  int     waits_over;
+  int     queue_longest;
 
   // Descriptor port while held
   longint ready_low_run;
@@ -130,8 +149,14 @@ module fmc_flush_hold_tb;
   // ------------------------------------------------------------------------
   // Queued descriptors go first. With saturate set, every free cycle offers
   // a new flow of slice 0, so that slice has an update waiting in every
-  // read slot and each one evicts a record.
+  // read slot and each one evicts a record. With contend set as well, the
+  // new flows go to the four slices in turn, so that slice 0 shares the
+  // export queue with three busy slices, and until the first flush every
+  // fourth descriptor is a configuration read, whose reply takes a turn of
+  // the export queue as well. Reads stop at the flush, because its reply
+  // holds every later reply and so the dispatch of later reads.
   bit taken;
+  bit flush_queued;
 
   always @(negedge clk) begin
     if (!running) begin
@@ -140,9 +165,13 @@ module fmc_flush_hold_tb;
       if (stimulus.size() > 0) begin
         desc_valid = 1'b1;
         desc_data  = stimulus.pop_front();
+      end else if (saturate && contend && !flush_queued && (offered_new + offered_reads) % 4 == 3) begin
+        desc_valid = 1'b1;
+        desc_data  = command_descriptor(TYPE_CFG_READ, READ_TAG, 8'h00, 32'd0);
+        offered_reads++;
       end else if (saturate) begin
         desc_valid = 1'b1;
-        desc_data  = packet_of(new_key_in(2'd0));
+        desc_data  = packet_of(new_key_in(contend ? 2'(offered_new % 4) : 2'd0));
         offered_new++;
       end else begin
         desc_valid = 1'b0;
@@ -222,6 +251,33 @@ module fmc_flush_hold_tb;
       else
         due_slots_other++;
     end
+
+    // Scanner issues of slice 0
+    if (scan_watch && pass_end[0] == 0) begin
+      if (dut.u_slice0.u_issue.slot && dut.u_slice0.u_issue.reserve_due && due_since == 0)
+        due_since = cycle;
+      if (dut.u_slice0.u_issue.issue_scan) begin
+        if (last_scan > 0 && cycle - last_scan > gap_longest)
+          gap_longest = cycle - last_scan;
+        if (last_scan > 0 && cycle - last_scan > VISIT_GAP && gaps_over++ == 0)
+          fail($sformatf("slice 0 scanner issued %0d cycles after its last issue, above %0d",
+                         cycle - last_scan, VISIT_GAP));
+        if (due_since > 0) begin
+          if (cycle - due_since > wait_longest)
+            wait_longest = cycle - due_since;
+          if (cycle - due_since > ROOM_WAIT && waits_over++ == 0)
+            fail($sformatf("slice 0 reserved visit issued %0d cycles after it fell due, above %0d",
+                           cycle - due_since, ROOM_WAIT));
+        end
+        last_scan = cycle;
+        due_since = 0;
+      end
+      if (int'(dut.u_export.queue_count) > queue_longest)
+        queue_longest = int'(dut.u_export.queue_count);
+      if (dut.u_export.queue_count == 9'd256)
+        fail("export queue full, where the scanner bound does not apply");
+    end
+
     if (first_go > 0 && second_go == 0) begin
       if (dut.u_slice0.u_expiry.marker_pending_q && dut.u_slice0.scan_issue && pass_end[0] == 0)
         pass_end[0] = cycle;
@@ -314,6 +370,7 @@ module fmc_flush_hold_tb;
     void'($value$plusargs("between=%d", between));
     void'($value$plusargs("warm=%d", warm));
     pass_only = $test$plusargs("pass_only");
+    contend   = $test$plusargs("contend");
     cycle_limit = longint'(between) + longint'(warm) + 3 * PASS_BOUND / 2;
 
     rst_n      = 1'b0;
@@ -340,8 +397,10 @@ module fmc_flush_hold_tb;
     $display("cycle %0d: cache filled with %0d flows", cycle, accepted);
 
     // Slice 0 saturated with new flows before and between the flushes
-    saturate = 1'b1;
+    saturate   = 1'b1;
+    scan_watch = 1'b1;
     repeat (warm) @(negedge clk);
+    flush_queued = 1'b1;
     stimulus.push_back(flush_of(FIRST_TAG));
     wait_sent();
     if (pass_only) begin
@@ -369,8 +428,8 @@ module fmc_flush_hold_tb;
     end
 
     // Result
-    $display("slice 0 saturated: %0d new flows offered, %0d descriptors accepted in all",
-             offered_new, accepted);
+    $display("slice 0 saturated: %0d new flows and %0d reads offered, %0d descriptors accepted in all",
+             offered_new, offered_reads, accepted);
     $display("first flush: taken %0d, dispatched %0d, pass of slice 0 from %0d, reply queued %0d, exported %0d",
              first_taken, first_go, pass_start, first_done, first_reply);
     $display("pass ends (marker issued): slice 0 %0d, slice 1 %0d, slice 2 %0d, slice 3 %0d",
@@ -384,6 +443,8 @@ module fmc_flush_hold_tb;
                real'(second_head - pass_start) / real'(visits_saturated));
     $display("slice 0 pass under saturation: reserved visit due and not issued in %0d read slots for want of eviction entries, %0d for other reasons",
              due_slots_room, due_slots_other);
+    $display("slice 0 to its first marker: scanner issues at most %0d cycles apart (bound %0d, %0d above it), due visit waited at most %0d cycles (bound %0d, %0d above it), export queue at most %0d words",
+             gap_longest, VISIT_GAP, gaps_over, wait_longest, ROOM_WAIT, waits_over, queue_longest);
     if (!pass_only)
       $display("slice 0 pass while held: %0d sets of 256 left, %0d visits in %0d cycles",
                sets_left_at_head, visits_after, second_go - second_head);
@@ -394,17 +455,22 @@ module fmc_flush_hold_tb;
              reason_count[2][REASON_EVICTED], reason_count[3][REASON_EVICTED]);
 
     // Checks
+    // Under contention the other slices evict records of their own before
+    // their passes reach them, so their flushed counts are not fixed.
     for (int slice = 1; slice < SLICES; slice++)
-      if (reason_count[slice][REASON_FORCED] != 4 * SETS)
+      if (!contend && reason_count[slice][REASON_FORCED] != 4 * SETS)
         fail($sformatf("slice %0d flushed %0d records of its %0d", slice,
                        reason_count[slice][REASON_FORCED], 4 * SETS));
     if (pass_only) begin
       if (pass_end[0] == 0 || pass_end[0] - pass_start > PASS_BOUND)
         fail($sformatf("saturated pass took %0d cycles, above %0d", pass_end[0] - pass_start, PASS_BOUND));
-      $display("RESULT pass only: saturated pass of slice 0 took %0d cycles for %0d visits, %0.1f cycles per visit, reply exported %0d cycles after the flush was taken",
-               pass_end[0] - pass_start, visits_saturated,
-               real'(pass_end[0] - pass_start) / real'(visits_saturated), first_reply - first_taken);
+      $display("RESULT pass only%s: saturated pass of slice 0 took %0d cycles for %0d visits, %0.1f cycles per visit, bound %0d (%0d for read slots alone), reply exported %0d cycles after the flush was taken",
+               contend ? " under contention" : "", pass_end[0] - pass_start, visits_saturated,
+               real'(pass_end[0] - pass_start) / real'(visits_saturated), PASS_BOUND, SLOTS_ONLY,
+               first_reply - first_taken);
       $display("FIGURE saturated_pass_cycles %0d", pass_end[0] - pass_start);
+      $display("FIGURE scanner_gap_cycles %0d", gap_longest);
+      $display("FIGURE due_wait_cycles %0d", wait_longest);
       if (errors == 0)
         $display("TEST PASS");
       else
