@@ -328,13 +328,24 @@ port would be taken by an update. A slice with
 waiting updates therefore still completes at least 496 updates in 1,000
 cycles when its eviction buffer is not full.
 
-The reserved slot bounds the time between visits to a record. A pass makes
-at most 256 times ``WAYS`` visits and gets at least one read slot in every
-256 cycles, so it ends within 262,144 cycles at ``WAYS`` = 4 while the
-export port takes words. ``now`` advances at most once per cycle, so this
-is far below 2^23 ticks. A record that the scanner does not visit for 2^23
-ticks or more, because expiry is disabled or the export port stops for
-that long, can be aged wrongly, since its age is known only modulo 2^24.
+The reserved slot bounds the time between visits to a record. A visit
+falls due 128 read slots (256 cycles) after the last scanner issue and then
+waits only for two free eviction entries, because no update issues behind
+it. At most two entries must leave, each 3 cycles after the top pops a
+record of the slice from its receive buffer. The export queue is written
+in every second cycle by a round-robin over the four slices and the reply
+queue, which pops a receive buffer that holds a record within 5 write
+slots. The two records therefore leave the receive buffer by cycles 9 and
+19 after the visit falls due, the second entry is freed in cycle 22, and
+the visit issues within 24 cycles. Scanner issues are thus at most 280
+cycles apart while the export queue is not full, which it never is while
+the export port takes every word. A pass makes at most 256 times ``WAYS``
+visits and its marker takes one more scanner issue, so it ends within
+1,025 x 280 = 287,000 cycles at ``WAYS`` = 4. ``now`` advances at most once
+per cycle, so this is far below 2^23 ticks. A record that the scanner does
+not visit for 2^23 ticks or more, because expiry is disabled or the export
+port stops for that long, can be aged wrongly, since its age is known only
+modulo 2^24.
 
 ``cfg_expire_en`` (bit 1 of ``control``) gates idle and active expiry only.
 The scanner keeps running while it is 0, so that a flush pass completes.
@@ -402,13 +413,10 @@ flushes             the pass       (cycles)          longest (cycles)
 240,000             24             411               411
 ==================  =============  ================  ====================
 
-The pass itself can be longer than section 7 states. The bound there counts
-read slots only, but a reserved visit also needs two free eviction entries,
-and while new flows keep the export port busy it waits about one read slot
-more for them. A single flush under that traffic took 264,217 cycles from
-the start of the pass in slice 0 to its marker (235 us), 2,073 cycles above
-262,144, at 258.3 cycles per visit. This length delays the reply of the
-first flush, and the descriptor port only for its rest as given above.
+A single flush under that traffic took 264,217 cycles from the start of
+the pass in slice 0 to its marker (235 us), at 258.3 cycles per visit, which
+is within the 287,000 cycles of section 7. This length delays the reply of
+the first flush, and the descriptor port only for its rest as given above.
 
 9. Rates
 ========
