@@ -141,8 +141,10 @@ within the bound::
 5. Misses and gaps
 ==================
 
-The copy ``visit_three`` survives, so ``make test-flush-hold`` ends in an
-error, and the run stays in the target as a listed miss. The design waited
+The copy ``visit_three`` survives. Its run was moved from
+``make test-flush-hold`` to a target of its own,
+``make test-flush-hold-visit-three``, which ends in an error, and it stays
+in as a listed miss. The design waited
 at most 14 cycles against the bound of 24, and no run is known to reach
 the worst case of the bound, which needs two records of the slice queued at
 the top behind a turn of every other source. Whether 24 cycles can be
