@@ -116,7 +116,7 @@ targets-check:
 OWN_TESTS := $(OWN)/tests
 
 # Flat timing with a missing SPEF, then with one that covers a single net
-# of the slice, on the placed views
+# of the slice, on the placed views, and results with a port over budget
 test-flat-timing: own-placed-views
 	@mkdir -p $(OWN_TESTS)
 	! bash scripts/own/flat_timing.sh $(OWN_TESTS)/no_views ideal $(OWN_TESTS)/flat_missing > $(OWN_TESTS)/flat_missing.log 2>&1
@@ -127,6 +127,11 @@ test-flat-timing: own-placed-views
 	for corner in SS FF; do cp tests/cases/flat_partial.spef $(OWN_TESTS)/partial_views/fmc_slice/parasitics/$$corner.spef; done
 	! bash scripts/own/flat_timing.sh $(OWN_TESTS)/partial_views ideal $(OWN_TESTS)/flat_partial > $(OWN_TESTS)/flat_partial.log 2>&1
 	grep '^FAIL flat-timing: loaded nets without parasitics' $(OWN_TESTS)/flat_partial.log
+	rm -rf $(OWN_TESTS)/flat_budget && python3 tests/cases/flat_budget.py $(OWN_TESTS)/flat_budget
+	! python3 scripts/own/flat_report.py --results $(OWN_TESTS)/flat_budget --sdc constraints/fmc_slice_func.sdc \
+	  --clocks ideal --views none --table $(OWN_TESTS)/flat_budget/ports.txt > $(OWN_TESTS)/flat_budget.log 2>&1
+	grep '^FAIL flat-timing: 1 slice ports outside their budgets' $(OWN_TESTS)/flat_budget.log
+	grep 'u_slice2/upd_key\[3\] func max by 20.0' $(OWN_TESTS)/flat_budget.log
 
 # A slice whose second chain has a flop off the scan enable
 test-scan-sim: own-models

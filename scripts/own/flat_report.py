@@ -24,8 +24,10 @@ GROUPS = [
     ("scan_out", "output", ["scan_out*"]),
 ]
 
-DELAY = re.compile(r"^(set_input_delay|set_output_delay)\s+\{\*\}\$outside\s+-(max|min)\s+([0-9.]+)\s+"
+DELAY = re.compile(r"^(set_input_delay|set_output_delay)\s+\{\*\}\$outside\s+-(max|min)\s+"
+                   r"(-?[0-9.]+|\[by_corner\s+-?[0-9.]+\s+-?[0-9.]+\s+-?[0-9.]+\])\s+"
                    r"\[get_ports\s+(\{[^}]*\}|\S+?)\]\s*$")
+CORNER_ORDER = ("SS", "TT", "FF")
 
 
 def fail(message):
@@ -55,24 +57,32 @@ def read_budgets(sdc):
             fail(f"{sdc}:{number}: delay line not understood: {text}")
         kind, bound, value, ports = match.groups()
         direction = "input" if kind == "set_input_delay" else "output"
-        rules.append((direction, bound, float(value), ports.strip("{}").split()))
+        if value.startswith("["):
+            value = dict(zip(CORNER_ORDER, (float(field) for field in value.strip("[]").split()[1:])))
+        else:
+            value = {corner: float(value) for corner in CORNER_ORDER}
+        rules.append((direction, bound, value, ports.strip("{}").split()))
     if not rules:
         fail(f"{sdc} holds no port delays")
     return rules
 
 
-def budget(rules, port, direction, bound):
+def budget(rules, port, direction, bound, corner="SS"):
     value = None
     base = port.split("[")[0]
     for way, limit, delay, patterns in rules:
         if way == direction and limit == bound and any(
                 fnmatch.fnmatchcase(port, pattern) or fnmatch.fnmatchcase(base, pattern) for pattern in patterns):
-            value = delay
+            value = delay[corner]
     return value
 
 
+def minimum(rules, port, direction, corner):
+    return budget(rules, port, direction, "min", corner)
+
+
 def read_results(folder):
-    rows = {"summary": [], "port": [], "clock": [], "annotation": []}
+    rows = {"summary": [], "port": [], "clock": [], "annotation": [], "split": []}
     for path in sorted(pathlib.Path(folder).glob("*.tsv")):
         for number, line in enumerate(path.read_text().splitlines(), 1):
             fields = line.split("\t")
@@ -148,7 +158,7 @@ def main():
         if not members:
             fail(f"no port of group {name}")
         maximum = {budget(rules, port, direction, "max") for port in members}
-        minimum = {budget(rules, port, direction, "min") for port in members}
+        minimum = {budget(rules, port, direction, "min", corner) for port in members for corner in CORNER_ORDER}
         if None in maximum or None in minimum:
             fail(f"group {name} has ports without a budget")
         row = [name, direction[:3], "/".join(f"{value:g}" for value in sorted(maximum)),
@@ -197,6 +207,44 @@ def main():
     else:
         lines.append("Clock arrival: not measured, because the clocks are ideal.")
 
+    # Outside delay by part, on the worst path through one port of each group
+    if rows["split"]:
+        body = []
+        for mode, corner, instance, port, direction, mean, offset, register, repeaters, cells, wire, total in rows["split"]:
+            body.append([instance, port, direction[:3], show(float(offset)), show(float(register)), repeaters,
+                         show(float(cells)), show(float(wire)), show(float(total))])
+        lines.append("")
+        lines.append("Outside delay of the worst path through a port of each group, functional mode at SS, in ps.")
+        lines.append("Clock is the top register's launch (input) or the slice mean less the top's capture clock")
+        lines.append("(output); Register is its clock to output or setup; Cells counts and sums the cells outside")
+        lines.append("the slice, repeaters and logic; Wire sums the net delays.")
+        table(lines, ["Instance", "Port", "Dir", "Clock", "Register", "Cells", "Cell delay", "Wire", "Outside"], body)
+
+    # Outside delay against the budgets
+    budget_misses = []
+    for mode in ("func", "shift"):
+        for port, direction in ports:
+            alone = slacks.get((mode, "SS", "slice", port))
+            if alone is None:
+                continue
+            old_max = budget(rules, port, direction, "max")
+            old_min = budget(rules, port, direction, "min")
+            for instance in INSTANCES:
+                flat = slacks.get((mode, "SS", instance, port))
+                if flat and flat[1] is not None and alone[1] is not None and flat[1] < alone[1] - 0.5:
+                    budget_misses.append(f"{instance}/{port} {mode} max by {alone[1] - flat[1]:.1f}")
+                for corner in ("SS", "FF"):
+                    flat = slacks.get((mode, corner, instance, port))
+                    alone_hold = slacks.get((mode, corner, "slice", port))
+                    if flat and alone_hold and flat[2] is not None and alone_hold[2] is not None \
+                            and flat[2] < alone_hold[2] - 0.5:
+                        budget_misses.append(f"{instance}/{port} {mode} {corner} min by {alone_hold[2] - flat[2]:.1f}")
+    lines.append("")
+    if budget_misses:
+        lines.append(f"Ports whose outside delay leaves the budget ({len(budget_misses)}): " + ", ".join(budget_misses[:12]))
+    else:
+        lines.append("Every slice port of every instance keeps within its budget in both modes.")
+
     text = "\n".join(lines) + "\n"
     pathlib.Path(options.table).write_text(text)
     print(text, end="")
@@ -205,6 +253,9 @@ def main():
               for kind, value in (("setup", setup_wns), ("hold", hold_wns)) if float(value) < 0]
     if misses:
         print(f"FAIL flat-timing: negative slack in {', '.join(misses)}; table in {options.table}")
+        sys.exit(1)
+    if budget_misses:
+        print(f"FAIL flat-timing: {len(budget_misses)} slice ports outside their budgets; table in {options.table}")
         sys.exit(1)
     print(f"PASS flat-timing: every mode and corner met; table in {options.table}")
 

@@ -11,8 +11,8 @@ mkdir -p "$out"
 rm -f "$out"/*.tsv "$out"/*.log
 
 for file in fmc_top/layout/final.v fmc_slice/layout/final.v \
-            fmc_top/parasitics/SS.spef fmc_top/parasitics/FF.spef \
-            fmc_slice/parasitics/SS.spef fmc_slice/parasitics/FF.spef; do
+            fmc_top/parasitics/SS.spef fmc_top/parasitics/TT.spef fmc_top/parasitics/FF.spef \
+            fmc_slice/parasitics/SS.spef fmc_slice/parasitics/TT.spef fmc_slice/parasitics/FF.spef; do
   if [ ! -r "$views/$file" ]; then
     echo "FAIL flat-timing: $views/$file is missing"
     exit 1
@@ -22,7 +22,7 @@ done
 session() {
   local context=$1 mode=$2 corner=$3
   local name=${context}_${mode}_${corner}
-  env CONTEXT=$context MODE=$mode CORNER=$corner CLOCKS=$clocks \
+  env CONTEXT=$context MODE=$mode CORNER=$corner SIGNOFF_CORNER=$corner CLOCKS=$clocks \
       INSTANCES="u_slice0 u_slice1 u_slice2 u_slice3" \
       TOP_NETLIST=$views/fmc_top/layout/final.v TOP_SPEF=$views/fmc_top/parasitics/$corner.spef \
       SLICE_NETLIST=$views/fmc_slice/layout/final.v SLICE_SPEF=$views/fmc_slice/parasitics/$corner.spef \
@@ -38,7 +38,8 @@ session() {
 }
 
 # The slice sessions give each port's own slack for the rebudget.
-sessions="flat:func:SS flat:func:FF flat:shift:SS flat:shift:FF slice:func:SS slice:func:FF"
+sessions="flat:func:SS flat:func:TT flat:func:FF flat:shift:SS flat:shift:TT flat:shift:FF
+          slice:func:SS slice:func:TT slice:func:FF slice:shift:SS slice:shift:TT slice:shift:FF"
 running=0
 for entry in $sessions; do
   IFS=: read -r context mode corner <<< "$entry"

@@ -261,5 +261,102 @@ if {$clocks eq "propagated" && $context eq "flat"} {
   arrivals top_ports [lsort -unique $own]
 }
 
+# --------------------------------------------------------------------------
+# Outside delay of each port group, by part
+# --------------------------------------------------------------------------
+# For the worst setup path through each group and instance: the launch or
+# capture clock against the instance's mean register arrival, the top
+# register's clock to output or setup, the cells and the wire outside the
+# slice. Written for the functional mode at SS only.
+proc mean_register_arrival {instance} {
+  set total 0.0
+  set count 0
+  foreach pin [get_pins -quiet $instance/*/CLK] {
+    if {![regexp {^(SDF|DFF)} [get_property [get_cells -of_objects $pin] ref_name]]} continue
+    set value [get_property $pin arrival_max_rise]
+    if {![string is double -strict $value]} continue
+    set total [expr {$total + $value}]
+    incr count
+  }
+  if {$count == 0} { fail "no register clock arrival in $instance" }
+  expr {$total / $count}
+}
+
+proc split_path {instance port direction} {
+  global result mode corner
+  set through [dict get $::port_pins $instance/$port]
+  set report [need RESULT].path
+  report_checks -through $through -path_delay max -format full -fields {input_pin} -digits 2 -group_path_count 1 > $report
+  set stream [open $report]
+  set text [read $stream]
+  close $stream
+  file delete $report
+  set clock_latency ""
+  set capture_latency ""
+  set setup ""
+  set points {}
+  set section launch
+  foreach line [split $text \n] {
+    if {[regexp {^\s*(-?[\d.]+)\s+(-?[\d.]+)\s+clock network delay} $line -> delay time]} {
+      if {$section eq "launch"} { set clock_latency $delay } else { set capture_latency $delay }
+      continue
+    }
+    if {[regexp {data arrival time} $line]} { set section capture; continue }
+    if {[regexp {^\s*(-?[\d.]+)\s+(-?[\d.]+)\s+library setup time} $line -> delay time]} { set setup [expr {-$delay}]; continue }
+    if {$section eq "launch" && [regexp {^\s*(-?[\d.]+)\s+(-?[\d.]+)\s+[\^v]\s+(\S+)\s+\((\S+)\)} $line -> delay time pin cell]} {
+      lappend points [list $pin $delay $cell]
+    }
+  }
+  if {$clock_latency eq "" || $capture_latency eq "" || $setup eq "" || [llength $points] < 3} {
+    fail "path through $instance/$port not understood"
+  }
+  set mean [mean_register_arrival $instance]
+  set register [lindex $points 1 1]
+  set cells 0.0
+  set wire 0.0
+  set repeaters 0
+  if {$direction eq "input"} {
+    foreach point [lrange $points 2 end] {
+      lassign $point pin delay cell
+      set pin_direction [get_property [get_pins $pin] direction]
+      if {$pin_direction eq "input"} { set wire [expr {$wire + $delay}] } else { set cells [expr {$cells + $delay}]; incr repeaters }
+      if {[string match "$instance/*" $pin]} break
+    }
+    set offset [expr {$clock_latency - $mean}]
+  } else {
+    set outside 0
+    foreach point [lrange $points 1 end] {
+      lassign $point pin delay cell
+      if {!$outside} {
+        if {![string match "$instance/*" $pin]} { set outside 1 } else continue
+      }
+      set pin_direction [get_property [get_pins $pin] direction]
+      if {$pin_direction eq "input"} { set wire [expr {$wire + $delay}] } else { set cells [expr {$cells + $delay}]; incr repeaters }
+    }
+    set register $setup
+    set offset [expr {$mean - $capture_latency}]
+  }
+  set total [expr {$offset + $register + $cells + $wire}]
+  puts $result [format "split\t%s\t%s\t%s\t%s\t%s\t%.2f\t%.2f\t%.2f\t%d\t%.2f\t%.2f\t%.2f" \
+    $mode $corner $instance $port $direction $mean $offset $register $repeaters $cells $wire $total]
+}
+
+if {$clocks eq "propagated" && $context eq "flat" && $mode eq "func" && $corner eq "SS"} {
+  set representatives {upd_key[67] upd_credit evt_valid evt_data[84] evt_credit now[19] cfg_active_timeout[10] stat_hit rst_n}
+  set ::port_pins [dict create]
+  foreach instance $instances {
+    foreach pin [get_pins $instance/*] {
+      dict set ::port_pins [get_full_name $pin] $pin
+    }
+  }
+  foreach instance $instances {
+    foreach port $representatives {
+      if {![dict exists $::port_pins $instance/$port]} { fail "no pin $instance/$port" }
+      set pin [dict get $::port_pins $instance/$port]
+      split_path $instance $port [get_property $pin direction]
+    }
+  }
+}
+
 close $result
 puts "PASS flat-timing: $context $mode $corner written"
