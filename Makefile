@@ -44,7 +44,7 @@ $(1)_SDC     := $(call json,$($(1)_DESIGN),d["flow"]["sdc"][:1])
 $(1)_CONFIG  := flow/$(1)/config.mk
 
 $$($(1)_WORK)/stamps/synth.sum: FORCE
-	$$(call stamp,$$@,$$($(1)_SOURCES) $$($(1)_SDC) tools/synth.tcl tools/tools.mk $$($(1)_CONFIG) $$($(1)_SYNTH_INPUTS))
+	$$(call stamp,$$@,$$($(1)_SOURCES) $$($(1)_SDC) $$(wildcard flow/$(1)/*.sdc) tools/synth.tcl tools/tools.mk $$($(1)_CONFIG) $$($(1)_SYNTH_INPUTS))
 
 $$($(1)_WORK)/stamps/synth.done: $$($(1)_WORK)/stamps/synth.sum
 	rm -rf $$($(1)_WORK)/synth
