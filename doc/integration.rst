@@ -1,0 +1,568 @@
+=============================
+Cenote-FMC integration notes
+=============================
+
+1. Design
+=========
+
+Cenote-FMC is delivered as the hard macro ``fmc_top``, which the chip places
+twice. Each instance holds four copies of the hardened slice ``fmc_slice``
+and the two SRAMs of the export queue, and runs on the one clock ``clk`` at
+1.125 GHz (889 ps). Its supply pins are its own M9 straps, which the drop
+analysis feeds from bumps directly above them. The function, ports and
+registers are given in :doc:`spec` and :doc:`interface`. This document
+gives what the chip needs to place, clock, feed and time each instance.
+
+Figures that the closure work still moves (clock insertion, slice budgets
+and latency, sign-off results) sit in tables titled "run figures". Each
+names the run record in ``runs/`` and the commit it came from, and is to be
+refreshed from the next record. A figure that no record gives was read
+from the sign-off report of the named run, or measured on its routed
+databases by a script of section 14, and the text beside it says which.
+
+2. Outline
+==========
+
+The top is a rectangle of fixed size, given in the following table. The
+outline is computed from the slice view and derived in
+:doc:`floorplan_top`, section 2.
+
+==========================  ========================================
+Item                        Value
+==========================  ========================================
+Die                         481.14 x 240.57 um (115,748 um2)
+Core                        inset 1.296 um in x and 1.08 um in y
+Core area                   114,091 um2
+Site, row height            0.054 um, 0.27 um
+GDS top cell                ``fmc_top``, origin at the lower left
+GDS database unit           0.25 nm (0.00025 um)
+==========================  ========================================
+
+The database unit was read from the GDS of the top at commit 733de73 with
+``scripts/integration/gds_cells.py``. The GDS must be merged into a chip of
+the same or a finer unit.
+
+The repository sets no orientation rule for the top in the chip. Its signal
+pins are on M4, which runs horizontally, on its west and east edges, so
+orientations that keep those edges vertical (R0, MX, MY, R180) leave the
+pins reachable along M4. No such placement was tried. The spacing between
+the two instances and between an instance and other chip blocks is not
+given.
+
+3. Signal pins
+==============
+
+Every signal pin is a rectangle of 0.084 by 0.024 um on M4, placed by the
+pin placer within the band of its edge (:doc:`floorplan_top`, section 5).
+The west band is the height of the spine. The east band runs from the south
+margin to the top of the spine, and the placer put every east pin in its
+upper part. The pins are listed in the following table, with the span that
+the routed top of commit 733de73 holds, measured from its final DEF with
+``scripts/integration/port_map.py``. The spans are y coordinates in die
+coordinates.
+
+====================================  =====  =====  ========  =========================
+Ports                                 Pins   Edge   Layer     Span, um
+====================================  =====  =====  ========  =========================
+``clk``                               1      west   M4        127.020
+``rst_n``                             1      west   M4        116.844
+``desc_valid``, ``desc_data[191:0]``  193    west   M4        99.948 to 140.844
+``desc_ready``                        1      west   M4        133.644
+``tick``                              1      west   M4        122.508
+``scan_en``                           1      west   M4        130.188
+``scan_in[9:0]``                      10     west   M4        99.372 to 141.228
+``exp_valid``, ``exp_data[255:0]``    257    east   M4        116.556 to 141.228
+``exp_ready``                         1      east   M4        116.652
+``scan_out[9:0]``                     10     east   M4        98.412 to 116.460
+====================================  =====  =====  ========  =========================
+
+The pins of a bus are interleaved with those of other ports within the
+band, so every pin position is taken from the DEF, not from this table.
+``desc_data[191:140]`` is reserved and unread (:doc:`interface`, section 3),
+and the pins are present. In the GDS the 476 signal pin shapes lie on
+40/251 with their labels on 40/2, and the 191 supply pin shapes on 90/251
+with one label for each net on 90/2, the M4 and M9 pin and label
+datatypes of the platform's layer map, as ``gds_cells.py`` reads them.
+
+4. Port timing
+==============
+
+4.1 Budgets
+-----------
+
+Each port delay of ``constraints/fmc_top_func.sdc`` and
+``constraints/fmc_top_shift.sdc`` counts from the clock edge as it arrives
+at the top's registers, through ``at_mean_arrival clk``, which refers the
+delay to the register nearest their mean arrival. The port budgets of the
+specification (:doc:`spec`, section 15) are given in the following table,
+in ps.
+
+=========================================  =========  =========  ==========  ==========
+Ports                                      Input max  Input min  Output max  Output min
+=========================================  =========  =========  ==========  ==========
+``desc_valid``, ``desc_data``              355        0
+``desc_ready``                                                   355         0
+``tick``                                   445        0
+``exp_ready``                              485        0
+``exp_valid``, ``exp_data``                                      485         0
+``rst_n``, ``scan_en``, ``scan_in``        445        0
+``scan_out``                                                     445         0
+Every port, shift mode                     4,000      0          4,000       0
+=========================================  =========  =========  ==========  ==========
+
+An input may therefore arrive at its pin up to the maximum after the edge at
+the top's registers, and must not change before the minimum. For an output,
+the chip's path from the pin to its capturing register, with that register's
+setup, may take up to the maximum, and the output hold of 0 ps asks for no
+delay outside. The budgets assume that the chip registers facing these
+ports see the clock edge at the same time as the top's register mean of
+section 5, and any difference between the two is spent from the budget.
+
+The constraints apply a ``BUFx2_ASAP7_75t_R`` as the driver of every input,
+the clock port included, and a load of 5 fF to every output. A weaker driver
+or a larger load spends slack of the top. Setup uncertainty is 25 ps and
+hold uncertainty 8 ps in both modes, with a 5% on-chip variation derate on
+cells and wires (10% on the SRAMs). Setup is signed off at SS, hold at SS
+and FF. The constraints hold no false or multicycle path. ``scan_en`` is
+fixed by case analysis in each mode (0 in ``func``, 1 in ``shift``), so a
+change of ``scan_en`` is timed in neither mode. Both files source the
+helper of the installed sign-off command for ``at_mean_arrival``, so they
+are read where that command is installed.
+
+4.2 Port slack
+--------------
+
+The slack that the routed top leaves inside it, beyond each budget, is
+given in the following table in ps, for the functional mode. It was
+measured with ``scripts/integration/top_ports.tcl`` on the final netlist of
+commit 733de73 and the parasitics of its whole sign-off. The worst output
+setup and hold slacks agree with that sign-off's own to within 1.2 ps.
+
+.. table:: Run figures: port slack, layout 733de73, parasitics of ``runs/fmc_top_signoff_3.rst``
+
+   =============================  ========  =======  ========  =======
+   Ports                          Setup SS  Hold SS  Setup FF  Hold FF
+   =============================  ========  =======  ========  =======
+   ``desc_valid``, ``desc_data``  130.7     63.4     320.2     19.7
+   ``desc_ready``                 181.4     269.3    339.7     139.3
+   ``tick``                       111.9     77.3     264.6     28.2
+   ``exp_ready``                  36.2      27.8     189.1     12.0
+   ``exp_valid``, ``exp_data``    145.2     134.1    269.0     62.2
+   ``rst_n``                      89.7      98.6     257.1     32.3
+   ``scan_in``                    71.1      39.9     243.2     27.8
+   ``scan_out``                   113.2     134.4    259.7     61.5
+   =============================  ========  =======  ========  =======
+
+The hold slack of ``exp_ready`` at FF is the smallest of the ports. In
+flat timing of the same layout the mean register arrival also counts the
+slice registers, and three ``exp_ready`` paths then miss hold by up to
+3.45 ps (section 12).
+
+5. Clock
+========
+
+The clock enters at the ``clk`` pin on the west edge and drives one root
+delay cell (``BUFx12_ASAP7_75t_R``), behind which the top delays its whole
+register tree until every slice branch can meet it (:doc:`floorplan_top`,
+section 10). The functional period is 889 ps. The shift clock is 100 MHz
+(10,000 ps), and the same tree serves both modes. The figures of the
+routed top are given in the following table. The insertion delay is the
+mean rising clock arrival at the 5,544 registers of the top, slices and
+SRAMs left out.
+
+.. table:: Run figures: top clock, layout 733de73, ``runs/fmc_top_signoff_3.rst``
+
+   ========================================  ============  =====  ============
+   Figure                                    SS            TT     FF
+   ========================================  ============  =====  ============
+   Insertion delay, register mean, ps        634.2         455.3  351.3
+   Earliest and latest register, ps          624.7, 643.2         342.6, 359.9
+   Port register skew to the mean, ps        9.1           8.7    8.6
+   Load of the ``clk`` pin, fF               1.42 to 1.73         1.63 to 1.94
+   ========================================  ============  =====  ============
+
+The insertion delays and port register skews are those of the whole
+sign-off of the run (its clocks check, TT included). The earliest and
+latest registers and the pin load were measured with ``top_ports.tcl``,
+whose register mean agrees with the sign-off at SS and FF to 0.1 ps. The
+pin load is the root cell's input capacitance (0.81 to 1.12 fF at SS) and
+0.61 fF of wire. The register skew of that sign-off is 18.5 ps, and its
+worst register clock slew is 29.0 ps at TT. The same measurement puts the
+clock pins of the two export queue SRAMs 118.2 and 43.4 ps before the
+register mean at SS (59.0 and 19.2 ps at FF), where the clock tree stage
+of the build reported them within 14 ps of it. Sign-off times the SRAM
+paths as they are, and this was not examined further.
+
+6. Reset
+========
+
+``rst_n`` is synchronous to ``clk`` and active low. It must stay low for
+at least 8 cycles. It passes two registers of the top and one more in each
+slice, and has the input budget of 445 ps in section 4. A reset clears no
+SRAM. Each slice clears its 256 sets after the reset, so ``desc_ready``
+first rises about 271 edges after the first edge that samples ``rst_n``
+high. The behaviour of both ports at each edge around a reset is given in
+:doc:`interface`, section 10.
+
+7. Scan
+=======
+
+Every flip-flop is a scan flip-flop (``SDFH``, which has only an inverting
+output). The ten chains enter on ``scan_in`` at the west edge and leave on
+``scan_out`` at the east edge. Chains 0 to 7 run through the slices
+(chain ``2k`` and ``2k+1`` through slice ``k``) and pass three pipeline
+registers of the top, and chains 8 and 9 are the top's own. ``scan_en`` is
+high for shift, which runs at 100 MHz. The chains are listed in the
+following table, as ``scripts/own/scan_chains.py`` traced them through the
+final netlists of the top of commit 733de73 and the slice of commit
+f137cb8. A chain with an odd count of inversions gives its data inverted at
+``scan_out``.
+
+.. table:: Run figures: scan chains, layout 733de73 on the slice of f137cb8
+
+   ===========  =====================  ==========  ==========  ==============
+   Chains       Through                Flip-flops  Inversions  At ``scan_out``
+   ===========  =====================  ==========  ==========  ==============
+   0, 2, 4, 6   slice chain 0          2,482       2,495       inverted
+   1, 3, 5, 7   slice chain 1          2,481       2,510       true
+   8, 9         top only               2,760       2,760       true
+   ===========  =====================  ==========  ==========  ==============
+
+The slice chains alone hold 2,479 and 2,478 flip-flops. A shift through the
+routed top in the simulator has not been run (:doc:`own_checks`,
+section 8), so the chains of the routed top are traced but not simulated.
+
+8. Power
+========
+
+8.1 Supply pins and grid
+------------------------
+
+The supply pins of the top are its M9 straps, which run north to south over
+the whole height of the core. They are listed in the following table, as
+``port_map.py`` read them from the final DEF of commit 733de73.
+
+======  =====  ======  =========  ==========  =========  ===================
+Net     Layer  Straps  Width, um  Length, um  Pitch, um  First centre, x, um
+======  =====  ======  =========  ==========  =========  ===================
+VDD     M9     95      1.5        238.428     5.0        5.046
+VSS     M9     96      1.5        238.428     5.0        2.546
+======  =====  ======  =========  ==========  =========  ===================
+
+The grid of each level is given in the following table. The top reaches the
+slice supply pins, which are the slice's M6 straps, through M7
+(:doc:`floorplan`, section 4, and :doc:`floorplan_top`, section 6).
+
+=====  ======================  ===========  ==========  ============================
+Level  Layer                   Width, um    Pitch, um   Use
+=====  ======================  ===========  ==========  ============================
+Slice  M1, M2                  0.018        0.54        Rails on every row
+Slice  M5                      0.120        2.70        Straps, onto the SRAM M4
+Slice  M6                      0.288        5.40        Straps, supply pins
+Top    M1, M2                  0.018        0.54        Rails in the top's own rows
+Top    M5, M6                  0.12, 0.288  2.16, 4.32  Over the queue SRAMs only
+Top    M7                      0.544        5.4         Straps over the whole die
+Top    M8                      1.5          5.0         Mesh, horizontal
+Top    M9                      1.5          5.0         Mesh, vertical, supply pins
+=====  ======================  ===========  ==========  ============================
+
+8.2 Feed
+--------
+
+The drop analysis feeds the top at the chip bumps, which it assumes as
+given in the following table (``flow/top/bump_sources.tcl``,
+:doc:`floorplan_top`, section 7). The chip's bump array must give each
+instance at least this feed, or the drop figures below no longer hold.
+
+=============================  ================================================
+Item                           Value
+=============================  ================================================
+Array                          12 x 6 bumps, centred on the core
+Pitch                          40 um
+Pad                            20 um
+First bump                     VDD, centred at (20.57, 20.285) um
+Supplies                       VDD and VSS in a checkerboard, 36 bumps each
+Feed points                    three on each M9 strap of the bump's own net
+                               under its pad (centre and 6.67 um either side),
+                               432 per supply
+Sources                        ideal, static
+=============================  ================================================
+
+8.3 Drop and power
+------------------
+
+The static drop limit of 3% on each rail is shared between the levels as
+:doc:`spec`, section 14, gives it (slice 0.5%, top 2.5%). The drop of each
+level is analysed with ideal sources at its own pins, so the two are added.
+The results are given in the following table, of the 0.7 V typical supply.
+The VSS figures and the worst places come from the reports of the two runs,
+which the records do not quote.
+
+.. table:: Run figures: static drop, ``runs/fmc_slice_signoff_4.rst`` and ``runs/fmc_top_signoff_3.rst``
+
+   =====  ======  ===============  ===============  ========================
+   Level  Limit   VDD              VSS              Worst place
+   =====  ======  ===============  ===============  ========================
+   Slice  0.5%    0.40% (2.78 mV)  0.37% (2.59 mV)  SRAM clock buffers
+   Top    2.5%    1.44% (10.0 mV)  1.28% (8.93 mV)  under ``u_slice1``,
+                                                    ``u_slice2``
+   Sum    3.0%    1.84%            1.65%
+   =====  ======  ===============  ===============  ========================
+
+The power of the top is 152.0 mW at TT on the top bench's workload run
+(``runs/fmc_top_signoff_3.rst``), of which 143.2 mW is in macros. Each
+slice counts there with the 34.2 mW of its own run
+(``runs/fmc_slice_signoff_4.rst``), of which 26.6 mW is in its eight SRAMs.
+The macro shares were read from the reports of those runs. The SRAMs have a
+typical Liberty view only, and the analysis takes its switching energy
+alone, so every power and drop figure that includes them is an estimate.
+The activity comes from a run without cell delays, so glitch power is left
+out. Dynamic drop and electromigration were not analysed.
+
+9. Layers and keep-outs
+=======================
+
+The top routes signals on M2 to M7 (clock nets from M4) and uses M8 and M9
+for the supply mesh alone, and its sign-off finds no signal net above M7
+and no supply above M9. Every metal layer over the top is therefore in
+use, and the chip routes no signal across it. The kit's ``Pad`` layer
+above M9 carries nothing of the top.
+
+Inside the top, each slice blocks M1 to M6 over its whole area, and the top
+routes only M7 over it and reaches its M6 supply pins from M7. Rows are cut
+2 um around every macro, and the channel between the two slices of a row is
+4.428 um. The keep-out that the chip must leave around each instance is
+not given.
+
+10. Hand-off views
+==================
+
+The views of each level, with what they model and leave out, are listed in
+the following table. Paths are relative to the repository, where ``build/``
+holds every result. The top has no LEF abstract and no timing model of its
+own, so the chip places it from its DEF or GDS and times it from its
+netlist and parasitics with the slice views below.
+
+=========  ====================================================  ===================================================
+View       Files                                                 Models, and leaves out
+=========  ====================================================  ===================================================
+GDS        ``build/fmc_top/results/final.gds``                   The top with the slice merged from ``SLICE_GDS``,
+                                                                 which the levels check of sign-off holds to the
+                                                                 GDS that the slice's own sign-off judged. The SRAM
+                                                                 cell ``fakeram_256x128`` is empty (no layout), and
+                                                                 no metal density fill is inserted
+DEF        ``build/fmc_top/results/final.def``                   Placement, routing, pins and supply straps of the
+                                                                 top, the slices and SRAMs as macros
+Netlist    ``build/signoff/fmc_top/layout/final.v``,             The routed top, with ``fmc_slice`` and
+           ``final.pg.v``                                        ``fakeram_256x128`` as cells, and with supply pins
+                                                                 in the second file
+SPEF       ``build/signoff/fmc_top/parasitics/SS.spef``,         The top's wires. One set of extraction rules serves
+           ``TT.spef``, ``FF.spef``                              every corner, so the three files hold the same
+                                                                 wires
+SDC        ``constraints/fmc_top_func.sdc``,                     Clock, budgets of section 4, derates and
+           ``constraints/fmc_top_shift.sdc``                     uncertainty of each mode
+LEF        ``build/fmc_slice/abstract/fmc_slice.lef``            The slice, 181.764 x 97.2 um, signal pins on M5,
+                                                                 supply pins on the M6 straps, M1 to M6 blocked. It
+                                                                 states no SYMMETRY
+Liberty    ``build/fmc_slice/abstract/fmc_slice_slow.lib``,      The slice at SS, TT and FF, with its clock tree
+           ``_typical.lib``, ``_fast.lib``                       counted into every arc and its clock latency
+                                                                 (``min_`` and ``max_clock_tree_path``). Written with
+                                                                 the clock alone, so no driver, derate or uncertainty
+                                                                 is inside
+Netlist    ``build/fmc_slice/abstract/fmc_slice.v``              The routed slice without taps, fill and decap
+SPEF       ``build/fmc_slice/abstract/fmc_slice_CORNER.spef``    The slice wires, one rule set for every corner
+SDC        ``build/fmc_slice/abstract/fmc_slice.sdc``            The slice constraints as closed
+SRAM       the kit platform's ``fakeram_256x128`` LEF and        An abstract and a typical timing and power view.
+           Liberty                                               No layout, no SS or FF view
+=========  ====================================================  ===================================================
+
+Timing that includes the SRAMs rests on the typical view with a 10%
+derate, and power and drop rest on its typical switching energy. The kit
+has no LVS deck, so the LVS of sign-off traces the metal and vias of the
+GDS to the cell pins and extracts no device. It takes the SRAMs as black
+boxes at their LEF pins, and at the top it traces to the slice pins without
+looking inside. The DRC deck judges a sample of windows, 245 of the top's
+1,225 in the report of the run of ``runs/fmc_top_signoff_3.rst`` and 38 of
+the slice's 190 (``runs/fmc_slice_signoff_4.rst``), and leaves unjudged
+the markers of the rules that the kit's stock blocks break too (505,322 at
+the top). A flat timing run of both levels is the project's own check
+(:doc:`own_checks`, section 3).
+
+11. The slice as a hardened partition
+=====================================
+
+11.1 Placement
+--------------
+
+``fmc_slice`` is hardened once and placed four times in each instance of
+the top. It is either unrotated (R0, the north row, pins facing south) or
+flipped about the x axis (MX, the south row, pins facing north), so that
+every pin edge faces the spine. It is never rotated or mirrored about y.
+Every origin lies on a 0.432 um grid in x and on the row grid in y, so that
+the M5 pins land on the top's tracks in both orientations. The placed
+instances are listed in :doc:`floorplan_top`, section 3.
+
+11.2 Pins
+---------
+
+The 517 signal pins are rectangles of 0.024 by 0.24 um on M5, all on the
+south edge, in the groups of the following table from west to east. The
+spans are x coordinates in the slice, measured with ``port_map.py`` on the
+final DEF of commit f137cb8.
+
+=======================================================  ====  ==================  ==========================
+Ports                                                    Pins  Span, um            Partner at the top
+=======================================================  ====  ==================  ==========================
+``upd_*``                                                172   7.260 to 72.684     dispatch, west end
+``rst_n``, ``cfg_*``, ``now``, ``scan_en``, ``scan_in``  77    74.508 to 89.052    spine, west end
+``clk``                                                  1     90.876              clock branch
+``stat_*``, ``scan_out``                                 9     92.700 to 101.772   spine, east
+``evt_*``                                                258   105.420 to 174.492  export column, east
+=======================================================  ====  ==================  ==========================
+
+The supply pins are 18 VDD and 18 VSS straps on M6, 0.288 um wide and
+179.604 um long, at a pitch of 5.4 um. The four outputs that the word
+layout holds at 0 (``evt_data[243]``, ``[244]``, ``[253]``, ``[254]``) each
+have a tie cell of their own (``runs/fmc_slice_signoff_4.rst``).
+
+11.3 Constraints
+----------------
+
+One constraint set serves all four instances, ``constraints/fmc_slice_func.sdc``
+and ``constraints/fmc_slice_shift.sdc``, with the port limits of
+``signoff/fmc_slice.toml``. Each budget is taken for the instance farthest
+from its partner and counts from the mean clock arrival at the slice
+registers. The budget table and its derivation are in :doc:`budgets`,
+section 3. The one rebudget to the worst case of the first flat run
+(``runs/flat_timing_1.rst``) has not been applied, and the budgets will
+change with it.
+
+11.4 Clock latency
+------------------
+
+The top balances each slice as :doc:`floorplan_top`, section 10, gives. A
+slice's registers see its clock pin plus its own latency, taken midway
+between the earliest and latest sinks of its timing view for a 20 ps edge,
+and each slice branch is built so that this lands on the top's register
+mean. The latency of the views of commit f137cb8 is given in the following
+table, beside the mean register arrival of the slice's own sign-off.
+
+.. table:: Run figures: slice clock latency, ``runs/fmc_slice_signoff_4.rst``
+
+   ======  =================  ===============  ===========  ===============================
+   Corner  Earliest sink, ps  Latest sink, ps  Midway, ps   Sign-off register mean, ps
+   ======  =================  ===============  ===========  ===============================
+   SS      304.9              360.2            332.6        328.4
+   TT      214.6              259.9            237.2        232.7
+   FF      162.2              202.1            182.2        177.9
+   ======  =================  ===============  ===========  ===============================
+
+The sink times are the 20 ps entries of the rising ``min_`` and
+``max_clock_tree_path`` arcs of the three Liberty views, and the register
+means come from the clocks check of the slice's whole sign-off.
+The clock pin of each instance in the routed top, and its registers against
+the top's register mean (the pin arrival plus the midway latency), are
+given in the following table. The pin arrivals were measured with
+``top_ports.tcl``.
+
+.. table:: Run figures: slice branches, layout 733de73, ``runs/fmc_top_signoff_3.rst``
+
+   ============  ===========  =================  ===========  =================
+   Instance      Pin SS, ps   Registers SS, ps   Pin FF, ps   Registers FF, ps
+   ============  ===========  =================  ===========  =================
+   ``u_slice0``  284.5        -17.1              148.9        -20.2
+   ``u_slice1``  283.7        -17.9              165.3        -3.8
+   ``u_slice2``  280.5        -21.1              150.1        -19.0
+   ``u_slice3``  270.7        -30.9              156.2        -12.9
+   ============  ===========  =================  ===========  =================
+
+Every slice lies within the window of 44.45 ps of :doc:`spec`, section 15.
+The clock tree stage of the same build estimated these offsets at -1.9 to
++7.4 ps at SS, so the routed slices land 16 to 30 ps earlier than the tree
+aimed. Flat timing found the slice registers about 24 to 30 ps before the
+top's port registers at SS (``runs/flat_timing_2.rst``).
+
+12. Sign-off status
+===================
+
+The state of both levels and of the flat timing is given in the following
+table.
+
+.. table:: Run figures: sign-off, ``runs/fmc_slice_signoff_4.rst``, ``runs/fmc_top_signoff_3.rst``, ``runs/flat_timing_2.rst``
+
+   ====================  ================  ==================  =======================
+   Figure                Slice, f137cb8    Top, 980488f        Flat, 733de73 and
+                                           (layout 733de73)    f137cb8
+   ====================  ================  ==================  =======================
+   Verdict               SIGNOFF PASS      SIGNOFF PASS        hold missed, pending
+   Setup slack, SS       +48.7 ps          +20.5 ps            +28.92 ps
+   Hold slack            +10.3 ps (FF)     +4.3 ps (FF)        -3.45 ps (FF)
+   Port register skew    15.9 ps           9.1 ps
+   Static drop, VDD      0.40%             1.44%
+   Power                 34.2 mW           152.0 mW
+   ====================  ================  ==================  =======================
+
+The slice's port register skew was read from the report of its whole
+sign-off, which the record does not quote. The flat miss lies on three
+``exp_ready`` paths at FF and stands in ``signoff/pending``. Until it
+closes, the design is not signed off as a whole.
+
+13. Figures not given
+=====================
+
+The following figures that the chip needs are not given by the repository
+or by the measurements above.
+
+* An abstract (LEF) and a timing model (Liberty) of ``fmc_top``.
+* The keep-out around each instance, the spacing between the two instances,
+  and the orientations allowed in the chip.
+* Port slack in shift mode, and the timing of a change of ``scan_en``.
+* Dynamic drop, electromigration, and drop with the chip's own bumps and
+  package in place of ideal sources.
+* SRAM layout, SRAM timing at SS and FF, and SRAM power beyond the
+  Liberty's typical switching energy.
+* A shift simulation of the routed top's chains.
+* DRC of the whole GDS, beyond the sampled windows of sign-off.
+
+14. Measurement scripts
+=======================
+
+The figures above that no run record gives were made by the scripts in the
+following table, run from the repository root on the views of section 10.
+Each script stops with a line starting ``FAIL`` when an input is missing or
+a part of it cannot be read.
+
+=======================================  ======================================  ================================
+Script                                   Reads                                   Figures
+=======================================  ======================================  ================================
+``scripts/integration/port_map.py``      final DEF of either level               Pin spans, layers and sizes,
+                                                                                 supply straps
+``scripts/integration/gds_cells.py``     final GDS of either level               Database unit, empty SRAM cell,
+                                                                                 pin and label layers
+``scripts/integration/top_ports.tcl``    top netlist, SPEF and functional SDC    Port slack, register clock
+                                         with the slice view of one corner       spread, ``clk`` load, macro
+                                                                                 clock pins
+``scripts/own/scan_chains.py``           final netlists of both levels           Chain lengths and inversions
+=======================================  ======================================  ================================
+
+The runs behind the figures of commit 733de73 were the following, with the
+top's sign-off output under ``build/signoff/fmc_top``. The timing script
+also needs ``FLOW_HOME`` for the kit's Liberty files, and was run once with
+``CORNER=SS`` and the slow slice view, and once with ``CORNER=FF`` and the
+fast one. ::
+
+  python3 scripts/integration/port_map.py build/fmc_top/results/final.def
+  python3 scripts/integration/port_map.py build/fmc_slice/results/final.def
+  python3 scripts/integration/gds_cells.py build/fmc_top/results/final.gds \
+      --cells fmc_slice fakeram_256x128
+  CORNER=SS TOP_NETLIST=build/signoff/fmc_top/layout/final.v \
+      TOP_SPEF=build/signoff/fmc_top/parasitics/SS.spef \
+      SLICE_LIB=build/fmc_slice/abstract/fmc_slice_slow.lib \
+      TOP_SDC=constraints/fmc_top_func.sdc \
+      sta -no_init -exit scripts/integration/top_ports.tcl
+  python3 scripts/own/scan_chains.py \
+      --netlist fmc_slice=build/fmc_slice/abstract/fmc_slice.v \
+      --netlist fmc_top=build/signoff/fmc_top/layout/final.v \
+      --order fmc_slice,fmc_top --out chains.json
+
+The GDS script runs in a Python that has the ``klayout`` module.
