@@ -37,31 +37,43 @@ set_load 5 [all_outputs]
 # --------------------------------------------------------------------------
 # Port budgets
 # --------------------------------------------------------------------------
-# Each budget holds for the farthest of the four instances; the
-# derivation is in the budget document.
+# One set for all four instances. Each maximum is the latest outside
+# delay at SS, and each minimum the earliest at its corner, over the four
+# instances and both modes of the first complete flat timing; the budget
+# document derives them. The outside paths scale with the corner, so the
+# minimum is given for SS, TT and FF. The layout flow names no corner and
+# takes FF, where hold binds.
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
+set ::budget_corner [expr {[info exists ::env(SIGNOFF_CORNER)] ? $::env(SIGNOFF_CORNER) : "FF"}]
+proc by_corner {ss tt ff} {
+  dict get [dict create SS $ss TT $tt FF $ff] $::budget_corner
+}
 
 # Broadcast and credits from the dispatch at the west end of the spine
-set_input_delay  {*}$outside -max 290 [get_ports {upd_valid upd_flush upd_learn upd_set* upd_key* upd_bytes* upd_flags* upd_time*}]
-set_input_delay  {*}$outside -min 35  [get_ports {upd_valid upd_flush upd_learn upd_set* upd_key* upd_bytes* upd_flags* upd_time*}]
-set_output_delay {*}$outside -max 245 [get_ports upd_credit]
-set_output_delay {*}$outside -min 0   [get_ports upd_credit]
+set_input_delay  {*}$outside -max 550 [get_ports {upd_valid upd_flush upd_learn upd_set* upd_key* upd_bytes* upd_flags* upd_time*}]
+set_input_delay  {*}$outside -min [by_corner 90 70 45] [get_ports {upd_valid upd_flush upd_learn upd_set* upd_key* upd_bytes* upd_flags* upd_time*}]
+set_output_delay {*}$outside -max 330 [get_ports upd_credit]
+set_output_delay {*}$outside -min [by_corner 90 50 25] [get_ports upd_credit]
 
 # Eviction bus to the export column at the east edge
-set_output_delay {*}$outside -max 305 [get_ports {evt_valid evt_data*}]
-set_output_delay {*}$outside -min 0   [get_ports {evt_valid evt_data*}]
-set_input_delay  {*}$outside -max 345 [get_ports evt_credit]
-set_input_delay  {*}$outside -min 35  [get_ports evt_credit]
+set_output_delay {*}$outside -max 575 [get_ports {evt_valid evt_data*}]
+set_output_delay {*}$outside -min [by_corner -120 -85 -65] [get_ports {evt_valid evt_data*}]
+set_input_delay  {*}$outside -max 395 [get_ports evt_credit]
+set_input_delay  {*}$outside -min [by_corner 90 65 50] [get_ports evt_credit]
 
-# Configuration, tick count, reset and statistics in the spine
-set_input_delay  {*}$outside -max 300 [get_ports {rst_n now* cfg_*}]
-set_input_delay  {*}$outside -min 35  [get_ports {rst_n now* cfg_*}]
-set_output_delay {*}$outside -max 270 [get_ports stat_*]
-set_output_delay {*}$outside -min 0   [get_ports stat_*]
+# Tick count, configuration, reset and statistics in the spine
+set_input_delay  {*}$outside -max 550 [get_ports now*]
+set_input_delay  {*}$outside -min [by_corner 80 65 60] [get_ports now*]
+set_input_delay  {*}$outside -max 550 [get_ports cfg_*]
+set_input_delay  {*}$outside -min [by_corner 115 85 70] [get_ports cfg_*]
+set_input_delay  {*}$outside -max 510 [get_ports rst_n]
+set_input_delay  {*}$outside -min [by_corner 305 220 170] [get_ports rst_n]
+set_output_delay {*}$outside -max 525 [get_ports stat_*]
+set_output_delay {*}$outside -min [by_corner 65 25 5] [get_ports stat_*]
 
 # Scan
-set_input_delay  {*}$outside -max 300 [get_ports {scan_en scan_in*}]
-set_input_delay  {*}$outside -min 35  [get_ports {scan_en scan_in*}]
-set_output_delay {*}$outside -max 315 [get_ports scan_out*]
-set_output_delay {*}$outside -min 0   [get_ports scan_out*]
+set_input_delay  {*}$outside -max 530 [get_ports {scan_en scan_in*}]
+set_input_delay  {*}$outside -min [by_corner 110 85 65] [get_ports {scan_en scan_in*}]
+set_output_delay {*}$outside -max 525 [get_ports scan_out*]
+set_output_delay {*}$outside -min [by_corner 85 40 15] [get_ports scan_out*]
