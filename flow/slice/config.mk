@@ -10,7 +10,7 @@ export PLATFORM        = asap7
 # --------------------------------------------------------------------------
 # Libraries and corners
 # --------------------------------------------------------------------------
-# Flops and clock buffers take the first flavour.
+# Flops take the first flavour.
 export ASAP7_USE_VT    = RVT LVT SLVT
 export CORNER          = WC
 export CORNERS         = slow fast
@@ -70,7 +70,10 @@ export POST_DETAIL_PLACE_TCL  = $(SLICE_DIR)/tie_ports.tcl
 # CTS_ARGS replaces the flow's own tree options. Without a skew bound the
 # tree builder spends skew on data paths, and the port registers must stay
 # within 30 ps of the mean arrival.
-export SLICE_CLOCK_BUFFER = BUFx12_ASAP7_75t_R
+# The tree is built of SLVT buffers. With the RVT buffer it was 7 to 8
+# levels and 327 ps deep at SS, and the top delays its whole tree to match
+# that, which the 5% derate turns into hold buffers.
+export SLICE_CLOCK_BUFFER = BUFx12_ASAP7_75t_SL
 export CTS_BUF_LIST       = $(SLICE_CLOCK_BUFFER)
 export CTS_ARGS           = -buf_list $(SLICE_CLOCK_BUFFER) -max_skew 25
 

@@ -83,7 +83,9 @@ export SCAN_STRIP_WIDTH       = 6.0
 # Without a bound the tree builder spends skew on data paths, and the port
 # registers must stay within 44 ps of the mean arrival.
 export LAYER_PARASITICS_FILE  = $(TOP_FLOW_DIR)/wire_rc.tcl
-export TOP_CLOCK_BUFFER       = BUFx12_ASAP7_75t_R
+# The slice's tree uses the same SLVT buffer, so that the branches to the
+# slices and the trees inside them scale alike from SS to FF.
+export TOP_CLOCK_BUFFER       = BUFx12_ASAP7_75t_SL
 export CTS_BUF_LIST           = $(TOP_CLOCK_BUFFER)
 export CTS_ARGS               = -buf_list $(TOP_CLOCK_BUFFER) -max_skew 25
 export PRE_CTS_TCL            = $(TOP_FLOW_DIR)/cts_macros.tcl

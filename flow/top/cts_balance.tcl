@@ -165,7 +165,6 @@ foreach entry $::macro_clock_pins {
 # A branch is a chain of buffers no more than 80 um apart from a tap net of
 # the tree to the macro pin, the last buffer beside the pin.
 set buffer_cell $::env(TOP_CLOCK_BUFFER)
-set delay_cell  BUFx2_ASAP7_75t_R
 set tolerance   8.0
 set reach       [expr {80.0 * $dbu}]
 
@@ -250,17 +249,49 @@ dict for {net entry} $tree {
 # Macro branches
 # --------------------------------------------------------------------------
 # Each macro gets its branch from the tree net whose arrival, with the
-# branch, comes nearest to the register mean less the macro's latency.
-# Delay cells take up what is left early. Arrivals are balanced at the
-# slow corner.
+# branch, comes nearest to the register mean less the macro's latency, at
+# the slow and the fast corner alike. A branch is built of the tree's own
+# buffer, so that it scales with the tree from corner to corner; an early
+# branch gets further stages of that buffer, never weaker delay cells.
+proc branch_offsets {macro pin latency} {
+  upvar register_mean register_mean
+  set offsets {}
+  foreach scene {slow fast} {
+    lappend offsets [expr {[rise_arrival $macro/$pin $scene] + [dict get $latency $scene] - [dict get $register_mean $scene]}]
+  }
+  return $offsets
+}
+
+# Worst of the two corners; a late branch cannot be padded
+proc branch_cost {offsets} {
+  upvar tolerance tolerance
+  lassign $offsets slow fast
+  set worst [expr {max(abs($slow), abs($fast))}]
+  expr {max($slow, $fast) > $tolerance ? 1000.0 + $worst : $worst}
+}
+
+# A stage taken back: its loads return to its input net.
+proc undo_buffer {name} {
+  upvar block block
+  set inst [$block findInst $name]
+  set input [[$inst findITerm A] getNet]
+  set output [[$inst findITerm Y] getNet]
+  foreach iterm [$output getITerms] {
+    if {[$iterm getInst] eq $inst} continue
+    $iterm disconnect
+    $iterm connect $input
+  }
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $output
+}
+
 set reports {}
 dict for {macro entry} $macros {
   lassign $entry pin master latency at
   set target [expr {[dict get $register_mean slow] - [dict get $latency slow]}]
 
   # Taps are tried in the order of a guess of the branch delay, a fixed
-  # part and a part per um, both fitted again to the trials so far. The
-  # trial nearest the target wins, unless it is late.
+  # part and a part per um, both fitted again to the trials so far.
   set fixed 25.0
   set slope 0.4
   set samples {}
@@ -280,14 +311,13 @@ dict for {macro entry} $macros {
     set added [build_branch $macro $pin $tap [lindex [dict get $tree $tap] 1] $at]
     estimate_parasitics -placement
     set arrival [rise_arrival $macro/$pin slow]
+    set offsets [branch_offsets $macro $pin $latency]
     remove_branch $macro $pin $added
-    set offset [expr {$arrival - $target}]
-    # An early branch can be padded and a late one cannot.
-    set cost [expr {$offset <= $tolerance ? abs($offset) : 1000.0 + $offset}]
-    if {$best eq "" || $cost < [lindex $best 2]} {
-      set best [list $tap $offset $cost]
+    set cost [branch_cost $offsets]
+    if {$best eq "" || $cost < [lindex $best 1]} {
+      set best [list $tap $cost]
     }
-    if {abs($offset) <= $tolerance} break
+    if {$cost <= $tolerance / 2} break
     lappend samples [list $gap [expr {$arrival - [dict get $tap_arrival $tap]}]]
     if {[llength $samples] >= 2} {
       lassign [line_fit $samples] fixed slope
@@ -297,17 +327,24 @@ dict for {macro entry} $macros {
   set tap [lindex $best 0]
   set added [build_branch $macro $pin $tap [lindex [dict get $tree $tap] 1] $at]
   estimate_parasitics -placement
-  set offset [expr {[rise_arrival $macro/$pin slow] - $target}]
-  set delays 0
-  # Delay cells go ahead of the last buffer, which keeps the pin's edge
-  # sharp, until the pin is no longer early.
-  while {$offset < -$tolerance && $delays < 16} {
-    insert_buffer -buffer_cell $delay_cell -load_pins [get_pins [lindex $added 0]/A] \
+  set cost [branch_cost [branch_offsets $macro $pin $latency]]
+  set stages 0
+  # Further stages go ahead of the last buffer while they bring both
+  # corners nearer the mean.
+  while {$stages < 8} {
+    set extra [insert_buffer -buffer_cell $buffer_cell -load_pins [get_pins [lindex $added 0]/A] \
       -location [list [expr {[lindex $at 0] / double($dbu)}] [expr {[lindex $at 1] / double($dbu)}]] \
-      -buffer_name ${macro}_clock_delay -net_name ${macro}_clock_delay
-    incr delays
+      -buffer_name ${macro}_clock_stage -net_name ${macro}_clock_stage]
     estimate_parasitics -placement
-    set offset [expr {[rise_arrival $macro/$pin slow] - $target}]
+    set trial_cost [branch_cost [branch_offsets $macro $pin $latency]]
+    if {$trial_cost >= $cost} {
+      undo_buffer [get_full_name $extra]
+      estimate_parasitics -placement
+      break
+    }
+    set cost $trial_cost
+    set added [linsert $added 0 [get_full_name $extra]]
+    incr stages
   }
 
   set arrival [dict create]
@@ -315,12 +352,12 @@ dict for {macro entry} $macros {
     dict set arrival $scene [rise_arrival $macro/$pin $scene]
   }
   lappend reports [format "%-30s %-22s %2d %2d %7.1f %7.1f %+7.1f %+7.1f" $macro $tap \
-    [llength $added] $delays [dict get $arrival slow] [dict get $arrival fast] \
+    [expr {[llength $added] - $stages}] $stages [dict get $arrival slow] [dict get $arrival fast] \
     [expr {[dict get $arrival slow] + [dict get $latency slow] - [dict get $register_mean slow]}] \
     [expr {[dict get $arrival fast] + [dict get $latency fast] - [dict get $register_mean fast]}]]
 }
 
-puts "Macro clock branches: buffers, delay cells, pin arrival slow and fast,"
+puts "Macro clock branches: buffers, added stages, pin arrival slow and fast,"
 puts "and the macro's registers against the register mean, slow and fast (ps)"
 puts [join $reports \n]
 
