@@ -180,8 +180,10 @@ slice-eco: $(slice_WORK)/stamps/eco.done
 $(slice_RESULTS)/final.def: $(slice_WORK)/stamps/eco.done scripts/write_def.tcl
 	$(call router_script,scripts/write_def.tcl,$(slice_WORK)/logs/final_def.log,DATABASE=$(slice_FINAL_DB) DEF=$@)
 
-$(slice_RESULTS)/final.gds: $(slice_WORK)/stamps/eco.done
-	cp $(slice_ECO)/results/6_final.gds $@
+# Header dates are cleared, so that a rebuild of one commit repeats the
+# GDS byte for byte.
+$(slice_RESULTS)/final.gds: $(slice_WORK)/stamps/eco.done scripts/gds_fixed_dates.py
+	python3 scripts/gds_fixed_dates.py $(slice_ECO)/results/6_final.gds $@
 
 slice-final: $(slice_RESULTS)/final.def $(slice_RESULTS)/final.gds
 
@@ -257,8 +259,8 @@ top-grt-report: $(top_WORK)/stamps/grt.done
 $(top_RESULTS)/final.def: $(top_WORK)/stamps/finish.done scripts/write_def.tcl
 	$(call router_script,scripts/write_def.tcl,$(top_WORK)/logs/final_def.log,DATABASE=$(top_RESULTS)/6_final.odb DEF=$@)
 
-$(top_RESULTS)/final.gds: $(top_WORK)/stamps/finish.done
-	cp $(top_RESULTS)/6_final.gds $@
+$(top_RESULTS)/final.gds: $(top_WORK)/stamps/finish.done scripts/gds_fixed_dates.py
+	python3 scripts/gds_fixed_dates.py $(top_RESULTS)/6_final.gds $@
 
 top-final: $(top_RESULTS)/final.def $(top_RESULTS)/final.gds
 
@@ -313,3 +315,4 @@ include scripts/own_checks.mk
 include scripts/ways.mk
 include scripts/signoff.mk
 include scripts/handoff.mk
+include scripts/power.mk

@@ -1,17 +1,23 @@
 # ==========================================================================
 # signoff.mk : every level from a clean checkout to sign-off
 # ==========================================================================
-# The slice is built and signed off first, since the top merges its GDS
-# and its levels check reads the slice's report. Only SIGNOFF PASS at both
-# levels and passing project checks make this target pass.
+# The slice is built and signed off first, since the top merges exactly
+# that GDS and its levels check reads the slice's report. Flat timing of
+# the four instances, the project checks, the tests and the hand-off
+# views follow. Only SIGNOFF PASS at both levels and passing checks make
+# this target pass.
 .PHONY: signoff
 
 signoff:
 	$(MAKE) slice-final slice-views
-	$(MAKE) slice-signoff 2>&1 | tee $(BUILD)/signoff_fmc_slice.out
+	set -o pipefail; $(MAKE) slice-signoff 2>&1 | tee $(BUILD)/signoff_fmc_slice.out || true
 	$(MAKE) top-final
-	$(MAKE) top-signoff 2>&1 | tee $(BUILD)/signoff_fmc_top.out
-	$(MAKE) -k own-checks tests
+	set -o pipefail; $(MAKE) top-signoff 2>&1 | tee $(BUILD)/signoff_fmc_top.out || true
+	set -o pipefail; $(MAKE) -k own-checks tests 2>&1 | tee $(BUILD)/own_checks.out; echo $$? > $(BUILD)/own_checks.status
+	set -o pipefail; $(MAKE) handoff 2>&1 | tee $(BUILD)/handoff.out; echo $$? > $(BUILD)/handoff.status
 	grep -h '^SIGNOFF' $(BUILD)/signoff_fmc_slice.out $(BUILD)/signoff_fmc_top.out
+	grep -h '^\(PASS\|FAIL\) ' $(BUILD)/own_checks.out
 	grep -q '^SIGNOFF PASS' $(BUILD)/signoff_fmc_slice.out
 	grep -q '^SIGNOFF PASS' $(BUILD)/signoff_fmc_top.out
+	test "$$(cat $(BUILD)/own_checks.status)" = 0
+	test "$$(cat $(BUILD)/handoff.status)" = 0
