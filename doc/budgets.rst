@@ -82,5 +82,86 @@ for a path straight to the top's ports, bound more than the paths need and
 are kept. ``scan_en`` runs unregistered from the west edge and shares the
 configuration budget.
 
-After the first complete flat run each budget is set once to the worst case
-over the four instances.
+The floorplan budgets above were replaced once, from the first complete
+flat timing, as sections 4 and 5 describe.
+
+4. Measured outside delay
+=========================
+
+The first complete flat timing (``runs/flat_timing_1.rst``: top of
+``012adac``, slice of ``5c4e0c9``) measured the delay that the top spends
+outside each slice. For a port with budget B it is B plus the port's slack
+in the slice timed alone, less its slack in the instance timed flat. On the
+worst instance it came to 547.5 ps on ``upd_*`` (``u_slice2``), 571.1 ps on
+``evt_*`` (``u_slice2``) and 545.5 ps on ``now``, about twice the 290 to 305
+ps of section 3.
+
+``make flat-timing`` also splits the worst path through one port of each
+group into its parts (``scripts/own/flat_timing.tcl``, functional mode at
+SS). The following table gives the split on the worst instance of each
+group, in ps. Clock is the launching top register's clock against the
+slice's mean register arrival (inputs), or that mean against the capturing
+top register or clock gate (outputs).
+
+==========================  ==========  =====  ========  ========  ==========  ====  =======
+Port                        Instance    Clock  Register  Cells     Cell delay  Wire  Outside
+==========================  ==========  =====  ========  ========  ==========  ====  =======
+``upd_key[67]``             u_slice2    16.1   89.5      8         355.2       43.0  503.7
+``evt_valid``               u_slice2    220.7  70.1      7         289.2       29.1  609.1
+``evt_data[84]``            u_slice0    77.5   35.3      6         294.8       23.6  431.3
+``evt_credit``              u_slice0    -5.4   92.8      7         297.7       24.9  410.0
+``now[19]``                 u_slice1    9.1    108.1     9         367.8       20.3  505.3
+``cfg_active_timeout[10]``  u_slice1    15.6   103.8     8         302.1       21.9  443.5
+``stat_hit``                u_slice1    62.6   30.5      9         348.6       24.7  466.4
+``rst_n``                   u_slice1    15.9   131.6     8         316.3       21.6  485.4
+==========================  ==========  =====  ========  ========  ==========  ====  =======
+
+The wire itself costs 2 to 43 ps, and the clock offset of a port register is
+under 25 ps, except where a slice output ends at a clock gate of the export
+column. A gate's enable is checked at the gate's clock pin, which sits high
+in the tree (221 ps before the mean), and that alone adds 220 ps to
+``evt_valid``. The rest is cells: five to ten per path, mostly BUFx2 to
+BUFx4 repeaters of 35 to 55 ps each, chained from one slice to the next.
+The derivation of section 3 assumed BUFx6f repeaters every 100 um at 0.744
+ps per um. The top's buses were not repeated that way. Against the slice's
+timing view every slice port had 250 ps or more of slack, so repair sized
+them for slew and area alone. The top's layout now holds the buses from the
+west end of the spine to 489 ps and the slice outputs to 600 ps in its own
+layout constraints (``flow/top/flow.sdc``), which brings them nearer the
+repeated-wire figure. The budgets stay as revised below.
+
+5. Revised budgets
+==================
+
+Each budget was set once to the worst case over the four instances and both
+modes of that run, rounded outward to 5 ps: the latest outside delay at SS
+for the maximum, and the earliest at each corner for the minimum. The
+outside paths scale with the corner (the earliest ``evt_*`` path was
+-117.1 ps at SS and -64.4 ps at FF), and one corner-free minimum taken from
+SS left no window for the slice's eviction outputs at FF, where their hold
+needs 148 ps of data delay and their setup allows 262 ps at SS. The
+minimum is therefore given for SS, TT and FF, and the SDC picks it by the
+timing corner (``SIGNOFF_CORNER``; the layout flow takes FF). The following
+table gives the budgets before and after, in ps, as printed by
+``make rebudget``.
+
+==============================  ===  ==========  =========  =========  =====================
+Ports                           Dir  Max before  Min        Max after  Min after (SS/TT/FF)
+                                                 before
+==============================  ===  ==========  =========  =========  =====================
+``upd_*`` inputs                in   290         35         550        90 / 70 / 45
+``upd_credit``                  out  245         0          330        90 / 50 / 25
+``evt_valid``, ``evt_data``     out  305         0          575        -120 / -85 / -65
+``evt_credit``                  in   345         35         395        90 / 65 / 50
+``now``                         in   300         35         550        80 / 65 / 60
+``cfg_*``                       in   300         35         550        115 / 85 / 70
+``stat_*``                      out  270         0          525        65 / 25 / 5
+``rst_n``                       in   300         35         510        305 / 220 / 170
+``scan_en``, ``scan_in``        in   300         35         530        110 / 85 / 65
+``scan_out``                    out  315         0          525        85 / 40 / 15
+==============================  ===  ==========  =========  =========  =====================
+
+The same values stand in ``constraints/fmc_slice_func.sdc`` and
+``constraints/fmc_slice_shift.sdc``, with no instance-specific value.
+``make flat-timing`` now also fails where any port of any instance leaves
+its budget, so that a later top layout is held to them.
