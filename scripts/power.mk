@@ -89,8 +89,10 @@ $(POWER)/u_top.ir.log: $(POWER)/bench.log $(POWER)/blocks.txt $(POWER)/sources.t
 	$(call power_level,scripts/power/ir.tcl,u_top,$(POWER_TOP),constraints/fmc_top_func.sdc,TT,$(POWER)/u_top.ir, \
 	  BLOCK_POWER=$(POWER)/blocks.txt SOURCES=$(POWER)/sources.txt)
 
+POWER_RESULTS := $(addprefix $(POWER)/,$(addsuffix .ir.log,$(POWER_RUNS)) $(addsuffix .ss.log,$(POWER_RUNS)))
+
 # The drop and coverage checks of the summary set its exit status.
-power-report: $(addprefix $(POWER)/,$(addsuffix .ir.log,$(POWER_RUNS)) $(addsuffix .ss.log,$(POWER_RUNS)))
+power-report: $(POWER_RESULTS)
 	python3 scripts/power/power_report.py summary --work $(POWER) --bench-log $(POWER)/bench.log \
 	  --sram-liberty $(POWER_SRAM) --top-commit $(POWER_TOP_COMMIT) --slice-commit $(POWER_SLICE_COMMIT) \
 	  --out $(POWER)/summary.json | tee $(POWER)/summary.txt; exit $${PIPESTATUS[0]}
@@ -98,7 +100,7 @@ power-report: $(addprefix $(POWER)/,$(addsuffix .ir.log,$(POWER_RUNS)) $(addsuff
 # --------------------------------------------------------------------------
 # Bad inputs
 # --------------------------------------------------------------------------
-test-power-report: $(POWER)/vcd_activity
+test-power-report: $(POWER)/vcd_activity $(POWER_RESULTS)
 	@mkdir -p $(POWER)/bad
 	printf '$$scope module t $$end\n$$var wire 1 ! a $$end\n$$upscope $$end\n$$enddefinitions $$end\n#0\n1"\n' > $(POWER)/bad/code.vcd
 	! $(POWER)/vcd_activity $(POWER)/bad/code.vcd t=$(POWER)/bad/code.tsv > $(POWER)/bad/code.log 2>&1
@@ -107,4 +109,10 @@ test-power-report: $(POWER)/vcd_activity
 	! python3 scripts/power/power_report.py summary --work $(POWER)/bad --bench-log $(POWER)/bad/bench.log \
 	  --sram-liberty $(POWER_SRAM) --out $(POWER)/bad/summary.json > $(POWER)/bad/summary.log 2>&1
 	grep -q '^FAIL power report: the workload run' $(POWER)/bad/summary.log
+	rm -rf $(POWER)/bad/drop && mkdir -p $(POWER)/bad/drop
+	cp $(POWER)/*.rpt $(POWER)/*.ir.log $(POWER)/*.activity.tsv $(POWER)/bench.log $(POWER)/bad/drop/
+	sed -i '0,/Percentage drop  : .*/s//Percentage drop  : 2.90 %/' $(POWER)/bad/drop/u_top.ir.log
+	! python3 scripts/power/power_report.py summary --work $(POWER)/bad/drop --bench-log $(POWER)/bad/drop/bench.log \
+	  --sram-liberty $(POWER_SRAM) --out $(POWER)/bad/drop/summary.json > $(POWER)/bad/drop/summary.log 2>&1
+	grep -q '^MISS VDD summed' $(POWER)/bad/drop/summary.log
 	@echo "PASS test-power-report"

@@ -123,7 +123,7 @@ def liberty_energies(path):
     text = read(path)
     clock = re.search(r"pin\(clk\).*?rise_power\([^)]*\)\s*\{[^}]*values\s*\(\"([0-9.]+)", text, re.S)
     clock_fall = re.search(r"pin\(clk\).*?fall_power\([^)]*\)\s*\{[^}]*values\s*\(\"([0-9.]+)", text, re.S)
-    leakage = re.search(r"cell_leakage_power\s*:\s*([0-9.]+)", text)
+    leakage = re.search(r"^\s*cell_leakage_power\s*:\s*([0-9.]+)", text, re.M)
     pin_energy = re.search(r"pin\(ce_in\).*?rise_power\([^)]*\)\s*\{[^}]*values\s*\(\"([0-9.]+)", text, re.S)
     units = re.search(r"leakage_power_unit\s*:\s*\"1uW\"", text) and re.search(r"capacitive_load_unit\s*\(1,pf\)", text) \
         and re.search(r"voltage_unit\s*:\s*\"1V\"", text)
