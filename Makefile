@@ -315,4 +315,3 @@ include scripts/own_checks.mk
 include scripts/ways.mk
 include scripts/signoff.mk
 include scripts/handoff.mk
-include scripts/power.mk
