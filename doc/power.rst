@@ -1,0 +1,209 @@
+=============================
+Cenote-FMC power and IR drop
+=============================
+
+1. Design
+=========
+
+The design draws 144.1 mW at TT on the sustained workload of the top
+testbench, three quarters of it in its 34 SRAMs, and its summed static
+drop is 1.75% on VDD. The workload is the ``workload`` test of
+``tb/fmc_top_tb.sv``, which warms the cache up with 2,048 live flows and
+then sends a descriptor of one of them on every cycle. Its rate window of
+20,000 cycles is the window of every figure here.
+
+Every figure that names no other run comes from ``make power-report`` in
+the run of ``runs/power_1.rst``. It was made on the routed top of commit
+``733de73`` and the routed slice of commit ``f137cb8``, as their whole
+sign-off runs left them (final netlist, database and extracted
+parasitics). The SRAM views are characterized at the typical corner only, so every power and
+drop figure that includes the SRAMs is an estimate.
+
+2. Conditions
+=============
+
+Power is computed at the typical corner, which is the sign-off corner for
+power and drop. Leakage is also given at the slow corner. The following
+table gives the conditions.
+
+=======================  =================================================
+Condition                Value
+=======================  =================================================
+Typical corner (TT)      0.70 V, 25 C, NLDM cell views, all three flavours
+Slow corner (SS)         0.63 V, 100 C, leakage only
+SRAM view                typical only, also in the SS figures
+Parasitics               extracted TT SPEF of each level
+Constraints              ``constraints/fmc_top_func.sdc`` and
+                         ``constraints/fmc_slice_func.sdc``, clock
+                         propagated
+Activity window          20,000 cycles, 2,351.8 ns to 20,151.8 ns
+Workload rate            1,000 descriptors per 1,000 cycles
+=======================  =================================================
+
+3. Activity
+===========
+
+The workload runs in the simulator on the routed netlist of the top, with
+the routed slice netlist under each of ``u_slice0`` to ``u_slice3``. The
+cells run on the kit's models without delays. The SRAMs, clock gates and
+scan flops run on the models of ``scripts/power/power_models.sv``. The
+flops start from a random state, as on a chip after power-up, because an
+unknown start hid the toggles behind rarely loaded registers. The SRAM
+array also starts from random words and holds its output between reads.
+The bench passes on the netlists with the same rate as on the RTL.
+
+The value changes of the window are dumped and counted per net
+(``scripts/power/vcd_activity.cpp``). Each net gives its toggle density and
+duty to every pin on it. The top's own nets set the activity of the top
+netlist, and the nets under each slice instance set the activity of the
+slice netlist for that instance, so each of the four slices is computed
+with its own traffic. Every pin of both levels is annotated (94,193 at the
+top and 77,872 in each slice), and no net stays unknown in the window.
+
+The simulator rounds the half period of 444.5 ps to 445 ps, so the run
+clocks at 890 ps. Densities are therefore 0.11% below the 889 ps clock.
+Glitches are not counted, because the cells have no delays.
+
+4. Power
+========
+
+4.1 Levels
+----------
+
+The power of each run at TT is given in the following table, in mW. The top
+row counts the top's own cells and its two export SRAMs. Clock is the
+clock tree group of the power report (tree buffers, clock gates and their
+nets). The clock pins of the flops count under their sequential group.
+
+============  ========  =========  =======  =======  =====  ======  =====
+Run           Internal  Switching  Leakage  Total    Clock  SRAMs   Share
+============  ========  =========  =======  =======  =====  ======  =====
+``fmc_top``   11.675    3.473      0.294    15.443   2.146  6.339   10.7%
+``u_slice0``  28.624    2.676      1.047    32.346   1.608  25.339  22.4%
+``u_slice1``  28.501    2.530      1.047    32.077   1.581  25.335  22.3%
+``u_slice2``  28.559    2.600      1.047    32.206   1.593  25.336  22.4%
+``u_slice3``  28.473    2.498      1.047    32.018   1.575  25.334  22.2%
+Whole         125.832   13.777     4.480    144.089  8.503  107.68  100%
+============  ========  =========  =======  =======  =====  ======  =====
+
+The SRAMs take 74.7% of the whole and the clock tree 5.9%. The four slices
+together take 89.3%. They differ by 1% because the hash spreads the live
+flows unevenly, with 8,011 to 8,463 set reads per slice in the window.
+
+4.2 Leakage at SS
+-----------------
+
+The leakage at SS is given in the following table, in mW. The SRAM part
+keeps its typical figure of 0.129 mW per macro.
+
+============  =========  =========  =====  =========
+Run           Cells, TT  Cells, SS  SRAMs  Total, SS
+============  =========  =========  =====  =========
+``fmc_top``   0.036      0.260      0.258  0.518
+Each slice    0.015      0.119      1.031  1.150
+Whole         0.098      0.736      4.383  5.118
+============  =========  =========  =====  =========
+
+4.3 Comparison with sign-off
+----------------------------
+
+The whole sign-off of the top gives 152.0 mW, because it counts each slice
+with the 34.2 mW of the slice's own run (``runs/fmc_slice_signoff_4.rst``).
+That run drives a slice at 496 updates per 1,000 cycles, where the top
+workload gives each slice about a quarter of its 1,000 descriptors. The
+slice power falls by only 2 mW for half the rate, because the SRAM clock
+energy is paid on every cycle.
+
+5. SRAM power
+=============
+
+The SRAM Liberty charges 1.345 pJ on each rising and each falling edge of
+``clk``, whatever ``ce_in`` and ``we_in`` are, and 0.013 pJ on each
+transition of an input pin. Its leakage is 128.9 uW. The macro clock is not
+gated, so the clock energy alone is 3.02 mW per macro at the run's clock
+(3.03 mW at 1.125 GHz), and access rates move only the pin energy.
+
+The access rates of the window are given in the following table, as
+accesses per cycle.
+
+===================  =============  ===========  =============
+SRAM                 Reads          Writes       Power, mW
+===================  =============  ===========  =============
+Slice key bank       0.401 - 0.423  0            3.1665 - 3.1671
+Slice record bank    0.401 - 0.423  0.016-0.114  3.1666 - 3.1678
+Export queue         0              0            3.1694
+===================  =============  ===========  =============
+
+The statement of work assumes 2 mW per SRAM at full rate. The following
+table sets the two estimates side by side.
+
+===========================================  ==========  ===========
+Estimate                                     Per SRAM    34 SRAMs
+===========================================  ==========  ===========
+Liberty at the run's rates (STA, section 4)  3.167 mW    107.68 mW
+Liberty at one access a cycle, each input    4.159 mW    141.41 mW
+pin toggling at half the cycles
+Statement of work at full rate               2.000 mW    68.00 mW
+===========================================  ==========  ===========
+
+The Liberty figure is the larger at the run's rates and at full rate, so
+the drop analysis takes it, as the power reports give it, and adds
+nothing for the statement. Both are estimates, because the SRAM model is
+typical only and has no access energy of its own.
+
+6. Static IR drop
+=================
+
+Each level is solved on its own grid with the power of section 4, and the
+drops of the two levels add. The top is fed at the 432 points of each
+supply under the bump pads, which ``signoff/fmc_top.toml`` lists and
+``flow/top/bump_sources.tcl`` wrote (:doc:`floorplan_top`, section 7). Each
+point is a square as wide as the M9 strap it lies on (1.5 um), and the M9
+pins of the top are solved as plain straps. Each slice is fed over its own
+M6 pins as an ideal source. At the top each slice instance draws the total
+of its own run. Sheet resistances are the platform's per-um figures times
+the layer width (M1 1.268, M6 0.380 ohm per square), and M8 and M9 take the
+M7 figure of 0.401 ohm per square, since the platform gives none.
+
+The worst static drop of each level and rail is given in the following
+table, against the split of :doc:`spec`, section 14.
+
+===========  ====  ========  =======  =====  ====================
+Level        Rail  Drop, mV  Drop, %  Limit  Worst place
+===========  ====  ========  =======  =====  ====================
+``fmc_top``  VDD   9.41      1.34%    2.5%   ``u_slice1`` pins
+``fmc_top``  VSS   8.40      1.20%    2.5%   ``u_slice2`` pins
+Slice        VDD   2.84      0.41%    0.5%   SRAM clock buffers
+Slice        VSS   2.62      0.37%    0.5%   SRAM clock buffers
+Sum          VDD             1.75%    3.0%
+Sum          VSS             1.57%    3.0%
+===========  ====  ========  =======  =====  ====================
+
+The slice row is the worst instance (``u_slice0``). The other three read
+0.40% on VDD and 0.37% on VSS. The whole sign-off runs, at the higher slice
+power of section 4.3, read 1.44% and 1.27% at the top and 0.40% and 0.37%
+in the slice.
+
+7. Limits of the analysis
+=========================
+
+The following are not covered by these figures:
+
+* Glitch power, since the activity comes from a run without cell delays.
+* Dynamic drop and current density.
+* Corners other than TT for power and drop, and the SRAMs at any corner
+  but typical.
+* The slew at top nets driven by a slice output, which the top run takes
+  as ideal because the slice view is not loaded there. Such nets carry
+  the slice outputs alone.
+
+8. Rerunning
+============
+
+``make power-report`` takes the final netlists, databases and parasitics
+of ``build/signoff/fmc_top`` and ``build/signoff/fmc_slice``. The make
+variables ``POWER_TOP`` and ``POWER_SLICE`` point it at other sign-off
+outputs, and ``POWER_TOP_COMMIT`` and ``POWER_SLICE_COMMIT`` name their
+commits in the summary. Its results go to ``build/power``, and it fails
+when a drop exceeds its limit or a pin has no activity.
+``make test-power-report`` sees both failures on bad inputs.
