@@ -315,3 +315,4 @@ include scripts/own_checks.mk
 include scripts/ways.mk
 include scripts/signoff.mk
 include scripts/handoff.mk
+include scripts/power.mk

@@ -16,8 +16,9 @@ Every figure that names no other run comes from ``make power-report`` in
 the run of ``runs/power_1.rst``. It was made on the routed top of commit
 ``733de73`` and the routed slice of commit ``f137cb8``, as their whole
 sign-off runs left them (final netlist, database and extracted
-parasitics). The SRAM views are characterized at the typical corner only, so every power and
-drop figure that includes the SRAMs is an estimate.
+parasitics). The SRAM views are characterized at the typical corner
+only, so every power and drop figure that includes the SRAMs is an
+estimate.
 
 2. Conditions
 =============
