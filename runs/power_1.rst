@@ -11,7 +11,9 @@ routed top of commit ``733de73`` and the routed slice of commit
 ``runs/fmc_top_signoff_3.rst``), with ``POWER_TOP``, ``POWER_SLICE`` and the
 two commit variables set to them. The workload run took 78 s in the simulator
 with the dump read through a pipe, each slice's power and drop about one
-minute, and the top's 3 min 20 s. ``make test-power-report`` passed after it.
+minute, and the top's 3 min 20 s. ``make test-power-report`` passed after it. A second run from an empty
+folder at commit ``053816f``, whose scripts are those of ``c355a92``, took
+11 minutes and gave the same activity tables and summary byte for byte.
 
 The workload ran on both routed netlists and passed::
 
