@@ -156,7 +156,9 @@ typical only and has no access energy of its own.
 =================
 
 Each level is solved on its own grid with the power of section 4, and the
-drops of the two levels add. The top is fed at the 432 points of each
+drops of the two levels add. The drop reports of the whole sign-off runs
+are not reused, because they count each slice at the power of its own
+run. The top is fed at the 432 points of each
 supply under the bump pads, which ``signoff/fmc_top.toml`` lists and
 ``flow/top/bump_sources.tcl`` wrote (:doc:`floorplan_top`, section 7). Each
 point is a square as wide as the M9 strap it lies on (1.5 um), and the M9
