@@ -130,7 +130,7 @@ test-flat-timing: own-placed-views
 	rm -rf $(OWN_TESTS)/flat_budget && python3 tests/cases/flat_budget.py $(OWN_TESTS)/flat_budget
 	! python3 scripts/own/flat_report.py --results $(OWN_TESTS)/flat_budget --sdc constraints/fmc_slice_func.sdc \
 	  --clocks ideal --views none --table $(OWN_TESTS)/flat_budget/ports.txt > $(OWN_TESTS)/flat_budget.log 2>&1
-	grep '^FAIL flat-timing: 1 slice ports outside their budgets' $(OWN_TESTS)/flat_budget.log
+	grep '^FAIL flat-timing: 1 slice ports over their maximum budgets' $(OWN_TESTS)/flat_budget.log
 	grep 'u_slice2/upd_key\[3\] func max by 20.0' $(OWN_TESTS)/flat_budget.log
 
 # A slice whose second chain has a flop off the scan enable

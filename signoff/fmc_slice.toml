@@ -16,29 +16,48 @@ name = "fakeram_256x128"
 # --------------------------------------------------------------------------
 # Port budgets, derived in the budget document
 # --------------------------------------------------------------------------
+# The first entry holds for every port and the later ones widen it for
+# their group, to the revised budgets at SS (minimum and maximum, ns).
 [[timing.port]]
 name      = "*"
-input_ns  = [0.035, 0.29]
-output_ns = [0.0, 0.245]
+input_ns  = [0.305, 0.395]
+output_ns = [0.09, 0.33]
 driver    = "BUFx2_ASAP7_75t_R"
 load_ff   = 5
 
 [[timing.port]]
+name      = "upd_*"
+input_ns  = [0.09, 0.55]
+output_ns = [0.09, 0.33]
+
+[[timing.port]]
 name      = "evt_*"
-input_ns  = [0.035, 0.345]
-output_ns = [0.0, 0.305]
+input_ns  = [0.09, 0.395]
+output_ns = [-0.12, 0.575]
+
+[[timing.port]]
+name      = "now*"
+input_ns  = [0.08, 0.55]
+
+[[timing.port]]
+name      = "cfg_*"
+input_ns  = [0.115, 0.55]
 
 [[timing.port]]
 name      = "stat_*"
-output_ns = [0.0, 0.27]
-
-[[timing.port]]
-name      = "scan_out*"
-output_ns = [0.0, 0.315]
+output_ns = [0.065, 0.525]
 
 [[timing.port]]
 name      = "rst_n"
-input_ns  = [0.035, 0.30]
+input_ns  = [0.305, 0.51]
+
+[[timing.port]]
+name      = "scan_*"
+input_ns  = [0.11, 0.53]
+
+[[timing.port]]
+name      = "scan_out*"
+output_ns = [0.085, 0.525]
 
 # --------------------------------------------------------------------------
 # Outputs held at 0 by the word layout

@@ -90,6 +90,7 @@ export CTS_BUF_LIST           = $(TOP_CLOCK_BUFFER)
 export CTS_ARGS               = -buf_list $(TOP_CLOCK_BUFFER) -max_skew 25
 export PRE_CTS_TCL            = $(TOP_FLOW_DIR)/cts_macros.tcl
 export POST_CTS_TCL           = $(TOP_FLOW_DIR)/cts_balance.tcl
+export TOP_SLICE_CLOCK_SHIFT  = 20 14
 export SKIP_CTS_REPAIR_TIMING = 1
 export TOP_SDC                = $(SDC_FILE)
 export HOLD_SLACK_MARGIN      = 10

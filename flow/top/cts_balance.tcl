@@ -253,11 +253,18 @@ dict for {net entry} $tree {
 # the slow and the fast corner alike. A branch is built of the tree's own
 # buffer, so that it scales with the tree from corner to corner; an early
 # branch gets further stages of that buffer, never weaker delay cells.
+# The routed register tree arrives later against the branches than the
+# placement estimate gives, because its wires run on M2 to M7 and not on
+# M5 alone. A slice branch aims that much later (TOP_SLICE_CLOCK_SHIFT,
+# ps at SS and FF, measured by the flat timing of a routed top).
+set ::slice_clock_shift [dict create slow [lindex $::env(TOP_SLICE_CLOCK_SHIFT) 0] fast [lindex $::env(TOP_SLICE_CLOCK_SHIFT) 1]]
+
 proc branch_offsets {macro pin latency} {
   upvar register_mean register_mean
+  set shift [expr {[string match u_slice* $macro] ? $::slice_clock_shift : [dict create slow 0 fast 0]}]
   set offsets {}
   foreach scene {slow fast} {
-    lappend offsets [expr {[rise_arrival $macro/$pin $scene] + [dict get $latency $scene] - [dict get $register_mean $scene]}]
+    lappend offsets [expr {[rise_arrival $macro/$pin $scene] + [dict get $latency $scene] - [dict get $register_mean $scene] - [dict get $shift $scene]}]
   }
   return $offsets
 }

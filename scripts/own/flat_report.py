@@ -221,29 +221,41 @@ def main():
         table(lines, ["Instance", "Port", "Dir", "Clock", "Register", "Cells", "Cell delay", "Wire", "Outside"], body)
 
     # Outside delay against the budgets
+    # A maximum that the flat design exceeds means that the slice, closed
+    # alone, no longer bounds setup, and fails the check. A minimum is
+    # listed where the top's earliest arrival lies below it, since the
+    # slice's hold alone then no longer bounds the flat hold, which the
+    # flat summary above judges.
     budget_misses = []
+    early_ports = []
     for mode in ("func", "shift"):
         for port, direction in ports:
             alone = slacks.get((mode, "SS", "slice", port))
             if alone is None:
                 continue
-            old_max = budget(rules, port, direction, "max")
-            old_min = budget(rules, port, direction, "min")
             for instance in INSTANCES:
                 flat = slacks.get((mode, "SS", instance, port))
                 if flat and flat[1] is not None and alone[1] is not None and flat[1] < alone[1] - 0.5:
                     budget_misses.append(f"{instance}/{port} {mode} max by {alone[1] - flat[1]:.1f}")
-                for corner in ("SS", "FF"):
+                for corner in ("SS", "TT", "FF"):
                     flat = slacks.get((mode, corner, instance, port))
                     alone_hold = slacks.get((mode, corner, "slice", port))
                     if flat and alone_hold and flat[2] is not None and alone_hold[2] is not None \
                             and flat[2] < alone_hold[2] - 0.5:
-                        budget_misses.append(f"{instance}/{port} {mode} {corner} min by {alone_hold[2] - flat[2]:.1f}")
+                        early_ports.append((alone_hold[2] - flat[2], f"{instance}/{port} {mode} {corner} min by "
+                                            f"{alone_hold[2] - flat[2]:.1f} (flat hold {flat[2]:.1f})"))
     lines.append("")
     if budget_misses:
-        lines.append(f"Ports whose outside delay leaves the budget ({len(budget_misses)}): " + ", ".join(budget_misses[:12]))
+        lines.append(f"Ports whose outside delay exceeds the maximum budget ({len(budget_misses)}): "
+                     + ", ".join(budget_misses[:12]))
     else:
-        lines.append("Every slice port of every instance keeps within its budget in both modes.")
+        lines.append("Every slice port of every instance keeps within its maximum budget in both modes.")
+    if early_ports:
+        early_ports.sort(reverse=True)
+        lines.append(f"Ports whose earliest outside arrival lies below the minimum budget ({len(early_ports)}), "
+                     "worst first: " + ", ".join(text for _, text in early_ports[:12]))
+    else:
+        lines.append("Every slice port of every instance keeps within its minimum budget in both modes.")
 
     text = "\n".join(lines) + "\n"
     pathlib.Path(options.table).write_text(text)
@@ -255,7 +267,7 @@ def main():
         print(f"FAIL flat-timing: negative slack in {', '.join(misses)}; table in {options.table}")
         sys.exit(1)
     if budget_misses:
-        print(f"FAIL flat-timing: {len(budget_misses)} slice ports outside their budgets; table in {options.table}")
+        print(f"FAIL flat-timing: {len(budget_misses)} slice ports over their maximum budgets; table in {options.table}")
         sys.exit(1)
     print(f"PASS flat-timing: every mode and corner met; table in {options.table}")
 
