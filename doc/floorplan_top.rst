@@ -263,48 +263,38 @@ Each region spans its registers' spots with 6 um to spare. The remaining
 10. Clock tree
 ==============
 
-The clock enters at the west edge. The tree builder builds the register
-tree alone, with a skew bound of 25 ps, because it would put the slices and
-SRAMs on a macro tree of their own, clocked well apart from the registers.
+The clock enters at the west edge. Both levels build their trees of one
+cell, BUFx12 in SLVT, so that a slice's own tree and the top's branch to it
+scale alike from SS to FF. The tree builder builds the register tree alone,
+with a skew bound of 25 ps, because it would put the slices and SRAMs on a
+macro tree of their own, clocked well apart from the registers.
 ``flow/top/cts_macros.tcl`` takes the six macro clock pins off the clock net
 before the tree is built, and ``flow/top/cts_balance.tcl`` joins them again
 after it, each through a branch of its own.
 
 A slice's registers see its clock pin plus its own latency, taken midway
 between the earliest and latest sinks that its timing view gives
-(``min_clock_tree_path`` and ``max_clock_tree_path``) for a 20 ps edge. That
-is 327 ps at SS and 179 ps at FF for the routed slice of section 11. Each branch is a
-chain of BUFx12 no more than 80 um apart, from the tree net whose arrival
-comes nearest to the mean register arrival less that latency, without
-being late. BUFx2 delay cells ahead of the last buffer take up what is left
-early. The east slices lie about 280 um from the clock port, and even a
-branch straight from the port reaches them too late for a register mean
-of about 530 ps, so the register tree is first delayed at its root by BUFx12
-cells until every slice can meet it. The SRAMs have no latency of their own
-and meet the mean directly.
+(``min_clock_tree_path`` and ``max_clock_tree_path``) for a 20 ps edge. Each
+branch is a chain of the tree's buffer no more than 80 um apart, from the
+tree net that brings the slice's registers nearest their target at the
+worse of SS and FF. A branch that is early gets further stages of the same
+buffer, never weaker delay cells, because a BUFx2 delay cell scales
+differently from the tree and left two slices 13 ps early at FF while they
+were on time at SS. The target is the register mean plus 20 ps at SS and
+14 ps at FF (``TOP_SLICE_CLOCK_SHIFT``). The routed register tree reaches
+its registers that much later against the branches than the placement
+estimate gives, because its wires run on M2 to M7 and not on M5 alone, and
+without the shift the flat design's mean clock arrival, which the slices'
+registers dominate, fell 9 to 28 ps before the top's port registers and
+hold at ``desc_data`` missed by 6.2 ps at FF in flat timing. The east
+slices lie far from the clock port, so the register tree is first delayed
+at its root by the same buffer until every slice can meet the mean. The
+SRAMs have no latency of their own and meet the mean directly.
 
 The constraints are then read again against the built tree, so that the
 port budgets count from the mean register arrival, and timing is repaired.
-The following table gives the branches of the routed run of section 11, at
-the slow and fast corners, as the offset of each macro's registers (or of
-the SRAM clock pin) from the mean register arrival. Three root delay cells
-moved that mean from 536 to 601 ps at SS (339 ps at FF).
-
-================================  ==============  =======  ======  =======  =======
-Macro                             Tap             Buffers  Delays  SS, ps   FF, ps
-================================  ==============  =======  ======  =======  =======
-``u_slice0``                      tree root       2        1       +6.6     -9.4
-``u_slice1``                      root delay      4        0       +1.6     -3.7
-``u_slice2``                      tree root       2        1       +1.1     -13.3
-``u_slice3``                      root delay      4        0       +0.3     -4.8
-``u_export.u_queue_high.u_ram``   root delay      7        1       +12.5    +20.8
-``u_export.u_queue_low.u_ram``    register leaf   2        0       +3.7     +5.6
-================================  ==============  =======  ======  =======  =======
-
-Sign-off's clocks check holds only the top's own registers to the mean, so
-the slice offsets are judged through boundary setup and hold. The window
-that the plan sets for the slices' port registers is 44 ps (5% of the
-period), and no slice is more than 14 ps off the mean at either corner.
+The figures of the routed run are in section 11 and in the closure record
+(``runs/closure_1.rst``).
 
 11. Routed results
 ==================

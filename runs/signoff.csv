@@ -1,30 +1,30 @@
 name,figure,value
 fmc_slice,bench_updates_per_kcycle,496.1
-fmc_slice,cell_area_um2,3140.65
+fmc_slice,cell_area_um2,3179.71
 fmc_slice,core_area_um2,17069.6
 fmc_slice,die_area_um2,17667.5
 fmc_slice,excepted_endpoints,0
 fmc_slice,exceptions,2
-fmc_slice,hold_slack_ns,0.010322
+fmc_slice,hold_slack_ns,0.010113
 fmc_slice,period_ns,0.889
-fmc_slice,power_mw,34.2157
-fmc_slice,setup_slack_ns,0.048715
-fmc_slice,synth_cells,14717
+fmc_slice,power_mw,34.3398
+fmc_slice,setup_slack_ns,0.023785
+fmc_slice,synth_cells,14820
 fmc_slice,timed_endpoints,22478
-fmc_slice,wire_length_um,257534
+fmc_slice,wire_length_um,240579
 fmc_top,bench_desc_per_kcycle,1000
 fmc_top,bench_flush_desc_per_kcycle,1000
 fmc_top,bench_new_flow_desc_per_kcycle,498
 fmc_top,bench_slice_desc_per_kcycle,496
-fmc_top,cell_area_um2,4189.72
+fmc_top,cell_area_um2,4088.38
 fmc_top,core_area_um2,114091
 fmc_top,die_area_um2,115748
 fmc_top,excepted_endpoints,0
 fmc_top,exceptions,2
-fmc_top,hold_slack_ns,0.004323
+fmc_top,hold_slack_ns,0.006521
 fmc_top,period_ns,0.889
-fmc_top,power_mw,152.038
-fmc_top,setup_slack_ns,0.020485
-fmc_top,synth_cells,12687
+fmc_top,power_mw,152.917
+fmc_top,setup_slack_ns,0.019179
+fmc_top,synth_cells,12290
 fmc_top,timed_endpoints,25290
-fmc_top,wire_length_um,388900
+fmc_top,wire_length_um,381455

@@ -17,7 +17,8 @@ name = "fakeram_256x128"
 # Port budgets, derived in the budget document
 # --------------------------------------------------------------------------
 # The first entry holds for every port and the later ones widen it for
-# their group, to the revised budgets at SS (minimum and maximum, ns).
+# their group, to the revised budgets (ns): the largest minimum over the
+# corners and the maximum.
 [[timing.port]]
 name      = "*"
 input_ns  = [0.305, 0.395]
@@ -33,7 +34,7 @@ output_ns = [0.09, 0.33]
 [[timing.port]]
 name      = "evt_*"
 input_ns  = [0.09, 0.395]
-output_ns = [-0.12, 0.575]
+output_ns = [-0.065, 0.575]
 
 [[timing.port]]
 name      = "now*"
