@@ -14,7 +14,10 @@ none, and the test or run that covers it. A top bench run is named by its
 plusargs in ``tb/fmc_top_tb.sv`` and a slice bench run in
 ``tb/fmc_slice_tb.sv``, and any other run by its make target. The cover
 column names the run that checks the case, not its result, which the bench
-records. A run marked planned does not exist yet.
+records. Every cover named here ran at the commit of release 1.0
+(``6957e96``): the bench runs and mutants in its whole sign-off, the make
+targets in its ``make signoff`` or beside it (``runs/release_1_0.rst``),
+and ``make model`` in a clean clone of that commit.
 
 The findings are listed in the following table.
 
@@ -132,9 +135,10 @@ The findings are listed in the following table.
      - medium
      - The Liberty figure alone, several feed points per bump, and a split
        of 2.5% top and 0.5% slice (section 14).
-     - First IR runs at both levels and the summed drop of the targets
-       check, planned (the sum could not run yet, :doc:`own_checks`,
-       section 6).
+     - IR items of both sign-off runs and the ``ir_drop_sum`` line of
+       ``make targets-check`` (1.880% at release 1.0), and
+       ``make power-report`` at the workload's power (:doc:`power`,
+       section 8).
    * - R12
      - Two ways of data and the write bus over an inner SRAM needed about
        86% of its reduced M6 tracks.
@@ -144,7 +148,9 @@ The findings are listed in the following table.
      - Slice early global route with its M6 map (``make
        slice-crossing``, :doc:`floorplan`, section 7): 48.4% and 60.2% of
        the free M6 tracks over the two inner banks, the second above the
-       half aimed at. Global route after the clock tree, planned.
+       half aimed at. Global route after the clock tree
+       (``make slice-grt-report``): 45.7% and 61.3% at release 1.0, routed
+       without a violation.
    * - R13
      - 3,500 um2 of cells in a 200 by 93 um slice is 47.5%, not 56%, and a
        narrower slice shrinks the spine below what the eviction buses

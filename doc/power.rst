@@ -12,7 +12,8 @@ drop is 1.75% on VDD. The workload is the ``workload`` test of
 then sends a descriptor of one of them on every cycle. Its rate window of
 20,000 cycles is the window of every figure here.
 
-Every figure that names no other run comes from ``make power-report`` in
+Section 8 gives the figures of the released layouts (commit ``6957e96``).
+Every other figure that names no other run comes from ``make power-report`` in
 the run of ``runs/power_1.rst``. It was made on the routed top of commit
 ``733de73`` and the routed slice of commit ``f137cb8``, as their whole
 sign-off runs left them (final netlist, database and extracted
@@ -210,3 +211,40 @@ outputs, and ``POWER_TOP_COMMIT`` and ``POWER_SLICE_COMMIT`` name their
 commits in the summary. Its results go to ``build/power``, and it fails
 when a drop exceeds its limit or a pin has no activity.
 ``make test-power-report`` sees both failures on bad inputs.
+
+8. Figures of release 1.0
+=========================
+
+``make power-report`` ran again on the layouts of the sign-off of commit
+``6957e96`` (``runs/release_1_0.rst``), with the same workload window. The
+power at TT is given in the following table, in mW.
+
+============  ========  =========  =======  =======  =====  ======  =======  =====
+Run           Internal  Switching  Leakage  Total    Clock  SRAMs   SS leak  Share
+============  ========  =========  =======  =======  =====  ======  =======  =====
+``fmc_top``   12.104    3.466      0.343    15.912   2.411  6.339   0.808    11.0%
+``u_slice0``  28.737    2.602      1.086    32.425   1.738  25.339  1.403    22.4%
+``u_slice1``  28.613    2.459      1.086    32.158   1.710  25.335  1.403    22.2%
+``u_slice2``  28.671    2.528      1.086    32.286   1.722  25.336  1.403    22.3%
+``u_slice3``  28.584    2.427      1.086    32.098   1.703  25.334  1.403    22.2%
+Whole         126.709   13.482     4.688    144.879  9.284  107.68  6.420    100%
+============  ========  =========  =======  =======  =====  ======  =======  =====
+
+The SLVT clock trees of the release add 0.8 mW of clock power and 0.2 mW of
+leakage at TT to the figures of section 4. The static drop at that power is
+given in the following table.
+
+===========  ====  ========  =======  =====
+Level        Rail  Drop, mV  Drop, %  Limit
+===========  ====  ========  =======  =====
+``fmc_top``  VDD   9.44      1.35%    2.5%
+``fmc_top``  VSS   8.42      1.20%    2.5%
+Slice        VDD   3.10      0.44%    0.5%
+Slice        VSS   3.03      0.43%    0.5%
+Sum          VDD             1.79%    3.0%
+Sum          VSS             1.63%    3.0%
+===========  ====  ========  =======  =====
+
+The slice rows are the worst instance (``u_slice0``). The SRAM figures are
+those of section 5 and remain estimates.
+

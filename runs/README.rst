@@ -33,4 +33,6 @@ fmc_top_route_1      012adac  GDS    +18.3   0       +5.5   0         0    4434 
 fmc_top_signoff_2    d053a97  GDS    +45.0   0       -6.7   0         0    4456  sign-off 3, slice f137cb8
 fmc_top_ports_1      733de73  GDS    +20.5   0       +4.3   --        --   --    port buffers, slack only
 fmc_top_signoff_3    980488f  GDS    +20.5   0       +4.3   --        0    4190  SIGNOFF PASS, slice f137cb8
+release_1_0          6957e96  route  +23.8   0       +10.1  107       0    3180  slice in make signoff, PASS
+release_1_0          6957e96  GDS    +19.2   0       +6.5   --        0    4088  top in make signoff, PASS
 ===================  =======  =====  ======  ======  =====  ========  ===  ====  ============================
