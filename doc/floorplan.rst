@@ -266,7 +266,13 @@ The global route of the same run (``make slice-grt-report``) puts 602 nets
 over the way 1 record bank and 697 over the way 2 key bank on M6, 52.3% and
 60.5% of their 1,152 free tracks, and uses 55.2% of the M6 resource. The
 crossing over the way 2 key bank stays above the half that the floorplan
-aims at, as it did at placement, and routes without a violation.
+aims at, as it did at placement, and routes without a violation. In the
+layout of release 1.0 (commit ``6957e96``) the global route after the clock
+tree gives 45.7% and 61.3%, and the placed design 44.7% and 60.3%
+(``make slice-crossing``). The floorplan is not changed, because the router
+closes the crossing without a violation and a wider bank channel would
+take area from the outline that the die area goal holds. The half stays as
+the floorplan's aim and is not met over the way 2 key bank.
 
 9. Hand-off views
 =================

@@ -321,7 +321,10 @@ Power                           152.2 mW, 143.3 mW of it in macros
 ==============================  =================================
 
 The busiest spine cut lies over the east slices, above the 60% of section 4,
-and routes clean. Power and drop are estimates, because each slice counts
+and routes clean. In the layout of release 1.0 (commit ``6957e96``,
+``make top-grt-report``) that cut takes 58.7% of its usable tracks (M2
+59.6%, M4 69.5%, M6 42.6%), within the plan's figure. Neither the plan's
+figure nor the floorplan is changed. Power and drop are estimates, because each slice counts
 with the power of its own run and the export SRAMs with their Liberty alone.
 
 .. image:: fmc_top_route.png

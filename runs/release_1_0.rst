@@ -117,6 +117,11 @@ each back (``doc/handoff.rst``)::
   gds-fmc_top   PASS  481.140 by 240.570 um as the DEF, 4 fmc_slice, 34 fakeram_256x128 in the hierarchy
   timing-fmc_top-FF  PASS  27432 cells linked, 28925 drivers annotated, setup WNS 180.38 hold WNS 6.52
 
+The README's targets table was written from this run, and its figures
+match the reports above. Beside the run, ``make model``, ``make ways-trial``
+and ``make slice-crossing`` passed in clean clones of the same commit, and
+``.ci/run`` passed there in 6 min 47 s (14 of 14 steps).
+
 5. Open and unchecked
 =====================
 
