@@ -299,29 +299,31 @@ The figures of the routed run are in section 11 and in the closure record
 11. Routed results
 ==================
 
-The figures below come from the run of ``runs/fmc_top_route_1.rst``
-(commit ``012adac``) on the routed slice of ``5c4e0c9``, and from its whole
-sign-off, run 2 of ``runs/fmc_top_signoff_1.rst``. The slice is 181.764 um
-wide, so the channel between the slices of a row is 4.428 um and the
-spine's east end 57.132 um. The following table gives them.
+The figures below come from the sign-off of release 1.0 (commit
+``6957e96``, ``runs/release_1_0.rst``), beside those of the first routed
+run (``runs/fmc_top_route_1.rst``, commit ``012adac`` on the slice of
+``5c4e0c9``). The slice is 181.764 um wide, so the channel between the
+slices of a row is 4.428 um and the spine's east end 57.132 um. The
+following table gives them.
 
-==============================  =================================
-Figure                          Value
-==============================  =================================
-Standard cells, taps left out   32,307, 4,434 um2
-Hold buffers                    8,693
-Setup slack, SS                 +18.3 ps
-Hold slack, SS and FF           +10.5 ps, +5.5 ps
-Mean register clock arrival     610 ps at SS
-Largest port register offset    20.6 ps
-Busiest spine cut               61.4%
-Router and deck markers         0
-Static drop, VDD and VSS        1.44%, 1.28%
-Power                           152.2 mW, 143.3 mW of it in macros
-==============================  =================================
+==============================  ===================  ===================
+Figure                          012adac              6957e96
+==============================  ===================  ===================
+Standard cells, taps left out   32,307, 4,434 um2    27,426, 4,088 um2
+Hold buffers                    8,693 (as counted    6,033 (instances
+                                in that record)      named hold*)
+Setup slack, SS                 +18.3 ps             +19.2 ps
+Hold slack, SS and FF           +10.5 ps, +5.5 ps    +22.7 ps, +6.5 ps
+Mean register clock arrival     610 ps at SS         452 ps at SS
+Largest port register offset    20.6 ps              19.9 ps
+Busiest spine cut               61.4%                58.7%
+Router and deck markers         0                    0
+Static drop, VDD                1.44%                1.44%
+Power                           152.2 mW             152.9 mW
+==============================  ===================  ===================
 
-The busiest spine cut lies over the east slices, above the 60% of section 4,
-and routes clean. In the layout of release 1.0 (commit ``6957e96``,
+In the first routed run the busiest spine cut, over the east slices, lay
+above the 60% of section 4 and routed clean. In the layout of release 1.0 (commit ``6957e96``,
 ``make top-grt-report``) that cut takes 58.7% of its usable tracks (M2
 59.6%, M4 69.5%, M6 42.6%), within the plan's figure. Neither the plan's
 figure nor the floorplan is changed. Power and drop are estimates, because each slice counts
