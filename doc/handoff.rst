@@ -130,6 +130,13 @@ The timing sessions read the ``func`` SDC at SS and FF and the ``shift``
 SDC at TT, so that each SDC is read once or more at every level. Drivers
 without a load and tie cells are not required to have parasitics.
 
+In the release run (commit ``6957e96``, ``runs/release_1_0.rst``) every
+read-back session passed: 19,302 slice cells and 27,432 top cells linked,
+4 slices and 34 SRAMs in the top GDS hierarchy, and setup and hold of the
+``func`` SDC at SS and FF equal to the sign-off figures (top hold at FF
++6.52 ps, slice hold at FF +10.11 ps). The tables below are from the first
+run of the target.
+
 The results of ``make handoff`` at commit ``bb59c28``, on the databases of
 the slice of commit ``f137cb8`` and the top of commit ``733de73`` with
 their passing whole sign-offs, are given in the following table. Every
