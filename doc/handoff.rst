@@ -132,9 +132,10 @@ without a load and tie cells are not required to have parasitics.
 
 In the release run (commit ``6957e96``, ``runs/release_1_0.rst``) every
 read-back session passed: 19,302 slice cells and 27,432 top cells linked,
-4 slices and 34 SRAMs in the top GDS hierarchy, and setup and hold of the
-``func`` SDC at SS and FF equal to the sign-off figures (top hold at FF
-+6.52 ps, slice hold at FF +10.11 ps). The tables below are from the first
+4 slices and 34 SRAMs in the top GDS hierarchy. Hold of the ``func`` SDC
+at FF equals the sign-off figures (top +6.52 ps, slice +10.11 ps), and
+setup at SS lies within 0.7 ps of them (top +19.12 against +19.18 ps,
+slice +23.17 against +23.79 ps). The tables below are from the first
 run of the target.
 
 The results of ``make handoff`` at commit ``bb59c28``, on the databases of
