@@ -38,8 +38,8 @@ GDS top cell                ``fmc_top``, origin at the lower left
 GDS database unit           0.25 nm (0.00025 um)
 ==========================  ========================================
 
-The database unit was read from the GDS of the top at commit 733de73 with
-``scripts/integration/gds_cells.py``. The GDS must be merged into a chip of
+The database unit was read from the GDS of the top of
+the sign-off of commit 6957e96 (``runs/release_1_0.rst``) with ``scripts/integration/gds_cells.py``. The GDS must be merged into a chip of
 the same or a finer unit.
 
 The repository sets no orientation rule for the top in the chip. Its signal
@@ -57,19 +57,19 @@ pin placer within the band of its edge (:doc:`floorplan_top`, section 5).
 The west band is the height of the spine. The east band runs from the south
 margin to the top of the spine, and the placer put every east pin in its
 upper part. The pins are listed in the following table, with the span that
-the routed top of commit 733de73 holds, measured from its final DEF with
+the routed top of the sign-off of commit 6957e96 (``runs/release_1_0.rst``) holds, measured from its final DEF with
 ``scripts/integration/port_map.py``. The spans are y coordinates in die
 coordinates.
 
 ====================================  =====  =====  ========  =========================
 Ports                                 Pins   Edge   Layer     Span, um
 ====================================  =====  =====  ========  =========================
-``clk``                               1      west   M4        127.020
-``rst_n``                             1      west   M4        116.844
+``clk``                               1      west   M4        126.636
+``rst_n``                             1      west   M4        114.252
 ``desc_valid``, ``desc_data[191:0]``  193    west   M4        99.948 to 140.844
-``desc_ready``                        1      west   M4        133.644
-``tick``                              1      west   M4        122.508
-``scan_en``                           1      west   M4        130.188
+``desc_ready``                        1      west   M4        135.276
+``tick``                              1      west   M4        116.940
+``scan_en``                           1      west   M4        129.036
 ``scan_in[9:0]``                      10     west   M4        99.372 to 141.228
 ``exp_valid``, ``exp_data[255:0]``    257    east   M4        116.556 to 141.228
 ``exp_ready``                         1      east   M4        116.652
@@ -126,72 +126,79 @@ cells and wires (10% on the SRAMs). Setup is signed off at SS, hold at SS
 and FF. The constraints hold no false or multicycle path. ``scan_en`` is
 fixed by case analysis in each mode (0 in ``func``, 1 in ``shift``), so a
 change of ``scan_en`` is timed in neither mode. Both files source the
-helper of the installed sign-off command for ``at_mean_arrival``, so they
-are read where that command is installed.
+helper of the installed sign-off command for ``at_mean_arrival`` by its
+installed path. The hand-off gives an unchanged copy of the helper beside
+them (:doc:`handoff`), and the path must be pointed at it where the command
+is not installed.
 
 4.2 Port slack
 --------------
 
 The slack that the routed top leaves inside it, beyond each budget, is
 given in the following table in ps, for the functional mode. It was
-measured with ``scripts/integration/top_ports.tcl`` on the final netlist of
-commit 733de73 and the parasitics of its whole sign-off. The worst output
-setup and hold slacks agree with that sign-off's own to within 1.2 ps.
+measured with ``scripts/integration/top_ports.tcl`` on the final netlist and
+parasitics of the sign-off of commit 6957e96 (``runs/release_1_0.rst``). The worst input setup slack (``exp_ready``) and the worst
+output setup and hold slacks agree with that sign-off's own to within
+0.5 ps.
 
-.. table:: Run figures: port slack, layout 733de73, parasitics of ``runs/fmc_top_signoff_3.rst``
+.. table:: Run figures: port slack, the sign-off of commit 6957e96 (``runs/release_1_0.rst``)
 
    =============================  ========  =======  ========  =======
    Ports                          Setup SS  Hold SS  Setup FF  Hold FF
    =============================  ========  =======  ========  =======
-   ``desc_valid``, ``desc_data``  130.7     63.4     320.2     19.7
-   ``desc_ready``                 181.4     269.3    339.7     139.3
-   ``tick``                       111.9     77.3     264.6     28.2
-   ``exp_ready``                  36.2      27.8     189.1     12.0
-   ``exp_valid``, ``exp_data``    145.2     134.1    269.0     62.2
-   ``rst_n``                      89.7      98.6     257.1     32.3
-   ``scan_in``                    71.1      39.9     243.2     27.8
-   ``scan_out``                   113.2     134.4    259.7     61.5
+   ``desc_valid``, ``desc_data``  197.1     69.7     355.8     16.0
+   ``desc_ready``                 136.8     312.9    312.8     162.1
+   ``tick``                       151.1     81.4     282.8     26.9
+   ``exp_ready``                  19.1      78.0     180.4     29.7
+   ``exp_valid``, ``exp_data``    170.4     121.7    274.3     61.1
+   ``rst_n``                      159.0     83.1     288.9     21.1
+   ``scan_in``                    103.7     74.3     249.4     24.4
+   ``scan_out``                   122.4     116.7    257.0     57.9
    =============================  ========  =======  ========  =======
 
-The hold slack of ``exp_ready`` at FF is the smallest of the ports. In
-flat timing of the same layout the mean register arrival also counts the
-slice registers, and three ``exp_ready`` paths then miss hold by up to
-3.45 ps (section 12).
+The setup slack of ``exp_ready`` at SS and the hold slack of
+``desc_valid`` and ``desc_data`` at FF are the smallest of the ports. Flat
+timing of the same run meets hold at every port (section 12).
 
 5. Clock
 ========
 
-The clock enters at the ``clk`` pin on the west edge and drives one root
-delay cell (``BUFx12_ASAP7_75t_R``), behind which the top delays its whole
-register tree until every slice branch can meet it (:doc:`floorplan_top`,
-section 10). The functional period is 889 ps. The shift clock is 100 MHz
-(10,000 ps), and the same tree serves both modes. The figures of the
-routed top are given in the following table. The insertion delay is the
-mean rising clock arrival at the 5,544 registers of the top, slices and
-SRAMs left out.
+The clock enters at the ``clk`` pin on the west edge. Both levels build
+their clock trees of one cell, ``BUFx12_ASAP7_75t_SL``. The pin drives two
+of them, the first of four root delay cells, behind which the top delays
+its whole register tree until every slice branch can meet it, and the
+first buffer of the branch to the SRAM of ``u_export.u_queue_high``
+(:doc:`floorplan_top`, section 10). The functional period is 889 ps. The
+shift clock is 100 MHz (10,000 ps), and the same tree serves both modes.
+The figures of the routed top are given in the following table. The
+insertion delay is the mean rising clock arrival at the 5,544 registers of
+the top, slices and SRAMs left out.
 
-.. table:: Run figures: top clock, layout 733de73, ``runs/fmc_top_signoff_3.rst``
+.. table:: Run figures: top clock, the sign-off of commit 6957e96 (``runs/release_1_0.rst``)
 
    ========================================  ============  =====  ============
    Figure                                    SS            TT     FF
    ========================================  ============  =====  ============
-   Insertion delay, register mean, ps        634.2         455.3  351.3
-   Earliest and latest register, ps          624.7, 643.2         342.6, 359.9
-   Port register skew to the mean, ps        9.1           8.7    8.6
-   Load of the ``clk`` pin, fF               1.42 to 1.73         1.63 to 1.94
+   Insertion delay, register mean, ps        452.4         345.3  286.9
+   Earliest and latest register, ps          442.1, 464.9         274.6, 296.2
+   Port register skew to the mean, ps        9.9           5.3    7.1
+   Load of the ``clk`` pin, fF               12.0 to 12.6         12.5 to 13.1
    ========================================  ============  =====  ============
 
-The insertion delays and port register skews are those of the whole
-sign-off of the run (its clocks check, TT included). The earliest and
-latest registers and the pin load were measured with ``top_ports.tcl``,
-whose register mean agrees with the sign-off at SS and FF to 0.1 ps. The
-pin load is the root cell's input capacitance (0.81 to 1.12 fF at SS) and
-0.61 fF of wire. The register skew of that sign-off is 18.5 ps, and its
-worst register clock slew is 29.0 ps at TT. The same measurement puts the
-clock pins of the two export queue SRAMs 118.2 and 43.4 ps before the
-register mean at SS (59.0 and 19.2 ps at FF), where the clock tree stage
-of the build reported them within 14 ps of it. Sign-off times the SRAM
-paths as they are, and this was not examined further.
+The insertion delays and port register skews are those of the clocks
+check of that sign-off, TT included. The earliest and latest registers and
+the pin load were measured with ``top_ports.tcl``, whose register mean
+agrees with the sign-off at SS and FF to 0.1 ps. The pin load is the input
+capacitance of the two buffers (1.81 to 2.40 fF at SS) and 10.2 fF of wire,
+and the chip's clock driver must be sized for it. The register skew of
+that sign-off is 22.8 ps, and its worst register clock slew is 26.4 ps at
+TT. The clock tree stage of the build estimated the register mean at
+379.1 ps at SS and 249.2 ps at FF, before routing. The same measurement
+puts the clock pins of the high and low export queue SRAMs 155.0 and
+101.6 ps before the register mean at SS (95.5 and 60.0 ps at FF), where
+the clock tree stage reported them between 16.4 ps before and 5.7 ps after
+it. Sign-off times the SRAM paths as they are, and this was not examined
+further.
 
 6. Reset
 ========
@@ -214,23 +221,25 @@ output). The ten chains enter on ``scan_in`` at the west edge and leave on
 registers of the top, and chains 8 and 9 are the top's own. ``scan_en`` is
 high for shift, which runs at 100 MHz. The chains are listed in the
 following table, as ``scripts/own/scan_chains.py`` traced them through the
-final netlists of the top of commit 733de73 and the slice of commit
-f137cb8. A chain with an odd count of inversions gives its data inverted at
-``scan_out``.
+netlists of both levels that the sign-off of commit 6957e96 (``runs/release_1_0.rst``) timed. A chain with an odd count of
+inversions gives its data inverted at ``scan_out``.
 
-.. table:: Run figures: scan chains, layout 733de73 on the slice of f137cb8
+.. table:: Run figures: scan chains, the sign-off of commit 6957e96 (``runs/release_1_0.rst``)
 
    ===========  =====================  ==========  ==========  ==============
    Chains       Through                Flip-flops  Inversions  At ``scan_out``
    ===========  =====================  ==========  ==========  ==============
    0, 2, 4, 6   slice chain 0          2,482       2,495       inverted
-   1, 3, 5, 7   slice chain 1          2,481       2,510       true
+   1, 3, 5, 7   slice chain 1          2,481       2,504       true
    8, 9         top only               2,760       2,760       true
    ===========  =====================  ==========  ==========  ==============
 
-The slice chains alone hold 2,479 and 2,478 flip-flops. A shift through the
-routed top in the simulator has not been run (:doc:`own_checks`,
-section 8), so the chains of the routed top are traced but not simulated.
+The slice chains alone hold 2,479 and 2,478 flip-flops, with 2,489 and
+2,498 inversions. The own checks of the same run shifted a pattern through
+the ten chains of the routed top and the two of the slice in the
+simulator, and compared 300 bits at every ``scan_out`` with no mismatch.
+The simulation runs without cell delays (:doc:`own_checks`, section 4), so
+the shift is checked for its function and timed only by sign-off.
 
 8. Power
 ========
@@ -240,7 +249,8 @@ section 8), so the chains of the routed top are traced but not simulated.
 
 The supply pins of the top are its M9 straps, which run north to south over
 the whole height of the core. They are listed in the following table, as
-``port_map.py`` read them from the final DEF of commit 733de73.
+``port_map.py`` read them from the final DEF of the sign-off of commit
+6957e96 (``runs/release_1_0.rst``).
 
 ======  =====  ======  =========  ==========  =========  ===================
 Net     Layer  Straps  Width, um  Length, um  Pitch, um  First centre, x, um
@@ -294,26 +304,26 @@ Sources                        ideal, static
 The static drop limit of 3% on each rail is shared between the levels as
 :doc:`spec`, section 14, gives it (slice 0.5%, top 2.5%). The drop of each
 level is analysed with ideal sources at its own pins, so the two are added.
-The results are given in the following table, of the 0.7 V typical supply.
-The VSS figures and the worst places come from the reports of the two runs,
-which the records do not quote.
+The results of the sign-off reports of both levels are given in the
+following table, of the 0.7 V typical supply.
 
-.. table:: Run figures: static drop, ``runs/fmc_slice_signoff_4.rst`` and ``runs/fmc_top_signoff_3.rst``
+.. table:: Run figures: static drop, the sign-off of commit 6957e96 (``runs/release_1_0.rst``)
 
    =====  ======  ===============  ===============  ========================
    Level  Limit   VDD              VSS              Worst place
    =====  ======  ===============  ===============  ========================
-   Slice  0.5%    0.40% (2.78 mV)  0.37% (2.59 mV)  SRAM clock buffers
-   Top    2.5%    1.44% (10.0 mV)  1.28% (8.93 mV)  under ``u_slice1``,
+   Slice  0.5%    0.44% (3.07 mV)  0.42% (2.96 mV)  SRAM clock buffers
+   Top    2.5%    1.44% (10.1 mV)  1.28% (8.96 mV)  under ``u_slice1``,
                                                     ``u_slice2``
-   Sum    3.0%    1.84%            1.65%
+   Sum    3.0%    1.88%            1.70%
    =====  ======  ===============  ===============  ========================
 
-The power of the top is 152.0 mW at TT on the top bench's workload run
-(``runs/fmc_top_signoff_3.rst``), of which 143.2 mW is in macros. Each
-slice counts there with the 34.2 mW of its own run
-(``runs/fmc_slice_signoff_4.rst``), of which 26.6 mW is in its eight SRAMs.
-The macro shares were read from the reports of those runs. The SRAMs have a
+The power of the top is 152.9 mW at TT on the top bench's workload run,
+of which 143.7 mW is in macros. Each slice counts there with the 34.3 mW of
+its own run, of which 26.6 mW is in its eight SRAMs. Both figures come from
+the same sign-off. The top's drop above is solved at these powers, and
+:doc:`power` gives the drop solved again at the power that each instance
+draws on the top's workload. The SRAMs have a
 typical Liberty view only, and the analysis takes its switching energy
 alone, so every power and drop figure that includes them is an estimate.
 The activity comes from a run without cell delays, so glitch power is left
@@ -341,7 +351,9 @@ The views of each level, with what they model and leave out, are listed in
 the following table. Paths are relative to the repository, where ``build/``
 holds every result. The top has no LEF abstract and no timing model of its
 own, so the chip places it from its DEF or GDS and times it from its
-netlist and parasitics with the slice views below.
+netlist and parasitics with the slice views below. ``make handoff`` copies
+these views into ``build/handoff/`` with a manifest of their checksums, and
+reads each back once (:doc:`handoff`).
 
 =========  ====================================================  ===================================================
 View       Files                                                 Models, and leaves out
@@ -382,10 +394,10 @@ has no LVS deck, so the LVS of sign-off traces the metal and vias of the
 GDS to the cell pins and extracts no device. It takes the SRAMs as black
 boxes at their LEF pins, and at the top it traces to the slice pins without
 looking inside. The DRC deck judges a sample of windows, 245 of the top's
-1,225 in the report of the run of ``runs/fmc_top_signoff_3.rst`` and 38 of
-the slice's 190 (``runs/fmc_slice_signoff_4.rst``), and leaves unjudged
-the markers of the rules that the kit's stock blocks break too (505,322 at
-the top). A flat timing run of both levels is the project's own check
+1,225 and 38 of the slice's 190 in the sign-off of commit 6957e96
+(``runs/release_1_0.rst``), and leaves unjudged the markers of
+the rules that the kit's stock blocks break too (498,464 in 15 rules at
+the top, 22,792 in 12 rules in the slice). A flat timing run of both levels is the project's own check
 (:doc:`own_checks`, section 3).
 
 11. The slice as a hardened partition
@@ -408,7 +420,7 @@ instances are listed in :doc:`floorplan_top`, section 3.
 The 517 signal pins are rectangles of 0.024 by 0.24 um on M5, all on the
 south edge, in the groups of the following table from west to east. The
 spans are x coordinates in the slice, measured with ``port_map.py`` on the
-final DEF of commit f137cb8.
+final DEF of the sign-off of commit 6957e96 (``runs/release_1_0.rst``).
 
 =======================================================  ====  ==================  ==========================
 Ports                                                    Pins  Span, um            Partner at the top
@@ -423,7 +435,8 @@ Ports                                                    Pins  Span, um         
 The supply pins are 18 VDD and 18 VSS straps on M6, 0.288 um wide and
 179.604 um long, at a pitch of 5.4 um. The four outputs that the word
 layout holds at 0 (``evt_data[243]``, ``[244]``, ``[253]``, ``[254]``) each
-have a tie cell of their own (``runs/fmc_slice_signoff_4.rst``).
+have a tie cell of their own (``TIELOx1_ASAP7_75t_L``), as the slice
+netlist of the sign-off of commit 6957e96 holds them.
 
 11.3 Constraints
 ----------------
@@ -432,55 +445,67 @@ One constraint set serves all four instances, ``constraints/fmc_slice_func.sdc``
 and ``constraints/fmc_slice_shift.sdc``, with the port limits of
 ``signoff/fmc_slice.toml``. Each budget is taken for the instance farthest
 from its partner and counts from the mean clock arrival at the slice
-registers. The budget table and its derivation are in :doc:`budgets`,
-section 3. The one rebudget to the worst case of the first flat run
-(``runs/flat_timing_1.rst``) has not been applied, and the budgets will
-change with it.
+registers. The first derivation is in :doc:`budgets`, section 3. The
+budgets were revised once to the outside delay that the first flat run
+measured (:doc:`budgets`, sections 4 and 5), and the minimum budgets are
+now given for each corner, picked by the timing corner. The flat timing of
+the sign-off of commit 6957e96 (``runs/release_1_0.rst``) finds every slice
+port of every instance within its maximum budget in both modes. It lists
+52 cases of port, mode and corner whose earliest outside arrival lies below
+the minimum budget, the worst 91.6 ps below on ``rst_n`` of ``u_slice3``
+at SS, where flat hold still has 194.1 ps of slack. The flat timing fails
+on a maximum budget only, so these cases are listed and not judged.
 
 11.4 Clock latency
 ------------------
 
 The top balances each slice as :doc:`floorplan_top`, section 10, gives. A
 slice's registers see its clock pin plus its own latency, taken midway
-between the earliest and latest sinks of its timing view for a 20 ps edge,
-and each slice branch is built so that this lands on the top's register
-mean. The latency of the views of commit f137cb8 is given in the following
+between the earliest and latest sinks of its timing view for a 20 ps edge.
+Each slice branch is built of the tree's buffer alone, and aims this
+arrival 20 ps (SS) and 14 ps (FF) after the register mean that the clock
+tree stage estimates, because the routed register tree reaches its
+registers about that much later. The latency of the views of the sign-off
+of commit 6957e96 (``runs/release_1_0.rst``) is given in the following
 table, beside the mean register arrival of the slice's own sign-off.
 
-.. table:: Run figures: slice clock latency, ``runs/fmc_slice_signoff_4.rst``
+.. table:: Run figures: slice clock latency, the sign-off of commit 6957e96 (``runs/release_1_0.rst``)
 
    ======  =================  ===============  ===========  ===============================
    Corner  Earliest sink, ps  Latest sink, ps  Midway, ps   Sign-off register mean, ps
    ======  =================  ===============  ===========  ===============================
-   SS      304.9              360.2            332.6        328.4
-   TT      214.6              259.9            237.2        232.7
-   FF      162.2              202.1            182.2        177.9
+   SS      169.2              205.4            187.3        187.4
+   TT      129.7              160.7            145.2        142.5
+   FF      104.4              137.5            120.9        117.9
    ======  =================  ===============  ===========  ===============================
 
 The sink times are the 20 ps entries of the rising ``min_`` and
 ``max_clock_tree_path`` arcs of the three Liberty views, and the register
-means come from the clocks check of the slice's whole sign-off.
+means come from the clocks check of the slice's sign-off.
 The clock pin of each instance in the routed top, and its registers against
 the top's register mean (the pin arrival plus the midway latency), are
 given in the following table. The pin arrivals were measured with
-``top_ports.tcl``.
+``top_ports.tcl`` on the same sign-off.
 
-.. table:: Run figures: slice branches, layout 733de73, ``runs/fmc_top_signoff_3.rst``
+.. table:: Run figures: slice branches, the sign-off of commit 6957e96 (``runs/release_1_0.rst``)
 
    ============  ===========  =================  ===========  =================
    Instance      Pin SS, ps   Registers SS, ps   Pin FF, ps   Registers FF, ps
    ============  ===========  =================  ===========  =================
-   ``u_slice0``  284.5        -17.1              148.9        -20.2
-   ``u_slice1``  283.7        -17.9              165.3        -3.8
-   ``u_slice2``  280.5        -21.1              150.1        -19.0
-   ``u_slice3``  270.7        -30.9              156.2        -12.9
+   ``u_slice0``  265.7        +0.6               160.3        -5.7
+   ``u_slice1``  264.4        -0.8               165.2        -0.9
+   ``u_slice2``  266.3        +1.1               160.9        -5.1
+   ``u_slice3``  260.0        -5.1               162.7        -3.4
    ============  ===========  =================  ===========  =================
 
 Every slice lies within the window of 44.45 ps of :doc:`spec`, section 15.
-The clock tree stage of the same build estimated these offsets at -1.9 to
-+7.4 ps at SS, so the routed slices land 16 to 30 ps earlier than the tree
-aimed. Flat timing found the slice registers about 24 to 30 ps before the
-top's port registers at SS (``runs/flat_timing_2.rst``).
+The clock tree stage of the same build estimated these offsets at +16.7 to
++25.3 ps at SS and +11.3 to +12.0 ps at FF, and the routed slices land
+17.5 to 24.7 ps (SS) and 12.5 to 17.7 ps (FF) earlier than that estimate.
+Flat timing of the same run finds each slice's mean register arrival 1.4
+to 8.6 ps (SS) and 1.6 to 10.9 ps (FF) before that of the top registers
+that face it. Its check of the port registers puts the farthest of them
+19.9 ps from the joint mean (``u_slice0`` at SS).
 
 12. Sign-off status
 ===================
@@ -488,24 +513,25 @@ top's port registers at SS (``runs/flat_timing_2.rst``).
 The state of both levels and of the flat timing is given in the following
 table.
 
-.. table:: Run figures: sign-off, ``runs/fmc_slice_signoff_4.rst``, ``runs/fmc_top_signoff_3.rst``, ``runs/flat_timing_2.rst``
+.. table:: Run figures: sign-off, the sign-off of commit 6957e96 (``runs/release_1_0.rst``)
 
    ====================  ================  ==================  =======================
-   Figure                Slice, f137cb8    Top, 980488f        Flat, 733de73 and
-                                           (layout 733de73)    f137cb8
+   Figure                Slice             Top                 Flat
    ====================  ================  ==================  =======================
-   Verdict               SIGNOFF PASS      SIGNOFF PASS        hold missed, pending
-   Setup slack, SS       +48.7 ps          +20.5 ps            +28.92 ps
-   Hold slack            +10.3 ps (FF)     +4.3 ps (FF)        -3.45 ps (FF)
-   Port register skew    15.9 ps           9.1 ps
-   Static drop, VDD      0.40%             1.44%
-   Power                 34.2 mW           152.0 mW
+   Verdict               SIGNOFF PASS      SIGNOFF PASS        PASS (own check)
+   Setup slack, SS       +23.8 ps          +19.2 ps            +24.66 ps
+   Hold slack            +10.1 ps (FF)     +6.5 ps (FF)        +6.52 ps (FF)
+   Port register skew    17.4 ps (FF)      9.9 ps (SS)         19.9 ps (SS)
+   Static drop, VDD      0.44%             1.44%
+   Power                 34.3 mW           152.9 mW
    ====================  ================  ==================  =======================
 
-The slice's port register skew was read from the report of its whole
-sign-off, which the record does not quote. The flat miss lies on three
-``exp_ready`` paths at FF and stands in ``signoff/pending``. Until it
-closes, the design is not signed off as a whole.
+Both levels were signed off from one ``make signoff`` of a clean checkout,
+which also ran every own check (:doc:`own_checks`) and wrote the hand-off
+views. The flat figures are those of the functional mode, and the flat
+port register skew is the farthest port register from the joint mean of a
+slice and the top registers that face it. ``signoff/pending`` holds no
+open item at this commit.
 
 13. Figures not given
 =====================
@@ -521,7 +547,7 @@ or by the measurements above.
   package in place of ideal sources.
 * SRAM layout, SRAM timing at SS and FF, and SRAM power beyond the
   Liberty's typical switching energy.
-* A shift simulation of the routed top's chains.
+* A shift simulation of the routed top's chains with cell delays.
 * DRC of the whole GDS, beyond the sampled windows of sign-off.
 
 14. Measurement scripts
@@ -545,7 +571,7 @@ Script                                   Reads                                  
 ``scripts/own/scan_chains.py``           final netlists of both levels           Chain lengths and inversions
 =======================================  ======================================  ================================
 
-The runs behind the figures of commit 733de73 were the following, with the
+The runs behind the figures of commit 6957e96 were the following, with the
 top's sign-off output under ``build/signoff/fmc_top``. The timing script
 also needs ``FLOW_HOME`` for the kit's Liberty files, and was run once with
 ``CORNER=SS`` and the slow slice view, and once with ``CORNER=FF`` and the
@@ -561,8 +587,12 @@ fast one. ::
       TOP_SDC=constraints/fmc_top_func.sdc \
       sta -no_init -exit scripts/integration/top_ports.tcl
   python3 scripts/own/scan_chains.py \
-      --netlist fmc_slice=build/fmc_slice/abstract/fmc_slice.v \
+      --netlist fmc_slice=build/signoff/fmc_slice/layout/final.v \
       --netlist fmc_top=build/signoff/fmc_top/layout/final.v \
-      --order fmc_slice,fmc_top --out chains.json
+      --order fmc_slice,fmc_top --out build/own/scan/chains.json
 
-The GDS script runs in a Python that has the ``klayout`` module.
+The GDS script runs in a Python that has the ``klayout`` module. The chain
+tracing ran within the own checks of the sign-off, and the flat figures of
+sections 11 and 12 come from the flat timing of the same checks. The slice
+latency was read from the rising clock tree arcs of the three Liberty views
+under ``build/fmc_slice/abstract/``.
