@@ -368,20 +368,28 @@ The rebudget has no bad-input case of its own. It reads the results
 through the same reader as the flat report, which fails on a line it does
 not understand.
 
-8. Open items
-=============
+8. Results at release 1.0
+=========================
 
-The following were not run, or run only on stand-in inputs.
+The figures of sections 3 to 7 come from the placed runs that first tried
+each check. Every check ran again in ``make signoff`` at commit ``6957e96``
+on the routed layouts of both levels (``runs/release_1_0.rst``). Their
+result lines are given below.
 
-* Flat timing with propagated clocks and extracted parasitics of both
-  levels, and so the "before" table of the rebudget, waits for the routed
-  top and the final views of both levels. The clock arrival part of
-  ``flat_timing.tcl`` was run once on the placed views, without a tree,
-  only to see that it runs.
-* ``port_register_skew`` and ``ir_drop_sum`` could not run (section 6).
-* The scan shift of the routed top, and the unknown-output run on the
-  routed netlists, which carry scan.
-* The top netlist of the placed run does not yet hold the top's scan
-  pipeline registers that the RTL now adds ahead of the slices.
-  ``scan_chains.py`` follows any flip-flop on the path, but it was not
-  seen on such a netlist.
+==========================  ============================================================
+Check                       Result at 6957e96
+==========================  ============================================================
+``flat-timing``             every mode and corner met, flat setup +24.7 ps, hold +6.5 ps,
+                            no port over its maximum budget, 52 cases listed below their
+                            minimum budget
+``scan-sim``                2 slice chains and 10 top chains shifted, no mismatch
+``xcheck``                  no unknown control output after reset
+``port_register_skew``      19.9 ps from the joint mean, at most 44.45 ps
+``ir_drop_sum``             1.441% + 0.439% = 1.880%, at most 3%
+``channel_width``           4.428 um, at most 10 um
+``top_pin_sides``           476 signal pins, none off its edge
+``slvt_share``              slice 12.9%, top 7.9%, at most 32%
+==========================  ============================================================
+
+The shift runs without cell delays, and the scan chains of the top are not
+reordered by clock leaf.
