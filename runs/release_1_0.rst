@@ -93,6 +93,15 @@ registers behind ports with a minimum delay of 0. The slice count rose by
 hold 65 ps at FF. Scan reordering by clock leaf, which the slice has, was
 not ported to the top.
 
+The top's own sign-off keeps 16.0 ps of hold at FF on its tightest port
+path (``desc_data``) and 19.1 ps of setup at SS on ``exp_ready``
+(``doc/integration.rst``). The port budgets give inputs a minimum delay of
+0 ps against the register mean, and the layout repairs hold to a margin of
+10 ps over the 8 ps uncertainty, so each port register keeps that margin
+for a chip that drives it no faster than the budget assumes. In flat timing
+the mean takes in the slices' registers too, and the same ports keep
+6.5 ps.
+
 The slice budgets were revised once (``doc/budgets.rst``, sections 4 to 6).
 The top's buses had been left as chains of small repeaters, and the top's
 layout constraints now hold them, which cut the outside delay of
