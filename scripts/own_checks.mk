@@ -124,7 +124,7 @@ test-flat-timing: own-placed-views
 	rm -rf $(OWN_TESTS)/partial_views && mkdir -p $(OWN_TESTS)/partial_views/fmc_slice/parasitics
 	ln -s $(abspath $(OWN)/placed/fmc_top) $(OWN_TESTS)/partial_views/fmc_top
 	ln -s $(abspath $(OWN)/placed/fmc_slice/layout) $(OWN_TESTS)/partial_views/fmc_slice/layout
-	for corner in SS FF; do cp tests/cases/flat_partial.spef $(OWN_TESTS)/partial_views/fmc_slice/parasitics/$$corner.spef; done
+	for corner in SS TT FF; do cp tests/cases/flat_partial.spef $(OWN_TESTS)/partial_views/fmc_slice/parasitics/$$corner.spef; done
 	! bash scripts/own/flat_timing.sh $(OWN_TESTS)/partial_views ideal $(OWN_TESTS)/flat_partial > $(OWN_TESTS)/flat_partial.log 2>&1
 	grep '^FAIL flat-timing: loaded nets without parasitics' $(OWN_TESTS)/flat_partial.log
 	rm -rf $(OWN_TESTS)/flat_budget && python3 tests/cases/flat_budget.py $(OWN_TESTS)/flat_budget

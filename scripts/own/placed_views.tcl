@@ -21,6 +21,7 @@ source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
 file mkdir $::env(OUT)/layout $::env(OUT)/parasitics
 write_verilog $::env(OUT)/layout/final.v
 
-# ASAP7 has one set of layer values, so both corners share one estimate.
+# ASAP7 has one set of layer values, so every corner shares one estimate.
 estimate_parasitics -placement -spef_file $::env(OUT)/parasitics/SS.spef
+file copy -force $::env(OUT)/parasitics/SS.spef $::env(OUT)/parasitics/TT.spef
 file copy -force $::env(OUT)/parasitics/SS.spef $::env(OUT)/parasitics/FF.spef
