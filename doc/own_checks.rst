@@ -19,10 +19,10 @@ The following table lists the checks and the limit that each applies.
 =================  ==========================================  ============================================
 Target             Measures                                    Limit
 =================  ==========================================  ============================================
-``flat-timing``    Setup and hold WNS and TNS of the whole     Every slack at least 0, setup at SS, hold at
-                   design, both modes, SS and FF, and the      SS and FF
-                   worst slack through each slice port group
-                   in each instance
+``flat-timing``    Setup and hold WNS and TNS of the whole     Every slack at least 0, and the slack through
+                   design, both modes, SS, TT and FF, and the  each slice port of each instance at most
+                   slack through each slice port in each       0.5 ps below the slice alone, setup at SS,
+                   instance                                    hold at SS, TT and FF (section 3.1)
 ``rebudget``       New slice port budgets from the last        None, it prints and changes nothing
                    flat run
 ``scan-sim``       A pattern shifted through every chain of    No bit lost or changed, inversions counted
@@ -77,17 +77,17 @@ are the same file.
 3.1 Method
 ----------
 
-Each of six sessions of the static timer (``scripts/own/flat_timing.tcl``)
+Each of twelve sessions of the static timer (``scripts/own/flat_timing.tcl``)
 reads the Liberty of one corner, the slice netlist and the top netlist,
 links ``fmc_top``, reads the top's SPEF and the slice's SPEF once for each
 of ``u_slice0`` to ``u_slice3`` with ``read_spef -path``, and then the
 top's SDC of the mode. With ``OWN_CLOCKS=propagated`` the clocks are
 propagated and the port budgets of the top count from the mean arrival of
-the built tree. Four sessions time the flat design in ``func`` and
-``shift`` at SS and FF. Two time the slice alone against its own SDC in
-``func`` at SS and FF, which the rebudget needs. The sessions run four at
-a time on one thread each (``scripts/own/flat_timing.sh``), each within
-1,200 s.
+the built tree. Six sessions time the flat design in ``func`` and
+``shift`` at SS, TT and FF. Six time the slice alone against its own SDC
+in the same modes and corners, which the port budgets and the rebudget
+need. The sessions run four at a time on one thread each
+(``scripts/own/flat_timing.sh``), each within 1,200 s.
 
 A session fails when a loaded net has no parasitics. Drivers with no load
 (spare SRAM outputs) and tie cells are left out of that count.
@@ -117,6 +117,32 @@ Group           Direction  Ports
 
 The table is written to ``build/own/flat/ports.txt``. Clock arrivals at
 the port registers are measured only with propagated clocks (section 6).
+
+The slice is closed alone against these budgets. Its own slack bounds the
+flat paths through a port only while the outside delay in every instance
+keeps within them. For every port of every instance, in both modes, the
+report therefore compares the flat slack through the port with the slack
+of the slice alone through the same port. A case fails when the flat slack
+lies more than 0.5 ps below the slice alone, as in the following table.
+
+=======  =====  ==========  ==========================================
+Budget   Slack  Corners     Case as printed
+=======  =====  ==========  ==========================================
+Maximum  Setup  SS          ``u_slice2/upd_key[3] func max by 20.0``
+Minimum  Hold   SS, TT, FF  ``u_slice1/now[1] func FF min by 12.0``
+=======  =====  ==========  ==========================================
+
+Either kind fails the check even where the flat slack itself is positive,
+because sign-off of the slice then no longer covers the paths through
+that port. The report gives the count of each kind. It lists the first
+twelve cases over a maximum in one line, and the twelve worst below a
+minimum in one line, followed by a table of every case below a minimum
+with its port group, both hold slacks and the difference. A port without
+a result in any mode, corner or instance fails the check as well. The check ends
+with one ``FAIL`` line for negative flat slack, one for maximum budgets
+and one for minimum budgets, each where it applies, for example
+``FAIL flat-timing: 52 slice ports below their minimum budgets; table in
+build/own/flat/ports.txt``.
 
 3.2 Rebudget
 ------------
@@ -349,9 +375,16 @@ check fails with the line given.
 =======================  ==============================================  =============================================
 Target                   Bad input                                       Line seen
 =======================  ==============================================  =============================================
-``test-flat-timing``     A views folder without netlists, then the       ``FAIL flat-timing: ... final.v is missing``
-                         placed views with ``flat_partial.spef``, which  and ``FAIL flat-timing: loaded nets without
-                         annotates one net of the slice                  parasitics, as u_slice0/...``
+``test-flat-timing``     A views folder without netlists, then the       ``FAIL flat-timing: ... final.v is missing``,
+                         placed views with ``flat_partial.spef``, which  ``FAIL flat-timing: loaded nets without
+                         annotates one net of the slice, then results    parasitics, as u_slice0/...``, ``FAIL
+                         from ``flat_budget.py``, with one port 20 ps    flat-timing: 1 slice ports over their
+                         over its maximum budget, and from               maximum budgets`` and ``FAIL flat-timing:
+                         ``flat_minimum.py``, with one port 12 ps below  1 slice ports below their minimum budgets``
+                         its minimum budget at FF and another 0.4 ps
+                         below at TT, then the same without the TT rows
+                         of ``u_slice2``                                 and ``FAIL flat-timing: no result for func
+                                                                         TT u_slice2 ...``
 ``test-scan-sim``        ``scan_se_tied.v``, a slice whose second chain  ``fmc_slice chain 0: 3 flops, 300 bits
                          has a flop with its scan enable tied low        compared, 0 mismatches`` and ``FAIL
                                                                          scan-sim: fmc_slice chain 1``
@@ -390,6 +423,28 @@ Check                       Result at 6957e96
 ``top_pin_sides``           476 signal pins, none off its edge
 ``slvt_share``              slice 12.9%, top 7.9%, at most 32%
 ==========================  ============================================================
+
+At release 1.0 the flat timing listed the cases below a minimum budget
+without failing. The present ``scripts/own/flat_report.py``, run again on
+the flat results of the same sign-off, fails them with ``FAIL flat-timing:
+52 slice ports below their minimum budgets``. Flat hold is positive in
+every case. The cases are summarized in the following table, with the
+worst of each port group and corner over both modes and the four
+instances, in ps.
+
+==========  ======  =====  =========================  =====  =====  =========
+Group       Corner  Cases  Worst port                 Mode   Below  Flat hold
+==========  ======  =====  =========================  =====  =====  =========
+rst_n       SS      8      ``u_slice3/rst_n``         func   91.58  194.14
+rst_n       TT      8      ``u_slice3/rst_n``         shift  69.84  129.34
+rst_n       FF      8      ``u_slice3/rst_n``         shift  57.09  91.54
+stat_*      SS      10     ``u_slice2/stat_active``   shift  48.43  188.99
+stat_*      TT      6      ``u_slice2/stat_active``   func   24.78  114.57
+stat_*      FF      6      ``u_slice2/stat_active``   func   15.31  72.79
+upd_*       TT      4      ``u_slice3/upd_valid``     shift  4.02   99.67
+upd_credit  SS      1      ``u_slice2/upd_credit``    shift  2.44   243.91
+evt_credit  FF      1      ``u_slice1/evt_credit``    shift  0.51   47.25
+==========  ======  =====  =========================  =====  =====  =========
 
 The shift runs without cell delays, and the scan chains of the top are not
 reordered by clock leaf.

@@ -116,7 +116,8 @@ targets-check:
 OWN_TESTS := $(OWN)/tests
 
 # Flat timing with a missing SPEF, then with one that covers a single net
-# of the slice, on the placed views, and results with a port over budget
+# of the slice, on the placed views, then results with a port over its
+# maximum budget, one below its minimum and one without a row
 test-flat-timing: own-placed-views
 	@mkdir -p $(OWN_TESTS)
 	! bash scripts/own/flat_timing.sh $(OWN_TESTS)/no_views ideal $(OWN_TESTS)/flat_missing > $(OWN_TESTS)/flat_missing.log 2>&1
@@ -132,6 +133,16 @@ test-flat-timing: own-placed-views
 	  --clocks ideal --views none --table $(OWN_TESTS)/flat_budget/ports.txt > $(OWN_TESTS)/flat_budget.log 2>&1
 	grep '^FAIL flat-timing: 1 slice ports over their maximum budgets' $(OWN_TESTS)/flat_budget.log
 	grep 'u_slice2/upd_key\[3\] func max by 20.0' $(OWN_TESTS)/flat_budget.log
+	rm -rf $(OWN_TESTS)/flat_minimum && python3 tests/cases/flat_minimum.py $(OWN_TESTS)/flat_minimum
+	! python3 scripts/own/flat_report.py --results $(OWN_TESTS)/flat_minimum --sdc constraints/fmc_slice_func.sdc \
+	  --clocks ideal --views none --table $(OWN_TESTS)/flat_minimum/ports.txt > $(OWN_TESTS)/flat_minimum.log 2>&1
+	grep '^FAIL flat-timing: 1 slice ports below their minimum budgets' $(OWN_TESTS)/flat_minimum.log
+	grep 'u_slice1/now\[1\] func FF min by 12.0' $(OWN_TESTS)/flat_minimum.log
+	rm -rf $(OWN_TESTS)/flat_row && mkdir -p $(OWN_TESTS)/flat_row
+	grep -v '	TT	u_slice2	' $(OWN_TESTS)/flat_minimum/results.tsv > $(OWN_TESTS)/flat_row/results.tsv
+	! python3 scripts/own/flat_report.py --results $(OWN_TESTS)/flat_row --sdc constraints/fmc_slice_func.sdc \
+	  --clocks ideal --views none --table $(OWN_TESTS)/flat_row/ports.txt > $(OWN_TESTS)/flat_row.log 2>&1
+	grep '^FAIL flat-timing: no result for func TT u_slice2' $(OWN_TESTS)/flat_row.log
 
 # A slice whose second chain has a flop off the scan enable
 test-scan-sim: own-models

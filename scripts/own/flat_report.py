@@ -221,18 +221,21 @@ def main():
         table(lines, ["Instance", "Port", "Dir", "Clock", "Register", "Cells", "Cell delay", "Wire", "Outside"], body)
 
     # Outside delay against the budgets
-    # A maximum that the flat design exceeds means that the slice, closed
-    # alone, no longer bounds setup, and fails the check. A minimum is
-    # listed where the top's earliest arrival lies below it, since the
-    # slice's hold alone then no longer bounds the flat hold, which the
-    # flat summary above judges.
+    # A port that the flat design takes past either budget fails the check,
+    # even where the flat slack is positive, because the slice's own setup
+    # or hold then no longer bounds the paths through it.
     budget_misses = []
     early_ports = []
     for mode in ("func", "shift"):
         for port, direction in ports:
-            alone = slacks.get((mode, "SS", "slice", port))
-            if alone is None:
-                continue
+            # Every mode, corner and instance has a row for every port, so
+            # a missing one means a session that did not report it.
+            needed = [(mode, corner, context, port) for corner in ("SS", "TT", "FF")
+                      for context in ["slice"] + INSTANCES]
+            missing = [key for key in needed if key not in slacks]
+            if missing:
+                fail(f"no result for {' '.join(missing[0])} ({len(missing)} missing in all)")
+            alone = slacks[(mode, "SS", "slice", port)]
             for instance in INSTANCES:
                 flat = slacks.get((mode, "SS", instance, port))
                 if flat and flat[1] is not None and alone[1] is not None and flat[1] < alone[1] - 0.5:
@@ -242,8 +245,8 @@ def main():
                     alone_hold = slacks.get((mode, corner, "slice", port))
                     if flat and alone_hold and flat[2] is not None and alone_hold[2] is not None \
                             and flat[2] < alone_hold[2] - 0.5:
-                        early_ports.append((alone_hold[2] - flat[2], f"{instance}/{port} {mode} {corner} min by "
-                                            f"{alone_hold[2] - flat[2]:.1f} (flat hold {flat[2]:.1f})"))
+                        early_ports.append((alone_hold[2] - flat[2], instance, port, direction, mode, corner,
+                                            flat[2], alone_hold[2]))
     lines.append("")
     if budget_misses:
         lines.append(f"Ports whose outside delay exceeds the maximum budget ({len(budget_misses)}): "
@@ -251,23 +254,39 @@ def main():
     else:
         lines.append("Every slice port of every instance keeps within its maximum budget in both modes.")
     if early_ports:
-        early_ports.sort(reverse=True)
+        early_ports.sort(key=lambda case: (-case[0],) + case[1:6])
+        worst_cases = [f"{instance}/{port} {mode} {corner} min by {below:.1f} (flat hold {flat:.1f})"
+                       for below, instance, port, _, mode, corner, flat, _ in early_ports[:12]]
         lines.append(f"Ports whose earliest outside arrival lies below the minimum budget ({len(early_ports)}), "
-                     "worst first: " + ", ".join(text for _, text in early_ports[:12]))
+                     f"worst first: {', '.join(worst_cases)}")
+        lines.append("")
+        lines.append("Every port below its minimum budget, hold slack in ps. Below is the slice alone less flat.")
+        body = []
+        for below, instance, port, direction, mode, corner, flat, alone in early_ports:
+            body.append([instance, port, group_of(port, direction), mode, corner,
+                         show(flat, 2), show(alone, 2), show(below, 2)])
+        table(lines, ["Instance", "Port", "Group", "Mode", "Corner", "Flat hold", "Alone", "Below"], body)
     else:
         lines.append("Every slice port of every instance keeps within its minimum budget in both modes.")
 
     text = "\n".join(lines) + "\n"
     pathlib.Path(options.table).write_text(text)
     print(text, end="")
+
+    # Verdict
+    failures = []
     misses = [f"{context} {mode} {corner} {kind} {value}"
               for mode, corner, context, setup_wns, _, hold_wns, _ in rows["summary"] if context == "flat"
               for kind, value in (("setup", setup_wns), ("hold", hold_wns)) if float(value) < 0]
     if misses:
-        print(f"FAIL flat-timing: negative slack in {', '.join(misses)}; table in {options.table}")
-        sys.exit(1)
+        failures.append(f"negative slack in {', '.join(misses)}")
     if budget_misses:
-        print(f"FAIL flat-timing: {len(budget_misses)} slice ports over their maximum budgets; table in {options.table}")
+        failures.append(f"{len(budget_misses)} slice ports over their maximum budgets")
+    if early_ports:
+        failures.append(f"{len(early_ports)} slice ports below their minimum budgets")
+    for failure in failures:
+        print(f"FAIL flat-timing: {failure}; table in {options.table}")
+    if failures:
         sys.exit(1)
     print(f"PASS flat-timing: every mode and corner met; table in {options.table}")
 

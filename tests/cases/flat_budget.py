@@ -14,7 +14,7 @@ folder = pathlib.Path(sys.argv[1])
 folder.mkdir(parents=True, exist_ok=True)
 lines = []
 for mode in ("func", "shift"):
-    for corner in ("SS", "FF"):
+    for corner in ("SS", "TT", "FF"):
         lines.append(f"summary\t{mode}\t{corner}\tflat\t20.00\t0.00\t5.00\t0.00")
         lines.append(f"summary\t{mode}\t{corner}\tslice\t40.00\t0.00\t10.00\t0.00")
         for port, direction in PORTS:
