@@ -9,13 +9,18 @@ HANDOFF_SIGNOFF ?= $(BUILD)/signoff
 HANDOFF_TESTS   := $(BUILD)/handoff_tests
 
 # $(call handoff_readback,views,out,jobs)
-handoff_readback = bash scripts/handoff/readback.sh $(1) $(2) \
+handoff_readback = HANDOFF_SIGNOFF=$(HANDOFF_SIGNOFF) bash scripts/handoff/readback.sh $(1) $(2) \
                    $(BUILD)/fmc_slice/results/final.def $(BUILD)/fmc_top/results/final.def $(3)
 
 .PHONY: handoff test-handoff
 
+# The SDC files are written between collection and read-back: the resolve
+# sessions time the project SDC with the sign-off helper at each mode and
+# corner, and the sdc step writes out what the helper gave.
 handoff:
 	python3 scripts/handoff/handoff.py collect --build $(BUILD) --signoff $(HANDOFF_SIGNOFF) --out $(HANDOFF)
+	$(call handoff_readback,$(HANDOFF),$(HANDOFF)/resolved,resolve)
+	python3 scripts/handoff/handoff.py sdc --signoff $(HANDOFF_SIGNOFF) --out $(HANDOFF) --resolved $(HANDOFF)/resolved
 	$(call handoff_readback,$(HANDOFF),$(HANDOFF)/readback)
 	python3 scripts/handoff/handoff.py manifest --out $(HANDOFF) --read-back $(HANDOFF)/readback
 	cat $(HANDOFF)/manifest.txt
@@ -70,13 +75,31 @@ test-handoff: handoff
 	$(call broken_views,spef)
 	rm $(HANDOFF_TESTS)/spef/fmc_slice/fmc_slice_SS.spef
 	cp tests/cases/flat_partial.spef $(HANDOFF_TESTS)/spef/fmc_slice/fmc_slice_SS.spef
-	! $(call handoff_readback,$(HANDOFF_TESTS)/spef,$(HANDOFF_TESTS)/spef/readback,abstract timing-fmc_slice-SS) > $(HANDOFF_TESTS)/spef.log
-	grep '^FAIL handoff-timing fmc_slice SS: .* loaded nets without parasitics' $(HANDOFF_TESTS)/spef.log
+	! $(call handoff_readback,$(HANDOFF_TESTS)/spef,$(HANDOFF_TESTS)/spef/readback,abstract timing-fmc_slice-func-SS) > $(HANDOFF_TESTS)/spef.log
+	grep '^FAIL handoff-timing fmc_slice func SS: .* loaded nets without parasitics' $(HANDOFF_TESTS)/spef.log
 
 # a top netlist with one slice of an unknown block
 	$(call broken_views,netlist)
 	rm $(HANDOFF_TESTS)/netlist/fmc_top/fmc_top.v
 	sed 's/^ *fmc_slice u_slice2 /  fmc_slice_spare u_slice2 /' $(HANDOFF)/fmc_top/fmc_top.v > $(HANDOFF_TESTS)/netlist/fmc_top/fmc_top.v
 	! cmp -s $(HANDOFF)/fmc_top/fmc_top.v $(HANDOFF_TESTS)/netlist/fmc_top/fmc_top.v
-	! $(call handoff_readback,$(HANDOFF_TESTS)/netlist,$(HANDOFF_TESTS)/netlist/readback,timing-fmc_top-FF) > $(HANDOFF_TESTS)/netlist.log
-	grep '^FAIL handoff-timing fmc_top FF: 1 cells without a timing model' $(HANDOFF_TESTS)/netlist.log
+	! $(call handoff_readback,$(HANDOFF_TESTS)/netlist,$(HANDOFF_TESTS)/netlist/readback,timing-fmc_top-func-FF) > $(HANDOFF_TESTS)/netlist.log
+	grep '^FAIL handoff-timing fmc_top func FF: 1 cells without a timing model' $(HANDOFF_TESTS)/netlist.log
+
+# a slice SDC at SS whose reference pin is another register's clock pin,
+# the one that the helper chose at TT
+	$(call broken_views,pin)
+	rm $(HANDOFF_TESTS)/pin/fmc_slice/fmc_slice_func_SS.sdc
+	pin=$$(grep -m1 -o -- '-reference_pin \[get_pins {[^}]*}\]' $(HANDOFF)/fmc_slice/fmc_slice_func_TT.sdc) \
+	  && test -n "$$pin" && sed "s|-reference_pin \[get_pins {[^}]*}\]|$$pin|" \
+	  $(HANDOFF)/fmc_slice/fmc_slice_func_SS.sdc > $(HANDOFF_TESTS)/pin/fmc_slice/fmc_slice_func_SS.sdc
+	! cmp -s $(HANDOFF)/fmc_slice/fmc_slice_func_SS.sdc $(HANDOFF_TESTS)/pin/fmc_slice/fmc_slice_func_SS.sdc
+	! $(call handoff_readback,$(HANDOFF_TESTS)/pin,$(HANDOFF_TESTS)/pin/readback,abstract timing-fmc_slice-func-SS) > $(HANDOFF_TESTS)/pin.log
+	grep '^FAIL handoff-timing fmc_slice func SS: port slack differs from the helper session' $(HANDOFF_TESTS)/pin.log
+
+# a top SDC that still sources the sign-off helper: the project SDC itself
+	$(call broken_views,helper)
+	rm $(HANDOFF_TESTS)/helper/fmc_top/fmc_top_func_FF.sdc
+	cp constraints/fmc_top_func.sdc $(HANDOFF_TESTS)/helper/fmc_top/fmc_top_func_FF.sdc
+	! $(call handoff_readback,$(HANDOFF_TESTS)/helper,$(HANDOFF_TESTS)/helper/readback,timing-fmc_top-func-FF) > $(HANDOFF_TESTS)/helper.log
+	grep '^FAIL handoff-timing fmc_top func FF: SDC is not self-contained, line [0-9]* sources a file: source /opt/signoff/sdc.tcl' $(HANDOFF_TESTS)/helper.log

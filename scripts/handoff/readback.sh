@@ -2,6 +2,9 @@
 # ==========================================================================
 # readback.sh : every hand-off view read back, four sessions at once
 # ==========================================================================
+# With the single job 'resolve' (or resolve-LEVEL-MODE-CORNER jobs) it
+# runs instead the sessions that resolve the sign-off SDC helper's calls
+# for the self-contained SDC files, with the same runner.
 set -u
 handoff=$1
 out=$2
@@ -9,15 +12,28 @@ slice_def=$3
 top_def=$4
 shift 4
 limit=${HANDOFF_TIME_LIMIT:-600}
-jobs=${*:-abstract gds-fmc_slice gds-fmc_top timing-fmc_slice-SS timing-fmc_slice-TT timing-fmc_slice-FF \
-         timing-fmc_top-SS timing-fmc_top-TT timing-fmc_top-FF}
+# The sign-off SDC helper, read by the resolve sessions alone, and the
+# folder of their records, against which the timing sessions compare.
+# Both time with the libraries of the sign-off run in HANDOFF_SIGNOFF.
+helper=${HANDOFF_HELPER:-/opt/signoff/sdc.tcl}
+resolved=${HANDOFF_RESOLVED:-$handoff/resolved}
+signoff=${HANDOFF_SIGNOFF:-}
+every() {
+  local level mode corner
+  for level in fmc_slice fmc_top; do
+    for mode in func shift; do
+      for corner in SS TT FF; do echo "$1-$level-$mode-$corner"; done
+    done
+  done
+}
+jobs=${*:-abstract gds-fmc_slice gds-fmc_top $(every timing)}
+[ "$jobs" = resolve ] && jobs=$(every resolve)
 mkdir -p "$out"
-rm -f "$out"/*.log "$out"/summary.tsv "$out"/fmc_slice_pins.txt
+rm -f "$out"/*.log "$out"/*.tsv "$out"/fmc_slice_pins.txt
 
 slice=$handoff/fmc_slice
 top=$handoff/fmc_top
 declare -A library=([SS]=slow [TT]=typical [FF]=fast)
-declare -A mode=([SS]=func [TT]=shift [FF]=func)
 
 job() {
   local name=$1
@@ -34,14 +50,29 @@ job() {
       timeout "$limit" "$PYTHON_EXE" scripts/handoff/gds.py --gds $top/fmc_top.gds --top fmc_top --def $top_def \
           --child fmc_slice=4 --child fakeram_256x128=2 --total fmc_slice=4 --total fakeram_256x128=34 \
           --outline fmc_slice=$slice_def --placed fmc_slice ;;
-    timing-*)
-      local level=${name#timing-}
+    resolve-* | timing-*)
+      # NAME-LEVEL-MODE-CORNER
+      local level=${name#*-}
       local corner=${level##*-}
       level=${level%-*}
-      timeout "$limit" env LEVEL=$level CORNER=$corner NETLIST=$handoff/$level/$level.v \
-          SPEF=$handoff/$level/${level}_$corner.spef SDC=$handoff/$level/${level}_${mode[$corner]}.sdc \
-          SLICE_LIBERTY=$slice/fmc_slice_${library[$corner]}.lib PINS=$out/fmc_slice_pins.txt \
-          sta -no_init -no_splash -threads 1 -exit scripts/handoff/timing.tcl ;;
+      local mode=${level##*-}
+      level=${level%-*}
+      if [ -z "$signoff" ]; then
+        echo "FAIL handoff-$name: HANDOFF_SIGNOFF is not set, so the sign-off libraries are not known"
+        return 1
+      fi
+      local common="LEVEL=$level MODE=$mode CORNER=$corner NETLIST=$handoff/$level/$level.v LIBERTY_COPIES=$signoff/$level/liberty
+                    SPEF=$handoff/$level/${level}_$corner.spef SLICE_LIBERTY=$slice/fmc_slice_${library[$corner]}.lib"
+      if [[ $name == resolve-* ]]; then
+        # The project SDC with the helper, in OpenROAD as sign-off reads it.
+        timeout "$limit" env $common SDC=constraints/${level}_$mode.sdc HELPER=$helper \
+            SLICE_LEF=$slice/fmc_slice.lef OUT=$out/${level}_${mode}_$corner.tsv \
+            openroad -threads 1 -no_init -no_splash -exit scripts/handoff/resolve.tcl
+      else
+        timeout "$limit" env $common SDC=$handoff/$level/${level}_${mode}_$corner.sdc PINS=$out/fmc_slice_pins.txt \
+            REFERENCE=$resolved/${level}_${mode}_$corner.tsv PORTS_OUT=$out/${level}_${mode}_$corner.ports.tsv \
+            sta -no_init -no_splash -threads 1 -exit scripts/handoff/timing.tcl
+      fi ;;
     *)
       echo "FAIL handoff: no read-back named $name"
       return 1 ;;
@@ -92,4 +123,4 @@ if [ $failed -ne 0 ]; then
   echo "FAIL handoff: read-back failed, logs in $out"
   exit 1
 fi
-echo "PASS handoff read-back: $(wc -l < "$out/summary.tsv") sessions"
+echo "PASS handoff $([[ $jobs == resolve-* ]] && echo resolve || echo read-back): $(wc -l < "$out/summary.tsv") sessions"

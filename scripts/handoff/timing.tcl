@@ -3,16 +3,17 @@
 # ==========================================================================
 
 proc fail {message} {
-  puts "FAIL handoff-timing $::env(LEVEL) $::env(CORNER): $message"
+  puts "FAIL handoff-timing $::env(LEVEL) $::env(MODE) $::env(CORNER): $message"
   exit 1
 }
 
-foreach name {LEVEL CORNER NETLIST SPEF SDC} {
+foreach name {LEVEL MODE CORNER NETLIST SPEF SDC REFERENCE PORTS_OUT LIBERTY_COPIES} {
   if {![info exists ::env($name)] || $::env($name) eq ""} { fail "$name is not set" }
 }
 set level  $::env(LEVEL)
+set mode   $::env(MODE)
 set corner $::env(CORNER)
-set inputs [list $::env(NETLIST) $::env(SPEF) $::env(SDC)]
+set inputs [list $::env(NETLIST) $::env(SPEF) $::env(SDC) $::env(REFERENCE)]
 if {$level eq "fmc_top"} {
   lappend inputs $::env(SLICE_LIBERTY)
 } else {
@@ -25,8 +26,10 @@ foreach file $inputs {
 # --------------------------------------------------------------------------
 # Libraries
 # --------------------------------------------------------------------------
-source flow/slice/libraries.tcl
-read_corner_libraries $corner
+# The libraries that sign-off timed with, as the resolve session read them.
+source scripts/handoff/ports.tcl
+set libraries [read_timing_libraries $corner $::env(LIBERTY_COPIES)]
+set copies [llength [lmap file $libraries { if {![string match $::env(LIBERTY_COPIES)/* $file]} continue; set file }]]
 if {$level eq "fmc_top"} {
   set slice_library [file rootname [file tail $::env(SLICE_LIBERTY)]]
   if {[catch {read_liberty $::env(SLICE_LIBERTY)} message]} { fail "slice Liberty not read: $message" }
@@ -122,11 +125,26 @@ if {$partial > 0} { fail "$partial drivers only partly annotated" }
 # --------------------------------------------------------------------------
 # Constraints
 # --------------------------------------------------------------------------
-# The port budgets count from the mean arrival of the built tree.
-set ::clock_tree_built 1
+# The hand-off SDC stands alone: it sources no file, calls no proc of the
+# sign-off SDC helper and reads no sign-off variable. This session has
+# neither the helper nor 'clock_tree_built', as a receiver has not.
+set stream [open $::env(SDC)]
+set number 0
+while {[gets $stream line] >= 0} {
+  incr number
+  if {[string match "#*" [string trimleft $line]]} continue
+  foreach {pattern what} {
+    {(^|[\s;\[])source\s} "sources a file"
+    {\m(at_mean_arrival|mean_clock_arrival)\M} "calls a proc of the SDC helper"
+    {::env\(|SIGNOFF_} "reads the environment"
+  } {
+    if {[regexp $pattern $line]} { fail "SDC is not self-contained, line $number $what: [string trim $line]" }
+  }
+}
+close $stream
 if {[catch {source $::env(SDC)} message]} { fail "SDC not read: $message" }
 if {[get_clocks -quiet clk] eq ""} { fail "SDC defines no clock clk" }
-set_propagated_clock [all_clocks]
+set_signoff_analysis
 
 proc figure {command pattern} {
   with_output_to_variable text $command
@@ -137,6 +155,58 @@ proc figure {command pattern} {
 }
 set setup [figure {report_worst_slack -max -digits 2} {worst slack max (\S+)}]
 set hold  [figure {report_worst_slack -min -digits 2} {worst slack min (\S+)}]
+
+# --------------------------------------------------------------------------
+# Port slack against the session with the project SDC and the helper
+# --------------------------------------------------------------------------
+# resolve.tcl timed the same netlist and SPEF with the project SDC and the
+# sign-off helper at this corner; each port's worst setup and hold slack
+# and the worst of the design must agree to within 0.01 ps.
+set tolerance 0.01
+set stream [open $::env(PORTS_OUT) w]
+write_port_slacks $stream
+close $stream
+proc figures {path} {
+  set stream [open $path]
+  set found {}
+  while {[gets $stream line] >= 0} {
+    set words [split $line \t]
+    switch -- [lindex $words 0] {
+      level - mode - corner { dict set found [lindex $words 0] [lindex $words 1] }
+      port  { dict set found "[lindex $words 1] setup" [lindex $words 3]; dict set found "[lindex $words 1] hold" [lindex $words 4] }
+      worst { dict set found "worst [dict get {max setup min hold} [lindex $words 1]]" [lindex $words 2] }
+    }
+  }
+  close $stream
+  return $found
+}
+set reference [figures $::env(REFERENCE)]
+set mine [figures $::env(PORTS_OUT)]
+foreach {key value} [list level $level mode $mode corner $corner] {
+  if {![dict exists $reference $key] || [dict get $reference $key] ne $value} {
+    fail "$::env(REFERENCE) is not the record of $level $mode $corner"
+  }
+}
+set compared 0
+set largest 0.0
+set differ {}
+dict for {key expected} $reference {
+  if {$key in {level mode corner}} continue
+  set found [expr {[dict exists $mine $key] ? [dict get $mine $key] : "missing"}]
+  if {$expected eq "none" || $found eq "none" || $found eq "missing"} {
+    if {$found ne $expected} { lappend differ "$key $found against $expected" }
+    continue
+  }
+  incr compared
+  set gap [expr {abs($found - $expected)}]
+  set largest [expr {max($largest, $gap)}]
+  if {$gap > $tolerance} { lappend differ "$key $found against $expected ps" }
+}
+if {$compared == 0} { fail "$::env(REFERENCE) holds no slack figure to compare" }
+if {[llength $differ]} {
+  fail "port slack differs from the helper session at [llength $differ] of [expr {[dict size $reference] - 3}] figures, as [join [lrange $differ 0 2] {, }]"
+}
+set agree "$compared port and worst slacks as the helper session within [format %.4f $largest] ps ($copies sign-off Liberty copies)"
 
 # Paths end at a slice input and start at a slice output only through
 # the arcs of its timing model.
@@ -149,4 +219,4 @@ if {$level eq "fmc_top"} {
   }
 }
 
-puts "PASS handoff-timing $level $corner: [llength $cells] cells linked, $annotated drivers annotated, [file tail $::env(SDC)] setup WNS $setup hold WNS $hold$through"
+puts "PASS handoff-timing $level $mode $corner: [llength $cells] cells linked, $annotated drivers annotated, [file tail $::env(SDC)] setup WNS $setup hold WNS $hold, $agree$through"
