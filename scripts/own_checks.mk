@@ -173,3 +173,63 @@ test-targets-check:
 	grep '^FAIL top_slvt_share: 100.0% SLVT of 0 cells' $(OWN_TESTS)/targets.log
 
 test-own-checks: test-flat-timing test-scan-sim test-xcheck test-targets-check
+
+# --------------------------------------------------------------------------
+# Hold buffer classes
+# --------------------------------------------------------------------------
+.PHONY: hold-classes test-hold-classes
+
+HOLD_VIEWS      ?= $(BUILD)/signoff
+HOLD_SLICE_LIBS ?= $(BUILD)/fmc_slice/abstract
+HOLD_OUT        ?= $(OWN)/hold
+HOLD_LEVELS     ?= fmc_top fmc_slice
+HOLD_CORNERS    ?= FF SS
+# HOLD_SLACK_MARGIN of both layouts
+HOLD_MARGIN     ?= 10
+
+# $(call hold_run,views,work folder,levels,corners,mode), one command:
+# every session at once on one thread each, then the table
+hold_run = mkdir -p $(2) && rm -f $(2)/*.tsv $(2)/*.log && pids= && \
+  for level in $(3); do for corner in $(4); do \
+    env LEVEL=$$level CORNER=$$corner SIGNOFF_CORNER=$$corner VIEWS=$(1) SDC=constraints/$${level}_$(5).sdc \
+      SLICE_LIBS=$(HOLD_SLICE_LIBS) RESULT=$(2)/$${level}_$$corner.tsv \
+      timeout 1200 sta -no_init -no_splash -threads 1 -exit scripts/own/hold_classes.tcl > $(2)/$${level}_$$corner.log 2>&1 & \
+    pids="$$pids $$!"; \
+  done; done; \
+  status=0; for pid in $$pids; do wait $$pid || status=1; done; \
+  grep -h '^FAIL' $(2)/*.log; \
+  if [ $$status -ne 0 ]; then echo "FAIL hold-classes: a session failed or timed out, logs in $(2)"; exit 1; fi; \
+  python3 scripts/own/hold_classes.py --results $(2) --levels $(subst $(space),$(comma),$(strip $(3))) \
+    --corners $(subst $(space),$(comma),$(strip $(4))) --margin $(HOLD_MARGIN) \
+    --table $(2)/classes.txt --tsv $(2)/classes.tsv --sram-tsv $(2)/srams.tsv
+
+hold-classes:
+	$(call hold_run,$(HOLD_VIEWS),$(HOLD_OUT),$(HOLD_LEVELS),$(HOLD_CORNERS),func)
+
+# The slice at FF with a missing netlist, a SPEF of one net, no hold
+# buffers and the shift constraints, under which a buffer of the
+# functional paths has none; then results with a buffer missing at SS
+HOLD_TESTS := $(OWN_TESTS)/hold
+
+test-hold-classes:
+	rm -rf $(HOLD_TESTS) && mkdir -p $(HOLD_TESTS)
+	! ( $(call hold_run,$(HOLD_TESTS)/no_views,$(HOLD_TESTS)/missing,fmc_slice,FF,func) ) > $(HOLD_TESTS)/missing.log 2>&1
+	grep '^FAIL hold-classes: .*/no_views/fmc_slice/layout/final.v is missing' $(HOLD_TESTS)/missing.log
+	mkdir -p $(HOLD_TESTS)/partial_views/fmc_slice/parasitics
+	ln -s $(abspath $(HOLD_VIEWS)/fmc_slice/layout) $(HOLD_TESTS)/partial_views/fmc_slice/layout
+	cp tests/cases/hold_partial.spef $(HOLD_TESTS)/partial_views/fmc_slice/parasitics/FF.spef
+	! ( $(call hold_run,$(HOLD_TESTS)/partial_views,$(HOLD_TESTS)/partial,fmc_slice,FF,func) ) > $(HOLD_TESTS)/partial.log 2>&1
+	grep '^FAIL hold-classes: fmc_slice FF: loaded nets without parasitics' $(HOLD_TESTS)/partial.log
+	mkdir -p $(HOLD_TESTS)/renamed_views/fmc_slice/layout $(HOLD_TESTS)/renamed_views/fmc_slice/parasitics
+	sed 's/\bhold\([0-9]\)/spare\1/g' $(HOLD_VIEWS)/fmc_slice/layout/final.v > $(HOLD_TESTS)/renamed_views/fmc_slice/layout/final.v
+	sed 's/\bhold\([0-9]\)/spare\1/g' $(HOLD_VIEWS)/fmc_slice/parasitics/FF.spef > $(HOLD_TESTS)/renamed_views/fmc_slice/parasitics/FF.spef
+	! grep -q ' hold[0-9]' $(HOLD_TESTS)/renamed_views/fmc_slice/layout/final.v
+	! ( $(call hold_run,$(HOLD_TESTS)/renamed_views,$(HOLD_TESTS)/renamed,fmc_slice,FF,func) ) > $(HOLD_TESTS)/renamed.log 2>&1
+	grep '^FAIL hold-classes: fmc_slice: no hold buffers among [1-9][0-9]* cells' $(HOLD_TESTS)/renamed.log
+	! ( $(call hold_run,$(HOLD_VIEWS),$(HOLD_TESTS)/shift,fmc_slice,FF,shift) ) > $(HOLD_TESTS)/shift.log 2>&1
+	grep '^FAIL hold-classes: no hold path through hold[0-9]*/A' $(HOLD_TESTS)/shift.log
+	python3 tests/cases/hold_unmatched.py $(HOLD_TESTS)/unmatched
+	! python3 scripts/own/hold_classes.py --results $(HOLD_TESTS)/unmatched --levels fmc_slice --corners FF,SS \
+	  --margin $(HOLD_MARGIN) --table $(HOLD_TESTS)/unmatched/classes.txt --tsv $(HOLD_TESTS)/unmatched/classes.tsv \
+	  --sram-tsv $(HOLD_TESTS)/unmatched/srams.tsv > $(HOLD_TESTS)/unmatched.log 2>&1
+	grep '^FAIL hold-classes: fmc_slice: 1 hold buffers not timed at both FF and SS, as hold3' $(HOLD_TESTS)/unmatched.log
