@@ -120,29 +120,56 @@ the port registers are measured only with propagated clocks (section 6).
 
 The slice is closed alone against these budgets. Its own slack bounds the
 flat paths through a port only while the outside delay in every instance
-keeps within them. For every port of every instance, in both modes, the
-report therefore compares the flat slack through the port with the slack
-of the slice alone through the same port. A case fails when the flat slack
-lies more than 0.5 ps below the slice alone, as in the following table.
+keeps within them, which the check judges for every port of every
+instance. A maximum is judged by the setup slack at SS. A case fails when
+the flat slack through the port lies more than 0.5 ps below the slack of
+the slice alone through the same port.
 
-=======  =====  ==========  ==========================================
-Budget   Slack  Corners     Case as printed
-=======  =====  ==========  ==========================================
-Maximum  Setup  SS          ``u_slice2/upd_key[3] func max by 20.0``
-Minimum  Hold   SS, TT, FF  ``u_slice1/now[1] func FF min by 12.0``
-=======  =====  ==========  ==========================================
+A minimum is judged on the outside arrival itself, at SS, TT and FF. The
+minimum budgets count from the early clock of the slice register that the
+sign-off helper takes as reference, the register whose arrival lies
+nearest the mean of the slice's registers, and each flat session takes
+the same register in every instance. An input's outside arrival is its
+earliest arrival at its first leaf inside the instance, less that clock.
+For an output it is the hold slack that the top leaves behind the port,
+less the port's earliest change after that clock, that is the earliest
+change that the top would still hold. A case fails when the outside
+arrival lies more than 0.5 ps below the budget. A functional port is
+judged in ``func`` mode and a scan port in ``shift`` mode, since in shift
+every flop takes its scan input. In the shift sessions the timer passes
+no clock through a clock gate whose test enable is held, so the reference
+there is the register nearest the mean of those that stay clocked.
+
+The hold slacks of the slice alone and flat are not compared for the
+minimum. They differ also by the common clock credit, which the slice
+alone takes between its reference register and the capturing register and
+which a path from the top cannot have, and by paths that ``scan_en``
+switches off in the slice alone but not in the flat design. On the
+release 1.0 views that comparison listed 52 cases, and on a later layout
+42, all in shift mode, where the flat hold of each port equalled its flat
+hold in ``func``.
+
+The following table shows a case of each kind as printed.
+
+=======  =======  ==========  ===================================================
+Budget   Judged   Corners     Case as printed
+=======  =======  ==========  ===================================================
+Maximum  Setup    SS          ``u_slice2/upd_key[3] func max by 20.0``
+Minimum  Arrival  SS, TT, FF  ``u_slice0/upd_key[3] func FF min by 15.0 (outside
+                              30.0)``
+=======  =======  ==========  ===================================================
 
 Either kind fails the check even where the flat slack itself is positive,
 because sign-off of the slice then no longer covers the paths through
-that port. The report gives the count of each kind. It lists the first
-twelve cases over a maximum in one line, and the twelve worst below a
-minimum in one line, followed by a table of every case below a minimum
-with its port group, both hold slacks and the difference. A port without
-a result in any mode, corner or instance fails the check as well. The check ends
-with one ``FAIL`` line for negative flat slack, one for maximum budgets
-and one for minimum budgets, each where it applies, for example
-``FAIL flat-timing: 52 slice ports below their minimum budgets; table in
-build/own/flat/ports.txt``.
+that port. The report lists the first twelve cases over a maximum and the
+twelve worst below a minimum, followed by a table of every case below a
+minimum, and the port cases with no timed path (constant or unloaded
+bits), which are not judged. A port without a result in any mode, corner
+or instance fails the check. The check ends with one ``FAIL`` line for
+negative flat slack, one for maximum budgets and one for minimum budgets,
+each where it applies. With ideal clocks (placed views) there is no
+reference register, and the minimum falls back to the comparison of hold
+slacks.
 
 3.2 Rebudget
 ------------
@@ -383,8 +410,10 @@ Target                   Bad input                                       Line se
                          ``flat_minimum.py``, with one port 12 ps below  1 slice ports below their minimum budgets``
                          its minimum budget at FF and another 0.4 ps
                          below at TT, then the same without the TT rows
-                         of ``u_slice2``                                 and ``FAIL flat-timing: no result for func
-                                                                         TT u_slice2 ...``
+                         of ``u_slice2``, then from ``flat_early.py``    and ``FAIL flat-timing: no result for func
+                         with an input, an output and a scan output      TT u_slice2 ...`` and ``FAIL flat-timing:
+                         below their minimum by outside arrival          3 slice ports below their minimum
+                                                                         budgets``
 ``test-scan-sim``        ``scan_se_tied.v``, a slice whose second chain  ``fmc_slice chain 0: 3 flops, 300 bits
                          has a flop with its scan enable tied low        compared, 0 mismatches`` and ``FAIL
                                                                          scan-sim: fmc_slice chain 1``

@@ -117,7 +117,8 @@ OWN_TESTS := $(OWN)/tests
 
 # Flat timing with a missing SPEF, then with one that covers a single net
 # of the slice, on the placed views, then results with a port over its
-# maximum budget, one below its minimum and one without a row
+# maximum budget, one below its minimum and one without a row, and outside
+# arrivals with an input, an output and a scan output below their minimum
 test-flat-timing: own-placed-views
 	@mkdir -p $(OWN_TESTS)
 	! bash scripts/own/flat_timing.sh $(OWN_TESTS)/no_views ideal $(OWN_TESTS)/flat_missing > $(OWN_TESTS)/flat_missing.log 2>&1
@@ -143,6 +144,13 @@ test-flat-timing: own-placed-views
 	! python3 scripts/own/flat_report.py --results $(OWN_TESTS)/flat_row --sdc constraints/fmc_slice_func.sdc \
 	  --clocks ideal --views none --table $(OWN_TESTS)/flat_row/ports.txt > $(OWN_TESTS)/flat_row.log 2>&1
 	grep '^FAIL flat-timing: no result for func TT u_slice2' $(OWN_TESTS)/flat_row.log
+	rm -rf $(OWN_TESTS)/flat_early && python3 tests/cases/flat_early.py $(OWN_TESTS)/flat_early
+	! python3 scripts/own/flat_report.py --results $(OWN_TESTS)/flat_early --sdc constraints/fmc_slice_func.sdc \
+	  --clocks ideal --views none --table $(OWN_TESTS)/flat_early/ports.txt > $(OWN_TESTS)/flat_early.log 2>&1
+	grep '^FAIL flat-timing: 3 slice ports below their minimum budgets' $(OWN_TESTS)/flat_early.log
+	grep 'u_slice0/upd_key\[3\] func FF min by 15.0 (outside 30.0)' $(OWN_TESTS)/flat_early.log
+	grep 'u_slice3/stat_hit func SS min by 15.0 (outside 50.0)' $(OWN_TESTS)/flat_early.log
+	grep 'u_slice1/scan_out\[0\] shift FF min by 10.0 (outside 5.0)' $(OWN_TESTS)/flat_early.log
 
 # A slice whose second chain has a flop off the scan enable
 test-scan-sim: own-models

@@ -82,7 +82,7 @@ def minimum(rules, port, direction, corner):
 
 
 def read_results(folder):
-    rows = {"summary": [], "port": [], "clock": [], "annotation": [], "split": []}
+    rows = {"summary": [], "port": [], "clock": [], "annotation": [], "split": [], "reference": [], "early": []}
     for path in sorted(pathlib.Path(folder).glob("*.tsv")):
         for number, line in enumerate(path.read_text().splitlines(), 1):
             fields = line.split("\t")
@@ -247,6 +247,50 @@ def main():
                             and flat[2] < alone_hold[2] - 0.5:
                         early_ports.append((alone_hold[2] - flat[2], instance, port, direction, mode, corner,
                                             flat[2], alone_hold[2]))
+    # With propagated clocks the minimum is judged on the outside arrival
+    # itself, against the early clock of the reference register. The hold
+    # slacks of the slice alone and flat differ also by the common clock
+    # credit, which the slice takes from its reference register and the top
+    # cannot give, and by the paths that scan_en switches off in the slice
+    # alone, which are timed alike in both modes of the flat design.
+    direct = bool(rows["early"])
+    untimed = []
+    if direct:
+        rules = read_budgets(options.sdc)
+        early = {}
+        for mode, corner, instance, port, direction, arrival, reference, held in rows["early"]:
+            early[(mode, corner, instance, port)] = (direction, number(arrival), number(reference), number(held))
+        early_ports = []
+        # A functional port hands its data to the slice in func mode only,
+        # since every flop takes its scan input in shift, and a scan port in
+        # shift mode only. Each is judged in its own mode. In shift the
+        # timer passes no clock through a gate whose test enable is held,
+        # so the reference there is the register nearest the mean of those
+        # that stay clocked.
+        for mode in ("func", "shift"):
+            for port, direction in ports:
+                if (mode == "shift") != port.startswith("scan_"):
+                    continue
+                for instance in INSTANCES:
+                    for corner in ("SS", "TT", "FF"):
+                        key = (mode, corner, instance, port)
+                        if key not in early:
+                            fail(f"no earliest arrival for {' '.join(key)}")
+                        _, arrival, reference, held = early[key]
+                        if arrival is None or reference is None or (direction == "output" and held is None):
+                            untimed.append(f"{instance}/{port} {mode} {corner}")
+                            continue
+                        budget_min = budget(rules, port, direction, "min", corner)
+                        if budget_min is None:
+                            fail(f"no minimum budget for {direction} {port}")
+                        if direction == "input":
+                            outside = arrival - reference
+                        else:
+                            outside = held - (arrival - reference)
+                        if outside < budget_min - 0.5:
+                            early_ports.append((budget_min - outside, instance, port, direction, mode, corner,
+                                                outside, budget_min))
+
     lines.append("")
     if budget_misses:
         lines.append(f"Ports whose outside delay exceeds the maximum budget ({len(budget_misses)}): "
@@ -255,19 +299,29 @@ def main():
         lines.append("Every slice port of every instance keeps within its maximum budget in both modes.")
     if early_ports:
         early_ports.sort(key=lambda case: (-case[0],) + case[1:6])
-        worst_cases = [f"{instance}/{port} {mode} {corner} min by {below:.1f} (flat hold {flat:.1f})"
+        figure = "outside" if direct else "flat hold"
+        worst_cases = [f"{instance}/{port} {mode} {corner} min by {below:.1f} ({figure} {flat:.1f})"
                        for below, instance, port, _, mode, corner, flat, _ in early_ports[:12]]
         lines.append(f"Ports whose earliest outside arrival lies below the minimum budget ({len(early_ports)}), "
                      f"worst first: {', '.join(worst_cases)}")
         lines.append("")
-        lines.append("Every port below its minimum budget, hold slack in ps. Below is the slice alone less flat.")
+        if direct:
+            lines.append("Every port below its minimum budget in ps: the earliest outside arrival against the "
+                         "reference register's early clock, and the budget.")
+            header = ["Instance", "Port", "Group", "Mode", "Corner", "Outside", "Budget", "Below"]
+        else:
+            lines.append("Every port below its minimum budget, hold slack in ps. Below is the slice alone less flat.")
+            header = ["Instance", "Port", "Group", "Mode", "Corner", "Flat hold", "Alone", "Below"]
         body = []
         for below, instance, port, direction, mode, corner, flat, alone in early_ports:
             body.append([instance, port, group_of(port, direction), mode, corner,
                          show(flat, 2), show(alone, 2), show(below, 2)])
-        table(lines, ["Instance", "Port", "Group", "Mode", "Corner", "Flat hold", "Alone", "Below"], body)
+        table(lines, header, body)
     else:
         lines.append("Every slice port of every instance keeps within its minimum budget in both modes.")
+    if untimed:
+        lines.append(f"Port cases with no timed path, so no outside arrival ({len(untimed)}): "
+                     + ", ".join(untimed[:12]))
 
     text = "\n".join(lines) + "\n"
     pathlib.Path(options.table).write_text(text)

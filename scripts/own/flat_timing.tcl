@@ -202,6 +202,68 @@ foreach entry $slice_ports {
 }
 
 # --------------------------------------------------------------------------
+# Earliest outside arrival against each instance's reference
+# --------------------------------------------------------------------------
+# The minimum budgets count from the early clock of the slice register that
+# the sign-off helper takes as reference: the one whose arrival lies
+# nearest the mean of the slice's registers. The same register is taken in
+# each instance. An input's earliest arrival at its first leaf inside the
+# instance, and an output's earliest change at its driver with the hold
+# slack that the top leaves behind it, are written against that clock.
+proc early_arrival {pins} {
+  set earliest ""
+  foreach pin $pins {
+    foreach property {arrival_min_rise arrival_min_fall} {
+      set value [get_property $pin $property]
+      if {$value eq "" || ![string is double -strict $value] || abs($value) > 1e9} continue
+      if {$earliest eq "" || $value < $earliest} { set earliest $value }
+    }
+  }
+  if {$earliest eq ""} { return "none" }
+  format %.2f $earliest
+}
+
+proc reference_register {instance} {
+  set arrivals {}
+  foreach pin [get_pins -quiet $instance/*/CLK] {
+    if {![regexp {^(SDF|DFF)} [get_property [get_cells -of_objects $pin] ref_name]]} continue
+    set early [get_property $pin arrival_min_rise]
+    set late [get_property $pin arrival_max_rise]
+    if {![string is double -strict $early] || ![string is double -strict $late]} continue
+    if {abs($early) > 1e9 || abs($late) > 1e9} continue
+    lappend arrivals [list $pin [expr {($early + $late) / 2.0}] $early]
+  }
+  if {![llength $arrivals]} { fail "no register clock arrival in $instance" }
+  set mean [expr {[tcl::mathop::+ {*}[lmap entry $arrivals { lindex $entry 1 }]] / [llength $arrivals]}]
+  set best ""
+  foreach entry $arrivals {
+    set gap [expr {abs([lindex $entry 1] - $mean)}]
+    if {$best eq "" || $gap < [lindex $best 0]} { set best [list $gap {*}$entry] }
+  }
+  list [get_full_name [lindex $best 1]] [format %.2f [lindex $best 3]]
+}
+
+if {$clocks eq "propagated" && $context eq "flat"} {
+  foreach instance $instances {
+    lassign [reference_register $instance] reference_pin reference
+    puts $result "reference\t$mode\t$corner\t$instance\t$reference_pin\t$reference"
+    foreach entry $slice_ports {
+      lassign $entry port direction
+      if {$port eq "clk"} continue
+      lassign [port_loads $instance $port $direction] loads drivers
+      if {$direction eq "input"} {
+        set arrival [early_arrival $loads]
+        set held none
+      } else {
+        set arrival [early_arrival $drivers]
+        set held [slack $loads slack_min]
+      }
+      puts $result "early\t$mode\t$corner\t$instance\t$port\t$direction\t$arrival\t$reference\t$held"
+    }
+  }
+}
+
+# --------------------------------------------------------------------------
 # Clock arrival at the port registers
 # --------------------------------------------------------------------------
 # Late rising arrival at each register clock pin, in ps from the clock
