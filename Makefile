@@ -84,8 +84,13 @@ $(foreach level,$(LEVELS),$(eval $(call stage_rules,$(level),place,floorplan,do-
 # The top reads the slice as a hardened block, with the slow timing view of
 # its abstract once that exists.
 SLICE_VIEW       = $(wildcard $(BUILD)/fmc_slice/abstract/fmc_slice_slow.lib)
+SLICE_BUDGETS    = $(foreach corner,slow typical fast,$(BUILD)/fmc_slice/abstract/budget/fmc_slice_$(corner).lib)
 top_SYNTH_WORDS  = blocks=fmc_slice $(if $(SLICE_VIEW),block_libs=$(SLICE_VIEW))
-top_SYNTH_INPUTS = $(SLICE_VIEW)
+top_SYNTH_INPUTS = $(SLICE_VIEW) $(if $(SLICE_VIEW),$(SLICE_BUDGETS))
+
+ifneq ($(SLICE_VIEW),)
+$(BUILD)/fmc_top/stamps/synth.sum: $(SLICE_BUDGETS)
+endif
 
 define placed_rules
 $$($(1)_WORK)/results/3_place.def: $$($(1)_WORK)/stamps/place.done scripts/write_def.tcl
@@ -213,6 +218,12 @@ $(slice_VIEWS)/fmc_slice_%.lib: $(slice_WORK)/stamps/eco.done flow/slice/views.t
 .PHONY: slice-views
 slice-views: $(slice_VIEWS)/fmc_slice.lef $(foreach corner,$(slice_CORNERS),$(slice_VIEWS)/fmc_slice_$(corner).lib)
 
+# The top's layout reads copies of the views that also hold the slice's
+# minimum port budgets, so that its hold repair keeps them at each corner.
+$(slice_VIEWS)/budget/fmc_slice_%.lib: $(slice_VIEWS)/fmc_slice_%.lib flow/top/budget_views.py constraints/fmc_slice_func.sdc
+	python3 flow/top/budget_views.py --view $< --latency $(slice_VIEWS)/fmc_slice_$*.latency --corner $* \
+	  --sdc constraints/fmc_slice_func.sdc --uncertainty 8 --out $@
+
 # --------------------------------------------------------------------------
 # Slice sign-off
 # --------------------------------------------------------------------------
@@ -238,6 +249,31 @@ $(eval $(call stage_rules,top,finish,route,do-finish do-gds,$(top_WORK)/objects/
 
 top_RESULTS := $(top_WORK)/results
 
+# --------------------------------------------------------------------------
+# Top ECO on the routed database
+# --------------------------------------------------------------------------
+# Hold is repaired here, on extracted parasitics at SS, TT and FF, and not
+# on the global routes. The GDS is streamed again from the result.
+top_ECO      := $(top_WORK)/eco
+top_FINAL_DB := $(top_ECO)/eco.odb
+
+$(top_WORK)/stamps/eco.sum: FORCE | $(top_WORK)/stamps/finish.done
+	$(call stamp,$@,$(top_WORK)/stamps/finish.sum flow/top/eco.tcl flow/slice/libraries.tcl flow/top/wire_rc.tcl flow/top/flow.sdc $(SLICE_BUDGETS) tools/tools.mk)
+
+$(top_WORK)/stamps/eco.done: $(top_WORK)/stamps/eco.sum
+	rm -rf $(top_ECO)
+	mkdir -p $(top_ECO)/results $(top_ECO)/logs $(top_ECO)/objects
+	$(call router_script,flow/top/eco.tcl,$(top_ECO)/eco.log,DATABASE=$(top_RESULTS)/6_final.odb OUT=$(top_ECO) \
+	  SLICE_VIEWS=$(BUILD)/fmc_slice/abstract TOP_ECO_HOLD_MARGIN=9 PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7)
+	grep FLW-097 $(top_ECO)/eco.log
+	$(call router_script,scripts/write_def.tcl,$(top_ECO)/def.log,DATABASE=$(top_FINAL_DB) DEF=$(top_ECO)/results/6_final.def)
+	cp $(top_WORK)/objects/fmc_slice.gds $(top_ECO)/objects/fmc_slice.gds
+	$(call layout,$(top_CONFIG),$(top_ECO),do-gds)
+	touch $@
+
+.PHONY: top-eco
+top-eco: $(top_WORK)/stamps/eco.done
+
 $(top_WORK)/stamps/finish.sum: $(top_WORK)/objects/fmc_slice.gds
 
 $(top_WORK)/objects/fmc_slice.gds: $(SLICE_GDS) flow/top/slice_gds.py
@@ -256,11 +292,11 @@ top-grt-report: $(top_WORK)/stamps/grt.done
 	grep -E '^(tns|wns|worst slack) (max|min)' $(top_WORK)/reports/5_global_route.rpt
 
 # Sign-off reads a DEF and the GDS
-$(top_RESULTS)/final.def: $(top_WORK)/stamps/finish.done scripts/write_def.tcl
-	$(call router_script,scripts/write_def.tcl,$(top_WORK)/logs/final_def.log,DATABASE=$(top_RESULTS)/6_final.odb DEF=$@)
+$(top_RESULTS)/final.def: $(top_WORK)/stamps/eco.done scripts/write_def.tcl
+	$(call router_script,scripts/write_def.tcl,$(top_WORK)/logs/final_def.log,DATABASE=$(top_FINAL_DB) DEF=$@)
 
-$(top_RESULTS)/final.gds: $(top_WORK)/stamps/finish.done scripts/gds_fixed_dates.py
-	python3 scripts/gds_fixed_dates.py $(top_RESULTS)/6_final.gds $@
+$(top_RESULTS)/final.gds: $(top_WORK)/stamps/eco.done scripts/gds_fixed_dates.py
+	python3 scripts/gds_fixed_dates.py $(top_ECO)/results/6_final.gds $@
 
 top-final: $(top_RESULTS)/final.def $(top_RESULTS)/final.gds
 

@@ -11,23 +11,27 @@ export PLATFORM        = asap7
 # --------------------------------------------------------------------------
 # Libraries and corners
 # --------------------------------------------------------------------------
-# The slice is a hardened block, read through the views of its placed
-# abstract. The queue SRAMs have a typical view only.
+# The slice is a hardened block, read through its routed views. The
+# layout reads copies that also hold the slice's minimum port budgets at
+# each corner (budget_views.py). The queue SRAMs have a typical view only.
 SLICE_VIEWS    ?= $(PROJECT_ROOT)/build/fmc_slice/abstract
 SLICE_LEF      ?= $(SLICE_VIEWS)/fmc_slice.lef
-export SLICE_LIB_SLOW ?= $(SLICE_VIEWS)/fmc_slice_slow.lib
-export SLICE_LIB_FAST ?= $(SLICE_VIEWS)/fmc_slice_fast.lib
+export SLICE_LIB_SLOW    ?= $(SLICE_VIEWS)/budget/fmc_slice_slow.lib
+export SLICE_LIB_TYPICAL ?= $(SLICE_VIEWS)/budget/fmc_slice_typical.lib
+export SLICE_LIB_FAST    ?= $(SLICE_VIEWS)/budget/fmc_slice_fast.lib
 SRAM_LEF        = $(PLATFORM_DIR)/lef/fakeram_256x128.lef
 export SRAM_LIB = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib
 
-# Flops and clock buffers take the first flavour.
-export ASAP7_USE_VT    = RVT LVT SLVT
-export CORNER          = WC
-export CORNERS         = slow fast
-export ADDITIONAL_LEFS = $(SRAM_LEF) $(SLICE_LEF)
-export ADDITIONAL_LIBS = $(SRAM_LIB) $(SLICE_LIB_SLOW)
-export SLOW_LIB_FILES  = $(WC_NLDM_LIB_FILES) $(SRAM_LIB) $(SLICE_LIB_SLOW)
-export FAST_LIB_FILES  = $(BC_NLDM_LIB_FILES) $(SRAM_LIB) $(SLICE_LIB_FAST)
+# Flops and clock buffers take the first flavour. The budgets differ by
+# corner in a way that SS and FF alone do not bound, so repair sees TT too.
+export ASAP7_USE_VT       = RVT LVT SLVT
+export CORNER             = WC
+export CORNERS            = slow typical fast
+export ADDITIONAL_LEFS    = $(SRAM_LEF) $(SLICE_LEF)
+export ADDITIONAL_LIBS    = $(SRAM_LIB) $(SLICE_LIB_SLOW)
+export SLOW_LIB_FILES     = $(WC_NLDM_LIB_FILES) $(SRAM_LIB) $(SLICE_LIB_SLOW)
+export TYPICAL_LIB_FILES  = $(TC_NLDM_LIB_FILES) $(SRAM_LIB) $(SLICE_LIB_TYPICAL)
+export FAST_LIB_FILES     = $(BC_NLDM_LIB_FILES) $(SRAM_LIB) $(SLICE_LIB_FAST)
 
 # DFFHQx4 has no scan twin. The platform sets this list after the design's
 # settings, hence the override.
@@ -91,9 +95,15 @@ export CTS_ARGS               = -buf_list $(TOP_CLOCK_BUFFER) -max_skew 25
 export PRE_CTS_TCL            = $(TOP_FLOW_DIR)/cts_macros.tcl
 export POST_CTS_TCL           = $(TOP_FLOW_DIR)/cts_balance.tcl
 export TOP_SLICE_CLOCK_SHIFT  = 20 14
+export TOP_SRAM_CLOCK_LIFT    = 1
 export SKIP_CTS_REPAIR_TIMING = 1
 export TOP_SDC                = $(SDC_FILE)
-export HOLD_SLACK_MARGIN      = 10
+# Hold is repaired on the routed top (eco.tcl, 9 ps on extracted wires).
+# On the global routes it padded some 1,200 paths behind the slices'
+# eviction outputs that routed with 100 ps to spare, so the margin here
+# keeps that repair off.
+export HOLD_SLACK_MARGIN      = -1000
+export SETUP_SLACK_MARGIN     = 6
 
 # --------------------------------------------------------------------------
 # Routing

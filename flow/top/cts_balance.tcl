@@ -292,9 +292,57 @@ proc undo_buffer {name} {
   odb::dbNet_destroy $output
 }
 
+# --------------------------------------------------------------------------
+# SRAM clock pins
+# --------------------------------------------------------------------------
+# A long branch to an SRAM tracked the register tree's estimate, not its
+# routed delay, and the routed SRAMs came 100 to 160 ps early at SS, which
+# the read data paid for in hold buffers. Each SRAM instead gets one tree
+# buffer beside its pin, fed TOP_SRAM_CLOCK_LIFT levels above the nearest
+# register leaf, so that it follows the tree and leads its registers by
+# about a level for the 50 ps hold of its inputs.
+proc sram_tap {tree at} {
+  upvar block block
+  set best ""
+  set best_distance 0
+  dict for {net entry} $tree {
+    set registers 0
+    foreach iterm [[$block findNet $net] getITerms] {
+      if {![$iterm isInputSignal]} continue
+      if {[regexp {^(SDF|DFF|ICG)} [[[$iterm getInst] getMaster] getName]]} { incr registers }
+    }
+    if {!$registers || [lindex $entry 0] eq ""} continue
+    set distance [distance [lindex $entry 1] $at]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $net
+      set best_distance $distance
+    }
+  }
+  if {$best eq ""} {
+    utl::error FLW 985 "no register leaf in the tree"
+  }
+  set tap [[[$block findInst [lindex [split [lindex [dict get $tree $best] 0] /] 0]] findITerm A] getNet]
+  for {set level 0} {$level < $::env(TOP_SRAM_CLOCK_LIFT)} {incr level} {
+    set driver [$tap getFirstOutput]
+    if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} break
+    set tap [[[$driver getInst] findITerm A] getNet]
+  }
+  $tap getName
+}
+
 set reports {}
 dict for {macro entry} $macros {
   lassign $entry pin master latency at
+  if {$master ne "fmc_slice"} {
+    set tap [sram_tap $tree $at]
+    set added [build_branch $macro $pin $tap [lindex [dict get $tree $tap] 1] $at]
+    estimate_parasitics -placement
+    lappend reports [format "%-30s %-22s %2d %2d %7.1f %7.1f %+7.1f %+7.1f" $macro $tap [llength $added] 0 \
+      [rise_arrival $macro/$pin slow] [rise_arrival $macro/$pin fast] \
+      [expr {[rise_arrival $macro/$pin slow] - [dict get $register_mean slow]}] \
+      [expr {[rise_arrival $macro/$pin fast] - [dict get $register_mean fast]}]]
+    continue
+  }
   set target [expr {[dict get $register_mean slow] - [dict get $latency slow]}]
 
   # Taps are tried in the order of a guess of the branch delay, a fixed
@@ -403,11 +451,15 @@ foreach bterm [$block getBTerms] {
 }
 global_connect
 
+source [file join [file dirname [info script]] scan_reorder.tcl]
+global_connect
+
 # The port delays follow the built tree, so the constraints are read again
-# before repair.
+# before repair. Hold waits for the global routes, since the placement
+# estimate of the tree differs from the routed one by tens of ps.
 source $::env(TOP_SDC)
 estimate_parasitics -placement
-repair_timing_helper
+repair_timing_helper -setup
 detailed_placement
 check_placement -verbose
 

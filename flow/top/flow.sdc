@@ -21,12 +21,14 @@ set_false_path -setup -from [get_ports scan_en]
 # the slice outputs nearer the floorplan's repeated-wire delay. A bound of
 # 889 - X ps takes X ps more than the clock period would. evt_credit,
 # which crosses the die from the export column, keeps the period.
-set_max_delay 489 -to [get_pins {u_slice*/upd_valid u_slice*/upd_flush u_slice*/upd_learn u_slice*/upd_set* u_slice*/upd_key* u_slice*/upd_bytes* u_slice*/upd_flags* u_slice*/upd_time* u_slice*/now* u_slice*/cfg_* u_slice*/rst_n u_slice*/scan_in*}]
+# The bounds count from the slices' clock pin, which arrives about 195 ps
+# before their registers at SS. rst_n has a bound of its own, because its
+# minimum budget at SS (305 ps) and the bound of the buses left hold
+# repair no room on it.
+set_max_delay 489 -to [get_pins {u_slice*/upd_valid u_slice*/upd_flush u_slice*/upd_learn u_slice*/upd_set* u_slice*/upd_key* u_slice*/upd_bytes* u_slice*/upd_flags* u_slice*/upd_time* u_slice*/now* u_slice*/cfg_* u_slice*/scan_in*}]
+set_max_delay 680 -to [get_pins u_slice*/rst_n]
 set_max_delay 600 -through [get_pins {u_slice*/evt_* u_slice*/upd_credit u_slice*/stat_*}]
 
-# The faster buses fall below some of the slices' minimum budgets, which
-# came from slower ones (rst_n at least 170 ps and scan_out at least 15 ps
-# outside the slice at FF). These bounds, with the slice's own path and
-# hold added, raise the earliest arrivals towards them.
-set_min_delay 200 -to [get_pins u_slice*/rst_n]
-set_min_delay 55 -through [get_pins u_slice*/scan_out*]
+# The slices' minimum budgets are held by the layout's copies of their
+# timing views, which carry them as hold checks at each corner
+# (budget_views.py).

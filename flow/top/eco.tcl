@@ -1,0 +1,116 @@
+# ==========================================================================
+# eco.tcl : hold repair on the routed top
+# ==========================================================================
+source flow/slice/libraries.tcl
+define_corners slow typical fast
+foreach {process corner view} {SS slow slow TT typical typical FF fast fast} {
+  read_corner_libraries $process $corner
+  read_liberty -corner $corner $::env(SLICE_VIEWS)/budget/fmc_slice_$view.lib
+}
+read_db $::env(DATABASE)
+set block [ord::get_db_block]
+
+# The flow's list of cells left unused, which this session does not read
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4*}
+
+# The flow constraints leave scan_en free, so shift paths are repaired too
+set ::clock_tree_built 1
+read_sdc flow/top/flow.sdc
+set_propagated_clock [all_clocks]
+source flow/top/wire_rc.tcl
+
+proc extract {name} {
+  set rules $::env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
+  extract_parasitics -ext_model_file $rules
+  write_spef $::env(OUT)/$name.spef
+  foreach corner {slow typical fast} {
+    read_spef -corner $corner $::env(OUT)/$name.spef
+  }
+}
+
+proc report_slack {label} {
+  set setup [worst_slack -max]
+  set hold [worst_slack -min]
+  utl::info FLW 971 [format "%s: setup %.1f ps, hold %.1f ps" $label $setup $hold]
+  list $setup $hold
+}
+
+# --------------------------------------------------------------------------
+# Timing of the routed top
+# --------------------------------------------------------------------------
+extract before
+lassign [report_slack "routed"] setup hold
+report_checks -path_delay min -group_path_count 5 -format end
+
+set margin $::env(TOP_ECO_HOLD_MARGIN)
+set out $::env(OUT)/eco.odb
+if {$hold >= $margin} {
+  utl::info FLW 972 "nothing to repair, the routed top passes on"
+  write_db $out
+  exit
+}
+
+# --------------------------------------------------------------------------
+# Repair
+# --------------------------------------------------------------------------
+# Cells that were placed stay locked while the new ones are legalized, so
+# that only the repair's own cells move.
+proc net_pins {net} {
+  lsort [lmap iterm [$net getITerms] { list [[$iterm getInst] getName] [[$iterm getMTerm] getName] }]
+}
+set before [dict create]
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND}} continue
+  dict set before [$net getName] [net_pins $net]
+}
+
+set fillers {}
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {[regexp {^(FILLER|DECAP)} $master] && $master ni $fillers} {
+    lappend fillers $master
+  }
+}
+remove_fillers
+set locked {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+
+set_routing_layers -signal M2-M7 -clock M4-M7
+set_global_routing_layer_adjustment M2-M7 0.25
+global_route -start_incremental
+repair_timing -hold -hold_margin $margin -setup_margin 0 -verbose
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+
+# Nets whose pins changed lose their wires and are routed again
+set changed 0
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND}} continue
+  set name [$net getName]
+  if {[dict exists $before $name] && [dict get $before $name] eq [net_pins $net]} continue
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+  incr changed
+}
+utl::info FLW 973 "$changed nets to route again"
+global_route -end_incremental
+
+detailed_route -droute_end_iter 64 -verbose 0
+filler_placement $fillers
+global_connect
+check_placement
+
+# --------------------------------------------------------------------------
+# Result
+# --------------------------------------------------------------------------
+write_db $out
+extract after
+report_slack "after repair"
