@@ -180,7 +180,7 @@ test-targets-check:
 	grep '^FAIL slice_macro_orientation' $(OWN_TESTS)/targets.log
 	grep '^FAIL top_slvt_share: 100.0% SLVT of 0 cells' $(OWN_TESTS)/targets.log
 
-test-own-checks: test-flat-timing test-scan-sim test-xcheck test-targets-check
+test-own-checks: test-flat-timing test-scan-sim test-xcheck test-targets-check test-hold-classes
 
 # --------------------------------------------------------------------------
 # Hold buffer classes
