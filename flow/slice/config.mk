@@ -84,10 +84,6 @@ export SLICE_FLOW_SDC         = $(SLICE_DIR)/flow.sdc
 export PRE_CTS_TCL            = $(SLICE_DIR)/cts_detach.tcl
 export POST_CTS_TCL           = $(SLICE_DIR)/cts_attach.tcl
 
-# Levels above the nearest register leaf from which each SRAM's own clock
-# buffer is driven (cts_attach.tcl)
-export SLICE_SRAM_CLOCK_LIFT  = 2
-
 # The SRAM inputs need about 50 ps of hold at every corner, which the
 # Liberty holds. The margin covers extraction against the estimate and the
 # 4 to 6 ps that flat timing of the top loses inside a block.

@@ -57,11 +57,6 @@ proc register_leaves {root} {
 # registers' level, and the leaves keep their slew. Hung straight on a leaf,
 # the SRAM pins stretched four leaves over the banks' height, which broke
 # the clock slew limit at 68 registers and put the SRAMs 30 ps behind them.
-# The write paths into the SRAMs have 270 ps or more of setup slack at SS,
-# while their 50 ps hold took 422 buffers behind gated registers that are
-# clocked 35 ps before the leaf level. Each SRAM buffer therefore hangs
-# SLICE_SRAM_CLOCK_LIFT levels above the nearest leaf, which clocks the
-# SRAM earlier and gives its read paths that time.
 set count 0
 foreach entry $::sram_clock_pins {
   lassign $entry pin root_name
@@ -85,11 +80,6 @@ foreach entry $::sram_clock_pins {
     }
   }
   set parent [[$best findITerm A] getNet]
-  for {set level 0} {$level < $::env(SLICE_SRAM_CLOCK_LIFT)} {incr level} {
-    set driver [$parent getFirstOutput]
-    if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} break
-    set parent [[[$driver getInst] findITerm A] getNet]
-  }
   $pin connect $parent
   incr count
   set dbu [$block getDbUnitsPerMicron]
@@ -136,11 +126,9 @@ report_worst_slack -max
 report_worst_slack -min
 
 # --------------------------------------------------------------------------
-# Setup repair
+# Setup and hold repair
 # --------------------------------------------------------------------------
-# Hold waits for the global routes. On the placement estimate of the tree
-# it padded paths that routed with 20 to 80 ps to spare.
-repair_timing_helper -setup
+repair_timing_helper
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
