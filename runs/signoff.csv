@@ -16,15 +16,15 @@ fmc_top,bench_desc_per_kcycle,1000
 fmc_top,bench_flush_desc_per_kcycle,1000
 fmc_top,bench_new_flow_desc_per_kcycle,498
 fmc_top,bench_slice_desc_per_kcycle,496
-fmc_top,cell_area_um2,4088.38
+fmc_top,cell_area_um2,3766.54
 fmc_top,core_area_um2,114091
 fmc_top,die_area_um2,115748
 fmc_top,excepted_endpoints,0
 fmc_top,exceptions,2
-fmc_top,hold_slack_ns,0.006521
+fmc_top,hold_slack_ns,0.011547
 fmc_top,period_ns,0.889
 fmc_top,power_mw,152.917
-fmc_top,setup_slack_ns,0.019179
+fmc_top,setup_slack_ns,0.018387
 fmc_top,synth_cells,12290
 fmc_top,timed_endpoints,25290
-fmc_top,wire_length_um,381455
+fmc_top,wire_length_um,383512
