@@ -299,8 +299,7 @@ proc undo_buffer {name} {
 # routed delay, and the routed SRAMs came 100 to 160 ps early at SS, which
 # the read data paid for in hold buffers. Each SRAM instead gets one tree
 # buffer beside its pin, fed TOP_SRAM_CLOCK_LIFT levels above the nearest
-# register leaf, so that it follows the tree and leads its registers by
-# about a level for the 50 ps hold of its inputs.
+# register leaf, so that it follows the routed tree.
 proc sram_tap {tree at} {
   upvar block block
   set best ""
