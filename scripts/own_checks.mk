@@ -215,8 +215,9 @@ hold-classes:
 	$(call hold_run,$(HOLD_VIEWS),$(HOLD_OUT),$(HOLD_LEVELS),$(HOLD_CORNERS),func)
 
 # The slice at FF with a missing netlist, a SPEF of one net, no hold
-# buffers and the shift constraints, under which a buffer of the
-# functional paths has none; then results with a buffer missing at SS
+# buffers and the shift constraints, under which many buffers of the
+# functional paths have no hold path; then results with a buffer missing
+# at SS
 HOLD_TESTS := $(OWN_TESTS)/hold
 
 test-hold-classes:
@@ -235,7 +236,7 @@ test-hold-classes:
 	! ( $(call hold_run,$(HOLD_TESTS)/renamed_views,$(HOLD_TESTS)/renamed,fmc_slice,FF,func) ) > $(HOLD_TESTS)/renamed.log 2>&1
 	grep '^FAIL hold-classes: fmc_slice: no hold buffers among [1-9][0-9]* cells' $(HOLD_TESTS)/renamed.log
 	! ( $(call hold_run,$(HOLD_VIEWS),$(HOLD_TESTS)/shift,fmc_slice,FF,shift) ) > $(HOLD_TESTS)/shift.log 2>&1
-	grep '^FAIL hold-classes: no hold path through hold[0-9]*/A' $(HOLD_TESTS)/shift.log
+	grep '^FAIL hold-classes: fmc_slice FF: [0-9]* of [0-9]* hold buffers have no hold path in the mode' $(HOLD_TESTS)/shift.log
 	python3 tests/cases/hold_unmatched.py $(HOLD_TESTS)/unmatched
 	! python3 scripts/own/hold_classes.py --results $(HOLD_TESTS)/unmatched --levels fmc_slice --corners FF,SS \
 	  --margin $(HOLD_MARGIN) --table $(HOLD_TESTS)/unmatched/classes.txt --tsv $(HOLD_TESTS)/unmatched/classes.tsv \

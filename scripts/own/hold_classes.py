@@ -40,6 +40,7 @@ def read_results(path, level, corner):
     if not path.is_file():
         fail(f"{path} is missing")
     buffers = {}
+    untimed = set()
     srams = []
     end = None
     for number, line in enumerate(path.read_text().splitlines(), 1):
@@ -61,6 +62,8 @@ def read_results(path, level, corner):
             if row["buffer"] in buffers:
                 fail(f"{where}: {row['buffer']} given twice")
             buffers[row["buffer"]] = row
+        elif words[0] == "untimed" and len(words) == 4:
+            untimed.add(words[3])
         elif words[0] == "sram" and len(words) == len(SRAM_FIELDS):
             srams.append(dict(zip(SRAM_FIELDS, words)))
         elif words[0] == "end" and len(words) == 6:
@@ -69,9 +72,15 @@ def read_results(path, level, corner):
             fail(f"{where}: line not understood")
     if end is None:
         fail(f"{path} has no end line, so its session did not finish")
-    if len(buffers) == 0 or int(end[3]) != len(buffers):
-        fail(f"{path}: {len(buffers)} buffer lines, the session counted {end[3]}")
-    return buffers, srams, float(end[5])
+    if len(buffers) == 0 or int(end[3]) != len(buffers) + len(untimed):
+        fail(f"{path}: {len(buffers) + len(untimed)} buffer lines, the session counted {end[3]}")
+
+    # A few buffers may serve paths that the mode does not time. Many mean
+    # the wrong constraints for the layout.
+    if len(untimed) > 0.05 * (len(buffers) + len(untimed)):
+        fail(f"{level} {corner}: {len(untimed)} of {len(buffers) + len(untimed)} hold buffers have no hold path "
+             f"in the mode, as {sorted(untimed)[0]}")
+    return buffers, srams, float(end[5]), untimed
 
 
 def scan_hop(row):
@@ -152,17 +161,21 @@ def main():
     for level in levels:
         results = {corner: read_results(args.results / f"{level}_{corner}.tsv", level, corner) for corner in corners}
         names = set(results[first][0])
+        untimed = results[first][3]
         for corner in corners[1:]:
             other = set(results[corner][0])
-            if other != names:
-                missing = sorted(names ^ other)
+            if other != names or results[corner][3] != untimed:
+                missing = sorted((names ^ other) | (untimed ^ results[corner][3]))
                 fail(f"{level}: {len(missing)} hold buffers not timed at both {first} and {corner}, as {missing[0]}")
         classify = top_class if level == "fmc_top" else slice_class
         order = TOP_CLASSES if level == "fmc_top" else SLICE_CLASSES
         classes = {name: classify(results[first][0][name]) for name in names}
 
         # Counts and deficits
-        lines.append(f"{level}: {len(names)} hold buffers, classed by their worst path at {first}")
+        lines.append(f"{level}: {len(names) + len(untimed)} hold buffers, {len(names)} classed by their worst path"
+                     f" at {first}")
+        if untimed:
+            lines.append(f"  {len(untimed)} with no hold path in the mode: {', '.join(sorted(untimed)[:6])}")
         for corner in corners:
             lines.append(f"  worst hold slack at {corner}: {results[corner][2]:.1f} ps")
         for corner in corners[1:]:

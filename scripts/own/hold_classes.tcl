@@ -182,7 +182,7 @@ proc time_path {buffer} {
   set stream [open $scratch]
   set text [read $stream]
   close $stream
-  if {[string match "*No paths found*" $text]} { fail "no hold path through $buffer/A" }
+  if {[string match "*No paths found*" $text]} { return {} }
 
   set start ""
   set section launch
@@ -293,6 +293,15 @@ set started [clock seconds]
 foreach chain $chains {
   set figures [time_path [lindex $chain 0]]
   set head [lindex $chain 0]
+
+  # A chain with no hold path in this mode is written as such and judged
+  # by the report
+  if {![llength $figures]} {
+    foreach name $chain {
+      puts $result [join [list untimed $level $corner $name] \t]
+    }
+    continue
+  }
   foreach name $chain {
     set reference [get_property [get_cells $name] ref_name]
     puts $result [join [list buffer $level $corner $name $reference $head {*}$figures] \t]
