@@ -202,3 +202,56 @@ top arrive earlier than their minimum budget, which was taken from the
 slower top of the first flat run. ``make flat-timing`` lists them (for
 ``rst_n`` by up to 92 ps at SS, with flat hold there of 91.5 ps or more),
 and their flat hold is judged directly.
+
+The following table gives the same figures after release 1.1, from the
+flat timing of its sign-off (``runs/release_1_1.rst``), with the top laid
+out against the budgets from its side (section 7). Every port of every
+instance keeps within its minimum budget, judged on its outside arrival.
+``rst_n`` of ``u_slice1`` and ``u_slice3`` leaves its maximum budget by up
+to 45.9 ps, and ``upd_credit`` of the same instances by up to 16.5 ps,
+with flat setup slack of 220.9 ps and 325.7 ps or more there.
+
+==========  ===  ===============================  ==============================
+Group       Dir  Setup after 1.1 (0 / 1 / 2 / 3)  Hold after 1.1 (0 / 1 / 2 / 3)
+==========  ===  ===============================  ==============================
+upd_*       in   438.8 / 437.1 / 439.0 / 436.5    68.3 / 60.5 / 69.6 / 63.9
+upd_credit  out  353.6 / 328.1 / 392.4 / 325.7    148.3 / 183.2 / 140.8 / 181.8
+evt_*       out  319.5 / 331.8 / 318.6 / 366.8    77.6 / 67.4 / 86.8 / 66.1
+evt_credit  in   443.3 / 467.7 / 432.3 / 466.9    121.5 / 86.6 / 143.5 / 85.5
+now         in   495.3 / 467.2 / 467.6 / 458.3    83.2 / 87.5 / 83.3 / 92.9
+cfg_*       in   477.4 / 448.1 / 478.1 / 459.1    88.2 / 91.9 / 83.7 / 93.5
+stat_*      out  357.1 / 354.9 / 352.4 / 369.3    130.4 / 124.7 / 133.9 / 107.2
+rst_n       in   302.5 / 250.3 / 293.1 / 220.9    193.4 / 192.8 / 197.7 / 206.4
+scan_*      in   569.2 / 463.9 / 546.5 / 513.6    75.5 / 113.3 / 76.5 / 88.4
+scan_out    out  356.0 / 285.4 / 189.5 / 251.9    140.3 / 176.2 / 178.5 / 140.4
+==========  ===  ===============================  ==============================
+
+7. The top's side of the budgets
+================================
+
+The slice constraint set stays as revised once, with no value for one
+instance. The top is held to the same budgets from its side. Its layout
+reads the slice through copies of the slice's timing views
+(``flow/top/budget_views.py``, built by ``make`` beside the views), in
+which each slice input carries a further hold check and each output a
+further early clock to output, both from the minimum budget of the port at
+the view's corner. The check is placed by the clock arrival of the slice
+register that the sign-off helper takes as reference at that corner,
+measured from the slice's ``clk`` pin when the views are written
+(``fmc_slice_CORNER.latency``), less the top's hold uncertainty of 8 ps,
+which the top's own check adds again. The top repairs hold at SS, TT and
+FF, because the budgets of TT are not bounded by those of SS and FF
+(``upd_*`` at 90, 70 and 45 ps). The timer of sign-off reads the slice's
+own views, so these copies serve the layout alone.
+
+The top's layout constraints bound the slice input buses and outputs from
+above (``flow/top/flow.sdc``). These bounds count from the slice's clock
+pin, about 195 ps before its reference register at SS, and ``rst_n``,
+whose budget window at SS lies between 305 and 510 ps, has a bound of its
+own at 680 ps.
+
+``make flat-timing`` judges every port of every instance against both
+budgets (:doc:`own_checks`, section 3.1). A minimum is judged on the
+outside arrival itself, against the early clock of the reference register
+in each instance. A functional port is judged in ``func`` mode and a scan
+port in ``shift`` mode.

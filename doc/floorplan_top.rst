@@ -288,13 +288,35 @@ without the shift the flat design's mean clock arrival, which the slices'
 registers dominate, fell 9 to 28 ps before the top's port registers and
 hold at ``desc_data`` missed by 6.2 ps at FF in flat timing. The east
 slices lie far from the clock port, so the register tree is first delayed
-at its root by the same buffer until every slice can meet the mean. The
-SRAMs have no latency of their own and meet the mean directly.
+at its root by the same buffer until every slice can meet the mean.
+
+The SRAMs have no latency of their own. Each gets one tree buffer beside
+its clock pin, driven from the net one level above the nearest register
+leaf (``TOP_SRAM_CLOCK_LIFT``), so that it follows the routed tree. Long
+branches from a tree net aimed at the register mean, as for the slices,
+routed 100 to 160 ps early at SS, and the read data, whose clock to output
+of 196 ps does not grow at SS, then needed 916 hold buffers on the way to
+the skid registers (``runs/hold_classes_1.rst``). The routed SRAM pins of
+release 1.1 arrive 37 and 40 ps after the register mean at SS, and the
+50 ps hold of their inputs is repaired with the rest.
+
+The top's own scan chains 8 and 9 are reordered by clock leaf once the
+tree stands (``flow/top/scan_reorder.tcl``), as the slice's chains are.
+Each keeps its flip-flops, its ends and its length, visits one leaf after
+another along the stitch's serpentine, and starts behind a buffer of its
+own at ``scan_in``, since the port nets are held after the tree.
 
 The constraints are then read again against the built tree, so that the
-port budgets count from the mean register arrival, and timing is repaired.
-The figures of the routed run are in section 11 and in the closure record
-(``runs/closure_1.rst``).
+port budgets count from the mean register arrival, and setup is repaired.
+Hold is repaired once, on the routed top with extracted parasitics at SS,
+TT and FF (``flow/top/eco.tcl``, margin 9 ps), because hold repair on the
+global routes padded about 1,200 paths behind the slices' eviction outputs
+that routed with 100 ps or more to spare. The layout reads the slice
+through copies of its timing views that carry the slice's minimum port
+budgets as hold checks at each corner (``flow/top/budget_views.py``), so
+that this repair keeps them (:doc:`budgets`, section 7). The figures of
+the routed run are in section 11 and in the release records
+(``runs/release_1_1.rst``).
 
 11. Routed results
 ==================

@@ -125,11 +125,11 @@ hold uncertainty 8 ps in both modes, with a 5% on-chip variation derate on
 cells and wires (10% on the SRAMs). Setup is signed off at SS, hold at SS
 and FF. The constraints hold no false or multicycle path. ``scan_en`` is
 fixed by case analysis in each mode (0 in ``func``, 1 in ``shift``), so a
-change of ``scan_en`` is timed in neither mode. Both files source the
-helper of the installed sign-off command for ``at_mean_arrival`` by its
-installed path. The hand-off gives an unchanged copy of the helper beside
-them (:doc:`handoff`), and the path must be pointed at it where the command
-is not installed.
+change of ``scan_en`` is timed in neither mode. The project's files
+take ``at_mean_arrival`` from the helper of the installed sign-off
+command. The hand-off SDC files of each mode and corner are written out
+from them for the signed-off layout, with the reference register named,
+and need no helper (:doc:`handoff`, section 1.1).
 
 4.2 Port slack
 --------------
@@ -137,68 +137,63 @@ is not installed.
 The slack that the routed top leaves inside it, beyond each budget, is
 given in the following table in ps, for the functional mode. It was
 measured with ``scripts/integration/top_ports.tcl`` on the final netlist and
-parasitics of the sign-off of commit 6957e96 (``runs/release_1_0.rst``). The worst input setup slack (``exp_ready``) and the worst
-output setup and hold slacks agree with that sign-off's own to within
-0.5 ps.
+parasitics of the sign-off of the release 1.1 layouts
+(``runs/release_1_1.rst``). The worst input setup slack (``exp_ready``)
+agrees with that sign-off's own worst setup slack (+18.4 ps).
 
-.. table:: Run figures: port slack, the sign-off of commit 6957e96 (``runs/release_1_0.rst``)
+.. table:: Run figures: port slack, the sign-off of the release 1.1 layouts (``runs/release_1_1.rst``)
 
    =============================  ========  =======  ========  =======
    Ports                          Setup SS  Hold SS  Setup FF  Hold FF
    =============================  ========  =======  ========  =======
-   ``desc_valid``, ``desc_data``  197.1     69.7     355.8     16.0
-   ``desc_ready``                 136.8     312.9    312.8     162.1
-   ``tick``                       151.1     81.4     282.8     26.9
-   ``exp_ready``                  19.1      78.0     180.4     29.7
-   ``exp_valid``, ``exp_data``    170.4     121.7    274.3     61.1
-   ``rst_n``                      159.0     83.1     288.9     21.1
-   ``scan_in``                    103.7     74.3     249.4     24.4
-   ``scan_out``                   122.4     116.7    257.0     57.9
+   ``desc_valid``, ``desc_data``  209.6     78.8     361.9     21.3
+   ``desc_ready``                 175.6     281.3    337.3     143.0
+   ``tick``                       131.9     116.3    276.7     33.1
+   ``exp_ready``                  18.4      93.6     190.8     30.5
+   ``exp_valid``, ``exp_data``    157.7     134.0    266.9     69.2
+   ``rst_n``                      146.7     108.6    285.4     28.9
+   ``scan_in``                    119.8     78.0     249.6     25.0
+   ``scan_out``                   118.1     138.8    243.1     71.0
    =============================  ========  =======  ========  =======
 
 The setup slack of ``exp_ready`` at SS and the hold slack of
 ``desc_valid`` and ``desc_data`` at FF are the smallest of the ports. Flat
-timing of the same run meets hold at every port (section 12).
+timing of the same layouts meets hold at every port (section 12).
 
 5. Clock
 ========
 
 The clock enters at the ``clk`` pin on the west edge. Both levels build
-their clock trees of one cell, ``BUFx12_ASAP7_75t_SL``. The pin drives two
-of them, the first of four root delay cells, behind which the top delays
-its whole register tree until every slice branch can meet it, and the
-first buffer of the branch to the SRAM of ``u_export.u_queue_high``
-(:doc:`floorplan_top`, section 10). The functional period is 889 ps. The
-shift clock is 100 MHz (10,000 ps), and the same tree serves both modes.
-The figures of the routed top are given in the following table. The
-insertion delay is the mean rising clock arrival at the 5,544 registers of
-the top, slices and SRAMs left out.
+their clock trees of one cell, ``BUFx12_ASAP7_75t_SL``. The pin drives one
+of them, the first of three root delay cells, behind which the top delays
+its whole register tree until every slice branch can meet it
+(:doc:`floorplan_top`, section 10). The export SRAMs are clocked from the
+register tree. The functional period is 889 ps. The shift clock is
+100 MHz (10,000 ps), and the same tree serves both modes. The figures of
+the routed top are given in the following table. The insertion delay is
+the mean rising clock arrival at the 5,544 registers of the top, slices
+and SRAMs left out.
 
-.. table:: Run figures: top clock, the sign-off of commit 6957e96 (``runs/release_1_0.rst``)
+.. table:: Run figures: top clock, the sign-off of the release 1.1 layouts (``runs/release_1_1.rst``)
 
    ========================================  ============  =====  ============
    Figure                                    SS            TT     FF
    ========================================  ============  =====  ============
-   Insertion delay, register mean, ps        452.4         345.3  286.9
-   Earliest and latest register, ps          442.1, 464.9         274.6, 296.2
-   Port register skew to the mean, ps        9.9           5.3    7.1
-   Load of the ``clk`` pin, fF               12.0 to 12.6         12.5 to 13.1
+   Insertion delay, register mean, ps        397.0         311.3  264.2
+   Earliest and latest register, ps          385.1, 413.6         252.5, 278.9
+   Port register skew to the mean, ps        9.0           12.4   14.7
+   Load of the ``clk`` pin, fF               1.4 to 1.7           1.7 to 2.0
    ========================================  ============  =====  ============
 
 The insertion delays and port register skews are those of the clocks
 check of that sign-off, TT included. The earliest and latest registers and
-the pin load were measured with ``top_ports.tcl``, whose register mean
-agrees with the sign-off at SS and FF to 0.1 ps. The pin load is the input
-capacitance of the two buffers (1.81 to 2.40 fF at SS) and 10.2 fF of wire,
-and the chip's clock driver must be sized for it. The register skew of
-that sign-off is 22.8 ps, and its worst register clock slew is 26.4 ps at
-TT. The clock tree stage of the build estimated the register mean at
-379.1 ps at SS and 249.2 ps at FF, before routing. The same measurement
-puts the clock pins of the high and low export queue SRAMs 155.0 and
-101.6 ps before the register mean at SS (95.5 and 60.0 ps at FF), where
-the clock tree stage reported them between 16.4 ps before and 5.7 ps after
-it. Sign-off times the SRAM paths as they are, and this was not examined
-further.
+the pin load were measured with ``top_ports.tcl``. The pin load is the
+input capacitance of one buffer and 0.5 fF of wire, and the chip's clock
+driver must be sized for it. The register skew of that sign-off is
+28.5 ps, and its worst register clock slew is 25.7 ps at TT. The clock
+pins of the high and low export queue SRAMs arrive 37.6 and 40.4 ps after
+the register mean at SS (32.8 and 34.7 ps at FF), and the slices' clock
+pins 183 to 202 ps before it at SS, which their own trees make up.
 
 6. Reset
 ========
@@ -221,10 +216,14 @@ output). The ten chains enter on ``scan_in`` at the west edge and leave on
 registers of the top, and chains 8 and 9 are the top's own. ``scan_en`` is
 high for shift, which runs at 100 MHz. The chains are listed in the
 following table, as ``scripts/own/scan_chains.py`` traced them through the
-netlists of both levels that the sign-off of commit 6957e96 (``runs/release_1_0.rst``) timed. A chain with an odd count of
-inversions gives its data inverted at ``scan_out``.
+netlists of both levels that the sign-off of release 1.1
+(``runs/release_1_1.rst``) timed. A chain with an odd count of inversions
+gives its data inverted at ``scan_out``. Chains 8 and 9 visit the top's
+clock leaves one after another (``flow/top/scan_reorder.tcl``), and change
+leaf 141 and 158 times where the stitch by place alone changed 1,801 and
+1,973 times. Each starts behind a buffer of its own at ``scan_in``.
 
-.. table:: Run figures: scan chains, the sign-off of commit 6957e96 (``runs/release_1_0.rst``)
+.. table:: Run figures: scan chains, the sign-off of release 1.1 (``runs/release_1_1.rst``)
 
    ===========  =====================  ==========  ==========  ==============
    Chains       Through                Flip-flops  Inversions  At ``scan_out``
@@ -448,13 +447,14 @@ from its partner and counts from the mean clock arrival at the slice
 registers. The first derivation is in :doc:`budgets`, section 3. The
 budgets were revised once to the outside delay that the first flat run
 measured (:doc:`budgets`, sections 4 and 5), and the minimum budgets are
-now given for each corner, picked by the timing corner. The flat timing of
-the sign-off of commit 6957e96 (``runs/release_1_0.rst``) finds every slice
-port of every instance within its maximum budget in both modes. It lists
-52 cases of port, mode and corner whose earliest outside arrival lies below
-the minimum budget, the worst 91.6 ps below on ``rst_n`` of ``u_slice3``
-at SS, where flat hold still has 194.1 ps of slack. The flat timing fails
-on a maximum budget only, so these cases are listed and not judged.
+now given for each corner, picked by the timing corner. The top's layout
+keeps them from its side (:doc:`budgets`, section 7). The flat timing of
+the sign-off of release 1.1 (``runs/release_1_1.rst``) finds every slice
+port of every instance within its minimum budget, judged on its outside
+arrival, at SS, TT and FF. ``rst_n`` of ``u_slice1`` and ``u_slice3``
+leaves its maximum budget by up to 45.9 ps and ``upd_credit`` of the same
+instances by up to 16.5 ps, which the flat timing fails. Flat setup slack
+through those ports is 220.9 ps or more.
 
 11.4 Clock latency
 ------------------
@@ -485,27 +485,20 @@ means come from the clocks check of the slice's sign-off.
 The clock pin of each instance in the routed top, and its registers against
 the top's register mean (the pin arrival plus the midway latency), are
 given in the following table. The pin arrivals were measured with
-``top_ports.tcl`` on the same sign-off.
+``top_ports.tcl`` on the sign-off of release 1.1.
 
-.. table:: Run figures: slice branches, the sign-off of commit 6957e96 (``runs/release_1_0.rst``)
+.. table:: Run figures: slice branches, the sign-off of release 1.1 (``runs/release_1_1.rst``)
 
    ============  ===========  =================  ===========  =================
    Instance      Pin SS, ps   Registers SS, ps   Pin FF, ps   Registers FF, ps
    ============  ===========  =================  ===========  =================
-   ``u_slice0``  265.7        +0.6               160.3        -5.7
-   ``u_slice1``  264.4        -0.8               165.2        -0.9
-   ``u_slice2``  266.3        +1.1               160.9        -5.1
-   ``u_slice3``  260.0        -5.1               162.7        -3.4
+   ``u_slice0``  194.8        -14.9              127.3        -16.0
+   ``u_slice1``  214.5        +4.8               146.5        +3.2
+   ``u_slice2``  195.3        -14.4              127.9        -15.4
+   ``u_slice3``  206.1        -3.6               140.3        -3.0
    ============  ===========  =================  ===========  =================
 
 Every slice lies within the window of 44.45 ps of :doc:`spec`, section 15.
-The clock tree stage of the same build estimated these offsets at +16.7 to
-+25.3 ps at SS and +11.3 to +12.0 ps at FF, and the routed slices land
-17.5 to 24.7 ps (SS) and 12.5 to 17.7 ps (FF) earlier than that estimate.
-Flat timing of the same run finds each slice's mean register arrival 1.4
-to 8.6 ps (SS) and 1.6 to 10.9 ps (FF) before that of the top registers
-that face it. Its check of the port registers puts the farthest of them
-19.9 ps from the joint mean (``u_slice0`` at SS).
 
 12. Sign-off status
 ===================

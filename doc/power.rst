@@ -212,7 +212,7 @@ commits in the summary. Its results go to ``build/power``, and it fails
 when a drop exceeds its limit or a pin has no activity.
 ``make test-power-report`` sees both failures on bad inputs.
 
-8. Figures of release 1.0
+9. Figures of release 1.0
 =========================
 
 ``make power-report`` ran again on the layouts of the sign-off of commit
@@ -247,4 +247,24 @@ Sum          VSS             1.63%    3.0%
 
 The slice rows are the worst instance (``u_slice0``). The SRAM figures are
 those of section 5 and remain estimates.
+
+10. Figures of release 1.1
+==========================
+
+``make power-report`` ran on the layouts of release 1.1
+(``runs/release_1_1.rst``), with the same workload window. The slice
+layout is that of release 1.0, and the power of the slices is unchanged.
+The top's own power at TT is given in the following table, in mW, beside
+release 1.0.
+
+============  ========  =========  =======  =======  =====  =====  =======
+Run           Internal  Switching  Leakage  Total    Clock  SRAMs  SS leak
+============  ========  =========  =======  =======  =====  =====  =======
+1.0           12.104    3.466      0.343    15.912   2.411  6.339  0.808
+1.1           11.931    3.428      0.345    15.705   2.217  6.339  0.814
+============  ========  =========  =======  =======  =====  =====  =======
+
+The whole design takes 144.672 mW (144.879 mW at release 1.0). The static
+drop is that of section 9 to 0.01 mV, 1.35% on VDD and 1.20% on VSS at
+the top, with sums of 1.79% and 1.63%.
 

@@ -35,4 +35,6 @@ fmc_top_ports_1      733de73  GDS    +20.5   0       +4.3   --        --   --   
 fmc_top_signoff_3    980488f  GDS    +20.5   0       +4.3   --        0    4190  SIGNOFF PASS, slice f137cb8
 release_1_0          6957e96  route  +23.8   0       +10.1  107       0    3180  slice in make signoff, PASS
 release_1_0          6957e96  GDS    +19.2   0       +6.5   --        0    4088  top in make signoff, PASS
+release_1_1          4b68eae  route  +24.6   0       +8.9   --        --   3210  SRAM clocks lifted, ir 0.537%
+release_1_1          6337895  GDS    +18.4   0       +11.5  --        0    3767  top in make signoff, PASS
 ===================  =======  =====  ======  ======  =====  ========  ===  ====  ============================

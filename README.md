@@ -9,41 +9,50 @@ records and command replies on a 256-bit port. The slice `fmc_slice` is a
 update. It is hardened once and placed four times. The design holds 34
 SRAMs, eight in each slice and two in the top's export queue.
 
-![Routed top level, release 1.0 (commit 6957e96)](doc/fmc_top_route.png)
+![Routed top level, release 1.1 (commit 6337895)](doc/fmc_top_route.png)
 
-## Release 1.0
+## Release 1.1
 
-Release 1.0 is commit 6957e96, tagged `v1.0`. A single `make signoff` from
-a clean checkout of that commit, with the locked limits beside it, built
-both levels, ended in SIGNOFF PASS for `fmc_slice` and for `fmc_top` with
-that slice merged, met setup and hold in flat timing of all four slice
-instances at SS, TT and FF in both modes, passed every project check and
-test, and wrote and read back every hand-off view (`runs/release_1_0.rst`,
-45 minutes on six threads). A rebuild of the commit repeats both GDS files
-byte for byte. The RTL is frozen at commit 71ef7b8. `signoff/pending` is
-empty.
+Release 1.1 is commit 6337895. A single `make signoff` from a clean
+checkout of that commit, with the locked limits and testbench beside it,
+built both levels and ended in SIGNOFF PASS for `fmc_slice` and for
+`fmc_top` with that slice merged. Flat timing met setup and hold on all
+four instances and found no port below its minimum budget, but failed on
+eight ports over a maximum budget (Open), and the project checks failed
+for it; every other check, test and hand-off view passed (`runs/release_1_1.rst`, 62 minutes on six threads).
+
+Release 1.1 takes out hold repair whose cause was the clock or scan plan,
+and holds the top to the slice's port budgets. The function and the RTL
+are those of release 1.0, and the slice layout is unchanged.
 
 ### Closed
 
-- Both levels and the flat design at the specification's targets, from one
-  run, with the slice port budgets revised once from the first complete
-  flat timing (`doc/budgets.rst`).
-- Clock trees of both levels in SLVT: slice insertion 187 ps at SS instead
-  of 328 ps, and slice branches at the top that track the top's tree at SS
-  and FF (`doc/floorplan_top.rst`, section 10).
-- Hand-off views from `make handoff` with their manifest (`doc/handoff.rst`),
-  integration notes (`doc/integration.rst`), power and drop at the
-  workload's activity (`doc/power.rst`).
+- Hold buffers classified at both levels by a committed script
+  (`make hold-classes`, `runs/hold_classes_1.rst` for release 1.0).
+- Top: scan chains reordered by clock leaf, SRAMs clocked from the
+  register tree, and hold repaired on the routed top with extracted
+  parasitics. Hold buffers 1,775 (6,033 at release 1.0), placed cells
+  23,523 (27,426), with setup +18.4 ps and hold +11.5 ps at sign-off.
+- Budget contract: the top's layout keeps every slice port within its
+  minimum budget at SS, TT and FF (`doc/budgets.rst`, section 7), and
+  flat timing fails on a port below its minimum budget as on a maximum.
+  The flat timing of the release run finds no port of any instance below
+  its minimum budget at SS, TT or FF.
+- Hand-off constraints are self-contained: each mode and corner names the
+  reference register that sign-off resolved, and no copy of the sign-off
+  command's helper is handed off (`doc/handoff.rst`).
 
 ### Open
 
-- Flat timing lists 52 port, mode and corner cases, mostly `rst_n` and
-  `stat_*`, whose earliest outside arrival lies below the revised minimum
-  budget, by up to 91.6 ps. The minimum came from the slower top of the
-  first flat run. Flat hold there is 47 ps or more and passes, but the
-  slice's hold alone no longer bounds those ports.
-- The top keeps 6,033 hold buffers, 2,252 of them on scan hops between
-  clock leaves, because its chains are not reordered by leaf.
+- Flat timing fails on eight cases over a maximum budget: `rst_n` of
+  `u_slice1` and `u_slice3` by up to 45.9 ps and `upd_credit` of the same
+  instances by up to 16.5 ps, with flat setup slack of 220.9 ps or more
+  there. `make signoff` therefore ends with the project checks failing.
+- Slice hold buffers stay at 1,620 against a goal of 1,300 (1,053 of them
+  needed by the `evt_*` minimum budget and the SRAM inputs). The variants
+  that removed the rest broke the slice's 0.5% drop limit or the top's
+  margins, so the slice layout of release 1.0 stands.
+- Top scan-hop hold buffers are 284 against a goal of 250.
 - Mutant survivors: top 28 has no test that reaches it, top 95 and 98 and
   slice 9 are proved equivalent only inside their module, slice 25 is
   unproved (`runs/mutants_1.rst`).
@@ -54,6 +63,13 @@ empty.
 - The DRC deck runs on sampled windows (245 of the top's 1,225 and 38 of
   the slice's 190). Power and IR drop rest on the SRAMs' typical-only
   Liberty and are estimates.
+
+## Release 1.0
+
+Release 1.0 is commit 6957e96. It rebuilds with `git checkout 6957e96`
+followed by `make signoff` in a clean checkout with the locked limits
+beside it (`runs/release_1_0.rst`, 45 minutes on six threads). Its slice
+layout is the one of release 1.1.
 
 ## Targets
 
