@@ -74,29 +74,29 @@ layout is the one of release 1.1.
 ## Targets
 
 The following table gives the targets of the specification against the
-release run (commit 6957e96). Power and IR drop are estimates.
+release 1.1 run (commit 6337895). Power and IR drop are estimates.
 
 | Target | Specification | Slice | Top |
 |---|---|---|---|
-| Setup at SS, 889 ps, 25 ps uncertainty, 5% OCV | slack >= 0 | +23.8 ps | +19.2 ps |
-| Hold, SS, TT and FF, 8 ps uncertainty | slack >= 0 | +10.1 ps | +6.5 ps |
-| Flat setup and hold, four instances, both modes | slack >= 0 | | +24.7 ps, +6.5 ps |
+| Setup at SS, 889 ps, 25 ps uncertainty, 5% OCV | slack >= 0 | +23.8 ps | +18.4 ps |
+| Hold, SS, TT and FF, 8 ps uncertainty | slack >= 0 | +10.1 ps | +11.5 ps |
+| Flat setup and hold, four instances, both modes | slack >= 0 | | +28.5 ps, +10.1 ps |
 | Slice utilization, core less SRAMs | 56% | 56.2% | |
-| SLVT share of placed cells | at most 32% | 12.9% | 7.9% |
+| SLVT share of placed cells | at most 32% | 12.9% | 8.7% |
 | Static IR drop | 0.5% slice, 2.5% top, 3% summed | 0.44% | 1.44% (1.88% summed) |
 | Channel between slices | at most 10 um | | 4.43 um |
-| Port-register skew (sign-off) | within the sign-off window | 17.4 ps | 9.9 ps |
-| Slice port registers against the top's (flat) | within 44.45 ps | | 19.9 ps |
+| Port-register skew (sign-off) | within the sign-off window | 17.4 ps | 9.0 ps |
+| Slice port registers against the top's (flat) | within 44.45 ps | | 27.2 ps |
 | DRC and LVS | clean | clean | clean |
 | Descriptor rate, 2,048 live flows | at least 990 per 1,000 cycles | | 1000 |
 | Slice update rate, back to back | at least 495 per 1,000 cycles | 496.1 | |
 | Mutants caught | 26 of 30, 14 of 20 control | 28, 20 | 29, 18 |
 | Coverage, lines and branches | 90% | 99.5%, 99.2% | 99.7%, 99.6% |
-| Power at TT | | 34.3 mW (own bench) | 152.9 mW with slices |
+| Power at TT | | 34.3 mW (own bench) | 144.7 mW with slices (workload) |
 | Sign-off verdict | SIGNOFF PASS | PASS | PASS |
 
-The whole design places 104,602 cells (27,426 in the top and 19,294 in each
-slice) against the statement's estimate of about 112,000. Synthesis gives
+The whole design places 100,699 cells (23,523 in the top and 19,294 in each
+slice), with 8,255 hold buffers (1,775 in the top), against the statement's estimate of about 112,000. Synthesis gives
 14,820 cells for the slice and 12,290 for the top. Four ways is the only
 way count that gives the planned 34 SRAMs (specification, section 11).
 
@@ -129,14 +129,14 @@ It runs the sign-off groups lock, design, bench, mutants and coverage at
 both levels, takes the slice through global placement with its placed-design and
 floorplan checks and the equivalence proof, and runs the early sign-off of
 both levels, with the project's checks on their bad inputs. It took 6 min
-47 s on 15 cores at commit 6957e96.
+47 s on 15 cores at commit 6957e96 (not rerun for release 1.1).
 
 The whole sign-off of both levels, with flat timing, the project checks,
 the tests and the hand-off views, is:
 
     make signoff
 
-It takes about 45 minutes on 15 cores and fails unless both levels end in
+It took 62 minutes on 15 cores at release 1.1 and fails unless both levels end in
 SIGNOFF PASS and every check passes. The hand-off views alone, from the
 signed-off databases, come from `make handoff` into `build/handoff/`.
 
