@@ -25,6 +25,10 @@ module fmc_top (
   // Reset stages
   logic         rst_stage1;
   logic         rst_stage2;
+  logic         rst_slice0;
+  logic         rst_slice1;
+  logic         rst_slice2;
+  logic         rst_slice3;
 
   // Ingress to hash A
   logic         slices_ready;
@@ -100,9 +104,16 @@ module fmc_top (
   // ------------------------------------------------------------------------
   // Reset
   // ------------------------------------------------------------------------
+  // Each slice takes its own copy of the second stage, placed beside that
+  // instance's rst_n pin so that all four reset paths are equally short.
+  // Synthesis must keep the copies apart from rst_stage2.
   always_ff @(posedge clk) begin
     rst_stage1 <= rst_n;
     rst_stage2 <= rst_stage1;
+    rst_slice0 <= rst_stage1;
+    rst_slice1 <= rst_stage1;
+    rst_slice2 <= rst_stage1;
+    rst_slice3 <= rst_stage1;
   end
 
   // ------------------------------------------------------------------------
@@ -228,7 +239,7 @@ module fmc_top (
   // registers. Scan chains 0 to 7 pass through the slices, two each.
   fmc_slice u_slice0 (
     .clk                (clk),
-    .rst_n              (rst_stage2),
+    .rst_n              (rst_slice0),
     .upd_valid          (upd_valid[0]),
     .upd_flush          (upd_flush),
     .upd_learn          (upd_learn),
@@ -259,7 +270,7 @@ module fmc_top (
 
   fmc_slice u_slice1 (
     .clk                (clk),
-    .rst_n              (rst_stage2),
+    .rst_n              (rst_slice1),
     .upd_valid          (upd_valid[1]),
     .upd_flush          (upd_flush),
     .upd_learn          (upd_learn),
@@ -290,7 +301,7 @@ module fmc_top (
 
   fmc_slice u_slice2 (
     .clk                (clk),
-    .rst_n              (rst_stage2),
+    .rst_n              (rst_slice2),
     .upd_valid          (upd_valid[2]),
     .upd_flush          (upd_flush),
     .upd_learn          (upd_learn),
@@ -321,7 +332,7 @@ module fmc_top (
 
   fmc_slice u_slice3 (
     .clk                (clk),
-    .rst_n              (rst_stage2),
+    .rst_n              (rst_slice3),
     .upd_valid          (upd_valid[3]),
     .upd_flush          (upd_flush),
     .upd_learn          (upd_learn),
