@@ -44,7 +44,7 @@ $(1)_SDC     := $(call json,$($(1)_DESIGN),d["flow"]["sdc"][:1])
 $(1)_CONFIG  := flow/$(1)/config.mk
 
 $$($(1)_WORK)/stamps/synth.sum: FORCE
-	$$(call stamp,$$@,$$($(1)_SOURCES) $$($(1)_SDC) $$(wildcard flow/$(1)/*.sdc) tools/synth.tcl tools/tools.mk $$($(1)_CONFIG) $$($(1)_SYNTH_INPUTS))
+	$$(call stamp,$$@,$$($(1)_SOURCES) $$($(1)_SDC) $$(wildcard flow/$(1)/*.sdc) flow/dont_use.txt tools/synth.tcl tools/tools.mk $$($(1)_CONFIG) $$($(1)_SYNTH_INPUTS))
 
 $$($(1)_WORK)/stamps/synth.done: $$($(1)_WORK)/stamps/synth.sum
 	rm -rf $$($(1)_WORK)/synth
@@ -64,7 +64,7 @@ endef
 # $(call stage_rules,level,stage,previous stage,flow targets,first input)
 define stage_rules
 $$($(1)_WORK)/stamps/$(2).sum: FORCE | $$($(1)_WORK)/stamps/$(3).done
-	$$(call stamp,$$@,$(5) $$($(1)_WORK)/stamps/$(3).sum $$(wildcard flow/$(1)/*) tools/tools.mk)
+	$$(call stamp,$$@,$(5) $$($(1)_WORK)/stamps/$(3).sum $$(wildcard flow/$(1)/*) flow/dont_use.txt tools/tools.mk)
 
 $$($(1)_WORK)/stamps/$(2).done: $$($(1)_WORK)/stamps/$(2).sum
 	$$(call layout,$$($(1)_CONFIG),$$($(1)_WORK),$(4))

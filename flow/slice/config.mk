@@ -20,9 +20,10 @@ export SLOW_LIB_FILES  = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export FAST_LIB_FILES  = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export LAYER_PARASITICS_FILE = $(SLICE_DIR)/wire_rc.tcl
 
-# DFFHQx4 has no scan twin. The platform sets this list after the design's
-# settings, hence the override.
-override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4*
+# Every session of both levels reads the same list of unused cells. The
+# platform sets this variable after the design's settings, hence the
+# override.
+override export DONT_USE_CELLS = $(shell awk '!/^#/ && NF {print $$1}' $(SLICE_DIR)/../dont_use.txt)
 
 # --------------------------------------------------------------------------
 # Synthesis

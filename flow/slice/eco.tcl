@@ -8,6 +8,10 @@ read_corner_libraries FF fast
 read_db $::env(DATABASE)
 set block [ord::get_db_block]
 
+# The flow's stages take the list from DONT_USE_CELLS, which this session
+# does not read
+set_dont_use [dont_use_patterns]
+
 # The flow constraints leave scan_en free, so shift paths are repaired too
 set ::clock_tree_built 1
 read_sdc flow/slice/flow.sdc

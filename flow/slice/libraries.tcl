@@ -19,3 +19,18 @@ proc read_corner_libraries {process {corner ""}} {
   }
   read_liberty {*}$scope $folder/fakeram_256x128.lib
 }
+
+# Patterns of flow/dont_use.txt, the one list of unused cells
+proc dont_use_patterns {} {
+  set stream [open flow/dont_use.txt]
+  set patterns {}
+  foreach line [split [read $stream] \n] {
+    if {[regexp {^\s*(#|$)} $line]} continue
+    lappend patterns [lindex $line 0]
+  }
+  close $stream
+  if {$patterns eq ""} {
+    error "flow/dont_use.txt lists no cells"
+  }
+  return $patterns
+}

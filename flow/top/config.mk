@@ -33,9 +33,10 @@ export SLOW_LIB_FILES     = $(WC_NLDM_LIB_FILES) $(SRAM_LIB) $(SLICE_LIB_SLOW)
 export TYPICAL_LIB_FILES  = $(TC_NLDM_LIB_FILES) $(SRAM_LIB) $(SLICE_LIB_TYPICAL)
 export FAST_LIB_FILES     = $(BC_NLDM_LIB_FILES) $(SRAM_LIB) $(SLICE_LIB_FAST)
 
-# DFFHQx4 has no scan twin. The platform sets this list after the design's
-# settings, hence the override.
-override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4*
+# Every session of both levels reads the same list of unused cells. The
+# platform sets this variable after the design's settings, hence the
+# override.
+override export DONT_USE_CELLS = $(shell awk '!/^#/ && NF {print $$1}' $(TOP_FLOW_DIR)/../dont_use.txt)
 
 # --------------------------------------------------------------------------
 # Synthesis

@@ -10,8 +10,9 @@ foreach {process corner view} {SS slow slow TT typical typical FF fast fast} {
 read_db $::env(DATABASE)
 set block [ord::get_db_block]
 
-# The flow's list of cells left unused, which this session does not read
-set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4*}
+# The flow's stages take the list from DONT_USE_CELLS, which this session
+# does not read
+set_dont_use [dont_use_patterns]
 
 # The flow constraints leave scan_en free, so shift paths are repaired too
 set ::clock_tree_built 1
