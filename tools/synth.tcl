@@ -30,9 +30,15 @@ foreach view $option(block_libs) {
   read_liberty $view
 }
 
-# Flip-flops without a scan twin, the scan flops themselves (swapped in by
-# the layout flow) and the platform's congested cells stay out.
-set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4*}
+# The layout's list of unused cells: flip-flops without a scan twin, the
+# scan flops themselves (swapped in by the layout flow), clock gates and the
+# platform's congested cells
+set stream [open flow/dont_use.txt]
+foreach line [split [read $stream] \n] {
+  if {[regexp {^\s*(#|$)} $line]} continue
+  set_dont_use [lindex $line 0]
+}
+close $stream
 
 # --------------------------------------------------------------------------
 # Design
