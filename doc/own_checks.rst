@@ -477,3 +477,123 @@ evt_credit  FF      1      ``u_slice1/evt_credit``    shift  0.51   47.25
 
 The shift runs without cell delays, and the scan chains of the top are not
 reordered by clock leaf.
+
+9. Listed cells
+===============
+
+``flow/dont_use.txt`` lists the cells that no step of either level may
+choose, as glob patterns on the master name, each with a kind.
+``make cell-list`` (``scripts/own/cell_list.py``) counts the cells that
+match each pattern in the final DEF and in the synthesis netlist of each
+level and judges the counts by kind, as given in the following table.
+
+=====  ================================  ==================================================
+Kind   Cell placed by                    Passes when
+=====  ================================  ==================================================
+never  no step                           the final DEF holds none
+swap   the scan swap only                synthesis holds none, and the final DEF at most one
+                                         for each register of synthesis
+rtl    the RTL only                      every matching master has the same count in the
+                                         final DEF as in synthesis
+=====  ================================  ==================================================
+
+Every ``DFF*`` cell of the synthesis netlist is taken as a register that
+the scan swap may replace. The ``rtl`` kind is judged per master, so that
+a resize within a pattern (``ICGx1`` to ``ICGx2``) fails although the
+pattern's total stays the same.
+
+Fill, tap and decap cells are left out of every count. They are known by
+their LEF class, ``CORE SPACER``, ``CORE WELLTAP`` or ``ENDCAP``, and
+ASAP7 gives its decap cells the class ``CORE SPACER``. The exclusion is
+needed because the filler ``FILLERxp5`` matches ``*xp*_ASAP7*``, yet it is
+placed by the fill step and not chosen by repair. The LEF files are the
+kit's, every file of its LEF folder but the technology LEF. The SRAM
+(``fakeram_256x128``, class ``BLOCK``) is counted as logic, and so is a
+master that no LEF file holds, which is the slice hard block in the top's
+DEF. Both match no pattern.
+
+The inputs are given in the following table.
+
+====================  ==========================================
+Variable              Default
+====================  ==========================================
+``CELL_LIST``         ``flow/dont_use.txt``
+``CELL_LEF_DIR``      ``$FLOW_HOME/platforms/asap7/lef``
+``CELL_SLICE_DEF``    ``build/fmc_slice/results/final.def``
+``CELL_SLICE_SYNTH``  ``build/fmc_slice/synth/fmc_slice.v``
+``CELL_TOP_DEF``      ``build/fmc_top/results/final.def``
+``CELL_TOP_SYNTH``    ``build/fmc_top/synth/fmc_top.v``
+====================  ==========================================
+
+The check fails on a missing file, a list line that is not a pattern and
+a kind, a DEF whose ``COMPONENTS`` section is absent, empty or shorter or
+longer than declared, a netlist statement that is neither a declaration
+nor an instance, a level without logic cells, and a LEF file without a
+``MACRO``. It prints one ``FAIL`` line for each pattern broken at a level,
+naming the masters and their counts.
+
+``make test-cell-list`` writes a small final DEF and synthesis netlist
+into ``build/own/cell_list_test`` and expects the check to pass on them.
+The DEF holds two scan flip-flops for two ``DFFHQNx1`` registers, one
+clock gate, an inverter, a buffer, the SRAM, a ``fmc_slice`` block and a
+``FILLERxp5``, a tap and a decap cell. Each bad input in the following
+table differs from it by one item and must fail with the line given.
+
+=========================================  =====================================================
+Bad input                                  Line seen
+=========================================  =====================================================
+One ``HB1xp67_ASAP7_75t_R`` added          ``FAIL cell-list: case: *xp*_ASAP7* (never) placed:
+                                           1 HB1xp67_ASAP7_75t_R``
+One ``ICGx1_ASAP7_75t_R`` added            ``FAIL cell-list: case: ICG* (rtl) differs from
+                                           synthesis: ICGx1_ASAP7_75t_R 1 -> 2``
+A third ``SDF*`` cell for two registers    ``FAIL cell-list: case: SDF* (swap) 3 placed for 2
+                                           registers``
+A DEF that does not exist                  ``FAIL cell-list: case: ... none.def is missing``
+A list line ``BUFx24_ASAP7* rarely``       ``FAIL cell-list: ... list.txt line 16 not
+                                           understood``
+``COMPONENTS 0``                           ``FAIL cell-list: case: ... COMPONENTS section is
+                                           empty``
+A synthesis netlist without instances      ``FAIL cell-list: case: no logic cells in the
+                                           synthesis netlist``
+A LEF folder whose one file has no cell    ``FAIL cell-list: ... cells.lef holds no MACRO``
+=========================================  =====================================================
+
+The latest results are listed in the following table, from ``make
+cell-list`` on the slice's final DEF (sha256 9ef7d3e5b874...) and
+synthesis netlist (0d134323585d...) and the top's final DEF
+(fab672276fd1...) and synthesis netlist (6a490db53528...). Both levels
+fail on ``*xp*_ASAP7*``.
+
+=====================  ============  ============
+Item                   Slice         Top
+=====================  ============  ============
+Components             43,754        157,051
+Fill, tap and decap    24,452        132,103
+Logic cells, final     19,302        24,948
+Cells, synthesis       14,828        12,449
+``*x1p*_ASAP7*``       0             0
+``*xp*_ASAP7*``        543 (fail)    808 (fail)
+``DFFHQx4*``           0             0
+``DFFLQx4*``           0             0
+``SDF*``               4,957         5,548
+Registers, synthesis   4,957         5,548
+``ICG*``               18            23
+``ICG*``, synthesis    18            23
+=====================  ============  ============
+
+Every listed cell of both levels is a synthesis cell of the same instance
+name that the layout resized down, as the following table shows. None of
+them was added by the layout.
+
+=============  ================  =====  ===
+Final master   Synthesis master  Slice  Top
+=============  ================  =====  ===
+``INVxp33``    ``INVx1``         460    646
+``NAND2xp67``  ``NAND2x1``       45     115
+``NOR2xp67``   ``NOR2x1``        25     35
+``INVxp67``    ``INVx1``         13     12
+=============  ================  =====  ===
+
+The resized cells are already in the slice's floorplan timing report
+(``INVxp67_ASAP7_75t_SL`` in ``2_floorplan_final.rpt``). The comparison of
+instance names was made once by hand and is not part of the check.

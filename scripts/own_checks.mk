@@ -17,10 +17,10 @@ OWN_CLOCKS ?= propagated
 CELL_LIBRARY = $(addprefix -v ,$(wildcard $(KIT_MODELS)/asap7sc7p5t_*_RVT_*.v) $(KIT_MODELS)/empty.v) \
                $(OWN)/models/flavours.v
 
-.PHONY: own-placed-views flat-timing rebudget scan-sim xcheck targets-check own-checks own-models
-.PHONY: test-flat-timing test-scan-sim test-xcheck test-targets-check test-own-checks
+.PHONY: own-placed-views flat-timing rebudget scan-sim xcheck targets-check cell-list own-checks own-models
+.PHONY: test-flat-timing test-scan-sim test-xcheck test-targets-check test-cell-list test-own-checks
 
-own-checks: flat-timing scan-sim xcheck targets-check
+own-checks: flat-timing scan-sim xcheck targets-check cell-list
 
 own-models:
 	@mkdir -p $(OWN)/models
@@ -180,7 +180,7 @@ test-targets-check:
 	grep '^FAIL slice_macro_orientation' $(OWN_TESTS)/targets.log
 	grep '^FAIL top_slvt_share: 100.0% SLVT of 0 cells' $(OWN_TESTS)/targets.log
 
-test-own-checks: test-flat-timing test-scan-sim test-xcheck test-targets-check test-hold-classes
+test-own-checks: test-flat-timing test-scan-sim test-xcheck test-targets-check test-hold-classes test-cell-list
 
 # --------------------------------------------------------------------------
 # Hold buffer classes
@@ -242,3 +242,72 @@ test-hold-classes:
 	  --margin $(HOLD_MARGIN) --table $(HOLD_TESTS)/unmatched/classes.txt --tsv $(HOLD_TESTS)/unmatched/classes.tsv \
 	  --sram-tsv $(HOLD_TESTS)/unmatched/srams.tsv > $(HOLD_TESTS)/unmatched.log 2>&1
 	grep '^FAIL hold-classes: fmc_slice: 1 hold buffers not timed at both FF and SS, as hold3' $(HOLD_TESTS)/unmatched.log
+
+# --------------------------------------------------------------------------
+# Listed cells in the final netlists
+# --------------------------------------------------------------------------
+CELL_LIST        ?= flow/dont_use.txt
+CELL_LEF_DIR     ?= $(FLOW_HOME)/platforms/asap7/lef
+CELL_SLICE_DEF   ?= $(BUILD)/fmc_slice/results/final.def
+CELL_SLICE_SYNTH ?= $(BUILD)/fmc_slice/synth/fmc_slice.v
+CELL_TOP_DEF     ?= $(BUILD)/fmc_top/results/final.def
+CELL_TOP_SYNTH   ?= $(BUILD)/fmc_top/synth/fmc_top.v
+
+# $(call cell_list_run,list,LEF folder,levels as NAME=DEF$(comma)NETLIST)
+cell_list_run = python3 scripts/own/cell_list.py --list $(1) --lef-dir $(2) $(addprefix --level ,$(3))
+
+cell-list:
+	$(call cell_list_run,$(CELL_LIST),$(CELL_LEF_DIR), \
+	  fmc_slice=$(CELL_SLICE_DEF)$(comma)$(CELL_SLICE_SYNTH) fmc_top=$(CELL_TOP_DEF)$(comma)$(CELL_TOP_SYNTH))
+
+# $(call cell_def,file,masters) and $(call cell_netlist,file,masters):
+# a small DEF and synthesis netlist holding one instance of each master
+cell_def = { printf 'VERSION 5.8 ;\nDESIGN cell_case ;\nUNITS DISTANCE MICRONS 1000 ;\nCOMPONENTS %d ;\n' $(words $(2)); \
+  index=0; for master in $(2); do printf '    - u%d %s + PLACED ( 0 0 ) N ;\n' $$index $$master; index=$$((index + 1)); done; \
+  printf 'END COMPONENTS\nEND DESIGN\n'; } > $(1)
+cell_netlist = { printf 'module cell_case (clk);\n  input clk;\n'; \
+  index=0; for master in $(2); do printf '  %s u%d (.CLK(clk));\n' $$master $$index; index=$$((index + 1)); done; \
+  printf 'endmodule\n'; } > $(1)
+
+CELL_TESTS  := $(OWN)/cell_list_test
+CELL_SYNTH  := DFFHQNx1_ASAP7_75t_R DFFHQNx1_ASAP7_75t_L ICGx1_ASAP7_75t_R INVx1_ASAP7_75t_R fakeram_256x128
+CELL_PLACED := SDFHx1_ASAP7_75t_R SDFHx2_ASAP7_75t_L ICGx1_ASAP7_75t_R INVx1_ASAP7_75t_R BUFx2_ASAP7_75t_R \
+               fakeram_256x128 FILLERxp5_ASAP7_75t_R TAPCELL_ASAP7_75t_R DECAPx1_ASAP7_75t_R fmc_slice
+
+# $(call cell_case,name,list,LEF folder,DEF,netlist), one command that
+# must fail with the check's log in CELL_TESTS/name.log
+cell_case = ! $(call cell_list_run,$(2),$(3),case=$(4)$(comma)$(5)) > $(CELL_TESTS)/$(1).log 2>&1
+
+# Good cells with fill, tap and decap (FILLERxp5 matches *xp*), then one
+# listed cell too many of each kind, a missing DEF, an unparsed list line,
+# empty COMPONENTS, a netlist without cells and a LEF folder without cells
+test-cell-list:
+	rm -rf $(CELL_TESTS) && mkdir -p $(CELL_TESTS)/no_lef
+	$(call cell_netlist,$(CELL_TESTS)/synth.v,$(CELL_SYNTH))
+	$(call cell_def,$(CELL_TESTS)/good.def,$(CELL_PLACED))
+	$(call cell_list_run,$(CELL_LIST),$(CELL_LEF_DIR),case=$(CELL_TESTS)/good.def$(comma)$(CELL_TESTS)/synth.v) > $(CELL_TESTS)/good.log 2>&1
+	grep '^PASS cell-list: case: 6 patterns, 7 logic cells' $(CELL_TESTS)/good.log
+	! grep '^FAIL' $(CELL_TESTS)/good.log
+	$(call cell_def,$(CELL_TESTS)/buffer.def,$(CELL_PLACED) HB1xp67_ASAP7_75t_R)
+	$(call cell_case,buffer,$(CELL_LIST),$(CELL_LEF_DIR),$(CELL_TESTS)/buffer.def,$(CELL_TESTS)/synth.v)
+	grep '^FAIL cell-list: case: \*xp\*_ASAP7\* (never) placed: 1 HB1xp67_ASAP7_75t_R$$' $(CELL_TESTS)/buffer.log
+	$(call cell_def,$(CELL_TESTS)/gate.def,$(CELL_PLACED) ICGx1_ASAP7_75t_R)
+	$(call cell_case,gate,$(CELL_LIST),$(CELL_LEF_DIR),$(CELL_TESTS)/gate.def,$(CELL_TESTS)/synth.v)
+	grep '^FAIL cell-list: case: ICG\* (rtl) differs from synthesis: ICGx1_ASAP7_75t_R 1 -> 2' $(CELL_TESTS)/gate.log
+	$(call cell_def,$(CELL_TESTS)/scan.def,$(CELL_PLACED) SDFHx1_ASAP7_75t_SL)
+	$(call cell_case,scan,$(CELL_LIST),$(CELL_LEF_DIR),$(CELL_TESTS)/scan.def,$(CELL_TESTS)/synth.v)
+	grep '^FAIL cell-list: case: SDF\* (swap) 3 placed for 2 registers' $(CELL_TESTS)/scan.log
+	$(call cell_case,missing,$(CELL_LIST),$(CELL_LEF_DIR),$(CELL_TESTS)/none.def,$(CELL_TESTS)/synth.v)
+	grep '^FAIL cell-list: case: .*/none.def is missing' $(CELL_TESTS)/missing.log
+	{ cat $(CELL_LIST); echo 'BUFx24_ASAP7* rarely'; } > $(CELL_TESTS)/list.txt
+	$(call cell_case,list,$(CELL_TESTS)/list.txt,$(CELL_LEF_DIR),$(CELL_TESTS)/good.def,$(CELL_TESTS)/synth.v)
+	grep '^FAIL cell-list: .*/list.txt line [0-9]* not understood: BUFx24_ASAP7\* rarely' $(CELL_TESTS)/list.log
+	$(call cell_def,$(CELL_TESTS)/empty.def,)
+	$(call cell_case,empty,$(CELL_LIST),$(CELL_LEF_DIR),$(CELL_TESTS)/empty.def,$(CELL_TESTS)/synth.v)
+	grep '^FAIL cell-list: case: .*/empty.def: COMPONENTS section is empty' $(CELL_TESTS)/empty.log
+	$(call cell_netlist,$(CELL_TESTS)/no_cells.v,)
+	$(call cell_case,no_cells,$(CELL_LIST),$(CELL_LEF_DIR),$(CELL_TESTS)/good.def,$(CELL_TESTS)/no_cells.v)
+	grep '^FAIL cell-list: case: no logic cells in the synthesis netlist' $(CELL_TESTS)/no_cells.log
+	printf 'VERSION 5.8 ;\nEND LIBRARY\n' > $(CELL_TESTS)/no_lef/cells.lef
+	$(call cell_case,no_lef,$(CELL_LIST),$(CELL_TESTS)/no_lef,$(CELL_TESTS)/good.def,$(CELL_TESTS)/synth.v)
+	grep '^FAIL cell-list: .*/no_lef/cells.lef holds no MACRO' $(CELL_TESTS)/no_lef.log
