@@ -45,6 +45,7 @@ export MACRO_ROWS_HALO_X     = 0.54
 export MACRO_ROWS_HALO_Y     = 0.54
 
 export MAKE_TRACKS         = $(SLICE_DIR)/tracks.tcl
+export PRE_FLOORPLAN_TCL   = $(SLICE_DIR)/dont_use.tcl
 export FOOTPRINT_TCL       = $(SLICE_DIR)/pins.tcl
 export POST_FLOORPLAN_TCL  = $(SLICE_DIR)/scan_swap.tcl
 export MACRO_PLACEMENT_TCL = $(SLICE_DIR)/macros.tcl

@@ -3,6 +3,10 @@
 # ==========================================================================
 source [file join $::env(TOP_FLOW_DIR) geometry.tcl]
 
+# The stock floorplan step repairs setup before any stage has read the
+# unused cells, and chose INVxp33 and NOR2xp67 cells there.
+set_dont_use $::env(DONT_USE_CELLS)
+
 set top [top_geometry]
 dict with top {}
 
