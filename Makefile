@@ -219,10 +219,33 @@ $(slice_VIEWS)/fmc_slice_%.lib: $(slice_WORK)/stamps/eco.done flow/slice/views.t
 slice-views: $(slice_VIEWS)/fmc_slice.lef $(foreach corner,$(slice_CORNERS),$(slice_VIEWS)/fmc_slice_$(corner).lib)
 
 # The top's layout reads copies of the views that also hold the slice's
-# minimum port budgets, so that its hold repair keeps them at each corner.
-$(slice_VIEWS)/budget/fmc_slice_%.lib: $(slice_VIEWS)/fmc_slice_%.lib flow/top/budget_views.py constraints/fmc_slice_func.sdc
+# port budgets, so that its setup and hold repair keep both ends of every
+# port's window. Period, uncertainties and derates are the top's.
+BUDGET_VIEW_ARGS = --sdc constraints/fmc_slice_func.sdc --period 889 --uncertainty 8 --setup-uncertainty 25 \
+                   --derate 0.95 1.05 --slow-latency $(slice_VIEWS)/fmc_slice_slow.latency
+
+$(slice_VIEWS)/budget/fmc_slice_%.lib: $(slice_VIEWS)/fmc_slice_%.lib $(slice_VIEWS)/fmc_slice_slow.lib flow/top/budget_views.py constraints/fmc_slice_func.sdc
 	python3 flow/top/budget_views.py --view $< --latency $(slice_VIEWS)/fmc_slice_$*.latency --corner $* \
-	  --sdc constraints/fmc_slice_func.sdc --uncertainty 8 --out $@
+	  $(BUDGET_VIEW_ARGS) --out $@
+
+# A view whose budget for one port is cut by 100 ps must show that port
+# 100 ps short in the routed top's timing, and over its maximum.
+BUDGET_TEST      := $(BUILD)/own/budget_views
+BUDGET_TEST_PORT ?= upd_credit
+budget_slack = $(call router_script,scripts/own/budget_view_test.tcl,$(BUDGET_TEST)/$(1).log, \
+                 VIEW=$(2) DATABASE=$(top_WORK)/eco/eco.odb SPEF=$(firstword $(wildcard $(top_WORK)/eco/after.spef) $(top_WORK)/eco/before.spef) PORT=$(BUDGET_TEST_PORT)) \
+               && sed -n 's/^SLACK //p' $(BUDGET_TEST)/$(1).log
+
+.PHONY: test-budget-views
+test-budget-views: $(SLICE_BUDGETS)
+	@mkdir -p $(BUDGET_TEST)
+	python3 flow/top/budget_views.py --view $(slice_VIEWS)/fmc_slice_slow.lib --latency $(slice_VIEWS)/fmc_slice_slow.latency \
+	  --corner slow $(BUDGET_VIEW_ARGS) --cut $(BUDGET_TEST_PORT) 100 --out $(BUDGET_TEST)/cut.lib
+	held=$$($(call budget_slack,held,$(slice_VIEWS)/budget/fmc_slice_slow.lib)) && \
+	cut=$$($(call budget_slack,cut,$(BUDGET_TEST)/cut.lib)) && \
+	echo "$(BUDGET_TEST_PORT): setup slack $$held ps with its budget, $$cut ps with the budget cut by 100 ps" && \
+	python3 -c 'import sys; held, cut = map(float, sys.argv[1:]); sys.exit(not (held >= 0 > cut and abs(held - cut - 100) < 1))' \
+	  "$$held" "$$cut" && echo "PASS test-budget-views" || { echo "FAIL test-budget-views"; exit 1; }
 
 # --------------------------------------------------------------------------
 # Slice sign-off

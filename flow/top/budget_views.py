@@ -1,6 +1,6 @@
 #!/usr/bin/env python3
 # ==========================================================================
-# budget_views.py : slice timing views holding the minimum budgets
+# budget_views.py : slice timing views holding the port budgets
 # ==========================================================================
 import argparse
 import pathlib
@@ -43,20 +43,21 @@ def direction_of(body):
     return found.group(1)
 
 
-# Hold check at a slice input: the data must come at least the budget after
-# the slice's register reference. Output: the data may change as early as
-# the budget allows.
-def hold_group(indent, value):
+# Check at a slice input: hold keeps the data at least the minimum budget
+# after the slice's register reference, setup at most the maximum budget.
+# Output: clock-to-output arcs at the earliest and the latest the budgets
+# allow.
+def check_group(indent, kind, value):
     pad = indent + "  "
     return (f"{pad}timing() {{\n"
             f"{pad}  related_pin : \"clk\";\n"
-            f"{pad}  timing_type : hold_rising;\n"
+            f"{pad}  timing_type : {kind}_rising;\n"
             f"{pad}  rise_constraint(scalar) {{ values(\"{value:.2f}\"); }}\n"
             f"{pad}  fall_constraint(scalar) {{ values(\"{value:.2f}\"); }}\n"
             f"{pad}}}\n")
 
 
-def early_group(indent, value, slew):
+def edge_group(indent, value, slew):
     pad = indent + "  "
     return (f"{pad}timing() {{\n"
             f"{pad}  related_pin : \"clk\";\n"
@@ -69,22 +70,34 @@ def early_group(indent, value, slew):
             f"{pad}}}\n")
 
 
+def read_latency(path):
+    fields = pathlib.Path(path).read_text().split()
+    if len(fields) != 2:
+        fail(f"{path} not understood")
+    return float(fields[0])
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--view", required=True)
     parser.add_argument("--latency", required=True)
     parser.add_argument("--corner", required=True, choices=sorted(CORNERS))
     parser.add_argument("--sdc", required=True)
+    parser.add_argument("--slow-latency", required=True)
     parser.add_argument("--uncertainty", type=float, required=True)
+    parser.add_argument("--setup-uncertainty", type=float, required=True)
+    parser.add_argument("--period", type=float, required=True)
+    parser.add_argument("--derate", type=float, nargs=2, metavar=("EARLY", "LATE"), required=True)
+    parser.add_argument("--cut", nargs=2, metavar=("PORT", "PS"), action="append", default=[])
     parser.add_argument("--out", required=True)
     options = parser.parse_args()
 
     corner = CORNERS[options.corner]
     rules = flat_report.read_budgets(options.sdc)
-    fields = pathlib.Path(options.latency).read_text().split()
-    if len(fields) != 2:
-        fail(f"{options.latency} not understood")
-    reference = float(fields[0])
+    reference = read_latency(options.latency)
+    slow_reference = read_latency(options.slow_latency)
+    early, late = options.derate
+    cuts = {port: float(value) for port, value in options.cut}
     text = pathlib.Path(options.view).read_text()
     if not re.search(r'time_unit\s*:\s*"1ps"', text):
         fail(f"{options.view} is not in ps")
@@ -97,28 +110,39 @@ def main():
             continue
         direction = direction_of(text[start:end])
         minimum = flat_report.budget(rules, name, direction, "min", corner)
-        if minimum is None:
-            fail(f"no minimum budget for {direction} {name}")
+        maximum = flat_report.budget(rules, name, direction, "max", "SS")
+        if minimum is None or maximum is None:
+            fail(f"no budget for {direction} {name}")
+        maximum -= cuts.pop(name, 0.0)
 
-        # The top's own hold uncertainty is taken off, so that the top's
-        # hold check holds exactly the budget.
+        # The top's own uncertainties are taken off, so that its checks hold
+        # exactly the budgets. The maximum counts from the reference at SS,
+        # derated as the slice's own clock tree is in flat timing, and the
+        # top's late derate of the output arc is divided out.
         if direction == "input":
-            group = hold_group(indent, reference + minimum - options.uncertainty)
+            groups = [check_group(indent, "hold", reference + minimum - options.uncertainty),
+                      check_group(indent, "setup", options.period - options.setup_uncertainty
+                                  - late * slow_reference - maximum)]
         else:
-            group = early_group(indent, reference - minimum + options.uncertainty, 10.0)
+            latest = (options.period - options.setup_uncertainty + early * slow_reference - maximum) / late
+            groups = [edge_group(indent, reference - minimum + options.uncertainty, 10.0),
+                      edge_group(indent, latest, 10.0)]
         pieces.append(text[last:end])
-        pieces.append(group)
+        pieces.extend(groups)
         last = end
         added[direction] += 1
     pieces.append(text[last:])
     if not added["input"] or not added["output"]:
         fail(f"no ports found in {options.view}")
+    if cuts:
+        fail(f"no port {' '.join(sorted(cuts))} to cut")
 
     out = pathlib.Path(options.out)
     out.parent.mkdir(parents=True, exist_ok=True)
     out.write_text("".join(pieces))
-    print(f"budget view {options.corner}: reference {reference:.2f} ps, "
-          f"{added['input']} inputs and {added['output']} outputs held to their minimum budgets")
+    print(f"budget view {options.corner}: reference {reference:.2f} ps, at SS {slow_reference:.2f} ps, "
+          f"{added['input']} inputs and {added['output']} outputs held within their budgets"
+          + "".join(f", {port} cut by {value:g} ps" for port, value in options.cut))
 
 
 if __name__ == "__main__":
