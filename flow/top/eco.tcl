@@ -84,6 +84,41 @@ foreach inst [$block getInsts] {
 set_routing_layers -signal M2-M7 -clock M4-M7
 set_global_routing_layer_adjustment M2-M7 0.25
 global_route -start_incremental
+# rst_n window
+# Each slice's reset copy reaches its rst_n pin within a few microns, and
+# the path needs about 150 ps of delay at FF for the minimum budget while
+# the maximum at SS leaves it about 360. RVT buffers are 2.6 times slower
+# at SS than at FF with the derates, so repair's own buffers overshoot at
+# SS. The pad is built first of SLVT buffers, whose ratio is about 1.9.
+proc pin_slack {pin kind} {
+  set paths [find_timing_paths -to $pin -path_delay $kind]
+  if {[llength $paths] == 0} {
+    utl::error FLW 976 "no [expr {$kind eq "min" ? "hold" : "setup"}] path to [get_full_name $pin]"
+  }
+  get_property [lindex $paths 0] slack
+}
+set dbu [$block getDbUnitsPerMicron]
+foreach number {0 1 2 3} {
+  set pin [get_pins u_slice$number/rst_n]
+  set copy [$block findInst "rst_slice${number}\$_DFF_P_"]
+  set location [lmap value [$copy getLocation] { expr {double($value) / $dbu} }]
+  set pads 0
+  while {[pin_slack $pin min] < $margin} {
+    if {[pin_slack $pin max] < $margin + 40} {
+      utl::warn FLW 977 "u_slice$number/rst_n: no setup room for another pad"
+      break
+    }
+    insert_buffer -buffer_cell BUFx4_ASAP7_75t_SL -load_pins u_slice$number/rst_n -location $location \
+      -buffer_name hold_reset${number}_ -net_name hold_reset${number}_net_
+    incr pads
+  }
+  utl::info FLW 978 [format "u_slice%d/rst_n: %d pads, hold %.1f ps, setup %.1f ps" \
+    $number $pads [pin_slack $pin min] [pin_slack $pin max]]
+}
+
+# A hold buffer may not take any setup check below zero, and the slice
+# views carry every port's maximum budget as one, so hold repair never buys
+# a minimum budget with a maximum. Do not add -allow_setup_violations.
 repair_timing -hold -hold_margin $margin -setup_margin 0 -verbose
 detailed_placement
 foreach inst $locked {

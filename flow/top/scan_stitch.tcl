@@ -1,5 +1,5 @@
 # ==========================================================================
-# scan_stitch.tcl : scan pipeline placement and the top's own chains
+# scan_stitch.tcl : registers beside the slices, and the top's chains
 # ==========================================================================
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -77,6 +77,31 @@ if {$held != 0 && $held != 24} {
   utl::error FLW 954 "found $held scan pipeline registers, not 3 for each of the 8 slice chains"
 }
 utl::info FLW 955 "$held scan pipeline registers placed beside their pins"
+
+# --------------------------------------------------------------------------
+# Reset copies
+# --------------------------------------------------------------------------
+# Each slice takes rst_n from its own copy of the second reset stage, placed
+# 5 um off its pin into the spine, so that the four paths are equally short
+# and hold repair pads them alike into the port's window. The copies stay
+# on the top's chains, which are ordered after this move.
+set copies 0
+foreach number {0 1 2 3} {
+  set slice [$block findInst "u_slice$number"]
+  set copy [$block findInst "rst_slice${number}\$_DFF_P_"]
+  if {$slice eq "NULL" || $copy eq "NULL"} {
+    utl::error FLW 956 "no slice u_slice$number or no reset copy rst_slice$number"
+  }
+  set box [[$slice findITerm rst_n] getBBox]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set step [expr {$y > ([$core yMin] + [$core yMax]) / 2 ? -5 : 5}]
+  $copy setLocation [expr {([$box xMin] + [$box xMax]) / 2}] [expr {$y + $step * $dbu}]
+  incr copies
+}
+if {$copies != 4} {
+  utl::error FLW 957 "placed $copies reset copies, not one for each of the 4 slices"
+}
+utl::info FLW 958 "$copies reset copies placed beside their slices' rst_n pins"
 
 # --------------------------------------------------------------------------
 # Order
