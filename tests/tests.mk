@@ -7,7 +7,7 @@ SLICE_RTL    = $(call json,designs/fmc_slice.json,d["files"])
 TOP_RTL      = $(call json,design.json,d["files"])
 
 .PHONY: tests test-overflow test-wrap test-flush-hold bench-sim
-tests: test-overflow test-wrap test-flush-hold
+tests: test-overflow test-wrap test-flush-hold test-reset-copies
 
 # $(call broken_rtl,folder,file,sed expression)
 # A copy of the RTL with one rule broken. A pattern that no longer matches
@@ -122,3 +122,38 @@ test-flush-hold-visit-three:
 	$(call broken_rtl,$(FLUSH_HOLD)/visit_three,fmc_slice_issue.sv,'s/room_scan    = evict_free > in_flight + 3.d1;/room_scan    = evict_free > in_flight + 3'"'"'d2;/')
 	$(call file_list,$(FLUSH_HOLD)/visit_three.f,$(addprefix $(FLUSH_HOLD)/visit_three/,$(TOP_RTL)) $(FLUSH_HOLD_TB))
 	$(call FLUSH_HOLD_RUN,fail,$(FLUSH_HOLD)/visit_three,$(FLUSH_HOLD)/visit_three.f,+pass_only +contend +warm=60000)
+
+# --------------------------------------------------------------------------
+# Slice reset copies
+# --------------------------------------------------------------------------
+# The copies are proven equal to rst_stage2 from the first clock edge on,
+# and the top equal to the top of release 1.1 with its units cut at their
+# ports. The full target cuts only the SRAM macros and clock gate cells and
+# takes four to five minutes a run, so it stays out of the tests.
+RESET_COPIES        := $(TESTS_WORK)/reset_copies
+RELEASE_1_1         := 6337895
+RESET_COPIES_INDUCT  = RESET_COPIES_RTL=$(2) tests/reset_copies/expect_proof.sh $(1) $(3).log '$(4)' \
+                       sby -f -d $(3) tests/reset_copies/fmc_reset_copies.sby
+RESET_COPIES_EQUIV   = RESET_COPIES_RTL=$(2) RESET_COPIES_GOLD=$(RESET_COPIES)/fmc_top_1_1.sv RESET_COPIES_SCOPE=$(5) \
+                       tests/reset_copies/expect_proof.sh $(1) $(3).log '$(4)' yosys -c tests/reset_copies/fmc_top_equiv.tcl
+
+.PHONY: test-reset-copies test-reset-copies-full reset-copies-gold
+reset-copies-gold:
+	mkdir -p $(RESET_COPIES)
+	git show $(RELEASE_1_1):rtl/fmc_top.sv | sed -e 's/^module fmc_top (/module fmc_top_1_1 (/' > $(RESET_COPIES)/fmc_top_1_1.sv
+	grep -q '^module fmc_top_1_1 (' $(RESET_COPIES)/fmc_top_1_1.sv
+
+test-reset-copies: reset-copies-gold
+	$(call broken_rtl,$(RESET_COPIES)/from_rst_n,fmc_top.sv,'s/rst_slice2 <= rst_stage1;/rst_slice2 <= rst_n;/')
+	$(call broken_rtl,$(RESET_COPIES)/late,fmc_top.sv,'s/rst_slice1 <= rst_stage1;/rst_slice1 <= rst_stage2;/')
+	$(call RESET_COPIES_INDUCT,pass,rtl,$(RESET_COPIES)/induct_good,successful proof by k-induction)
+	$(call RESET_COPIES_INDUCT,fail,$(RESET_COPIES)/from_rst_n/rtl,$(RESET_COPIES)/induct_from_rst_n,failed assertion .*slice2_copy .* step [0-9]+)
+	$(call RESET_COPIES_INDUCT,fail,$(RESET_COPIES)/late/rtl,$(RESET_COPIES)/induct_late,failed assertion .*slice1_copy .* step [0-9]+)
+	$(call RESET_COPIES_EQUIV,pass,rtl,$(RESET_COPIES)/units_good,Equivalence successfully proven,units)
+	$(call RESET_COPIES_EQUIV,fail,$(RESET_COPIES)/from_rst_n/rtl,$(RESET_COPIES)/units_from_rst_n,Unproven .* .rst_slice2_gate$$,units)
+	$(call RESET_COPIES_EQUIV,fail,$(RESET_COPIES)/late/rtl,$(RESET_COPIES)/units_late,Unproven .* .rst_slice1_gate$$,units)
+
+test-reset-copies-full: reset-copies-gold
+	$(call broken_rtl,$(RESET_COPIES)/late,fmc_top.sv,'s/rst_slice1 <= rst_stage1;/rst_slice1 <= rst_stage2;/')
+	$(call RESET_COPIES_EQUIV,pass,rtl,$(RESET_COPIES)/design_good,Equivalence successfully proven,design)
+	$(call RESET_COPIES_EQUIV,fail,$(RESET_COPIES)/late/rtl,$(RESET_COPIES)/design_late,Unproven .* .u_slice1\.rst_n_gate$$,design)
