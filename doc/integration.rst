@@ -200,7 +200,12 @@ pins 183 to 202 ps before it at SS, which their own trees make up.
 
 ``rst_n`` is synchronous to ``clk`` and active low. It must stay low for
 at least 8 cycles. It passes two registers of the top and one more in each
-slice, and has the input budget of 445 ps in section 4. A reset clears no
+slice, and has the input budget of 445 ps in section 4. The second stage
+of the top is built five times. ``rst_stage2`` resets the top's own units,
+and each slice takes ``rst_n`` from its own copy (``rst_slice0`` to
+``rst_slice3``), which is placed beside that instance's ``rst_n`` pin. The
+reset timing at the ports is unchanged from release 1.1, as
+``make test-reset-copies`` proves (:doc:`spec`, section 2). A reset clears no
 SRAM. Each slice clears its 256 sets after the reset, so ``desc_ready``
 first rises about 271 edges after the first edge that samples ``rst_n``
 high. The behaviour of both ports at each edge around a reset is given in

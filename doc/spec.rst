@@ -41,13 +41,38 @@ clock domain. The timestamp input ``tick`` is a one-cycle pulse synchronous
 to ``clk``. It advances the 24-bit tick count ``now``, which is held in
 ``fmc_csr`` and sent to every slice.
 
-The reset ``rst_n`` is synchronous and active low. It passes two registers
-at the top, whose output resets every top register and feeds the four
-slices, and one more register inside each slice. These are plain
-registers and not synchronizers, because the reset is synchronous to
-``clk``. The reset must stay low for at least 8 cycles. That is longer
-than the three register stages between the pin and the slice logic, so
-every register of both levels samples the reset at several edges.
+The reset ``rst_n`` is synchronous and active low. It passes two register
+stages at the top and one more register inside each slice. The second
+stage is built five times, once for the top's own units and once for each
+slice, as the following table lists. These are plain registers and not
+synchronizers, because the reset is synchronous to ``clk``. The reset must
+stay low for at least 8 cycles. That is longer than the three register
+stages between the pin and the slice logic, so every register of both
+levels samples the reset at several edges.
+
+==============  ==============  ==============================================
+Register        Input           Drives
+==============  ==============  ==============================================
+``rst_stage1``  ``rst_n``       The five registers below
+``rst_stage2``  ``rst_stage1``  ``u_ingress``, ``u_csr``, ``u_hash``,
+                                ``u_dispatch``, ``u_export``
+``rst_slice0``  ``rst_stage1``  ``u_slice0``
+``rst_slice1``  ``rst_stage1``  ``u_slice1``
+``rst_slice2``  ``rst_stage1``  ``u_slice2``
+``rst_slice3``  ``rst_stage1``  ``u_slice3``
+==============  ==============  ==============================================
+
+Each slice takes ``rst_n`` from its own copy of the second stage. The
+layout places each copy beside the ``rst_n`` pin of its instance, so that
+the four paths are equally short and each can meet the window of the slice
+port (:doc:`budgets`), which one register on the spine cannot do for all
+four instances. Synthesis must keep the copies as separate registers. The
+copies and ``rst_stage2`` power up with any value and hold the same value
+at every edge after the first, so the reset timing at every port is that
+of release 1.1, cycle for cycle. ``make test-reset-copies`` proves both
+facts with the units cut at their ports, and ``make test-reset-copies-full``
+proves the second on the whole design with only the SRAM macros and clock
+gate cells cut at their pins.
 
 A reset clears no SRAM. Each slice instead clears the valid bit of every
 way in its 256 sets after the reset, one set per cycle, through the write
