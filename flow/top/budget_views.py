@@ -116,17 +116,18 @@ def main():
         maximum -= cuts.pop(name, 0.0)
 
         # The top's own uncertainties are taken off, so that its checks hold
-        # exactly the budgets. The maximum counts from the reference at SS,
-        # derated as the slice's own clock tree is in flat timing, and the
-        # top's late derate of the output arc is divided out.
+        # exactly the budgets. The reference register's clock is derated as
+        # the slice's own tree is in flat timing: early for the minimum, late
+        # for the maximum, which counts from the reference at SS. The top's
+        # derate of each output arc is divided out.
         if direction == "input":
-            groups = [check_group(indent, "hold", reference + minimum - options.uncertainty),
+            groups = [check_group(indent, "hold", early * reference + minimum - options.uncertainty),
                       check_group(indent, "setup", options.period - options.setup_uncertainty
                                   - late * slow_reference - maximum)]
         else:
+            soonest = (early * reference - minimum + options.uncertainty) / early
             latest = (options.period - options.setup_uncertainty + early * slow_reference - maximum) / late
-            groups = [edge_group(indent, reference - minimum + options.uncertainty, 10.0),
-                      edge_group(indent, latest, 10.0)]
+            groups = [edge_group(indent, soonest, 10.0), edge_group(indent, latest, 10.0)]
         pieces.append(text[last:end])
         pieces.extend(groups)
         last = end
@@ -142,7 +143,7 @@ def main():
     out.write_text("".join(pieces))
     print(f"budget view {options.corner}: reference {reference:.2f} ps, at SS {slow_reference:.2f} ps, "
           f"{added['input']} inputs and {added['output']} outputs held within their budgets"
-          + "".join(f", {port} cut by {value:g} ps" for port, value in options.cut))
+          + "".join(f", {port} cut by {float(value):g} ps" for port, value in options.cut))
 
 
 if __name__ == "__main__":
