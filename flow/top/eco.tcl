@@ -77,19 +77,44 @@ set locked {}
 foreach inst [$block getInsts] {
   if {[$inst getPlacementStatus] eq "PLACED"} {
     $inst setPlacementStatus LOCKED
-    lappend locked $inst
+    lappend locked [$inst getName]
   }
 }
 
 set_routing_layers -signal M2-M7 -clock M4-M7
 set_global_routing_layer_adjustment M2-M7 0.25
 global_route -start_incremental
+# Hold buffers of the earlier stages
+# The floorplan and clock tree steps put some fifty hold buffers on
+# estimated wires, most of them on rst_n, which gets its own pads below.
+# Each goes where every path through it keeps the margin without its delay
+# at SS.
+set early_buffers {}
+foreach inst [$block getInsts] {
+  if {[string match hold* [$inst getName]]} {
+    lappend early_buffers [$inst getName]
+  }
+}
+set pruned 0
+foreach name $early_buffers {
+  set output [get_pins $name/Y]
+  set input [get_pins $name/A]
+  set delay [expr {max([get_property $output arrival_max_rise] - [get_property $input arrival_max_rise],
+                       [get_property $output arrival_max_fall] - [get_property $input arrival_max_fall])}]
+  if {[get_property $output slack_min] - $delay >= $margin + 2} {
+    remove_buffers $name
+    incr pruned
+  }
+}
+utl::info FLW 979 "$pruned hold buffers of the earlier stages removed"
+
 # rst_n window
 # Each slice's reset copy reaches its rst_n pin within a few microns, and
 # the path needs about 150 ps of delay at FF for the minimum budget while
 # the maximum at SS leaves it about 360. RVT buffers are 2.6 times slower
 # at SS than at FF with the derates, so repair's own buffers overshoot at
-# SS. The pad is built first of SLVT buffers, whose ratio is about 1.9.
+# SS. The RVT hold buffers of the earlier stages leave the path, and the
+# pad is built first of SLVT buffers, whose ratio is about 1.9.
 proc pin_slack {pin kind} {
   set paths [find_timing_paths -to $pin -path_delay $kind]
   if {[llength $paths] == 0} {
@@ -97,8 +122,25 @@ proc pin_slack {pin kind} {
   }
   get_property [lindex $paths 0] slack
 }
+proc reset_hold_buffers {block number} {
+  set names {}
+  set net [[[$block findInst u_slice$number] findITerm rst_n] getNet]
+  while {[set driver [$net getFirstOutput]] ne "NULL"} {
+    set inst [$driver getInst]
+    if {![string match BUF* [[$inst getMaster] getName]]} break
+    if {[string match hold* [$inst getName]]} {
+      lappend names [$inst getName]
+    }
+    set net [[$inst findITerm A] getNet]
+  }
+  return $names
+}
 set dbu [$block getDbUnitsPerMicron]
 foreach number {0 1 2 3} {
+  set early [reset_hold_buffers $block $number]
+  if {[llength $early]} {
+    remove_buffers {*}$early
+  }
   set pin [get_pins u_slice$number/rst_n]
   set copy [$block findInst "rst_slice${number}\$_DFF_P_"]
   set location [lmap value [$copy getLocation] { expr {double($value) / $dbu} }]
@@ -112,8 +154,8 @@ foreach number {0 1 2 3} {
       -buffer_name hold_reset${number}_ -net_name hold_reset${number}_net_
     incr pads
   }
-  utl::info FLW 978 [format "u_slice%d/rst_n: %d pads, hold %.1f ps, setup %.1f ps" \
-    $number $pads [pin_slack $pin min] [pin_slack $pin max]]
+  utl::info FLW 978 [format "u_slice%d/rst_n: %d earlier hold buffers replaced by %d pads, hold %.1f ps, setup %.1f ps" \
+    $number [llength $early] $pads [pin_slack $pin min] [pin_slack $pin max]]
 }
 
 # A hold buffer may not take any setup check below zero, and the slice
@@ -121,8 +163,12 @@ foreach number {0 1 2 3} {
 # a minimum budget with a maximum. Do not add -allow_setup_violations.
 repair_timing -hold -hold_margin $margin -setup_margin 0 -verbose
 detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
+# Removed buffers are gone from the list's instances.
+foreach name $locked {
+  set inst [$block findInst $name]
+  if {$inst ne "NULL"} {
+    $inst setPlacementStatus PLACED
+  }
 }
 
 # Nets whose pins changed lose their wires and are routed again
