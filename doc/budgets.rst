@@ -232,23 +232,52 @@ scan_out    out  356.0 / 285.4 / 189.5 / 251.9    140.3 / 176.2 / 178.5 / 140.4
 The slice constraint set stays as revised once, with no value for one
 instance. The top is held to the same budgets from its side. Its layout
 reads the slice through copies of the slice's timing views
-(``flow/top/budget_views.py``, built by ``make`` beside the views), in
-which each slice input carries a further hold check and each output a
-further early clock to output, both from the minimum budget of the port at
-the view's corner. The check is placed by the clock arrival of the slice
-register that the sign-off helper takes as reference at that corner,
-measured from the slice's ``clk`` pin when the views are written
-(``fmc_slice_CORNER.latency``), less the top's hold uncertainty of 8 ps,
-which the top's own check adds again. The top repairs hold at SS, TT and
-FF, because the budgets of TT are not bounded by those of SS and FF
-(``upd_*`` at 90, 70 and 45 ps). The timer of sign-off reads the slice's
-own views, so these copies serve the layout alone.
+(``flow/top/budget_views.py``, built by ``make`` beside the views), which
+carry both ends of every port's window as checks and arcs of their own,
+beside the slice's own arcs.
 
-The top's layout constraints bound the slice input buses and outputs from
-above (``flow/top/flow.sdc``). These bounds count from the slice's clock
-pin, about 195 ps before its reference register at SS, and ``rst_n``,
-whose budget window at SS lies between 305 and 510 ps, has a bound of its
-own at 680 ps.
+The following table gives the added timing of each port, in ps from the
+slice's ``clk`` pin. R is the clock arrival of the slice register that the
+sign-off helper takes as reference at the view's corner, measured when
+the views are written (``fmc_slice_CORNER.latency``), and R(SS) the same
+at SS. The reference is derated as the slice's own tree is in flat
+timing (0.95 early, 1.05 late), and an output arc is divided by the top's
+own derate of it, so that the top's checks hold the budget exactly. The
+top's uncertainties (8 ps hold, 25 ps setup) are taken off, since its
+checks add them again.
+
+==========  =====================  ===========================================
+Port        Budget                 Added timing in the view
+==========  =====================  ===========================================
+Input       Minimum, each corner   Hold check 0.95 R + min - 8
+Input       Maximum                Setup check 889 - 25 - 1.05 R(SS) - max
+Output      Minimum, each corner   Clock to output (0.95 R - min + 8) / 0.95
+Output      Maximum                Clock to output
+                                   (889 - 25 + 0.95 R(SS) - max) / 1.05
+==========  =====================  ===========================================
+
+The timer takes the later of the view's own clock to output and the added
+one for setup, and the earlier for hold, so the top is laid out for any
+slice that keeps its budgets. The top repairs setup and hold at SS, TT
+and FF, because the budgets of TT are not bounded by those of SS and FF
+(``upd_*`` at 90, 70 and 45 ps). Hold repair on the routed top may not
+take any setup check below zero (``flow/top/eco.tcl``), so it cannot buy a
+minimum with a maximum. The timer of sign-off reads the slice's own views,
+so these copies serve the layout alone. ``make test-budget-views`` builds
+a view with one port's maximum cut by 100 ps and expects the routed top's
+slack through that port to fall by 100 ps, below zero.
+
+The layout constraints of release 1.1 bounded the slice buses from the
+slice's clock pin instead (489 ps to the inputs, 600 ps through the
+outputs, 680 ps on ``rst_n``). Those bounds included the slice's own
+clock to output, so that a change inside the slice moved the top's
+margins, and hold repair could pad ``upd_credit`` past its maximum with
+nothing to stop it. Release 1.2 removes them.
+
+``rst_n`` of each slice comes from its own copy of the second reset stage,
+placed beside its pin (:doc:`floorplan_top`, section 9), and the routed
+ECO pads each path with SLVT buffers into the window of 305 to 510 ps at
+SS.
 
 ``make flat-timing`` judges every port of every instance against both
 budgets (:doc:`own_checks`, section 3.1). A minimum is judged on the

@@ -230,3 +230,35 @@ The findings are listed in the following table.
        (section 6).
      - Top bench ``+test=backpressure`` (first and last ticks of every
        record checked while export is held).
+
+2. Changes to the plan after review
+===================================
+
+The plan gives the top one reset synchronizer whose second stage resets
+every unit and all four slices. Release 1.2 changes that structure for a
+reason found in layout, not in review, and the following table records
+it in the form of section 1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 9 30 26
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+   * - C1
+     - One ``rst_stage2`` on the spine drives the ``rst_n`` pins of all
+       four slices, whose window at SS is 305 to 510 ps. The near slices
+       need padding for the minimum at FF and TT, which the far ones
+       carry past the maximum at SS (release 1.1, flat timing of
+       ``u_slice1`` and ``u_slice3``).
+     - medium
+     - Each slice takes ``rst_n`` from its own copy of the second stage
+       (``rst_slice0`` to ``rst_slice3``), placed beside its pin, with
+       the same edge as ``rst_stage2`` (specification, section 2;
+       :doc:`floorplan_top`, section 9).
+     - ``make test-reset-copies`` (induction and equivalence with the
+       release 1.1 top), top bench ``+test=reset``, ``make scan-sim``,
+       ``make flat-timing``.

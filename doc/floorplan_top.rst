@@ -257,8 +257,18 @@ Region            Registers                              Place
                                                          at each port's height
 ================  =====================================  ==========================
 
-Each region spans its registers' spots with 6 um to spare. The remaining
-5,520 scan flip-flops of the top form chains 8 and 9 of 2,760 each.
+Each region spans its registers' spots with 6 um to spare.
+
+The same script places the four reset copies ``rst_slice0`` to
+``rst_slice3`` (specification, section 2) 5 um into the spine from the
+``rst_n`` pin of their slice, before the chains are ordered, so that the
+four reset paths are equally short. They hold no region and stay on the
+top's chains. The routed ECO pads each path from its copy with SLVT
+buffers until the port meets its minimum budget at SS, TT and FF with its
+maximum at SS in hand (``flow/top/eco.tcl``), because the RVT buffers of
+hold repair are about 2.6 times slower at SS than at FF with the derates,
+which the window of 305 to 510 ps at SS cannot take. The remaining 5,524
+scan flip-flops of the top form chains 8 and 9 of 2,762 each.
 
 10. Clock tree
 ==============
