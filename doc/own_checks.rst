@@ -34,9 +34,10 @@ Target             Measures                                    Limit
                    sides, macro orientation, port register     most 32% at each level, channels at most
                    skew across the levels, summed static       10 um, pins on their edges, no rotated macro,
                    drop                                        3% summed drop
-``cell-list``      Cells of ``flow/dont_use.txt`` in the final  None of kind ``never``, no more scan flops
-                   DEF of each level against its synthesis     than registers, the RTL's clock gates
-                   netlist, fill, tap and decap left out       unchanged (section 9)
+``cell-list``      Cells of ``flow/dont_use.txt`` in the       None of kind ``never``, no more scan flops
+                   final DEF of each level against its         than registers, the RTL's clock gates
+                   synthesis netlist, fill, tap and decap      unchanged (section 9)
+                   left out
 =================  ==========================================  ============================================
 
 ``make own-checks`` runs the five checks and ``make test-own-checks`` runs
