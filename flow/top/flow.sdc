@@ -19,3 +19,12 @@ set_false_path -setup -from [get_ports scan_en]
 # the slice timing views (budget_views.py): the minimum as a hold check or
 # an early output arc at each corner, the maximum as a setup check or a
 # late output arc, both placed by the slice's reference register.
+
+# --------------------------------------------------------------------------
+# Top input ports
+# --------------------------------------------------------------------------
+# The input budgets count from the mean register clock arrival. In flat
+# timing that mean takes in the slices' registers, and its reference came
+# 9.4 ps before the top's own at FF (scan_in[1] held 6.8 ps alone and
+# -2.6 ps flat), so the layout holds the inputs from 10 ps earlier.
+set_input_delay {*}$outside -min -10 [get_ports {desc_valid desc_data[*] tick exp_ready rst_n scan_en scan_in[*]}]
