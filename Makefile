@@ -287,7 +287,7 @@ $(top_WORK)/stamps/eco.done: $(top_WORK)/stamps/eco.sum
 	rm -rf $(top_ECO)
 	mkdir -p $(top_ECO)/results $(top_ECO)/logs $(top_ECO)/objects
 	$(call router_script,flow/top/eco.tcl,$(top_ECO)/eco.log,DATABASE=$(top_RESULTS)/6_final.odb OUT=$(top_ECO) \
-	  SLICE_VIEWS=$(BUILD)/fmc_slice/abstract TOP_ECO_HOLD_MARGIN=7 PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7)
+	  SLICE_VIEWS=$(BUILD)/fmc_slice/abstract TOP_ECO_HOLD_MARGIN=9 PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7)
 	grep FLW-097 $(top_ECO)/eco.log
 	$(call router_script,scripts/write_def.tcl,$(top_ECO)/def.log,DATABASE=$(top_FINAL_DB) DEF=$(top_ECO)/results/6_final.def)
 	cp $(top_WORK)/objects/fmc_slice.gds $(top_ECO)/objects/fmc_slice.gds
