@@ -1,30 +1,30 @@
 name,figure,value
 fmc_slice,bench_updates_per_kcycle,496.1
-fmc_slice,cell_area_um2,3179.71
+fmc_slice,cell_area_um2,3171.81
 fmc_slice,core_area_um2,17069.6
 fmc_slice,die_area_um2,17667.5
 fmc_slice,excepted_endpoints,0
 fmc_slice,exceptions,2
-fmc_slice,hold_slack_ns,0.010113
+fmc_slice,hold_slack_ns,0.010088
 fmc_slice,period_ns,0.889
-fmc_slice,power_mw,34.3398
-fmc_slice,setup_slack_ns,0.023785
+fmc_slice,power_mw,34.3266
+fmc_slice,setup_slack_ns,0.02577
 fmc_slice,synth_cells,14820
 fmc_slice,timed_endpoints,22478
-fmc_slice,wire_length_um,240579
+fmc_slice,wire_length_um,242527
 fmc_top,bench_desc_per_kcycle,1000
 fmc_top,bench_flush_desc_per_kcycle,1000
 fmc_top,bench_new_flow_desc_per_kcycle,498
 fmc_top,bench_slice_desc_per_kcycle,496
-fmc_top,cell_area_um2,3766.54
+fmc_top,cell_area_um2,3803.03
 fmc_top,core_area_um2,114091
 fmc_top,die_area_um2,115748
 fmc_top,excepted_endpoints,0
 fmc_top,exceptions,2
-fmc_top,hold_slack_ns,0.011547
+fmc_top,hold_slack_ns,0.011497
 fmc_top,period_ns,0.889
-fmc_top,power_mw,152.917
-fmc_top,setup_slack_ns,0.018387
-fmc_top,synth_cells,12290
-fmc_top,timed_endpoints,25290
-fmc_top,wire_length_um,383512
+fmc_top,power_mw,152.426
+fmc_top,setup_slack_ns,0.054193
+fmc_top,synth_cells,12530
+fmc_top,timed_endpoints,25306
+fmc_top,wire_length_um,381173
