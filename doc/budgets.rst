@@ -177,21 +177,21 @@ flat timing of the sign-off of commit ``6957e96``
 (``runs/release_1_0.rst``), on the revised budgets and the top's layout of
 section 4.
 
-==========  ===  ==========  ==============  ================================  ================================  ==============================  ==============================
-Group       Dir  Max         Min             Setup before (0 / 1 / 2 / 3)      Setup after (0 / 1 / 2 / 3)       Hold before (0 / 1 / 2 / 3)     Hold after (0 / 1 / 2 / 3)
-                 old / new   old / new
-==========  ===  ==========  ==============  ================================  ================================  ==============================  ==============================
-upd_*       in   290 / 550   35 / 90-70-45   195.2 / 179.4 / 182.2 / 176.1     456.3 / 458.7 / 456.2 / 454.0     49.1 / 43.5 / 56.2 / 42.8       47.8 / 36.3 / 47.0 / 35.6
-upd_credit  out  245 / 330   0 / 90-50-25    311.3 / 333.3 / 364.5 / 347.6     425.7 / 381.9 / 459.6 / 391.6     133.4 / 132.8 / 109.7 / 111.1   138.1 / 128.1 / 105.7 / 123.8
-evt_*       out  305 / 575   0 / -120-85-65  80.7 / 144.9 / 87.7 / 288.3       300.2 / 319.6 / 307.4 / 342.9     61.2 / 37.9 / 64.7 / 49.2       88.7 / 71.9 / 95.3 / 69.3
-evt_credit  in   345 / 395   35 / 90-65-50   290.8 / 527.0 / 339.6 / 488.1     449.2 / 570.4 / 470.5 / 598.0     200.4 / 57.6 / 179.8 / 72.5     112.9 / 47.2 / 110.1 / 49.7
-now         in   300 / 550   35 / 80-65-60   413.7 / 184.3 / 401.4 / 185.9     473.5 / 459.8 / 472.2 / 455.8     53.6 / 149.2 / 60.4 / 125.4     77.1 / 91.6 / 77.1 / 93.0
-cfg_*       in   300 / 550   35 / 115-85-70  376.4 / 159.9 / 375.8 / 161.0     491.7 / 468.0 / 506.4 / 463.9     64.4 / 137.2 / 67.9 / 142.2     70.1 / 84.3 / 68.9 / 85.9
-stat_*      out  270 / 525   0 / 65-25-5     378.6 / 115.0 / 346.7 / 275.2     403.1 / 405.8 / 408.7 / 414.2     79.6 / 188.9 / 100.4 / 125.5    79.0 / 117.9 / 72.8 / 98.5
-rst_n       in   300 / 510   35 / 305-220-170  299.3 / 217.4 / 311.1 / 273.2   448.6 / 467.6 / 448.7 / 485.9     166.1 / 191.6 / 166.4 / 166.9   135.3 / 98.3 / 135.0 / 91.5
-scan_*      in   300 / 530   35 / 110-85-65  488.5 / 181.8 / 518.8 / 387.1     589.4 / 492.9 / 608.3 / 536.1     59.3 / 212.9 / 72.6 / 110.0     56.4 / 98.4 / 43.8 / 75.0
-scan_out    out  315 / 525   0 / 85-40-15    387.7 / 308.6 / 137.4 / 343.3     306.3 / 287.1 / 236.4 / 292.0     108.5 / 141.3 / 207.7 / 112.9   168.6 / 133.5 / 174.0 / 167.7
-==========  ===  ==========  ==============  ================================  ================================  ==============================  ==============================
+==========  ===  =========  ================  =============================  =============================  =============================  =============================
+Group       Dir  Max        Min               Setup before (0 / 1 / 2 / 3)   Setup after (0 / 1 / 2 / 3)    Hold before (0 / 1 / 2 / 3)    Hold after (0 / 1 / 2 / 3)
+                 old / new  old / new
+==========  ===  =========  ================  =============================  =============================  =============================  =============================
+upd_*       in   290 / 550  35 / 90-70-45     195.2 / 179.4 / 182.2 / 176.1  456.3 / 458.7 / 456.2 / 454.0  49.1 / 43.5 / 56.2 / 42.8      47.8 / 36.3 / 47.0 / 35.6
+upd_credit  out  245 / 330  0 / 90-50-25      311.3 / 333.3 / 364.5 / 347.6  425.7 / 381.9 / 459.6 / 391.6  133.4 / 132.8 / 109.7 / 111.1  138.1 / 128.1 / 105.7 / 123.8
+evt_*       out  305 / 575  0 / -120-85-65    80.7 / 144.9 / 87.7 / 288.3    300.2 / 319.6 / 307.4 / 342.9  61.2 / 37.9 / 64.7 / 49.2      88.7 / 71.9 / 95.3 / 69.3
+evt_credit  in   345 / 395  35 / 90-65-50     290.8 / 527.0 / 339.6 / 488.1  449.2 / 570.4 / 470.5 / 598.0  200.4 / 57.6 / 179.8 / 72.5    112.9 / 47.2 / 110.1 / 49.7
+now         in   300 / 550  35 / 80-65-60     413.7 / 184.3 / 401.4 / 185.9  473.5 / 459.8 / 472.2 / 455.8  53.6 / 149.2 / 60.4 / 125.4    77.1 / 91.6 / 77.1 / 93.0
+cfg_*       in   300 / 550  35 / 115-85-70    376.4 / 159.9 / 375.8 / 161.0  491.7 / 468.0 / 506.4 / 463.9  64.4 / 137.2 / 67.9 / 142.2    70.1 / 84.3 / 68.9 / 85.9
+stat_*      out  270 / 525  0 / 65-25-5       378.6 / 115.0 / 346.7 / 275.2  403.1 / 405.8 / 408.7 / 414.2  79.6 / 188.9 / 100.4 / 125.5   79.0 / 117.9 / 72.8 / 98.5
+rst_n       in   300 / 510  35 / 305-220-170  299.3 / 217.4 / 311.1 / 273.2  448.6 / 467.6 / 448.7 / 485.9  166.1 / 191.6 / 166.4 / 166.9  135.3 / 98.3 / 135.0 / 91.5
+scan_*      in   300 / 530  35 / 110-85-65    488.5 / 181.8 / 518.8 / 387.1  589.4 / 492.9 / 608.3 / 536.1  59.3 / 212.9 / 72.6 / 110.0    56.4 / 98.4 / 43.8 / 75.0
+scan_out    out  315 / 525  0 / 85-40-15      387.7 / 308.6 / 137.4 / 343.3  306.3 / 287.1 / 236.4 / 292.0  108.5 / 141.3 / 207.7 / 112.9  168.6 / 133.5 / 174.0 / 167.7
+==========  ===  =========  ================  =============================  =============================  =============================  =============================
 
 The minimum after the revision is given at SS, TT and FF. Every flat slack
 is positive before and after. The setup slack through each slice port
@@ -224,6 +224,28 @@ stat_*      out  357.1 / 354.9 / 352.4 / 369.3    130.4 / 124.7 / 133.9 / 107.2
 rst_n       in   302.5 / 250.3 / 293.1 / 220.9    193.4 / 192.8 / 197.7 / 206.4
 scan_*      in   569.2 / 463.9 / 546.5 / 513.6    75.5 / 113.3 / 76.5 / 88.4
 scan_out    out  356.0 / 285.4 / 189.5 / 251.9    140.3 / 176.2 / 178.5 / 140.4
+==========  ===  ===============================  ==============================
+
+The following table gives the same figures after release 1.2, from the
+flat timing of its sign-off (``runs/release_1_2.rst``), with both budgets
+of every port held from the top's side (section 7). Every port of every
+instance keeps within both of its budgets. The port nearest its maximum is
+``upd_credit`` of ``u_slice0``, with 51.9 ps in hand over the slice
+alone, and ``rst_n`` keeps 65.7 ps or more.
+
+==========  ===  ===============================  ==============================
+Group       Dir  Setup after 1.2 (0 / 1 / 2 / 3)  Hold after 1.2 (0 / 1 / 2 / 3)
+==========  ===  ===============================  ==============================
+upd_*       in   257.1 / 307.4 / 257.9 / 294.5    72.5 / 67.7 / 78.0 / 69.4
+upd_credit  out  431.5 / 478.2 / 450.6 / 462.6    122.2 / 116.2 / 110.2 / 114.1
+evt_*       out  148.8 / 283.9 / 132.4 / 311.4    101.7 / 60.9 / 114.8 / 55.9
+evt_credit  in   477.5 / 469.9 / 495.8 / 461.5    119.3 / 93.6 / 107.6 / 104.0
+now         in   446.6 / 373.5 / 415.6 / 359.6    75.8 / 118.2 / 84.4 / 132.9
+cfg_*       in   394.9 / 371.6 / 374.4 / 351.4    85.1 / 103.3 / 86.0 / 114.6
+stat_*      out  361.5 / 232.9 / 357.2 / 275.4    122.1 / 136.7 / 118.3 / 138.6
+rst_n       in   326.6 / 325.0 / 341.4 / 345.7    205.6 / 184.1 / 196.6 / 175.3
+scan_*      in   514.3 / 412.8 / 555.8 / 453.3    86.5 / 141.8 / 82.3 / 111.1
+scan_out    out  375.2 / 330.1 / 371.8 / 337.3    133.2 / 166.6 / 143.2 / 152.2
 ==========  ===  ===============================  ==============================
 
 7. The top's side of the budgets

@@ -322,44 +322,49 @@ Hold is repaired once, on the routed top with extracted parasitics at SS,
 TT and FF (``flow/top/eco.tcl``, margin 9 ps), because hold repair on the
 global routes padded about 1,200 paths behind the slices' eviction outputs
 that routed with 100 ps or more to spare. The layout reads the slice
-through copies of its timing views that carry the slice's minimum port
-budgets as hold checks at each corner (``flow/top/budget_views.py``), so
-that this repair keeps them (:doc:`budgets`, section 7). The figures of
-the routed run are in section 11 and in the release records
-(``runs/release_1_1.rst``).
+through copies of its timing views that carry both budgets of every slice
+port, the minimum as a hold check or an early arc at each corner and the
+maximum as a setup check or a late arc (``flow/top/budget_views.py``), so
+that setup and hold repair keep every port within its window
+(:doc:`budgets`, section 7). The top's input ports are held from 10 ps
+earlier than their budget, because flat timing counts them from a mean
+that takes in the slices' registers. The figures of the routed run are in
+section 11 and in the release records (``runs/release_1_2.rst``).
 
 11. Routed results
 ==================
 
-The figures below come from the sign-off of release 1.0 (commit
-``6957e96``, ``runs/release_1_0.rst``), beside those of the first routed
-run (``runs/fmc_top_route_1.rst``, commit ``012adac`` on the slice of
+The figures below come from the sign-off of release 1.2 (commit
+``f73ef39``, ``runs/release_1_2.rst``), beside those of release 1.0
+(commit ``6957e96``, ``runs/release_1_0.rst``) and of the first routed run
+(``runs/fmc_top_route_1.rst``, commit ``012adac`` on the slice of
 ``5c4e0c9``). The slice is 181.764 um wide, so the channel between the
 slices of a row is 4.428 um and the spine's east end 57.132 um. The
 following table gives them.
 
-==============================  ===================  ===================
-Figure                          012adac              6957e96
-==============================  ===================  ===================
-Standard cells, taps left out   32,307, 4,434 um2    27,426, 4,088 um2
-Hold buffers                    8,693 (as counted    6,033 (instances
-                                in that record)      named hold*)
-Setup slack, SS                 +18.3 ps             +19.2 ps
-Hold slack, SS and FF           +10.5 ps, +5.5 ps    +22.7 ps, +6.5 ps
-Mean register clock arrival     610 ps at SS         452 ps at SS
-Largest port register offset    20.6 ps              19.9 ps
-Busiest spine cut               61.4%                58.7%
-Router and deck markers         0                    0
-Static drop, VDD                1.44%                1.44%
-Power                           152.2 mW             152.9 mW
-==============================  ===================  ===================
+==============================  ===================  ===================  ===================
+Figure                          012adac              6957e96              f73ef39
+==============================  ===================  ===================  ===================
+Standard cells, taps left out   32,307, 4,434 um2    27,426, 4,088 um2    24,350, 3,803 um2
+Hold buffers                    8,693 (as counted    6,033 (instances     1,299 (instances
+                                in that record)      named hold*)         named hold*)
+Setup slack, SS                 +18.3 ps             +19.2 ps             +54.2 ps
+Hold slack, SS and FF           +10.5 ps, +5.5 ps    +22.7 ps, +6.5 ps    +30.6 ps, +11.5 ps
+Mean register clock arrival     610 ps at SS         452 ps at SS         408 ps at SS
+Largest port register offset    20.6 ps              19.9 ps              24.2 ps
+Busiest spine cut               61.4%                58.7%                60.0%
+Router and deck markers         0                    0                    0
+Static drop, VDD                1.44%                1.44%                1.44%
+Power                           152.2 mW             152.9 mW             152.4 mW
+==============================  ===================  ===================  ===================
 
 In the first routed run the busiest spine cut, over the east slices, lay
-above the 60% of section 4 and routed clean. In the layout of release 1.0 (commit ``6957e96``,
-``make top-grt-report``) that cut takes 58.7% of its usable tracks (M2
-59.6%, M4 69.5%, M6 42.6%), within the plan's figure. Neither the plan's
-figure nor the floorplan is changed. Power and drop are estimates, because each slice counts
-with the power of its own run and the export SRAMs with their Liberty alone.
+above the 60% of section 4 and routed clean. In the layout of release 1.0
+(``make top-grt-report``) that cut took 58.7% of its usable tracks, and in
+that of release 1.2 60.0% (M2 58.7%, M4 71.8%, M6 46.5%), at the plan's
+figure. Neither the plan's figure nor the floorplan is changed. Power and
+drop are estimates, because each slice counts with the power of its own
+run and the export SRAMs with their Liberty alone.
 
 .. image:: fmc_top_route.png
    :width: 100%

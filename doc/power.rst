@@ -268,3 +268,27 @@ The whole design takes 144.672 mW (144.879 mW at release 1.0). The static
 drop is that of section 9 to 0.01 mV, 1.35% on VDD and 1.20% on VSS at
 the top, with sums of 1.79% and 1.63%.
 
+
+11. Figures of release 1.2
+==========================
+
+``make power-report`` ran on the layouts of release 1.2
+(``runs/release_1_2.rst``), with the same workload window. The following
+table gives the power at TT of the top and of each slice instance, in mW,
+with the top of release 1.1 beside them.
+
+============  ========  =========  =======  =======  =====  ======  =======
+Run           Internal  Switching  Leakage  Total    Clock  SRAMs   SS leak
+============  ========  =========  =======  =======  =====  ======  =======
+1.1, top      11.931    3.428      0.345    15.705   2.217  6.339   0.814
+1.2, top      11.784    3.366      0.303    15.453   2.130  6.339   0.578
+1.2, slice0   28.796    2.630      1.086    32.512   1.853  25.339  1.408
+1.2, slice1   28.675    2.486      1.086    32.246   1.823  25.335  1.409
+1.2, slice2   28.732    2.556      1.086    32.373   1.836  25.336  1.409
+1.2, slice3   28.646    2.454      1.086    32.186   1.816  25.334  1.409
+============  ========  =========  =======  =======  =====  ======  =======
+
+The whole design takes 144.769 mW (144.672 mW at release 1.1). The top's
+leakage fell with its SLVT share. The static drop is 1.35% on VDD and
+1.21% on VSS at the top and 0.40% and 0.46% in each slice, with sums of
+1.75% and 1.67%.

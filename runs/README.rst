@@ -37,4 +37,6 @@ release_1_0          6957e96  route  +23.8   0       +10.1  107       0    3180 
 release_1_0          6957e96  GDS    +19.2   0       +6.5   --        0    4088  top in make signoff, PASS
 release_1_1          4b68eae  route  +24.6   0       +8.9   --        --   3210  SRAM clocks lifted, ir 0.537%
 release_1_1          6337895  GDS    +18.4   0       +11.5  --        0    3767  top in make signoff, PASS
+release_1_2          f73ef39  route  +25.8   0       +10.1  --        0    3172  slice in make signoff, PASS
+release_1_2          f73ef39  GDS    +54.2   0       +11.5  --        0    3803  top in make signoff, PASS
 ===================  =======  =====  ======  ======  =====  ========  ===  ====  ============================
