@@ -237,7 +237,8 @@ The findings are listed in the following table.
 The plan gives the top one reset synchronizer whose second stage resets
 every unit and all four slices. Release 1.2 changes that structure for a
 reason found in layout, not in review, and the following table records
-it in the form of section 1.
+it in the form of section 1. Every cover of the row ran in the ``make
+signoff`` of release 1.2 (commit ``f73ef39``, ``runs/release_1_2.rst``).
 
 .. list-table::
    :header-rows: 1
