@@ -88,24 +88,25 @@ helper picks another register at each corner, so each corner has its own
 file, and a file holds for that layout and corner only. It is written
 again by every ``make handoff``.
 
-The pins that the helper chose on the release 1.0 layouts are given in the
-following table, with the arrival at the pin and the mean over the
-registers of the tree, in ps. Each is the same for ``func`` and
-``shift``, and the same as in the sign-off's own record of that mode and
-corner (``signoff/NAME/timing/MODE/CORNER/effective.sdc``).
+The pins that the helper chose on the release 1.2 layouts (commit
+``f73ef39``, ``runs/release_1_2.rst``) are given in the following table,
+with the arrival at the pin and the mean over the registers of the tree,
+in ps, as the header of each file states them. Each is the same for
+``func`` and ``shift``, and the same as in the sign-off's own record of
+that mode and corner (``signoff/NAME/timing/MODE/CORNER/effective.sdc``).
 
-=========  ======  ===================================================================  =======  ======
-Level      Corner  Reference pin                                                        Arrival  Mean
-=========  ======  ===================================================================  =======  ======
-fmc_slice  SS      ``u_fifo.g_entry[6].word_q[94]$_DFF_P_/CLK``                         187.42   187.42
-fmc_slice  TT      ``u_update.rd_flags_q[2]$_DFF_P_/CLK``                               142.51   142.51
-fmc_slice  FF      ``u_fifo.g_entry[2].word_q[147]$_DFF_P_/CLK``                        117.95   117.95
-fmc_top    SS      ``u_export.g_receive[1].g_entry[0].entry_word[179]$_DFF_P_/CLK``     452.44   452.44
-fmc_top    TT      ``u_csr.counter[5][21]$_SDFF_PP0_/CLK``                              345.31   345.31
-fmc_top    FF      ``u_export.g_receive[0].g_entry[0].entry_word[240]$_DFF_P_/CLK``     286.94   286.94
-=========  ======  ===================================================================  =======  ======
+=========  ======  ===============================================================  =======  ======
+Level      Corner  Reference pin                                                    Arrival  Mean
+=========  ======  ===============================================================  =======  ======
+fmc_slice  SS      ``u_update.wb_key_q[79]$_DFF_P_/CLK``                            211.76   211.76
+fmc_slice  TT      ``u_plru.tree_q[201][0]$_DFFE_PP_/CLK``                          158.11   158.11
+fmc_slice  FF      ``u_expiry.sets_left_q[0]$_SDFFE_PP0P_/CLK``                     129.13   129.13
+fmc_top    SS      ``u_export.g_receive[0].g_entry[1].entry_word[58]$_DFF_P_/CLK``  407.61   407.61
+fmc_top    TT      ``u_export.g_receive[0].g_entry[1].entry_word[38]$_DFF_P_/CLK``  317.05   317.05
+fmc_top    FF      ``u_export.ram_write_data[232]$_DFF_P_/CLK``                     267.17   267.18
+=========  ======  ===============================================================  =======  ======
 
-The slice means are over 4,957 registers and the top means over 5,544.
+The slice means are over 4,957 registers and the top means over 5,548.
 
 2. Sources
 ==========

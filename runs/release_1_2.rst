@@ -131,7 +131,7 @@ than the 10 ps margin without it, judged against the slice's own views.
 Buffers marked as needed by the budget views only hold the slice ports to
 their minimum budgets, which the slice's own views do not state. The
 ``desc_*`` inputs gained buffers because the top now holds its inputs from
-10 ps earlier (section 4.4). No buffer sits behind the slices' ``evt_*``
+10 ps earlier (section 4.5). No buffer sits behind the slices' ``evt_*``
 outputs in this layout. Their minimum is the same as at 1.1, and the
 slice branches of this tree arrive between 6 ps before and 18 ps after the
 top registers that face them at FF.
@@ -207,12 +207,12 @@ line, including the reset edges of ``+test=reset``.
 The slice's routed ECO did not read the flow's list of unused cells, and
 the stock floorplan step repairs setup before any stage has set the list.
 That repair placed 1,065 listed cells in the slice (``INVxp67``,
-``NOR2xp67``, ``HB1xp67`` and others), and the top's final layout held 808. One list,
-``flow/dont_use.txt``, now serves synthesis, every layout stage (the
-floorplan through a hook of its own) and both ECO sessions. ``make
-cell-list`` counts the listed cells in each level's final DEF against its
-synthesis netlist and fails on any of kind ``never``. It failed on the
-layouts built before the fix and passes on the run's.
+``NOR2xp67``, ``HB1xp67`` and others), and the top's final layout held
+808. One list, ``flow/dont_use.txt``, now serves synthesis, every layout
+stage (the floorplan through a hook of its own) and both ECO sessions.
+``make cell-list`` counts the listed cells in each level's final DEF
+against its synthesis netlist and fails on any of kind ``never``. It
+failed on the layouts built before the fix and passes on the run's.
 
 4.4 Slice hold repair
 ---------------------
@@ -223,7 +223,7 @@ classes that fell are the SRAM write data (337 to 71), register to
 register (164 to 59) and the ``evt_*`` outputs (850 to 734), and the
 spare ones fell from 496 to 183. The run does not isolate which effect of
 the listed cells had cost the buffers. The slice's setup is +25.8 ps and
-its hold +10.1 ps, as at 1.1.
+its hold +10.1 ps (+23.8 and +10.1 ps at 1.1).
 
 4.5 Top input ports
 -------------------
@@ -270,9 +270,6 @@ Top: port buffers left to repair            24,305 placed cells, unchanged
 - The slice's hold buffers were not pruned after routing as the top's
   early ones are. Its 183 spare buffers stay, since the count is within
   the goal and the slice layout sets the views the top is built on.
-- ``doc/handoff.rst`` gives the pin table of the release 1.0 layouts. The
-  hand-off of this run was written and read back (section 1) but the
-  table was not regenerated.
 - Mutant survivors, the visit that needs three eviction entries, the
   sampled DRC windows and the power and drop estimates stand as at
   release 1.0 (``runs/release_1_0.rst``, section 5).
