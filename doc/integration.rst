@@ -39,8 +39,9 @@ GDS database unit           0.25 nm (0.00025 um)
 ==========================  ========================================
 
 The database unit was read from the GDS of the top of
-the sign-off of commit 6957e96 (``runs/release_1_0.rst``) with ``scripts/integration/gds_cells.py``. The GDS must be merged into a chip of
-the same or a finer unit.
+the sign-off of release 1.2 (commit f73ef39, ``runs/release_1_2.rst``) with
+``scripts/integration/gds_cells.py``. The GDS must be merged into a chip
+of the same or a finer unit.
 
 The repository sets no orientation rule for the top in the chip. Its signal
 pins are on M4, which runs horizontally, on its west and east edges, so
@@ -57,19 +58,20 @@ pin placer within the band of its edge (:doc:`floorplan_top`, section 5).
 The west band is the height of the spine. The east band runs from the south
 margin to the top of the spine, and the placer put every east pin in its
 upper part. The pins are listed in the following table, with the span that
-the routed top of the sign-off of commit 6957e96 (``runs/release_1_0.rst``) holds, measured from its final DEF with
+the routed top of the sign-off of release 1.2 (commit f73ef39,
+``runs/release_1_2.rst``) holds, measured from its final DEF with
 ``scripts/integration/port_map.py``. The spans are y coordinates in die
 coordinates.
 
 ====================================  =====  =====  ========  =========================
 Ports                                 Pins   Edge   Layer     Span, um
 ====================================  =====  =====  ========  =========================
-``clk``                               1      west   M4        126.636
-``rst_n``                             1      west   M4        114.252
+``clk``                               1      west   M4        126.252
+``rst_n``                             1      west   M4        112.524
 ``desc_valid``, ``desc_data[191:0]``  193    west   M4        99.948 to 140.844
-``desc_ready``                        1      west   M4        135.276
+``desc_ready``                        1      west   M4        132.588
 ``tick``                              1      west   M4        116.940
-``scan_en``                           1      west   M4        129.036
+``scan_en``                           1      west   M4        127.596
 ``scan_in[9:0]``                      10     west   M4        99.372 to 141.228
 ``exp_valid``, ``exp_data[255:0]``    257    east   M4        116.556 to 141.228
 ``exp_ready``                         1      east   M4        116.652
@@ -137,63 +139,64 @@ and need no helper (:doc:`handoff`, section 1.1).
 The slack that the routed top leaves inside it, beyond each budget, is
 given in the following table in ps, for the functional mode. It was
 measured with ``scripts/integration/top_ports.tcl`` on the final netlist and
-parasitics of the sign-off of the release 1.1 layouts
-(``runs/release_1_1.rst``). The worst input setup slack (``exp_ready``)
-agrees with that sign-off's own worst setup slack (+18.4 ps).
+parasitics of the sign-off of release 1.2 (commit f73ef39,
+``runs/release_1_2.rst``). The worst input setup slack (``exp_ready``) is
+0.3 ps above that sign-off's own worst setup slack (+54.2 ps), whose path
+starts at the same port.
 
-.. table:: Run figures: port slack, the sign-off of the release 1.1 layouts (``runs/release_1_1.rst``)
+.. table:: Run figures: port slack, the sign-off of release 1.2 (commit f73ef39, ``runs/release_1_2.rst``)
 
    =============================  ========  =======  ========  =======
    Ports                          Setup SS  Hold SS  Setup FF  Hold FF
    =============================  ========  =======  ========  =======
-   ``desc_valid``, ``desc_data``  209.6     78.8     361.9     21.3
-   ``desc_ready``                 175.6     281.3    337.3     143.0
-   ``tick``                       131.9     116.3    276.7     33.1
-   ``exp_ready``                  18.4      93.6     190.8     30.5
-   ``exp_valid``, ``exp_data``    157.7     134.0    266.9     69.2
-   ``rst_n``                      146.7     108.6    285.4     28.9
-   ``scan_in``                    119.8     78.0     249.6     25.0
-   ``scan_out``                   118.1     138.8    243.1     71.0
+   ``desc_valid``, ``desc_data``  200.1     94.3     360.0     25.2
+   ``desc_ready``                 201.8     252.5    346.9     136.2
+   ``tick``                       136.7     119.3    282.2     32.5
+   ``exp_ready``                  54.5      67.5     207.0     17.3
+   ``exp_valid``, ``exp_data``    164.3     131.2    271.2     68.1
+   ``rst_n``                      134.6     115.3    280.9     28.6
+   ``scan_in``                    114.8     86.5     253.9     24.9
+   ``scan_out``                   147.7     129.9    258.4     66.7
    =============================  ========  =======  ========  =======
 
-The setup slack of ``exp_ready`` at SS and the hold slack of
-``desc_valid`` and ``desc_data`` at FF are the smallest of the ports. Flat
-timing of the same layouts meets hold at every port (section 12).
+The setup slack at SS and the hold slack at FF of ``exp_ready`` are the
+smallest of the ports. Flat timing of the same layouts meets hold at every
+port (section 12).
 
 5. Clock
 ========
 
 The clock enters at the ``clk`` pin on the west edge. Both levels build
 their clock trees of one cell, ``BUFx12_ASAP7_75t_SL``. The pin drives one
-of them, the first of three root delay cells, behind which the top delays
-its whole register tree until every slice branch can meet it
-(:doc:`floorplan_top`, section 10). The export SRAMs are clocked from the
+of them, the first of the root delay cells (five in the routed top of
+release 1.2), behind which the top delays its whole register tree until
+every slice branch can meet it (:doc:`floorplan_top`, section 10). The export SRAMs are clocked from the
 register tree. The functional period is 889 ps. The shift clock is
 100 MHz (10,000 ps), and the same tree serves both modes. The figures of
 the routed top are given in the following table. The insertion delay is
-the mean rising clock arrival at the 5,544 registers of the top, slices
+the mean rising clock arrival at the 5,548 registers of the top, slices
 and SRAMs left out.
 
-.. table:: Run figures: top clock, the sign-off of the release 1.1 layouts (``runs/release_1_1.rst``)
+.. table:: Run figures: top clock, the sign-off of release 1.2 (commit f73ef39, ``runs/release_1_2.rst``)
 
    ========================================  ============  =====  ============
    Figure                                    SS            TT     FF
    ========================================  ============  =====  ============
-   Insertion delay, register mean, ps        397.0         311.3  264.2
-   Earliest and latest register, ps          385.1, 413.6         252.5, 278.9
-   Port register skew to the mean, ps        9.0           12.4   14.7
-   Load of the ``clk`` pin, fF               1.4 to 1.7           1.7 to 2.0
+   Insertion delay, register mean, ps        407.6         317.0  267.2
+   Earliest and latest register, ps          396.1, 425.5         255.5, 280.8
+   Port register skew to the mean, ps        9.3           10.6   13.6
+   Load of the ``clk`` pin, fF               1.3 to 1.6           1.6 to 1.9
    ========================================  ============  =====  ============
 
 The insertion delays and port register skews are those of the clocks
 check of that sign-off, TT included. The earliest and latest registers and
 the pin load were measured with ``top_ports.tcl``. The pin load is the
-input capacitance of one buffer and 0.5 fF of wire, and the chip's clock
+input capacitance of one buffer and 0.4 fF of wire, and the chip's clock
 driver must be sized for it. The register skew of that sign-off is
-28.5 ps, and its worst register clock slew is 25.7 ps at TT. The clock
-pins of the high and low export queue SRAMs arrive 37.6 and 40.4 ps after
-the register mean at SS (32.8 and 34.7 ps at FF), and the slices' clock
-pins 183 to 202 ps before it at SS, which their own trees make up.
+29.4 ps, and its worst register clock slew is 28.0 ps at TT. The clock
+pins of the high and low export queue SRAMs arrive 35.6 and 37.5 ps after
+the register mean at SS (30.8 and 32.3 ps at FF), and the slices' clock
+pins 174 to 197 ps before it at SS, which their own trees make up.
 
 6. Reset
 ========
@@ -221,25 +224,28 @@ output). The ten chains enter on ``scan_in`` at the west edge and leave on
 registers of the top, and chains 8 and 9 are the top's own. ``scan_en`` is
 high for shift, which runs at 100 MHz. The chains are listed in the
 following table, as ``scripts/own/scan_chains.py`` traced them through the
-netlists of both levels that the sign-off of release 1.1
-(``runs/release_1_1.rst``) timed. A chain with an odd count of inversions
-gives its data inverted at ``scan_out``. Chains 8 and 9 visit the top's
-clock leaves one after another (``flow/top/scan_reorder.tcl``), and change
-leaf 141 and 158 times where the stitch by place alone changed 1,801 and
-1,973 times. Each starts behind a buffer of its own at ``scan_in``.
+netlists of both levels that the sign-off of release 1.2 (commit f73ef39,
+``runs/release_1_2.rst``) timed. A chain with an odd count of inversions
+gives its data inverted at ``scan_out``. The four copies of the top's
+second reset stage joined chains 8 and 9, which hold 2,762 flip-flops
+each. These chains visit the top's clock leaves one after another
+(``flow/top/scan_reorder.tcl``), and change leaf 146 and 139 times where
+the stitch by place alone changed 1,767 and 1,974 times, as the clock tree
+stage of the same run logged them. Each starts behind a buffer of its own
+at ``scan_in``.
 
-.. table:: Run figures: scan chains, the sign-off of release 1.1 (``runs/release_1_1.rst``)
+.. table:: Run figures: scan chains, the sign-off of release 1.2 (commit f73ef39, ``runs/release_1_2.rst``)
 
    ===========  =====================  ==========  ==========  ==============
    Chains       Through                Flip-flops  Inversions  At ``scan_out``
    ===========  =====================  ==========  ==========  ==============
-   0, 2, 4, 6   slice chain 0          2,482       2,495       inverted
-   1, 3, 5, 7   slice chain 1          2,481       2,504       true
-   8, 9         top only               2,760       2,760       true
+   0, 2, 4, 6   slice chain 0          2,482       2,497       inverted
+   1, 3, 5, 7   slice chain 1          2,481       2,510       true
+   8, 9         top only               2,762       2,762       true
    ===========  =====================  ==========  ==========  ==============
 
-The slice chains alone hold 2,479 and 2,478 flip-flops, with 2,489 and
-2,498 inversions. The own checks of the same run shifted a pattern through
+The slice chains alone hold 2,479 and 2,478 flip-flops, with 2,491 and
+2,504 inversions. The own checks of the same run shifted a pattern through
 the ten chains of the routed top and the two of the slice in the
 simulator, and compared 300 bits at every ``scan_out`` with no mismatch.
 The simulation runs without cell delays (:doc:`own_checks`, section 4), so
@@ -253,8 +259,8 @@ the shift is checked for its function and timed only by sign-off.
 
 The supply pins of the top are its M9 straps, which run north to south over
 the whole height of the core. They are listed in the following table, as
-``port_map.py`` read them from the final DEF of the sign-off of commit
-6957e96 (``runs/release_1_0.rst``).
+``port_map.py`` read them from the final DEF of the sign-off of release
+1.2 (commit f73ef39, ``runs/release_1_2.rst``).
 
 ======  =====  ======  =========  ==========  =========  ===================
 Net     Layer  Straps  Width, um  Length, um  Pitch, um  First centre, x, um
@@ -311,20 +317,20 @@ level is analysed with ideal sources at its own pins, so the two are added.
 The results of the sign-off reports of both levels are given in the
 following table, of the 0.7 V typical supply.
 
-.. table:: Run figures: static drop, the sign-off of commit 6957e96 (``runs/release_1_0.rst``)
+.. table:: Run figures: static drop, the sign-off of release 1.2 (commit f73ef39, ``runs/release_1_2.rst``)
 
    =====  ======  ===============  ===============  ========================
    Level  Limit   VDD              VSS              Worst place
    =====  ======  ===============  ===============  ========================
-   Slice  0.5%    0.44% (3.07 mV)  0.42% (2.96 mV)  SRAM clock buffers
+   Slice  0.5%    0.40% (2.78 mV)  0.45% (3.17 mV)  SRAM clock buffers
    Top    2.5%    1.44% (10.1 mV)  1.28% (8.96 mV)  under ``u_slice1``,
                                                     ``u_slice2``
-   Sum    3.0%    1.88%            1.70%
+   Sum    3.0%    1.84%            1.73%
    =====  ======  ===============  ===============  ========================
 
-The power of the top is 152.9 mW at TT on the top bench's workload run,
+The power of the top is 152.4 mW at TT on the top bench's workload run,
 of which 143.7 mW is in macros. Each slice counts there with the 34.3 mW of
-its own run, of which 26.6 mW is in its eight SRAMs. Both figures come from
+its own run, of which 26.5 mW is in its eight SRAMs. Both figures come from
 the same sign-off. The top's drop above is solved at these powers, and
 :doc:`power` gives the drop solved again at the power that each instance
 draws on the top's workload. The SRAMs have a
@@ -398,10 +404,10 @@ has no LVS deck, so the LVS of sign-off traces the metal and vias of the
 GDS to the cell pins and extracts no device. It takes the SRAMs as black
 boxes at their LEF pins, and at the top it traces to the slice pins without
 looking inside. The DRC deck judges a sample of windows, 245 of the top's
-1,225 and 38 of the slice's 190 in the sign-off of commit 6957e96
-(``runs/release_1_0.rst``), and leaves unjudged the markers of
-the rules that the kit's stock blocks break too (498,464 in 15 rules at
-the top, 22,792 in 12 rules in the slice). A flat timing run of both levels is the project's own check
+1,225 and 38 of the slice's 190 in the sign-off of release 1.2 (commit
+f73ef39, ``runs/release_1_2.rst``), and leaves unjudged the markers of the rules that the kit's stock blocks
+break too (501,574 in 15 rules at the top, 22,726 in 12 rules in the
+slice). A flat timing run of both levels is the project's own check
 (:doc:`own_checks`, section 3).
 
 11. The slice as a hardened partition
@@ -424,7 +430,8 @@ instances are listed in :doc:`floorplan_top`, section 3.
 The 517 signal pins are rectangles of 0.024 by 0.24 um on M5, all on the
 south edge, in the groups of the following table from west to east. The
 spans are x coordinates in the slice, measured with ``port_map.py`` on the
-final DEF of the sign-off of commit 6957e96 (``runs/release_1_0.rst``).
+final DEF of the sign-off of release 1.2 (commit f73ef39,
+``runs/release_1_2.rst``).
 
 =======================================================  ====  ==================  ==========================
 Ports                                                    Pins  Span, um            Partner at the top
@@ -440,7 +447,7 @@ The supply pins are 18 VDD and 18 VSS straps on M6, 0.288 um wide and
 179.604 um long, at a pitch of 5.4 um. The four outputs that the word
 layout holds at 0 (``evt_data[243]``, ``[244]``, ``[253]``, ``[254]``) each
 have a tie cell of their own (``TIELOx1_ASAP7_75t_L``), as the slice
-netlist of the sign-off of commit 6957e96 holds them.
+netlist of the same sign-off holds them.
 
 11.3 Constraints
 ----------------
@@ -453,13 +460,13 @@ registers. The first derivation is in :doc:`budgets`, section 3. The
 budgets were revised once to the outside delay that the first flat run
 measured (:doc:`budgets`, sections 4 and 5), and the minimum budgets are
 now given for each corner, picked by the timing corner. The top's layout
-keeps them from its side (:doc:`budgets`, section 7). The flat timing of
-the sign-off of release 1.1 (``runs/release_1_1.rst``) finds every slice
-port of every instance within its minimum budget, judged on its outside
-arrival, at SS, TT and FF. ``rst_n`` of ``u_slice1`` and ``u_slice3``
-leaves its maximum budget by up to 45.9 ps and ``upd_credit`` of the same
-instances by up to 16.5 ps, which the flat timing fails. Flat setup slack
-through those ports is 220.9 ps or more.
+holds both budgets of every slice port through copies of the slice's
+timing views, and its constraints no longer bound the slice ports from
+the slice's clock pin (:doc:`budgets`, section 7). The flat timing of
+the sign-off of release 1.2 (commit f73ef39, ``runs/release_1_2.rst``)
+finds every slice port of every instance within its maximum and its
+minimum budget, judged on its outside arrival, at SS, TT and FF in both
+modes.
 
 11.4 Clock latency
 ------------------
@@ -470,18 +477,19 @@ between the earliest and latest sinks of its timing view for a 20 ps edge.
 Each slice branch is built of the tree's buffer alone, and aims this
 arrival 20 ps (SS) and 14 ps (FF) after the register mean that the clock
 tree stage estimates, because the routed register tree reaches its
-registers about that much later. The latency of the views of the sign-off
-of commit 6957e96 (``runs/release_1_0.rst``) is given in the following
-table, beside the mean register arrival of the slice's own sign-off.
+registers about that much later. The latency of the views of the
+sign-off of release 1.2 (commit f73ef39, ``runs/release_1_2.rst``) is
+given in the following table, beside the mean register arrival of the
+slice's own sign-off.
 
-.. table:: Run figures: slice clock latency, the sign-off of commit 6957e96 (``runs/release_1_0.rst``)
+.. table:: Run figures: slice clock latency, the sign-off of release 1.2 (commit f73ef39, ``runs/release_1_2.rst``)
 
    ======  =================  ===============  ===========  ===============================
    Corner  Earliest sink, ps  Latest sink, ps  Midway, ps   Sign-off register mean, ps
    ======  =================  ===============  ===========  ===============================
-   SS      169.2              205.4            187.3        187.4
-   TT      129.7              160.7            145.2        142.5
-   FF      104.4              137.5            120.9        117.9
+   SS      173.2              214.8            194.0        211.8
+   TT      131.0              164.9            147.9        158.1
+   FF      107.1              137.8            122.4        129.1
    ======  =================  ===============  ===========  ===============================
 
 The sink times are the 20 ps entries of the rising ``min_`` and
@@ -490,20 +498,24 @@ means come from the clocks check of the slice's sign-off.
 The clock pin of each instance in the routed top, and its registers against
 the top's register mean (the pin arrival plus the midway latency), are
 given in the following table. The pin arrivals were measured with
-``top_ports.tcl`` on the sign-off of release 1.1.
+``top_ports.tcl`` on the same sign-off.
 
-.. table:: Run figures: slice branches, the sign-off of release 1.1 (``runs/release_1_1.rst``)
+.. table:: Run figures: slice branches, the sign-off of release 1.2 (commit f73ef39, ``runs/release_1_2.rst``)
 
    ============  ===========  =================  ===========  =================
    Instance      Pin SS, ps   Registers SS, ps   Pin FF, ps   Registers FF, ps
    ============  ===========  =================  ===========  =================
-   ``u_slice0``  194.8        -14.9              127.3        -16.0
-   ``u_slice1``  214.5        +4.8               146.5        +3.2
-   ``u_slice2``  195.3        -14.4              127.9        -15.4
-   ``u_slice3``  206.1        -3.6               140.3        -3.0
+   ``u_slice0``  210.2        -3.5               136.1        -8.6
+   ``u_slice1``  233.5        +19.8              158.6        +13.9
+   ``u_slice2``  210.5        -3.2               136.5        -8.2
+   ``u_slice3``  220.2        +6.5               149.0        +4.3
    ============  ===========  =================  ===========  =================
 
 Every slice lies within the window of 44.45 ps of :doc:`spec`, section 15.
+In the flat timing of the same run, the mean late clock arrival at the
+port registers of each slice lies between 4.0 ps before and 20.4 ps after
+that of the top registers facing it at SS, and between 6.1 ps before and
+18.3 ps after at FF (``build/own/flat/ports.txt``).
 
 12. Sign-off status
 ===================
@@ -511,25 +523,26 @@ Every slice lies within the window of 44.45 ps of :doc:`spec`, section 15.
 The state of both levels and of the flat timing is given in the following
 table.
 
-.. table:: Run figures: sign-off, the sign-off of commit 6957e96 (``runs/release_1_0.rst``)
+.. table:: Run figures: sign-off, the sign-off of release 1.2 (commit f73ef39, ``runs/release_1_2.rst``)
 
    ====================  ================  ==================  =======================
    Figure                Slice             Top                 Flat
    ====================  ================  ==================  =======================
    Verdict               SIGNOFF PASS      SIGNOFF PASS        PASS (own check)
-   Setup slack, SS       +23.8 ps          +19.2 ps            +24.66 ps
-   Hold slack            +10.1 ps (FF)     +6.5 ps (FF)        +6.52 ps (FF)
-   Port register skew    17.4 ps (FF)      9.9 ps (SS)         19.9 ps (SS)
-   Static drop, VDD      0.44%             1.44%
-   Power                 34.3 mW           152.9 mW
+   Setup slack, SS       +25.8 ps          +54.2 ps            +25.77 ps
+   Hold slack            +10.1 ps (FF)     +11.5 ps (FF)       +10.09 ps (FF)
+   Port register skew    10.7 ps (SS)      13.6 ps (FF)        24.2 ps (SS)
+   Static drop, VDD      0.40%             1.44%
+   Power                 34.3 mW           152.4 mW
    ====================  ================  ==================  =======================
 
 Both levels were signed off from one ``make signoff`` of a clean checkout,
 which also ran every own check (:doc:`own_checks`) and wrote the hand-off
 views. The flat figures are those of the functional mode, and the flat
 port register skew is the farthest port register from the joint mean of a
-slice and the top registers that face it. ``signoff/pending`` holds no
-open item at this commit.
+slice and the top registers that face it. The final netlists hold 1,109
+hold buffers in the slice and 1,299 at the top, counted as the instances
+named ``hold*``. ``signoff/pending`` holds no open item at this commit.
 
 13. Figures not given
 =====================
@@ -569,11 +582,11 @@ Script                                   Reads                                  
 ``scripts/own/scan_chains.py``           final netlists of both levels           Chain lengths and inversions
 =======================================  ======================================  ================================
 
-The runs behind the figures of commit 6957e96 were the following, with the
-top's sign-off output under ``build/signoff/fmc_top``. The timing script
-also needs ``FLOW_HOME`` for the kit's Liberty files, and was run once with
-``CORNER=SS`` and the slow slice view, and once with ``CORNER=FF`` and the
-fast one. ::
+The runs behind the figures of release 1.2 were the following, on the
+build of its sign-off, with the top's sign-off output under
+``build/signoff/fmc_top``. The timing script also needs ``FLOW_HOME`` for
+the kit's Liberty files, and was run once with ``CORNER=SS`` and the slow
+slice view, and once with ``CORNER=FF`` and the fast one. ::
 
   python3 scripts/integration/port_map.py build/fmc_top/results/final.def
   python3 scripts/integration/port_map.py build/fmc_slice/results/final.def
@@ -590,7 +603,8 @@ fast one. ::
       --order fmc_slice,fmc_top --out build/own/scan/chains.json
 
 The GDS script runs in a Python that has the ``klayout`` module. The chain
-tracing ran within the own checks of the sign-off, and the flat figures of
-sections 11 and 12 come from the flat timing of the same checks. The slice
-latency was read from the rising clock tree arcs of the three Liberty views
-under ``build/fmc_slice/abstract/``.
+tracing also ran within the own checks of the sign-off and traced the same
+chains, and the flat figures of sections 11 and 12 come from the flat
+timing of the same checks. The slice latency was read from the rising
+clock tree arcs of the three Liberty views under
+``build/fmc_slice/abstract/``.
