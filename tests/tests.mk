@@ -7,7 +7,7 @@ SLICE_RTL    = $(call json,designs/fmc_slice.json,d["files"])
 TOP_RTL      = $(call json,design.json,d["files"])
 
 .PHONY: tests test-overflow test-wrap test-flush-hold bench-sim
-tests: test-overflow test-wrap test-flush-hold test-reset-copies
+tests: test-overflow test-wrap test-flush-hold test-visit-three test-active-age test-reset-copies
 
 # $(call broken_rtl,folder,file,sed expression)
 # A copy of the RTL with one rule broken. A pattern that no longer matches
@@ -114,14 +114,52 @@ test-flush-hold:
 	$(call file_list,$(FLUSH_HOLD)/reserve_late.f,$(addprefix $(FLUSH_HOLD)/reserve_late/,$(TOP_RTL)) $(FLUSH_HOLD_TB))
 	$(call FLUSH_HOLD_RUN,fail,$(FLUSH_HOLD)/reserve_late,$(FLUSH_HOLD)/reserve_late.f,+pass_only)
 
-# A visit that needs three free entries stays within the bound in every
-# traffic tried so far, so this copy is not caught and the target fails.
-# It is kept apart from the tests as a listed weakness of the testbench.
+# A visit that needs three free entries stays within the bound under the
+# traffic of this testbench, so the copy is not caught here and the target
+# fails. It is kept apart from the tests as a listed miss of the top-level
+# traffic. test-visit-three catches the same copy at the slice.
 .PHONY: test-flush-hold-visit-three
 test-flush-hold-visit-three:
 	$(call broken_rtl,$(FLUSH_HOLD)/visit_three,fmc_slice_issue.sv,'s/room_scan    = evict_free > in_flight + 3.d1;/room_scan    = evict_free > in_flight + 3'"'"'d2;/')
 	$(call file_list,$(FLUSH_HOLD)/visit_three.f,$(addprefix $(FLUSH_HOLD)/visit_three/,$(TOP_RTL)) $(FLUSH_HOLD_TB))
 	$(call FLUSH_HOLD_RUN,fail,$(FLUSH_HOLD)/visit_three,$(FLUSH_HOLD)/visit_three.f,+pass_only +contend +warm=60000)
+
+# --------------------------------------------------------------------------
+# Scanner with two free eviction entries
+# --------------------------------------------------------------------------
+# The slice gets no export credits and two evictions fill half of its
+# buffer. Saturated hits and then an idle queue follow, and the scanner
+# must keep issuing on the two entries left.
+VISIT_THREE     := $(TESTS_WORK)/visit_three
+VISIT_THREE_TB  := model/fmc_ref_pkg.sv tests/visit_three/fmc_visit_three_tb.sv
+VISIT_THREE_RUN  = tests/expect.sh $(1) $(2).log "TEST PASS" $(call simulate,$(2).f,fmc_visit_three_tb,1)
+
+.PHONY: test-visit-three
+test-visit-three:
+	$(call file_list,$(VISIT_THREE)/good.f,$(SLICE_RTL) $(VISIT_THREE_TB))
+	$(call VISIT_THREE_RUN,pass,$(VISIT_THREE)/good)
+	$(call broken_rtl,$(VISIT_THREE)/visit_three,fmc_slice_issue.sv,'s/room_scan    = evict_free > in_flight + 3.d1;/room_scan    = evict_free > in_flight + 3'"'"'d2;/')
+	$(call file_list,$(VISIT_THREE)/visit_three.f,$(addprefix $(VISIT_THREE)/visit_three/,$(SLICE_RTL)) $(VISIT_THREE_TB))
+	$(call VISIT_THREE_RUN,fail,$(VISIT_THREE)/visit_three)
+
+# --------------------------------------------------------------------------
+# Active ages just below 2^24
+# --------------------------------------------------------------------------
+# Records preloaded into ways 2 and 3 with a first tick that now has nearly
+# caught up with from below, once with the active window wrapped and once
+# plain. The broken copy takes its patch from a sed script, because the
+# fault needs a flag carried down to one compare.
+ACTIVE_AGE     := $(TESTS_WORK)/active_age
+ACTIVE_AGE_TB  := model/fmc_ref_pkg.sv tests/active_age/fmc_active_age_tb.sv
+ACTIVE_AGE_RUN  = tests/expect.sh $(1) $(2).log "TEST PASS" $(call simulate,$(2).f,fmc_active_age_tb,1)
+
+.PHONY: test-active-age
+test-active-age:
+	$(call file_list,$(ACTIVE_AGE)/good.f,$(SLICE_RTL) $(ACTIVE_AGE_TB))
+	$(call ACTIVE_AGE_RUN,pass,$(ACTIVE_AGE)/good)
+	$(call broken_rtl,$(ACTIVE_AGE)/active_bit17_stuck,fmc_slice_way.sv,"$$(cat tests/active_age/active_bit17_stuck.sed)")
+	$(call file_list,$(ACTIVE_AGE)/active_bit17_stuck.f,$(addprefix $(ACTIVE_AGE)/active_bit17_stuck/,$(SLICE_RTL)) $(ACTIVE_AGE_TB))
+	$(call ACTIVE_AGE_RUN,fail,$(ACTIVE_AGE)/active_bit17_stuck)
 
 # --------------------------------------------------------------------------
 # Slice reset copies
