@@ -375,3 +375,4 @@ include scripts/ways.mk
 include scripts/signoff.mk
 include scripts/handoff.mk
 include scripts/power.mk
+include scripts/eco.mk

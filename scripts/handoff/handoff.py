@@ -62,7 +62,7 @@ def sha256(path):
 # --------------------------------------------------------------------------
 # View table
 # --------------------------------------------------------------------------
-def view_table(build, signoff):
+def view_table(folders, signoff):
     views = []
 
     def add(level, view, condition, source, target):
@@ -70,7 +70,7 @@ def view_table(build, signoff):
                       "source": source, "file": f"{level}/{target}"})
 
     for level in LEVELS:
-        folder = os.path.join(build, level)
+        folder = folders[level]
         add(level, "GDS", "", f"{folder}/results/final.gds", f"{level}.gds")
         if level == "fmc_slice":
             add(level, "LEF", "", f"{folder}/abstract/fmc_slice.lef", "fmc_slice.lef")
@@ -91,6 +91,18 @@ def view_table(build, signoff):
     return views
 
 
+# A level's build folder, under --build unless --level gives it, as the
+# ECO'd top's own folder
+def level_folders(arguments):
+    folders = {level: os.path.join(arguments.build, level) for level in LEVELS}
+    for entry in arguments.level or []:
+        level, _, folder = entry.partition("=")
+        if level not in LEVELS or not folder:
+            fail(f"--level {entry} is not LEVEL=FOLDER with a level of {', '.join(LEVELS)}")
+        folders[level] = folder
+    return folders
+
+
 # The sign-off report names its inputs relative to the project, with the
 # build folder as build/.
 def report_key(path, build):
@@ -106,10 +118,11 @@ def report_key(path, build):
 # --------------------------------------------------------------------------
 def collect(arguments):
     shutil.rmtree(arguments.out, ignore_errors=True)
-    views = view_table(arguments.build, arguments.signoff)
+    folders = level_folders(arguments)
+    views = view_table(folders, arguments.signoff)
     # The final DEF of each level gives the outlines that the read-back
     # compares, and is not handed off.
-    outlines = [os.path.join(arguments.build, f"{level}/results/final.def") for level in LEVELS]
+    outlines = [os.path.join(folders[level], "results/final.def") for level in LEVELS]
     missing = [path for path in [view["source"] for view in views] + outlines
                if not os.path.isfile(path) or os.path.getsize(path) == 0]
     for path in missing:
@@ -513,6 +526,7 @@ def manifest(arguments):
 parser = argparse.ArgumentParser()
 parser.add_argument("step", choices=("collect", "sdc", "manifest"))
 parser.add_argument("--build", default="build")
+parser.add_argument("--level", action="append", help="LEVEL=FOLDER in place of BUILD/LEVEL")
 parser.add_argument("--signoff", default="build/signoff")
 parser.add_argument("--out", required=True)
 parser.add_argument("--resolved")

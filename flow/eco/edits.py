@@ -1,0 +1,269 @@
+#!/usr/bin/env python3
+# ==========================================================================
+# edits.py : functional patch from the new netlist onto the routed one
+# ==========================================================================
+"""Finds the endpoints whose function differs between the resynthesized
+netlist and the routed one, and writes the cells, nets and reconnections
+that give the routed netlist the new functions. Every function that the
+routed netlist already computes, buffered, resized or remapped, is reused,
+so only the logic of the change is added."""
+import argparse
+import json
+import os
+import sys
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+from netlist import (ALL, Netlist, Simulation, base_of, kind_of, kit_lefs,  # noqa: E402
+                     kit_liberty, lef_directions, liberty_functions, register_key)
+
+INVERTER = "INVx1_ASAP7_75t_R"
+
+
+def endpoints(netlist):
+    """Register and clock gate inputs, macro inputs and output ports. Clock
+    pins and the scan pins are not compared; scan is checked on its own."""
+    result = []
+    for name in sorted(netlist.cells):
+        cell_type, pins = netlist.cells[name]
+        if kind_of(cell_type) not in ("register", "macro"):
+            continue
+        for pin in sorted(pins):
+            if netlist.direction(cell_type, pin) == "OUTPUT":
+                continue
+            if pin in ("CLK", "clk", "SI", "SE"):
+                continue
+            result.append((name, pin))
+    for port, kind in sorted(netlist.ports.items()):
+        if kind == "output" and not port.startswith("scan_out"):
+            result.append(("PORT", port))
+    return result
+
+
+def endpoint_net(netlist, endpoint):
+    name, pin = endpoint
+    if name == "PORT":
+        return netlist.canonical(pin)
+    cell = netlist.cells.get(name)
+    return cell[1].get(pin) if cell else None
+
+
+def scan_twin(cell_type):
+    if base_of(cell_type).startswith("DFFHQN"):
+        return cell_type.replace("DFFHQN", "SDFH", 1)
+    return cell_type
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--new", required=True, help="resynthesized netlist")
+    parser.add_argument("--routed", required=True, help="netlist of the routed database")
+    parser.add_argument("--lef", action="append", default=[], help="LEF of a macro or block")
+    parser.add_argument("--prefix", default="eco_")
+    parser.add_argument("--out", required=True, help="edits as JSON")
+    parser.add_argument("--tcl", required=True, help="edits as Tcl lists for the layout session")
+    parser.add_argument("--report", required=True)
+    arguments = parser.parse_args()
+
+    flow_home = os.environ["FLOW_HOME"]
+    directions = lef_directions(kit_lefs(flow_home, arguments.lef))
+    functions = liberty_functions(kit_liberty(flow_home))
+    new = Netlist(arguments.new, directions)
+    routed = Netlist(arguments.routed, directions)
+    new_values = Simulation(new, functions)
+    routed_values = Simulation(routed, functions)
+
+    # ----------------------------------------------------------------------
+    # Functions of the routed netlist
+    # ----------------------------------------------------------------------
+    # The source of a function is preferred to its buffered copies, and a
+    # port's first buffer to the port itself.
+    def depth(net):
+        steps = 0
+        while True:
+            source = routed.driver.get(net)
+            if source is None or source[0] == "PORT":
+                return steps if steps else 1000
+            cell_type, pins = routed.cells[source[0]]
+            if kind_of(cell_type) != "buffer":
+                return steps
+            net = [pins[pin] for pin in sorted(pins) if routed.direction(cell_type, pin) != "OUTPUT"][0]
+            steps += 1
+
+    ranked = {}
+    for net in sorted(set(routed.driver)):
+        value = routed_values.of(net)
+        rank = (depth(net), net)
+        if value not in ranked or rank < ranked[value][0]:
+            ranked[value] = (rank, net)
+    available = {value: entry[1] for value, entry in ranked.items()}
+    for constant in ("1'b0", "1'b1"):
+        available.pop(ALL if constant == "1'b1" else 0, None)
+
+    # ----------------------------------------------------------------------
+    # Registers
+    # ----------------------------------------------------------------------
+    # Registers pair by name without the cell kind that synthesis appends
+    def sequential(netlist):
+        return {register_key(name): name for name, (cell_type, _) in netlist.cells.items()
+                if kind_of(cell_type) in ("register", "macro")}
+
+    new_names = sequential(new)
+    routed_names = sequential(routed)
+    added = sorted(new_names[key] for key in set(new_names) - set(routed_names))
+    removed = sorted(routed_names[key] for key in set(routed_names) - set(new_names))
+
+    # ----------------------------------------------------------------------
+    # Changed endpoints
+    # ----------------------------------------------------------------------
+    def routed_endpoint(endpoint):
+        name, pin = endpoint
+        if name == "PORT":
+            return endpoint
+        return (routed_names.get(register_key(name), name), pin)
+
+    changed = []
+    for endpoint in endpoints(new):
+        net = endpoint_net(new, endpoint)
+        before = endpoint_net(routed, routed_endpoint(endpoint))
+        if net is None:
+            continue
+        if before is None or new_values.of(net) != routed_values.of(before):
+            changed.append(endpoint)
+
+    # ----------------------------------------------------------------------
+    # Cones
+    # ----------------------------------------------------------------------
+    cells = []
+    nets = []
+    made = set()
+    counter = [0]
+
+    def fresh(kind):
+        counter[0] += 1
+        return "%s%s_%d" % (arguments.prefix, kind, counter[0])
+
+    for name in added:
+        cell_type, pins = new.cells[name]
+        for pin, net in sorted(pins.items()):
+            if new.direction(cell_type, pin) == "OUTPUT":
+                value = new_values.of(net)
+                if value not in available:
+                    target = fresh("net")
+                    nets.append(target)
+                    available[value] = target
+
+    def lookup(net):
+        if net in ("1'b0", "1'b1"):
+            return net
+        value = new_values.of(net)
+        return available.get(value)
+
+    def resolve(net):
+        pending = [net]
+        while pending:
+            current = pending[-1]
+            if lookup(current) is not None:
+                pending.pop()
+                continue
+            value = new_values.of(current)
+            complement = ALL ^ value
+            if complement in available:
+                pending.pop()
+                target = fresh("net")
+                nets.append(target)
+                cells.append({"name": fresh("cell"), "type": INVERTER,
+                              "pins": {"A": available[complement], "Y": target}, "from": "complement"})
+                available[value] = target
+                continue
+            source = new.driver.get(current)
+            if source is None or source[0] == "PORT":
+                raise SystemExit("edits: %s has no counterpart in the routed netlist" % current)
+            instance, pin = source
+            cell_type, pins = new.cells[instance]
+            if kind_of(cell_type) in ("register", "macro", "tie"):
+                raise SystemExit("edits: %s of %s (%s) is not in the routed netlist" % (current, instance, cell_type))
+            inputs = [pins[name] for name in sorted(pins) if new.direction(cell_type, name) != "OUTPUT"]
+            missing = [item for item in inputs if lookup(item) is None]
+            if missing:
+                pending.extend(missing)
+                continue
+            pending.pop()
+            if instance in made:
+                continue
+            made.add(instance)
+            connections = {}
+            for name in sorted(pins):
+                if new.direction(cell_type, name) == "OUTPUT":
+                    target = fresh("net")
+                    nets.append(target)
+                    connections[name] = target
+                    available.setdefault(new_values.of(pins[name]), target)
+                else:
+                    connections[name] = lookup(pins[name])
+            cells.append({"name": fresh("cell"), "type": cell_type, "pins": connections, "from": instance})
+        return lookup(net)
+
+    reconnect = []
+    for endpoint in changed:
+        name, pin = endpoint
+        if name == "PORT":
+            raise SystemExit("edits: output port %s changed, which the frozen top cannot take" % pin)
+        target = resolve(endpoint_net(new, endpoint))
+        if name not in added:
+            reconnect.append({"instance": routed_endpoint(endpoint)[0], "pin": pin, "net": target})
+
+    registers = []
+    for name in added:
+        cell_type, pins = new.cells[name]
+        connections = {pin: resolve(net) for pin, net in sorted(pins.items()) if pin not in ("CLK", "clk")}
+        registers.append({"name": name, "type": scan_twin(cell_type), "pins": connections})
+
+    result = {
+        "changed_endpoints": ["%s/%s" % item for item in changed],
+        "added_registers": registers,
+        "removed_registers": removed,
+        "cells": cells,
+        "nets": nets,
+        "reconnect": reconnect,
+    }
+    with open(arguments.out, "w") as stream:
+        json.dump(result, stream, indent=1, sort_keys=True)
+
+    def word(text):
+        if any(character in text for character in "{}\\"):
+            raise SystemExit("edits: name %s cannot be braced" % text)
+        return "{%s}" % text
+
+    def pin_list(pins):
+        return " ".join("%s %s" % (word(pin), word(net)) for pin, net in sorted(pins.items()))
+
+    with open(arguments.tcl, "w") as stream:
+        stream.write("# Generated by flow/eco/edits.py from %s and %s\n"
+                     % (os.path.basename(arguments.new), os.path.basename(arguments.routed)))
+        stream.write("set eco_nets {\n%s}\n" % "".join("  %s\n" % word(net) for net in nets))
+        stream.write("set eco_cells {\n%s}\n" % "".join(
+            "  {%s %s {%s}}\n" % (word(cell["name"]), word(cell["type"]), pin_list(cell["pins"])) for cell in cells))
+        stream.write("set eco_registers {\n%s}\n" % "".join(
+            "  {%s %s {%s}}\n" % (word(cell["name"]), word(cell["type"]), pin_list(cell["pins"])) for cell in registers))
+        stream.write("set eco_reconnect {\n%s}\n" % "".join(
+            "  {%s %s %s}\n" % (word(item["instance"]), word(item["pin"]), word(item["net"])) for item in reconnect))
+
+    lines = ["changed endpoints %d" % len(changed)]
+    lines += ["  %s/%s" % item for item in changed]
+    lines += ["added registers %d" % len(added)] + ["  " + name for name in added]
+    lines += ["removed registers %d" % len(removed)] + ["  " + name for name in removed]
+    lines += ["new cells %d" % len(cells)]
+    types = {}
+    for cell in cells:
+        types[cell["type"]] = types.get(cell["type"], 0) + 1
+    lines += ["  %-28s %d" % (cell_type, types[cell_type]) for cell_type in sorted(types)]
+    with open(arguments.report, "w") as stream:
+        stream.write("\n".join(lines) + "\n")
+    print("%d changed endpoints, %d added and %d removed registers, %d new cells"
+          % (len(changed), len(added), len(removed), len(cells)))
+    if removed:
+        raise SystemExit("edits: removed registers are not handled: %s" % ", ".join(removed))
+
+
+if __name__ == "__main__":
+    main()
