@@ -12,29 +12,32 @@ const
   RX_DEPTH     : 2;
   EVICT_DEPTH  : 2;
   EXPORT_DEPTH : 2;
-  REPLY_DEPTH  : 2;
-  COMMANDS     : 2;
+  REPLY_DEPTH  : 3;
+  COMMANDS     : 3;
   PACKETS      : 1;
-  EXPIRIES     : 1;
+  EXPIRIES     : 0;
+  WAITING_MAX  : 7;
 
   -- Seeded faults, 0 for the design. model.mk sets each of
   -- them in turn and expects the checker to report an error.
   FAULT        : 0;
 
 type
-  slice_t   : 0..SLICES-1;
+  slice_t   : scalarset(SLICES);
   cmd_t     : 0..COMMANDS;
   tag_t     : 0..COMMANDS;
 
-  -- input queue entry
+  -- input queue entry; tag is the flush number, or for a packet the
+  -- number of commands accepted before it
   entry_t : record
     flush : boolean;
+    tag   : tag_t;
   end;
 
   word_kind_t : enum { REC, MARKER, REPLY };
 
   -- eviction or export word; tag is the flush that exported a record
-  -- (0 for none), or the command number of a reply
+  -- (0 for none), the flush of a marker, or the command number of a reply
   word_t : record
     kind  : word_kind_t;
     tag   : tag_t;
@@ -60,11 +63,13 @@ var
   -- top: dispatch
   desc_kind   : desc_kind_t;
   desc_slice  : slice_t;
+  desc_tag    : tag_t;
   cmds_taken  : cmd_t;
   pkts_taken  : 0..PACKETS;
   credits     : array [slice_t] of 0..QUEUE_DEPTH;
   flush_open  : boolean;
   open_tag    : tag_t;
+  waiting     : 0..WAITING_MAX;
 
   -- wires, each in order
   upd_wire    : array [slice_t] of queue_t;
@@ -94,7 +99,9 @@ var
   export      : array [0..EXPORT_DEPTH-1] of word_t;
   export_n    : 0..EXPORT_DEPTH;
 
-  -- ghost counts
+  -- ghosts
+  parked      : array [0..REPLY_DEPTH-1] of tag_t;
+  parked_n    : 0..REPLY_DEPTH;
   made        : 0..PACKETS+EXPIRIES+COMMANDS*SLICES;
   delivered   : 0..PACKETS+EXPIRIES+COMMANDS*SLICES;
   next_reply  : cmd_t;
@@ -129,6 +136,26 @@ begin
   export_n := export_n + 1;
 end;
 
+procedure push_ticket(flush : boolean; num : cmd_t);
+begin
+  assert tickets_n < REPLY_DEPTH "reply queue overrun";
+  tickets[tickets_n].flush := flush;
+  tickets[tickets_n].num := num;
+  tickets_n := tickets_n + 1;
+end;
+
+procedure broadcast_flush(t : tag_t);
+begin
+  for s : slice_t do
+    credits[s] := credits[s] - 1;
+    upd_wire[s][upd_wire_n[s]].flush := true;
+    upd_wire[s][upd_wire_n[s]].tag := t;
+    upd_wire_n[s] := upd_wire_n[s] + 1;
+  endfor;
+  flush_open := true;
+  open_tag := t;
+end;
+
 procedure pop_queue(s : slice_t);
 begin
   for i := 0 to QUEUE_DEPTH-1 do if i < QUEUE_DEPTH-1 then queue[s][i] := queue[s][i+1]; endif; endfor;
@@ -136,10 +163,24 @@ begin
   queue_n[s] := queue_n[s] - 1;
 end;
 
--- records of flush t anywhere between a slice and the export port
+-- flush t still waiting, on its way to a slice, or with records anywhere
+-- between a slice and the export port
 function records_of(t : tag_t) : boolean;
 begin
+  for i := 0 to REPLY_DEPTH-1 do
+    if i < parked_n then
+      if parked[i] = t then return true; endif;
+    endif;
+  endfor;
   for s : slice_t do
+    for i := 0 to QUEUE_DEPTH-1 do
+      if i < upd_wire_n[s] then
+        if upd_wire[s][i].flush & upd_wire[s][i].tag = t then return true; endif;
+      endif;
+      if i < queue_n[s] then
+        if queue[s][i].flush & queue[s][i].tag = t then return true; endif;
+      endif;
+    endfor;
     for i := 0 to EVICT_DEPTH-1 do
       if i < evict_n[s] then
         if evict[s][i].kind = REC & evict[s][i].tag = t then return true; endif;
@@ -195,10 +236,73 @@ begin
   return forall s : slice_t do markers[s] endforall;
 end;
 
+function all_credits() : boolean;
+begin
+  return forall s : slice_t do credits[s] > 0 endforall;
+end;
+
+-- packets for slice s accepted before flush t and not yet applied
+function packets_before(s : slice_t; t : tag_t) : boolean;
+begin
+  if desc_kind = PACKET & desc_slice = s & desc_tag < t then return true; endif;
+  for i := 0 to QUEUE_DEPTH-1 do
+    if i < upd_wire_n[s] then
+      if !upd_wire[s][i].flush & upd_wire[s][i].tag < t then return true; endif;
+    endif;
+    if i < queue_n[s] then
+      if !queue[s][i].flush & queue[s][i].tag < t then return true; endif;
+    endif;
+  endfor;
+  return false;
+end;
+
+-- --------------------------------------------------------------------------
+-- Dispatch decisions
+-- --------------------------------------------------------------------------
+
+function waiting_go() : boolean;
+begin
+  return waiting > 0 & (!flush_open | FAULT = 5) & all_credits() &
+         !(FAULT = 10 & desc_kind = FLUSH & !flush_open & tickets_n < REPLY_DEPTH);
+end;
+
+function flush_go() : boolean;
+begin
+  return desc_kind = FLUSH & (waiting = 0 | FAULT = 10) &
+         (!flush_open | FAULT = 2) & all_credits() & tickets_n < REPLY_DEPTH;
+end;
+
+function flush_park() : boolean;
+begin
+  if FAULT = 2 then
+    return desc_kind = FLUSH & waiting > 0 & tickets_n < REPLY_DEPTH;
+  elsif FAULT = 10 then
+    return desc_kind = FLUSH & flush_open & tickets_n < REPLY_DEPTH;
+  else
+    return desc_kind = FLUSH & (flush_open | waiting > 0) & tickets_n < REPLY_DEPTH;
+  endif;
+end;
+
+function packet_go() : boolean;
+begin
+  return desc_kind = PACKET & credits[desc_slice] > 0 & !waiting_go() &
+         (waiting = 0 | FAULT != 9);
+end;
+
+-- FAULT 1 writes the reply straight into the export queue
+function command_go() : boolean;
+begin
+  if FAULT = 1 then
+    return desc_kind = COMMAND & export_n < EXPORT_DEPTH;
+  else
+    return desc_kind = COMMAND & tickets_n < REPLY_DEPTH;
+  endif;
+end;
+
 function quiet() : boolean;
 begin
   return desc_kind = NONE & cmds_taken = COMMANDS & pkts_taken = PACKETS &
-         tickets_n = 0 & export_n = 0 &
+         waiting = 0 & tickets_n = 0 & export_n = 0 &
          forall s : slice_t do
            upd_wire_n[s] = 0 & upd_credit[s] = 0 & queue_n[s] = 0 & !pass[s] &
            evict_n[s] = 0 & evt_wire_n[s] = 0 & evt_credit[s] = 0 & rx_n[s] = 0
@@ -213,10 +317,14 @@ startstate "reset"
 begin
   desc_kind := NONE;
   undefine desc_slice;
+  undefine desc_tag;
   cmds_taken := 0;
   pkts_taken := 0;
   flush_open := false;
   open_tag := 0;
+  waiting := 0;
+  undefine parked;
+  parked_n := 0;
   for s : slice_t do
     credits[s] := QUEUE_DEPTH;
     undefine upd_wire[s];
@@ -258,6 +366,7 @@ ruleset s : slice_t do
   begin
     desc_kind := PACKET;
     desc_slice := s;
+    desc_tag := cmds_taken;
     pkts_taken := pkts_taken + 1;
   end;
 end;
@@ -268,6 +377,7 @@ rule "flush accepted"
 begin
   desc_kind := FLUSH;
   cmds_taken := cmds_taken + 1;
+  desc_tag := cmds_taken;
 end;
 
 rule "command accepted"
@@ -276,55 +386,73 @@ rule "command accepted"
 begin
   desc_kind := COMMAND;
   cmds_taken := cmds_taken + 1;
+  desc_tag := cmds_taken;
 end;
 
-rule "packet dispatched"
-  desc_kind = PACKET & credits[desc_slice] > 0
+-- One firing is one dispatch cycle. A parked flush going out can share
+-- the cycle with a command or with a flush being parked, so all decisions
+-- are taken on the state before the cycle.
+rule "dispatch"
+  waiting_go() | flush_go() | flush_park() | packet_go() | command_go()
 ==>
+var
+  go_waiting : boolean;
+  go_flush   : boolean;
+  park       : boolean;
+  go_packet  : boolean;
+  go_command : boolean;
 begin
-  credits[desc_slice] := credits[desc_slice] - 1;
-  upd_wire[desc_slice][upd_wire_n[desc_slice]].flush := false;
-  upd_wire_n[desc_slice] := upd_wire_n[desc_slice] + 1;
-  desc_kind := NONE;
-  undefine desc_slice;
-end;
+  go_waiting := waiting_go();
+  go_flush := flush_go();
+  park := flush_park();
+  go_packet := packet_go();
+  go_command := command_go();
 
--- a flush goes to every slice in one cycle, so it needs a credit from each
-rule "flush dispatched"
-  desc_kind = FLUSH & tickets_n < REPLY_DEPTH &
-  (!flush_open | FAULT = 2) &
-  forall s : slice_t do credits[s] > 0 endforall
-==>
-begin
-  for s : slice_t do
-    credits[s] := credits[s] - 1;
-    upd_wire[s][upd_wire_n[s]].flush := true;
-    upd_wire_n[s] := upd_wire_n[s] + 1;
-    markers[s] := false;
-  endfor;
-  tickets[tickets_n].flush := true;
-  tickets[tickets_n].num := cmds_taken;
-  tickets_n := tickets_n + 1;
-  flush_open := true;
-  open_tag := cmds_taken;
-  desc_kind := NONE;
-end;
+  cover "flush parked while another is outstanding" park & flush_open;
+  cover "flush parked behind a waiting flush" park & waiting > 0;
+  cover "packet dispatched while a flush waits" go_packet & waiting > 0;
+  cover "parked flush goes as another is parked" go_waiting & park;
+  cover "parked flush goes, packet held one cycle"
+    go_waiting & desc_kind = PACKET & credits[desc_slice] > 0;
 
-rule "command dispatched"
-  desc_kind = COMMAND & (tickets_n < REPLY_DEPTH | FAULT = 1)
-==>
-begin
-  if FAULT = 1 then
-    -- reply written at once, ordered only against other flushes
-    if export_n < EXPORT_DEPTH then
-      push_export(REPLY, cmds_taken, false);
-      desc_kind := NONE;
+  -- parked flush
+  if go_waiting then
+    assert waiting > 0 & parked_n > 0 "waiting counter underflow";
+    broadcast_flush(parked[0]);
+    if FAULT = 7 then push_ticket(true, parked[0]); endif;
+    for i := 0 to REPLY_DEPTH-2 do if i + 1 < parked_n then parked[i] := parked[i+1]; endif; endfor;
+    parked_n := parked_n - 1;
+    undefine parked[parked_n];
+    if !(FAULT = 8 & park) then waiting := waiting - 1; endif;
+  endif;
+
+  -- head of the queue
+  if go_flush then
+    broadcast_flush(desc_tag);
+    push_ticket(true, desc_tag);
+  elsif park then
+    if FAULT != 6 then push_ticket(true, desc_tag); endif;
+    assert waiting < WAITING_MAX "waiting counter overflow";
+    waiting := waiting + 1;
+    parked[parked_n] := desc_tag;
+    parked_n := parked_n + 1;
+  elsif go_packet then
+    credits[desc_slice] := credits[desc_slice] - 1;
+    upd_wire[desc_slice][upd_wire_n[desc_slice]].flush := false;
+    upd_wire[desc_slice][upd_wire_n[desc_slice]].tag := desc_tag;
+    upd_wire_n[desc_slice] := upd_wire_n[desc_slice] + 1;
+  elsif go_command then
+    if FAULT = 1 then
+      push_export(REPLY, desc_tag, false);
+    else
+      push_ticket(false, desc_tag);
     endif;
-  else
-    tickets[tickets_n].flush := false;
-    tickets[tickets_n].num := cmds_taken;
-    tickets_n := tickets_n + 1;
+  endif;
+
+  if go_flush | park | go_packet | go_command then
     desc_kind := NONE;
+    undefine desc_slice;
+    undefine desc_tag;
   endif;
 end;
 
@@ -381,11 +509,12 @@ ruleset s : slice_t do
   ==>
   begin
     assert !pass[s] "flush while a pass runs";
+    assert !packets_before(s, queue[s][0].tag) "pass ahead of an earlier packet";
+    pass[s] := true;
+    pass_tag[s] := queue[s][0].tag;
+    flushed[s] := false;
     pop_queue(s);
     if FAULT != 4 then upd_credit[s] := upd_credit[s] + 1; endif;
-    pass[s] := true;
-    pass_tag[s] := open_tag;
-    flushed[s] := false;
   end;
 
   rule "flush visit exports a record"
@@ -400,7 +529,7 @@ ruleset s : slice_t do
     pass[s] & evict_n[s] + 1 < EVICT_DEPTH
   ==>
   begin
-    push_evict(s, MARKER, 0);
+    push_evict(s, MARKER, pass_tag[s]);
     pass[s] := false;
     pass_tag[s] := 0;
     flushed[s] := false;
@@ -452,6 +581,7 @@ ruleset s : slice_t do
     if FAULT = 3 & evt_wire[s][0].kind = MARKER then
       -- marker counted as it arrives, not as it is taken
       assert flush_open & !markers[s] "unexpected flush marker";
+      assert evt_wire[s][0].tag = open_tag "marker of another pass";
       markers[s] := true;
     endif;
     rx[s][rx_n[s]] := evt_wire[s][0];
@@ -468,6 +598,7 @@ ruleset s : slice_t do
     if rx[s][0].kind = MARKER then
       if FAULT != 3 then
         assert flush_open & !markers[s] "unexpected flush marker";
+        assert rx[s][0].tag = open_tag "marker of another pass";
         markers[s] := true;
       endif;
     else
@@ -488,6 +619,7 @@ rule "reply queued"
 begin
   push_export(REPLY, tickets[0].num, tickets[0].flush);
   if tickets[0].flush then
+    assert tickets[0].num = open_tag "flush reply released by another pass";
     flush_open := false;
     open_tag := 0;
     for s : slice_t do markers[s] := false; endfor;
@@ -542,13 +674,35 @@ invariant "no record lost or duplicated"
 invariant "every reply delivered at the end"
   !quiet() | next_reply = COMMANDS & made = delivered;
 
+invariant "waiting counter matches the parked flushes"
+  waiting = parked_n;
+
+invariant "waiting flushes within the reply queue"
+  waiting <= REPLY_DEPTH;
+
+-- only the cycle in which a parked flush goes may hold a packet that has
+-- its credit
+invariant "packet held by a waiting flush"
+  !(desc_kind = PACKET & credits[desc_slice] > 0 & waiting > 0) |
+  packet_go() | waiting_go();
+
 -- collisions the run must reach
 
-cover "second flush held at dispatch"
+cover "second flush at dispatch"
   desc_kind = FLUSH & flush_open;
 
 cover "command reply behind a flush reply"
-  tickets_n = REPLY_DEPTH & tickets[0].flush & !tickets[1].flush;
+  tickets_n >= 2 & tickets[0].flush & !tickets[1].flush;
+
+cover "two flushes waiting"
+  waiting = 2;
+
+cover "two flushes waiting behind an outstanding one"
+  waiting = 2 & flush_open;
+
+cover "command reply behind a waiting flush reply"
+  parked_n > 0 & tickets_n > 0 &
+  !tickets[tickets_n-1].flush & tickets[tickets_n-1].num > parked[0];
 
 cover "flush reply ready, its record still in the export queue"
   tickets_n > 0 & tickets[0].flush & all_markers() & records_of(tickets[0].num);

@@ -17,7 +17,8 @@ fmc_slice_pipeline_OPTIONS := --deadlock-detection off
 # Each variant sets one constant of the model and must be reported as an
 # error. The eviction buffer sizes show what the drain check and the
 # collision covers catch.
-fmc_messages_VARIANTS       := FAULT=1 FAULT=2 FAULT=3 FAULT=4
+fmc_messages_VARIANTS       := FAULT=1 FAULT=2 FAULT=3 FAULT=4 FAULT=5 FAULT=6 \
+                               FAULT=7 FAULT=8 FAULT=9 FAULT=10
 fmc_slice_pipeline_VARIANTS := FAULT=1 FAULT=2 FAULT=3 FAULT=4 FAULT=5 \
                                EVICT_DEPTH=1 EVICT_DEPTH=2
 
