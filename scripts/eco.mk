@@ -10,8 +10,6 @@ ECO          := $(BUILD)/eco
 ECO_TOP      := $(ECO)/fmc_top
 ECO_RESULTS  := $(ECO_TOP)/results
 ECO_SOURCES   = $(addprefix $(ECO)/,$(top_SOURCES))
-ECO_PATCHES  := eco/rtl.patch eco/tb.patch eco/tests.patch
-ECO_ORIGINALS = $(top_SOURCES) tb/fmc_top_tb.sv tests/flush_hold/fmc_flush_hold_tb.sv
 ECO_LEFS      = --lef $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x128.lef --lef $(slice_VIEWS)/fmc_slice.lef
 
 .PHONY: eco-sources eco-synth eco-edits eco-layout eco-final eco-frozen-table eco-signoff eco-slack
@@ -19,30 +17,43 @@ ECO_LEFS      = --lef $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x128.lef --lef
 # --------------------------------------------------------------------------
 # Patched copies
 # --------------------------------------------------------------------------
-# A patch that no longer applies exactly stops the build.
-$(ECO)/stamps/sources.sum: FORCE
-	$(call stamp,$@,$(ECO_PATCHES) $(ECO_ORIGINALS))
-
-$(ECO)/stamps/sources.done: $(ECO)/stamps/sources.sum
-	rm -rf $(ECO)/rtl $(ECO)/tb $(ECO)/tests
-	mkdir -p $(ECO)/tests/flush_hold
-	cp -r rtl tb $(ECO)/
-	cp tests/flush_hold/fmc_flush_hold_tb.sv $(ECO)/tests/flush_hold/
-	for patch in $(ECO_PATCHES); do \
-	  test -f $$patch || { echo "$$patch is missing"; exit 1; }; \
-	  test -s $$patch || continue; \
+# The RTL and the tests are copied apart, so that a test change does not
+# run the ECO again. A patch that no longer applies exactly stops the build.
+# $(call apply_patches,patches)
+apply_patches = for patch in $(1); do \
+	  test -s $$patch || { echo "$$patch is missing or empty"; exit 1; }; \
 	  patch -d $(ECO) -p1 --fuzz=0 --no-backup-if-mismatch --quiet < $$patch || exit 1; \
 	done
+
+$(ECO)/stamps/rtl.sum: FORCE
+	$(call stamp,$@,eco/rtl.patch $(top_SOURCES))
+
+$(ECO)/stamps/rtl.done: $(ECO)/stamps/rtl.sum
+	rm -rf $(ECO)/rtl
+	mkdir -p $(ECO)
+	cp -r rtl $(ECO)/
+	$(call apply_patches,eco/rtl.patch)
 	touch $@
 
-eco-sources: $(ECO)/stamps/sources.done
+$(ECO)/stamps/tests.sum: FORCE
+	$(call stamp,$@,eco/tb.patch eco/tests.patch tb/fmc_top_tb.sv tests/flush_hold/fmc_flush_hold_tb.sv)
+
+$(ECO)/stamps/tests.done: $(ECO)/stamps/tests.sum
+	rm -rf $(ECO)/tb $(ECO)/tests
+	mkdir -p $(ECO)/tests/flush_hold
+	cp -r tb $(ECO)/
+	cp tests/flush_hold/fmc_flush_hold_tb.sv $(ECO)/tests/flush_hold/
+	$(call apply_patches,eco/tb.patch eco/tests.patch)
+	touch $@
+
+eco-sources: $(ECO)/stamps/rtl.done $(ECO)/stamps/tests.done
 
 # --------------------------------------------------------------------------
 # Synthesis of the patched RTL
 # --------------------------------------------------------------------------
 # The flow's own script, settings, unused-cell list and slice view
-$(ECO)/stamps/synth.sum: FORCE | $(ECO)/stamps/sources.done
-	$(call stamp,$@,$(ECO)/stamps/sources.sum $(top_SDC) flow/dont_use.txt tools/synth.tcl tools/tools.mk $(top_SYNTH_INPUTS))
+$(ECO)/stamps/synth.sum: FORCE | $(ECO)/stamps/rtl.done
+	$(call stamp,$@,$(ECO)/stamps/rtl.sum $(top_SDC) flow/dont_use.txt tools/synth.tcl tools/tools.mk $(top_SYNTH_INPUTS))
 
 $(ECO)/stamps/synth.done: $(ECO)/stamps/synth.sum
 	rm -rf $(ECO)/synth
@@ -173,5 +184,69 @@ eco-hold-classes: eco-views
 # --------------------------------------------------------------------------
 # Tests of the ECO
 # --------------------------------------------------------------------------
-.PHONY: eco-tests
-eco-tests: eco-equiv test-eco-equiv
+# The flush-hold traffic on the patched RTL: the second flush parks at
+# once, desc_ready is never low for longer than behind one flush, and the
+# broken copies of the patched dispatch are caught. The two-flush runs take
+# the longest low run of the single flush from the pass run.
+ECO_TESTS     := $(ECO)/tests_run
+ECO_HOLD_TB   := model/fmc_ref_pkg.sv $(ECO)/tests/flush_hold/fmc_flush_hold_tb.sv
+ECO_PARK_TB   := model/fmc_ref_pkg.sv $(ECO)/tests/flush_park/fmc_flush_park_tb.sv
+ECO_HOLD_RUN   = tests/expect.sh $(1) $(2).log "TEST PASS" $(call simulate,$(3),fmc_flush_hold_tb,1) $(4)
+ECO_PARK_RUN   = tests/expect.sh pass $(1).log "BENCH PASS" $(call simulate,$(ECO_TESTS)/park.f,fmc_flush_park_tb,1) $(2)
+single_low     = $$(sed -n 's/^FIGURE flush_low_single //p' $(ECO_TESTS)/pass_only.log)
+
+# $(call eco_broken,folder,file,sed expression): a broken copy of the
+# patched RTL
+define eco_broken
+	rm -rf $(1) && mkdir -p $(1)/rtl && cp $(ECO)/rtl/*.sv $(1)/rtl/
+	sed -i -e $(3) $(1)/rtl/$(2)
+	! cmp -s $(ECO)/rtl/$(2) $(1)/rtl/$(2) || { echo "$(1): patch did not apply to $(2)"; exit 1; }
+	$(call file_list,$(1).f,$(addprefix $(1)/,$(top_SOURCES)) $(ECO_HOLD_TB))
+endef
+
+.PHONY: eco-tests eco-flush-tests eco-park-tests eco-wrap-tests
+eco-tests: eco-equiv test-eco-equiv eco-flush-tests eco-park-tests eco-wrap-tests
+
+eco-flush-tests: eco-sources
+	rm -rf $(ECO_TESTS)/hold && mkdir -p $(ECO_TESTS)/hold
+	$(call file_list,$(ECO_TESTS)/hold.f,$(ECO_SOURCES) $(ECO_HOLD_TB))
+	$(call ECO_HOLD_RUN,pass,$(ECO_TESTS)/pass_only,$(ECO_TESTS)/hold.f,+pass_only)
+	test -n "$(single_low)"
+	$(call ECO_HOLD_RUN,pass,$(ECO_TESTS)/between_0,$(ECO_TESTS)/hold.f,+between=0 +single_low=$(single_low))
+	$(call ECO_HOLD_RUN,pass,$(ECO_TESTS)/between_60000,$(ECO_TESTS)/hold.f,+between=60000 +single_low=$(single_low))
+	$(call ECO_HOLD_RUN,pass,$(ECO_TESTS)/between_240000,$(ECO_TESTS)/hold.f,+between=240000 +single_low=$(single_low))
+	$(call ECO_HOLD_RUN,pass,$(ECO_TESTS)/extra_1,$(ECO_TESTS)/hold.f,+between=0 +extra=1 +single_low=$(single_low))
+	$(call ECO_HOLD_RUN,pass,$(ECO_TESTS)/extra_2,$(ECO_TESTS)/hold.f,+between=0 +extra=2 +single_low=$(single_low))
+	$(call ECO_HOLD_RUN,pass,$(ECO_TESTS)/coincide,$(ECO_TESTS)/hold.f,+coincide=24)
+	$(call ECO_HOLD_RUN,pass,$(ECO_TESTS)/pass_contend,$(ECO_TESTS)/hold.f,+pass_only +contend +warm=60000)
+	$(call eco_broken,$(ECO_TESTS)/hold/never_counted,fmc_dispatch.sv,'s/flush_waiting <= flush_waiting + 3'"'"'(flush_park) - 3'"'"'(waiting_go);/flush_waiting <= flush_waiting - 3'"'"'(waiting_go);/')
+	$(call ECO_HOLD_RUN,fail,$(ECO_TESTS)/hold/never_counted,$(ECO_TESTS)/hold/never_counted.f,+between=60000 +single_low=$(single_low))
+	$(call eco_broken,$(ECO_TESTS)/hold/go_outstanding,fmc_dispatch.sv,'s/assign waiting_go    = (flush_waiting != 3'"'"'d0) & ~flush_outstanding &/assign waiting_go    = (flush_waiting != 3'"'"'d0) \&/')
+	$(call ECO_HOLD_RUN,fail,$(ECO_TESTS)/hold/go_outstanding,$(ECO_TESTS)/hold/go_outstanding.f,+between=60000 +single_low=$(single_low))
+	$(call eco_broken,$(ECO_TESTS)/hold/park_no_reply,fmc_dispatch.sv,'s/reply_valid <= reply_push;/reply_valid <= reply_push \& ~flush_park;/')
+	$(call ECO_HOLD_RUN,fail,$(ECO_TESTS)/hold/park_no_reply,$(ECO_TESTS)/hold/park_no_reply.f,+between=60000 +single_low=$(single_low))
+	$(call eco_broken,$(ECO_TESTS)/hold/both_no_decrement,fmc_dispatch.sv,'s/flush_waiting <= flush_waiting + 3'"'"'(flush_park) - 3'"'"'(waiting_go);/flush_waiting <= flush_park ? flush_waiting + 3'"'"'d1 : flush_waiting - 3'"'"'(waiting_go);/')
+	$(call ECO_HOLD_RUN,fail,$(ECO_TESTS)/hold/both_no_decrement,$(ECO_TESTS)/hold/both_no_decrement.f,+coincide=24)
+	$(call eco_broken,$(ECO_TESTS)/hold/packet_shares_credit,fmc_dispatch.sv,'s/credit_available\[head_slice\] & ~waiting_go;/credit_available[head_slice];/')
+	$(call ECO_HOLD_RUN,fail,$(ECO_TESTS)/hold/packet_shares_credit,$(ECO_TESTS)/hold/packet_shares_credit.f,+between=60000 +single_low=$(single_low))
+
+# The port-only bench of the sign-off variant, in the simulator
+eco-park-tests: eco-sources
+	mkdir -p $(ECO_TESTS)/park
+	$(call file_list,$(ECO_TESTS)/park.f,$(ECO_SOURCES) $(ECO_PARK_TB))
+	$(call ECO_PARK_RUN,$(ECO_TESTS)/park/single,+flushes=1)
+	$(call ECO_PARK_RUN,$(ECO_TESTS)/park/two_0,+flushes=2 +between=0)
+	$(call ECO_PARK_RUN,$(ECO_TESTS)/park/two_60000,+flushes=2 +between=60000)
+	$(call ECO_PARK_RUN,$(ECO_TESTS)/park/two_240000,+flushes=2 +between=240000)
+	$(call ECO_PARK_RUN,$(ECO_TESTS)/park/three,+flushes=3)
+	$(call ECO_PARK_RUN,$(ECO_TESTS)/park/four,+flushes=4)
+	grep -h '^FIGURE flush_low' $(ECO_TESTS)/park/*.log
+
+# The wrap of now under the patched testbench and RTL
+ECO_WRAP_TB := model/fmc_ref_pkg.sv $(ECO)/tb/fmc_top_tb.sv tests/wrap/fmc_top_wrap_tb.sv
+
+eco-wrap-tests: eco-sources
+	mkdir -p $(ECO_TESTS)/wrap
+	$(call file_list,$(ECO_TESTS)/wrap.f,$(ECO_SOURCES) $(ECO_WRAP_TB))
+	$(call WRAP_RUN,pass,$(ECO_TESTS)/wrap/protocol_100,$(ECO_TESTS)/wrap.f,protocol,16777116)
+	$(call WRAP_RUN,pass,$(ECO_TESTS)/wrap/commands_200,$(ECO_TESTS)/wrap.f,commands,16777016)

@@ -11,3 +11,68 @@ synth = "build/eco/synth/fmc_top.v"
 def   = "build/eco/fmc_top/results/final.def"
 gds   = "build/eco/fmc_top/results/final.gds"
 
+
+# --------------------------------------------------------------------------
+# Flushes behind flushes, at the ports
+# --------------------------------------------------------------------------
+# The traffic of the flush-hold runs: a full cache and a new flow of slice
+# 0 in every cycle. Each run prints the longest desc_ready low run over the
+# pass bound of 287,000 cycles after its last flush is accepted.
+[[extra_bench]]
+top      = "fmc_flush_park_tb"
+files    = ["model/fmc_ref_pkg.sv", "build/eco/tests/flush_park/fmc_flush_park_tb.sv"]
+plusargs = ["+flushes=1", "+flushes=2 +between=0", "+flushes=2 +between=60000",
+            "+flushes=2 +between=240000", "+flushes=3", "+flushes=4"]
+
+# No flush behind another lengthens a desc_ready low run beyond that of the
+# same traffic with one flush
+[[goal]]
+figure = "flush_low_excess_two_0"
+value  = "bench_flush_low_two_0 - bench_flush_low_single"
+max    = 0
+
+[[goal]]
+figure = "flush_low_excess_two_60000"
+value  = "bench_flush_low_two_60000 - bench_flush_low_single"
+max    = 0
+
+[[goal]]
+figure = "flush_low_excess_two_240000"
+value  = "bench_flush_low_two_240000 - bench_flush_low_single"
+max    = 0
+
+[[goal]]
+figure = "flush_low_excess_three"
+value  = "bench_flush_low_three - bench_flush_low_single"
+max    = 0
+
+[[goal]]
+figure = "flush_low_excess_four"
+value  = "bench_flush_low_four - bench_flush_low_single"
+max    = 0
+
+# --------------------------------------------------------------------------
+# Cost of the ECO
+# --------------------------------------------------------------------------
+# Derived in runs/release_1_3.rst: 229 cells of the patch and the repair's
+# buffers, the swept cones, no placed cell moved or resized, and the nets
+# of the patch, its neighbours' reconnections and the repair rounds.
+[[goal]]
+figure = "cells_added"
+max    = 365
+
+[[goal]]
+figure = "cells_removed"
+max    = 210
+
+[[goal]]
+figure = "cells_moved"
+max    = 0
+
+[[goal]]
+figure = "cells_resized"
+max    = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max    = 1335

@@ -252,10 +252,13 @@ proc place_near {block insts} {
 }
 place_near $block $new_insts
 
+# Register names keep the database's escaped brackets, as those that
+# synthesis made, so that the netlist and parasitics written from the
+# layout name them alike.
 set new_flops {}
 foreach register $eco_registers {
   lassign $register name type pins
-  set inst [make_cell $block $db $name $type $pins]
+  set inst [make_cell $block $db [string map {[ \\[ ] \\]} $name] $type $pins]
   lappend new_flops $inst
 }
 place_near $block $new_flops
