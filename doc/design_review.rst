@@ -263,3 +263,96 @@ signoff`` of release 1.2 (commit ``f73ef39``, ``runs/release_1_2.rst``).
      - ``make test-reset-copies`` (induction and equivalence with the
        release 1.1 top), top bench ``+test=reset``, ``make scan-sim``,
        ``make flat-timing``.
+
+3. Review of the release 1.3 change
+===================================
+
+Release 1.3 parks a flush that meets another instead of holding it at
+dispatch (:doc:`spec`, section 8). Its plan (``eco/plan.rst``) was
+reviewed before the patch was committed, against the specification and
+the interface alone, by working cases of two to five flushes with
+packets, writes and reads around them. The message model of
+:doc:`protocol_models` was extended to two waiting flushes at the same
+time, and found no counterexample against the plan. The following table
+gives the findings of the review in the form of section 1. Each cover ran
+in ``make eco-tests`` or in the sign-off of the variant ``fmc_top_eco``
+(``runs/release_1_3.rst``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 9 30 26
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Cover
+   * - E1
+     - Five flushes back to back. A parked flush is sent in the same cycle
+       as the fifth parks. A priority choice between the two decisions
+       either loses a flush, whose reply then waits for markers that never
+       come, or sends one with no reply, whose markers release the next
+       reply ahead of its own records.
+     - high
+     - The count is ``flush_waiting + flush_park - waiting_go``, both
+       allowed in one cycle, and an assertion bounds the outstanding and
+       waiting flushes by the four reply queue entries (specification,
+       section 8).
+     - ``make eco-flush-tests`` (``+coincide=24``, the copy
+       ``both_no_decrement`` caught: 73 flushes broadcast, 72 sent).
+       Message model, seeded fault 8. ECO top ``+test=protocol`` (five
+       flushes back to back).
+   * - E2
+     - The plan said that no descriptor waits for a parked flush. Two
+       flushes and two reads fill the reply queue, and a write behind them
+       holds the port for the rest of the running pass.
+     - medium
+     - The guarantee is stated for packets only. Commands share the reply
+       queue with the outstanding and waiting flushes, and the limit is
+       stated (specification, section 8.1; :doc:`interface`, section 7).
+       A deeper reply queue would change the export unit.
+     - ECO top ``+test=flush_stall`` (four flushes, then a read, a flush
+       and 300 packets, all complete). ``make eco-flush-tests``
+       (``+extra=3`` is not run, because the port then stops as stated).
+   * - E3
+     - Replies of parked flushes, and every reply behind them, leave after
+       several passes at the loaded rate, up to 287,000 cycles each,
+       where release 1.2 ran the later passes with the port stopped.
+     - medium
+     - The latency is stated: k + 1 passes for a flush behind k others
+       (specification, section 8.1; :doc:`interface`, section 7).
+     - ``make eco-flush-tests`` (second reply 290,807 to 527,077 cycles
+       after the first flush). ``tests/flush_park`` runs of three and four
+       flushes.
+   * - E4
+     - Outcomes left unstated: a packet behind a waiting flush whose
+       record the running pass exports, a record evicted or expired while
+       its flush waits, configuration writes and reads behind a waiting
+       flush.
+     - medium
+     - Rows added to :doc:`interface`, section 8, and the text of section
+       7.
+     - ECO top ``+test=protocol`` (writes of ``control`` and timeouts,
+       ``learn_en`` = 0 with 200 new keys, forced counter floors and
+       ceilings on statistics reads behind waiting flushes).
+   * - E5
+     - Text of the specification and interface still described the held
+       flush.
+     - low
+     - Sections 8, 8.1 and 16 of the specification and section 7 of
+       :doc:`interface` rewritten. The message model holds parked flushes.
+     - ``make model`` (seeded faults 5 to 10).
+   * - E6
+     - The reset value of ``flush_waiting`` was not stated. A count left
+       over a reset sends flushes that have no reply.
+     - low
+     - It resets to 0 with ``flush_outstanding`` and the reply queue.
+     - ``make eco-own-checks`` (xcheck: no control output unknown after
+       reset, on the patched RTL and the ECO's netlist). Not covered by a
+       reset in the middle of parked flushes.
+   * - E7
+     - "At most four flushes wait" holds only with none outstanding.
+     - low
+     - Stated as the outstanding and the waiting flushes together.
+     - Assertion in ``fmc_dispatch`` (every simulation of the patched
+       RTL).

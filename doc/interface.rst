@@ -217,19 +217,29 @@ once in every 2^23 ticks while expiry is enabled and the export port moves.
 A record not visited for 2^23 ticks or more can be aged wrongly.
 
 A flush is ordered with the packets in each slice. It exports, with
-reason 4, every record that exists when the flush reaches the head of the
-slice input queue. A packet accepted before the flush is applied before it,
-and its record is exported by that flush. Packets behind the flush go on
-while the pass runs. The pass notes the valid ways of a set at its first
-visit and expires only those. A noted record whose idle or active timeout
-has also been reached when the pass visits it is exported with reason 4.
-A record that a later packet creates in a set
-that the pass has not yet visited is exported by the flush, and one created
-in a set already visited survives it. A later packet that hits a record not
-yet flushed is counted in the flushed record. A record that is evicted or expired during the flush is
-exported once, with that reason. The flush reply follows every record that
-the flush exported. A second flush is accepted but not dispatched until the
-first flush reply is queued.
+reason 4, every record that exists when its pass first visits the set. A
+packet accepted before the flush is applied before it, and its record is
+exported by that flush. Packets behind the flush go on while the pass
+runs. The pass notes the valid ways of a set at its first visit and
+expires only those. A noted record whose idle or active timeout has also
+been reached when the pass visits it is exported with reason 4. A record
+that a later packet creates in a set that the pass has not yet visited is
+exported by the flush, and one created in a set already visited survives
+it. A later packet that hits a record not yet flushed is counted in the
+flushed record. A record that is evicted or expired before the pass
+reaches it, also while its flush waits, is exported once, with that
+reason. The flush reply follows every record that the flush exported.
+
+One pass runs at a time. A flush accepted while another flush's pass runs,
+or while earlier flushes wait, waits without holding the descriptors
+behind it, and its pass starts when the earlier reply has entered the
+export queue. Passes and replies keep the order of the flushes. The reply
+of a flush that waits behind k others, and every reply behind it, leaves
+after k + 1 passes. A pass under saturating new flows takes up to 287,000
+cycles at ``WAYS`` = 4. The waiting flushes, the running one and the
+command replies not yet exported share four places. A command or flush
+that finds none free is held, with every descriptor behind it, until the
+running flush's reply leaves.
 
 8. Ordering
 ===========
@@ -250,6 +260,21 @@ A packet after a ``hash_seed`` write             The new seed applies to every p
 Replies against replies                          In the order of their commands
 Replies against records                          Free, except that a flush reply follows every record
                                                  of its flush
+A packet after a waiting flush, on a record      Exported by the running pass if that pass finds the
+of a set that the running pass has not visited   record at its first visit there, else by the waiting
+                                                 flush if its own pass finds it
+A record held when a flush is accepted, evicted  Exported once with that reason, and not by the
+or expired before that flush's pass reaches it   flush
+A configuration write after a waiting flush      Applied at once, before the waiting flush's pass
+                                                 starts. Timeouts and ``expire_en`` are in force
+                                                 for that pass; ``learn_en`` and ``hash_seed`` act
+                                                 on the packets behind the write
+A configuration or statistics read after a       Value taken at edge E + 2 of its acceptance at E,
+waiting flush                                    so it counts a record of that flush only if the
+                                                 flush's pass had exported it by then. Its reply
+                                                 follows that flush's reply
+Two or more flushes back to back                 Passes one after the other, replies in command
+                                                 order
 Records of different slices                      Free
 Records of one slice                             In the order in which the slice exported them
 ===============================================  =====================================================

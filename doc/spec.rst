@@ -351,7 +351,10 @@ until the visit has issued. A visit needs two free eviction entries, and
 without this rule every entry freed while new flows saturate the export
 port would be taken by an update. A slice with
 waiting updates therefore still completes at least 496 updates in 1,000
-cycles when its eviction buffer is not full.
+cycles while three or more of its eviction entries are free. With exactly
+two free, each due visit waits one slot for the update in flight, and
+``make test-visit-three`` measured 492. With one free, a due visit cannot
+issue and no update issues behind it until an entry is freed.
 
 The reserved slot bounds the time between visits to a record. A visit
 falls due 128 read slots (256 cycles) after the last scanner issue and then
@@ -401,47 +404,78 @@ Each slice ends its pass with the flush marker (``kind`` = 2) on its
 eviction bus, behind its last flushed record. The marker takes a scanner
 slot and the eviction entries of a visit, so it cannot overtake a record.
 The top takes the markers from the heads of its receive buffers and never
-exports them. The flush reply enters the reply queue at dispatch like any
-other reply, and waits at its head until all four markers have been taken.
-The records ahead of each marker have left its receive buffer by then, so
-the reply follows every record of the flush, and later replies keep their
-command order behind it. A second flush is accepted but held at dispatch
-until the reply of the first has entered the export queue, so that the
-markers of two flushes never mix. Every descriptor behind the second flush
-waits with it, and ``desc_ready`` falls as the dispatch queue fills behind
-it. The cost of this hold is given in section 8.1.
+exports them. The flush reply enters the reply queue when the flush leaves
+the dispatch queue, like any other reply, and waits at its head until all
+four markers have been taken. The records ahead of each marker have left
+its receive buffer by then, so the reply follows every record of the
+flush, and later replies keep their command order behind it.
 
-8.1 Second flush hold
----------------------
+Only one pass runs at a time, so that the markers of two flushes never mix
+and no slice meets a flush at the head of its input queue while a pass
+runs. A flush is outstanding from its broadcast until its reply enters the
+export queue. A flush that reaches the head of the dispatch queue while
+another is outstanding, or while earlier flushes wait, is parked. It
+leaves the queue with its reply, the register ``flush_waiting`` counts it,
+and the entries behind it go on. The oldest parked flush is broadcast in
+the first cycle in which no flush is outstanding and every slice holds a
+credit, ahead of the packet at the head of the queue, which waits that one
+cycle. ``flush_waiting`` can gain one flush and lose one in the same
+cycle. The outstanding flush and the parked ones hold one reply queue
+entry each, so they are at most four together.
 
-While the second flush is held, no entry leaves dispatch, so no update
-reaches a slice beyond those already in its input queue. The passes of the
-first flush then end at the rate of a slice without updates, one visit in
-4 cycles, or at the export rate of one record in 2 cycles where that is
-lower. A pass slowed by saturated updates before the second flush arrives
-therefore holds ``desc_ready`` low only for the rest of the pass at these
-rates. The longest hold follows a flush of a full cache at once, when all
-4,096 records must leave through the export port. The whole descriptor
-port then stops for about 8,200 cycles (7.3 us) even with the export port
-always ready, so the source of the descriptors must hold them that long.
+Each pass therefore starts after its flush was accepted and behind every
+packet accepted before it, and exports what this section states for a
+single flush. Packets accepted after a parked flush can reach the slices
+before it. A record that such a packet creates is exported by the parked
+flush if the record exists at its pass's first visit to the set, as for a
+packet behind a single flush, and by the outstanding pass if that pass
+finds it first. Release 1.2 held the second flush at dispatch instead, and
+section 8.1 compares the two at the descriptor port.
 
-The following table gives the hold measured in ``runs/flush_hold_1.rst``
-(``make test-flush-hold``, RTL of commit 71ef7b8). The cache is full and new
-flows reach slice 0 at its full rate before and between the two flushes.
+8.1 Flushes behind flushes
+--------------------------
 
-==================  =============  ================  ====================
-Cycles between the  Sets left in   Hold at dispatch  ``desc_ready`` low,
-flushes             the pass       (cycles)          longest (cycles)
-==================  =============  ================  ====================
-0                   256            8,227             8,227
-60,000              198            3,197             3,197
-240,000             24             411               411
-==================  =============  ================  ====================
+No packet waits for a parked flush, except for the one cycle in which a
+parked flush takes the broadcast register. The passes of the outstanding
+and the parked flushes run at the rate of a slice under load, one after
+the other, so the reply of the k-th parked flush, and every reply behind
+it, leaves after k + 1 passes of at most 287,000 cycles each at ``WAYS`` =
+4 (section 7).
+
+Commands still need a reply queue entry. The outstanding flush, the parked
+flushes and the queued command replies share its four entries, and a
+command or flush that finds them taken waits at the head of the dispatch
+queue until the outstanding reply leaves. ``desc_ready`` then falls as the
+queue fills behind it, for the rest of the outstanding pass. Behind one
+flush this takes four commands, as in release 1.2, and behind a flush with
+one parked flush three.
+
+The following table gives the flush-hold runs on the full cache, with new
+flows reaching slice 0 at its full rate before and between the two
+flushes. The release 1.2 column is ``runs/flush_hold_1.rst`` (``make
+test-flush-hold``, RTL of commit 71ef7b8), and the release 1.3 column is
+``make eco-tests`` on the patched RTL of ``eco/rtl.patch``, seed 1
+(``runs/release_1_3.rst``). The longest ``desc_ready`` low run of the same
+traffic with a single flush is 17 cycles.
+
+==================  ================  ================  ================  ================
+Cycles between the  Hold at dispatch  Hold at dispatch  ``desc_ready``    ``desc_ready``
+flushes             1.2 (cycles)      1.3 (cycles)      longest low 1.2   longest low 1.3
+==================  ================  ================  ================  ================
+0                   8,227             0                 8,227             17
+60,000              3,197             0                 3,197             17
+240,000             411               0                 411               17
+==================  ================  ================  ================  ================
+
+In release 1.3 the second flush was broadcast 264,254 cycles after the
+first in all three runs, one cycle after the first reply entered the
+export queue, and the second reply left 290,807, 349,875 and 527,077
+cycles after the first flush was taken. With three and four flushes back
+to back the longest low run was also 17 cycles (``tests/flush_park``).
 
 A single flush under that traffic took 264,217 cycles from the start of
 the pass in slice 0 to its marker (235 us), at 258.3 cycles per visit, which
-is within the 287,000 cycles of section 7. This length delays the reply of
-the first flush, and the descriptor port only for its rest as given above.
+is within the 287,000 cycles of section 7.
 
 9. Rates
 ========
@@ -793,8 +827,9 @@ requests collide. Their contents, sizes, runs and omissions are given in
 this specification states it, and every seeded fault was reported as an
 error. The choices that the models had to make are stated in sections 4.4
 and 8: the flush sent to all slices in one cycle, the reply queue entry
-taken at dispatch, the marker passed through the pipeline, the mask taken
-before age, and at least 3 eviction entries.
+taken when the flush leaves the dispatch queue (broadcast or parked), one
+pass at a time with parked flushes behind it, the marker passed through
+the pipeline, the mask taken before age, and at least 3 eviction entries.
 
 Each counterexample of a seeded fault is a case that a bench must replay.
 The cases and the runs that replay them are listed in the following table.
@@ -819,7 +854,20 @@ Marker ahead of a record      Flush of a set holding two records in one   Top ``
                               slice
 Scanner starved               One flow at line rate with a flush and an   Top ``+test=single_flow``,
                               idle expiry pending                         slice ``+test=starve``
+Parked flush sent early       Two flushes back to back with records in    ECO top ``+test=flush_stall``,
+                              every slice                                 ``make eco-flush-tests``
+Parked flush without reply    Two flushes, then a command                 ECO top ``+test=protocol``,
+                                                                          ``make eco-flush-tests``
+Park and send in one cycle    A flush that reaches the head as a parked   ``make eco-flush-tests``
+                              one is sent                                 (``+coincide``)
+Packet held by a parked       Packets of every slice behind two flushes   ``tests/flush_park``,
+flush                                                                     ``make eco-flush-tests``
+Flush ahead of a parked one   Three flushes back to back, a command       ECO top ``+test=protocol``
+                              behind them
 ============================  ==========================================  ==============================
+
+The ECO top bench is ``tb/fmc_top_tb.sv`` with ``eco/tb.patch`` applied,
+which the sign-off variant ``fmc_top_eco`` runs.
 
 17. Risks
 =========
