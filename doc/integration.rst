@@ -163,6 +163,27 @@ The setup slack at SS and the hold slack at FF of ``exp_ready`` are the
 smallest of the ports. Flat timing of the same layouts meets hold at every
 port (section 12).
 
+4.3 Descriptor flow control
+---------------------------
+
+``desc_ready`` is registered and falls when the six-entry dispatch queue
+fills. Packets fill it while their slice has no input credit, so traffic
+that sends every descriptor to one slice sees it low for runs of a few
+cycles at half the offered rate, 17 cycles at most in the flush runs of
+:doc:`spec`, section 8.1. Since release 1.3 a flush that is accepted while
+another flush's pass runs no longer stops the port. It waits apart, and
+the packets behind it go on. In release 1.2 it held the port for up to
+8,227 cycles (7.3 us) on a full cache.
+
+Commands still stop the port in one case, which the source of the
+descriptors must allow for. The running flush, the flushes that wait and
+the command replies not yet exported share four places, and a command or
+flush that finds none free holds the port until the running flush's reply
+leaves, for up to the rest of a pass (287,000 cycles at ``WAYS`` = 4 under
+saturating new flows, about 255 us). Behind one flush this takes four
+commands, behind a flush and a waiting one three. The reply of a flush
+that waits behind k others leaves after k + 1 passes.
+
 5. Clock
 ========
 

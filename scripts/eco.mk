@@ -250,3 +250,13 @@ eco-wrap-tests: eco-sources
 	$(call file_list,$(ECO_TESTS)/wrap.f,$(ECO_SOURCES) $(ECO_WRAP_TB))
 	$(call WRAP_RUN,pass,$(ECO_TESTS)/wrap/protocol_100,$(ECO_TESTS)/wrap.f,protocol,16777116)
 	$(call WRAP_RUN,pass,$(ECO_TESTS)/wrap/commands_200,$(ECO_TESTS)/wrap.f,commands,16777016)
+
+# --------------------------------------------------------------------------
+# Picture
+# --------------------------------------------------------------------------
+# The router draws no picture, so the open tool draws the ECO's window.
+.PHONY: eco-picture
+eco-picture: $(ECO_RESULTS)/final.def
+	QT_QPA_PLATFORM=offscreen $(call layout,$(top_CONFIG),$(ECO_TOP),run RUN_SCRIPT=$(abspath flow/eco/eco_image.tcl) \
+	  RUN_LOG_NAME_STEM=eco_image OPENROAD_EXE=$$(command -v openroad) IMAGE_DEF=$(abspath $<) \
+	  IMAGE_PNG=$(abspath doc/fmc_top_eco.png) IMAGE_WIDTH=900) > /dev/null
