@@ -1,6 +1,6 @@
 --- a/tb/fmc_top_tb.sv
 +++ b/tb/fmc_top_tb.sv
-@@ -67,6 +67,9 @@
+@@ -67,11 +67,14 @@
      longint      order;
      bit          check_data;
      bit          after_command;
@@ -10,7 +10,21 @@
    } expected_reply_t;
  
    typedef enum int {PHASE_START, PHASE_HELD, PHASE_SWEEP, PHASE_RUNNING} phase_t;
-@@ -135,6 +138,11 @@
+   typedef enum int {READY_ALWAYS, READY_NEVER, READY_RANDOM} ready_mode_t;
+-  typedef enum int {GEN_NONE, GEN_LIVE, GEN_NEW, GEN_MIX, GEN_SINGLE, GEN_GROUP} generator_t;
++  typedef enum int {GEN_NONE, GEN_LIVE, GEN_NEW, GEN_MIX, GEN_SINGLE, GEN_GROUP, GEN_NEW_SLICE} generator_t;
+ 
+   fmc_top_model    model;
+   string           test_name;
+@@ -97,6 +100,7 @@
+   key_t            group_keys[$];
+   key_t            single_key;
+   int              new_percent;
++  logic [1:0]      new_slice;
+   int              group_gap;
+   int              generator_pause;
+   bit              avoid_sets;
+@@ -135,6 +139,11 @@
    longint          records_at_reply;
    bit              turn_check;
    int              turn_checks;
@@ -22,7 +36,26 @@
  
    // Export port
    bit              exp_held;
-@@ -331,6 +339,9 @@
+@@ -144,6 +153,9 @@
+   longint          window_cycle;
+   longint          window_accepted;
+   longint          desc_low_cycles;
++  bit              low_track;
++  longint          low_run;
++  longint          low_longest;
+   int              lateness_limit;
+   int              single_window;
+   int              saturated_window;
+@@ -281,6 +293,8 @@
+         end
+       GEN_SINGLE:
+         key = single_key;
++      GEN_NEW_SLICE:
++        do key = random_key(); while (key_avoided(key) || slice_of(key, model.seed) != new_slice);
+       GEN_GROUP: begin
+         key = group_keys[$urandom_range(group_keys.size() - 1)];
+         generator_pause = group_gap;
+@@ -331,6 +345,9 @@
      foreach (expected[slice])
        expected[slice].delete();
      flush_pending.delete();
@@ -32,7 +65,7 @@
      foreach (visited_cycle[index])
        visited_cycle[index] = -1;
      model.reset();
-@@ -376,10 +387,17 @@
+@@ -376,10 +393,17 @@
      outcome_t    outcome;
      sent_t       sent;
      location_t   location;
@@ -50,7 +83,7 @@
      sent.stamp    = model.now;
      sent.bytes    = descriptor_bytes(word);
      sent.flags    = descriptor_flags(word);
-@@ -389,8 +407,10 @@
+@@ -389,8 +413,10 @@
      packets_since_reset++;
      last_packet_order = accepted_total;
      settled = 1'b0;
@@ -63,7 +96,7 @@
          fail("learn_en = 0 outside an exactly predicted phase: the bench cannot tell drops");
        drops_since_reset++;
      end else begin
-@@ -444,6 +464,27 @@
+@@ -444,6 +470,27 @@
        if (settled)
          entry.reply.data = statistic_expected(int'(address));
      end
@@ -91,7 +124,7 @@
      if (command_type == TYPE_FLUSH) begin
        flush_pending.push_back(accepted_total);
        if (exact) begin
-@@ -486,10 +527,31 @@
+@@ -486,10 +533,31 @@
      end else if (!want.check_data && got.data[63:48] != 0) begin
        fail($sformatf("counter wider than 48 bits: %s", reply_text(got)));
      end
@@ -123,7 +156,7 @@
    // Every packet accepted before the flush must have left before its reply.
    function automatic void flush_done(longint order);
      if (flush_pending.size() == 0 || flush_pending[0] != order) begin
-@@ -497,6 +559,9 @@
+@@ -497,6 +565,9 @@
        return;
      end
      void'(flush_pending.pop_front());
@@ -133,7 +166,7 @@
      foreach (flows[location])
        if (flows[location].size() > 0 && flows[location][0].order < order) begin
          fail($sformatf("flush reply before the record of key %028h (packet %0d, flush %0d)",
-@@ -743,6 +808,8 @@
+@@ -743,6 +814,8 @@
          fail("exp_data unknown while valid");
        if (exp_transfer)
          take_word(exp_data);
@@ -142,7 +175,19 @@
        exp_held      = exp_valid === 1'b1 && !exp_ready;
        exp_held_data = exp_data;
  
-@@ -1404,6 +1471,8 @@
+@@ -756,6 +829,11 @@
+       // Descriptor port
+       if (desc_ready !== 1'b1)
+         desc_low_cycles++;
++      if (low_track) begin
++        low_run = (desc_ready !== 1'b1) ? low_run + 1 : 0;
++        if (low_run > low_longest)
++          low_longest = low_run;
++      end
+       if (desc_transfer) begin
+         if (descriptor_type(desc_data) == TYPE_PACKET)
+           accept_packet(desc_data);
+@@ -1404,6 +1482,8 @@
    // Flush against stopped export, back-to-back flushes, saturated export
    task automatic test_flush_stall();
      longint start;
@@ -151,7 +196,7 @@
      cycle_limit = 700000;
      set_timeouts(TIMEOUT_MAX, TIMEOUT_MAX);
      tick_period = 16;
-@@ -1421,6 +1490,83 @@
+@@ -1421,6 +1501,83 @@
      if (!settled)
        fail("back-to-back flushes left records");
  
@@ -235,7 +280,58 @@
      // New flows saturate export while old records in protected sets age
      // and a flush runs.
      exact_allowed = 1'b0;
-@@ -1479,8 +1625,9 @@
+@@ -1449,6 +1606,50 @@
+     avoid_sets = 1'b0;
+     set_timeouts(TIMEOUT_MAX, TIMEOUT_MAX);
+     final_check();
++    flush_figures();
++  endtask
++
++  // Longest desc_ready low run behind one to four flushes, on a full cache
++  // with a new flow of slice 0 in every cycle. The run is measured from the
++  // first flush to FIGURE_WINDOW cycles after the last, a sample of the
++  // wait behind the first pass, which lasts about 264,000 cycles here.
++  localparam longint FIGURE_WINDOW = 20000;
++
++  task automatic flush_figure(string name, int flushes, int between);
++    exact_allowed = 1'b0;
++    leave_exact("flush figures");
++    ready_mode = READY_ALWAYS;
++    tick_period = 0;
++    set_timeouts(TIMEOUT_MAX, TIMEOUT_MAX);
++    warm_up(SLICES * SETS * 4);
++    cycle_limit = cycle + 4000 + longint'(between) * (flushes - 1) + FIGURE_WINDOW + 400000;
++    new_slice = 2'd0;
++    generator = GEN_NEW_SLICE;
++    wait_cycles(4000);
++    low_run     = 0;
++    low_longest = 0;
++    low_track   = 1'b1;
++    for (int flush = 0; flush < flushes; flush++) begin
++      if (flush > 0)
++        wait_cycles(between);
++      command(TYPE_FLUSH, 8'hF0 + 8'(flush));
++      wait_sent();
++    end
++    wait_cycles(FIGURE_WINDOW);
++    low_track = 1'b0;
++    $display("FIGURE %s %0d", name, low_longest);
++    stop_traffic();
++    wait_replies(400000);
++    final_check();
++  endtask
++
++  task automatic flush_figures();
++    flush_figure("flush_low_single", 1, 0);
++    flush_figure("flush_low_two_0", 2, 0);
++    flush_figure("flush_low_two_60000", 2, 60000);
++    flush_figure("flush_low_two_240000", 2, 240000);
++    flush_figure("flush_low_three", 3, 0);
++    flush_figure("flush_low_four", 4, 0);
+   endtask
+ 
+   // Ages past 2^16 and 2^17 ticks, with every way of some sets in use
+@@ -1479,8 +1680,9 @@
  
    // Replies and flush ordering at the cases of the protocol models
    task automatic test_protocol();
@@ -247,7 +343,7 @@
      set_timeouts(TIMEOUT_MAX, TIMEOUT_MAX);
  
      // Reads of now at edges with and without a tick
-@@ -1508,6 +1655,97 @@
+@@ -1508,6 +1710,97 @@
      command(TYPE_FLUSH, 8'h62);
      wait_replies(40000);
  
@@ -345,7 +441,7 @@
      // Receive buffers full while the pass runs
      warm_up(1024);
      ready_mode = READY_NEVER;
-@@ -1586,6 +1824,8 @@
+@@ -1586,6 +1879,8 @@
      records_at_reply        = 0;
      turn_check              = 1'b0;
      turn_checks             = 0;

@@ -28,3 +28,19 @@ fmc_top,setup_slack_ns,0.054193
 fmc_top,synth_cells,12530
 fmc_top,timed_endpoints,25306
 fmc_top,wire_length_um,381173
+fmc_top_eco,bench_desc_per_kcycle,1000
+fmc_top_eco,bench_flush_desc_per_kcycle,1000
+fmc_top_eco,bench_new_flow_desc_per_kcycle,498
+fmc_top_eco,bench_slice_desc_per_kcycle,496
+fmc_top_eco,cell_area_um2,3817.76
+fmc_top_eco,core_area_um2,114091
+fmc_top_eco,die_area_um2,115748
+fmc_top_eco,excepted_endpoints,0
+fmc_top_eco,exceptions,2
+fmc_top_eco,hold_slack_ns,0.011497
+fmc_top_eco,period_ns,0.889
+fmc_top_eco,power_mw,152.491
+fmc_top_eco,setup_slack_ns,0.054189
+fmc_top_eco,synth_cells,12456
+fmc_top_eco,timed_endpoints,25318
+fmc_top_eco,wire_length_um,386347

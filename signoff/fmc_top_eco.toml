@@ -16,8 +16,11 @@ gds   = "build/eco/fmc_top/results/final.gds"
 # Flushes behind flushes, at the ports
 # --------------------------------------------------------------------------
 # The traffic of the flush-hold runs: a full cache and a new flow of slice
-# 0 in every cycle. Each run prints the longest desc_ready low run over the
-# pass bound of 287,000 cycles after its last flush is accepted.
+# 0 in every cycle. The sign-off figures come from the flush_stall run of
+# the patched top bench, which measures the longest desc_ready low run
+# over 20,000 cycles after the last flush. This extra bench runs the same
+# cases over the pass bound of 287,000 cycles and checks the replies and
+# records at the ports, and its figures are printed only.
 [[extra_bench]]
 top      = "fmc_flush_park_tb"
 files    = ["model/fmc_ref_pkg.sv", "build/eco/tests/flush_park/fmc_flush_park_tb.sv"]
