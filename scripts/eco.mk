@@ -130,10 +130,10 @@ eco-views:
 	ln -s ../../signoff/fmc_slice $(ECO_VIEWS)/fmc_slice
 	ln -s ../../signoff/fmc_top_eco $(ECO_VIEWS)/fmc_top
 
-eco-signoff: eco-final
+eco-signoff: eco-final eco-sources
 	signoff run signoff/fmc_top_eco.toml -j $(THREADS) --out $(BUILD)/signoff/fmc_top_eco
 
-eco-slack: eco-final
+eco-slack: eco-final eco-sources
 	signoff run signoff/fmc_top_eco.toml -j $(THREADS) --only slack,electrical --out $(BUILD)/signoff/fmc_top_eco_slack
 
 # --------------------------------------------------------------------------

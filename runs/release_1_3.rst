@@ -1,0 +1,215 @@
+=====================================================
+Release 1.3: parked flushes as a functional ECO
+=====================================================
+
+1. Change
+=========
+
+In release 1.2 a flush that reached dispatch while another flush was
+outstanding was held there, and every descriptor behind it waited, for up
+to 8,227 cycles on a full cache (specification, section 8.1, 1.2 column).
+Release 1.3 parks such a flush instead: ``fmc_dispatch`` takes it off the
+queue with its reply, counts it in ``flush_waiting`` (3 bits), and
+broadcasts it once the outstanding reply has left the reply queue, so that
+passes still run one at a time and their markers never mix. The slice,
+the export unit and the reply queue are unchanged. The plan is
+``eco/plan.rst``, the change ``eco/rtl.patch`` (one file, 37 lines
+added), its review findings E1 to E7 are in :doc:`../doc/design_review`,
+section 3, and the message model holds two waiting flushes
+(``make model``: 3,737,688 states, no error, seeded faults 5 to 10 caught).
+A draft of the change served to develop the ECO scripts while the model
+and the review ran, and the patch as committed (``9e31215``) followed
+both.
+
+The change is made on the routed top of release 1.2 as ``make`` rebuilds
+it (its GDS equals release 1.2's byte for byte). ``rtl/``, ``tb/`` and the
+release 1.2 scripts are unchanged, so ``make top-final`` still builds the
+1.2 top, and ``make eco-final`` applies the ECO to it.
+
+2. ECO stage
+============
+
+``make eco-final`` copies ``rtl/`` to ``build/eco`` and applies the patch,
+synthesizes the copy with the flow's own script, settings, unused-cell
+list and slice view, and writes the netlist of the routed 1.2 top.
+``flow/eco/edits.py`` simulates both netlists bit-parallel (512 random
+patterns, registers, macros and ports as named leaves, cell functions
+from the kit's Liberty), so that every function that the routed top
+already computes, remapped, cloned or buffered by the router's repair, is
+found and reused. On the 1.2 netlist against its own routed top it finds
+no changed endpoint. On the patched netlist it finds the following.
+
+=================================  ======
+Item                               Count
+=================================  ======
+Changed endpoints                  112
+Registers added (``flush_waiting``)  3
+Gates copied from the new netlist  226
+Registers removed                  0
+=================================  ======
+
+The changed endpoints are the D pins of the credit counters, the queue
+count and read pointer, ``flush_outstanding``, ``reply_valid``, the 77
+bits of ``reply_payload``, ``upd_flush`` and ``upd_valid``, the enable of
+the broadcast clock gate and ``desc_ready`` of the ingress.
+``flow/eco/eco.tcl`` then works on the routed database:
+
+- the new gates and nets are made, the changed pins reconnected, and the
+  cells of the old cones that drive nothing any more swept (210);
+- every cell that was placed is locked, the new cells are put at the mean
+  of their neighbours and legalized;
+- each new register takes the clock leaf (``clknet_leaf_8_clk``), scan
+  enable net and chain place of the nearest register on the main clock
+  tree, so chain 9 (of ``u_csr.event_pulse[1]``) grows by three;
+- repair runs with the router's crosstalk cures off and hold padding only
+  at ends that miss the margin, so no cell outside the patch changes;
+- nets whose pins or cells changed lose their wires and are routed again
+  incrementally, in rounds until setup meets the margin of 15 ps.
+
+The following table gives the rounds, from ``build/eco/fmc_top/eco.log``.
+
+=============  ==================================================  ===========  ============
+Round          Repair                                              Nets routed  Setup, hold
+                                                                   again        after (ps)
+=============  ==================================================  ===========  ============
+Start          Release 1.2 top, this session's extraction          0            +43.9, +12.0
+0              3 buffers for slew and load, 108 cells resized      553          -15.9, +11.9
+               (89 of them in threshold), 13 pin swaps
+1              115 buffers, 6 cells resized                        325          +43.7, +11.9
+=============  ==================================================  ===========  ============
+
+Round 0 left the fan-out of the new queue pop (79 loads) on estimated
+wires, and round 1, on extracted wires, buffered it. Detailed routing
+ended with no violation in both rounds. The fill was placed again, and the
+frozen check finds every filler of the 1.2 top where it was. The whole
+stage takes about one minute on six threads. The ECO's cells lie in the
+dispatch area, within 139 to 246 um in x and 102 to 145 um in y
+(``doc/fmc_top_eco.png``, ``make eco-picture``).
+
+3. Cost
+=======
+
+The sign-off variant ``fmc_top_eco`` (``signoff/fmc_top_eco.toml``)
+includes the locked top limits unchanged and the frozen table of
+``signoff/fmc_top_eco.frozen.toml``, generated by
+``flow/eco/frozen_table.py`` from the swept cells. It keeps ports, pins,
+pin order, outline and the place of every start cell, and excepts only
+the 210 swept cells. The goals of the variant bound the figures of the
+frozen check as follows.
+
+================  ======  =====  ====================================================
+Figure            Run     Bound  Derivation
+================  ======  =====  ====================================================
+cells_added       347     365    226 copied gates, 3 registers, 118 repair buffers,
+                                 and 5% for a different repair
+cells_removed     210     210    The swept cones, fixed by the patch
+cells_resized     0       0      No start cell may be resized
+cells_moved       0       0      No start cell may move
+nets_rerouted     1,271   1,335  Nets of the new cells, their neighbours' pins and the
+                                 rounds, and 5%
+================  ======  =====  ====================================================
+
+4. Sign-off run
+===============
+
+``make signoff`` ran once from a clean clone of commit ``2ba65d9`` with the
+locked folder beside it, on six threads, in 84 min 55 s, and exited 2:
+
+  SIGNOFF PASS fmc_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+  SIGNOFF PASS fmc_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+  SIGNOFF FAIL fmc_top_eco (not signed off): 22 passed; failed: design, bench, coverage, mutants, gatesim, power, ir, goals, record
+
+The 1.2 top was signed off again in the same run. The ECO variant failed
+every check that reads the patched testbench, because ``make signoff``
+built the ECO's RTL copy but not its test copy (``eco-signoff`` did not
+depend on ``eco-sources``; fixed after the run and not yet rerun). On the
+working build of the same commit, a whole run of the variant passed 29
+checks and failed only goals, for the flush figures that were then moved
+into the design's bench (``2ba65d9``); ``--only bench,frozen,goals``
+then passed every flush and cost goal (die area was not measured by that
+subset). ``make eco-own-checks`` on that build passed flat timing (setup
++25.8 ps, hold +10.1 ps, every port in both budgets), scan-sim, xcheck,
+the targets (top SLVT 4.2%, port register skew 23.8 ps, IR sum 1.893%)
+and cell-list, and ``make eco-hold-classes`` passed (top 1,299 hold
+buffers, unchanged). Sign-off figures of the variant on that build: setup
++54.2 ps, hold +11.5 ps, cell area 3,817.8 um2, power 152.49 mW.
+
+5. Flush figures
+================
+
+The following table gives the flush-hold traffic (full cache, a new flow
+of slice 0 in every cycle, export always ready) before and after the
+change. Release 1.2 is ``runs/flush_hold_1.rst``; release 1.3 is ``make
+eco-tests`` (``fmc_flush_hold_tb`` on the patched RTL, seed 1), whose
+two-flush runs hold the longest low run to that of one flush under the
+same traffic (17 cycles).
+
+==============  ==============  ==============  ==============  ==============  ====================
+Cycles between  Hold, 1.2       Hold, 1.3       Longest low,    Longest low,    Second reply, 1.3
+the flushes     (cycles)        (cycles)        1.2 (cycles)    1.3 (cycles)    (cycles after first
+                                                                                flush)
+==============  ==============  ==============  ==============  ==============  ====================
+0               8,227           0               8,227           17              290,807
+60,000          3,197           0               3,197           17              349,875
+240,000         411             0               411             17              527,077
+==============  ==============  ==============  ==============  ==============  ====================
+
+The sign-off figures come from the flush_stall run of the ECO's top
+bench, which ends with six cases of the same traffic and measures the
+longest low run over 20,000 cycles after the last flush:
+``bench_flush_low_single``, ``_two_0``, ``_two_60000``, ``_two_240000``,
+``_three`` and ``_four`` are each 17, and the goals
+``flush_low_excess_*`` (each case less the single flush) are 0 against a
+maximum of 0. The port-only extra bench ``tests/flush_park`` runs the same
+cases over the pass bound of 287,000 cycles, and gave 17 in each too.
+Figures of an extra bench are not taken by the sign-off command, which
+takes them from the design's own bench only, so the extra bench only
+prints them.
+
+
+6. Tests
+========
+
+The five broken copies of the patched dispatch are each caught by ``make
+eco-flush-tests`` with the following lines.
+
+====================  ==============================================================================
+Copy                  First error
+====================  ==============================================================================
+never_counted         ERROR cycle 272868: second flush still parked 16 cycles after the first reply
+                      entered the export queue
+go_outstanding        ERROR cycle 68603: flush 2 broadcast with 0 earlier replies queued
+park_no_reply         ERROR cycle 781501: watchdog
+both_no_decrement     ERROR cycle 75317: 73 flushes broadcast, 72 sent
+packet_shares_credit  ERROR cycle 272853: a packet left dispatch in the cycle in which a parked
+                      flush took the broadcast
+====================  ==============================================================================
+
+``make eco-equiv`` proves the ECO's routed netlist equal to the patched
+RTL with scan held off and the slices as boxes (eqcheck, 9 s), and ``make
+test-eco-equiv`` sees the same proof fail against the RTL of release 1.2
+(NOT-EQUIVALENT, the three new registers without partner).
+
+The two weak cases of the 1.2 record now have tests in ``make tests``.
+``make test-visit-three`` holds a slice at exactly two free eviction
+entries, and the copy that needs three stops its scanner (ERROR cycle 601:
+due visit waited 25 cycles with 2 eviction entries free). ``make
+test-active-age`` preloads records whose active ages are 16,711,680 and
+16,646,145 ticks, and a copy with bit 17 of top mutant 28's compare stuck
+at 0 leaves them unexpired. The sign-off mutants check still lists
+survivor 28, because it runs only the sign-off benches.
+
+7. Missed, open and unchecked
+=============================
+
+- Release 1.3 is not signed off: the clean ``make signoff`` failed the
+  variant as given in section 4, and was not rerun after the fix.
+- The hand-off from the ECO'd top and the power report before and after
+  were not run to completion.
+- The broken copy ``both_no_decrement`` is caught only by the test that
+  reads the design (``+coincide``), not by either port-only bench.
+- A reset in the middle of parked flushes has no test.
+- The message model reaches two waiting flushes, not four.
+- Mutant survivors 28 (caught by ``make test-active-age`` only) and 96 in
+  the sign-off draw; DRC runs on sampled windows; power and drop are
+  estimates.

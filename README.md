@@ -11,6 +11,26 @@ SRAMs, eight in each slice and two in the top's export queue.
 
 ![Routed top level, release 1.2 (commit f73ef39)](doc/fmc_top_route.png)
 
+## Release 1.3 (not signed off)
+
+Release 1.3 parks a flush that meets another instead of holding the
+descriptor port (specification, section 8.1): a second flush is held 0
+cycles where release 1.2 held the port for up to 8,227. It is a functional
+ECO on the routed top of release 1.2: `make eco-final` applies
+`eco/rtl.patch` to a copy of the RTL, synthesizes it, patches the routed
+1.2 top (347 cells added, 210 swept, none moved) and streams the GDS
+(`runs/release_1_3.rst`, `doc/fmc_top_eco.png`). The ECO'd netlist is
+proved equal to the patched RTL (`make eco-equiv`).
+
+Closed on the working build of commit 2ba65d9: setup +54.2 ps and hold
++11.5 ps at sign-off, flat timing +25.8/+10.1 ps with every port in both
+budgets, the flush figures and ECO cost goals, `make eco-tests`, and tests
+that catch `visit_three` and top mutant 28. Open: the clean `make signoff`
+of 2ba65d9 gave SIGNOFF PASS for `fmc_slice` and the 1.2 `fmc_top` but
+FAIL for `fmc_top_eco`, because it did not build the patched testbench
+copy; that is fixed and not rerun. Release 1.2 below remains the signed-off
+release.
+
 ## Release 1.2
 
 Release 1.2 is commit f73ef39. A single `make signoff` from a clean
