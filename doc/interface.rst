@@ -319,6 +319,13 @@ record without exporting it, and every queue, counter and register returns
 to its reset value. The SRAM contents are not cleared. Each slice instead
 clears the valid bits of its 256 sets, one set per cycle, after reset.
 
+A flush that is outstanding or parked at reset is discarded with its
+reply, and none of its records or markers reaches the export port after
+reset. A flush accepted after reset runs as the only flush, and its reply
+follows every record of its own pass. ``make eco-park-tests`` asserts reset
+with one flush outstanding and two or three parked (runs ``reset_three``
+and ``reset_four``).
+
 Let R be the first edge that samples ``rst_n`` low, and D the first edge
 that samples it high again. The top registers are held in reset at the
 edges from R + 2 to D + 1, and the slices at the edges from R + 3 to D + 2.

@@ -230,7 +230,30 @@ eco-flush-tests: eco-sources
 	$(call eco_broken,$(ECO_TESTS)/hold/packet_shares_credit,fmc_dispatch.sv,'s/credit_available\[head_slice\] & ~waiting_go;/credit_available[head_slice];/')
 	$(call ECO_HOLD_RUN,fail,$(ECO_TESTS)/hold/packet_shares_credit,$(ECO_TESTS)/hold/packet_shares_credit.f,+between=60000 +single_low=$(single_low))
 
-# The port-only bench of the sign-off variant, in the simulator
+# Broken copies for the reset runs drop the reset of one register. Each
+# copy starts that register at zero and holds it while the reset stages
+# are still unknown after power-up, because the simulator starts registers
+# unknown and would show the fault before the reset under test. The first
+# error must therefore come after the reset.
+# $(call eco_broken_park,folder,file,sed expression,lines changed)
+define eco_broken_park
+	rm -rf $(1) && mkdir -p $(1)/rtl && cp $(ECO)/rtl/*.sv $(1)/rtl/
+	sed -i -e $(3) $(1)/rtl/$(2)
+	test "$$(diff $(ECO)/rtl/$(2) $(1)/rtl/$(2) | grep -c '^>')" = $(4) || { echo "$(1): patch did not apply to $(2)"; exit 1; }
+	$(call file_list,$(1).f,$(addprefix $(1)/,$(top_SOURCES)) $(ECO_PARK_TB))
+endef
+
+# $(call eco_park_broken_run,folder,plusargs)
+define eco_park_broken_run
+	tests/expect.sh fail $(1).log "BENCH PASS" $(call simulate,$(1).f,fmc_flush_park_tb,1) $(2)
+	sed -n '/^ERROR\|: reset asserted/{p;q}' $(1).log | grep -q 'reset asserted' || { echo "$(1): error before the reset"; exit 1; }
+endef
+
+ECO_BROKEN_PARK := $(ECO_TESTS)/park/broken
+
+# The port-only bench of the sign-off variant, in the simulator. The reset
+# runs assert rst_n early and late in the first pass, with two and three
+# flushes parked behind it.
 eco-park-tests: eco-sources
 	mkdir -p $(ECO_TESTS)/park
 	$(call file_list,$(ECO_TESTS)/park.f,$(ECO_SOURCES) $(ECO_PARK_TB))
@@ -240,7 +263,15 @@ eco-park-tests: eco-sources
 	$(call ECO_PARK_RUN,$(ECO_TESTS)/park/two_240000,+flushes=2 +between=240000)
 	$(call ECO_PARK_RUN,$(ECO_TESTS)/park/three,+flushes=3)
 	$(call ECO_PARK_RUN,$(ECO_TESTS)/park/four,+flushes=4)
-	grep -h '^FIGURE flush_low' $(ECO_TESTS)/park/*.log
+	$(call ECO_PARK_RUN,$(ECO_TESTS)/park/reset_three,+flushes=3 +reset_during=1000)
+	$(call ECO_PARK_RUN,$(ECO_TESTS)/park/reset_four,+flushes=4 +reset_during=200000)
+	$(call eco_broken_park,$(ECO_BROKEN_PARK)/waiting_kept,fmc_dispatch.sv,'s/^\( *logic \[2:0\] *flush_waiting\);/\1 = 3'"'"'d0;/; s/flush_waiting <= 3'"'"'d0;/flush_waiting <= flush_waiting;/; s/flush_waiting <= flush_waiting + 3'"'"'(flush_park)/if (rst_n) &/',3)
+	$(call eco_park_broken_run,$(ECO_BROKEN_PARK)/waiting_kept,+flushes=3 +reset_during=1000)
+	$(call eco_broken_park,$(ECO_BROKEN_PARK)/outstanding_kept,fmc_dispatch.sv,'s/^\( *logic *flush_outstanding\);/\1 = 1'"'"'b0;/; 0$(comma)/flush_outstanding <= 1'"'"'b0;/s//flush_outstanding <= flush_outstanding;/',2)
+	$(call eco_park_broken_run,$(ECO_BROKEN_PARK)/outstanding_kept,+flushes=3 +reset_during=1000)
+	$(call eco_broken_park,$(ECO_BROKEN_PARK)/markers_kept,fmc_export.sv,'s/^\( *logic \[3:0\] *marker_seen\);/\1 = 4'"'"'d0;/; 0$(comma)/marker_seen <= 4'"'"'d0;/s//marker_seen <= marker_seen;/; s/marker_seen <= marker_seen | head_marker;/if (rst_n) &/',3)
+	$(call eco_park_broken_run,$(ECO_BROKEN_PARK)/markers_kept,+flushes=4 +reset_during=200000)
+	grep '^FIGURE' $(ECO_TESTS)/park/*.log
 
 # The wrap of now under the patched testbench and RTL
 ECO_WRAP_TB := model/fmc_ref_pkg.sv $(ECO)/tb/fmc_top_tb.sv tests/wrap/fmc_top_wrap_tb.sv
