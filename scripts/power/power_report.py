@@ -31,9 +31,19 @@ def read(path):
 # --------------------------------------------------------------------------
 # Feed points of the top
 # --------------------------------------------------------------------------
-def write_sources(options):
-    config = tomllib.loads(read(options.config))
+def power_sources(path):
+    config = tomllib.loads(read(path))
     sources = config.get("power", {}).get("sources", {})
+    included_files = config.get("include", [])
+    if isinstance(included_files, str):
+        included_files = [included_files]
+    for included in included_files:
+        sources = sources or power_sources(included)
+    return sources
+
+
+def write_sources(options):
+    sources = power_sources(options.config)
     if not sources:
         fail(f"{options.config} has no [power] sources")
     lines = []
