@@ -30,6 +30,12 @@ fmc_top,timed_endpoints,25306
 fmc_top,wire_length_um,381173
 fmc_top_eco,bench_desc_per_kcycle,1000
 fmc_top_eco,bench_flush_desc_per_kcycle,1000
+fmc_top_eco,bench_flush_low_four,17
+fmc_top_eco,bench_flush_low_single,17
+fmc_top_eco,bench_flush_low_three,17
+fmc_top_eco,bench_flush_low_two_0,17
+fmc_top_eco,bench_flush_low_two_240000,17
+fmc_top_eco,bench_flush_low_two_60000,17
 fmc_top_eco,bench_new_flow_desc_per_kcycle,498
 fmc_top_eco,bench_slice_desc_per_kcycle,496
 fmc_top_eco,cell_area_um2,3817.76
@@ -37,6 +43,11 @@ fmc_top_eco,core_area_um2,114091
 fmc_top_eco,die_area_um2,115748
 fmc_top_eco,excepted_endpoints,0
 fmc_top_eco,exceptions,2
+fmc_top_eco,flush_low_excess_four,0
+fmc_top_eco,flush_low_excess_three,0
+fmc_top_eco,flush_low_excess_two_0,0
+fmc_top_eco,flush_low_excess_two_240000,0
+fmc_top_eco,flush_low_excess_two_60000,0
 fmc_top_eco,hold_slack_ns,0.011497
 fmc_top_eco,period_ns,0.889
 fmc_top_eco,power_mw,152.491
