@@ -20,6 +20,15 @@ refreshed from the next record. A figure that no record gives was read
 from the sign-off report of the named run, or measured on its routed
 databases by a script of section 14, and the text beside it says which.
 
+Release 1.3 is the top of release 1.2 with a functional ECO inside it
+(``runs/release_1_3.rst``). Outline, pins, pin order, the slice and every
+start cell are unchanged, and ``make handoff`` builds the views of the top
+from the ECO'd database. The run figures below remain those of release
+1.2 where not stated otherwise. Release 1.3 moved the top's sign-off
+slack by less than 0.01 ps, its port register skew by less than 0.1 ps
+and its drop not at all (``runs/release_1_3.rst``, section 3), and section
+4.3 gives what changes at the descriptor port.
+
 2. Outline
 ==========
 

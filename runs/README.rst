@@ -39,5 +39,5 @@ release_1_1          4b68eae  route  +24.6   0       +8.9   --        --   3210 
 release_1_1          6337895  GDS    +18.4   0       +11.5  --        0    3767  top in make signoff, PASS
 release_1_2          f73ef39  route  +25.8   0       +10.1  --        0    3172  slice in make signoff, PASS
 release_1_2          f73ef39  GDS    +54.2   0       +11.5  --        0    3803  top in make signoff, PASS
-release_1_3          2ba65d9  ECO    +54.2   0       +11.5  --        0    3818  ECO of the 1.2 top, PASS
+release_1_3          d305359  ECO    +54.2   0       +11.5  --        0    3818  ECO of the 1.2 top, PASS
 ===================  =======  =====  ======  ======  =====  ========  ===  ====  ============================

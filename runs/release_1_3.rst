@@ -39,14 +39,14 @@ already computes, remapped, cloned or buffered by the router's repair, is
 found and reused. On the 1.2 netlist against its own routed top it finds
 no changed endpoint. On the patched netlist it finds the following.
 
-=================================  ======
-Item                               Count
-=================================  ======
-Changed endpoints                  112
+===================================  ======
+Item                                 Count
+===================================  ======
+Changed endpoints                    112
 Registers added (``flush_waiting``)  3
-Gates copied from the new netlist  226
-Registers removed                  0
-=================================  ======
+Gates copied from the new netlist    226
+Registers removed                    0
+===================================  ======
 
 The changed endpoints are the D pins of the credit counters, the queue
 count and read pointer, ``flush_outstanding``, ``reply_valid``, the 77
@@ -109,30 +109,88 @@ nets_rerouted     1,271   1,335  Nets of the new cells, their neighbours' pins a
                                  rounds, and 5%
 ================  ======  =====  ====================================================
 
+The following table compares the targets of the specification on the 1.2
+top and on the ECO'd top, both from the clean run of ``616d887`` (sign-off
+of ``fmc_top`` and ``fmc_top_eco``, ``make eco-own-checks``, ``make
+targets-check`` on the 1.2 top, and ``make power-report`` on each). The
+release run of ``d305359`` gave the same figures line for line in the
+sign-off reports of both tops and in flat timing.
+
+==================================  ==================  ==================  =====================
+Target                              Release 1.2         Release 1.3         Limit
+==================================  ==================  ==================  =====================
+Top setup, SS (sign-off)            +54.19 ps           +54.19 ps           >= 0
+Top hold, FF (sign-off)             +11.50 ps           +11.50 ps           >= 0
+Flat setup, hold, four slices       +25.77, +10.09 ps   +25.77, +10.09 ps   +15, +5 ps
+Slice ports outside a budget        0                   0                   0
+SLVT share, whole design            4.0% (6,252)        4.2% (6,572)        at most 32%
+Slice port registers from the mean  24.2 ps             23.8 ps             at most 44.45 ps
+Top port skew, SS/TT/FF, ps         9.33/10.65/13.57    9.35/10.60/13.54    at most 44.45 ps
+Placed cells, top                   24,350              24,487
+Static IR drop, summed              1.893%              1.893%              at most 3%
+Descriptor rate, 2,048 flows        1000                1000                at least 990
+Slice update rate                   496.1               496.1               at least 495
+Die area                            115,748 um2         115,748 um2         unchanged
+Standard-cell area, top             3,803.0 um2         3,817.8 um2
+Power at TT, workload               144.77 mW           144.85 mW
+Power at TT, sign-off estimate      152.43 mW           152.49 mW
+==================================  ==================  ==================  =====================
+
+The ECO's own cost is 320 more SLVT cells (the new gates and the repair
+buffers take the fastest flavour that the repair chose, and no start cell
+changed), 14.7 um2 of cell area and 0.08 mW at TT in the workload window
+(the top's share rises from 15.45 to 15.53 mW). Every other figure is that
+of release 1.2. The skew figure of release 1.2 comes from its own record
+(``runs/release_1_2.rst``), because the clean run computes it on the ECO'd
+views only. The power report of the 1.2 top was run with the fix of
+``4c0cb07``, which reads the feed points from the included shared table.
+
+``make signoff`` took 106 min for the third run, against 71 min for
+release 1.2 (on another machine). The ECO stage itself takes about one
+minute; the variant's sign-off takes 41 minutes, most of it in mutants and
+DRC.
+
 4. Sign-off run
 ===============
 
-``make signoff`` ran once from a clean clone of commit ``2ba65d9`` with the
-locked folder beside it, on six threads, in 84 min 55 s, and exited 2:
+``make signoff`` rebuilds release 1.2, signs off the slice and the 1.2 top,
+applies the ECO and signs off the variant, then runs flat timing, the
+project checks, the tests, the hand-off from the ECO'd top and the hold
+buffer classes. It ran three times from a clean clone with the locked
+folder beside it, on six threads. The following table gives the verdicts.
+
+=========  ========  ==========  =========  ===========  ============================================
+Commit     Duration  fmc_slice   fmc_top    fmc_top_eco  Cause of the failure
+=========  ========  ==========  =========  ===========  ============================================
+2ba65d9    85 min    PASS (29)   PASS (30)  FAIL (22)    The patched testbench copy was not built,
+                                                         so every check that reads it failed
+616d887    105 min   PASS (29)   PASS (30)  FAIL (30)    record: the flush figures were missing from
+                                                         ``runs/signoff.csv``
+d305359    106 min   PASS (29)   PASS (30)  PASS (31)    None, and ``make signoff`` exited 0
+=========  ========  ==========  =========  ===========  ============================================
+
+The 1.2 top is signed off again in each run. In the second run the variant
+passed every check but record, whose only failed item was the eleven flush
+figures and goals that no earlier run had written to ``runs/signoff.csv``.
+They were recorded with ``signoff run signoff/fmc_top_eco.toml --only
+bench,frozen,goals --record`` on the same build (``d305359``), and no
+other input changed. The third run's report lines are as follows.
 
   SIGNOFF PASS fmc_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
   SIGNOFF PASS fmc_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
-  SIGNOFF FAIL fmc_top_eco (not signed off): 22 passed; failed: design, bench, coverage, mutants, gatesim, power, ir, goals, record
+  SIGNOFF PASS fmc_top_eco: 31 passed; not applicable: antenna, rebuilt, faults
+  PASS flat-timing: every mode and corner met; table in build/eco/own/flat/ports.txt
+  PASS port_register_skew: farthest port register 23.8 ps from the joint mean (u_slice1 at SS), at most 44.45 ps
+  PASS handoff: 26 views, manifest in build/handoff/manifest.json
+  PASS hold-classes: fmc_top 1299, fmc_slice 1109 hold buffers classed, table in build/eco/own/hold/classes.txt
 
-The 1.2 top was signed off again in the same run. The ECO variant failed
-every check that reads the patched testbench, because ``make signoff``
-built the ECO's RTL copy but not its test copy (``eco-signoff`` did not
-depend on ``eco-sources``; fixed after the run and not yet rerun). On the
-working build of the same commit, a whole run of the variant passed 29
-checks and failed only goals, for the flush figures that were then moved
-into the design's bench (``2ba65d9``); ``--only bench,frozen,goals``
-then passed every flush and cost goal (die area was not measured by that
-subset). ``make eco-own-checks`` on that build passed flat timing (setup
-+25.8 ps, hold +10.1 ps, every port in both budgets), scan-sim, xcheck,
-the targets (top SLVT 4.2%, port register skew 23.8 ps, IR sum 1.893%)
-and cell-list, and ``make eco-hold-classes`` passed (top 1,299 hold
-buffers, unchanged). Sign-off figures of the variant on that build: setup
-+54.2 ps, hold +11.5 ps, cell area 3,817.8 um2, power 152.49 mW.
+Flat timing of the four slices with the ECO'd top met every mode and
+corner (setup +25.77 ps at SS, hold +10.09 ps at FF, every slice port
+within both budgets), and scan-sim (10 top chains, 2 slice chains), xcheck,
+cell-list (24,493 top cells), the targets check, ``make tests``, ``make
+eco-tests``, ``make test-own-checks``, ``make test-budget-views``, the
+hand-off with its read-back tests and ``make eco-hold-classes`` (1,299 top
+and 1,109 slice hold buffers, as in release 1.2) passed.
 
 5. Flush figures
 ================
@@ -190,6 +248,22 @@ RTL with scan held off and the slices as boxes (eqcheck, 9 s), and ``make
 test-eco-equiv`` sees the same proof fail against the RTL of release 1.2
 (NOT-EQUIVALENT, the three new registers without partner).
 
+``make eco-park-tests`` also asserts reset with one flush outstanding and
+two or three parked (runs ``reset_three`` and ``reset_four``, commit
+``0630bb4``). Both pass, with ``desc_ready`` back at D + 271 and one reply
+for the flush after reset, after its 3,072 records. The following broken
+copies each fail after the reset.
+
+====================  =============  =====================================================
+Copy                  Run            First error
+====================  =============  =====================================================
+waiting_kept          reset_three    ERROR cycle 9868: desc_ready still low at D + 271
+outstanding_kept      reset_three    ERROR cycle 233143: 0 replies to the flush after the
+                                     reset
+markers_kept          reset_four     ERROR cycle 213199: flush reply f101 before the record
+                                     of packet 0 accepted ahead of it
+====================  =============  =====================================================
+
 The two weak cases of the 1.2 record now have tests in ``make tests``.
 ``make test-visit-three`` holds a slice at exactly two free eviction
 entries, and the copy that needs three stops its scanner (ERROR cycle 601:
@@ -202,14 +276,14 @@ survivor 28, because it runs only the sign-off benches.
 7. Missed, open and unchecked
 =============================
 
-- Release 1.3 is not signed off: the clean ``make signoff`` failed the
-  variant as given in section 4, and was not rerun after the fix.
-- The hand-off from the ECO'd top and the power report before and after
-  were not run to completion.
 - The broken copy ``both_no_decrement`` is caught only by the test that
   reads the design (``+coincide``), not by either port-only bench.
-- A reset in the middle of parked flushes has no test.
+- The reset runs of ``make eco-park-tests`` see parking only at the ports.
+  A marker kept through reset is caught for slices 1 to 3 only, and the
+  flush after reset runs without packet traffic.
 - The message model reaches two waiting flushes, not four.
-- Mutant survivors 28 (caught by ``make test-active-age`` only) and 96 in
-  the sign-off draw; DRC runs on sampled windows; power and drop are
-  estimates.
+- Mutant survivors in the variant's draw: 28 of all (caught by ``make
+  test-active-age`` only), 96 and 99 of the control draw. DRC runs on
+  sampled windows, and power and drop are estimates.
+- The skew of release 1.2 in the table of section 3 is that of its own
+  record, not of this run.

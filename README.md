@@ -11,29 +11,70 @@ SRAMs, eight in each slice and two in the top's export queue.
 
 ![Routed top level, release 1.2 (commit f73ef39)](doc/fmc_top_route.png)
 
-## Release 1.3 (not signed off)
+## Release 1.3
 
-Release 1.3 parks a flush that meets another instead of holding the
-descriptor port (specification, section 8.1): a second flush is held 0
-cycles where release 1.2 held the port for up to 8,227. It is a functional
-ECO on the routed top of release 1.2: `make eco-final` applies
-`eco/rtl.patch` to a copy of the RTL, synthesizes it, patches the routed
-1.2 top (347 cells added, 210 swept, none moved) and streams the GDS
-(`runs/release_1_3.rst`, `doc/fmc_top_eco.png`). The ECO'd netlist is
-proved equal to the patched RTL (`make eco-equiv`).
+Release 1.3 is commit d305359. It parks a flush that meets another
+instead of holding the descriptor port (specification, section 8.1): a
+second, third or fourth flush holds `desc_ready` low for 0 cycles, where
+release 1.2 held it for up to 8,227, and the longest low run stays at the
+17 cycles of a single flush. Passes still run one at a time, each reply
+follows every record of its own pass, and replies keep command order.
 
-Closed on the working build of commit 2ba65d9: setup +54.2 ps and hold
-+11.5 ps at sign-off, flat timing +25.8/+10.1 ps with every port in both
-budgets, the flush figures and ECO cost goals, `make eco-tests`, and tests
-that catch `visit_three` and top mutant 28. Open: the clean `make signoff`
-of 2ba65d9 gave SIGNOFF PASS for `fmc_slice` and the 1.2 `fmc_top` but
-FAIL for `fmc_top_eco`, because it did not build the patched testbench
-copy; that is fixed and not rerun. Release 1.2 below remains the signed-off
-release.
+Release 1.3 is a functional ECO on the routed top of release 1.2. `rtl/`,
+`tb/` and the 1.2 scripts are unchanged, so `make top-final` still
+rebuilds the 1.2 top, byte for byte. `make eco-final` then applies
+`eco/rtl.patch` to a copy of the RTL, synthesizes it with the flow's own
+settings, copies the changed cones into the routed 1.2 top (347 cells
+added, 210 swept, none moved or resized, 1,271 nets rerouted), repairs and
+routes incrementally and streams the GDS. The slice is untouched. The
+record is `runs/release_1_3.rst`, and `doc/fmc_top_eco.png` shows the new
+cells.
+
+A single `make signoff` from a clean checkout of d305359, with the locked
+limits and testbench beside it, rebuilt release 1.2, applied the ECO and
+exited 0 in 106 minutes on six threads: SIGNOFF PASS for `fmc_slice`, for
+the 1.2 `fmc_top` (signed off again in the same run) and for the ECO
+variant `fmc_top_eco` (`signoff/fmc_top_eco.toml`, with the locked top
+limits, a frozen table on the 1.2 top and the flush and cost goals), and
+flat timing, every project check and test, the hand-off from the ECO'd top
+and the hold buffer classes passed.
+
+### Closed
+
+- Flush figures at sign-off: `desc_ready` low at most 17 cycles after one
+  flush and after two (0, 60,000 and 240,000 cycles apart), three and four
+  flushes on a full cache with a new flow in every cycle (goals
+  `flush_low_excess_*` 0 of 0).
+- Top setup +54.2 ps and hold +11.5 ps at sign-off, flat timing of the
+  four slices with the ECO'd top +25.8/+10.1 ps in both modes at SS, TT and
+  FF, every slice port within both budgets, as in release 1.2.
+- The ECO's netlist is proved equal to the patched RTL (`make eco-equiv`),
+  and the proof fails against the RTL of release 1.2 (`make
+  test-eco-equiv`).
+- The ECO's own cost: 320 more SLVT cells (4.2% of all cells against
+  4.0%), 14.7 um2 of top cell area, and 0.08 mW at TT (144.85 against
+  144.77 mW, `make power-report` on both tops). Die areas, drop and rates
+  are those of release 1.2.
+- `make test-visit-three` and `make test-active-age` catch the copy
+  `visit_three` and top mutant 28, and `make eco-park-tests` asserts reset
+  with parked flushes.
+- CI (`make ci`, with lock, design and bench of the ECO variant) passed at
+  commit d305359 in 8 min with `make signoff` running beside it.
+
+### Open
+
+- Mutant survivors 28 (caught by `make test-active-age`, outside the
+  sign-off draw), and 96 and 99 of the control draw, in the variant's
+  run. The broken copy `both_no_decrement` is caught only by the test
+  that reads the design.
+- The message model holds two waiting flushes, not four.
+- The open items of release 1.2 below, but for the second flush, stay.
 
 ## Release 1.2
 
-Release 1.2 is commit f73ef39. A single `make signoff` from a clean
+Release 1.2 is commit f73ef39. It rebuilds with `git checkout f73ef39`
+followed by `make signoff`, and the ECO of release 1.3 starts from its top
+as `make top-final` rebuilds it. A single `make signoff` from a clean
 checkout of that commit, with the locked limits and testbench beside it,
 built both levels and ended in SIGNOFF PASS for `fmc_slice` and for
 `fmc_top` with that slice merged, and exited 0: flat timing, every
@@ -104,7 +145,9 @@ layout is the one of release 1.1.
 ## Targets
 
 The following table gives the targets of the specification against the
-release 1.2 run (commit f73ef39). Power and IR drop are estimates.
+release 1.3 run (commit d305359), whose slice and top are the ECO'd top
+of release 1.2 with the slice of release 1.2. Power and IR drop are
+estimates.
 
 | Target | Specification | Slice | Top |
 |---|---|---|---|
@@ -113,7 +156,7 @@ release 1.2 run (commit f73ef39). Power and IR drop are estimates.
 | Flat setup and hold, four instances, both modes | slack >= 0 | | +25.8 ps, +10.1 ps |
 | Slice ports within both budgets (flat) | every port | | every port |
 | Slice utilization, core less SRAMs | 56% | 56.0% | |
-| SLVT share of placed cells | at most 32% | 11.2% | 4.0% |
+| SLVT share of placed cells | at most 32% | 11.2% | 4.2% |
 | Static IR drop | 0.5% slice, 2.5% top, 3% summed | 0.45% | 1.44% (1.89% summed) |
 | Channel between slices | at most 10 um | | 4.43 um |
 | Port-register skew (sign-off, SS/TT/FF) | within the sign-off window | 10.7/7.5/6.6 ps | 9.3/10.6/13.6 ps |
@@ -123,13 +166,14 @@ release 1.2 run (commit f73ef39). Power and IR drop are estimates.
 | Slice update rate, back to back | at least 495 per 1,000 cycles | 496.1 | |
 | Mutants caught | 26 of 30, 14 of 20 control | 28, 20 | 29, 18 |
 | Coverage, lines and branches | 90% | 99.5%, 99.2% | 99.7%, 99.6% |
-| Power at TT | | 34.3 mW (own bench) | 144.8 mW with slices (workload) |
-| Sign-off verdict | SIGNOFF PASS | PASS | PASS |
+| Power at TT | | 34.3 mW (own bench) | 144.85 mW with slices (workload) |
+| Longest `desc_ready` low run, two to four flushes | that of one flush | | 17 cycles (one flush: 17) |
+| Sign-off verdict | SIGNOFF PASS | PASS | PASS (`fmc_top_eco`) |
 
-The whole design places 100,902 cells (24,350 in the top and 19,138 in each
-slice), with 5,735 hold buffers (1,299 in the top), against the statement's
-estimate of about 112,000. Synthesis gives 14,820 cells for the slice and
-12,530 for the top. Four ways is the only way count that gives the planned
+The whole design places 101,039 cells (24,487 in the ECO'd top, 137 more
+than in release 1.2, and 19,138 in each slice), with 5,735 hold buffers
+(1,299 in the top), against the statement's estimate of about 112,000. Synthesis gives 14,820 cells for the
+slice, 12,530 for the 1.2 top and 12,456 for the patched top. Four ways is the only way count that gives the planned
 34 SRAMs (specification, section 11).
 
 ## Layout of the repository
@@ -160,25 +204,31 @@ The landing check, which CI runs, is:
 It runs the sign-off groups lock, design, bench, mutants and coverage at
 both levels, takes the slice through global placement with its placed-design and
 floorplan checks and the equivalence proof, and runs the early sign-off of
-both levels, with the project's checks on their bad inputs. It took 8 min
-28 s on 15 cores at commit f73ef39, with the release's `make signoff`
-running beside it, and 7 min 22 s at commit d3d1884.
+both levels, with the project's checks on their bad inputs, and lock,
+design and bench of the ECO variant on its patched copies. It took 8 min
+on 15 cores at commit d305359, with the release's `make signoff` running
+beside it.
 
 The whole sign-off of both levels, with flat timing, the project checks,
 the tests and the hand-off views, is:
 
     make signoff
 
-It took 71 minutes on 15 cores at release 1.2 and fails unless both levels end in
-SIGNOFF PASS and every check passes. The hand-off views alone, from the
+It rebuilds release 1.2, applies the ECO of release 1.3 and signs off the
+slice, the 1.2 top and the ECO'd top. It took 106 minutes on 15 cores at
+release 1.3 and fails unless all three end in SIGNOFF PASS and every check
+passes. The hand-off views alone, from the
 signed-off databases, come from `make handoff` into `build/handoff/`.
 
 Other targets: `make slice-final slice-views` (routed slice and its
-hand-off views), `make top-final` (routed top with the slice merged),
+hand-off views), `make top-final` (routed top of release 1.2 with the
+slice merged), `make eco-final` (the release 1.3 ECO on it), `make
+eco-tests`, `make eco-own-checks`,
 `make flat-timing`, `make rebudget`, `make scan-sim`, `make xcheck`,
 `make targets-check`, `make cell-list`, `make hold-classes`,
 `make test-budget-views`, `make power-report`, `make ways-trial`, `make tests`
 (own tests in the simulator) and `make model` (protocol models, outside
-CI). The sign-off command is run as `signoff run signoff/fmc_slice.toml`
-and `signoff run signoff/fmc_top.toml`; it is a tool the project needs,
+CI). The sign-off command is run as `signoff run signoff/fmc_slice.toml`,
+`signoff run signoff/fmc_top.toml` and `signoff run
+signoff/fmc_top_eco.toml`; it is a tool the project needs,
 beside those of `tools/README.rst`.
