@@ -283,7 +283,10 @@ survivor 28, because it runs only the sign-off benches.
   flush after reset runs without packet traffic.
 - The message model reaches two waiting flushes, not four.
 - Mutant survivors in the variant's draw: 28 of all (caught by ``make
-  test-active-age`` only), 96 and 99 of the control draw. DRC runs on
+  test-active-age`` only), 96 and 99 of the control draw (``reserve_q[1]``
+  and ``iss_flush_q`` inverted in ``fmc_slice_issue.sv``, the mutants 95
+  and 98 of release 1.2, proved equivalent only inside their module in
+  ``runs/mutants_1.rst``). DRC runs on
   sampled windows, and power and drop are estimates.
 - The skew of release 1.2 in the table of section 3 is that of its own
   record, not of this run.

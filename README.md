@@ -65,7 +65,9 @@ and the hold buffer classes passed.
 
 - Mutant survivors 28 (caught by `make test-active-age`, outside the
   sign-off draw), and 96 and 99 of the control draw, in the variant's
-  run. The broken copy `both_no_decrement` is caught only by the test
+  run. 96 and 99 are the mutants 95 and 98 of release 1.2
+  (`fmc_slice_issue.sv` lines 143 and 193), proved equivalent only inside
+  their module (`runs/mutants_1.rst`). The broken copy `both_no_decrement` is caught only by the test
   that reads the design.
 - The message model holds two waiting flushes, not four.
 - The open items of release 1.2 below, but for the second flush, stay.
