@@ -1,5 +1,5 @@
 // ==========================================================================
-// fmc_flush_hold_tb.sv : second flush held at dispatch, measured
+// fmc_flush_hold_tb.sv : second flush parked at dispatch, measured
 // ==========================================================================
 `timescale 1ns/1ps
 
@@ -53,14 +53,18 @@ module fmc_flush_hold_tb;
   localparam longint      PASS_BOUND    = (4 * SETS + 1) * VISIT_GAP;
   localparam longint      SLOTS_ONLY    = 4 * SETS * SLOT_GAP;
   localparam int          RELEASE_LIMIT = 16;
+  localparam longint      WINDOW        = 287000;
   localparam logic [15:0] FIRST_TAG     = 16'hF001;
   localparam logic [15:0] SECOND_TAG    = 16'hF002;
   localparam logic [15:0] READ_TAG      = 16'h0100;
 
   int     between;
   int     warm;
+  int     extra;
+  int     coincide;
   bit     pass_only;
   bit     contend;
+  longint single_low;
   longint cycle_limit;
 
   // ------------------------------------------------------------------------
@@ -79,9 +83,15 @@ module fmc_flush_hold_tb;
   // Events of the two flushes
   longint first_taken;
   longint second_taken;
+  longint last_taken;
+  int     flushes_sent;
   longint first_go;
   longint second_head;
+  longint second_park;
   longint second_go;
+  int     flush_dones;
+  int     park_and_go;
+  longint held_cycles;
   longint first_done;
   longint first_reply;
   longint second_reply;
@@ -106,7 +116,7 @@ module fmc_flush_hold_tb;
   int     waits_over;
   int     queue_longest;
 
-  // Descriptor port while held
+  // Descriptor port from the first flush to the window end
   longint ready_low_run;
   longint ready_low_longest;
   longint ready_low_total;
@@ -201,11 +211,15 @@ module fmc_flush_hold_tb;
           first_taken = cycle;
         else if (desc_data[15:0] == SECOND_TAG)
           second_taken = cycle;
+        last_taken = cycle;
       end
     end
 
-    // Dispatch of each flush
-    if (dut.u_dispatch.flush_go) begin
+    // Dispatch of each flush. A flush is broadcast only once the reply of
+    // the one before it has entered the export queue.
+    if (dut.u_dispatch.flush_go || dut.u_dispatch.waiting_go) begin
+      if (first_taken > 0 && flush_goes != flush_dones)
+        fail($sformatf("flush %0d broadcast with %0d earlier replies queued", flush_goes + 1, flush_dones));
       flush_goes++;
       if (first_taken > 0 && first_go == 0) begin
         first_go = cycle;
@@ -213,8 +227,12 @@ module fmc_flush_hold_tb;
         second_go = cycle;
         if (first_done == 0)
           fail("second flush dispatched before the first reply entered the export queue");
+        if (second_park == 0)
+          fail("second flush dispatched without being parked");
       end
     end
+    if (dut.u_dispatch.flush_done && first_go > 0)
+      flush_dones++;
     if (second_taken > 0 && second_head == 0 && dut.u_dispatch.head_valid &&
         dut.u_dispatch.head_flush && first_go > 0 && !dut.u_dispatch.flush_go) begin
       second_head       = cycle;
@@ -222,15 +240,29 @@ module fmc_flush_hold_tb;
       if (first_done != 0)
         fail("the first reply was queued before the second flush reached dispatch");
     end
-    if (second_head > 0 && second_go == 0 && dut.u_dispatch.fire)
-      fail("an entry left dispatch while the second flush was held");
+    if (second_head > 0 && second_park == 0 && dut.u_dispatch.flush_park)
+      second_park = cycle;
+    if (dut.u_dispatch.flush_park && dut.u_dispatch.waiting_go)
+      park_and_go++;
+    if (dut.u_dispatch.waiting_go && dut.u_dispatch.fire && dut.u_dispatch.head_packet)
+      fail("a packet left dispatch in the cycle in which a parked flush took the broadcast");
 
-    // Release of the hold
+    // An entry that could leave stays only in the cycle in which a parked
+    // flush takes the broadcast register.
+    if (dut.u_dispatch.flush_waiting != 3'd0 && dut.u_dispatch.head_valid && !dut.u_dispatch.fire &&
+        (dut.u_dispatch.head_packet ? dut.u_dispatch.credit_available[dut.u_dispatch.head_slice]
+                                    : dut.u_dispatch.reply_ready)) begin
+      held_cycles++;
+      if (!dut.u_dispatch.waiting_go || !dut.u_dispatch.head_packet)
+        fail("an entry held at dispatch by a waiting flush");
+    end
+
+    // Release of the parked flush
     if (dut.flush_done && first_done == 0 && first_go > 0)
       first_done = cycle;
-    if (first_done > 0 && second_go == 0 && second_head > 0 &&
+    if (first_done > 0 && second_go == 0 && second_park > 0 &&
         cycle == first_done + RELEASE_LIMIT)
-      fail($sformatf("second flush still held %0d cycles after the first reply entered the export queue",
+      fail($sformatf("second flush still parked %0d cycles after the first reply entered the export queue",
                      RELEASE_LIMIT));
 
     // Slice 0 pass
@@ -289,8 +321,8 @@ module fmc_flush_hold_tb;
         pass_end[3] = cycle;
     end
 
-    // desc_ready from the second flush to its release
-    if (second_taken > 0 && ready_back == 0) begin
+    // desc_ready from the first flush to the window end
+    if (first_taken > 0 && (flushes_sent < 2 + extra && !pass_only || cycle <= last_taken + WINDOW)) begin
       if (desc_ready !== 1'b1) begin
         ready_low_run++;
         ready_low_total++;
@@ -298,7 +330,7 @@ module fmc_flush_hold_tb;
           ready_low_longest = ready_low_run;
       end else begin
         ready_low_run = 0;
-        if (second_go > 0)
+        if (second_go > 0 && ready_back == 0)
           ready_back = cycle;
       end
     end
@@ -365,13 +397,19 @@ module fmc_flush_hold_tb;
   // Run
   // ------------------------------------------------------------------------
   initial begin
-    between = 60000;
-    warm    = 4000;
+    between    = 60000;
+    warm       = 4000;
+    extra      = 0;
+    coincide   = 0;
+    single_low = -1;
     void'($value$plusargs("between=%d", between));
     void'($value$plusargs("warm=%d", warm));
+    void'($value$plusargs("extra=%d", extra));
+    void'($value$plusargs("coincide=%d", coincide));
+    void'($value$plusargs("single_low=%d", single_low));
     pass_only = $test$plusargs("pass_only");
     contend   = $test$plusargs("contend");
-    cycle_limit = longint'(between) + longint'(warm) + 3 * PASS_BOUND / 2;
+    cycle_limit = longint'(between) + longint'(warm) + WINDOW + 3 * PASS_BOUND / 2;
 
     rst_n      = 1'b0;
     desc_valid = 1'b0;
@@ -393,6 +431,47 @@ module fmc_flush_hold_tb;
       @(negedge clk);
     running = 1'b1;
 
+    // A third flush offered 0 to coincide - 1 cycles after slice 0 issues
+    // the marker of the first, on an empty cache, so that in some round it
+    // parks in the cycle in which the second one is sent.
+    if (coincide > 0) begin
+      logic [15:0] tag;
+      tag = FIRST_TAG;
+      for (int round = 0; round < coincide && errors == 0; round++) begin
+        stimulus.push_back(flush_of(tag));
+        stimulus.push_back(flush_of(tag + 16'd1));
+        wait_sent();
+        while (!(dut.u_slice0.u_expiry.marker_pending_q && dut.u_slice0.scan_issue))
+          @(negedge clk);
+        repeat (round) @(negedge clk);
+        stimulus.push_back(flush_of(tag + 16'd2));
+        wait_sent();
+        tag = tag + 16'd3;
+        while (reply_tags.size() < 3 * (round + 1) && errors == 0)
+          @(negedge clk);
+      end
+      repeat (100) @(negedge clk);
+      $display("dispatch: %0d flushes broadcast, %0d replies, %0d cycles with a park and a parked flush sent together",
+               flush_goes, reply_tags.size(), park_and_go);
+      if (park_and_go == 0)
+        fail("no flush parked in the cycle in which a parked flush was sent");
+      if (flush_goes != 3 * coincide)
+        fail($sformatf("%0d flushes broadcast, %0d sent", flush_goes, 3 * coincide));
+      if (reply_tags.size() != 3 * coincide)
+        fail($sformatf("%0d replies, %0d flushes sent", reply_tags.size(), 3 * coincide));
+      foreach (reply_tags[index])
+        if (reply_tags[index] != FIRST_TAG + 16'(index)) begin
+          fail("reply tags not in the order of the flushes");
+          break;
+        end
+      $display("RESULT coincide: %0d rounds, %0d parks together with a parked flush sent", coincide, park_and_go);
+      if (errors == 0)
+        $display("TEST PASS");
+      else
+        $display("TEST FAIL: %0d errors", errors);
+      $finish;
+    end
+
     fill_cache();
     $display("cycle %0d: cache filled with %0d flows", cycle, accepted);
 
@@ -403,8 +482,9 @@ module fmc_flush_hold_tb;
     flush_queued = 1'b1;
     stimulus.push_back(flush_of(FIRST_TAG));
     wait_sent();
+    flushes_sent = 1;
     if (pass_only) begin
-      while (first_reply == 0)
+      while ((first_reply == 0 || cycle <= last_taken + WINDOW) && errors == 0)
         @(negedge clk);
       saturate = 1'b0;
       wait_sent();
@@ -412,16 +492,19 @@ module fmc_flush_hold_tb;
     end else begin
       repeat (between) @(negedge clk);
       stimulus.push_back(flush_of(SECOND_TAG));
+      for (int flush = 0; flush < extra; flush++)
+        stimulus.push_back(flush_of(SECOND_TAG + 16'(flush + 1)));
       wait_sent();
+      flushes_sent = 2 + extra;
 
-      // New flows go on behind the second flush until it is released. A
-      // caught fault ends the run early.
-      while ((second_go == 0 || ready_back == 0) && errors == 0)
+      // New flows go on through the window. The later passes then run
+      // without updates. A caught fault ends the run early.
+      while (cycle <= last_taken + WINDOW && errors == 0)
         @(negedge clk);
       saturate = 1'b0;
       if (errors == 0) begin
         wait_sent();
-        while (second_reply == 0 && errors == 0)
+        while (reply_tags.size() < 2 + extra && errors == 0)
           @(negedge clk);
         repeat (100) @(negedge clk);
       end
@@ -435,8 +518,8 @@ module fmc_flush_hold_tb;
     $display("pass ends (marker issued): slice 0 %0d, slice 1 %0d, slice 2 %0d, slice 3 %0d",
              pass_end[0], pass_end[1], pass_end[2], pass_end[3]);
     if (!pass_only)
-      $display("second flush: taken %0d, at the dispatch head %0d, dispatched %0d, reply exported %0d",
-               second_taken, second_head, second_go, second_reply);
+      $display("second flush: taken %0d, at the dispatch head %0d, parked %0d, dispatched %0d, reply exported %0d",
+               second_taken, second_head, second_park, second_go, second_reply);
     if (visits_saturated > 0 && !pass_only)
       $display("slice 0 pass under saturation: %0d visits in %0d cycles, %0.1f cycles per visit",
                visits_saturated, second_head - pass_start,
@@ -446,8 +529,12 @@ module fmc_flush_hold_tb;
     $display("slice 0 to its first marker: scanner issues at most %0d cycles apart (bound %0d, %0d above it), due visit waited at most %0d cycles (bound %0d, %0d above it), export queue at most %0d words",
              gap_longest, VISIT_GAP, gaps_over, wait_longest, ROOM_WAIT, waits_over, queue_longest);
     if (!pass_only)
-      $display("slice 0 pass while held: %0d sets of 256 left, %0d visits in %0d cycles",
+      $display("slice 0 pass while the second flush waited: %0d sets of 256 left, %0d visits in %0d cycles",
                sets_left_at_head, visits_after, second_go - second_head);
+    $display("dispatch: %0d flushes broadcast, %0d cycles with an entry held behind a waiting flush, %0d cycles with a park and a parked flush sent together",
+             flush_goes, held_cycles, park_and_go);
+    $display("desc_ready from the first flush to %0d cycles after the last: low %0d cycles, longest run %0d",
+             WINDOW, ready_low_total, ready_low_longest);
     $display("records exported: %0d; reason 4 by slice %0d %0d %0d %0d; reason 5 by slice %0d %0d %0d %0d",
              records, reason_count[0][REASON_FORCED], reason_count[1][REASON_FORCED],
              reason_count[2][REASON_FORCED], reason_count[3][REASON_FORCED],
@@ -471,29 +558,42 @@ module fmc_flush_hold_tb;
       $display("FIGURE saturated_pass_cycles %0d", pass_end[0] - pass_start);
       $display("FIGURE scanner_gap_cycles %0d", gap_longest);
       $display("FIGURE due_wait_cycles %0d", wait_longest);
+      $display("FIGURE flush_low_single %0d", ready_low_longest);
       if (errors == 0)
         $display("TEST PASS");
       else
         $display("TEST FAIL: %0d errors", errors);
       $finish;
     end
-    if (first_go == 0 || second_go == 0 || second_head == 0)
-      fail("a flush was never dispatched or never held");
-    if (second_go - second_head > PASS_BOUND)
-      fail($sformatf("second flush held %0d cycles, above %0d", second_go - second_head, PASS_BOUND));
+    if (first_go == 0 || second_go == 0 || second_head == 0 || second_park == 0)
+      fail("a flush was never dispatched or never parked");
+    if (second_park - second_head != 0)
+      fail($sformatf("second flush held %0d cycles at the dispatch head", second_park - second_head));
     if (second_go > 0 && second_go > first_done + RELEASE_LIMIT)
       fail("second flush released late");
-    if (ready_back == 0 || ready_back > second_go + RELEASE_LIMIT)
-      fail("desc_ready not back after the release");
-    if (reply_tags.size() != 2 || reply_tags[0] != FIRST_TAG || reply_tags[1] != SECOND_TAG)
-      fail($sformatf("%0d replies, tags not in the order of the flushes", reply_tags.size()));
-    if (flush_goes != 2)
-      fail($sformatf("%0d flushes dispatched, 2 sent", flush_goes));
+    if (held_cycles > flush_goes)
+      fail($sformatf("%0d cycles with an entry held behind a waiting flush, %0d flushes sent",
+                     held_cycles, flush_goes));
+    if (reply_tags.size() != 2 + extra)
+      fail($sformatf("%0d replies, %0d flushes sent", reply_tags.size(), 2 + extra));
+    foreach (reply_tags[index])
+      if (reply_tags[index] != FIRST_TAG + 16'(index)) begin
+        fail("reply tags not in the order of the flushes");
+        break;
+      end
+    if (flush_goes != 2 + extra)
+      fail($sformatf("%0d flushes dispatched, %0d sent", flush_goes, 2 + extra));
+    if (single_low < 0)
+      fail("no single-flush figure given (+single_low) to compare the longest low run with");
+    else if (ready_low_longest != single_low)
+      fail($sformatf("desc_ready low for %0d cycles in a row, %0d with one flush under the same traffic",
+                     ready_low_longest, single_low));
 
-    $display("RESULT between %0d: second flush held %0d cycles at dispatch, desc_ready low %0d cycles (longest run %0d), released %0d cycles after the first reply was queued",
-             between, second_go - second_head, ready_low_total, ready_low_longest,
-             second_go - first_done);
-    $display("FIGURE flush_hold_cycles %0d", second_go - second_head);
+    $display("RESULT between %0d: second flush held %0d cycles at dispatch, dispatched %0d cycles after the first (%0d after the first reply was queued), desc_ready low %0d cycles (longest run %0d, one flush %0d), replies exported %0d and %0d cycles after the first flush was taken",
+             between, second_park - second_head, second_go - first_go, second_go - first_done,
+             ready_low_total, ready_low_longest, single_low, first_reply - first_taken,
+             second_reply - first_taken);
+    $display("FIGURE flush_hold_cycles %0d", second_park - second_head);
     $display("FIGURE desc_ready_low_cycles %0d", ready_low_longest);
     if (errors == 0)
       $display("TEST PASS");
