@@ -44,23 +44,13 @@ early_check() {
 
 FUNCTION_CHECKS=${FUNCTION_CHECKS:-lock,design,bench,mutants,coverage}
 
-# The ECO variant of the top on its patched copies, so that a landing
-# cannot break the patches
-eco_function_check() {
-  make eco-sources || return 1
-  signoff run signoff/fmc_top_eco.toml --only lock,design,bench -j 2 \
-    --out build/ci/fmc_top_eco_function > build/ci/fmc_top_eco_function.out 2>&1
-  cat build/ci/fmc_top_eco_function.out
-  verdict build/ci/fmc_top_eco_function.out
-}
-
 # Function of both levels, beside the slice layout
 step slice_function function_check fmc_slice &
 slice_job=$!
 step top_function function_check fmc_top &
 top_job=$!
-step eco_function eco_function_check &
-eco_job=$!
+step flush_park make test-flush-park &
+park_job=$!
 
 # Slice through global placement
 step slice_place make slice-place slice-def
@@ -80,7 +70,7 @@ step slice_early early_check fmc_slice build/fmc_slice/results/3_place.def
 step top_netlist make top-netlist
 step top_early early_check fmc_top build/fmc_top/synth/fmc_top.v
 
-wait $slice_job $top_job $eco_job
+wait $slice_job $top_job $park_job
 
 # Steps that ran in the background report through their status files
 passed=$(cat build/ci/*.status | grep -c '^PASS')

@@ -4,10 +4,9 @@
 # The views are taken from the final files and from the whole sign-off of
 # each level. Nothing here depends on a layout stage, so a missing file
 # stops the target instead of starting a layout.
-# The top is the one after the release 1.3 ECO, with its own sign-off run.
 HANDOFF         := $(BUILD)/handoff
-HANDOFF_SIGNOFF ?= $(ECO_VIEWS)
-HANDOFF_TOP     ?= $(ECO_TOP)
+HANDOFF_SIGNOFF ?= $(BUILD)/signoff
+HANDOFF_TOP     ?= $(top_WORK)
 HANDOFF_TESTS   := $(BUILD)/handoff_tests
 
 # $(call handoff_readback,views,out,jobs)
@@ -19,7 +18,7 @@ handoff_readback = HANDOFF_SIGNOFF=$(HANDOFF_SIGNOFF) bash scripts/handoff/readb
 # The SDC files are written between collection and read-back: the resolve
 # sessions time the project SDC with the sign-off helper at each mode and
 # corner, and the sdc step writes out what the helper gave.
-handoff: eco-views
+handoff:
 	python3 scripts/handoff/handoff.py collect --build $(BUILD) --level fmc_top=$(HANDOFF_TOP) \
 	  --signoff $(HANDOFF_SIGNOFF) --out $(HANDOFF)
 	$(call handoff_readback,$(HANDOFF),$(HANDOFF)/resolved,resolve)

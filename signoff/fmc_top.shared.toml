@@ -1,5 +1,5 @@
 # ==========================================================================
-# fmc_top.shared.toml : macros, modes and feed points of both top variants
+# fmc_top.shared.toml : macros, modes and feed points of the top
 # ==========================================================================
 [[macro]]
 name = "fakeram_256x128"

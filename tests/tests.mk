@@ -7,7 +7,7 @@ SLICE_RTL    = $(call json,designs/fmc_slice.json,d["files"])
 TOP_RTL      = $(call json,design.json,d["files"])
 
 .PHONY: tests test-overflow test-wrap test-flush-hold bench-sim
-tests: test-overflow test-wrap test-flush-hold test-visit-three test-active-age test-reset-copies
+tests: test-overflow test-wrap test-flush-hold test-flush-park test-visit-three test-active-age test-reset-copies
 
 # $(call broken_rtl,folder,file,sed expression)
 # A copy of the RTL with one rule broken. A pattern that no longer matches
@@ -87,32 +87,96 @@ bench-sim:
 	done
 
 # --------------------------------------------------------------------------
-# Second flush held at dispatch
+# Flushes behind flushes
 # --------------------------------------------------------------------------
-# Slice 0 takes new flows at its full rate on a full cache. The second flush
-# follows the first after 0, 60,000 or 240,000 cycles of that traffic. The
-# pass runs send one flush and time its whole pass under the same traffic,
-# or with new flows for all four slices in turn.
+# Slice 0 takes new flows at its full rate on a full cache. A second flush
+# follows the first after 0, 60,000 or 240,000 cycles of that traffic, or
+# one or two more follow at once; it parks at dispatch, and desc_ready is
+# never low for longer than behind one flush. The pass runs send one flush
+# and time its whole pass under the same traffic, or with new flows for all
+# four slices in turn; the other runs take the longest low run of the
+# single flush from the first of them.
 FLUSH_HOLD     := $(TESTS_WORK)/flush_hold
 FLUSH_HOLD_TB  := model/fmc_ref_pkg.sv tests/flush_hold/fmc_flush_hold_tb.sv
 FLUSH_HOLD_RUN  = tests/expect.sh $(1) $(2).log "TEST PASS" $(call simulate,$(3),fmc_flush_hold_tb,1) $(4)
+single_low      = $$(sed -n 's/^FIGURE flush_low_single //p' $(FLUSH_HOLD)/pass_only.log)
+
+# $(call flush_broken,folder,file,sed expression)
+define flush_broken
+	$(call broken_rtl,$(1),$(2),$(3))
+	$(call file_list,$(1).f,$(addprefix $(1)/,$(TOP_RTL)) $(FLUSH_HOLD_TB))
+endef
 
 test-flush-hold:
 	$(call file_list,$(FLUSH_HOLD)/good.f,$(TOP_RTL) $(FLUSH_HOLD_TB))
-	$(call FLUSH_HOLD_RUN,pass,$(FLUSH_HOLD)/between_0,$(FLUSH_HOLD)/good.f,+between=0)
-	$(call FLUSH_HOLD_RUN,pass,$(FLUSH_HOLD)/between_60000,$(FLUSH_HOLD)/good.f,+between=60000)
-	$(call FLUSH_HOLD_RUN,pass,$(FLUSH_HOLD)/between_240000,$(FLUSH_HOLD)/good.f,+between=240000)
-	$(call broken_rtl,$(FLUSH_HOLD)/hold_stuck,fmc_dispatch.sv,'s/end else if (flush_done) begin/end else if (1'"'"'b0) begin/')
-	$(call file_list,$(FLUSH_HOLD)/hold_stuck.f,$(addprefix $(FLUSH_HOLD)/hold_stuck/,$(TOP_RTL)) $(FLUSH_HOLD_TB))
-	$(call FLUSH_HOLD_RUN,fail,$(FLUSH_HOLD)/hold_stuck,$(FLUSH_HOLD)/hold_stuck.f,+between=60000)
-	$(call broken_rtl,$(FLUSH_HOLD)/no_hold,fmc_dispatch.sv,'s/ & ~flush_outstanding//')
-	$(call file_list,$(FLUSH_HOLD)/no_hold.f,$(addprefix $(FLUSH_HOLD)/no_hold/,$(TOP_RTL)) $(FLUSH_HOLD_TB))
-	$(call FLUSH_HOLD_RUN,fail,$(FLUSH_HOLD)/no_hold,$(FLUSH_HOLD)/no_hold.f,+between=60000)
 	$(call FLUSH_HOLD_RUN,pass,$(FLUSH_HOLD)/pass_only,$(FLUSH_HOLD)/good.f,+pass_only)
+	test -n "$(single_low)"
+	$(call FLUSH_HOLD_RUN,pass,$(FLUSH_HOLD)/between_0,$(FLUSH_HOLD)/good.f,+between=0 +single_low=$(single_low))
+	$(call FLUSH_HOLD_RUN,pass,$(FLUSH_HOLD)/between_60000,$(FLUSH_HOLD)/good.f,+between=60000 +single_low=$(single_low))
+	$(call FLUSH_HOLD_RUN,pass,$(FLUSH_HOLD)/between_240000,$(FLUSH_HOLD)/good.f,+between=240000 +single_low=$(single_low))
+	$(call FLUSH_HOLD_RUN,pass,$(FLUSH_HOLD)/extra_1,$(FLUSH_HOLD)/good.f,+between=0 +extra=1 +single_low=$(single_low))
+	$(call FLUSH_HOLD_RUN,pass,$(FLUSH_HOLD)/extra_2,$(FLUSH_HOLD)/good.f,+between=0 +extra=2 +single_low=$(single_low))
+	$(call FLUSH_HOLD_RUN,pass,$(FLUSH_HOLD)/coincide,$(FLUSH_HOLD)/good.f,+coincide=24)
 	$(call FLUSH_HOLD_RUN,pass,$(FLUSH_HOLD)/pass_contend,$(FLUSH_HOLD)/good.f,+pass_only +contend +warm=60000)
-	$(call broken_rtl,$(FLUSH_HOLD)/reserve_late,fmc_slice_issue.sv,'s/else if (slot & scan_busy & !reserve_due) begin/else if (slot \& scan_busy \& !reserve_due \& !issue_update) begin/')
-	$(call file_list,$(FLUSH_HOLD)/reserve_late.f,$(addprefix $(FLUSH_HOLD)/reserve_late/,$(TOP_RTL)) $(FLUSH_HOLD_TB))
+	$(call flush_broken,$(FLUSH_HOLD)/never_counted,fmc_dispatch.sv,'s/flush_waiting <= flush_waiting + 3'"'"'(flush_park) - 3'"'"'(waiting_go);/flush_waiting <= flush_waiting - 3'"'"'(waiting_go);/')
+	$(call FLUSH_HOLD_RUN,fail,$(FLUSH_HOLD)/never_counted,$(FLUSH_HOLD)/never_counted.f,+between=60000 +single_low=$(single_low))
+	$(call flush_broken,$(FLUSH_HOLD)/go_outstanding,fmc_dispatch.sv,'s/assign waiting_go    = (flush_waiting != 3'"'"'d0) & ~flush_outstanding &/assign waiting_go    = (flush_waiting != 3'"'"'d0) \&/')
+	$(call FLUSH_HOLD_RUN,fail,$(FLUSH_HOLD)/go_outstanding,$(FLUSH_HOLD)/go_outstanding.f,+between=60000 +single_low=$(single_low))
+	$(call flush_broken,$(FLUSH_HOLD)/park_no_reply,fmc_dispatch.sv,'s/reply_valid <= reply_push;/reply_valid <= reply_push \& ~flush_park;/')
+	$(call FLUSH_HOLD_RUN,fail,$(FLUSH_HOLD)/park_no_reply,$(FLUSH_HOLD)/park_no_reply.f,+between=60000 +single_low=$(single_low))
+	$(call flush_broken,$(FLUSH_HOLD)/both_no_decrement,fmc_dispatch.sv,'s/flush_waiting <= flush_waiting + 3'"'"'(flush_park) - 3'"'"'(waiting_go);/flush_waiting <= flush_park ? flush_waiting + 3'"'"'d1 : flush_waiting - 3'"'"'(waiting_go);/')
+	$(call FLUSH_HOLD_RUN,fail,$(FLUSH_HOLD)/both_no_decrement,$(FLUSH_HOLD)/both_no_decrement.f,+coincide=24)
+	$(call flush_broken,$(FLUSH_HOLD)/packet_shares_credit,fmc_dispatch.sv,'s/credit_available\[head_slice\] & ~waiting_go;/credit_available[head_slice];/')
+	$(call FLUSH_HOLD_RUN,fail,$(FLUSH_HOLD)/packet_shares_credit,$(FLUSH_HOLD)/packet_shares_credit.f,+between=60000 +single_low=$(single_low))
+	$(call flush_broken,$(FLUSH_HOLD)/reserve_late,fmc_slice_issue.sv,'s/else if (slot & scan_busy & !reserve_due) begin/else if (slot \& scan_busy \& !reserve_due \& !issue_update) begin/')
 	$(call FLUSH_HOLD_RUN,fail,$(FLUSH_HOLD)/reserve_late,$(FLUSH_HOLD)/reserve_late.f,+pass_only)
+
+# --------------------------------------------------------------------------
+# Parked flushes at the ports
+# --------------------------------------------------------------------------
+# The port-only flush bench, also an extra bench of the top's sign-off. The
+# reset runs assert rst_n early and late in the first pass, with two and
+# three flushes parked behind it. Broken copies for the reset runs drop the
+# reset of one register; each copy starts that register at zero and holds
+# it while the reset stages are still unknown after power-up, because the
+# simulator starts registers unknown and would show the fault before the
+# reset under test. The first error must therefore come after the reset.
+FLUSH_PARK     := $(TESTS_WORK)/flush_park
+FLUSH_PARK_TB  := model/fmc_ref_pkg.sv tests/flush_park/fmc_flush_park_tb.sv
+FLUSH_PARK_RUN  = tests/expect.sh pass $(1).log "BENCH PASS" $(call simulate,$(FLUSH_PARK)/good.f,fmc_flush_park_tb,1) $(2)
+
+# $(call park_broken,folder,file,sed expression,lines changed)
+define park_broken
+	rm -rf $(1) && mkdir -p $(1)/rtl && cp rtl/*.sv $(1)/rtl/
+	sed -i -e $(3) $(1)/rtl/$(2)
+	test "$$(diff rtl/$(2) $(1)/rtl/$(2) | grep -c '^>')" = $(4) || { echo "$(1): patch did not apply to $(2)"; exit 1; }
+	$(call file_list,$(1).f,$(addprefix $(1)/,$(TOP_RTL)) $(FLUSH_PARK_TB))
+endef
+
+# $(call park_broken_run,folder,plusargs)
+define park_broken_run
+	tests/expect.sh fail $(1).log "BENCH PASS" $(call simulate,$(1).f,fmc_flush_park_tb,1) $(2)
+	sed -n '/^ERROR\|: reset asserted/{p;q}' $(1).log | grep -q 'reset asserted' || { echo "$(1): error before the reset"; exit 1; }
+endef
+
+.PHONY: test-flush-park
+test-flush-park:
+	$(call file_list,$(FLUSH_PARK)/good.f,$(TOP_RTL) $(FLUSH_PARK_TB))
+	$(call FLUSH_PARK_RUN,$(FLUSH_PARK)/single,+flushes=1)
+	$(call FLUSH_PARK_RUN,$(FLUSH_PARK)/two_0,+flushes=2 +between=0)
+	$(call FLUSH_PARK_RUN,$(FLUSH_PARK)/two_60000,+flushes=2 +between=60000)
+	$(call FLUSH_PARK_RUN,$(FLUSH_PARK)/two_240000,+flushes=2 +between=240000)
+	$(call FLUSH_PARK_RUN,$(FLUSH_PARK)/three,+flushes=3)
+	$(call FLUSH_PARK_RUN,$(FLUSH_PARK)/four,+flushes=4)
+	$(call FLUSH_PARK_RUN,$(FLUSH_PARK)/reset_three,+flushes=3 +reset_during=1000)
+	$(call FLUSH_PARK_RUN,$(FLUSH_PARK)/reset_four,+flushes=4 +reset_during=200000)
+	$(call park_broken,$(FLUSH_PARK)/waiting_kept,fmc_dispatch.sv,'s/^\( *logic \[2:0\] *flush_waiting\);/\1 = 3'"'"'d0;/; s/flush_waiting <= 3'"'"'d0;/flush_waiting <= flush_waiting;/; s/flush_waiting <= flush_waiting + 3'"'"'(flush_park)/if (rst_n) &/',3)
+	$(call park_broken_run,$(FLUSH_PARK)/waiting_kept,+flushes=3 +reset_during=1000)
+	$(call park_broken,$(FLUSH_PARK)/outstanding_kept,fmc_dispatch.sv,'s/^\( *logic *flush_outstanding\);/\1 = 1'"'"'b0;/; 0$(comma)/flush_outstanding <= 1'"'"'b0;/s//flush_outstanding <= flush_outstanding;/',2)
+	$(call park_broken_run,$(FLUSH_PARK)/outstanding_kept,+flushes=3 +reset_during=1000)
+	$(call park_broken,$(FLUSH_PARK)/markers_kept,fmc_export.sv,'s/^\( *logic \[3:0\] *marker_seen\);/\1 = 4'"'"'d0;/; 0$(comma)/marker_seen <= 4'"'"'d0;/s//marker_seen <= marker_seen;/; s/marker_seen <= marker_seen | head_marker;/if (rst_n) &/',3)
+	$(call park_broken_run,$(FLUSH_PARK)/markers_kept,+flushes=4 +reset_during=200000)
+	grep '^FIGURE' $(FLUSH_PARK)/*.log
 
 # A visit that needs three free entries stays within the bound under the
 # traffic of this testbench, so the copy is not caught here and the target
