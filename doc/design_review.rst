@@ -276,7 +276,10 @@ packets, writes and reads around them. The message model of
 time, and found no counterexample against the plan. The following table
 gives the findings of the review in the form of section 1. Each cover ran
 in ``make eco-tests`` or in the sign-off of the variant ``fmc_top_eco``
-(``runs/release_1_3.rst``).
+(``runs/release_1_3.rst``). From release 1.4 the RTL of record carries the
+change, and the same runs are ``make test-flush-hold`` and ``make
+test-flush-park`` on ``rtl/``, the top bench and its extra bench in the
+sign-off of ``fmc_top``.
 
 .. list-table::
    :header-rows: 1
@@ -356,3 +359,85 @@ in ``make eco-tests`` or in the sign-off of the variant ``fmc_top_eco``
      - Stated as the outstanding and the waiting flushes together.
      - Assertion in ``fmc_dispatch`` (every simulation of the patched
        RTL).
+
+4. Review of the release 1.4 SRAM clock gates
+=============================================
+
+Release 1.4 clocks each SRAM through a clock gate of its own
+(:doc:`spec`, section 2.1). The plan was reviewed before the RTL was
+committed, against the specification and the interface alone, with the
+Liberty and models of the two cells. The review timed small netlists of
+its own at TT. The following table gives its findings in the form of
+section 1, and each cover runs in the ``make signoff`` of release 1.4
+(``runs/release_1_4.rst``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 9 30 26
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Cover
+   * - G1
+     - The gate at x1 drives the 25 fF macro clock pin in 113 ps at TT,
+       where release 1.3's tree buffer took about 25 ps. The read path
+       loses that delay and every SRAM input loses it in hold; the plan
+       checked only the read path's setup. The first slice layout showed
+       it: SRAM clocks 155 to 203 ps after the registers at SS, an edge of
+       0.45 ns at the pin, setup -7.7 ps on a read path.
+     - medium
+     - Each macro keeps its own ``BUFx12`` between the gate and the pin,
+       and the gate is fed higher in the tree to make up for its delay.
+       Setup and hold at the SRAM inputs join the read path in the
+       before and after table.
+     - ``make sram-clock`` (both levels, SS and FF), sign-off slack,
+       ``make hold-classes`` (SRAM input class).
+   * - G2
+     - With ``scan_en`` held high by the shift mode's case analysis, an
+       ASAP7 gate whose test enable is ``scan_en`` passes no edge in the
+       layout flow's timer, so the registers behind every register clock
+       gate have no check in shift there. The same holds for the SRAM
+       gates had their test enable been ``scan_en``.
+     - medium
+     - The SRAM gates have their test enable tied low. The register gates
+       are unchanged since release 1.0; sign-off's own timer checks their
+       registers in shift, which the layout flow's timer does not.
+     - Sign-off slack, mode ``shift``, at SS and FF.
+   * - G3
+     - The drop analysis floor of 2 mW lies below what one bank can draw:
+       a key bank in the sweep after reset, or the record bank of one flow
+       at line rate, at up to 3.16 mW.
+     - medium
+     - The floor is the statement's figure, as planned. Release 1.3's
+       drop analysis counted every SRAM at 3.17 mW and read 1.75% summed
+       against 3%, which bounds every bank at that power.
+     - ``make power-report`` (floor applied, both levels). Release 1.3's
+       ``make power-report`` of ``d305359``.
+   * - G4
+     - The workload run never reaches the export queue, so a copy whose
+       queue gate is never enabled passes an edge count taken on it alone.
+     - medium
+     - The edge count runs on top runs that reach all 34 macros, the
+       export queue included.
+     - ``make test-sram-clock``.
+   * - G5
+     - With the gate, ``rd_out`` holds the last word, so a reader that
+       samples one cycle late reads the right word unless another access
+       came between. The late-enable copy does not test the readers.
+     - medium
+     - No reader changed. In release 1.3, and in every earlier release,
+       ``rd_out`` was unknown after every edge without an access, and the
+       benches passed. A check that forces ``rd_out`` unknown in every
+       cycle that does not follow an access was not written.
+     - Benches of release 1.3 (``d305359``). Not covered in release 1.4.
+   * - G6
+     - Wording: the enable registers are reset two edges after ``rst_n``
+       at the top and three in a slice, so an access already issued is
+       still clocked; in shift the macro is clocked when its enable
+       register holds a one; the kit's Verilog model ORs write data into
+       the word and is no model of the design's SRAM.
+     - low
+     - Reworded in section 2.1 of the specification.
+     - None needed.

@@ -85,6 +85,136 @@ ingress registers. The behaviour of both ports at each edge around a
 reset, including the descriptors taken before the reset reaches the logic,
 is given in :doc:`interface`, section 10.
 
+2.1 SRAM clock gates
+--------------------
+
+From release 1.4 each of the 34 SRAMs is clocked through a clock gate of
+its own, so that a macro sees a clock edge only in a cycle in which it is
+accessed. The SRAM Liberty charges 1.345 pJ on each edge of the macro's
+``clk`` whatever ``ce_in`` is (:doc:`power`, section 5), and the slice
+banks are accessed in 40% to 52% of the cycles and the export queue in
+none of the workload window, so the ungated macro clocks were the largest
+item of the power report of release 1.3. This section is the plan of the
+change.
+
+Gate and enable
+    The wrapper ``fmc_sram_256x128`` passes ``clk`` through one
+    ``fmc_clock_gate`` (``ICGx1_ASAP7_75t_R``), whose enable is the
+    wrapper's ``enable`` input, the net that drives ``ce_in``. Every
+    ``enable`` is a register output (section 4.1): ``key_enable_q`` and
+    ``record_enable_q`` of each way (``fmc_slice_way``) and ``ram_enable``
+    of the export queue (``fmc_export``). Nothing else in the wrapper or at
+    any port changes.
+
+Enable timing
+    The gate holds its latch open while its clock pin is low and closes it
+    at the rising edge, so the enable must be set up before the rising edge
+    at the gate's own clock pin. That pin is one cell delay ahead of the
+    macro pin. The enable register is launched from a register leaf of the
+    tree and the gate's clock pin is fed from the net one level above the
+    nearest register leaf (below), so the enable path has almost the whole
+    period: a clock-to-output, a wire of a few um and the gate's setup.
+    Hold at the enable is against the same rising edge, and the enable
+    register is clocked after the gate's pin, so the hold check has the
+    register's clock-to-output and the leaf buffer's delay to spare (the
+    gate's hold constraint is negative, -10 to -70 ps in the Liberty). Both
+    checks are timed by sign-off in both modes, since the gate's test
+    enable is not held high by either mode (below).
+
+Read data in cycles without an edge
+    The project's SRAM model (``tests/models/fmc_cell_models.sv``) sets
+    ``rd_out`` to unknown at an edge with ``ce_in`` low and to the addressed
+    word at an edge with ``ce_in`` high. With the gate there is no
+    edge in a cycle without an access, so ``rd_out`` keeps the word of the
+    last access instead of going unknown. The word of the cycle right after
+    an access is unchanged. Every reader samples ``rd_out`` only in the cycle
+    right after its access and masks it otherwise, so a known value where
+    there was an unknown one changes no result:
+
+    * tag compare, ages and valid (``fmc_slice_way``): combinational on the
+      bank words, registered in ``fmc_slice_pair`` under ``read_valid``;
+    * way select and victim choice (``fmc_slice_pair``, ``fmc_slice_update``):
+      from those registered flags and from the pair bundles, taken in the
+      read cycle under ``read_valid``;
+    * forwarding overlay (section 4.2): from the pending write-back
+      registers, not from ``rd_out``;
+    * expiry scanner visits: the same read and registers as an update, with
+      ``op_visit``;
+    * export queue (``fmc_export``): ``ram_read_data`` is taken into the
+      output register or the skid register only in the cycle after a read
+      (``read_pending``), and the output multiplexer selects it only then.
+
+    The unknown of release 1.3 allowed any value in those cycles, so the
+    gated design's behaviour at the ports is one that release 1.3 could
+    have shown. The locked benches must pass unchanged.
+
+Scan shift
+    The gate's test enable is tied low, unlike the register clock gates,
+    whose test enable is ``scan_en`` (section 3). A macro holds no scan
+    state, so shift needs no edge at it. With the test enable low the rule
+    "an edge only with ``ce_in`` high" holds in every mode: in shift the
+    enable register is a scan flip-flop, and the macro is clocked exactly
+    when that register holds a one before the edge, with ``ce_in`` high at
+    that edge. Shift
+    mode's case analysis holds ``scan_en`` high, and an ASAP7 gate whose
+    test enable is held high passes no rising edge in the timer of the
+    layout flow, which would leave the macro pins untimed in that flow's
+    shift timing. Capture (``scan_en`` low) behaves as ``func``. The macro
+    contents after shift are undefined, as in release 1.3, since the
+    addresses and enables shift too.
+
+Reset
+    The reset is synchronous. ``key_enable_q``, ``record_enable_q`` and
+    ``ram_enable`` are reset, two edges after ``rst_n`` falls at the top and
+    three in a slice, so an access already issued is still clocked at that
+    edge, and from the next edge a macro sees no edge until its first access
+    after the reset. The sweep after reset (section
+    2) writes every key bank once a cycle for 256 cycles, so the key banks
+    are clocked in the sweep; the record banks and the export queue are
+    clocked first at their first access. At power-up, before the first edge,
+    the enable registers and the gates' latches are unknown and a macro may
+    or may not see that edge; no SRAM is cleared by reset and no reader
+    takes ``rd_out`` before an access, so this changes nothing.
+
+Place and clock tree
+    In release 1.3 the layout took each macro's clock pin off the net
+    before the tree and, after it, gave the pin a tree buffer of its own
+    beside the pin, fed from the net that drives the nearest register leaf
+    (slice) or from a chosen tap (top), so that the macro pins follow the
+    routed register tree. From release 1.4 the gate's clock pin takes the
+    place of the macro pin in that scheme, and the macro keeps its own tree
+    buffer (``BUFx12``) between the gate and the pin, since the gate at x1
+    drives the 25 fF pin with an edge of about 0.45 ns at SS. The gate is
+    placed beside that buffer and fed enough tree levels higher to make up
+    for its own delay, so that the macro pins arrive with the registers as
+    before. Each macro's clock arrival against the registers' mean, the
+    setup slack of its read path (240 ps derated read, four-way compare, way
+    select), and the setup and hold slack at its inputs and at its gate's
+    enable are given at SS and FF before and after in
+    ``runs/release_1_4.rst`` (``make sram-clock``, which also fails where a
+    gate stands more than 10 um from its macro pin).
+
+Power and drop
+    The clock energy of a gated macro falls to its share of accessed
+    cycles. At the workload window's access rates this saves about 55 mW of
+    the whole design's 144.85 mW at TT. The saving is the clock energy of
+    the SRAM model; a compiled SRAM that gates its clock inside on its
+    enable would save less, so the figure is an estimate. The drop analysis
+    counts each SRAM at no less than 2 mW, the statement's full-rate figure
+    (section 14), since the gated Liberty figure falls below it. A single
+    bank can draw more than that for a while (a key bank in the sweep after
+    reset, or the record bank of one flow at line rate, at up to 3.16 mW);
+    release 1.3's drop analysis counted every SRAM at 3.17 mW and read
+    1.75% summed, which bounds that case.
+
+Tests
+    ``make test-sram-clock`` counts the clock edges at each of the 34
+    macros in top runs that reach every macro, the export queue included,
+    and fails where a macro sees an edge with ``ce_in`` low or misses an
+    edge with ``ce_in`` high. It is seen to fail on a copy with the enable
+    tied high. The locked benches are seen to fail on a copy whose gate
+    enable comes one cycle late (``make test-sram-clock-late``).
+
 3. Modes
 ========
 
@@ -99,9 +229,10 @@ Mode       ``clk``    ``scan_en``  Use
 =========  =========  ===========  ================================
 
 The design is full scan, and every flip-flop is a scan flip-flop. Every
-clock gate is an integrated gate behind the wrapper ``fmc_clock_gate``,
-whose test enable is driven by ``scan_en``, so that gated registers shift
-with the rest. The chains are listed in the following table.
+clock gate is an integrated gate behind the wrapper ``fmc_clock_gate``.
+The gates of registers have their test enable driven by ``scan_en``, so
+that gated registers shift with the rest. The SRAM gates have it tied low
+(section 2.1). The chains are listed in the following table.
 
 ===========  ===================  ========================
 Level        Chains of its own    Chains at its ports
