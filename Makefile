@@ -370,6 +370,7 @@ test-check-floorplan:
 	grep '^FAIL macro_orientation:.*R270' $(BUILD)/tests/rotated_sram.log
 include scripts/ci.mk
 include tests/tests.mk
+include tests/sram_clock.mk
 include scripts/own_checks.mk
 include scripts/ways.mk
 include scripts/signoff.mk

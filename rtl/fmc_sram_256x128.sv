@@ -10,8 +10,19 @@ module fmc_sram_256x128 (
   output logic [127:0] read_data
 );
 
+  logic macro_clk;
+
+  // The macro is clocked only on an access. Its test enable is tied low,
+  // since the macro holds no scan state and shift needs no edge at it.
+  fmc_clock_gate u_clock_gate (
+    .clk         (clk),
+    .enable      (enable),
+    .test_enable (1'b0),
+    .gated_clk   (macro_clk)
+  );
+
   fakeram_256x128 u_ram (
-    .clk     (clk),
+    .clk     (macro_clk),
     .ce_in   (enable),
     .we_in   (write),
     .addr_in (address),

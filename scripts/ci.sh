@@ -49,8 +49,8 @@ step slice_function function_check fmc_slice &
 slice_job=$!
 step top_function function_check fmc_top &
 top_job=$!
-step flush_park make test-flush-park &
-park_job=$!
+step sram_clock make test-sram-clock test-sram-clock-late &
+sram_job=$!
 
 # Slice through global placement
 step slice_place make slice-place slice-def
@@ -70,7 +70,7 @@ step slice_early early_check fmc_slice build/fmc_slice/results/3_place.def
 step top_netlist make top-netlist
 step top_early early_check fmc_top build/fmc_top/synth/fmc_top.v
 
-wait $slice_job $top_job $park_job
+wait $slice_job $top_job $sram_job
 
 # Steps that ran in the background report through their status files
 passed=$(cat build/ci/*.status | grep -c '^PASS')
