@@ -20,7 +20,7 @@ CELL_LIBRARY = $(addprefix -v ,$(wildcard $(KIT_MODELS)/asap7sc7p5t_*_RVT_*.v) $
 .PHONY: own-placed-views flat-timing rebudget scan-sim xcheck targets-check cell-list own-checks own-models
 .PHONY: test-flat-timing test-scan-sim test-xcheck test-targets-check test-cell-list test-own-checks
 
-own-checks: flat-timing scan-sim xcheck targets-check cell-list
+own-checks: flat-timing scan-sim xcheck targets-check cell-list sram-clock
 
 own-models:
 	@mkdir -p $(OWN)/models
@@ -180,7 +180,7 @@ test-targets-check:
 	grep '^FAIL slice_macro_orientation' $(OWN_TESTS)/targets.log
 	grep '^FAIL top_slvt_share: 100.0% SLVT of 0 cells' $(OWN_TESTS)/targets.log
 
-test-own-checks: test-flat-timing test-scan-sim test-xcheck test-targets-check test-hold-classes test-cell-list
+test-own-checks: test-flat-timing test-scan-sim test-xcheck test-targets-check test-hold-classes test-cell-list test-sram-clock-check
 
 # --------------------------------------------------------------------------
 # Hold buffer classes
@@ -311,3 +311,36 @@ test-cell-list:
 	printf 'VERSION 5.8 ;\nEND LIBRARY\n' > $(CELL_TESTS)/no_lef/cells.lef
 	$(call cell_case,no_lef,$(CELL_LIST),$(CELL_TESTS)/no_lef,$(CELL_TESTS)/good.def,$(CELL_TESTS)/synth.v)
 	grep '^FAIL cell-list: .*/no_lef/cells.lef holds no MACRO' $(CELL_TESTS)/no_lef.log
+
+# --------------------------------------------------------------------------
+# SRAM clock gates
+# --------------------------------------------------------------------------
+# Each SRAM's gate beside its pin, its clock arrival against the registers'
+# mean, and the slack of its read, inputs and gate enable, at SS and FF on
+# both levels as their sign-off runs leave them.
+SRAM_CLOCK_VIEWS ?= $(BUILD)/signoff
+SRAM_GATE_UM     ?= 10
+
+# $(call sram_clock_run,level,corner,views,log,more VARIABLE=value)
+sram_clock_run = env DATABASE=$(3)/$(1)/layout/final.odb SPEF=$(3)/$(1)/parasitics/$(2).spef \
+  SDC=constraints/$(1)_func.sdc CORNER=$(2) GATED=1 GATE_DISTANCE_UM=$(SRAM_GATE_UM) \
+  EXTRA_LIBERTY="$(if $(filter fmc_top,$(1)),$(BUILD)/fmc_slice/abstract/fmc_slice_$(if $(filter SS,$(2)),slow,fast).lib)" $(5) \
+  timeout 900 openroad -threads 4 -no_init -no_splash -exit scripts/own/sram_clock.tcl > $(4) 2>&1
+
+.PHONY: sram-clock test-sram-clock-check
+sram-clock:
+	@mkdir -p $(OWN)/sram_clock
+	for level in fmc_slice fmc_top; do for corner in SS FF; do \
+	  $(call sram_clock_run,$$level,$$corner,$(SRAM_CLOCK_VIEWS),$(OWN)/sram_clock/$${level}_$$corner.log); \
+	  grep -v '^\[' $(OWN)/sram_clock/$${level}_$$corner.log | tail -12; \
+	  grep -q '^PASS sram-clock' $(OWN)/sram_clock/$${level}_$$corner.log || exit 1; \
+	done; done
+	echo "PASS sram-clock"
+
+# A gate limit of 0.1 um, then an SDC that is missing
+test-sram-clock-check:
+	@mkdir -p $(OWN_TESTS)/sram_clock
+	! $(call sram_clock_run,fmc_slice,SS,$(SRAM_CLOCK_VIEWS),$(OWN_TESTS)/sram_clock/near.log,GATE_DISTANCE_UM=0.1)
+	grep '^FAIL sram-clock: .* clock gates stand more than 0.1 um' $(OWN_TESTS)/sram_clock/near.log
+	! $(call sram_clock_run,fmc_slice,SS,$(SRAM_CLOCK_VIEWS),$(OWN_TESTS)/sram_clock/no_sdc.log,SDC=constraints/none.sdc)
+	grep '^FAIL sram-clock: constraints/none.sdc is missing' $(OWN_TESTS)/sram_clock/no_sdc.log

@@ -14,7 +14,7 @@ signoff:
 	set -o pipefail; $(MAKE) slice-signoff 2>&1 | tee $(BUILD)/signoff_fmc_slice.out || true
 	$(MAKE) top-final
 	set -o pipefail; $(MAKE) top-signoff 2>&1 | tee $(BUILD)/signoff_fmc_top.out || true
-	set -o pipefail; $(MAKE) -k own-checks tests test-own-checks test-budget-views 2>&1 | tee $(BUILD)/own_checks.out; echo $$? > $(BUILD)/own_checks.status
+	set -o pipefail; $(MAKE) -k own-checks sram-clock tests test-own-checks test-budget-views 2>&1 | tee $(BUILD)/own_checks.out; echo $$? > $(BUILD)/own_checks.status
 	set -o pipefail; $(MAKE) handoff test-handoff 2>&1 | tee $(BUILD)/handoff.out; echo $$? > $(BUILD)/handoff.status
 	set -o pipefail; $(MAKE) hold-classes 2>&1 | tee $(BUILD)/hold_classes.out; echo $$? > $(BUILD)/hold_classes.status
 	grep -h '^SIGNOFF' $(BUILD)/signoff_fmc_slice.out $(BUILD)/signoff_fmc_top.out

@@ -76,6 +76,10 @@ export POST_DETAIL_PLACE_TCL  = $(SLICE_DIR)/tie_ports.tcl
 # levels and 327 ps deep at SS, and the top delays its whole tree to match
 # that, which the 5% derate turns into hold buffers.
 export SLICE_CLOCK_BUFFER = BUFx12_ASAP7_75t_SL
+
+# SRAM clock gates are fed this many tree levels above the nearest register
+# leaf, so that the gate and the SRAM's own buffer arrive with the leaves.
+export SLICE_SRAM_CLOCK_LIFT = 2
 export CTS_BUF_LIST       = $(SLICE_CLOCK_BUFFER)
 export CTS_ARGS           = -buf_list $(SLICE_CLOCK_BUFFER) -max_skew 25
 

@@ -50,22 +50,26 @@ proc register_leaves {root} {
 }
 
 # --------------------------------------------------------------------------
-# SRAM clock pins
+# SRAM clock gates
 # --------------------------------------------------------------------------
-# Each SRAM gets a tree buffer of its own beside its clock pin, driven from
-# the net that feeds the nearest register leaf. It is then clocked at the
-# registers' level, and the leaves keep their slew. Hung straight on a leaf,
-# the SRAM pins stretched four leaves over the banks' height, which broke
-# the clock slew limit at 68 registers and put the SRAMs 30 ps behind them.
+# Each SRAM keeps a tree buffer of its own beside its clock pin, now behind
+# its clock gate, since the gate alone drove the pin with a 0.45 ns edge.
+# The gate sits beside the buffer and is fed SLICE_SRAM_CLOCK_LIFT levels
+# above the net that drives the nearest register leaf, so that the gate's
+# delay takes the place of those levels and the SRAM stays clocked at the
+# registers' level. Hung straight on a leaf, the SRAM pins stretched four
+# leaves over the banks' height, which broke the clock slew limit at 68
+# registers and put the SRAMs 30 ps behind them.
 set count 0
+set dbu [$block getDbUnitsPerMicron]
 foreach entry $::sram_clock_pins {
-  lassign $entry pin root_name
+  lassign $entry gate_pin root_name sram_pin
   set root [$block findNet $root_name]
   set leaves [register_leaves $root]
   if {$leaves eq ""} {
     utl::error FLW 953 "no register leaf under $root_name"
   }
-  lassign [centre [$pin getBBox]] pin_x pin_y
+  lassign [centre [$sram_pin getBBox]] pin_x pin_y
   set best ""
   set best_distance 0
   foreach leaf $leaves {
@@ -79,14 +83,21 @@ foreach entry $::sram_clock_pins {
       }
     }
   }
-  set parent [[$best findITerm A] getNet]
-  $pin connect $parent
+  set feed [[$best findITerm A] getNet]
+  for {set level 0} {$level < $::env(SLICE_SRAM_CLOCK_LIFT)} {incr level} {
+    set driver [$feed getFirstOutput]
+    if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} break
+    set feed [[[$driver getInst] findITerm A] getNet]
+  }
   incr count
-  set dbu [$block getDbUnitsPerMicron]
+  set gate [$gate_pin getInst]
+  $gate setLocation $pin_x $pin_y
+  $gate setPlacementStatus PLACED
+  $gate_pin connect $feed
   set location [list [expr {$pin_x / double($dbu)}] [expr {$pin_y / double($dbu)}]]
-  insert_buffer -buffer_cell $::env(SLICE_CLOCK_BUFFER) -load_pins [list [timer_pin $pin]] -location $location \
+  insert_buffer -buffer_cell $::env(SLICE_CLOCK_BUFFER) -load_pins [list [timer_pin $sram_pin]] -location $location \
     -buffer_name clkbuf_sram_$count -net_name clknet_sram_$count
-  utl::info FLW 954 "[[$pin getInst] getName] clocked beside the leaf buffer [$best getName], from [$parent getName]"
+  utl::info FLW 954 "[[$sram_pin getInst] getName] clocked through [$gate getName], fed from [$feed getName] above the leaf buffer [$best getName]"
 }
 
 # --------------------------------------------------------------------------

@@ -97,6 +97,8 @@ export PRE_CTS_TCL            = $(TOP_FLOW_DIR)/cts_macros.tcl
 export POST_CTS_TCL           = $(TOP_FLOW_DIR)/cts_balance.tcl
 export TOP_SLICE_CLOCK_SHIFT  = 20 14
 export TOP_SRAM_CLOCK_LIFT    = 1
+# An SRAM clock gate is fed one level higher still, for its own delay
+export TOP_SRAM_GATE_LIFT     = 1
 export SKIP_CTS_REPAIR_TIMING = 1
 export TOP_SDC                = $(SDC_FILE)
 # Hold is repaired on the routed top (eco.tcl, 9 ps on extracted wires).

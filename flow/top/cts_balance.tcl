@@ -139,16 +139,38 @@ set middle_y [expr {([$core yMin] + [$core yMax]) / 2}]
 set macros [dict create]
 foreach entry $::macro_clock_pins {
   lassign $entry macro pin master
+  set latency [dict create slow 0.0 fast 0.0]
+  set at [centre [[[$block findInst $macro] findITerm $pin] getBBox]]
+
+  # An SRAM keeps its own tree buffer 3 um off its pin, now behind its
+  # clock gate, which would drive the pin with a slow edge. The gate stands
+  # beside the buffer.
+  if {[string match ICG* $master]} {
+    set gate [$block findInst $macro]
+    set sram ""
+    foreach load [[[$gate findITerm GCLK] getNet] getITerms] {
+      if {[[[$load getInst] getMaster] isBlock]} { set sram $load }
+    }
+    set sram_at [centre [$sram getBBox]]
+    set step [expr {[[$sram getInst] getOrient] eq "MY" ? 3 : -3}]
+    set at [list [expr {[lindex $sram_at 0] + $step * $dbu}] [lindex $sram_at 1]]
+    set sram_name [[$sram getInst] getName]
+    insert_buffer -buffer_cell $::env(TOP_CLOCK_BUFFER) -load_pins [get_pins $sram_name/clk] \
+      -location [list [expr {[lindex $at 0] / double($dbu)}] [expr {[lindex $at 1] / double($dbu)}]] \
+      -buffer_name ${sram_name}_clock -net_name ${sram_name}_clock
+    $gate setLocation [lindex $at 0] [lindex $at 1]
+    $gate setPlacementStatus PLACED
+    dict set macros $macro [list $pin $master $latency $at]
+    continue
+  }
   if {$master eq "fmc_slice"} {
     set views [list $::env(SLICE_LIB_SLOW) $::env(SLICE_LIB_FAST)]
   } else {
     set views [list $::env(SRAM_LIB) $::env(SRAM_LIB)]
   }
-  set latency [dict create]
   foreach scene {slow fast} liberty $views {
     dict set latency $scene [block_latency $liberty $master $pin 20.0]
   }
-  set at [centre [[[$block findInst $macro] findITerm $pin] getBBox]]
   if {$master eq "fmc_slice"} {
     set step [expr {[lindex $at 1] > $middle_y ? -3 : 3}]
     set at [list [lindex $at 0] [expr {[lindex $at 1] + $step * $dbu}]]
@@ -300,7 +322,7 @@ proc undo_buffer {name} {
 # the read data paid for in hold buffers. Each SRAM instead gets one tree
 # buffer beside its pin, fed TOP_SRAM_CLOCK_LIFT levels above the nearest
 # register leaf, so that it follows the routed tree.
-proc sram_tap {tree at} {
+proc sram_tap {tree at lift} {
   upvar block block
   set best ""
   set best_distance 0
@@ -321,7 +343,7 @@ proc sram_tap {tree at} {
     utl::error FLW 985 "no register leaf in the tree"
   }
   set tap [[[$block findInst [lindex [split [lindex [dict get $tree $best] 0] /] 0]] findITerm A] getNet]
-  for {set level 0} {$level < $::env(TOP_SRAM_CLOCK_LIFT)} {incr level} {
+  for {set level 0} {$level < $lift} {incr level} {
     set driver [$tap getFirstOutput]
     if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} break
     set tap [[[$driver getInst] findITerm A] getNet]
@@ -333,7 +355,7 @@ set reports {}
 dict for {macro entry} $macros {
   lassign $entry pin master latency at
   if {$master ne "fmc_slice"} {
-    set tap [sram_tap $tree $at]
+    set tap [sram_tap $tree $at [expr {$::env(TOP_SRAM_CLOCK_LIFT) + ([string match ICG* $master] ? $::env(TOP_SRAM_GATE_LIFT) : 0)}]]
     set added [build_branch $macro $pin $tap [lindex [dict get $tree $tap] 1] $at]
     estimate_parasitics -placement
     lappend reports [format "%-30s %-22s %2d %2d %7.1f %7.1f %+7.1f %+7.1f" $macro $tap [llength $added] 0 \

@@ -19,8 +19,27 @@ foreach iterm [$clock_net getITerms] {
   if {![[$inst getMaster] isBlock]} continue
   lappend ::macro_clock_pins [list [$inst getName] [[$iterm getMTerm] getName] [[$inst getMaster] getName]]
 }
+
+# An SRAM is clocked through a clock gate of its own, whose clock pin stands
+# in for the SRAM's.
+foreach iterm [$clock_net getITerms] {
+  set inst [$iterm getInst]
+  if {![string match ICG* [[$inst getMaster] getName]]} continue
+  set output [[$inst findITerm GCLK] getNet]
+  if {$output eq "NULL"} continue
+  set drives_macro 0
+  foreach load [$output getITerms] {
+    if {[[[$load getInst] getMaster] isBlock]} { set drives_macro 1 }
+  }
+  if {!$drives_macro} continue
+  if {[llength [$output getITerms]] != 2} {
+    utl::error FLW 973 "clock gate [$inst getName] drives more than its SRAM"
+  }
+  lappend ::macro_clock_pins [list [$inst getName] CLK [[$inst getMaster] getName]]
+}
+
 foreach entry $::macro_clock_pins {
   lassign $entry name pin
   [[$block findInst $name] findITerm $pin] disconnect
 }
-utl::info FLW 972 "[llength $::macro_clock_pins] macro clock pins taken off clk"
+utl::info FLW 972 "[llength $::macro_clock_pins] macro and SRAM gate clock pins taken off clk"
