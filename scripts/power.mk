@@ -14,6 +14,7 @@ POWER_CONFIG       ?= signoff/fmc_top.toml
 POWER_WINDOW       ?= 20000
 POWER_THREADS      := 4
 POWER_VOLTS        := 0.7
+POWER_SRAM_FLOOR_W := 0.002
 
 POWER_SLICES := u_slice0 u_slice1 u_slice2 u_slice3
 POWER_RUNS   := u_top $(POWER_SLICES)
@@ -69,7 +70,8 @@ power-activity: $(POWER)/bench.log
 # $(call power_level,script,run,level folder,sdc,corner,out,more VARIABLE=value)
 power_level = env LIBERTY="$(strip $(call power_liberty,$(5)))" DATABASE=$(3)/layout/final.odb \
               SPEF=$(3)/parasitics/TT.spef SDC=$(4) ACTIVITY=$(POWER)/$(2).activity.tsv OUT=$(6) \
-              RC_FILE=$(POWER_KIT)/setRC.tcl SUPPLY_VOLTS=$(POWER_VOLTS) IR_NETS="VDD VSS" $(7) \
+              RC_FILE=$(POWER_KIT)/setRC.tcl SUPPLY_VOLTS=$(POWER_VOLTS) IR_NETS="VDD VSS" \
+              SRAM_FLOOR_W=$(POWER_SRAM_FLOOR_W) $(7) \
               openroad -no_splash -no_init -threads $(POWER_THREADS) -exit $(1) > $(6).log 2>&1 \
               || { tail -20 $(6).log; exit 1; }
 

@@ -65,6 +65,40 @@ if {[info exists ::env(BLOCK_POWER)] && $::env(BLOCK_POWER) ne ""} {
   close $listed
 }
 
+# Each SRAM draws at least the statement's full-rate figure, since a gated
+# macro's Liberty power at the window's rates falls below it.
+set floor_added 0.0
+if {[info exists ::env(SRAM_FLOOR_W)] && $::env(SRAM_FLOOR_W) ne ""} {
+  set floor $::env(SRAM_FLOOR_W)
+  set floored 0
+  set report [open $::env(OUT).srams.rpt]
+  while {[gets $report line] >= 0} {
+    if {[llength $line] != 5 || ![string is double -strict [lindex $line 0]]} continue
+    lassign $line internal switching leakage total instance
+    if {[$block findInst $instance] eq "NULL"} {
+      set instance [string map {\\ {}} $instance]
+    }
+    if {[$block findInst $instance] eq "NULL"} {
+      puts "FAIL ir: no instance $instance for its SRAM floor"
+      exit 1
+    }
+    incr floored
+    if {$total >= $floor} continue
+    set_pdnsim_inst_power -inst $instance -power $floor
+    set floor_added [expr {$floor_added + $floor - $total}]
+    puts [format "FLOOR %s %.6e %.6e" $instance $total $floor]
+  }
+  close $report
+  if {$floored != [llength [get_cells -quiet -filter "ref_name == fakeram_256x128" *]]} {
+    puts "FAIL ir: $floored SRAM rows in $::env(OUT).srams.rpt"
+    exit 1
+  }
+}
+set added [open $::env(OUT).floor.txt w]
+puts $added [format "%.6e" $floor_added]
+close $added
+puts [format "FLOOR ADDED %.6e" $floor_added]
+
 # --------------------------------------------------------------------------
 # Feed points
 # --------------------------------------------------------------------------

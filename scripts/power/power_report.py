@@ -121,7 +121,8 @@ def write_blocks(options):
     lines = []
     for instance in SLICES:
         total = power_groups(pathlib.Path(options.work) / f"{instance}.ir.power.rpt")["Total"][3]
-        lines.append(f"{instance} {total / 1e3:.6e}")
+        floor = float(read(pathlib.Path(options.work) / f"{instance}.ir.floor.txt").split()[0]) * 1e3
+        lines.append(f"{instance} {(total + floor) / 1e3:.6e}")
     pathlib.Path(options.out).write_text("\n".join(lines) + "\n")
     print("\n".join(lines))
 
