@@ -99,12 +99,16 @@ set pruned 0
 foreach name $early_buffers {
   set output [get_pins $name/Y]
   set input [get_pins $name/A]
-  set delay [expr {max([get_property $output arrival_max_rise] - [get_property $input arrival_max_rise],
-                       [get_property $output arrival_max_fall] - [get_property $input arrival_max_fall])}]
-  if {[get_property $output slack_min] - $delay >= $margin + 2} {
-    remove_buffers $name
-    incr pruned
+
+  # A buffer on a path with no arrival, or no hold check, stays
+  if {[catch {expr {[get_property $output slack_min]
+                    - max([get_property $output arrival_max_rise] - [get_property $input arrival_max_rise],
+                          [get_property $output arrival_max_fall] - [get_property $input arrival_max_fall])
+                    >= $margin + 2}} spare] || !$spare} {
+    continue
   }
+  remove_buffers $name
+  incr pruned
 }
 utl::info FLW 979 "$pruned hold buffers of the earlier stages removed"
 
