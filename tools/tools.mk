@@ -17,15 +17,12 @@ synthesize = $(SYNTHESIZER) tools/synth.tcl threads=$(THREADS) top=$(1) "files=$
 # Place and route (laypnr in the stock flow)
 # --------------------------------------------------------------------------
 # $(call layout,config,work folder,targets)
-# NOISE_CURES=0 turns off the router's crosstalk cures (its PNR_AIM_PARTS),
-# which no limit asks for; they are on by default.
 ROUTER := $(shell command -v laypnr)
 layout = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
          DESIGN_CONFIG=$(abspath $(1)) FLOW_WORK=$(abspath $(2)) \
          WORK_HOME=$(abspath $(2)) RESULTS_DIR=$(abspath $(2))/results \
          LOG_DIR=$(abspath $(2))/logs REPORTS_DIR=$(abspath $(2))/reports \
          OBJECTS_DIR=$(abspath $(2))/objects \
-         $(if $(NOISE_CURES),PNR_AIM_PARTS="-noise_cures $(NOISE_CURES)") \
          OPENROAD_EXE=$(ROUTER) NUM_CORES=$(THREADS) $(3)
 
 # $(call router_script,script,log,VARIABLE=value ..)
