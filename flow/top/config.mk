@@ -101,6 +101,12 @@ export TOP_SRAM_CLOCK_LIFT    = 1
 export TOP_SRAM_GATE_LIFT     = 1
 export SKIP_CTS_REPAIR_TIMING = 1
 export TOP_SDC                = $(SDC_FILE)
+# make NOISE_CURES=0 lays the top out without the router's crosstalk
+# cures, which no limit asks for
+ifeq ($(NOISE_CURES),0)
+export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_ROOT)/tools/noise_cures_off.tcl
+endif
+
 # Hold is repaired on the routed top (eco.tcl, 9 ps on extracted wires).
 # On the global routes it padded some 1,200 paths behind the slices'
 # eviction outputs that routed with 100 ps to spare, so the margin here
