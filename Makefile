@@ -199,6 +199,11 @@ slice-route-picture: $(slice_RESULTS)/final.def
 	QT_QPA_PLATFORM=offscreen DEF=$< IMAGE=doc/fmc_slice_route.png \
 	  openroad -no_init -no_splash -exit flow/slice/route_image.tcl
 
+.PHONY: slice-gate-picture
+slice-gate-picture: $(slice_RESULTS)/final.def
+	QT_QPA_PLATFORM=offscreen DEF=$< IMAGE=doc/fmc_slice_sram_gates.png \
+	  openroad -no_init -no_splash -exit scripts/sram_gate_image.tcl
+
 # --------------------------------------------------------------------------
 # Slice hand-off views
 # --------------------------------------------------------------------------
