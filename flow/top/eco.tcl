@@ -162,10 +162,12 @@ foreach number {0 1 2 3} {
     $number [llength $early] $pads [pin_slack $pin min] [pin_slack $pin max]]
 }
 
-# A hold buffer may not take any setup check below zero, and the slice
+# A hold buffer may not take any setup check below 20 ps, and the slice
 # views carry every port's maximum budget as one, so hold repair never buys
-# a minimum budget with a maximum. Do not add -allow_setup_violations.
-repair_timing -hold -hold_margin $margin -setup_margin 0 -verbose
+# a minimum budget with a maximum. Do not add -allow_setup_violations. With
+# no setup margin the buffers on the exp_ready trunk took the top from
+# +59 to +8 ps, under the flat timing's +15 ps.
+repair_timing -hold -hold_margin $margin -setup_margin 20 -verbose
 detailed_placement
 # Removed buffers are gone from the list's instances.
 foreach name $locked {
