@@ -12,6 +12,8 @@ import tomllib
 SLICES = ["u_slice0", "u_slice1", "u_slice2", "u_slice3"]
 GROUPS = ["Sequential", "Combinational", "Clock", "Macro", "Pad", "Total"]
 DROP_LIMITS = {"fmc_top": 2.5, "fmc_slice": 0.5, "sum": 3.0}
+# Whole design at TT on the workload window, from release 1.4
+WHOLE_LIMIT_MW = 100.0
 STATEMENT_SRAM_MW = 2.0
 SRAM_COUNT = 34
 
@@ -206,7 +208,12 @@ def summary(options):
         fail(f"{len(sta_srams)} SRAMs in the power reports, not {SRAM_COUNT}")
     read_rate = sum(reads for reads, _ in accesses.values()) / (SRAM_COUNT * cycles)
     write_rate = sum(writes for _, writes in accesses.values()) / (SRAM_COUNT * cycles)
+    floor_added = sum(float(read(work / f"{run}.ir.floor.txt").split()[0]) * 1e3 for run in levels)
+    # Each gated macro sees an edge only on an access, one read or write a
+    # cycle at most
+    gated_clock_mw = clock_mw * (read_rate + write_rate)
     result["sram"] = {"liberty": energies, "clock_mw": clock_mw, "full_rate_mw": full_rate_mw,
+                      "gated_clock_mw": gated_clock_mw, "floor_added_mw": floor_added,
                       "statement_mw": STATEMENT_SRAM_MW,
                       "run_mean_mw": sum(sta_srams.values()) / SRAM_COUNT,
                       "run_total_mw": sum(sta_srams.values()),
@@ -236,6 +243,8 @@ def summary(options):
     for rail, value in sums.items():
         if value["sum_pct"] > DROP_LIMITS["sum"]:
             misses.append(f"{rail} summed {value['sum_pct']:.2f}% over {DROP_LIMITS['sum']}%")
+    if result["whole"]["total_mw"] > WHOLE_LIMIT_MW:
+        misses.append(f"whole design {result['whole']['total_mw']:.2f} mW over {WHOLE_LIMIT_MW:.0f} mW")
     for miss in misses:
         print(f"MISS {miss}")
     print("FAIL power-report" if misses else "PASS power-report")
@@ -259,10 +268,17 @@ def print_summary(result):
           f"{item['total_mw']:8.3f} {item['clock_mw']:7.3f} {'':7} {item['ss_leakage_mw']:8.3f}")
     print()
     sram = result["sram"]
-    print(f"SRAM: clock {sram['clock_mw']:.3f} mW, run mean {sram['run_mean_mw']:.3f} mW "
+    print(f"{'Group':14} {'Internal':>9} {'Switching':>9} {'Leakage':>8} {'Total':>8}")
+    for group in GROUPS:
+        values = [sum(entry["tt"][group][column] for entry in result["levels"].values()) for column in range(4)]
+        print(f"{group:14} {values[0]:9.3f} {values[1]:9.3f} {values[2]:8.3f} {values[3]:8.3f}")
+    print()
+    print(f"SRAM: ungated clock {sram['clock_mw']:.3f} mW, gated clock {sram['gated_clock_mw']:.3f} mW, "
+          f"run mean {sram['run_mean_mw']:.3f} mW "
           f"(reads {sram['mean_read_rate']:.3f}, writes {sram['mean_write_rate']:.3f} per cycle), "
           f"full rate {sram['full_rate_mw']:.3f} mW, statement {sram['statement_mw']:.3f} mW")
-    print(f"SRAM totals: run {sram['run_total_mw']:.2f} mW, statement at full rate {sram['statement_total_mw']:.2f} mW")
+    print(f"SRAM totals: run {sram['run_total_mw']:.2f} mW, statement at full rate {sram['statement_total_mw']:.2f} mW, "
+          f"drop analysis floor adds {sram['floor_added_mw']:.2f} mW")
     print()
     for run, entry in result["levels"].items():
         for rail, value in entry["ir"].items():
