@@ -71,17 +71,20 @@ set floor_added 0.0
 if {[info exists ::env(SRAM_FLOOR_W)] && $::env(SRAM_FLOOR_W) ne ""} {
   set floor $::env(SRAM_FLOOR_W)
   set floored 0
+  set sram_names [dict create]
+  foreach inst [$block getInsts] {
+    dict set sram_names [string map {\\ {}} [$inst getName]] [$inst getName]
+  }
   set report [open $::env(OUT).srams.rpt]
   while {[gets $report line] >= 0} {
     if {[llength $line] != 5 || ![string is double -strict [lindex $line 0]]} continue
     lassign $line internal switching leakage total instance
-    if {[$block findInst $instance] eq "NULL"} {
-      set instance [string map {\\ {}} $instance]
-    }
-    if {[$block findInst $instance] eq "NULL"} {
+    set plain [string map {\\ {}} $instance]
+    if {![dict exists $sram_names $plain]} {
       puts "FAIL ir: no instance $instance for its SRAM floor"
       exit 1
     }
+    set instance [dict get $sram_names $plain]
     incr floored
     if {$total >= $floor} continue
     set_pdnsim_inst_power -inst $instance -power $floor
