@@ -294,7 +294,7 @@ foreach inst $new_flops {
 # padding. Cells placed before stay locked while the patch is legalized.
 set margin $::env(TOP_ECO_HOLD_MARGIN)
 set setup_margin $::env(TOP_ECO_SETUP_MARGIN)
-set_signoff_parts -noise_cures 0
+source [file join [file dirname [info script]] ../../tools/noise_cures_off.tcl]
 
 proc repair_and_route {block locked before margin setup_margin round} {
   if {$round > 0} {
