@@ -328,14 +328,19 @@ sram_clock_run = env DATABASE=$(3)/$(1)/layout/final.odb SPEF=$(3)/$(1)/parasiti
   timeout 900 openroad -threads 4 -no_init -no_splash -exit scripts/own/sram_clock.tcl > $(4) 2>&1
 
 .PHONY: sram-clock test-sram-clock-check
+# $(call sram_clock_case,level,corner): one run and its table
+define sram_clock_case
+	$(call sram_clock_run,$(1),$(2),$(SRAM_CLOCK_VIEWS),$(OWN)/sram_clock/$(1)_$(2).log) \
+	  || { tail -5 $(OWN)/sram_clock/$(1)_$(2).log; exit 1; }
+	grep -v '^\[' $(OWN)/sram_clock/$(1)_$(2).log | tail -12
+	grep -q '^PASS sram-clock' $(OWN)/sram_clock/$(1)_$(2).log
+
+endef
+
 sram-clock:
 	@mkdir -p $(OWN)/sram_clock
-	for level in fmc_slice fmc_top; do for corner in SS FF; do \
-	  $(call sram_clock_run,$$level,$$corner,$(SRAM_CLOCK_VIEWS),$(OWN)/sram_clock/$${level}_$$corner.log); \
-	  grep -v '^\[' $(OWN)/sram_clock/$${level}_$$corner.log | tail -12; \
-	  grep -q '^PASS sram-clock' $(OWN)/sram_clock/$${level}_$$corner.log || exit 1; \
-	done; done
-	echo "PASS sram-clock"
+	$(foreach level,fmc_slice fmc_top,$(foreach corner,SS FF,$(call sram_clock_case,$(level),$(corner))))
+	@echo "PASS sram-clock"
 
 # A gate limit of 0.1 um, then an SDC that is missing
 test-sram-clock-check:

@@ -90,3 +90,13 @@ hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops are swapped in and chains stitched after placement"
+
+# --------------------------------------------------------------------------
+# Power with the SRAM clocks gated
+# --------------------------------------------------------------------------
+# Release 1.4 gates every SRAM clock on its access, and the slice's own
+# workload read 21.02 mW against 34.33 mW with free-running SRAM clocks.
+# The goal keeps that saving, with 2% for layout changes.
+[[goal]]
+figure = "power_mw"
+max    = 21.5

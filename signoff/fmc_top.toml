@@ -50,3 +50,14 @@ max    = 0
 figure = "flush_low_excess_four"
 value  = "bench_flush_low_four - bench_flush_low_single"
 max    = 0
+
+# --------------------------------------------------------------------------
+# Power with the SRAM clocks gated
+# --------------------------------------------------------------------------
+# Release 1.4 gates every SRAM clock on its access. Sign-off counts each
+# slice at its own run's power (21.02 mW) and the top at 9.31 mW, 93.4 mW
+# in all, where release 1.3 read 152.5 mW. The goal keeps that saving,
+# with 2% for layout changes.
+[[goal]]
+figure = "power_mw"
+max    = 95.0
