@@ -5,9 +5,12 @@ Cenote-FMC power and IR drop
 1. Design
 =========
 
-The design draws 144.1 mW at TT on the sustained workload of the top
-testbench, three quarters of it in its 34 SRAMs, and its summed static
-drop is 1.75% on VDD. The workload is the ``workload`` test of
+From release 1.4 the design draws 82.7 mW at TT on the sustained workload
+of the top testbench, 57% of it in its 34 SRAMs, and its summed static
+drop is 1.22% on VDD with every SRAM counted at no less than 2 mW. Each
+SRAM is clocked only on an access (:doc:`spec`, section 2.1); sections 4
+to 6 give the figures of release 1.0, whose SRAM clocks ran free, and
+section 12 those of release 1.4. The workload is the ``workload`` test of
 ``tb/fmc_top_tb.sv``, which warms the cache up with 2,048 live flows and
 then sends a descriptor of one of them on every cycle. Its rate window of
 20,000 cycles is the window of every figure here.
@@ -292,3 +295,45 @@ The whole design takes 144.769 mW (144.672 mW at release 1.1). The top's
 leakage fell with its SLVT share. The static drop is 1.35% on VDD and
 1.21% on VSS at the top and 0.40% and 0.46% in each slice, with sums of
 1.75% and 1.67%.
+
+12. Figures of release 1.4
+==========================
+
+``make power-report`` ran on the layouts of release 1.4
+(``runs/release_1_4.rst``) and, for the before column, on a layout of the
+same RTL without SRAM clock gates, whose slices equal those of release
+1.3. The window is that of every release. The following table gives the
+power at TT of each run, in mW, with s0 to s3 the slice instances.
+
+============  ========  =========  =======  =======  =====  ======  =======
+Run           Internal  Switching  Leakage  Total    Clock  SRAMs   SS leak
+============  ========  =========  =======  =======  =====  ======  =======
+Before, top   11.752    3.391      0.305    15.448   2.173  6.339   0.593
+Before, s0    28.796    2.630      1.086    32.512   1.853  25.339  1.408
+Before, s1    28.675    2.486      1.086    32.246   1.823  25.335  1.409
+Before, s2    28.732    2.556      1.086    32.373   1.836  25.336  1.409
+Before, s3    28.646    2.454      1.086    32.186   1.816  25.334  1.409
+1.4, top      5.237     3.118      0.288    8.643    2.199  0.287   0.479
+1.4, s0       15.467    2.536      1.088    19.091   1.633  12.187  1.417
+1.4, s1       14.809    2.391      1.088    18.288   1.601  11.646  1.418
+1.4, s2       15.080    2.462      1.088    18.630   1.615  11.861  1.418
+1.4, s3       14.649    2.359      1.088    18.097   1.594  11.514  1.418
+============  ========  =========  =======  =======  =====  ======  =======
+
+The whole design takes 82.749 mW against 144.764 mW before and 144.846 mW
+at release 1.3. Its SRAMs take 47.50 mW against 107.68 mW. A macro is
+charged 1.345 pJ on each edge of its clock, and now sees an edge only on
+one of the window's 0.386 reads or 0.029 writes per cycle, 1.256 mW of
+clock energy on the mean against 3.022 mW with a free-running clock. The
+export queue, which the window never reaches, draws its leakage alone.
+The saving is the clock energy of the SRAM model. A compiled SRAM that
+gates its clock inside on its enable would save less, so the figure is an
+estimate.
+
+The drop analysis counts each SRAM at the larger of its window power and
+the statement's 2 mW, which adds 20.50 mW. The static drop is then 0.95%
+on VDD and 0.85% on VSS at the top and 0.27% and 0.24% in each slice, with
+sums of 1.22% and 1.09%. A single bank can draw more than 2 mW for a
+while (a key bank in the sweep after reset, or the record bank of one flow
+at line rate, at up to 3.16 mW). The drop of release 1.3, which counted
+every SRAM at 3.17 mW, was 1.75% and 1.67%, and it bounds that case.

@@ -903,9 +903,11 @@ Sum        3.0%        Statement of work
 
 The statement of work assumes 2 mW per SRAM at full rate. The SRAM Liberty
 charges about 1.35 pJ on each clock edge, about 3.1 mW per macro at
-1.125 GHz with leakage. Power and drop analysis takes the Liberty figure
-alone and adds nothing for the SRAMs, so power and drop figures are
-conservative estimates. The sum of the two drops is checked against 3% by
+1.125 GHz with leakage. From release 1.4 a macro is clocked only on an
+access (section 2.1), and its Liberty power at the workload's rates falls
+to about 1.4 mW. Power analysis takes the Liberty figure alone. Drop
+analysis counts each SRAM at that figure or at 2 mW, whichever is larger,
+so that no SRAM counts below the statement. Both are estimates. The sum of the two drops is checked against 3% by
 the project's targets check (:doc:`own_checks`, section 6).
 
 15. Timing
