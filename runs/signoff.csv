@@ -1,57 +1,41 @@
 name,figure,value
 fmc_slice,bench_updates_per_kcycle,496.1
-fmc_slice,cell_area_um2,3171.81
+fmc_slice,cell_area_um2,3174.5
 fmc_slice,core_area_um2,17069.6
 fmc_slice,die_area_um2,17667.5
 fmc_slice,excepted_endpoints,0
 fmc_slice,exceptions,2
-fmc_slice,hold_slack_ns,0.010088
+fmc_slice,hold_slack_ns,0.010487
 fmc_slice,period_ns,0.889
-fmc_slice,power_mw,34.3266
-fmc_slice,setup_slack_ns,0.02577
-fmc_slice,synth_cells,14820
-fmc_slice,timed_endpoints,22478
-fmc_slice,wire_length_um,242527
+fmc_slice,power_mw,21.0244
+fmc_slice,setup_slack_ns,0.023244
+fmc_slice,synth_cells,14738
+fmc_slice,timed_endpoints,22494
+fmc_slice,wire_length_um,238836
 fmc_top,bench_desc_per_kcycle,1000
 fmc_top,bench_flush_desc_per_kcycle,1000
+fmc_top,bench_flush_low_four,17
+fmc_top,bench_flush_low_single,17
+fmc_top,bench_flush_low_three,17
+fmc_top,bench_flush_low_two_0,17
+fmc_top,bench_flush_low_two_240000,17
+fmc_top,bench_flush_low_two_60000,17
 fmc_top,bench_new_flow_desc_per_kcycle,498
 fmc_top,bench_slice_desc_per_kcycle,496
-fmc_top,cell_area_um2,3803.03
+fmc_top,cell_area_um2,3365.31
 fmc_top,core_area_um2,114091
 fmc_top,die_area_um2,115748
 fmc_top,excepted_endpoints,0
 fmc_top,exceptions,2
-fmc_top,hold_slack_ns,0.011497
+fmc_top,flush_low_excess_four,0
+fmc_top,flush_low_excess_three,0
+fmc_top,flush_low_excess_two_0,0
+fmc_top,flush_low_excess_two_240000,0
+fmc_top,flush_low_excess_two_60000,0
+fmc_top,hold_slack_ns,0.012841
 fmc_top,period_ns,0.889
-fmc_top,power_mw,152.426
-fmc_top,setup_slack_ns,0.054193
-fmc_top,synth_cells,12530
-fmc_top,timed_endpoints,25306
-fmc_top,wire_length_um,381173
-fmc_top_eco,bench_desc_per_kcycle,1000
-fmc_top_eco,bench_flush_desc_per_kcycle,1000
-fmc_top_eco,bench_flush_low_four,17
-fmc_top_eco,bench_flush_low_single,17
-fmc_top_eco,bench_flush_low_three,17
-fmc_top_eco,bench_flush_low_two_0,17
-fmc_top_eco,bench_flush_low_two_240000,17
-fmc_top_eco,bench_flush_low_two_60000,17
-fmc_top_eco,bench_new_flow_desc_per_kcycle,498
-fmc_top_eco,bench_slice_desc_per_kcycle,496
-fmc_top_eco,cell_area_um2,3817.76
-fmc_top_eco,core_area_um2,114091
-fmc_top_eco,die_area_um2,115748
-fmc_top_eco,excepted_endpoints,0
-fmc_top_eco,exceptions,2
-fmc_top_eco,flush_low_excess_four,0
-fmc_top_eco,flush_low_excess_three,0
-fmc_top_eco,flush_low_excess_two_0,0
-fmc_top_eco,flush_low_excess_two_240000,0
-fmc_top_eco,flush_low_excess_two_60000,0
-fmc_top_eco,hold_slack_ns,0.011497
-fmc_top_eco,period_ns,0.889
-fmc_top_eco,power_mw,152.491
-fmc_top_eco,setup_slack_ns,0.054189
-fmc_top_eco,synth_cells,12456
-fmc_top_eco,timed_endpoints,25318
-fmc_top_eco,wire_length_um,386347
+fmc_top,power_mw,93.4124
+fmc_top,setup_slack_ns,0.060555
+fmc_top,synth_cells,12475
+fmc_top,timed_endpoints,25322
+fmc_top,wire_length_um,369451
