@@ -22,7 +22,9 @@ endef
 # --------------------------------------------------------------------------
 # Each broken copy trips one kind of check: an edge with ce_in low
 # (gate_high), a missed edge (gate_late), an edge while clk is low
-# (gate_inverted) and two edges in one cycle (gate_doubled).
+# (gate_inverted), two edges in one cycle (gate_doubled) and an edge while
+# the reset holds the enable registers (enable_reset_high, the survivor
+# 95 of the top's control mutants).
 SRAM_CLOCK_RUN    = tests/expect.sh $(1) $(SRAM_CLOCK)/$(2)_$(3).log "TEST PASS" \
                     $(call simulate,$(SRAM_CLOCK)/$(2).f,fmc_sram_clock_tb,1) +test=$(3)
 SRAM_CLOCK_CAUGHT = grep -q '^ERROR cycle [0-9]*: .* $(2)$$' $(SRAM_CLOCK)/$(1)_workload.log \
@@ -51,6 +53,10 @@ test-sram-clock:
 	$(call SRAM_CLOCK_CAUGHT,gate_inverted,clock edge while the root clock is low)
 	$(call SRAM_CLOCK_RUN,fail,gate_doubled,workload)
 	$(call SRAM_CLOCK_CAUGHT,gate_doubled,[0-9]* clock edges in one cycle)
+	$(call broken_rtl,$(SRAM_CLOCK)/enable_reset_high,fmc_slice_way.sv,"$$(cat tests/sram_clock/enable_reset_high.sed)")
+	$(call file_list,$(SRAM_CLOCK)/enable_reset_high.f,$(addprefix $(SRAM_CLOCK)/enable_reset_high/,$(TOP_RTL)) $(SRAM_CLOCK_TB))
+	$(call SRAM_CLOCK_RUN,fail,enable_reset_high,workload)
+	$(call SRAM_CLOCK_CAUGHT,enable_reset_high,clock edge during reset)
 
 # --------------------------------------------------------------------------
 # Sign-off benches on a gate enable one cycle late

@@ -15,6 +15,7 @@ package fmc_sram_clock_pkg;
     longint extra;
     longint stray;
     longint unknown;
+    longint in_reset;
     longint armed_cycle;
   } macro_t;
 
@@ -52,6 +53,7 @@ package fmc_sram_clock_pkg;
     macro.extra       = 0;
     macro.stray       = 0;
     macro.unknown     = 0;
+    macro.in_reset    = 0;
     macro.armed_cycle = -1;
     macros.push_back(macro);
     return macros.size() - 1;
@@ -70,7 +72,8 @@ endpackage
 module fmc_sram_clock_monitor (
   input logic clk,
   input logic ce_in,
-  input logic root_clk
+  input logic root_clk,
+  input logic reset_settled
 );
 
   import fmc_sram_clock_pkg::*;
@@ -95,6 +98,10 @@ module fmc_sram_clock_monitor (
       if (root_clk !== 1'b1) begin
         macros[index].stray++;
         report(cycle, index, macros[index].stray, "clock edge while the root clock is low");
+      end
+      if (reset_settled === 1'b1) begin
+        macros[index].in_reset++;
+        report(cycle, index, macros[index].in_reset, "clock edge during reset");
       end
     end
   end

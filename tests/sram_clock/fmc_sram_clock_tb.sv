@@ -14,10 +14,32 @@ module fmc_sram_clock_tb;
 
   fmc_top_tb bench ();
 
+  // ------------------------------------------------------------------------
+  // Reset reached the enable registers
+  // ------------------------------------------------------------------------
+  // The enable registers take the reset four edges after rst_n falls in a
+  // slice and three at the top. One edge more is allowed for an rst_n that
+  // changes at a clock edge, so from the sixth edge with rst_n low no macro
+  // may see an edge until the reset is released.
+  localparam int RESET_STAGES = 5;
+
+  int   reset_low_edges;
+  logic reset_settled;
+
+  always @(posedge bench.dut.clk) begin
+    if (bench.dut.rst_n === 1'b0)
+      reset_low_edges <= reset_low_edges + 1;
+    else
+      reset_low_edges <= 0;
+  end
+
+  assign reset_settled = reset_low_edges >= RESET_STAGES;
+
   bind fakeram_256x128 fmc_sram_clock_monitor u_clock_monitor (
-    .clk      (clk),
-    .ce_in    (ce_in),
-    .root_clk (fmc_sram_clock_tb.bench.dut.clk)
+    .clk           (clk),
+    .ce_in         (ce_in),
+    .root_clk      (fmc_sram_clock_tb.bench.dut.clk),
+    .reset_settled (fmc_sram_clock_tb.reset_settled)
   );
 
   // ------------------------------------------------------------------------
