@@ -38,9 +38,14 @@ Target             Measures                                    Limit
                    final DEF of each level against its         than registers, the RTL's clock gates
                    synthesis netlist, fill, tap and decap      unchanged (section 9)
                    left out
+``sram-clock``     Each SRAM's clock gate, its distance from   Every SRAM behind a clock gate, each gate
+                   the SRAM's clock pin, and the SRAM's clock  within 10 um of its SRAM's clock pin; the
+                   arrival against the register mean and its  rest is reported (specification, section
+                   read, input and gate enable slacks, both    2.1)
+                   levels at SS and FF
 =================  ==========================================  ============================================
 
-``make own-checks`` runs the five checks and ``make test-own-checks`` runs
+``make own-checks`` runs the six checks and ``make test-own-checks`` runs
 each of them on its bad input (section 7). Scripts and the testbenches are
 kept in ``scripts/own/``. The simulator command lines are in ``tools/``.
 

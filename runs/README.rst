@@ -40,4 +40,7 @@ release_1_1          6337895  GDS    +18.4   0       +11.5  --        0    3767 
 release_1_2          f73ef39  route  +25.8   0       +10.1  --        0    3172  slice in make signoff, PASS
 release_1_2          f73ef39  GDS    +54.2   0       +11.5  --        0    3803  top in make signoff, PASS
 release_1_3          d305359  ECO    +54.2   0       +11.5  --        0    3818  ECO of the 1.2 top, PASS
+release_1_4          65e2eb6  GDS    +36.3   0       +11.8  --        --   --    crosstalk cures on, slack only
+release_1_4          8e05e8d  route  +23.2   0       +10.5  --        0    3175  gated SRAMs, slice, PASS
+release_1_4          8e05e8d  GDS    +60.6   0       +12.8  --        0    3365  cures off, top, PASS
 ===================  =======  =====  ======  ======  =====  ========  ===  ====  ============================
