@@ -39,8 +39,8 @@ Target             Measures                                    Limit
                    synthesis netlist, fill, tap and decap      unchanged (section 9)
                    left out
 ``sram-clock``     Each SRAM's clock gate, its distance from   Every SRAM behind a clock gate, each gate
-                   the SRAM's clock pin, and the SRAM's clock  within 10 um of its SRAM's clock pin; the
-                   arrival against the register mean and its  rest is reported (specification, section
+                   the SRAM's clock pin, and the SRAM's clock  within 10 um of its SRAM's clock pin, and
+                   arrival against the register mean and its   the rest reported (specification, section
                    read, input and gate enable slacks, both    2.1)
                    levels at SS and FF
 =================  ==========================================  ============================================
