@@ -88,25 +88,25 @@ helper picks another register at each corner, so each corner has its own
 file, and a file holds for that layout and corner only. It is written
 again by every ``make handoff``.
 
-The pins that the helper chose on the release 1.2 layouts (commit
-``f73ef39``, ``runs/release_1_2.rst``) are given in the following table,
-with the arrival at the pin and the mean over the registers of the tree,
-in ps, as the header of each file states them. Each is the same for
-``func`` and ``shift``, and the same as in the sign-off's own record of
-that mode and corner (``signoff/NAME/timing/MODE/CORNER/effective.sdc``).
+The pins that the helper chose on the release 1.4 layouts
+(``runs/release_1_4.rst``) are given in the following table, with the
+arrival at the pin and the mean over the registers of the tree, in ps, as
+the header of each file states them. Each is the same for ``func`` and
+``shift``, and the same as in the sign-off's own record of that mode and
+corner (``signoff/NAME/timing/MODE/CORNER/effective.sdc``).
 
-=========  ======  ===============================================================  =======  ======
-Level      Corner  Reference pin                                                    Arrival  Mean
-=========  ======  ===============================================================  =======  ======
-fmc_slice  SS      ``u_update.wb_key_q[79]$_DFF_P_/CLK``                            211.76   211.76
-fmc_slice  TT      ``u_plru.tree_q[201][0]$_DFFE_PP_/CLK``                          158.11   158.11
-fmc_slice  FF      ``u_expiry.sets_left_q[0]$_SDFFE_PP0P_/CLK``                     129.13   129.13
-fmc_top    SS      ``u_export.g_receive[0].g_entry[1].entry_word[58]$_DFF_P_/CLK``  407.61   407.61
-fmc_top    TT      ``u_export.g_receive[0].g_entry[1].entry_word[38]$_DFF_P_/CLK``  317.05   317.05
-fmc_top    FF      ``u_export.ram_write_data[232]$_DFF_P_/CLK``                     267.17   267.18
-=========  ======  ===============================================================  =======  ======
+=========  ======  ================================================================  =======  ======
+Level      Corner  Reference pin                                                     Arrival  Mean
+=========  ======  ================================================================  =======  ======
+fmc_slice  SS      ``u_update.wb_record_q[19]$_DFF_P_/CLK``                          200.87   200.87
+fmc_slice  TT      ``u_evict.output_q[191]$_DFF_P_/CLK``                             152.60   152.60
+fmc_slice  FF      ``u_fifo.g_entry[3].word_q[93]$_DFF_P_/CLK``                      126.30   126.30
+fmc_top    SS      ``u_dispatch.g_entry[5].entry_key[94]$_DFF_P_/CLK``               399.78   399.78
+fmc_top    TT      ``u_export.g_receive[2].g_entry[0].entry_word[124]$_DFF_P_/CLK``  313.11   313.11
+fmc_top    FF      ``u_dispatch.g_entry[3].entry_time[16]$_DFF_P_/CLK``              265.40   265.40
+=========  ======  ================================================================  =======  ======
 
-The slice means are over 4,957 registers and the top means over 5,548.
+The slice means are over 4,957 registers and the top means over 5,551.
 
 2. Sources
 ==========
