@@ -20,14 +20,14 @@ refreshed from the next record. A figure that no record gives was read
 from the sign-off report of the named run, or measured on its routed
 databases by a script of section 14, and the text beside it says which.
 
-Release 1.3 is the top of release 1.2 with a functional ECO inside it
-(``runs/release_1_3.rst``). Outline, pins, pin order, the slice and every
-start cell are unchanged, and ``make handoff`` builds the views of the top
-from the ECO'd database. The run figures below remain those of release
-1.2 where not stated otherwise. Release 1.3 moved the top's sign-off
-slack by less than 0.01 ps, its port register skew by less than 0.1 ps
-and its drop not at all (``runs/release_1_3.rst``, section 3), and section
-4.3 gives what changes at the descriptor port.
+Release 1.4 lays both levels out again from the RTL of record, which
+carries release 1.3's parked flushes, with each SRAM clocked through a
+clock gate of its own (``runs/release_1_4.rst``). Outline, pins, pin order
+and the slice's outline are unchanged. The port slack, the top clock and
+the power and drop figures below are those of release 1.4, from the
+layouts of its ``make signoff`` (the run of commit 8e05e8d). The other
+run figures remain those of release 1.2 where not stated otherwise, and
+section 4.3 gives what changed at the descriptor port in release 1.3.
 
 2. Outline
 ==========
@@ -148,29 +148,29 @@ and need no helper (:doc:`handoff`, section 1.1).
 The slack that the routed top leaves inside it, beyond each budget, is
 given in the following table in ps, for the functional mode. It was
 measured with ``scripts/integration/top_ports.tcl`` on the final netlist and
-parasitics of the sign-off of release 1.2 (commit f73ef39,
-``runs/release_1_2.rst``). The worst input setup slack (``exp_ready``) is
-0.3 ps above that sign-off's own worst setup slack (+54.2 ps), whose path
-starts at the same port.
+parasitics of the top of release 1.4, whose layout ``make signoff`` of
+the release rebuilt byte for byte. The worst input setup slack
+(``exp_ready``) is that sign-off's own worst setup slack (+60.6 ps), within
+1 ps.
 
-.. table:: Run figures: port slack, the sign-off of release 1.2 (commit f73ef39, ``runs/release_1_2.rst``)
+.. table:: Run figures: port slack, the layouts of release 1.4 (``runs/release_1_4.rst``)
 
    =============================  ========  =======  ========  =======
    Ports                          Setup SS  Hold SS  Setup FF  Hold FF
    =============================  ========  =======  ========  =======
-   ``desc_valid``, ``desc_data``  200.1     94.3     360.0     25.2
-   ``desc_ready``                 201.8     252.5    346.9     136.2
-   ``tick``                       136.7     119.3    282.2     32.5
-   ``exp_ready``                  54.5      67.5     207.0     17.3
-   ``exp_valid``, ``exp_data``    164.3     131.2    271.2     68.1
-   ``rst_n``                      134.6     115.3    280.9     28.6
-   ``scan_in``                    114.8     86.5     253.9     24.9
-   ``scan_out``                   147.7     129.9    258.4     66.7
+   ``desc_valid``, ``desc_data``  207.9     74.4     359.8     26.1
+   ``desc_ready``                 192.3     252.6    357.9     125.1
+   ``tick``                       159.8     104.1    287.6     32.4
+   ``exp_ready``                  59.5      67.6     204.5     21.8
+   ``exp_valid``, ``exp_data``    162.2     131.3    269.4     66.0
+   ``rst_n``                      134.1     120.1    277.2     36.1
+   ``scan_in``                    99.5      85.2     258.0     28.1
+   ``scan_out``                   172.3     124.3    275.3     62.1
    =============================  ========  =======  ========  =======
 
-The setup slack at SS and the hold slack at FF of ``exp_ready`` are the
-smallest of the ports. Flat timing of the same layouts meets hold at every
-port (section 12).
+The setup slack at SS of ``exp_ready`` and the hold slack at FF of
+``desc_data`` are the smallest of the ports. Flat timing of the same
+layouts meets hold at every port (section 12).
 
 4.3 Descriptor flow control
 ---------------------------
@@ -198,35 +198,35 @@ that waits behind k others leaves after k + 1 passes.
 
 The clock enters at the ``clk`` pin on the west edge. Both levels build
 their clock trees of one cell, ``BUFx12_ASAP7_75t_SL``. The pin drives one
-of them, the first of the root delay cells (five in the routed top of
-release 1.2), behind which the top delays its whole register tree until
-every slice branch can meet it (:doc:`floorplan_top`, section 10). The export SRAMs are clocked from the
-register tree. The functional period is 889 ps. The shift clock is
+of them, the first of the root delay cells, behind which the top delays
+its whole register tree until every slice branch can meet it
+(:doc:`floorplan_top`, section 10). Each export SRAM is clocked from the
+register tree through its own clock gate and buffer, and sees an edge
+only on an access. The functional period is 889 ps. The shift clock is
 100 MHz (10,000 ps), and the same tree serves both modes. The figures of
 the routed top are given in the following table. The insertion delay is
-the mean rising clock arrival at the 5,548 registers of the top, slices
+the mean rising clock arrival at the 5,551 registers of the top, slices
 and SRAMs left out.
 
-.. table:: Run figures: top clock, the sign-off of release 1.2 (commit f73ef39, ``runs/release_1_2.rst``)
+.. table:: Run figures: top clock, the layouts of release 1.4 (``runs/release_1_4.rst``)
 
    ========================================  ============  =====  ============
    Figure                                    SS            TT     FF
    ========================================  ============  =====  ============
-   Insertion delay, register mean, ps        407.6         317.0  267.2
-   Earliest and latest register, ps          396.1, 425.5         255.5, 280.8
-   Port register skew to the mean, ps        9.3           10.6   13.6
-   Load of the ``clk`` pin, fF               1.3 to 1.6           1.6 to 1.9
+   Insertion delay, register mean, ps        399.8         313.1  265.4
+   Earliest and latest register, ps          388.4, 410.0         252.4, 276.8
+   Port register skew to the mean, ps        7.0           9.4    11.4
+   Load of the ``clk`` pin, fF               1.5 to 1.8           1.7 to 2.0
    ========================================  ============  =====  ============
 
 The insertion delays and port register skews are those of the clocks
-check of that sign-off, TT included. The earliest and latest registers and
-the pin load were measured with ``top_ports.tcl``. The pin load is the
-input capacitance of one buffer and 0.4 fF of wire, and the chip's clock
-driver must be sized for it. The register skew of that sign-off is
-29.4 ps, and its worst register clock slew is 28.0 ps at TT. The clock
-pins of the high and low export queue SRAMs arrive 35.6 and 37.5 ps after
-the register mean at SS (30.8 and 32.3 ps at FF), and the slices' clock
-pins 174 to 197 ps before it at SS, which their own trees make up.
+check of the release sign-off, TT included. The earliest and latest
+registers and the pin load were measured with ``top_ports.tcl``. The pin
+load is the input capacitance of one buffer and 0.5 fF of wire, and the
+chip's clock driver must be sized for it. The clock pins of the high and
+low export queue SRAMs arrive 52.7 and 54.9 ps after the register mean at
+SS (35.8 and 37.6 ps at FF), and the slices' clock pins 193 to 202 ps
+before it at SS, which their own trees make up.
 
 6. Reset
 ========
@@ -347,26 +347,31 @@ level is analysed with ideal sources at its own pins, so the two are added.
 The results of the sign-off reports of both levels are given in the
 following table, of the 0.7 V typical supply.
 
-.. table:: Run figures: static drop, the sign-off of release 1.2 (commit f73ef39, ``runs/release_1_2.rst``)
+.. table:: Run figures: static drop, the sign-off of release 1.4 (``runs/release_1_4.rst``)
 
    =====  ======  ===============  ===============  ========================
    Level  Limit   VDD              VSS              Worst place
    =====  ======  ===============  ===============  ========================
-   Slice  0.5%    0.40% (2.78 mV)  0.45% (3.17 mV)  SRAM clock buffers
-   Top    2.5%    1.44% (10.1 mV)  1.28% (8.96 mV)  under ``u_slice1``,
+   Slice  0.5%    0.33% (2.33 mV)  0.24% (1.65 mV)  SRAM clock buffers
+   Top    2.5%    0.88% (6.18 mV)  0.79% (5.50 mV)  under ``u_slice1``,
                                                     ``u_slice2``
-   Sum    3.0%    1.84%            1.73%
+   Sum    3.0%    1.22%            1.02%
    =====  ======  ===============  ===============  ========================
 
-The power of the top is 152.4 mW at TT on the top bench's workload run,
-of which 143.7 mW is in macros. Each slice counts there with the 34.3 mW of
-its own run, of which 26.5 mW is in its eight SRAMs. Both figures come from
-the same sign-off. The top's drop above is solved at these powers, and
-:doc:`power` gives the drop solved again at the power that each instance
-draws on the top's workload. The SRAMs have a
-typical Liberty view only, and the analysis takes its switching energy
-alone, so every power and drop figure that includes them is an estimate.
-The activity comes from a run without cell delays, so glitch power is left
+The power of the top is 93.4 mW at TT on the top bench's workload run,
+of which 85.3 mW is in macros. Each slice counts there with the 21.0 mW of
+its own run, of which 14.0 mW is in its eight SRAMs. Both figures come from
+the same sign-off. Since release 1.4 each SRAM sees a clock edge only on an
+access, which took the top from 152.4 mW. The top's drop above is solved at
+these powers, and :doc:`power`, section 12, gives the drop solved again at
+the power that each instance draws on the top's workload, with each SRAM
+counted at no less than the statement's 2 mW: 1.22% on VDD and 1.09% on
+VSS summed. For the chip's budget, one instance draws 82.7 mW at TT on
+that workload (:doc:`power`, section 12). These are estimates. The SRAMs
+have a typical Liberty view only, the analysis takes its switching energy
+alone, and the saving of the clock gates is the clock energy of that model,
+which a compiled SRAM that gates its clock inside would not show. The
+activity comes from a run without cell delays, so glitch power is left
 out. Dynamic drop and electromigration were not analysed.
 
 9. Layers and keep-outs
@@ -553,25 +558,25 @@ that of the top registers facing it at SS, and between 6.1 ps before and
 The state of both levels and of the flat timing is given in the following
 table.
 
-.. table:: Run figures: sign-off, the sign-off of release 1.2 (commit f73ef39, ``runs/release_1_2.rst``)
+.. table:: Run figures: sign-off, the sign-off of release 1.4 (``runs/release_1_4.rst``)
 
    ====================  ================  ==================  =======================
    Figure                Slice             Top                 Flat
    ====================  ================  ==================  =======================
    Verdict               SIGNOFF PASS      SIGNOFF PASS        PASS (own check)
-   Setup slack, SS       +25.8 ps          +54.2 ps            +25.77 ps
-   Hold slack            +10.1 ps (FF)     +11.5 ps (FF)       +10.09 ps (FF)
-   Port register skew    10.7 ps (SS)      13.6 ps (FF)        24.2 ps (SS)
-   Static drop, VDD      0.40%             1.44%
-   Power                 34.3 mW           152.4 mW
+   Setup slack, SS       +23.2 ps          +60.6 ps            +35.35 ps
+   Hold slack            +10.5 ps (FF)     +12.8 ps (FF)       +10.49 ps (FF)
+   Port register skew    15.9 ps (SS)      11.4 ps (FF)        18.6 ps (SS)
+   Static drop, VDD      0.33%             0.88%
+   Power                 21.0 mW           93.4 mW
    ====================  ================  ==================  =======================
 
 Both levels were signed off from one ``make signoff`` of a clean checkout,
 which also ran every own check (:doc:`own_checks`) and wrote the hand-off
 views. The flat figures are those of the functional mode, and the flat
 port register skew is the farthest port register from the joint mean of a
-slice and the top registers that face it. The final netlists hold 1,109
-hold buffers in the slice and 1,299 at the top, counted as the instances
+slice and the top registers that face it. The final netlists hold 1,308
+hold buffers in the slice and 2,767 at the top, counted as the instances
 named ``hold*``. ``signoff/pending`` holds no open item at this commit.
 
 13. Figures not given

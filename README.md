@@ -9,174 +9,144 @@ records and command replies on a 256-bit port. The slice `fmc_slice` is a
 update. It is hardened once and placed four times. The design holds 34
 SRAMs, eight in each slice and two in the top's export queue.
 
-![Routed top level, release 1.2 (commit f73ef39)](doc/fmc_top_route.png)
+![Routed top level, release 1.4 (commit 8e05e8d)](doc/fmc_top_route.png)
 
-## Release 1.3
+## Release 1.4
 
-Release 1.3 is commit d305359. It parks a flush that meets another
-instead of holding the descriptor port (specification, section 8.1): a
-second, third or fourth flush holds `desc_ready` low for 0 cycles, where
-release 1.2 held it for up to 8,227, and the longest low run stays at the
-17 cycles of a single flush. Passes still run one at a time, each reply
-follows every record of its own pass, and replies keep command order.
+Release 1.4 is commit 8e05e8d. It clocks each of the 34 SRAMs through a
+clock gate of its own, enabled by the macro's enable register, so that a
+macro sees a clock edge only on an access (specification, section 2.1).
+The SRAM model charges its clock energy on every edge whatever its enable
+is, so the whole design now draws 82.7 mW at TT on the workload window,
+where release 1.3 drew 144.8 mW; the SRAMs fall from 107.7 to 47.5 mW.
+The saving is the clock energy of the SRAM model, and a compiled SRAM
+that gates its clock inside would save less, so the figure is an
+estimate. Nothing at the ports changed.
 
-Release 1.3 is a functional ECO on the routed top of release 1.2. `rtl/`,
-`tb/` and the 1.2 scripts are unchanged, so `make top-final` still
-rebuilds the 1.2 top, byte for byte. `make eco-final` then applies
-`eco/rtl.patch` to a copy of the RTL, synthesizes it with the flow's own
-settings, copies the changed cones into the routed 1.2 top (347 cells
-added, 210 swept, none moved or resized, 1,271 nets rerouted), repairs and
-routes incrementally and streams the GDS. The slice is untouched. The
-record is `runs/release_1_3.rst`, and `doc/fmc_top_eco.png` shows the new
-cells.
+Both levels are new layouts from the RTL of record, which now carries
+release 1.3's parked flushes (`rtl/fmc_dispatch.sv`), and `make signoff`
+signs off `fmc_slice` and `fmc_top` built from `rtl/`. The top is laid
+out without the router's crosstalk repeaters, which cost 0.59 mW
+(`runs/release_1_4.rst`, section 4). The ECO stage stays as the flow's
+stage for a later change; run on the routed 1.4 top with the RTL of
+record, it found no changed endpoint and changed no cell (`make
+eco-null`).
 
-A single `make signoff` from a clean checkout of d305359, with the locked
-limits and testbench beside it, rebuilt release 1.2, applied the ECO and
-exited 0 in 106 minutes on six threads: SIGNOFF PASS for `fmc_slice`, for
-the 1.2 `fmc_top` (signed off again in the same run) and for the ECO
-variant `fmc_top_eco` (`signoff/fmc_top_eco.toml`, with the locked top
-limits, a frozen table on the 1.2 top and the flush and cost goals), and
-flat timing, every project check and test, the hand-off from the ECO'd top
-and the hold buffer classes passed.
+A single `make signoff` from a clean checkout of 8e05e8d, with the locked
+limits and testbench beside it, exited 0 in 72 minutes on six threads:
+SIGNOFF PASS for `fmc_slice` (29 passed) and for `fmc_top` with that
+slice merged (30 passed, with the flush and power goals), and flat timing,
+every project check and test, the hand-off views and the hold buffer
+classes passed (`runs/release_1_4.rst`, section 6). Documents and records
+follow in later commits, and one test (`make test-sram-clock`) gained a
+check after it.
 
 ### Closed
 
-- Flush figures at sign-off: `desc_ready` low at most 17 cycles after one
-  flush and after two (0, 60,000 and 240,000 cycles apart), three and four
-  flushes on a full cache with a new flow in every cycle (goals
-  `flush_low_excess_*` 0 of 0).
-- Top setup +54.2 ps and hold +11.5 ps at sign-off, flat timing of the
-  four slices with the ECO'd top +25.8/+10.1 ps in both modes at SS, TT and
-  FF, every slice port within both budgets, as in release 1.2.
-- The ECO's netlist is proved equal to the patched RTL (`make eco-equiv`),
-  and the proof fails against the RTL of release 1.2 (`make
-  test-eco-equiv`).
-- The ECO's own cost: 320 more SLVT cells (4.2% of all cells against
-  4.0%), 14.7 um2 of top cell area, and 0.08 mW at TT (144.85 against
-  144.77 mW, `make power-report` on both tops). Die areas, drop and rates
-  are those of release 1.2.
-- `make test-visit-three` and `make test-active-age` catch the copy
-  `visit_three` and top mutant 28, and `make eco-park-tests` asserts reset
-  with parked flushes.
-- CI (`make ci`, with lock, design and bench of the ECO variant) passed at
-  commit d305359 in 8 min with `make signoff` running beside it.
+- Power at TT on the workload window: 82.75 mW for the whole design
+  (release 1.3: 144.85 mW), top 8.64 mW, each slice 18.1 to 19.1 mW
+  (`make power-report`). Sign-off's own figure `power_mw`: slice 21.02 mW
+  (34.33), top 93.41 mW (152.49), with goals at 21.5 and 95.0 mW.
+- Static drop with every SRAM counted at no less than the statement's
+  2 mW: 1.22% on VDD and 1.09% on VSS summed over both levels (limit 3%).
+- Every SRAM clock gate stands within 4 um of its macro's clock pin, and
+  the macros are clocked with the registers: read slack at SS 67.6 ps in
+  the slice (53.9 before) and 365.4 ps at the top (`make sram-clock`).
+  `make test-sram-clock` counts an edge at each macro for every access and
+  none without, and fails on a copy with the enable tied high; both
+  locked benches fail on a copy whose enable comes one cycle late.
+- Slack at sign-off: slice +23.2/+10.5 ps, top +60.6/+12.8 ps. Flat timing
+  of the four slices in both modes at SS, TT and FF: +35.4/+10.5 ps, every
+  slice port within both budgets, with the single revised constraint set.
+- The flush figures of release 1.3 come from the top's own bench: every
+  `flush_low_excess_*` goal 0 of 0.
 
 ### Open
 
-- Mutant survivors 28 (caught by `make test-active-age`, outside the
-  sign-off draw), and 96 and 99 of the control draw, in the variant's
-  run. 96 and 99 are the mutants 95 and 98 of release 1.2
-  (`fmc_slice_issue.sv` lines 143 and 193), proved equivalent only inside
-  their module (`runs/mutants_1.rst`). The broken copy `both_no_decrement` is caught only by the test
-  that reads the design.
-- The message model holds two waiting flushes, not four.
-- The open items of release 1.2 below, but for the second flush, stay.
+- Hold buffers: slice 1,308 (release 1.3: 1,109), top 2,767 (1,299). The
+  top's slice event buses and export SRAM pins now carry the hold delay
+  that the crosstalk repeaters had carried, and the slice's new placement
+  added register-to-register and `evt_*` buffers (`runs/release_1_4.rst`,
+  section 7).
+- The router's own crosstalk timing fails on the top with or without its
+  repeaters, by more without them. Sign-off does not count crosstalk.
+- With the gates, `rd_out` holds its last word where it was unknown, so a
+  reader that sampled it late would no longer be caught by an unknown; no
+  reader changed, and no check forces it unknown. The slice bench catches
+  a late gate enable only on its watchdog.
+- Mutant survivors: slice 25, top 28, 96 and 99 as at release 1.3, and
+  the top's control mutant 95, which resets one record bank's enable to
+  one and so clocks it during reset; `make test-sram-clock` catches that
+  copy since commit 1e442cf, outside the sign-off draw.
+- The message model of two waiting flushes, the sampled DRC windows and
+  the power and drop estimates stand as at release 1.3.
+
+## Release 1.3
+
+Release 1.3 is commit d305359. It parks a flush that meets another instead
+of holding the descriptor port, as a functional ECO on the routed top of
+release 1.2 (`runs/release_1_3.rst`). It rebuilds with `git checkout
+d305359` followed by `make signoff` in a clean checkout, with beside it a
+locked folder that holds the limits and the testbench of release 1.0:
+releases 1.0 to 1.3 were signed off with that testbench, and the locked
+folder now holds release 1.3's top testbench. That run took 106 minutes
+on six threads and signed off the slice, the 1.2 top and the ECO variant.
 
 ## Release 1.2
 
 Release 1.2 is commit f73ef39. It rebuilds with `git checkout f73ef39`
-followed by `make signoff`, and the ECO of release 1.3 starts from its top
-as `make top-final` rebuilds it. A single `make signoff` from a clean
-checkout of that commit, with the locked limits and testbench beside it,
-built both levels and ended in SIGNOFF PASS for `fmc_slice` and for
-`fmc_top` with that slice merged, and exited 0: flat timing, every
-project check and test, the hand-off views and the hold buffer classes
-passed (`runs/release_1_2.rst`, 71 minutes on six threads).
-
-Release 1.2 holds every slice port within both of its budgets from the
-top's side and gives each slice its own last reset stage. The function at
-the ports is that of release 1.1, and the slice constraint set is the one
-revised once.
-
-### Closed
-
-- Flat timing of all four instances in both modes at SS, TT and FF: setup
-  +25.8 ps, hold +10.1 ps, no port over its maximum or below its minimum
-  budget (release 1.1 had eight cases over a maximum).
-- Both budgets of every slice port reach the top's layout through its
-  copies of the slice views, the maximum as a setup check or a late arc,
-  and the generic bounds of the layout constraints are gone
-  (`doc/budgets.rst`, section 7). `make test-budget-views` cuts one
-  budget by 100 ps and sees the routed top fall short by exactly that.
-- Each slice takes `rst_n` from its own copy of the second reset stage
-  (`rst_slice0` to `rst_slice3`), placed beside its pin and padded into the
-  port's window with SLVT buffers. `make test-reset-copies` proves the
-  copies equal `rst_stage2` after the first edge and the top's ports equal
-  to release 1.1's.
-- One list of unused cells (`flow/dont_use.txt`) serves synthesis, every
-  layout stage and both ECO sessions. `make cell-list` checks the final
-  netlists of both levels against it.
-- Slice hold buffers 1,109 (1,620 at release 1.1, goal 1,300), top hold
-  buffers 1,299 (1,775), top scan-hop hold buffers 196 (goal 250).
-- Top setup +54.2 ps and hold +11.5 ps, slice setup +25.8 ps and hold
-  +10.1 ps at sign-off.
-
-### Open
-
-- The top places 24,350 cells against release 1.1's 23,523. The
-  router's crosstalk repeaters on the nets into and over the blocks (about
-  7,000) stay, because turned off they left 19,442 cells but 3,607 hold
-  buffers, and three other attempts left the count unchanged
-  (`runs/release_1_2.rst`, section 6).
-- Mutant survivors: top 28 has no test that reaches it, top 95 and 98 and
-  slice 9 are proved equivalent only inside their module, slice 25 is
-  unproved (`runs/mutants_1.rst`).
-- A visit that needs three eviction entries is not caught by the flush
-  tests (`make test-flush-hold-visit-three` fails as a listed miss), and a
-  second flush holds the descriptor port for up to 8,227 cycles
-  (specification, section 8.1).
-- The DRC deck runs on sampled windows (245 of the top's 1,225 and 38 of
-  the slice's 190). Power and IR drop rest on the SRAMs' typical-only
-  Liberty and are estimates.
+followed by `make signoff` in a clean checkout with the locked limits and
+the testbench of release 1.0 beside it (`runs/release_1_2.rst`, 71
+minutes on six threads). It holds every slice port within both of its
+budgets from the top's side and gives each slice its own last reset stage.
 
 ## Release 1.1
 
 Release 1.1 is commit 6337895. It rebuilds with `git checkout 6337895`
-followed by `make signoff` in a clean checkout with the locked limits
-beside it (`runs/release_1_1.rst`, 62 minutes on six threads). Its
+followed by `make signoff` in a clean checkout with the locked limits and
+the testbench of release 1.0 beside it (`runs/release_1_1.rst`, 62 minutes on six threads). Its
 `make signoff` ended with status 2, because flat timing found eight port
 cases over a maximum budget.
 
 ## Release 1.0
 
 Release 1.0 is commit 6957e96. It rebuilds with `git checkout 6957e96`
-followed by `make signoff` in a clean checkout with the locked limits
-beside it (`runs/release_1_0.rst`, 45 minutes on six threads). Its slice
+followed by `make signoff` in a clean checkout with the locked limits and
+its testbench beside it (`runs/release_1_0.rst`, 45 minutes on six threads). Its slice
 layout is the one of release 1.1.
 
 ## Targets
 
 The following table gives the targets of the specification against the
-release 1.3 run (commit d305359), whose slice and top are the ECO'd top
-of release 1.2 with the slice of release 1.2. Power and IR drop are
-estimates.
+release 1.4 run (commit 8e05e8d). Power and IR drop are estimates.
 
 | Target | Specification | Slice | Top |
 |---|---|---|---|
-| Setup at SS, 889 ps, 25 ps uncertainty, 5% OCV | slack >= 0 | +25.8 ps | +54.2 ps |
-| Hold, SS, TT and FF, 8 ps uncertainty | slack >= 0 | +10.1 ps | +11.5 ps |
-| Flat setup and hold, four instances, both modes | slack >= 0 | | +25.8 ps, +10.1 ps |
+| Setup at SS, 889 ps, 25 ps uncertainty, 5% OCV | slack >= 0 | +23.2 ps | +60.6 ps |
+| Hold, SS, TT and FF, 8 ps uncertainty | slack >= 0 | +10.5 ps | +12.8 ps |
+| Flat setup and hold, four instances, both modes | +15 ps, +5 ps | | +35.4 ps, +10.5 ps |
 | Slice ports within both budgets (flat) | every port | | every port |
-| Slice utilization, core less SRAMs | 56% | 56.0% | |
-| SLVT share of placed cells | at most 32% | 11.2% | 4.2% |
-| Static IR drop | 0.5% slice, 2.5% top, 3% summed | 0.45% | 1.44% (1.89% summed) |
+| Slice utilization, core less SRAMs | 56% | 56.1% | |
+| SLVT share of placed cells | at most 32% | 11.8% | 1.8% |
+| Static IR drop | 0.5% slice, 2.5% top, 3% summed | 0.33% | 0.88% (1.22% summed) |
 | Channel between slices | at most 10 um | | 4.43 um |
-| Port-register skew (sign-off, SS/TT/FF) | within the sign-off window | 10.7/7.5/6.6 ps | 9.3/10.6/13.6 ps |
-| Slice port registers against the top's (flat) | within 44.45 ps | | 24.2 ps |
+| Port-register skew (sign-off, SS) | within the sign-off window | 15.9 ps | 7.0 ps |
+| Slice port registers against the top's (flat) | within 44.45 ps | | 18.6 ps |
 | DRC and LVS | clean | clean | clean |
 | Descriptor rate, 2,048 live flows | at least 990 per 1,000 cycles | | 1000 |
 | Slice update rate, back to back | at least 495 per 1,000 cycles | 496.1 | |
-| Mutants caught | 26 of 30, 14 of 20 control | 28, 20 | 29, 18 |
+| Mutants caught | 26 of 30, 14 of 20 control | 29, 20 | 29, 17 |
 | Coverage, lines and branches | 90% | 99.5%, 99.2% | 99.7%, 99.6% |
-| Power at TT | | 34.3 mW (own bench) | 144.85 mW with slices (workload) |
+| Power at TT, sign-off | goals 21.5 mW, 95.0 mW | 21.0 mW (own bench) | 93.4 mW with slices |
+| Power at TT, workload window | at most 100 mW | | 82.7 mW with slices |
 | Longest `desc_ready` low run, two to four flushes | that of one flush | | 17 cycles (one flush: 17) |
-| Sign-off verdict | SIGNOFF PASS | PASS | PASS (`fmc_top_eco`) |
+| Sign-off verdict | SIGNOFF PASS | PASS | PASS |
 
-The whole design places 101,039 cells (24,487 in the ECO'd top, 137 more
-than in release 1.2, and 19,138 in each slice), with 5,735 hold buffers
-(1,299 in the top), against the statement's estimate of about 112,000. Synthesis gives 14,820 cells for the
-slice, 12,530 for the 1.2 top and 12,456 for the patched top. Four ways is the only way count that gives the planned
-34 SRAMs (specification, section 11).
+The whole design places 95,785 cells (19,037 in the top and 19,187 in
+each slice), with 7,999 hold buffers (2,767 in the top), against the
+statement's estimate of about 112,000. Synthesis gives 14,738 cells for
+the slice and 12,475 for the top. Four ways is the only way count that
+gives the planned 34 SRAMs (specification, section 11).
 
 ## Layout of the repository
 
@@ -206,31 +176,29 @@ The landing check, which CI runs, is:
 It runs the sign-off groups lock, design, bench, mutants and coverage at
 both levels, takes the slice through global placement with its placed-design and
 floorplan checks and the equivalence proof, and runs the early sign-off of
-both levels, with the project's checks on their bad inputs, and lock,
-design and bench of the ECO variant on its patched copies. It took 8 min
-on 15 cores at commit d305359, with the release's `make signoff` running
-beside it.
+both levels, with the project's checks on their bad inputs and the SRAM
+clock tests. It took 12 min (724 s) with an empty home folder on 15 cores
+at commit f6645d7, with a `make signoff` and a sign-off run beside it.
 
 The whole sign-off of both levels, with flat timing, the project checks,
 the tests and the hand-off views, is:
 
     make signoff
 
-It rebuilds release 1.2, applies the ECO of release 1.3 and signs off the
-slice, the 1.2 top and the ECO'd top. It took 106 minutes on 15 cores at
-release 1.3 and fails unless all three end in SIGNOFF PASS and every check
-passes. The hand-off views alone, from the
+It builds the slice and the top from `rtl/` and signs off both, and fails
+unless both end in SIGNOFF PASS and every check passes. It took 72
+minutes on 15 cores at release 1.4. The hand-off views alone, from the
 signed-off databases, come from `make handoff` into `build/handoff/`.
 
 Other targets: `make slice-final slice-views` (routed slice and its
-hand-off views), `make top-final` (routed top of release 1.2 with the
-slice merged), `make eco-final` (the release 1.3 ECO on it), `make
-eco-tests`, `make eco-own-checks`,
+hand-off views), `make top-final` (routed top with the slice merged;
+`NOISE_CURES=1` lays it out with the router's crosstalk repeaters),
+`make eco-null` (the ECO stage on the routed top with `rtl/`, which must
+find no change), `make sram-clock`, `make slice-gate-picture`,
 `make flat-timing`, `make rebudget`, `make scan-sim`, `make xcheck`,
 `make targets-check`, `make cell-list`, `make hold-classes`,
 `make test-budget-views`, `make power-report`, `make ways-trial`, `make tests`
 (own tests in the simulator) and `make model` (protocol models, outside
-CI). The sign-off command is run as `signoff run signoff/fmc_slice.toml`,
-`signoff run signoff/fmc_top.toml` and `signoff run
-signoff/fmc_top_eco.toml`; it is a tool the project needs,
+CI). The sign-off command is run as `signoff run signoff/fmc_slice.toml`
+and `signoff run signoff/fmc_top.toml`; it is a tool the project needs,
 beside those of `tools/README.rst`.
