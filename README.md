@@ -18,7 +18,7 @@ clock gate of its own, enabled by the macro's enable register, so that a
 macro sees a clock edge only on an access (specification, section 2.1).
 The SRAM model charges its clock energy on every edge whatever its enable
 is, so the whole design now draws 82.7 mW at TT on the workload window,
-where release 1.3 drew 144.8 mW; the SRAMs fall from 107.7 to 47.5 mW.
+where release 1.3 drew 144.8 mW. Its SRAMs fall from 107.7 to 47.5 mW.
 The saving is the clock energy of the SRAM model, and a compiled SRAM
 that gates its clock inside would save less, so the figure is an
 estimate. Nothing at the ports changed.
@@ -49,9 +49,11 @@ check after it.
   (34.33), top 93.41 mW (152.49), with goals at 21.5 and 95.0 mW.
 - Static drop with every SRAM counted at no less than the statement's
   2 mW: 1.22% on VDD and 1.09% on VSS summed over both levels (limit 3%).
-- Every SRAM clock gate stands within 4 um of its macro's clock pin, and
-  the macros are clocked with the registers: read slack at SS 67.6 ps in
-  the slice (53.9 before) and 365.4 ps at the top (`make sram-clock`).
+- Every SRAM clock gate stands within 4 um of its macro's clock pin. The
+  slice's macros are clocked 2 to 12 ps ahead of its registers' mean at
+  SS and the top's export SRAMs 55 ps after it, and the read slack at SS
+  is 67.6 ps in the slice (53.9 before) and 365.4 ps at the top (`make
+  sram-clock`).
   `make test-sram-clock` counts an edge at each macro for every access and
   none without, and fails on a copy with the enable tied high; both
   locked benches fail on a copy whose enable comes one cycle late.
@@ -80,6 +82,8 @@ check after it.
   copy since commit 1e442cf, outside the sign-off draw.
 - The message model of two waiting flushes, the sampled DRC windows and
   the power and drop estimates stand as at release 1.3.
+- No limit was found to misstate the requirements, `signoff/pending` is
+  empty, and no item waits on the sign-off command.
 
 ## Release 1.3
 
