@@ -429,9 +429,12 @@ section 1, and each cover runs in the ``make signoff`` of release 1.4
      - medium
      - No reader changed. In release 1.3, and in every earlier release,
        ``rd_out`` was unknown after every edge without an access, and the
-       benches passed. A check that forces ``rd_out`` unknown in every
-       cycle that does not follow an access was not written.
-     - Benches of release 1.3 (``d305359``). Not covered in release 1.4.
+       benches passed. From commit ``1e442cf`` onward a test wrapper makes
+       the read data unknown in every cycle that does not follow an
+       access, under both benches.
+     - ``make test-sram-read-window`` (after the release commit ``8e05e8d``:
+       ten bench runs pass, and a copy whose export queue reads a cycle
+       late fails).
    * - G6
      - Wording: the enable registers are reset two edges after ``rst_n``
        at the top and three in a slice, so an access already issued is

@@ -333,9 +333,12 @@ sign-off, which took about 42 minutes, most of them in its mutants.
   limit asks for it.
 - With the gate, ``rd_out`` holds the last word where it was unknown, so a
   reader that samples it a cycle late would no longer be caught by an
-  unknown value. No reader changed, and release 1.3's benches ran with
-  ``rd_out`` unknown after every edge without an access. No check forces
-  it unknown in release 1.4 (``doc/design_review.rst``, G5).
+  unknown value in the sign-off benches. After the release commit, ``make
+  test-sram-read-window`` runs five top and five slice bench runs with the
+  read data unknown in every cycle that does not follow an access, and
+  all pass (``doc/design_review.rst``, G5). Its broken copy, an export
+  queue that reads a cycle late, fails with or without the unknowns, so
+  it shows that the test can fail, not that the unknowns add a catch.
 - The slice bench catches the late-enable copy only on its watchdog,
   because it checks no output for unknowns.
 - The edge count runs on the top bench's workload and reset runs in

@@ -77,3 +77,41 @@ test-sram-clock-late:
 	$(call SRAM_CLOCK_SLICE_RUN,fail,late)
 	$(call SRAM_CLOCK_TOP_RUN,pass,good)
 	$(call SRAM_CLOCK_TOP_RUN,fail,late)
+
+# --------------------------------------------------------------------------
+# Read data only in the cycle after an access
+# --------------------------------------------------------------------------
+# With gated macro clocks rd_out holds its last word, where a free-running
+# clock left it unknown, so a reader that samples it late would read a
+# plausible word. These runs use a wrapper whose read data is unknown in
+# every other cycle. The copy reader_late, whose export queue takes its read
+# data a cycle late, must fail; it fails without the unknowns too.
+SRAM_UNKNOWN_WRAPPER := tests/sram_clock/fmc_sram_256x128_unknown.sv
+sram_unknown_rtl      = $(subst rtl/fmc_sram_256x128.sv,$(SRAM_UNKNOWN_WRAPPER),$(1))
+SRAM_WINDOW_TOP_RUN   = tests/expect.sh $(1) $(SRAM_CLOCK)/window_$(2)_$(3).log "BENCH PASS" \
+                        $(call simulate,$(SRAM_CLOCK)/window_$(2).f,fmc_top_tb,1) +test=$(3)
+SRAM_WINDOW_SLICE_RUN = tests/expect.sh pass $(SRAM_CLOCK)/window_slice_$(1).log "BENCH PASS" \
+                        $(call simulate,$(SRAM_CLOCK)/window_slice.f,fmc_slice_tb,1) +test=$(1) $(2) \
+                        +verilator+rand+reset+2
+
+.PHONY: test-sram-read-window
+test-sram-read-window:
+	$(call file_list,$(SRAM_CLOCK)/window_top.f,$(call sram_unknown_rtl,$(TOP_RTL)) $(TOP_BENCH_FILES))
+	$(call file_list,$(SRAM_CLOCK)/window_slice.f,$(call sram_unknown_rtl,$(SLICE_RTL)) $(SLICE_BENCH_FILES))
+	$(call broken_rtl,$(SRAM_CLOCK)/reader_late,fmc_export.sv,"$$(cat tests/sram_clock/reader_late.sed)")
+	grep -q -F -e 'read_pending <= read_late;' $(SRAM_CLOCK)/reader_late/rtl/fmc_export.sv \
+	  || { echo "$(SRAM_CLOCK)/reader_late: patch did not apply in full"; exit 1; }
+	$(call file_list,$(SRAM_CLOCK)/window_late.f,$(call sram_unknown_rtl,$(addprefix $(SRAM_CLOCK)/reader_late/,$(TOP_RTL))) $(TOP_BENCH_FILES))
+	sed -i 's#$(SRAM_CLOCK)/reader_late/$(SRAM_UNKNOWN_WRAPPER)#$(SRAM_UNKNOWN_WRAPPER)#' $(SRAM_CLOCK)/window_late.f
+	grep -q -x -F -e '$(SRAM_UNKNOWN_WRAPPER)' $(SRAM_CLOCK)/window_late.f
+	$(call SRAM_WINDOW_TOP_RUN,pass,top,workload)
+	$(call SRAM_WINDOW_TOP_RUN,pass,top,commands)
+	$(call SRAM_WINDOW_TOP_RUN,pass,top,flush_traffic)
+	$(call SRAM_WINDOW_TOP_RUN,pass,top,reset)
+	$(call SRAM_WINDOW_TOP_RUN,pass,top,protocol)
+	$(call SRAM_WINDOW_SLICE_RUN,random,+seed=1)
+	$(call SRAM_WINDOW_SLICE_RUN,back_to_back)
+	$(call SRAM_WINDOW_SLICE_RUN,evict)
+	$(call SRAM_WINDOW_SLICE_RUN,flush)
+	$(call SRAM_WINDOW_SLICE_RUN,hazard)
+	$(call SRAM_WINDOW_TOP_RUN,fail,late,workload)

@@ -7,7 +7,7 @@ SLICE_RTL    = $(call json,designs/fmc_slice.json,d["files"])
 TOP_RTL      = $(call json,design.json,d["files"])
 
 .PHONY: tests test-overflow test-wrap test-flush-hold bench-sim
-tests: test-overflow test-wrap test-flush-hold test-flush-park test-visit-three test-active-age test-reset-copies test-sram-clock test-sram-clock-late
+tests: test-overflow test-wrap test-flush-hold test-flush-park test-visit-three test-active-age test-reset-copies test-sram-clock test-sram-clock-late test-sram-read-window
 
 # $(call broken_rtl,folder,file,sed expression)
 # A copy of the RTL with one rule broken. A pattern that no longer matches

@@ -72,10 +72,11 @@ check after it.
   section 7).
 - The router's own crosstalk timing fails on the top with or without its
   repeaters, by more without them. Sign-off does not count crosstalk.
-- With the gates, `rd_out` holds its last word where it was unknown, so a
-  reader that sampled it late would no longer be caught by an unknown; no
-  reader changed, and no check forces it unknown. The slice bench catches
-  a late gate enable only on its watchdog.
+- With the gates, `rd_out` holds its last word where it was unknown, so
+  the sign-off benches would no longer catch a reader that sampled it
+  late. `make test-sram-read-window` (after the release commit) runs both
+  benches with the read data unknown outside its cycle, and they pass.
+  The slice bench catches a late gate enable only on its watchdog.
 - Mutant survivors: slice 25, top 28, 96 and 99 as at release 1.3, and
   the top's control mutant 95, which resets one record bank's enable to
   one and so clocks it during reset; `make test-sram-clock` catches that
