@@ -49,7 +49,7 @@ step slice_function function_check fmc_slice &
 slice_job=$!
 step top_function function_check fmc_top &
 top_job=$!
-step sram_clock make test-sram-clock test-sram-clock-late &
+step sram_clock make test-sram-clock test-sram-clock-late test-sram-read-window &
 sram_job=$!
 
 # Slice through global placement
