@@ -182,8 +182,8 @@ It runs the sign-off groups lock, design, bench, mutants and coverage at
 both levels, takes the slice through global placement with its placed-design and
 floorplan checks and the equivalence proof, and runs the early sign-off of
 both levels, with the project's checks on their bad inputs and the SRAM
-clock tests. It took 625 s with an empty home folder on 15 cores at
-commit 56d7ee9, with nothing beside it, and 724 s at f6645d7 with a `make
+clock tests. It took 600 s with an empty home folder on 15 cores at
+commit be1bcf5, with nothing beside it, and 724 s at f6645d7 with a `make
 signoff` and a sign-off run beside it.
 
 The whole sign-off of both levels, with flat timing, the project checks,
