@@ -103,7 +103,8 @@ of an unknown address returns 0 with ``error`` set.
 =======  ====================  =====  ===========  =====================================
 Address  Register              Width  Reset        Function
 =======  ====================  =====  ===========  =====================================
-0x00     ``control``           2      0x3          Bit 0 ``learn_en``, bit 1 ``expire_en``
+0x00     ``control``           3      0x3          Bit 0 ``learn_en``, bit 1 ``expire_en``,
+                                                   bit 2 ``end_detect_en``
 0x01     ``idle_timeout``      24     0x000400     Idle timeout in ticks, 0 disables
 0x02     ``active_timeout``    24     0x004000     Active timeout in ticks, 0 disables
 0x03     ``hash_seed``         32     0xFFFFFFFF   Initial value of the CRC-32
@@ -116,6 +117,9 @@ Timeouts take values from 1 to 2^23 - 1. A write of a larger value sets
 ``error`` and is ignored. ``learn_en`` = 0 stops new records: a packet that
 misses is counted as dropped. ``expire_en`` = 0 stops idle and active
 expiry only. A flush proceeds whatever the value of ``expire_en``.
+``end_detect_en`` = 1 exports a TCP record that has seen FIN or RST, and
+that expires on its idle timeout, with end reason 3 (section 5). Bits 3 to
+31 of a ``control`` write are ignored and read as 0.
 
 The statistics counters are 48 bits wide, count from reset, wrap, and are
 read by a statistics read with the index below. Each counts over all four
@@ -128,7 +132,7 @@ Index  Counter           Event
 1      ``created``       Packet created a record
 2      ``dropped``       Packet missed with ``learn_en`` = 0
 3      ``evicted``       Record evicted for lack of resources (reason 5)
-4      ``idle``          Record expired on the idle timeout (reason 1)
+4      ``idle``          Record expired on the idle timeout (reason 1 or 3)
 5      ``active``        Record expired on the active timeout or a counter
                          overflow (reason 2)
 6      ``forced``        Record expired by a flush (reason 4)
@@ -158,7 +162,13 @@ Bits       Width  Field
 =========  =====  =====================================
 
 The end reasons are 1 (idle timeout), 2 (active timeout or counter
-overflow), 4 (forced end by flush) and 5 (lack of resources).
+overflow), 3 (end of flow detected), 4 (forced end by flush) and 5 (lack of
+resources). Reason 3 is given, in place of 1, to a record that expires on
+its idle timeout while ``end_detect_en`` is 1, whose IP protocol (key bits
+[103:96]) is 6, and whose OR of TCP flags holds FIN (bit 232) or RST (bit
+234). A record that expires on both timeouts counts as idle. The bit is
+sampled as the record enters the export queue. A flush (4), the active
+timeout (2) and an eviction (5) keep their reasons whatever the flags.
 
 A reply is laid out as follows.
 

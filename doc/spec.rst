@@ -509,6 +509,20 @@ modulo 2^24.
 ``cfg_expire_en`` (bit 1 of ``control``) gates idle and active expiry only.
 The scanner keeps running while it is 0, so that a flush pass completes.
 
+7.1 End of flow detected
+------------------------
+
+From release 1.5 the top rewrites end reason 1 to 3 (end of flow detected)
+on a TCP record (protocol 6) whose OR of TCP flags holds FIN or RST, while
+``end_detect_en`` (bit 2 of ``control``, reset 0) is set. The slices are
+not changed. They expire the record on its idle timeout with reason 1 and
+count it in ``idle``, and ``fmc_export`` rewrites the reason in the word
+that the arbiter grants to the export queue. The register lives in
+``fmc_csr`` beside the other ``control`` bits. A record expired on both
+timeouts has reason 1 from its slice and so can become 3. Reasons 2, 4
+and 5 are never rewritten, FIN or not. The change is made on the routed
+top by spare cells alone, and ``eco/plan.rst`` gives its cases.
+
 8. Flush
 ========
 
