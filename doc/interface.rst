@@ -119,7 +119,10 @@ misses is counted as dropped. ``expire_en`` = 0 stops idle and active
 expiry only. A flush proceeds whatever the value of ``expire_en``.
 ``end_detect_en`` = 1 exports a TCP record that has seen FIN or RST, and
 that expires on its idle timeout, with end reason 3 (section 5). Bits 3 to
-31 of a ``control`` write are ignored and read as 0.
+31 of a ``control`` write are ignored and read as 0. Software should write
+``control`` by read, modify and write, because a release 1.4 driver that
+writes all ones sets ``end_detect_en``. ``idle`` counts the records
+exported with reason 1 and those exported with reason 3.
 
 The statistics counters are 48 bits wide, count from reset, wrap, and are
 read by a statistics read with the index below. Each counts over all four
@@ -167,8 +170,13 @@ resources). Reason 3 is given, in place of 1, to a record that expires on
 its idle timeout while ``end_detect_en`` is 1, whose IP protocol (key bits
 [103:96]) is 6, and whose OR of TCP flags holds FIN (bit 232) or RST (bit
 234). A record that expires on both timeouts counts as idle. The bit is
-sampled as the record enters the export queue. A flush (4), the active
-timeout (2) and an eviction (5) keep their reasons whatever the flags.
+sampled as the record enters the export queue, so every record that
+leaves after the reply of a ``control`` write carries the new value, and
+a record that leaves before that reply may carry either. A flush (4), the
+active timeout (2) and an eviction (5) keep their reasons whatever the
+flags. Reason 3 records that FIN or RST was seen. The export is still
+made by the idle timeout, and a 5-tuple reused within the idle timeout
+after a FIN also reports 3.
 
 A reply is laid out as follows.
 

@@ -519,9 +519,10 @@ not changed. They expire the record on its idle timeout with reason 1 and
 count it in ``idle``, and ``fmc_export`` rewrites the reason in the word
 that the arbiter grants to the export queue. The register lives in
 ``fmc_csr`` beside the other ``control`` bits. A record expired on both
-timeouts has reason 1 from its slice and so can become 3. Reasons 2, 4
-and 5 are never rewritten, FIN or not. The change is made on the routed
-top by spare cells alone, and ``eco/plan.rst`` gives its cases.
+timeouts has reason 1 from its slice and so can become 3. The rule itself
+is given in :doc:`interface`, section 5. The change is made on the routed
+top by spare cells alone (sections 12 and 13), and ``eco/plan.rst`` gives
+its cases.
 
 8. Flush
 ========

@@ -8,8 +8,12 @@ Release 1.5 change: end reason 3
 IPFIX defines flowEndReason 3, end of flow detected, for a flow whose end
 the metering process has seen, for example by the TCP FIN or RST flag.
 Release 1.4 exports only reasons 1, 2, 4 and 5, so a TCP flow that closed
-and then went idle is reported as an idle timeout (reason 1). The collector
-cannot tell such a flow from one that stalled.
+and then went idle is reported as an idle timeout (reason 1). A collector
+can infer the close from the record's TCP flags, but not from its end
+reason. With the change, reason 3 means that FIN or RST was seen and the
+record was exported on its idle timeout. The export itself is still
+triggered by the idle timeout, and a 5-tuple reused within the idle
+timeout after a FIN also reports 3.
 
 2. Change
 =========
@@ -22,7 +26,8 @@ A record is exported with reason 3 in place of reason 1 when all of the
 following hold as it is written into the export queue:
 
 * ``end_detect_en`` is 1,
-* the record's reason is 1 (idle timeout),
+* the record's reason is 1 (idle timeout), tested as bit 240 set and bit
+  242 clear, because a slice never exports 3,
 * the IP protocol of its key (bits [103:96]) is 6 (TCP),
 * its OR of TCP flags (bits [239:232]) has FIN (bit 232) or RST
   (bit 234) set.
@@ -60,28 +65,38 @@ export SRAMs already carries reason 3. Replies are never changed, because
 a reply's bits [242:240] are 0. The bit is sampled when the record is
 written into the export queue. A write of ``control`` therefore applies to
 the records written into the queue once the write has been applied, and a
-record already in the export queue keeps its reason.
+record already in the export queue keeps its reason. At the port, every
+record that leaves after the reply of the ``control`` write carries the
+new value, because that reply enters the export queue after the write is
+applied and the queue keeps its order. A record that leaves before the
+reply may carry either value. No record word bypasses the export queue.
 
 4. Statistics
 =============
 
 No counter is added. A record rewritten to reason 3 was expired by the
 idle timeout in its slice, which counts it in ``idle`` (index 4) as
-before. ``idle`` therefore counts records exported with reason 1 or 3.
-The sum of the counters ``evicted``, ``idle``, ``active`` and ``forced``
-still equals the number of records exported.
+before. ``idle`` therefore counts records exported with reason 1 or 3,
+and a split count would need a second 48-bit counter, which spare cells
+cannot give. The sum of the counters ``evicted``, ``idle``, ``active`` and
+``forced`` equals the number of records exported, modulo 2^48, once no
+record is in flight (the slices count at expiry, before export).
 
 5. Timing of FIN against idle expiry
 ====================================
 
 A packet with FIN that hits a record before the scanner's visit reads it
 updates the record's flags and last tick, also where the visit follows in
-the next cycle, through the forwarding of specification section 4.2. The
+the next read slot, through the forwarding of specification section 4.2. The
 visit then finds the record not idle, and the record leaves later with
 reason 3 once its idle timeout is reached again. A visit that expires the
 record before the packet arrives exports it with the flags that it held,
 so with reason 1 where no FIN or RST had been seen, and the packet then
-creates a new record whose flags hold FIN.
+creates a new record whose flags hold FIN. One closed connection then
+gives a reason-1 record and a one-packet record that leaves with reason 3,
+or, with ``learn_en`` at 0, the reason-1 record alone and a dropped packet.
+The tests place the FIN packet one read slot before, at and after the
+idle threshold.
 
 6. Implementation as a metal-only ECO
 =====================================
@@ -91,11 +106,18 @@ in ``eco/rtl.patch`` (``fmc_csr`` and ``fmc_export``), with
 ``eco/tb.patch`` for the top testbench and ``eco/tests.patch`` for the
 tests that cover it. The base top is laid out from ``rtl/`` with spare
 cells, and the ECO stage patches the routed base top by connecting spare
-cells only (metal and via layers), as given in the specification,
-sections 12.9 and 13.8.
+cells only (metal and via layers). The spare groups are planned in the
+specification, sections 12 and 13.
 
 The patched logic is small: one register with its write enable and
 synchronous reset, one more term in read data bit 2 of the reply, and
 in ``fmc_export`` a comparison of eight protocol bits, the OR of two flag
 bits, a comparison of the three reason bits, and the OR into reason
-bit 241 (1 becomes 3 by setting bit 1 of the reason).
+bit 241 (1 becomes 3 by setting bit 1 of the reason). Spare flops sit on
+the ungated clock tree in the base layout and on no scan chain, so the new
+register is a non-scan flop, which scan patterns must treat as unknown.
+The path from ``grant_word`` through the new gates into the write
+register of bit 241 is the deep one, and the long one runs from the new
+register in the configuration logic to the export unit. Both are timed as
+single-cycle paths, and the release record gives their slack before and
+after the change with the spare cells used.
