@@ -43,9 +43,13 @@ Target             Measures                                    Limit
                    arrival against the register mean and its   the rest reported (specification, section
                    read, input and gate enable slacks, both    2.1)
                    levels at SS and FF
+``spare-report``   Spare cells of each level by group, role    Every group holds each role of
+                   and cell type, group centres, the largest   ``flow/spares.txt`` in its planned cell and
+                   distance from a placed cell to a spare of   count, every spare placed, the distance at
+                   each role, spare share and utilization      most 40 um in the slice and 85 um in the top
 =================  ==========================================  ============================================
 
-``make own-checks`` runs the six checks and ``make test-own-checks`` runs
+``make own-checks`` runs the seven checks and ``make test-own-checks`` runs
 each of them on its bad input (section 7). Scripts and the testbenches are
 kept in ``scripts/own/``. The simulator command lines are in ``tools/``.
 
@@ -433,6 +437,13 @@ Target                   Bad input                                       Line se
                          register 57.5 ps off the joint mean, drops of   ``ir_drop_sum``, ``top_slvt_share`` and, with
                          2.6% and 0.5%; and ``rotated_sram.def``         ``rotated_sram.def``,
                                                                          ``slice_macro_orientation``
+``test-spare-report``    DEFs from ``scripts/own/spare_fixture.py``:     ``FAIL spare-report: fmc_slice: no spare
+                         both levels without spares, a top whose group   cells``, ``FAIL spare-report: fmc_top: group
+                         07 lacks its xor, a slice limit of 10 um, a     07 xor indices none, planned 0 to 0``,
+                         slice DEF that does not exist, a slice spare    ``FAIL spare-report: fmc_slice: inverter
+                         of the wrong cell and an unplaced top spare.    spares ... um from a cell, at most 10``,
+                         The good fixtures of both levels must pass      ``FAIL spare-report: ... none.def is
+                                                                         missing`` and the cell and placement lines
 =======================  ==============================================  =============================================
 
 The rebudget has no bad-input case of its own. It reads the results
@@ -606,3 +617,66 @@ Final master   Synthesis master  Slice  Top
 The resized cells are already in the slice's floorplan timing report
 (``INVxp67_ASAP7_75t_SL`` in ``2_floorplan_final.rpt``). The comparison of
 instance names was made once by hand and is not part of the check.
+
+
+10. Spare cells
+===============
+
+``flow/spares.txt`` gives the number of spare groups and the distance
+limit of each level and the role, cell and count of every spare in a
+group. A spare is a top-level instance of its level named
+``spare_g<NN>_<role><i>``, so the slice's spares are judged in the slice's
+own DEF and not again in each of the four instances of the top.
+``make spare-report`` (``scripts/own/spare_report.py``) reads the final
+DEF of each level and writes one report per level into
+``build/own/spares``.
+
+The report gives the items in the following table.
+
+====================  ==============================================================
+Item                  Definition
+====================  ==============================================================
+Placed cells          Placed instances other than spares, fill, tap and decap
+                      (``FILLER*``, ``TAPCELL*``, ``DECAP*``), SRAMs and slices
+Spare cells           Count by role and cell against groups times count per group
+Group centre          Mean of the centres of the group's placed spares
+Distance              For each role but the tie, the largest x plus y distance from
+                      the centre of a placed cell to the centre of the nearest
+                      spare of that role. Cell sizes are the LEF ``SIZE``
+Spare share           Spares over placed cells and spares
+Utilization           Area of placed cells, with and without the spares, over the
+                      box of the rows less every macro grown by its halo
+                      (``MACRO_ROWS_HALO_X`` and ``_Y`` of the level's settings)
+====================  ==============================================================
+
+The check fails on a level without spares, a group that lacks a role or
+holds a wrong cell or count, an unplaced spare, a distance over the limit,
+and a missing or unreadable plan, DEF or LEF. A spare name that names no
+group or planned role also fails. The size of the slice in the top is
+taken from the slice's DEF, so a missing slice DEF fails both levels.
+``SPARE_SLICE_DISTANCE`` and ``SPARE_TOP_DISTANCE`` override the plan's
+limit.
+
+``make spare-pictures`` draws the placement of each level into
+``doc/fmc_slice_spares.png`` and ``doc/fmc_top_spares.png`` with the
+klayout Python module, because matplotlib is not installed. It is not
+part of ``make signoff``.
+
+No layout with spares exists yet. On the release 1.4 final DEFs (slice
+sha256 a4d25a6a56b9..., top b767c583a947...), which hold none, the check
+fails both levels with ``no spare cells`` and reports the figures in the
+following table.
+
+=========================  ========  ========
+Item                       Slice     Top
+=========================  ========  ========
+Placed cells               19,187    19,037
+Macros                     8         6
+Core less macros, um2      5,274.9   37,303.8
+Utilization                60.18%    9.02%
+=========================  ========  ========
+
+The figures come from ``make spare-report`` with ``SPARE_SLICE_DEF`` and
+``SPARE_TOP_DEF`` set to those files. The utilization leaves the tap cells
+out and subtracts the halos, so it differs from ``slice_utilization``
+(section 6), which subtracts the SRAMs alone.
