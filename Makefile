@@ -64,7 +64,7 @@ endef
 # $(call stage_rules,level,stage,previous stage,flow targets,first input)
 define stage_rules
 $$($(1)_WORK)/stamps/$(2).sum: FORCE | $$($(1)_WORK)/stamps/$(3).done
-	$$(call stamp,$$@,$(5) $$($(1)_WORK)/stamps/$(3).sum $$(wildcard flow/$(1)/*) flow/dont_use.txt tools/tools.mk)
+	$$(call stamp,$$@,$(5) $$($(1)_WORK)/stamps/$(3).sum $$(wildcard flow/$(1)/*) flow/dont_use.txt flow/spares.tcl flow/spares.txt tools/tools.mk)
 
 $$($(1)_WORK)/stamps/$(2).done: $$($(1)_WORK)/stamps/$(2).sum
 	$$(call layout,$$($(1)_CONFIG),$$($(1)_WORK),$(4))

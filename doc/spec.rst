@@ -854,6 +854,60 @@ Pins                                            Partner at the top
 
 The slice routes on M1 to M6.
 
+12.1 Spare cells
+----------------
+
+Both levels carry spare cells from release 1.5, so that a change after
+masks can be made in the metal and via layers alone. A metal-only patch is
+built from the cell types in the following table. ASAP7 has no
+two-input multiplexer cell, so the AND-OR ``AO22x1`` with a spare
+inverter on the select serves as one. The flop is the plain ``DFFHQNx1``,
+whose synchronous reset and hold come from the AND-OR and OR-AND gates,
+as for the design's own registers.
+
+==========  ========================  =========  ====================================
+Role        Cell                      Per group  Use in a patch
+==========  ========================  =========  ====================================
+inverter    ``INVx2_ASAP7_75t_R``     2          Inversion, mux select, repeater
+nand        ``NAND2x1_ASAP7_75t_R``   1          AND with inversion
+nor         ``NOR2x1_ASAP7_75t_R``    1          OR with inversion
+andor       ``AO21x1_ASAP7_75t_R``    1          AND-OR, set terms, reset gating
+orand       ``OA21x2_ASAP7_75t_R``    1          OR-AND, clear terms
+xor         ``XOR2x1_ASAP7_75t_R``    1          Comparison, parity
+mux         ``AO22x1_ASAP7_75t_R``    1          Two-input multiplexer, hold loop
+flop        ``DFFHQNx1_ASAP7_75t_R``  1          New state bit
+tie         ``TIELOx1_ASAP7_75t_R``   1          Ties the group's inputs
+==========  ========================  =========  ====================================
+
+A group holds nine spares and its tie, and each level has 20 groups. The
+slice's routed release 1.4 layout holds 19,187 placed logic cells and the
+top 19,037, so the 200 cells of a level are 1.0% of them. The groups are
+placed after global placement at the centres of 20 clusters of the placed
+logic (k-means on the cell centres, distance along x plus y), so that each
+group serves about the same number of cells and dense logic gets groups
+closer together. On the release 1.4 placements those centres leave every
+placed logic cell within 34.4 um of a group in the slice and 73.6 um in
+the top. The plan's limit, which ``make spare-report`` checks for each
+role, is 40 um in the slice and 85 um in the top, to allow for the
+detailed placer and a new placement. The figures are kept in
+``flow/spares.txt``.
+
+Every input of a spare gate is tied to its group's ``TIELOx1``, and its
+output is left open. A patch cuts the tie connection of each input that it
+uses. The spare gates are marked so that repair neither resizes nor
+removes them. The spare flop's clock pin is on ``clk`` before the clock
+tree is built, so that it is a sink of the ungated tree like any register,
+and a patch needs no clock wire. Its D input is tied low. The spare flops
+are not on the scan chains (``DFFHQNx1`` has no scan input). A used spare
+flop is therefore neither set nor read by scan, scan patterns treat it as
+unknown, and the stuck-at faults of a patch are tested only where they
+reach a scan flop or a port through other logic. Chain lengths do not
+change when a spare is used.
+
+In the slice, the spares come with each of its four instances in the top.
+The spares' share of the level's utilization is given with the routed
+results.
+
 13. Top floorplan
 =================
 
@@ -892,6 +946,16 @@ is narrower than first estimated, so the 2:1 outline leaves a wider east
 end of the spine, which takes the receive buffers of the eviction buses.
 
 The top routes signals on M1 to M7 and uses M8 and M9 for power only.
+
+13.1 Spare cells
+----------------
+
+The top holds 20 spare groups of its own, as given in section 12.1, placed
+at the centres of 20 clusters of its placed logic. They therefore gather
+where the top's logic is: the spine, the receive buffers at its east end,
+and the export column. The slices' own spares serve changes inside a
+slice. A change at the top is made with the top's spares only, so that
+the slice's GDS stays unchanged.
 
 14. Power grid and IR drop
 ==========================

@@ -61,6 +61,11 @@ export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL  = $(SLICE_DIR)/scan_stitch.tcl
 export SCAN_STRIP_WIDTH       = 6.0
 
+# Spare groups are placed after global placement, once the stitch is done,
+# and the detailed placer makes them legal with the rest.
+export SPARE_TCL              = $(SLICE_DIR)/../spares.tcl
+export SPARE_PLAN             = $(SLICE_DIR)/../spares.txt
+
 # The tie repair of the floorplan sees a buffer on every port. The port
 # buffers go at global placement, and constant ports then share a tie, so
 # they are split after detailed placement.

@@ -81,6 +81,11 @@ export POST_GLOBAL_PLACE_TCL  = $(TOP_FLOW_DIR)/scan_stitch.tcl
 export TOP_SCAN_FIRST_CHAIN   = 8
 export SCAN_STRIP_WIDTH       = 6.0
 
+# Spare groups are placed after global placement, once the stitch is done,
+# and the detailed placer makes them legal with the rest.
+export SPARE_TCL              = $(PROJECT_ROOT)/flow/spares.tcl
+export SPARE_PLAN             = $(PROJECT_ROOT)/flow/spares.txt
+
 # --------------------------------------------------------------------------
 # Clock tree
 # --------------------------------------------------------------------------

@@ -196,3 +196,8 @@ foreach chain $chains offset {0 1} {
   }
   utl::info FLW 953 "scan chain $index: $count flip-flops"
 }
+
+# --------------------------------------------------------------------------
+# Spares
+# --------------------------------------------------------------------------
+source $::env(SPARE_TCL)
