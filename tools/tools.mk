@@ -18,6 +18,11 @@ synthesize = $(SYNTHESIZER) tools/synth.tcl threads=$(THREADS) top=$(1) "files=$
 # --------------------------------------------------------------------------
 # $(call layout,config,work folder,targets)
 ROUTER := $(shell command -v laypnr)
+
+# laypnr's hold repair also pads ends that already meet the hold margin.
+# -hold_missed_only restricts it to ends below the margin. The layout
+# scripts append this to each of their hold repairs.
+export HOLD_REPAIR_OPTIONS = -hold_missed_only
 layout = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
          DESIGN_CONFIG=$(abspath $(1)) FLOW_WORK=$(abspath $(2)) \
          WORK_HOME=$(abspath $(2)) RESULTS_DIR=$(abspath $(2))/results \
