@@ -101,6 +101,11 @@ export POST_CTS_TCL           = $(SLICE_DIR)/cts_attach.tcl
 export HOLD_SLACK_MARGIN  = 10
 export SETUP_SLACK_MARGIN = 0
 
+# The stage's own repair after global routing cannot take extra options,
+# so it is skipped and grt_repair.tcl runs the same steps in its place.
+export SKIP_INCREMENTAL_REPAIR = 1
+export POST_GLOBAL_ROUTE_TCL   = $(SLICE_DIR)/grt_repair.tcl
+
 # --------------------------------------------------------------------------
 # Routing
 # --------------------------------------------------------------------------

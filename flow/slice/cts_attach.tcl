@@ -139,7 +139,7 @@ report_worst_slack -min
 # --------------------------------------------------------------------------
 # Setup and hold repair
 # --------------------------------------------------------------------------
-repair_timing_helper
+repair_timing_helper {*}$::env(HOLD_REPAIR_OPTIONS)
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

@@ -83,7 +83,7 @@ foreach inst [$block getInsts] {
 set_routing_layers -signal M2-M6 -clock M4-M6
 set_global_routing_layer_adjustment M2-M6 0.25
 global_route -start_incremental
-repair_timing -hold -hold_margin $margin -setup_margin 0 -verbose
+repair_timing -hold -hold_margin $margin -setup_margin 0 -verbose {*}$::env(HOLD_REPAIR_OPTIONS)
 detailed_placement
 foreach inst $locked {
   $inst setPlacementStatus PLACED

@@ -147,7 +147,17 @@ foreach index {0 1} {
   }
 
   set order [leaf_order $flops $middle $strip]
-  set source $head
+
+  # The chain starts behind a buffer at the port. Without one the port met
+  # the first flop directly wherever hold repair put no buffer there.
+  set source [odb::dbNet_create $block port_net_scan_in_$index]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_R] port_buffer_scan_in_$index]
+  [$buffer findITerm A] connect $head
+  [$buffer findITerm Y] connect $source
+  set core [$block getCoreArea]
+  set box [$input getBBox]
+  $buffer setLocation [expr {max([$box xMin], [$core xMin])}] [expr {max([$box yMin], [$core yMin])}]
+  $buffer setPlacementStatus PLACED
   foreach inst $order {
     set pin [$inst findITerm SI]
     $pin disconnect

@@ -106,10 +106,11 @@ export TOP_SRAM_CLOCK_LIFT    = 1
 export TOP_SRAM_GATE_LIFT     = 1
 export SKIP_CTS_REPAIR_TIMING = 1
 export TOP_SDC                = $(SDC_FILE)
-# The router's crosstalk cures, which no limit asks for, are off: with
-# them the top placed 6,716 repeaters in the channel and drew 0.59 mW more
-# at TT for 794 fewer hold buffers. make NOISE_CURES=1 lays it out with them.
-NOISE_CURES ?= 0
+# The router's crosstalk cures are on. Without them the router's own
+# crosstalk timing missed hold on 109 ends at FF, mostly at the export
+# SRAMs' write data, and the top needed 794 more hold buffers.
+# make NOISE_CURES=0 lays it out without them.
+NOISE_CURES ?= 1
 ifeq ($(NOISE_CURES),0)
 export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_ROOT)/tools/noise_cures_off.tcl
 endif

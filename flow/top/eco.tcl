@@ -167,7 +167,7 @@ foreach number {0 1 2 3} {
 # a minimum budget with a maximum. Do not add -allow_setup_violations. With
 # no setup margin the buffers on the exp_ready trunk took the top from
 # +59 to +8 ps, under the flat timing's +15 ps.
-repair_timing -hold -hold_margin $margin -setup_margin 20 -verbose
+repair_timing -hold -hold_margin $margin -setup_margin 20 -verbose {*}$::env(HOLD_REPAIR_OPTIONS)
 detailed_placement
 # Removed buffers are gone from the list's instances.
 foreach name $locked {
