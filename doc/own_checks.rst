@@ -47,9 +47,13 @@ Target             Measures                                    Limit
                    and cell type, group centres, the largest   ``flow/spares.txt`` in its planned cell and
                    distance from a placed cell to a spare of   count, every spare placed, the distance at
                    each role, spare share and utilization      most 40 um in the slice and 85 um in the top
+``xtalk-report``   The router's crosstalk-aware timing of      No crosstalk-only hold end below 0 ps at FF
+                   both routed levels, setup at SS and hold    and no crosstalk-only setup end below 0 ps
+                   at FF, each plain, crosstalk only and       at SS, at either level, the rest reported
+                   under the whole aim                         (section 11)
 =================  ==========================================  ============================================
 
-``make own-checks`` runs the seven checks and ``make test-own-checks`` runs
+``make own-checks`` runs the eight checks and ``make test-own-checks`` runs
 each of them on its bad input (section 7). Scripts and the testbenches are
 kept in ``scripts/own/``. The simulator command lines are in ``tools/``.
 
@@ -444,6 +448,12 @@ Target                   Bad input                                       Line se
                          of the wrong cell and an unplaced top spare.    spares ... um from a cell, at most 10``,
                          The good fixtures of both levels must pass      ``FAIL spare-report: ... none.def is
                                                                          missing`` and the cell and placement lines
+``test-xtalk-report``    A slice views folder without parasitics,        ``FAIL xtalk-report: fmc_slice: fmc_slice SS
+                         the views with both floors at -1000 ps,         session: FAIL xtalk-timing: ... SS.spef is
+                         which must pass, and with the hold floor        missing``, ``PASS xtalk-report``, ``FAIL
+                         at +50 ps, then slice logs of the router        xtalk-report: ... crosstalk-only hold ends at
+                         cut inside a result line, and with one          FF below +50.0 ps``, ``... has no DONE line``
+                         figure replaced by ``n/a``                      and ``... not understood: RESULT SS xt_only``
 =======================  ==============================================  =============================================
 
 The rebudget has no bad-input case of its own. It reads the results
@@ -680,3 +690,97 @@ The figures come from ``make spare-report`` with ``SPARE_SLICE_DEF`` and
 ``SPARE_TOP_DEF`` set to those files. The utilization leaves the tap cells
 out and subtracts the halos, so it differs from ``slice_utilization``
 (section 6), which subtracts the SRAMs alone.
+
+
+11. Crosstalk timing of the router
+==================================
+
+Sign-off times both levels without crosstalk. ``make xtalk-report``
+(``scripts/xtalk.mk``) times each routed level again in the router, on
+the sign-off parasitics with its crosstalk terms at their default
+factors. These figures are the router's estimate, correlated with
+nothing, and not a sign-off. Every report says so.
+
+Two sessions of the router (``tools/xtalk/xtalk_timing.tcl``) run side by
+side for each level on four threads each, one for setup at SS and one for
+hold at FF. Each session reads the final DEF and the SPEF of its corner
+under ``XTALK_VIEWS`` and the level's functional SDC, and for the top the
+slice's LEF and timing view. The router cannot read the .odb that
+sign-off writes, so the DEF beside it is used. Each session times three
+modes.
+
+==================  ===================================================
+Mode                Timing
+==================  ===================================================
+Plain               The router's aim off, tables and derates alone
+Crosstalk only      The aim with its crosstalk terms and without its
+                    fitted terms
+Whole aim           The aim with both
+==================  ===================================================
+
+The check fails where a crosstalk-only setup end at SS lies below
+``XTALK_SETUP_FLOOR_PS`` or a crosstalk-only hold end at FF lies below
+``XTALK_HOLD_FLOOR_PS``, at either level. Both floors are 0 ps. The plain
+and whole-aim figures are reported and never judged. A missing file, a
+session that fails, times out after 900 s or ends without its last line,
+and a result line that cannot be read fail the check as well. The report
+(``scripts/own/xtalk_report.py``, written to ``build/own/xtalk/report.txt``)
+gives the worst slack and the number of ends below the floor for each
+mode, the first 20 crosstalk-only ends below each floor, and for the five
+worst crosstalk-only paths of each the path net with the most coupling
+capacitance in the SS SPEF, its three largest neighbours and its wire
+length per layer in the DEF. The following table lists the inputs.
+
+========================  ===========================================
+Variable                  Default
+========================  ===========================================
+``XTALK_VIEWS``           ``OWN_VIEWS``
+``XTALK_SLICE_VIEWS``     ``build/fmc_slice/abstract``
+``XTALK_LEVELS``          ``fmc_slice fmc_top``
+``XTALK_SETUP_FLOOR_PS``  0
+``XTALK_HOLD_FLOOR_PS``   0
+``XTALK_OUT``             ``build/own/xtalk``
+========================  ===========================================
+
+The release 1.4 layouts were timed with ``make xtalk-report
+OWN=/var/cache/cenote-fmc/xtalk-build/own
+OWN_VIEWS=/var/cache/cenote-fmc/rel14b-build/signoff
+XTALK_SLICE_VIEWS=/var/cache/cenote-fmc/rel14b-build/fmc_slice/abstract``
+at commit ``fca83dc``. Each session took about 2 s and the whole check
+9 s. The check fails on both levels. The following table gives the
+worst slack and the number of ends below 0 ps.
+
+=====================  ================  ================
+Figure                 Slice             Top
+=====================  ================  ================
+SS setup, plain        +2.7 ps, 0        +59.5 ps, 0
+SS setup, crosstalk    -81.2 ps, 588     -16.1 ps, 13
+SS setup, whole aim    -197.9 ps, 1,157  -81.7 ps, 162
+FF hold, plain         +5.0 ps, 0        +12.8 ps, 0
+FF hold, crosstalk     -11.7 ps, 40      -21.5 ps, 109
+FF hold, whole aim     -43.0 ps, 1,066   -44.0 ps, 284
+=====================  ================  ================
+
+The top's figures equal those of the layout without cures in
+``runs/release_1_4.rst``, section 4. Its hold misses lie on the export
+SRAMs' write data (``u_export.u_queue_low.u_ram/wd_in[91]`` at -21.5 ps)
+and its setup misses on ``scan_in_near_q``, ``u_csr.counter`` and
+``u_dispatch`` registers.
+
+The slice had not been timed with crosstalk before. All 40 hold misses are
+on its outputs ``evt_data`` and ``evt_valid``, the worst
+``evt_data[147]`` at -11.7 ps. Of the 200 worst setup misses, 156 end at
+``g_pair[*].u_pair.carried_record_q`` and ``carried_key_q``, 26 at
+``u_plru.tree_q``, 11 at ``u_update.wb_record_q`` and 4 at ``evt_data``.
+A run with ``CLASSES=1`` put 78 of the 588 on ``evt_*`` outputs, one on
+another output and none on an SRAM pin. The most coupled nets of the
+worst paths run mostly on M5 and M6 (``_07353_``, 59.9 um on M6 with
+11.6 of 15.6 fF coupled, 3.4 fF to ``_07355_``, and ``net327`` of
+``evt_data[147]``, 32.5 um on M5 with 3.5 of 5.5 fF coupled).
+
+The router's plain slack of the slice differs from sign-off's (+23.24 ps
+setup and +10.49 ps hold), and the cause was not looked for. The
+neighbours are read from coupling capacitance and are not the router's
+own account of each delay. The drivers that the router finds without
+parasitics (67 in the slice, 214 in the top) were not checked to be
+unloaded.

@@ -3,6 +3,7 @@
 # ==========================================================================
 include tools/own.mk
 include scripts/spares.mk
+include scripts/xtalk.mk
 
 OWN        := $(BUILD)/own
 KIT_MODELS := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
@@ -21,7 +22,7 @@ CELL_LIBRARY = $(addprefix -v ,$(wildcard $(KIT_MODELS)/asap7sc7p5t_*_RVT_*.v) $
 .PHONY: own-placed-views flat-timing rebudget scan-sim xcheck targets-check cell-list own-checks own-models
 .PHONY: test-flat-timing test-scan-sim test-xcheck test-targets-check test-cell-list test-own-checks
 
-own-checks: flat-timing scan-sim xcheck targets-check cell-list sram-clock spare-report
+own-checks: flat-timing scan-sim xcheck targets-check cell-list sram-clock spare-report xtalk-report
 
 own-models:
 	@mkdir -p $(OWN)/models
@@ -181,7 +182,7 @@ test-targets-check:
 	grep '^FAIL slice_macro_orientation' $(OWN_TESTS)/targets.log
 	grep '^FAIL top_slvt_share: 100.0% SLVT of 0 cells' $(OWN_TESTS)/targets.log
 
-test-own-checks: test-flat-timing test-scan-sim test-xcheck test-targets-check test-hold-classes test-cell-list test-sram-clock-check test-spare-report
+test-own-checks: test-flat-timing test-scan-sim test-xcheck test-targets-check test-hold-classes test-cell-list test-sram-clock-check test-spare-report test-xtalk-report
 
 # --------------------------------------------------------------------------
 # Hold buffer classes
