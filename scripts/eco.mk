@@ -17,6 +17,30 @@ ECO_LEFS      = --lef $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x128.lef --lef
 .PHONY: eco-synth eco-edits eco-null eco-layout eco-final eco-frozen-table
 
 # --------------------------------------------------------------------------
+# Patched copies
+# --------------------------------------------------------------------------
+# rtl/ stays at the release of record, and the copy in $(ECO)/rtl carries
+# eco/rtl.patch. A patch that does not apply exactly stops the build.
+# $(call apply_patches,patches)
+apply_patches = for patch in $(1); do \
+	  test -s $$patch || { echo "$$patch is missing or empty"; exit 1; }; \
+	  patch -d $(ECO) -p1 --fuzz=0 --no-backup-if-mismatch --quiet < $$patch || exit 1; \
+	done
+
+$(ECO)/stamps/rtl.sum: FORCE
+	$(call stamp,$@,eco/rtl.patch $(top_SOURCES))
+
+$(ECO)/stamps/rtl.done: $(ECO)/stamps/rtl.sum
+	rm -rf $(ECO)/rtl
+	mkdir -p $(ECO)
+	cp -r rtl $(ECO)/
+	$(call apply_patches,eco/rtl.patch)
+	touch $@
+
+.PHONY: eco-rtl
+eco-rtl: $(ECO)/stamps/rtl.done
+
+# --------------------------------------------------------------------------
 # Synthesis of the ECO's RTL
 # --------------------------------------------------------------------------
 # The flow's own script, settings, unused-cell list and slice view
