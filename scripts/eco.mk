@@ -137,3 +137,5 @@ eco-picture: $(ECO_RESULTS)/final.def
 	QT_QPA_PLATFORM=offscreen $(call layout,$(top_CONFIG),$(ECO_TOP),run RUN_SCRIPT=$(abspath flow/eco/eco_image.tcl) \
 	  RUN_LOG_NAME_STEM=eco_image OPENROAD_EXE=$$(command -v openroad) IMAGE_DEF=$(abspath $<) \
 	  IMAGE_PNG=$(abspath $(ECO)/fmc_top_eco.png) IMAGE_WIDTH=900) > /dev/null
+
+include scripts/eco_tests.mk
