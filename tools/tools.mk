@@ -23,6 +23,11 @@ ROUTER := $(shell command -v laypnr)
 # -hold_missed_only restricts it to ends below the margin. The layout
 # scripts append this to each of their hold repairs.
 export HOLD_REPAIR_OPTIONS = -hold_missed_only
+
+# Sessions that repair under the router's crosstalk timing source the first
+# file before and the second after.
+export CROSSTALK_AIM_TCL   = $(abspath tools/crosstalk_aim.tcl)
+export CROSSTALK_PLAIN_TCL = $(abspath tools/crosstalk_plain.tcl)
 layout = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
          DESIGN_CONFIG=$(abspath $(1)) FLOW_WORK=$(abspath $(2)) \
          WORK_HOME=$(abspath $(2)) RESULTS_DIR=$(abspath $(2))/results \
