@@ -106,6 +106,11 @@ export SETUP_SLACK_MARGIN = 0
 export SKIP_INCREMENTAL_REPAIR = 1
 export POST_GLOBAL_ROUTE_TCL   = $(SLICE_DIR)/grt_repair.tcl
 
+# Global routing, its crosstalk cures and the repair after it work on the
+# router's crosstalk timing, which grt_repair.tcl turns off again. The
+# eviction output paths get double spacing.
+export PRE_GLOBAL_ROUTE_TCL    = $(SLICE_DIR)/grt_setup.tcl
+
 # --------------------------------------------------------------------------
 # Routing
 # --------------------------------------------------------------------------

@@ -37,8 +37,13 @@ proc report_slack {label} {
 # Timing of the routed slice
 # --------------------------------------------------------------------------
 extract before
-lassign [report_slack "routed"] setup hold
+report_slack "routed"
+
+# Repair works on the router's crosstalk timing
+source $::env(CROSSTALK_AIM_TCL)
+lassign [report_slack "routed, crosstalk"] setup hold
 report_checks -path_delay min -group_path_count 5 -format full_clock_expanded
+report_checks -path_delay max -group_path_count 5 -format full_clock_expanded
 
 # Hold read here has come out up to 3 ps above sign-off's on the same
 # layout, so ends within the margin are repaired too.
@@ -46,6 +51,7 @@ set margin 5
 set out $::env(OUT)/eco.odb
 if {$setup >= 0 && $hold >= $margin} {
   utl::info FLW 972 "nothing to repair, the routed slice passes on"
+  source $::env(CROSSTALK_PLAIN_TCL)
   write_db $out
   exit
 }
@@ -83,11 +89,14 @@ foreach inst [$block getInsts] {
 set_routing_layers -signal M2-M6 -clock M4-M6
 set_global_routing_layer_adjustment M2-M6 0.25
 global_route -start_incremental
+repair_timing -setup -setup_margin 0 -verbose
 repair_timing -hold -hold_margin $margin -setup_margin 0 -verbose {*}$::env(HOLD_REPAIR_OPTIONS)
 detailed_placement
 foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
+
+source flow/slice/evt_spacing.tcl
 
 # Nets whose pins changed lose their wires and are routed again
 set changed 0
@@ -111,6 +120,9 @@ check_placement
 # --------------------------------------------------------------------------
 # Result
 # --------------------------------------------------------------------------
+source $::env(CROSSTALK_PLAIN_TCL)
 write_db $out
 extract after
 report_slack "after repair"
+source $::env(CROSSTALK_AIM_TCL)
+report_slack "after repair, crosstalk"

@@ -24,3 +24,7 @@ repair_timing_helper {*}$::env(HOLD_REPAIR_OPTIONS)
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental
+
+# The stage hook before global routing set the crosstalk timing, which
+# ends here.
+source $::env(CROSSTALK_PLAIN_TCL)
