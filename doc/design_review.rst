@@ -444,3 +444,109 @@ section 1, and each cover runs in the ``make signoff`` of release 1.4
      - low
      - Reworded in section 2.1 of the specification.
      - None needed.
+
+5. Review of the release 1.5 change
+===================================
+
+Release 1.5 adds end reason 3 (``eco/plan.rst``, :doc:`interface`,
+section 5). The plan was reviewed before any RTL was written, against the
+specification, the interface and the plan alone. The review read no RTL
+and ran nothing. The following table gives its findings in the form of
+section 1, with the change to the plan or the test that covers each.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 9 30 26
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Cover
+   * - H1
+     - The change is about a dozen gates and a flop, and
+       ``end_detect_en`` crosses about 400 um of the top from the
+       configuration logic to the export column in one cycle.
+     - medium
+     - The reason test uses bits 240 and 242 only, because a slice never
+       exports 3. The spare cells used and their distances are recorded
+       with the ECO, and the long net is timed as a single-cycle path.
+     - ECO stage report and sign-off slack of the ECO variant
+       (``runs/release_1_5.rst``).
+   * - H2
+     - The rewrite adds gates after the arbiter's multiplexer, ahead of
+       the write register of reason bit 241.
+     - medium
+     - The plan states that no record bypasses the export queue. The
+       slack of that register is recorded before and after the ECO.
+     - Sign-off slack of the base and the ECO variant.
+   * - H3
+     - A spare flop is on no scan chain, and a patch must not need a new
+       clock wire.
+     - low
+     - Spare flops are sinks of the ungated tree in the base layout
+       (spec, section 12.1). The used flop is a non-scan flop, which scan
+       patterns treat as unknown. Chain lengths do not change.
+     - ``[frozen]`` ``clock_tree`` of the ECO variant, ``make scan-sim``.
+   * - H4
+     - No rule at the ports covered records in flight at a ``control``
+       write.
+     - medium
+     - Every record that leaves after the write's reply carries the new
+       value, and one that leaves before it may carry either (interface,
+       sections 4 and 5).
+     - ``+test=end_reason`` of the patched top bench: toggle with the
+       export port stopped, with and without queued flushes.
+   * - H5
+     - A release 1.4 driver that writes all ones to ``control`` now sets
+       the bit, and the locked bench reads back bit 2.
+     - low
+     - ``control`` is written by read, modify and write (interface,
+       section 4). The locked bench is the base's and fails on the
+       patched RTL, as expected.
+     - ``+test=end_reason`` (reads 0x3, 0x7, 0x4 after the writes) and
+       ``+test=commands`` of the patched bench.
+   * - H6
+     - ``idle`` no longer tells reason 1 from reason 3, and the counters'
+       sum holds only with no record in flight.
+     - low
+     - Stated in the interface and the plan. A split counter would need
+       48 bits that spare cells cannot give.
+     - The patched bench's counter checks (``idle`` equals reason-1 plus
+       reason-3 records).
+   * - H7
+     - Reason 3 here means FIN or RST seen and exported on the idle
+       timeout, and a reused 5-tuple reports 3 too.
+     - low
+     - Plan section 1 and interface section 5 say so.
+     - None needed beyond the documents.
+   * - H8
+     - A FIN that meets an idle expiry can end as one reason-3 record or
+       as a reason-1 record and a one-packet reason-3 record.
+     - low
+     - Plan section 5 gives both outcomes, in read slots.
+     - ``+test=end_reason``: FIN at idle age -1, 0 and +1 tick, with
+       ``learn_en`` 1 and 0.
+   * - H9
+     - The case table had no test for each row.
+     - medium
+     - One directed test with a row for each case, at the bit's both
+       values. Counter overflow with FIN needs about 2^32 packets and is
+       not run.
+     - ``+test=end_reason``; ``make test-end-reason`` fails on a copy
+       that ignores the protocol test.
+   * - H10
+     - Nothing checked that the patched top behaves as release 1.4 with
+       the bit clear.
+     - medium
+     - The ECO'd top is proved equal to the patched RTL, and the patched
+       units to release 1.4's with the bit held at 0.
+     - ``make eco-equiv`` and ``make test-eco-equiv``; the unit proofs
+       are not in the repository.
+   * - H11
+     - The plan cited specification sections that did not exist, and the
+       rule stood in three places.
+     - low
+     - The rule stands in interface section 5, and the specification and
+       the plan refer to it.
+     - None needed.
