@@ -13,7 +13,8 @@ import os
 import sys
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
-from netlist import (ALL, Netlist, Simulation, base_of, kind_of, kit_lefs,  # noqa: E402
+import netlist as signatures  # noqa: E402
+from netlist import (Netlist, Simulation, base_of, kind_of, kit_lefs,  # noqa: E402
                      kit_liberty, lef_directions, liberty_functions, register_key)
 
 INVERTER = "INVx1_ASAP7_75t_R"
@@ -47,6 +48,19 @@ def endpoint_net(netlist, endpoint):
     return cell[1].get(pin) if cell else None
 
 
+def spare_plan(path):
+    """Cell of each spare role in the plan, the tie aside."""
+    roles = {}
+    with open(path) as stream:
+        for line in stream:
+            words = line.split()
+            if len(words) == 4 and words[0] == "cell" and words[1] != "tie":
+                roles[words[1]] = words[2]
+    if "inverter" not in roles or "flop" not in roles:
+        raise SystemExit("edits: %s names no inverter or flop role" % path)
+    return roles
+
+
 def scan_twin(cell_type):
     if base_of(cell_type).startswith("DFFHQN"):
         return cell_type.replace("DFFHQN", "SDFH", 1)
@@ -62,7 +76,18 @@ def main():
     parser.add_argument("--out", required=True, help="edits as JSON")
     parser.add_argument("--tcl", required=True, help="edits as Tcl lists for the layout session")
     parser.add_argument("--report", required=True)
+    parser.add_argument("--spares", help="spare plan; new cells are then drawn from its cell types alone")
+    parser.add_argument("--patterns", type=int, default=512, help="random patterns for each net")
     arguments = parser.parse_args()
+    signatures.set_patterns(arguments.patterns)
+    full = signatures.ALL
+
+    inverter = INVERTER
+    spare_types = None
+    if arguments.spares:
+        roles = spare_plan(arguments.spares)
+        inverter = roles["inverter"]
+        spare_types = set(roles.values())
 
     flow_home = os.environ["FLOW_HOME"]
     directions = lef_directions(kit_lefs(flow_home, arguments.lef))
@@ -97,7 +122,7 @@ def main():
             ranked[value] = (rank, net)
     available = {value: entry[1] for value, entry in ranked.items()}
     for constant in ("1'b0", "1'b1"):
-        available.pop(ALL if constant == "1'b1" else 0, None)
+        available.pop(full if constant == "1'b1" else 0, None)
 
     # ----------------------------------------------------------------------
     # Registers
@@ -111,6 +136,8 @@ def main():
     routed_names = sequential(routed)
     added = sorted(new_names[key] for key in set(new_names) - set(routed_names))
     removed = sorted(routed_names[key] for key in set(routed_names) - set(new_names))
+    if spare_types:
+        removed = [name for name in removed if not name.startswith("spare_")]
 
     # ----------------------------------------------------------------------
     # Changed endpoints
@@ -166,12 +193,12 @@ def main():
                 pending.pop()
                 continue
             value = new_values.of(current)
-            complement = ALL ^ value
+            complement = full ^ value
             if complement in available:
                 pending.pop()
                 target = fresh("net")
                 nets.append(target)
-                cells.append({"name": fresh("cell"), "type": INVERTER,
+                cells.append({"name": fresh("cell"), "type": inverter,
                               "pins": {"A": available[complement], "Y": target}, "from": "complement"})
                 available[value] = target
                 continue
@@ -180,7 +207,7 @@ def main():
                 raise SystemExit("edits: %s has no counterpart in the routed netlist" % current)
             instance, pin = source
             cell_type, pins = new.cells[instance]
-            if kind_of(cell_type) in ("register", "macro", "tie"):
+            if kind_of(cell_type) in ("register", "macro", "tie") or (spare_types and kind_of(cell_type) == "buffer"):
                 raise SystemExit("edits: %s of %s (%s) is not in the routed netlist" % (current, instance, cell_type))
             inputs = [pins[name] for name in sorted(pins) if new.direction(cell_type, name) != "OUTPUT"]
             missing = [item for item in inputs if lookup(item) is None]
@@ -216,7 +243,13 @@ def main():
     for name in added:
         cell_type, pins = new.cells[name]
         connections = {pin: resolve(net) for pin, net in sorted(pins.items()) if pin not in ("CLK", "clk")}
-        registers.append({"name": name, "type": scan_twin(cell_type), "pins": connections})
+        registers.append({"name": name, "type": cell_type if spare_types else scan_twin(cell_type), "pins": connections})
+
+    # A spare ECO takes no cell that the plan does not hold
+    if spare_types:
+        foreign = sorted(set(cell["type"] for cell in cells + registers) - spare_types)
+        if foreign:
+            raise SystemExit("edits: %s not among the spare cells" % ", ".join(foreign))
 
     result = {
         "changed_endpoints": ["%s/%s" % item for item in changed],

@@ -286,7 +286,10 @@ def register_key(name):
 
 
 def digest(*parts):
-    return int.from_bytes(hashlib.blake2b(repr(parts).encode(), digest_size=PATTERNS // 8).digest(), "big")
+    text = repr(parts).encode()
+    if PATTERNS <= 512:
+        return int.from_bytes(hashlib.blake2b(text, digest_size=PATTERNS // 8).digest(), "big")
+    return int.from_bytes(hashlib.shake_256(text).digest(PATTERNS // 8), "big")
 
 
 # --------------------------------------------------------------------------
@@ -294,6 +297,16 @@ def digest(*parts):
 # --------------------------------------------------------------------------
 PATTERNS = 512
 ALL = (1 << PATTERNS) - 1
+
+
+def set_patterns(count):
+    """More patterns find changes behind wide conditions (a match of a
+    dozen bits differs in about one pattern in 4,000)."""
+    global PATTERNS, ALL
+    if count % 8:
+        raise ValueError("patterns must be a multiple of 8")
+    PATTERNS = count
+    ALL = (1 << PATTERNS) - 1
 
 
 def liberty_functions(paths):

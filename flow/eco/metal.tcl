@@ -1,0 +1,156 @@
+# ==========================================================================
+# metal.tcl : metal-only ECO on spare cells of the routed top
+# ==========================================================================
+source flow/slice/libraries.tcl
+define_corners slow typical fast
+foreach {process corner view} {SS slow slow TT typical typical FF fast fast} {
+  read_corner_libraries $process $corner
+  read_liberty -corner $corner $::env(SLICE_VIEWS)/budget/fmc_slice_$view.lib
+}
+read_db $::env(DATABASE)
+set block [ord::get_db_block]
+source $::env(EDITS)
+
+set ::clock_tree_built 1
+read_sdc flow/top/flow.sdc
+set_propagated_clock [all_clocks]
+source flow/top/wire_rc.tcl
+
+proc extract {name} {
+  set rules $::env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
+  extract_parasitics -ext_model_file $rules
+  write_spef $::env(OUT)/$name.spef
+  foreach corner {slow typical fast} {
+    read_spef -corner $corner $::env(OUT)/$name.spef
+  }
+}
+
+proc report_slack {label} {
+  foreach corner {slow fast} {
+    utl::info FLW 991 [format "%s, %s: setup %.1f ps, hold %.1f ps" $label $corner \
+      [worst_slack -max -corner $corner] [worst_slack -min -corner $corner]]
+  }
+}
+
+proc net_pins {net} {
+  lsort [lmap iterm [$net getITerms] { list [[$iterm getInst] getName] [[$iterm getMTerm] getName] }]
+}
+
+proc find_or_fail {kind block name} {
+  set object [$block find$kind $name]
+  if {$object eq "NULL"} {
+    utl::error FLW 992 "no [string tolower $kind] $name"
+  }
+  return $object
+}
+
+# --------------------------------------------------------------------------
+# Base
+# --------------------------------------------------------------------------
+extract before
+report_slack "base"
+
+set before [dict create]
+set places [dict create]
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND}} continue
+  dict set before [$net getName] [net_pins $net]
+}
+foreach inst [$block getInsts] {
+  dict set places [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+}
+
+if {[info exists ::env(METAL_LAYERS)]} {
+  set_routing_layers -signal $::env(METAL_LAYERS)
+}
+global_route -start_incremental
+
+# --------------------------------------------------------------------------
+# Spares
+# --------------------------------------------------------------------------
+# Each spare input leaves its tie net for the patch's net, and its output
+# joins the patch. The flop keeps its clock leaf. Spares are dont_touch,
+# as are their tie nets, which refuses any reconnection, so the flag is
+# lifted for the edit.
+foreach name $spare_nets {
+  odb::dbNet_create $block $name
+}
+foreach cell $spare_cells {
+  lassign $cell name type pins
+  set inst [find_or_fail Inst $block $name]
+  if {[[$inst getMaster] getName] ne $type} {
+    utl::error FLW 993 "$name is not a $type"
+  }
+  set kept [$inst isDoNotTouch]
+  $inst setDoNotTouch 0
+  foreach {pin net} $pins {
+    set iterm [$inst findITerm $pin]
+    set low [$iterm getNet]
+    if {$low ne "NULL"} {
+      set tied [$low isDoNotTouch]
+      $low setDoNotTouch 0
+      $iterm disconnect
+      $low setDoNotTouch $tied
+    }
+    $iterm connect [find_or_fail Net $block $net]
+  }
+  $inst setDoNotTouch $kept
+}
+foreach item $spare_reconnect {
+  lassign $item name pin net
+  set iterm [[find_or_fail Inst $block $name] findITerm $pin]
+  $iterm disconnect
+  $iterm connect [find_or_fail Net $block $net]
+}
+
+# --------------------------------------------------------------------------
+# Routing
+# --------------------------------------------------------------------------
+# Only nets whose pins changed lose their wires. Layer adjustments, if
+# given, keep the global routes of those nets off the upper layers.
+if {[info exists ::env(METAL_ADJUSTMENTS)]} {
+  foreach {layer share} $::env(METAL_ADJUSTMENTS) {
+    set_global_routing_layer_adjustment $layer $share
+  }
+}
+set changed {}
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND}} continue
+  set name [$net getName]
+  if {[dict exists $before $name] && [dict get $before $name] eq [net_pins $net]} continue
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+  lappend changed $name
+}
+utl::info FLW 994 "[llength $changed] nets to route"
+set stream [open $::env(OUT)/rerouted.txt w]
+puts $stream [join [lsort $changed] \n]
+close $stream
+
+global_route -end_incremental
+detailed_route -droute_end_iter 64 -verbose 0
+
+# No cell was added, removed, moved, flipped or swapped
+set moved 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  set now [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+  if {![dict exists $places $name] || [dict get $places $name] ne $now} {
+    incr moved
+  }
+}
+if {$moved || [llength [$block getInsts]] != [dict size $places]} {
+  utl::error FLW 995 "$moved cells changed, [llength [$block getInsts]] against [dict size $places]"
+}
+
+# --------------------------------------------------------------------------
+# Result
+# --------------------------------------------------------------------------
+write_db $::env(OUT)/eco.odb
+extract after
+report_slack "after the ECO"
+report_checks -path_delay max -group_path_count 5 -format end
+report_checks -path_delay min -group_path_count 5 -format end
+report_checks -through [get_nets [lmap item $spare_reconnect { lindex $item 2 }]] -path_delay max -fields {slew cap fanout} -digits 1
+report_checks -through [get_nets [lmap item $spare_reconnect { lindex $item 2 }]] -path_delay min -digits 1

@@ -1,0 +1,195 @@
+#!/usr/bin/env python3
+# ==========================================================================
+# spares.py : new cells of a metal-only ECO onto free spares
+# ==========================================================================
+import argparse
+import json
+import os
+import re
+import sys
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+from netlist import Netlist, kit_lefs, lef_directions  # noqa: E402
+
+SPARE = re.compile(r"^spare_g(\d+)_([a-z]+)(\d+)$")
+
+
+def components(path):
+    """Placed instances of a DEF with their masters and lower left corners,
+    in microns."""
+    placed = {}
+    units = 1000
+    inside = False
+    with open(path) as stream:
+        for line in stream:
+            if line.startswith("UNITS DISTANCE MICRONS"):
+                units = int(line.split()[3])
+            elif line.startswith("COMPONENTS"):
+                inside = True
+            elif line.startswith("END COMPONENTS"):
+                break
+            elif inside and line.lstrip().startswith("-"):
+                words = line.split()
+                name = words[1].replace("\\", "")
+                match = re.search(r"\+ (?:PLACED|FIXED|FIRM) \( (-?\d+) (-?\d+) \)", line)
+                if match:
+                    placed[name] = (words[2], int(match.group(1)) / units, int(match.group(2)) / units)
+    return placed
+
+
+def distance(a, b):
+    return abs(a[0] - b[0]) + abs(a[1] - b[1])
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--edits", required=True, help="edits.json of edits.py --spares")
+    parser.add_argument("--routed", required=True, help="netlist of the routed database")
+    parser.add_argument("--def", dest="layout", required=True, help="DEF of the routed database")
+    parser.add_argument("--lef", action="append", default=[])
+    parser.add_argument("--tcl", required=True)
+    parser.add_argument("--report", required=True)
+    arguments = parser.parse_args()
+
+    with open(arguments.edits) as stream:
+        edits = json.load(stream)
+    directions = lef_directions(kit_lefs(os.environ["FLOW_HOME"], arguments.lef))
+    routed = Netlist(arguments.routed, directions)
+    placed = components(arguments.layout)
+
+    # ----------------------------------------------------------------------
+    # Free spares
+    # ----------------------------------------------------------------------
+    # A spare is free while its output is open and every input is on its
+    # group's tie net.
+    free = {}
+    for name, (cell_type, pins) in sorted(routed.cells.items()):
+        match = SPARE.match(name)
+        if not match or match.group(2) == "tie":
+            continue
+        low = "spare_g%s_low" % match.group(1)
+        used = False
+        for pin, net in pins.items():
+            output = routed.direction(cell_type, pin) == "OUTPUT"
+            if (output and net) or (not output and pin != "CLK" and net != low):
+                used = True
+        if used or name not in placed:
+            continue
+        free.setdefault(cell_type, []).append(name)
+
+    # ----------------------------------------------------------------------
+    # Wanted places
+    # ----------------------------------------------------------------------
+    # Each new cell wants the middle of what it connects to: the drivers
+    # and loads that are placed, and the other new cells where they stand.
+    cells = [dict(cell, register=False) for cell in edits["cells"]]
+    cells += [dict(cell, register=True) for cell in edits["added_registers"]]
+    new_nets = set(edits["nets"])
+    reconnect = {}
+    for item in edits["reconnect"]:
+        reconnect.setdefault(item["net"], []).append(item["instance"])
+
+    def net_points(net):
+        points = []
+        if net in new_nets or net in ("1'b0", "1'b1"):
+            return points
+        for instance, _ in [routed.driver.get(net, ("PORT", None))] + routed.loads.get(net, []):
+            if instance in placed and not SPARE.match(instance):
+                points.append(placed[instance][1:])
+        return points
+
+    fixed = []
+    for cell in cells:
+        points = []
+        for pin, net in cell["pins"].items():
+            points += net_points(net)
+            points += [placed[name][1:] for name in reconnect.get(net, []) if name in placed]
+        fixed.append(points)
+    users = {}
+    for index, cell in enumerate(cells):
+        for net in cell["pins"].values():
+            if net in new_nets:
+                users.setdefault(net, []).append(index)
+
+    where = [None] * len(cells)
+    for _ in range(50):
+        for index, cell in enumerate(cells):
+            points = list(fixed[index])
+            for net in cell["pins"].values():
+                points += [where[other] for other in users.get(net, []) if other != index and where[other]]
+            if points:
+                where[index] = (sum(p[0] for p in points) / len(points), sum(p[1] for p in points) / len(points))
+    if any(point is None for point in where):
+        raise SystemExit("spares: a new cell connects to nothing placed")
+
+    # ----------------------------------------------------------------------
+    # Assignment
+    # ----------------------------------------------------------------------
+    # Nearest pairs first over each cell type, so that no cell takes a
+    # spare that another needs more.
+    taken = {}
+    short = {}
+    for cell_type in sorted(set(cell["type"] for cell in cells)):
+        members = [index for index, cell in enumerate(cells) if cell["type"] == cell_type]
+        spares = free.get(cell_type, [])
+        pairs = sorted((distance(where[index], placed[spare][1:]), index, spare)
+                       for index in members for spare in spares)
+        used = set()
+        for length, index, spare in pairs:
+            if index in taken or spare in used:
+                continue
+            taken[index] = (spare, length)
+            used.add(spare)
+        missing = len([index for index in members if index not in taken])
+        if missing:
+            short[cell_type] = (missing, len(members), len(spares))
+
+    lines = ["%-34s %-22s %-24s %8s" % ("cell", "type", "spare", "um")]
+    for index, cell in enumerate(cells):
+        spare, length = taken.get(index, ("-", float("nan")))
+        lines.append("%-34s %-22s %-24s %8.1f" % (cell["name"], cell["type"], spare, length))
+    counts = {}
+    for index, (spare, _) in taken.items():
+        group = SPARE.match(spare).group(1)
+        key = (cells[index]["type"], group)
+        counts[key] = counts.get(key, 0) + 1
+    lines.append("")
+    lines.append("%-22s %-6s %5s" % ("type", "group", "used"))
+    for (cell_type, group), number in sorted(counts.items()):
+        lines.append("%-22s g%-5s %5d" % (cell_type, group, number))
+    lengths = [length for _, length in taken.values()]
+    if lengths:
+        lines.append("")
+        lines.append("spares used %d, distance mean %.1f um, largest %.1f um"
+                     % (len(lengths), sum(lengths) / len(lengths), max(lengths)))
+    for cell_type, (missing, wanted, spares) in sorted(short.items()):
+        lines.append("short of %s: %d wanted, %d free" % (cell_type, wanted, spares))
+    with open(arguments.report, "w") as stream:
+        stream.write("\n".join(lines) + "\n")
+    print("\n".join(lines[-1 - len(short):]))
+    if short:
+        raise SystemExit("spares: the change does not fit the free spares")
+
+    # ----------------------------------------------------------------------
+    # Edit list
+    # ----------------------------------------------------------------------
+    def word(text):
+        if any(character in text for character in "{}\\"):
+            raise SystemExit("spares: name %s cannot be braced" % text)
+        return "{%s}" % text
+
+    with open(arguments.tcl, "w") as stream:
+        stream.write("# Generated by flow/eco/spares.py from %s\n" % os.path.basename(arguments.edits))
+        stream.write("set spare_nets {\n%s}\n" % "".join("  %s\n" % word(net) for net in edits["nets"]))
+        stream.write("set spare_cells {\n")
+        for index, cell in enumerate(cells):
+            pins = " ".join("%s %s" % (word(pin), word(net)) for pin, net in sorted(cell["pins"].items()))
+            stream.write("  {%s %s {%s}}\n" % (word(taken[index][0]), word(cell["type"]), pins))
+        stream.write("}\n")
+        stream.write("set spare_reconnect {\n%s}\n" % "".join(
+            "  {%s %s %s}\n" % (word(item["instance"]), word(item["pin"]), word(item["net"]))
+            for item in edits["reconnect"]))
+
+
+if __name__ == "__main__":
+    main()
