@@ -1,5 +1,5 @@
 # ==========================================================================
-# eco.mk : functional ECO stage on the routed top
+# eco.mk : functional and metal-only ECO stages on the routed top
 # ==========================================================================
 # The ECO synthesizes ECO_RTL with the flow's own settings, finds the
 # endpoints whose function differs from the routed top, patches them into
@@ -99,34 +99,185 @@ $(ECO)/stamps/layout.done: $(ECO)/stamps/layout.sum
 
 eco-layout: $(ECO)/stamps/layout.done
 
-$(ECO_RESULTS)/final.def: $(ECO)/stamps/layout.done
-	cp $(ECO_RESULTS)/6_final.def $@
+# --------------------------------------------------------------------------
+# Metal-only path on the spare cells
+# --------------------------------------------------------------------------
+# The patched RTL is synthesized on the spare cell types, the patch cone
+# goes onto free spares by place, and only the changed nets are routed on
+# the routed base top. The base is never laid out from here: its database
+# and DEF are order-only inputs, given by the variables below.
+METAL          := $(ECO)/metal
+METAL_TOP      := $(METAL)/fmc_top
+METAL_BASE_DB  ?= $(top_FINAL_DB)
+METAL_BASE_DEF ?= $(top_ECO)/results/6_final.def
+PATCHED_SOURCES = $(addprefix $(ECO)/,$(top_SOURCES))
+ECO_THREADS    ?= 4
+TECH_LEF       := $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef
 
-$(ECO_RESULTS)/final.gds: $(ECO)/stamps/layout.done scripts/gds_fixed_dates.py
-	python3 scripts/gds_fixed_dates.py $(ECO_RESULTS)/6_final.gds $@
+# BUFx2 is allowed because the mapping needs a buffer, and the tie cell for
+# the constants of the unchanged logic. Neither becomes a patch cell: a
+# buffer computes a function that already exists, and edits.py refuses ties.
+SPARE_TYPES    := $(shell awk '$$1 == "cell" { print $$3 }' flow/spares.txt) BUFx2_ASAP7_75t_R
 
-eco-final: $(ECO_RESULTS)/final.def $(ECO_RESULTS)/final.gds
+# The reason-3 condition reads bits of the export grant word. Kept apart,
+# they leave a patch of 47 cells; merged, the condition is rebuilt from
+# the receive heads in 148.
+METAL_KEEP_NETS ?= u_export.grant_word*
 
-# The [frozen] table of an ECO variant's sign-off configuration
+# The changed nets are routed on these layers alone
+METAL_LAYERS   ?= M2-M4
+
+# 65,536 random patterns for each net, where the condition of about 12
+# literals differs in about one in 4,000
+METAL_PATTERNS ?= 65536
+
+.PHONY: eco-metal-synth eco-metal-edits eco-metal eco-metal-layers
+
+$(METAL)/stamps/synth.sum: FORCE | $(ECO)/stamps/rtl.done
+	$(call stamp,$@,$(ECO)/stamps/rtl.sum $(top_SDC) flow/spares.txt tools/spare_synth.tcl tools/eco.mk $(SLICE_VIEW))
+
+$(METAL)/stamps/synth.done: $(METAL)/stamps/synth.sum
+	rm -rf $(METAL)/synth
+	mkdir -p $(METAL)/synth
+	$(call spare_synthesize,fmc_top,$(PATCHED_SOURCES),$(top_SDC),$(METAL)/synth,$(SPARE_TYPES),$(METAL_KEEP_NETS),$(top_SYNTH_WORDS))
+	cat $(METAL)/synth/results.txt
+	touch $@
+
+eco-metal-synth: $(METAL)/stamps/synth.done
+
+$(METAL)/stamps/edits.sum: FORCE | $(METAL)/stamps/synth.done $(METAL_BASE_DB) $(METAL_BASE_DEF)
+	$(call stamp,$@,$(METAL)/stamps/synth.sum $(METAL_BASE_DB) flow/eco/edits.py flow/eco/netlist.py flow/eco/spares.py scripts/write_netlist.tcl)
+
+$(METAL)/stamps/edits.done: $(METAL)/stamps/edits.sum
+	rm -rf $(METAL)/edits
+	mkdir -p $(METAL)/edits
+	$(call router_script,scripts/write_netlist.tcl,$(METAL)/edits/start.log,DATABASE=$(METAL_BASE_DB) NETLIST=$(METAL)/edits/start.v)
+	python3 flow/eco/edits.py --new $(METAL)/synth/fmc_top.v --routed $(METAL)/edits/start.v $(ECO_LEFS) \
+	  --spares flow/spares.txt --patterns $(METAL_PATTERNS) \
+	  --out $(METAL)/edits/edits.json --tcl $(METAL)/edits/edits.tcl --report $(METAL)/edits/edits.txt
+	python3 flow/eco/spares.py --edits $(METAL)/edits/edits.json --routed $(METAL)/edits/start.v \
+	  --def $(METAL_BASE_DEF) $(ECO_LEFS) --tcl $(METAL)/edits/spares.tcl --report $(METAL)/edits/spares.txt
+	touch $@
+
+eco-metal-edits: $(METAL)/stamps/edits.done
+
+# The slice GDS is the base top's own copy, and must stay so byte for byte
+$(METAL)/stamps/layout.sum: FORCE | $(METAL)/stamps/edits.done
+	$(call stamp,$@,$(METAL)/stamps/edits.sum flow/eco/metal.tcl flow/slice/libraries.tcl flow/top/wire_rc.tcl flow/top/flow.sdc $(SLICE_BUDGETS))
+
+$(METAL)/stamps/layout.done: $(METAL)/stamps/layout.sum
+	rm -rf $(METAL_TOP)
+	mkdir -p $(METAL_TOP)/results $(METAL_TOP)/logs $(METAL_TOP)/objects
+	/usr/bin/time -f "metal session %e s" -o $(METAL_TOP)/time.txt \
+	  $(call router_script,flow/eco/metal.tcl,$(METAL_TOP)/metal.log,DATABASE=$(METAL_BASE_DB) OUT=$(METAL_TOP) \
+	  EDITS=$(METAL)/edits/spares.tcl SLICE_VIEWS=$(slice_VIEWS) METAL_LAYERS=$(METAL_LAYERS) PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7)
+	grep -E 'FLW-099[14]' $(METAL_TOP)/metal.log
+	$(call router_script,scripts/write_def.tcl,$(METAL_TOP)/def.log,DATABASE=$(METAL_TOP)/eco.odb DEF=$(METAL_TOP)/results/6_final.def)
+	cp $(top_ECO)/objects/fmc_slice.gds $(METAL_TOP)/objects/fmc_slice.gds
+	$(call layout,$(top_CONFIG),$(METAL_TOP),do-gds)
+	cmp $(top_ECO)/objects/fmc_slice.gds $(METAL_TOP)/objects/fmc_slice.gds
+	sha256sum $(SLICE_GDS) $(top_ECO)/objects/fmc_slice.gds $(METAL_TOP)/objects/fmc_slice.gds > $(METAL_TOP)/slice_gds.sha256
+	touch $@
+
+eco-metal: $(METAL)/stamps/layout.done
+
+# Layers whose shapes changed, and nets that the router moved beyond the
+# changed ones
+$(METAL)/layers.txt: $(METAL)/stamps/layout.done flow/eco/layers_changed.py
+	python3 flow/eco/layers_changed.py --base $(METAL_BASE_DEF) --eco $(METAL_TOP)/results/6_final.def \
+	  --tech-lef $(TECH_LEF) --rerouted $(METAL_TOP)/rerouted.txt --report $@ \
+	  --frozen $(METAL)/frozen.toml --start '$$build/fmc_top/eco/results/6_final.def'
+
+eco-metal-layers: $(METAL)/layers.txt
+
+# --------------------------------------------------------------------------
+# Results of the ECO path in use
+# --------------------------------------------------------------------------
+# ECO_PATH selects the metal-only path (default) or the functional one of
+# release 1.3, which adds and places cells.
+ECO_PATH ?= metal
+ifeq ($(ECO_PATH),metal)
+ECO_OUT         := $(METAL_TOP)
+ECO_DONE        := $(METAL)/stamps/layout.done
+ECO_DB          := $(METAL_TOP)/eco.odb
+ECO_PROOF_RTL    = $(PATCHED_SOURCES)
+ECO_PROOF_SYNTH := $(METAL)/synth
+else
+ECO_OUT         := $(ECO_TOP)
+ECO_DONE        := $(ECO)/stamps/layout.done
+ECO_DB          := $(ECO_TOP)/eco.odb
+ECO_PROOF_RTL    = $(ECO_SOURCES)
+ECO_PROOF_SYNTH := $(ECO)/synth
+endif
+
+$(ECO_OUT)/results/final.def: $(ECO_DONE)
+	cp $(ECO_OUT)/results/6_final.def $@
+
+$(ECO_OUT)/results/final.gds: $(ECO_DONE) scripts/gds_fixed_dates.py
+	python3 scripts/gds_fixed_dates.py $(ECO_OUT)/results/6_final.gds $@
+
+eco-final: $(ECO_OUT)/results/final.def $(ECO_OUT)/results/final.gds
+
+# The [frozen] table of the sign-off variant. The metal path's table is
+# generated from the layers that changed and committed with its generator.
+ifeq ($(ECO_PATH),metal)
+eco-frozen-table: $(METAL)/layers.txt
+	cp $(METAL)/frozen.toml signoff/fmc_top_eco.frozen.toml
+else
 ECO_FROZEN ?= $(ECO)/frozen.toml
 eco-frozen-table: $(ECO)/stamps/layout.done
 	python3 flow/eco/frozen_table.py --swept $(ECO_TOP)/swept.txt --out $(ECO_FROZEN)
+endif
 
 # --------------------------------------------------------------------------
 # Equivalence of the ECO'd layout with its RTL
 # --------------------------------------------------------------------------
 # As the placed levels' own proof: scan held off, the slices as boxes, the
 # stages of the ECO's synthesis as hints.
-.PHONY: eco-equiv
-eco-equiv: $(ECO)/stamps/layout.done
+.PHONY: eco-equiv test-eco-equiv
+eco-equiv: $(ECO_DONE)
 	rm -rf $(ECO)/equiv
 	mkdir -p $(ECO)/equiv/in
-	$(call router_script,scripts/write_netlist.tcl,$(ECO)/equiv/netlist.log,DATABASE=$(ECO_TOP)/eco.odb NETLIST=$(ECO)/equiv/eco.v)
+	$(call router_script,scripts/write_netlist.tcl,$(ECO)/equiv/netlist.log,DATABASE=$(ECO_DB) NETLIST=$(ECO)/equiv/eco.v)
 	$(call equivalence_netlist_top,$(ECO)/equiv/eco.v,$(ECO)/equiv/in/net.v)
-	$(call reference_boxed,fmc_top,$(ECO_SOURCES),$(ECO)/equiv/in/ref.v,fmc_slice)
-	cp -r $(ECO)/synth/stages $(ECO)/equiv/in/stages
+	$(call reference_boxed,fmc_top,$(ECO_PROOF_RTL),$(ECO)/equiv/in/ref.v,fmc_slice)
+	cp -r $(ECO_PROOF_SYNTH)/stages $(ECO)/equiv/in/stages
 	$(call equivalence_job,$(ECO)/equiv,fmc_top,stages)
+	$(call equivalence_threads,$(ECO)/equiv,$(ECO_THREADS))
 	$(call prove,$(ECO)/equiv)
+
+# The same netlist against the RTL of record must fail
+test-eco-equiv: eco-equiv
+	rm -rf $(ECO)/equiv_record
+	mkdir -p $(ECO)/equiv_record/in
+	cp $(ECO)/equiv/in/net.v $(ECO)/equiv_record/in/net.v
+	$(call reference_boxed,fmc_top,$(top_SOURCES),$(ECO)/equiv_record/in/ref.v,fmc_slice)
+	cp -r $(ECO_PROOF_SYNTH)/stages $(ECO)/equiv_record/in/stages
+	$(call equivalence_job,$(ECO)/equiv_record,fmc_top,stages)
+	$(call equivalence_threads,$(ECO)/equiv_record,$(ECO_THREADS))
+	! ( $(call prove,$(ECO)/equiv_record) ) > $(ECO)/equiv_record/verdict.log 2>&1
+	grep -E 'Verdict: NOT-EQUIVALENT' $(ECO)/equiv_record/prove.log
+
+# --------------------------------------------------------------------------
+# Sign-off of the ECO variant
+# --------------------------------------------------------------------------
+# The own checks and the hand-off read both levels' views as a whole
+# sign-off leaves them, NAME/layout/final.v and NAME/parasitics, here the
+# slice's run and the ECO variant's run as fmc_top.
+ECO_VIEWS := $(ECO)/views
+
+.PHONY: eco-views eco-signoff eco-slack
+eco-views:
+	rm -rf $(ECO_VIEWS)
+	mkdir -p $(ECO_VIEWS)
+	ln -s $(abspath $(BUILD))/signoff/fmc_slice $(ECO_VIEWS)/fmc_slice
+	ln -s $(abspath $(BUILD))/signoff/fmc_top_eco $(ECO_VIEWS)/fmc_top
+
+eco-signoff: eco-final eco-tests-sources
+	signoff run signoff/fmc_top_eco.toml -D build=$(BUILD) -j $(THREADS) --out $(BUILD)/signoff/fmc_top_eco
+
+eco-slack: eco-final eco-tests-sources
+	signoff run signoff/fmc_top_eco.toml -D build=$(BUILD) -j $(THREADS) --only slack,electrical --out $(BUILD)/signoff/fmc_top_eco_slack
 
 # --------------------------------------------------------------------------
 # Picture
