@@ -190,6 +190,35 @@ $(METAL)/layers.txt: $(METAL)/stamps/layout.done flow/eco/layers_changed.py
 
 eco-metal-layers: $(METAL)/layers.txt
 
+# The base against itself changes no layer, and a DEF without wiring stops
+# the script
+.PHONY: test-eco-metal-layers
+test-eco-metal-layers:
+	rm -rf $(METAL)/layers_test
+	mkdir -p $(METAL)/layers_test
+	python3 flow/eco/layers_changed.py --base $(METAL_BASE_DEF) --eco $(METAL_BASE_DEF) --tech-lef $(TECH_LEF) \
+	  --report $(METAL)/layers_test/same.txt > /dev/null
+	grep -qx 'changed layers: none' $(METAL)/layers_test/same.txt
+	sed '/^NETS /,/^END NETS/d; /^SPECIALNETS /,/^END SPECIALNETS/d' $(METAL_BASE_DEF) > $(METAL)/layers_test/unwired.def
+	! python3 flow/eco/layers_changed.py --base $(METAL)/layers_test/unwired.def --eco $(METAL_TOP)/results/6_final.def \
+	  --tech-lef $(TECH_LEF) --report $(METAL)/layers_test/unwired.txt > $(METAL)/layers_test/unwired.log 2>&1
+	grep -q 'no wiring read' $(METAL)/layers_test/unwired.log
+	@echo "PASS test-eco-metal-layers"
+
+# A patch ten times the size of this one does not fit the free spares
+.PHONY: test-eco-metal-spares
+test-eco-metal-spares: $(METAL)/stamps/edits.done
+	rm -rf $(METAL)/spares_test
+	mkdir -p $(METAL)/spares_test
+	python3 -c 'import json, sys; e = json.load(open(sys.argv[1])); e["cells"] = e["cells"] * 10; json.dump(e, open(sys.argv[2], "w"))' \
+	  $(METAL)/edits/edits.json $(METAL)/spares_test/edits.json
+	! python3 flow/eco/spares.py --edits $(METAL)/spares_test/edits.json --routed $(METAL)/edits/start.v \
+	  --def $(METAL_BASE_DEF) $(ECO_LEFS) --tcl $(METAL)/spares_test/spares.tcl --report $(METAL)/spares_test/spares.txt \
+	  > $(METAL)/spares_test/spares.log 2>&1
+	grep -q 'does not fit the free spares' $(METAL)/spares_test/spares.log
+	grep '^short of' $(METAL)/spares_test/spares.txt
+	@echo "PASS test-eco-metal-spares"
+
 # --------------------------------------------------------------------------
 # Results of the ECO path in use
 # --------------------------------------------------------------------------
