@@ -6,9 +6,14 @@ name = "fakeram_256x128"
 
 [[macro]]
 name = "fmc_slice"
-lef  = "build/fmc_slice/abstract/fmc_slice.lef"
-gds  = "build/fmc_slice/results/final.gds"
-lib  = { slow = "build/fmc_slice/abstract/fmc_slice_slow.lib", typical = "build/fmc_slice/abstract/fmc_slice_typical.lib", fast = "build/fmc_slice/abstract/fmc_slice_fast.lib" }
+lef  = "$build/fmc_slice/abstract/fmc_slice.lef"
+gds  = "$build/fmc_slice/results/final.gds"
+lib  = { slow = "$build/fmc_slice/abstract/fmc_slice_slow.lib", typical = "$build/fmc_slice/abstract/fmc_slice_typical.lib", fast = "$build/fmc_slice/abstract/fmc_slice_fast.lib" }
+
+# The slice's views come from the build folder, which -D build=FOLDER
+# moves for a layout built elsewhere
+[vars]
+build = "build"
 
 # --------------------------------------------------------------------------
 # Modes

@@ -1,0 +1,74 @@
+# ==========================================================================
+# fmc_top_eco.toml : sign-off of the top after the release 1.5 spare ECO
+# ==========================================================================
+include = ["signoff/fmc_top.limits.toml", "signoff/fmc_top.shared.toml", "signoff/fmc_top_eco.frozen.toml"]
+design  = "designs/fmc_top_eco.json"
+
+# Paths start at the build folder of fmc_top.shared.toml, which make
+# eco-signoff sets to BUILD.
+# files.synth is the patched RTL synthesized on the spare cell types, so
+# that equiv compares the ECO'd layout with it.
+[files]
+synth = "$build/eco/metal/synth/fmc_top.v"
+def   = "$build/eco/metal/fmc_top/results/final.def"
+gds   = "$build/eco/metal/fmc_top/results/final.gds"
+
+# --------------------------------------------------------------------------
+# Flushes behind flushes, at the ports
+# --------------------------------------------------------------------------
+# As in fmc_top.toml, with the patched bench and model
+[[extra_bench]]
+top      = "fmc_flush_park_tb"
+files    = ["$build/eco/model/fmc_ref_pkg.sv", "$build/eco/tests/flush_park/fmc_flush_park_tb.sv"]
+plusargs = ["+flushes=1", "+flushes=2 +between=0", "+flushes=2 +between=60000",
+            "+flushes=2 +between=240000", "+flushes=3", "+flushes=4"]
+
+[[goal]]
+figure = "flush_low_excess_two_0"
+value  = "bench_flush_low_two_0 - bench_flush_low_single"
+max    = 0
+
+[[goal]]
+figure = "flush_low_excess_two_60000"
+value  = "bench_flush_low_two_60000 - bench_flush_low_single"
+max    = 0
+
+[[goal]]
+figure = "flush_low_excess_two_240000"
+value  = "bench_flush_low_two_240000 - bench_flush_low_single"
+max    = 0
+
+[[goal]]
+figure = "flush_low_excess_three"
+value  = "bench_flush_low_three - bench_flush_low_single"
+max    = 0
+
+[[goal]]
+figure = "flush_low_excess_four"
+value  = "bench_flush_low_four - bench_flush_low_single"
+max    = 0
+
+[[goal]]
+figure = "power_mw"
+max    = 95.0
+
+# --------------------------------------------------------------------------
+# Cost of the ECO
+# --------------------------------------------------------------------------
+# A metal-only change: spare cells are connected, and no cell is added,
+# removed, moved or resized.
+[[goal]]
+figure = "cells_added"
+max    = 0
+
+[[goal]]
+figure = "cells_removed"
+max    = 0
+
+[[goal]]
+figure = "cells_moved"
+max    = 0
+
+[[goal]]
+figure = "cells_resized"
+max    = 0
