@@ -106,9 +106,9 @@ export SETUP_SLACK_MARGIN = 0
 export SKIP_INCREMENTAL_REPAIR = 1
 export POST_GLOBAL_ROUTE_TCL   = $(SLICE_DIR)/grt_repair.tcl
 
-# Global routing, its crosstalk cures and the repair after it work on the
-# router's crosstalk timing, which grt_repair.tcl turns off again. The
-# eviction output paths get double spacing.
+# The eviction output paths get double spacing. Repair at global route
+# on the router's crosstalk timing broke plain setup by 34 ps on the
+# expiry arithmetic, so only the routed slice's hold pass uses it.
 export PRE_GLOBAL_ROUTE_TCL    = $(SLICE_DIR)/grt_setup.tcl
 
 # --------------------------------------------------------------------------

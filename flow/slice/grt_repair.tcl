@@ -25,6 +25,3 @@ global_route -start_incremental
 detailed_placement
 global_route -end_incremental
 
-# The stage hook before global routing set the crosstalk timing, which
-# ends here.
-source $::env(CROSSTALK_PLAIN_TCL)

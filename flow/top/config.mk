@@ -113,6 +113,11 @@ export TOP_SDC                = $(SDC_FILE)
 NOISE_CURES ?= 1
 ifeq ($(NOISE_CURES),0)
 export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_ROOT)/tools/noise_cures_off.tcl
+else
+# The cures and the setup repair of the global-route stage work on the
+# router's crosstalk timing, which ends with the stage.
+export PRE_GLOBAL_ROUTE_TCL  = $(CROSSTALK_AIM_TCL)
+export POST_GLOBAL_ROUTE_TCL = $(CROSSTALK_PLAIN_TCL)
 endif
 
 # Hold is repaired on the routed top (eco.tcl, 9 ps on extracted wires).

@@ -40,12 +40,16 @@ proc report_slack {label} {
 # Timing of the routed top
 # --------------------------------------------------------------------------
 extract before
-lassign [report_slack "routed"] setup hold
+report_slack "routed"
+source $::env(CROSSTALK_AIM_TCL)
+lassign [report_slack "routed, crosstalk"] setup hold
 report_checks -path_delay min -group_path_count 5 -format end
+report_checks -path_delay max -group_path_count 5 -format end
+source $::env(CROSSTALK_PLAIN_TCL)
 
 set margin $::env(TOP_ECO_HOLD_MARGIN)
 set out $::env(OUT)/eco.odb
-if {$hold >= $margin} {
+if {$hold >= $margin && $setup >= 0} {
   utl::info FLW 972 "nothing to repair, the routed top passes on"
   write_db $out
   exit
@@ -167,6 +171,11 @@ foreach number {0 1 2 3} {
 # a minimum budget with a maximum. Do not add -allow_setup_violations. With
 # no setup margin the buffers on the exp_ready trunk took the top from
 # +59 to +8 ps, under the flat timing's +15 ps.
+# The reset pads above keep plain timing, since the crosstalk aim leaves
+# the window at rst_n no room. The general repair works on the router's
+# crosstalk timing.
+source $::env(CROSSTALK_AIM_TCL)
+repair_timing -setup -setup_margin 0 -verbose
 repair_timing -hold -hold_margin $margin -setup_margin 20 -verbose {*}$::env(HOLD_REPAIR_OPTIONS)
 detailed_placement
 # Removed buffers are gone from the list's instances.
@@ -199,6 +208,9 @@ check_placement
 # --------------------------------------------------------------------------
 # Result
 # --------------------------------------------------------------------------
+source $::env(CROSSTALK_PLAIN_TCL)
 write_db $out
 extract after
 report_slack "after repair"
+source $::env(CROSSTALK_AIM_TCL)
+report_slack "after repair, crosstalk"
