@@ -879,18 +879,23 @@ flop        ``DFFHQNx1_ASAP7_75t_R``  1          New state bit
 tie         ``TIELOx1_ASAP7_75t_R``   1          Ties the group's inputs
 ==========  ========================  =========  ====================================
 
-A group holds nine spares and its tie, and each level has 20 groups. The
-slice's routed release 1.4 layout holds 19,187 placed logic cells and the
-top 19,037, so the 200 cells of a level are 1.0% of them. The groups are
+A group holds nine spares and its tie. The slice has 20 groups and the
+top 24. The slice's routed release 1.4 layout held 19,187 placed logic
+cells, so its 200 spare cells are about 1.0% of them. The top held 19,037
+at release 1.4, but with the router's crosstalk cures and their hold
+buffers release 1.5 places about 23,500, and its 240 spare cells are about
+1.0% of those. The groups are
 placed after global placement at the centres of 20 clusters of the placed
 logic (k-means on the cell centres, distance along x plus y), so that each
 group serves about the same number of cells and dense logic gets groups
-closer together. On the release 1.4 placements those centres leave every
-placed logic cell within 34.4 um of a group in the slice and 73.6 um in
-the top. The plan's limit, which ``make spare-report`` checks for each
+closer together. On the release 1.4 placements 20 such centres leave
+every placed logic cell within 34.4 um of a group in the slice and 73.6 um
+in the top. The plan's limit, which ``make spare-report`` checks for each
 role, is 40 um in the slice and 85 um in the top, to allow for the
-detailed placer and a new placement. The figures are kept in
-``flow/spares.txt``.
+detailed placer and a new placement. With 20 groups the top's first 1.5
+layout left cells at the north end of the export column, where the cures
+and hold buffers come after the spares, 96 um from a spare, which is why
+the top has 24. The figures are kept in ``flow/spares.txt``.
 
 Every input of a spare gate is tied to its group's ``TIELOx1``, and its
 output is left open. A patch cuts the tie connection of each input that it
@@ -950,8 +955,8 @@ The top routes signals on M1 to M7 and uses M8 and M9 for power only.
 13.1 Spare cells
 ----------------
 
-The top holds 20 spare groups of its own, as given in section 12.1, placed
-at the centres of 20 clusters of its placed logic. They therefore gather
+The top holds 24 spare groups of its own, as given in section 12.1, placed
+at the centres of 24 clusters of its placed logic. They therefore gather
 where the top's logic is: the spine, the receive buffers at its east end,
 and the export column. The slices' own spares serve changes inside a
 slice. A change at the top is made with the top's spares only, so that
