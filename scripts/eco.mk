@@ -120,15 +120,16 @@ TECH_LEF       := $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef
 SPARE_TYPES    := $(shell awk '$$1 == "cell" { print $$3 }' flow/spares.txt) BUFx2_ASAP7_75t_R
 
 # The reason-3 condition reads bits of the export grant word. Kept apart,
-# they leave a patch of 47 cells; merged, the condition is rebuilt from
-# the receive heads in 148.
+# they leave a patch of 18 cells; merged, the condition is rebuilt from
+# the receive heads in 117.
 METAL_KEEP_NETS ?= u_export.grant_word*
 
 # The changed nets are routed on these layers alone
 METAL_LAYERS   ?= M2-M4
 
 # 65,536 random patterns for each net, where the condition of about 12
-# literals differs in about one in 4,000
+# literals differs in about one in 4,000. At 512 only the new register's
+# input was found to change.
 METAL_PATTERNS ?= 65536
 
 .PHONY: eco-metal-synth eco-metal-edits eco-metal eco-metal-layers

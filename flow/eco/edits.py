@@ -84,6 +84,7 @@ def main():
 
     inverter = INVERTER
     spare_types = None
+    roles = {}
     if arguments.spares:
         roles = spare_plan(arguments.spares)
         inverter = roles["inverter"]
@@ -169,11 +170,13 @@ def main():
         counter[0] += 1
         return "%s%s_%d" % (arguments.prefix, kind, counter[0])
 
+    outputs = []
     for name in added:
         cell_type, pins = new.cells[name]
         for pin, net in sorted(pins.items()):
             if new.direction(cell_type, pin) == "OUTPUT":
                 value = new_values.of(net)
+                outputs.append(value)
                 if value not in available:
                     target = fresh("net")
                     nets.append(target)
@@ -230,12 +233,71 @@ def main():
             cells.append({"name": fresh("cell"), "type": cell_type, "pins": connections, "from": instance})
         return lookup(net)
 
+    # ----------------------------------------------------------------------
+    # Shortcuts for spares
+    # ----------------------------------------------------------------------
+    # An endpoint that only gains ones, under a new register's output X,
+    # takes old | (A & X) or old | (A1 & A2 & X), with A, A1 and A2 literals
+    # of nets that the routed netlist has. Such a patch is two or three
+    # spares, where the copied cone can be tens.
+    def add_cell(cell_type, pins, origin):
+        target = fresh("net")
+        nets.append(target)
+        cells.append({"name": fresh("cell"), "type": cell_type, "pins": dict(pins, Y=target), "from": origin})
+        return target
+
+    def literal(value):
+        if value in available:
+            return available[value]
+        if (full ^ value) in available:
+            available[value] = add_cell(inverter, {"A": available[full ^ value]}, "complement")
+            return available[value]
+        return None
+
+    def conjunction(first, second):
+        if (full ^ first) in available and (full ^ second) in available:
+            return add_cell(roles["nor"], {"A": literal(full ^ first), "B": literal(full ^ second)}, "shortcut")
+        inverse = add_cell(roles["nand"], {"A": literal(first), "B": literal(second)}, "shortcut")
+        return add_cell(inverter, {"A": inverse}, "shortcut")
+
+    def shortcut(net, old):
+        value = new_values.of(net)
+        base = routed_values.of(old)
+        if base & ~value:
+            return None
+        for output in outputs:
+            for term in (output, full ^ output):
+                if value & ~base & ~term:
+                    continue
+                mask = term & ~base
+                wanted = value & mask
+                candidates = []
+                for known in list(available):
+                    for option in (known, full ^ known):
+                        if not wanted & ~option and option not in (0, full):
+                            candidates.append(((option & mask).bit_count(), available[known], option))
+                candidates.sort(key=lambda item: (item[0], item[1]))
+                for _, _, option in candidates:
+                    if option & mask == wanted:
+                        return add_cell(roles["andor"], {"A1": literal(option), "A2": literal(term), "B": old}, "shortcut")
+                nearest = candidates[:400]
+                for index, (_, _, first) in enumerate(nearest):
+                    for _, _, second in nearest[index + 1:]:
+                        if first & second & mask == wanted:
+                            both = conjunction(second, term)
+                            return add_cell(roles["andor"], {"A1": literal(first), "A2": both, "B": old}, "shortcut")
+        return None
+
     reconnect = []
     for endpoint in changed:
         name, pin = endpoint
         if name == "PORT":
             raise SystemExit("edits: output port %s changed, which the frozen top cannot take" % pin)
-        target = resolve(endpoint_net(new, endpoint))
+        target = None
+        if spare_types and name not in added:
+            target = shortcut(endpoint_net(new, endpoint), endpoint_net(routed, routed_endpoint(endpoint)))
+        if target is None:
+            target = resolve(endpoint_net(new, endpoint))
         if name not in added:
             reconnect.append({"instance": routed_endpoint(endpoint)[0], "pin": pin, "net": target})
 

@@ -60,6 +60,8 @@ foreach inst [$block getInsts] {
   dict set places [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
 }
 
+# The changed nets keep to METAL_LAYERS. Other nets keep their wires, so
+# the old guides of upper layers do not stop the router here.
 if {[info exists ::env(METAL_LAYERS)]} {
   set_routing_layers -signal $::env(METAL_LAYERS)
 }
@@ -106,13 +108,9 @@ foreach item $spare_reconnect {
 # --------------------------------------------------------------------------
 # Routing
 # --------------------------------------------------------------------------
-# Only nets whose pins changed lose their wires. Layer adjustments, if
-# given, keep the global routes of those nets off the upper layers.
-if {[info exists ::env(METAL_ADJUSTMENTS)]} {
-  foreach {layer share} $::env(METAL_ADJUSTMENTS) {
-    set_global_routing_layer_adjustment $layer $share
-  }
-}
+# Only nets whose pins changed lose their wires. The router still moves
+# some neighbours, and keeping the wires of nets that only gained a load
+# does not stop it from routing them anew.
 set changed {}
 foreach net [$block getNets] {
   if {[$net getSigType] in {POWER GROUND}} continue

@@ -144,6 +144,55 @@ def main():
         if missing:
             short[cell_type] = (missing, len(members), len(spares))
 
+    # Nearest pairs leave the cells of a chain in scattered groups. Moves to
+    # free spares and swaps of like cells follow while they shorten the
+    # patch's nets (half perimeter).
+    anchors = {}
+    for index, cell in enumerate(cells):
+        for net in cell["pins"].values():
+            if net not in anchors:
+                anchors[net] = net_points(net) + [placed[name][1:] for name in reconnect.get(net, []) if name in placed]
+
+    def wire(net, spare_of):
+        points = list(anchors[net]) + [placed[spare_of[index]][1:] for index in users.get(net, [])]
+        if len(points) < 2:
+            return 0.0
+        return (max(p[0] for p in points) - min(p[0] for p in points)
+                + max(p[1] for p in points) - min(p[1] for p in points))
+
+    spare_of = {index: spare for index, (spare, _) in taken.items()}
+    for index, cell in enumerate(cells):
+        for net in cell["pins"].values():
+            if net in new_nets:
+                users.setdefault(net, [])
+                if index not in users[net]:
+                    users[net].append(index)
+
+    def cost(index, spare_of):
+        return sum(wire(net, spare_of) for net in set(cells[index]["pins"].values()))
+
+    if not short:
+        for _ in range(20):
+            better = False
+            for index, cell in enumerate(cells):
+                used = set(spare_of.values())
+                options = [spare for spare in free.get(cell["type"], []) if spare not in used]
+                options += [spare_of[other] for other in spare_of if other != index and cells[other]["type"] == cell["type"]]
+                for spare in sorted(options):
+                    trial = dict(spare_of)
+                    other = next((item for item, name in spare_of.items() if name == spare), None)
+                    if other is not None:
+                        trial[other] = spare_of[index]
+                    trial[index] = spare
+                    affected = [index] + ([other] if other is not None else [])
+                    if sum(cost(item, trial) for item in affected) < sum(cost(item, spare_of) for item in affected) - 1e-6:
+                        spare_of = trial
+                        better = True
+            if not better:
+                break
+        taken = {index: (spare, distance(where[index], placed[spare][1:])) for index, spare in spare_of.items()}
+    total = sum(wire(net, spare_of) for net in set(net for cell in cells for net in cell["pins"].values()))
+
     lines = ["%-34s %-22s %-24s %8s" % ("cell", "type", "spare", "um")]
     for index, cell in enumerate(cells):
         spare, length = taken.get(index, ("-", float("nan")))
@@ -160,8 +209,8 @@ def main():
     lengths = [length for _, length in taken.values()]
     if lengths:
         lines.append("")
-        lines.append("spares used %d, distance mean %.1f um, largest %.1f um"
-                     % (len(lengths), sum(lengths) / len(lengths), max(lengths)))
+        lines.append("spares used %d, distance mean %.1f um, largest %.1f um, patch wire %.0f um"
+                     % (len(lengths), sum(lengths) / len(lengths), max(lengths), total))
     for cell_type, (missing, wanted, spares) in sorted(short.items()):
         lines.append("short of %s: %d wanted, %d free" % (cell_type, wanted, spares))
     with open(arguments.report, "w") as stream:
