@@ -84,6 +84,53 @@ for {set pass 0} {$pass < 25} {incr pass} {
 }
 utl::info FLW 961 "spares: $groups groups over $count placed cells, clusters settled after [expr {$pass + 1}] passes"
 
+# The clusters' centres keep the mean distance short, but the plan limits
+# the largest. The centre nearest the farthest cell is pulled toward it for
+# as long as that shortens the largest distance.
+proc farthest {points centres} {
+  set worst -1
+  foreach point $points {
+    lassign $point x y
+    set nearest inf
+    set group 0
+    foreach centre $centres {
+      set distance [expr {abs($x - [lindex $centre 0]) + abs($y - [lindex $centre 1])}]
+      if {$distance < $nearest} {
+        set nearest $distance
+        set best $group
+      }
+      incr group
+    }
+    if {$nearest > $worst} {
+      set worst $nearest
+      set result [list $worst $best $point]
+    }
+  }
+  return $result
+}
+
+lassign [farthest $points $centres] worst group point
+set start $worst
+for {set pull 0} {$pull < 30} {incr pull} {
+  set improved 0
+  foreach share {0.5 0.25 0.1} {
+    lassign [lindex $centres $group] cx cy
+    lassign $point px py
+    set trial [lreplace $centres $group $group \
+      [list [expr {round($cx + $share * ($px - $cx))}] [expr {round($cy + $share * ($py - $cy))}]]]
+    lassign [farthest $points $trial] trial_worst trial_group trial_point
+    if {$trial_worst < $worst} {
+      set centres $trial
+      lassign [list $trial_worst $trial_group $trial_point] worst group point
+      set improved 1
+      break
+    }
+  }
+  if {!$improved} break
+}
+utl::info FLW 964 [format "spares: largest distance to a group %.1f um, %.1f um before %d pulls" \
+  [expr {double($worst) / $dbu}] [expr {double($start) / $dbu}] $pull]
+
 # --------------------------------------------------------------------------
 # Groups
 # --------------------------------------------------------------------------

@@ -2,10 +2,9 @@
 # evt_spacing.tcl : double spacing on the eviction output paths
 # ==========================================================================
 # The evt_ outputs run from the output registers through a few buffers to
-# the south edge, mostly on M5, and their neighbours moved their edges by
+# the south edge, mostly on M5, and their neighbours move their edges by
 # more than the port window. Each net from a register output to an evt_
-# port is given double spacing and loses its wires, so that the ECO routes
-# it again with the rule.
+# port is given double spacing before global routing.
 set block [ord::get_db_block]
 if {[$block findNonDefaultRule evt_spacing] eq "NULL"} {
   create_ndr -name evt_spacing -spacing {M2:M6 *2}
