@@ -148,6 +148,7 @@ if {$moved || [llength [$block getInsts]] != [dict size $places]} {
 write_db $::env(OUT)/eco.odb
 extract after
 report_slack "after the ECO"
+report_check_types -max_slew -max_capacitance -violators
 report_checks -path_delay max -group_path_count 5 -format end
 report_checks -path_delay min -group_path_count 5 -format end
 report_checks -through [get_nets [lmap item $spare_reconnect { lindex $item 2 }]] -path_delay max -fields {slew cap fanout} -digits 1

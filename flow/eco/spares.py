@@ -146,7 +146,7 @@ def main():
 
     # Nearest pairs leave the cells of a chain in scattered groups. Moves to
     # free spares and swaps of like cells follow while they shorten the
-    # patch's nets (half perimeter).
+    # patch's nets (half perimeter), those to the placed logic included.
     anchors = {}
     for index, cell in enumerate(cells):
         for net in cell["pins"].values():
@@ -154,19 +154,17 @@ def main():
                 anchors[net] = net_points(net) + [placed[name][1:] for name in reconnect.get(net, []) if name in placed]
 
     def wire(net, spare_of):
-        points = list(anchors[net]) + [placed[spare_of[index]][1:] for index in users.get(net, [])]
+        points = list(anchors[net]) + [placed[spare_of[index]][1:] for index in members.get(net, [])]
         if len(points) < 2:
             return 0.0
         return (max(p[0] for p in points) - min(p[0] for p in points)
                 + max(p[1] for p in points) - min(p[1] for p in points))
 
     spare_of = {index: spare for index, (spare, _) in taken.items()}
+    members = {}
     for index, cell in enumerate(cells):
-        for net in cell["pins"].values():
-            if net in new_nets:
-                users.setdefault(net, [])
-                if index not in users[net]:
-                    users[net].append(index)
+        for net in set(cell["pins"].values()):
+            members.setdefault(net, []).append(index)
 
     def cost(index, spare_of):
         return sum(wire(net, spare_of) for net in set(cells[index]["pins"].values()))
@@ -191,7 +189,9 @@ def main():
             if not better:
                 break
         taken = {index: (spare, distance(where[index], placed[spare][1:])) for index, spare in spare_of.items()}
-    total = sum(wire(net, spare_of) for net in set(net for cell in cells for net in cell["pins"].values()))
+    lengths_by_net = {net: wire(net, spare_of) for net in set(net for cell in cells for net in cell["pins"].values())}
+    total = sum(lengths_by_net.values())
+    longest = max(lengths_by_net, key=lengths_by_net.get)
 
     lines = ["%-34s %-22s %-24s %8s" % ("cell", "type", "spare", "um")]
     for index, cell in enumerate(cells):
@@ -209,8 +209,8 @@ def main():
     lengths = [length for _, length in taken.values()]
     if lengths:
         lines.append("")
-        lines.append("spares used %d, distance mean %.1f um, largest %.1f um, patch wire %.0f um"
-                     % (len(lengths), sum(lengths) / len(lengths), max(lengths), total))
+        lines.append("spares used %d, distance mean %.1f um, largest %.1f um, patch wire %.0f um, longest net %s %.0f um"
+                     % (len(lengths), sum(lengths) / len(lengths), max(lengths), total, longest, lengths_by_net[longest]))
     for cell_type, (missing, wanted, spares) in sorted(short.items()):
         lines.append("short of %s: %d wanted, %d free" % (cell_type, wanted, spares))
     with open(arguments.report, "w") as stream:
