@@ -49,6 +49,7 @@ def main():
     parser.add_argument("--lef", action="append", default=[])
     parser.add_argument("--tcl", required=True)
     parser.add_argument("--report", required=True)
+    parser.add_argument("--reach", type=float, default=80.0, help="longest patch net in um without repeaters")
     arguments = parser.parse_args()
 
     with open(arguments.edits) as stream:
@@ -189,6 +190,56 @@ def main():
             if not better:
                 break
         taken = {index: (spare, distance(where[index], placed[spare][1:])) for index, spare in spare_of.items()}
+
+    # ----------------------------------------------------------------------
+    # Repeaters
+    # ----------------------------------------------------------------------
+    # A patch net longer than the reach takes its far loads behind two free
+    # spare inverters beside its driver, because a x1 spare or the spare
+    # flop cannot drive it within the slew limit at SS (the flop's QN over
+    # 121 um gave 351 ps, against 320).
+    inverters = sorted(name for names in free.values() for name in names if SPARE.match(name).group(2) == "inverter")
+    repeated = []
+    if not short:
+        for net in sorted(new_nets):
+            driver = next((index for index, cell in enumerate(cells)
+                           if cell["pins"].get("Y") == net or cell["pins"].get("QN") == net), None)
+            if driver is None or wire(net, spare_of) <= arguments.reach:
+                continue
+            origin = placed[spare_of[driver]][1:]
+            far = [(index, pin) for index, cell in enumerate(cells) for pin, name in cell["pins"].items()
+                   if name == net and index != driver and distance(placed[spare_of[index]][1:], origin) > arguments.reach / 2]
+            far_ends = [item for item in edits["reconnect"] if item["net"] == net and item["instance"] in placed
+                        and distance(placed[item["instance"]][1:], origin) > arguments.reach / 2]
+            if not far and not far_ends:
+                continue
+            taken_spares = set(spare_of.values())
+            options = sorted((distance(placed[name][1:], origin), name) for name in inverters if name not in taken_spares)
+            if len(options) < 2:
+                short["repeater " + net] = (2 - len(options), 2, len(options))
+                break
+            first, second = net + "_repeat", net + "_far"
+            edits["nets"] += [first, second]
+            for source, target, (length, spare) in ((net, first, options[0]), (first, second, options[1])):
+                cells.append({"name": "repeater_" + target, "type": routed.cells[spare][0], "pins": {"A": source, "Y": target},
+                              "register": False})
+                spare_of[len(cells) - 1] = spare
+                taken[len(cells) - 1] = (spare, length)
+            for index, pin in far:
+                cells[index]["pins"][pin] = second
+            for item in far_ends:
+                item["net"] = second
+            repeated.append("%s: %d far loads behind %s and %s" % (net, len(far) + len(far_ends), options[0][1], options[1][1]))
+    members = {}
+    for index, cell in enumerate(cells):
+        for net in set(cell["pins"].values()):
+            members.setdefault(net, []).append(index)
+    for net in edits["nets"]:
+        anchors.setdefault(net, [placed[item["instance"]][1:] for item in edits["reconnect"]
+                                 if item["net"] == net and item["instance"] in placed])
+    for item in edits["reconnect"]:
+        if item["instance"] in placed and placed[item["instance"]][1:] not in anchors[item["net"]]:
+            anchors[item["net"]].append(placed[item["instance"]][1:])
     lengths_by_net = {net: wire(net, spare_of) for net in set(net for cell in cells for net in cell["pins"].values())}
     total = sum(lengths_by_net.values())
     longest = max(lengths_by_net, key=lengths_by_net.get)
@@ -211,11 +262,12 @@ def main():
         lines.append("")
         lines.append("spares used %d, distance mean %.1f um, largest %.1f um, patch wire %.0f um, longest net %s %.0f um"
                      % (len(lengths), sum(lengths) / len(lengths), max(lengths), total, longest, lengths_by_net[longest]))
+    lines += ["repeater on " + line for line in repeated]
     for cell_type, (missing, wanted, spares) in sorted(short.items()):
         lines.append("short of %s: %d wanted, %d free" % (cell_type, wanted, spares))
     with open(arguments.report, "w") as stream:
         stream.write("\n".join(lines) + "\n")
-    print("\n".join(lines[-1 - len(short):]))
+    print("\n".join(line for line in lines if line.startswith(("spares used", "repeater", "short of"))))
     if short:
         raise SystemExit("spares: the change does not fit the free spares")
 
