@@ -155,7 +155,7 @@ def main():
                 anchors[net] = net_points(net) + [placed[name][1:] for name in reconnect.get(net, []) if name in placed]
 
     def wire(net, spare_of):
-        points = list(anchors[net]) + [placed[spare_of[index]][1:] for index in members.get(net, [])]
+        points = list(anchors[net]) + [placed[spare_of[index]][1:] for index in members.get(net, []) if index in spare_of]
         if len(points) < 2:
             return 0.0
         return (max(p[0] for p in points) - min(p[0] for p in points)
