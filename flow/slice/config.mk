@@ -106,9 +106,9 @@ export SETUP_SLACK_MARGIN = 0
 export SKIP_INCREMENTAL_REPAIR = 1
 export POST_GLOBAL_ROUTE_TCL   = $(SLICE_DIR)/grt_repair.tcl
 
-# The eviction output paths get double spacing. Repair at global route
-# on the router's crosstalk timing broke plain setup by 34 ps on the
-# expiry arithmetic, so only the routed slice's hold pass uses it.
+# The eviction output paths get double spacing. Repair on the router's
+# crosstalk timing, at global route or on the routed slice, broke plain
+# setup by 16 to 34 ps, so the slice repairs on plain timing only.
 export PRE_GLOBAL_ROUTE_TCL    = $(SLICE_DIR)/grt_setup.tcl
 
 # --------------------------------------------------------------------------

@@ -88,15 +88,8 @@ foreach inst [$block getInsts] {
 set_routing_layers -signal M2-M6 -clock M4-M6
 set_global_routing_layer_adjustment M2-M6 0.25
 global_route -start_incremental
+repair_timing -setup -setup_margin 0 -verbose
 repair_timing -hold -hold_margin $margin -setup_margin 0 -verbose {*}$::env(HOLD_REPAIR_OPTIONS)
-
-# A second hold pass works on the router's crosstalk timing. The flow's
-# extraction reads the evt_ outputs about 10 ps better in hold than
-# sign-off's parasitics do, hence the margin. It stops wherever the same
-# timing leaves no setup room, as at most evt_ outputs.
-source $::env(CROSSTALK_AIM_TCL)
-repair_timing -hold -hold_margin 15 -setup_margin 0 -verbose {*}$::env(HOLD_REPAIR_OPTIONS)
-source $::env(CROSSTALK_PLAIN_TCL)
 
 # Hold buffers on long nets can leave an edge just over the slew limit
 repair_design -slew_margin 10
