@@ -1,6 +1,6 @@
 diff -ru a/rtl/fmc_csr.sv b/rtl/fmc_csr.sv
---- a/rtl/fmc_csr.sv	2026-12-25 01:21:20.530403515 +0000
-+++ b/rtl/fmc_csr.sv	2026-12-25 01:21:30.948610985 +0000
+--- a/rtl/fmc_csr.sv	2026-12-25 02:49:04.540353172 +0000
++++ b/rtl/fmc_csr.sv	2026-12-25 02:49:04.548591470 +0000
 @@ -30,6 +30,7 @@
    output logic [31:0]  hash_seed,
    output logic         learn_en,
@@ -33,8 +33,8 @@ diff -ru a/rtl/fmc_csr.sv b/rtl/fmc_csr.sv
          8'h02: reply_data = {24'd0, cfg_active_timeout};
          8'h03: reply_data = {16'd0, hash_seed};
 diff -ru a/rtl/fmc_export.sv b/rtl/fmc_export.sv
---- a/rtl/fmc_export.sv	2026-12-25 01:21:20.530841736 +0000
-+++ b/rtl/fmc_export.sv	2026-12-25 01:21:30.948929221 +0000
+--- a/rtl/fmc_export.sv	2026-12-25 02:49:04.540740207 +0000
++++ b/rtl/fmc_export.sv	2026-12-25 02:49:04.685408151 +0000
 @@ -6,6 +6,7 @@
    input  logic             rst_n,
    input  logic             scan_en,
@@ -43,23 +43,26 @@ diff -ru a/rtl/fmc_export.sv b/rtl/fmc_export.sv
  
    // Slice eviction buses
    input  logic [3:0]       evt_valid,
-@@ -232,6 +233,13 @@
-     end else begin
-       grant_word = {2'b00, 1'b0, receive_head[grant[1:0]][250:243], grant[1:0], receive_head[grant[1:0]][242:0]};
-     end
-+
-+    // Idle reason 1 becomes 3 on TCP with FIN or RST. A reply never matches,
-+    // because its bits 242:240 are 0.
-+    if (end_detect_en & grant_word[240] & ~grant_word[242] & (grant_word[103:96] == 8'd6)
-+        & (grant_word[232] | grant_word[234])) begin
-+      grant_word[241] = 1'b1;
-+    end
-   end
+@@ -335,7 +336,15 @@
  
-   // ------------------------------------------------------------------------
+   assign output_move      = ~exp_valid | exp_ready;
+   assign output_load      = output_move & (skid_valid | read_pending);
+-  assign output_candidate = skid_valid ? skid_data : ram_read_data;
++  // Idle reason 1 becomes 3 on TCP with FIN or RST as the word enters the
++  // output register. A reply never matches, because its bits 242:240 are 0.
++  always_comb begin
++    output_candidate = skid_valid ? skid_data : ram_read_data;
++    if (end_detect_en & output_candidate[240] & ~output_candidate[242]
++        & (output_candidate[103:96] == 8'd6) & (output_candidate[232] | output_candidate[234])) begin
++      output_candidate[241] = 1'b1;
++    end
++  end
+ 
+   always_ff @(posedge clk) begin
+     if (!rst_n) begin
 diff -ru a/rtl/fmc_top.sv b/rtl/fmc_top.sv
---- a/rtl/fmc_top.sv	2026-12-25 01:21:20.531672481 +0000
-+++ b/rtl/fmc_top.sv	2026-12-25 01:21:30.949160955 +0000
+--- a/rtl/fmc_top.sv	2026-12-25 02:49:04.541818496 +0000
++++ b/rtl/fmc_top.sv	2026-12-25 02:49:04.549119318 +0000
 @@ -50,6 +50,7 @@
    logic [31:0]  hash_seed;
    logic         learn_en;
