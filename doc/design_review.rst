@@ -477,8 +477,11 @@ section 1, with the change to the plan or the test that covers each.
      - The rewrite adds gates after the arbiter's multiplexer, ahead of
        the write register of reason bit 241.
      - medium
-     - The plan states that no record bypasses the export queue. The
-       slack of that register is recorded before and after the ECO.
+     - The plan states that no record bypasses the export queue. On the
+       first base layout the metal-only ECO missed setup at that register
+       by 218 ps, so the rewrite moved to the word that enters the output
+       register ``exp_data``, after the export SRAMs' read (plan,
+       section 3).
      - Sign-off slack of the base and the ECO variant.
    * - H3
      - A spare flop is on no scan chain, and a patch must not need a new

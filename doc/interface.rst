@@ -170,9 +170,10 @@ resources). Reason 3 is given, in place of 1, to a record that expires on
 its idle timeout while ``end_detect_en`` is 1, whose IP protocol (key bits
 [103:96]) is 6, and whose OR of TCP flags holds FIN (bit 232) or RST (bit
 234). A record that expires on both timeouts counts as idle. The bit is
-sampled as the record enters the export queue, so every record that
-leaves after the reply of a ``control`` write carries the new value, and
-a record that leaves before that reply may carry either. A flush (4), the
+sampled as the record is loaded into the output register that drives
+``exp_data``, so every record that leaves after the reply of a ``control``
+write carries the new value, and a record that leaves before that reply
+may carry either. A flush (4), the
 active timeout (2) and an eviction (5) keep their reasons whatever the
 flags. Reason 3 records that FIN or RST was seen. The export is still
 made by the idle timeout, and a 5-tuple reused within the idle timeout

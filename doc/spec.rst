@@ -517,7 +517,8 @@ on a TCP record (protocol 6) whose OR of TCP flags holds FIN or RST, while
 ``end_detect_en`` (bit 2 of ``control``, reset 0) is set. The slices are
 not changed. They expire the record on its idle timeout with reason 1 and
 count it in ``idle``, and ``fmc_export`` rewrites the reason in the word
-that the arbiter grants to the export queue. The register lives in
+that enters its output register, after the export queue. The register
+lives in
 ``fmc_csr`` beside the other ``control`` bits. A record expired on both
 timeouts has reason 1 from its slice and so can become 3. The rule itself
 is given in :doc:`interface`, section 5. The change is made on the routed
@@ -870,7 +871,8 @@ Role        Cell                      Per group  Use in a patch
 ==========  ========================  =========  ====================================
 inverter    ``INVx2_ASAP7_75t_R``     2          Inversion, mux select, repeater
 nand        ``NAND2x1_ASAP7_75t_R``   1          AND with inversion
-nor         ``NOR2x1_ASAP7_75t_R``    1          OR with inversion
+nor         ``NOR2x1_ASAP7_75t_R``    2          OR with inversion
+nandwide    ``NAND3x1_ASAP7_75t_R``   1          Wide AND with inversion
 andor       ``AO21x1_ASAP7_75t_R``    1          AND-OR, set terms, reset gating
 orand       ``OA21x2_ASAP7_75t_R``    1          OR-AND, clear terms
 xor         ``XOR2x1_ASAP7_75t_R``    1          Comparison, parity
@@ -879,12 +881,15 @@ flop        ``DFFHQNx1_ASAP7_75t_R``  1          New state bit
 tie         ``TIELOx1_ASAP7_75t_R``   1          Ties the group's inputs
 ==========  ========================  =========  ====================================
 
-A group holds nine spares and its tie. The slice has 20 groups and the
-top 24. The slice's routed release 1.4 layout held 19,187 placed logic
-cells, so its 200 spare cells are about 1.0% of them. The top held 19,037
-at release 1.4, but with the router's crosstalk cures and their hold
-buffers release 1.5 places about 23,500, and its 240 spare cells are about
-1.0% of those. The groups are
+A group holds eleven spares and its tie. The slice has 20 groups and the
+top 24. The slice's routed layout holds about 19,300 placed logic cells,
+and its 240 spare cells are about 1.2% of them. The top held 19,037 at
+release 1.4, but with the router's crosstalk cures and their hold buffers
+release 1.5 places about 24,000, and its 288 spare cells are about 1.2%
+of those. The groups first held nine spares (1.0%). The first
+metal-only change drew eight NOR2 from six groups and needed an AND of
+about eleven inputs, so each group gained a second NOR2 and a NAND3. The
+groups are
 placed after global placement at the centres of 20 clusters of the placed
 logic (k-means on the cell centres, distance along x plus y), so that each
 group serves about the same number of cells and dense logic gets groups

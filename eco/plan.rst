@@ -23,7 +23,7 @@ A new configuration bit ``end_detect_en`` is bit 2 of ``control``
 as release 1.4.
 
 A record is exported with reason 3 in place of reason 1 when all of the
-following hold as it is written into the export queue:
+following hold as it is loaded into the export port's output register:
 
 * ``end_detect_en`` is 1,
 * the record's reason is 1 (idle timeout), tested as bit 240 set and bit
@@ -59,17 +59,23 @@ address 0x00 (data bit 2) and returned by a read of that address in read
 data bit 2. A write of ``control`` that sets bits 3 to 31 sets no error,
 as before, and those bits read as 0.
 
-The reason is rewritten in ``fmc_export``, on the record word that the
-arbiter grants to the export queue (``grant_word``), so the word in the
-export SRAMs already carries reason 3. Replies are never changed, because
-a reply's bits [242:240] are 0. The bit is sampled when the record is
-written into the export queue. A write of ``control`` therefore applies to
-the records written into the queue once the write has been applied, and a
-record already in the export queue keeps its reason. At the port, every
-record that leaves after the reply of the ``control`` write carries the
-new value, because that reply enters the export queue after the write is
-applied and the queue keeps its order. A record that leaves before the
+The reason is rewritten in ``fmc_export``, on the word that enters the
+output register ``exp_data``, from the export SRAMs' read data or from the
+skid register. The word in the export SRAMs keeps the slice's reason.
+Replies are never changed, because a reply's bits [242:240] are 0. The bit
+is sampled when the word is loaded into ``exp_data``, so a word that waits
+there while ``exp_ready`` is low keeps its reason. At the port, every
+record that leaves after the reply of a ``control`` write carries the new
+value, because that reply is read from the export queue after the write
+is applied and the queue keeps its order. A record that leaves before the
 reply may carry either value. No record word bypasses the export queue.
+
+The first placement of the rewrite, on the word that the arbiter grants to
+the export queue, was changed after the metal-only ECO of the first base
+layout. The grant word reaches the queue's write register 100 to 175 ps
+before its required time at SS, and the condition took four levels of
+spare gates there, so setup missed by 218 ps at sign-off. The read side
+has about 365 ps.
 
 4. Statistics
 =============
@@ -116,8 +122,8 @@ bits, a comparison of the three reason bits, and the OR into reason
 bit 241 (1 becomes 3 by setting bit 1 of the reason). Spare flops sit on
 the ungated clock tree in the base layout and on no scan chain, so the new
 register is a non-scan flop, which scan patterns must treat as unknown.
-The path from ``grant_word`` through the new gates into the write
-register of bit 241 is the deep one, and the long one runs from the new
+The path from the export SRAMs' read data through the new gates into
+``exp_data`` bit 241 is the deep one, and the long one runs from the new
 register in the configuration logic to the export unit. Both are timed as
 single-cycle paths, and the release record gives their slack before and
 after the change with the spare cells used.
