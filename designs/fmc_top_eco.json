@@ -53,8 +53,7 @@
       "+test=flush_traffic",
       "+test=flush_stall",
       "+test=protocol",
-      "+test=long_ages",
-      "+test=end_reason"
+      "+test=long_ages"
     ]
   },
   "spec": "doc/spec.rst",

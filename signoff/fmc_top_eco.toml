@@ -14,6 +14,17 @@ def   = "$build/eco/metal/fmc_top/results/final.def"
 gds   = "$build/eco/metal/fmc_top/results/final.gds"
 
 # --------------------------------------------------------------------------
+# End reason 3
+# --------------------------------------------------------------------------
+# The design's own runs are those of the base, at the limit of twelve, so
+# the directed test of the change runs as an extra bench on the same
+# patched top bench.
+[[extra_bench]]
+top      = "fmc_top_tb"
+files    = ["$build/eco/model/fmc_ref_pkg.sv", "$build/eco/tb/fmc_top_tb.sv"]
+plusargs = ["+test=end_reason"]
+
+# --------------------------------------------------------------------------
 # Flushes behind flushes, at the ports
 # --------------------------------------------------------------------------
 # As in fmc_top.toml, with the patched bench and model
