@@ -253,6 +253,11 @@ eco-final: $(ECO_OUT)/results/final.def $(ECO_OUT)/results/final.gds
 ifeq ($(ECO_PATH),metal)
 eco-frozen-table: $(METAL)/layers.txt
 	cp $(METAL)/frozen.toml signoff/fmc_top_eco.frozen.toml
+
+# The committed table must be the one that this run generates
+.PHONY: eco-frozen-check
+eco-frozen-check: $(METAL)/layers.txt
+	cmp $(METAL)/frozen.toml signoff/fmc_top_eco.frozen.toml
 else
 ECO_FROZEN ?= $(ECO)/frozen.toml
 eco-frozen-table: $(ECO)/stamps/layout.done
@@ -308,6 +313,28 @@ eco-signoff: eco-final eco-tests-sources
 
 eco-slack: eco-final eco-tests-sources
 	signoff run signoff/fmc_top_eco.toml -D build=$(BUILD) -j $(THREADS) --only slack,electrical --out $(BUILD)/signoff/fmc_top_eco_slack
+
+# --------------------------------------------------------------------------
+# Own checks, hold classes and hand-off of the ECO'd top
+# --------------------------------------------------------------------------
+# The same checks as on the base, with the slice's sign-off run and the
+# ECO variant's run as the two levels. The ECO'd top holds the base's cells,
+# so its unused-cell list is judged against the base's synthesis.
+ECO_OWN := $(ECO)/own
+
+.PHONY: eco-own-checks eco-hold-classes eco-handoff
+eco-own-checks: eco-views
+	$(MAKE) -k flat-timing scan-sim sram-clock targets-check cell-list spare-report xtalk-report \
+	  OWN=$(ECO_OWN) OWN_VIEWS=$(ECO_VIEWS) SRAM_CLOCK_VIEWS=$(ECO_VIEWS) TARGETS_REPORTS=$(ECO_VIEWS) \
+	  TARGETS_TOP_DEF=$(ECO_OUT)/results/final.def CELL_TOP_DEF=$(ECO_OUT)/results/final.def \
+	  SPARE_TOP_DEF=$(ECO_OUT)/results/final.def
+
+eco-hold-classes: eco-views
+	$(MAKE) hold-classes OWN=$(ECO_OWN) HOLD_VIEWS=$(ECO_VIEWS)
+
+# The release ships the ECO'd top, so its views are the hand-off's
+eco-handoff: eco-views
+	$(MAKE) handoff test-handoff HANDOFF_SIGNOFF=$(ECO_VIEWS) HANDOFF_TOP=$(ECO_OUT)
 
 # --------------------------------------------------------------------------
 # Picture
