@@ -172,11 +172,16 @@ foreach number {0 1 2 3} {
 # no setup margin the buffers on the exp_ready trunk took the top from
 # +59 to +8 ps, under the flat timing's +15 ps.
 # The reset pads above keep plain timing, since the crosstalk aim leaves
-# the window at rst_n no room. The general repair works on the router's
-# crosstalk timing.
+# the window at rst_n no room. Setup is repaired on the router's crosstalk
+# timing, hold first on plain timing and then on the crosstalk timing. A
+# single hold pass on the crosstalk timing once gave up whole, because its
+# buffers would have cost setup there, and left plain hold at -123 ps.
 source $::env(CROSSTALK_AIM_TCL)
 repair_timing -setup -setup_margin 0 -verbose
+source $::env(CROSSTALK_PLAIN_TCL)
 repair_timing -hold -hold_margin $margin -setup_margin 20 -verbose {*}$::env(HOLD_REPAIR_OPTIONS)
+source $::env(CROSSTALK_AIM_TCL)
+repair_timing -hold -hold_margin 0 -setup_margin 0 -verbose {*}$::env(HOLD_REPAIR_OPTIONS)
 detailed_placement
 # Removed buffers are gone from the list's instances.
 foreach name $locked {
