@@ -132,6 +132,11 @@ METAL_LAYERS   ?= M2-M4
 # input was found to change.
 METAL_PATTERNS ?= 65536
 
+# A patch net longer than this, in um, gets a spare inverter pair beside
+# its driver, and one longer than twice this a chain of spare inverters
+# along its way. 60 um gave the best setup at sign-off of 45 to 100 um.
+METAL_REACH    ?= 60
+
 .PHONY: eco-metal-synth eco-metal-edits eco-metal eco-metal-layers
 
 $(METAL)/stamps/synth.sum: FORCE | $(ECO)/stamps/rtl.done
@@ -147,7 +152,7 @@ $(METAL)/stamps/synth.done: $(METAL)/stamps/synth.sum
 eco-metal-synth: $(METAL)/stamps/synth.done
 
 $(METAL)/stamps/edits.sum: FORCE | $(METAL)/stamps/synth.done $(METAL_BASE_DB) $(METAL_BASE_DEF)
-	$(call stamp,$@,$(METAL)/stamps/synth.sum $(METAL_BASE_DB) flow/eco/edits.py flow/eco/netlist.py flow/eco/spares.py scripts/write_netlist.tcl)
+	$(call stamp,$@,$(METAL)/stamps/synth.sum $(METAL_BASE_DB) flow/eco/edits.py flow/eco/netlist.py flow/eco/spares.py scripts/write_netlist.tcl scripts/eco.mk)
 
 $(METAL)/stamps/edits.done: $(METAL)/stamps/edits.sum
 	rm -rf $(METAL)/edits
@@ -157,14 +162,15 @@ $(METAL)/stamps/edits.done: $(METAL)/stamps/edits.sum
 	  --spares flow/spares.txt --patterns $(METAL_PATTERNS) \
 	  --out $(METAL)/edits/edits.json --tcl $(METAL)/edits/edits.tcl --report $(METAL)/edits/edits.txt
 	python3 flow/eco/spares.py --edits $(METAL)/edits/edits.json --routed $(METAL)/edits/start.v \
-	  --def $(METAL_BASE_DEF) $(ECO_LEFS) --tcl $(METAL)/edits/spares.tcl --report $(METAL)/edits/spares.txt
+	  --def $(METAL_BASE_DEF) $(ECO_LEFS) --reach $(METAL_REACH) \
+	  --tcl $(METAL)/edits/spares.tcl --report $(METAL)/edits/spares.txt
 	touch $@
 
 eco-metal-edits: $(METAL)/stamps/edits.done
 
 # The slice GDS is the base top's own copy, and must stay so byte for byte
 $(METAL)/stamps/layout.sum: FORCE | $(METAL)/stamps/edits.done
-	$(call stamp,$@,$(METAL)/stamps/edits.sum flow/eco/metal.tcl flow/slice/libraries.tcl flow/top/wire_rc.tcl flow/top/flow.sdc $(SLICE_BUDGETS))
+	$(call stamp,$@,$(METAL)/stamps/edits.sum $(METAL)/edits/spares.tcl flow/eco/metal.tcl flow/slice/libraries.tcl flow/top/wire_rc.tcl flow/top/flow.sdc $(SLICE_BUDGETS))
 
 $(METAL)/stamps/layout.done: $(METAL)/stamps/layout.sum
 	rm -rf $(METAL_TOP)

@@ -4,6 +4,7 @@
 # ==========================================================================
 import argparse
 import json
+import math
 import os
 import re
 import sys
@@ -213,23 +214,40 @@ def main():
                         and distance(placed[item["instance"]][1:], origin) > arguments.reach / 2]
             if not far and not far_ends:
                 continue
+            # One inverter pair beside the driver serves up to twice the
+            # reach. A longer net takes an even chain of spare inverters
+            # from the groups along the line to its far loads, so that no
+            # stage drives more than the reach.
+            ends = [placed[spare_of[index]][1:] for index, _ in far] + [placed[item["instance"]][1:] for item in far_ends]
+            target = (sum(p[0] for p in ends) / len(ends), sum(p[1] for p in ends) / len(ends))
+            stages = max(2, 2 * int(math.ceil(distance(origin, target) / (2 * arguments.reach))))
             taken_spares = set(spare_of.values())
-            options = sorted((distance(placed[name][1:], origin), name) for name in inverters if name not in taken_spares)
-            if len(options) < 2:
-                short["repeater " + net] = (2 - len(options), 2, len(options))
+            chain = []
+            for step in range(stages):
+                share = step / float(stages) if stages > 2 else 0.0
+                point = (origin[0] + share * (target[0] - origin[0]), origin[1] + share * (target[1] - origin[1]))
+                options = sorted((distance(placed[name][1:], point), name) for name in inverters
+                                 if name not in taken_spares and name not in chain)
+                if not options:
+                    break
+                chain.append(options[0][1])
+            if len(chain) < stages:
+                short["repeater " + net] = (stages - len(chain), stages, len(chain))
                 break
-            first, second = net + "_repeat", net + "_far"
-            edits["nets"] += [first, second]
-            for source, target, (length, spare) in ((net, first, options[0]), (first, second, options[1])):
-                cells.append({"name": "repeater_" + target, "type": routed.cells[spare][0], "pins": {"A": source, "Y": target},
-                              "register": False})
+            source = net
+            for step, spare in enumerate(chain):
+                target_net = "%s_stage%d" % (net, step + 1)
+                edits["nets"].append(target_net)
+                cells.append({"name": "repeater_" + target_net, "type": routed.cells[spare][0],
+                              "pins": {"A": source, "Y": target_net}, "register": False})
                 spare_of[len(cells) - 1] = spare
-                taken[len(cells) - 1] = (spare, length)
+                taken[len(cells) - 1] = (spare, distance(placed[spare][1:], origin))
+                source = target_net
             for index, pin in far:
-                cells[index]["pins"][pin] = second
+                cells[index]["pins"][pin] = source
             for item in far_ends:
-                item["net"] = second
-            repeated.append("%s: %d far loads behind %s and %s" % (net, len(far) + len(far_ends), options[0][1], options[1][1]))
+                item["net"] = source
+            repeated.append("%s: %d far loads behind %d inverters (%s)" % (net, len(far) + len(far_ends), len(chain), " ".join(chain)))
     members = {}
     for index, cell in enumerate(cells):
         for net in set(cell["pins"].values()):
