@@ -18,7 +18,7 @@ and latency, sign-off results) sit in tables titled "run figures". Each
 names the run record in ``runs/`` and the commit it came from, and is to be
 refreshed from the next record. A figure that no record gives was read
 from the sign-off report of the named run, or measured on its routed
-databases by a script of section 14, and the text beside it says which.
+databases by a script of section 15, and the text beside it says which.
 
 Release 1.4 lays both levels out again from the RTL of record, which
 carries release 1.3's parked flushes, with each SRAM clocked through a
@@ -170,7 +170,7 @@ the release rebuilt byte for byte. The worst input setup slack
 
 The setup slack at SS of ``exp_ready`` and the hold slack at FF of
 ``desc_data`` are the smallest of the ports. Flat timing of the same
-layouts meets hold at every port (section 12).
+layouts meets hold at every port (section 13).
 
 4.3 Descriptor flow control
 ---------------------------
@@ -552,7 +552,42 @@ port registers of each slice lies between 4.0 ps before and 20.4 ps after
 that of the top registers facing it at SS, and between 6.1 ps before and
 18.3 ps after at FF (``build/own/flat/ports.txt``).
 
-12. Sign-off status
+12. Spare cells and metal-only changes
+======================================
+
+Both levels carry spare cells for changes after masks (specification,
+sections 12.1 and 13.1). The slice holds 20 groups and the top 24, each of
+thirteen cells: two ``INVx2``, two ``NAND2x1``, three ``NOR2x1``, one each
+of ``NAND3x1``, ``AO21x1``, ``OA21x2``, ``XOR2x1``, ``AO22x1`` (the
+multiplexer) and ``DFFHQNx1``, and the ``TIELOx1`` that ties the group's
+inputs. Instances are named ``spare_gNN_ROLEi`` (for example
+``spare_g22_nor1``), the tie nets ``spare_gNN_low``. The slice's spares
+come with each of its four instances. The groups stand at the centres of
+clusters of the placed logic, so at the top they lie along the spine and
+three (``g21`` to ``g23``) in the export column, as
+``doc/fmc_top_spares.png`` shows. Every input of a spare gate is tied low
+and every output is open. The spare flops are sinks of the ungated clock
+tree, with D tied low, and are on no scan chain, so a used spare flop is
+unknown to scan patterns. ``make spare-report`` gives the groups, the
+cells by type and the largest distance from any placed cell to a spare of
+each role.
+
+A metal-only change runs as the ECO stage's metal path (``scripts/eco.mk``,
+``flow/eco/``). ``make eco-final`` synthesizes the patched RTL on the spare
+cell types alone, finds the endpoints whose function changed, writes the
+patch cells from functions that the routed top already computes, assigns
+each patch cell to a free spare of its type by place, adds spare inverter
+pairs or chains on patch nets longer than 60 um, cuts the used spares' tie
+connections, and routes the changed nets again on M2 to M4 on the routed
+base. No cell is added, removed, moved or resized. ``make eco-frozen-table``
+lists the metal and via layers that kept every shape, and the ECO
+variant's sign-off (``signoff/fmc_top_eco.toml``) freezes the base layers,
+pins, outline, clock tree and those layers against the base's DEF. ``make
+eco-equiv`` proves the ECO'd top equal to the patched RTL, and ``make
+test-eco-equiv`` sees the proof fail against the RTL of record. The slice
+is never changed by a top-level patch, and its GDS stays byte for byte.
+
+13. Sign-off status
 ===================
 
 The state of both levels and of the flat timing is given in the following
@@ -579,7 +614,7 @@ slice and the top registers that face it. The final netlists hold 1,308
 hold buffers in the slice and 2,767 at the top, counted as the instances
 named ``hold*``. ``signoff/pending`` holds no open item at this commit.
 
-13. Figures not given
+14. Figures not given
 =====================
 
 The following figures that the chip needs are not given by the repository
@@ -596,7 +631,7 @@ or by the measurements above.
 * A shift simulation of the routed top's chains with cell delays.
 * DRC of the whole GDS, beyond the sampled windows of sign-off.
 
-14. Measurement scripts
+15. Measurement scripts
 =======================
 
 The figures above that no run record gives were made by the scripts in the
@@ -639,7 +674,7 @@ slice view, and once with ``CORNER=FF`` and the fast one. ::
 
 The GDS script runs in a Python that has the ``klayout`` module. The chain
 tracing also ran within the own checks of the sign-off and traced the same
-chains, and the flat figures of sections 11 and 12 come from the flat
+chains, and the flat figures of sections 11 and 13 come from the flat
 timing of the same checks. The slice latency was read from the rising
 clock tree arcs of the three Liberty views under
 ``build/fmc_slice/abstract/``.
