@@ -64,6 +64,10 @@ step slice_equivalence make slice-equiv
 step scan_sim_fails_on_bad_input make test-scan-sim
 step xcheck_fails_on_bad_input make test-xcheck
 step targets_check_fails_on_bad_input make test-targets-check
+step spare_report_fails_on_bad_input make test-spare-report
+
+# The release 1.5 change on its patched RTL and bench
+step end_reason make eco-rtl eco-tests-sources eco-tests eco-tests-broken
 
 # Constraints and taps before routing
 step slice_early early_check fmc_slice build/fmc_slice/results/3_place.def
