@@ -557,7 +557,7 @@ that of the top registers facing it at SS, and between 6.1 ps before and
 
 Both levels carry spare cells for changes after masks (specification,
 sections 12.1 and 13.1). The slice holds 20 groups and the top 24, each of
-thirteen cells: two ``INVx2``, two ``NAND2x1``, three ``NOR2x1``, one each
+thirteen spares and a tie: two ``INVx2``, two ``NAND2x1``, three ``NOR2x1``, one each
 of ``NAND3x1``, ``AO21x1``, ``OA21x2``, ``XOR2x1``, ``AO22x1`` (the
 multiplexer) and ``DFFHQNx1``, and the ``TIELOx1`` that ties the group's
 inputs. Instances are named ``spare_gNN_ROLEi`` (for example

@@ -870,8 +870,8 @@ as for the design's own registers.
 Role        Cell                      Per group  Use in a patch
 ==========  ========================  =========  ====================================
 inverter    ``INVx2_ASAP7_75t_R``     2          Inversion, mux select, repeater
-nand        ``NAND2x1_ASAP7_75t_R``   1          AND with inversion
-nor         ``NOR2x1_ASAP7_75t_R``    2          OR with inversion
+nand        ``NAND2x1_ASAP7_75t_R``   2          AND with inversion
+nor         ``NOR2x1_ASAP7_75t_R``    3          OR with inversion
 nandwide    ``NAND3x1_ASAP7_75t_R``   1          Wide AND with inversion
 andor       ``AO21x1_ASAP7_75t_R``    1          AND-OR, set terms, reset gating
 orand       ``OA21x2_ASAP7_75t_R``    1          OR-AND, clear terms
@@ -881,15 +881,15 @@ flop        ``DFFHQNx1_ASAP7_75t_R``  1          New state bit
 tie         ``TIELOx1_ASAP7_75t_R``   1          Ties the group's inputs
 ==========  ========================  =========  ====================================
 
-A group holds eleven spares and its tie. The slice has 20 groups and the
-top 24. The slice's routed layout holds about 19,300 placed logic cells,
-and its 240 spare cells are about 1.2% of them. The top held 19,037 at
-release 1.4, but with the router's crosstalk cures and their hold buffers
-release 1.5 places about 24,000, and its 288 spare cells are about 1.2%
-of those. The groups first held nine spares (1.0%). The first
-metal-only change drew eight NOR2 from six groups and needed an AND of
-about eleven inputs, so each group gained a second NOR2 and a NAND3. The
-groups are
+A group holds thirteen spares and its tie. The slice has 20 groups and
+the top 24. The slice's routed layout holds about 19,300 placed logic
+cells, and its 280 spare cells are about 1.4% of them. The top held
+19,037 at release 1.4, but with the router's crosstalk cures and their
+hold buffers release 1.5 places about 23,400, and its 336 spare cells are
+about 1.4% of those. The groups first held nine spares (about 1.0%). The
+first metal-only change drew seven or eight NOR2 from a few groups and
+needed an AND of about eleven inputs, so each group gained two NOR2, a
+NAND2 and a NAND3. The groups are
 placed after global placement at the centres of 20 clusters of the placed
 logic (k-means on the cell centres, distance along x plus y), so that each
 group serves about the same number of cells and dense logic gets groups
