@@ -1,5 +1,95 @@
---- a/tb/fmc_top_tb.sv
-+++ b/tb/fmc_top_tb.sv
+diff -ruN a/model/fmc_ref_pkg.sv b/model/fmc_ref_pkg.sv
+--- a/model/fmc_ref_pkg.sv	2026-12-25 04:31:10.298909367 +0000
++++ b/model/fmc_ref_pkg.sv	2026-12-25 04:31:10.313082668 +0000
+@@ -23,7 +23,7 @@
+   localparam logic [7:0] ADDR_SEED    = 8'h03;
+   localparam logic [7:0] ADDR_NOW     = 8'h04;
+ 
+-  localparam logic [1:0]  RESET_CONTROL = 2'b11;
++  localparam logic [2:0]  RESET_CONTROL = 3'b011;
+   localparam logic [23:0] RESET_IDLE    = 24'h000400;
+   localparam logic [23:0] RESET_ACTIVE  = 24'h004000;
+   localparam logic [31:0] RESET_SEED    = 32'hFFFFFFFF;
+@@ -40,6 +40,7 @@
+ 
+   localparam logic [2:0] REASON_IDLE    = 3'd1;
+   localparam logic [2:0] REASON_ACTIVE  = 3'd2;
++  localparam logic [2:0] REASON_END     = 3'd3;
+   localparam logic [2:0] REASON_FORCED  = 3'd4;
+   localparam logic [2:0] REASON_EVICTED = 3'd5;
+ 
+@@ -49,6 +50,10 @@
+ 
+   localparam logic [31:0] CRC_POLY = 32'h04C11DB7;
+ 
++  localparam logic [7:0] PROTOCOL_TCP = 8'd6;
++  localparam logic [7:0] FLAG_FIN     = 8'h01;
++  localparam logic [7:0] FLAG_RST     = 8'h04;
++
+   typedef logic [111:0] key_t;
+ 
+   typedef struct {
+@@ -133,6 +138,19 @@
+     return value <= {8'h00, TIMEOUT_MAX};
+   endfunction
+ 
++  // End of flow detected
++  function automatic bit end_seen(record_t entry);
++    return entry.key[103:96] == PROTOCOL_TCP && (entry.flags & (FLAG_FIN | FLAG_RST)) != 0;
++  endfunction
++
++  // The reason that a record leaves with, from the reason that its slice
++  // gave and the end_detect_en that the export queue sampled.
++  function automatic logic [2:0] export_reason(record_t entry, bit end_detect);
++    if (end_detect && entry.reason == REASON_IDLE && end_seen(entry))
++      return REASON_END;
++    return entry.reason;
++  endfunction
++
+   // ------------------------------------------------------------------------
+   // Descriptors
+   // ------------------------------------------------------------------------
+@@ -527,7 +545,7 @@
+   class fmc_top_model;
+ 
+     fmc_slice_model slice [SLICES];
+-    logic [1:0]     control;
++    logic [2:0]     control;
+     logic [23:0]    idle_timeout;
+     logic [23:0]    active_timeout;
+     logic [31:0]    seed;
+@@ -559,6 +577,10 @@
+       return control[1];
+     endfunction
+ 
++    function bit end_detect_en();
++      return control[2];
++    endfunction
++
+     // Called for each edge that samples tick high, before a descriptor taken
+     // at the same edge, which is then stamped with the advanced count.
+     function void advance(int unsigned ticks = 1);
+@@ -596,7 +618,7 @@
+       case (command_type)
+         TYPE_CFG_WRITE:
+           case (address)
+-            ADDR_CONTROL: control = wdata[1:0];
++            ADDR_CONTROL: control = wdata[2:0];
+             ADDR_IDLE:
+               if (timeout_legal(wdata)) idle_timeout = wdata[23:0];
+               else reply.error = 1'b1;
+@@ -608,7 +630,7 @@
+           endcase
+         TYPE_CFG_READ:
+           case (address)
+-            ADDR_CONTROL: reply.data = {62'd0, control};
++            ADDR_CONTROL: reply.data = {61'd0, control};
+             ADDR_IDLE:    reply.data = {40'd0, idle_timeout};
+             ADDR_ACTIVE:  reply.data = {40'd0, active_timeout};
+             ADDR_SEED:    reply.data = {32'd0, seed};
+diff -ruN a/tb/fmc_top_tb.sv b/tb/fmc_top_tb.sv
+--- a/tb/fmc_top_tb.sv	2026-12-25 04:31:10.293910535 +0000
++++ b/tb/fmc_top_tb.sv	2026-12-25 04:31:10.642856011 +0000
 @@ -70,6 +70,8 @@
      longint      count_floor;
      longint      bound_flush;
@@ -453,8 +543,8 @@
 +    foreach (late_keys[index])
 +      if (case_seen.exists(late_keys[index])) begin
 +        count[case_seen[late_keys[index]][0].reason]++;
-+        if (!(case_seen[late_keys[index]][0].reason inside
-+              {flush_waiting ? REASON_END : REASON_IDLE, REASON_FORCED}))
++        if (case_seen[late_keys[index]][0].reason != (flush_waiting ? REASON_END : REASON_IDLE) &&
++            case_seen[late_keys[index]][0].reason != REASON_FORCED)
 +          fail($sformatf("%s, created after the write: %s", group,
 +                         record_text(case_seen[late_keys[index]][0])));
 +      end
@@ -629,91 +719,3 @@
        default:         fail($sformatf("unknown test %s", test_name));
      endcase
      finish_run();
---- a/model/fmc_ref_pkg.sv
-+++ b/model/fmc_ref_pkg.sv
-@@ -23,7 +23,7 @@
-   localparam logic [7:0] ADDR_SEED    = 8'h03;
-   localparam logic [7:0] ADDR_NOW     = 8'h04;
- 
--  localparam logic [1:0]  RESET_CONTROL = 2'b11;
-+  localparam logic [2:0]  RESET_CONTROL = 3'b011;
-   localparam logic [23:0] RESET_IDLE    = 24'h000400;
-   localparam logic [23:0] RESET_ACTIVE  = 24'h004000;
-   localparam logic [31:0] RESET_SEED    = 32'hFFFFFFFF;
-@@ -40,6 +40,7 @@
- 
-   localparam logic [2:0] REASON_IDLE    = 3'd1;
-   localparam logic [2:0] REASON_ACTIVE  = 3'd2;
-+  localparam logic [2:0] REASON_END     = 3'd3;
-   localparam logic [2:0] REASON_FORCED  = 3'd4;
-   localparam logic [2:0] REASON_EVICTED = 3'd5;
- 
-@@ -49,6 +50,10 @@
- 
-   localparam logic [31:0] CRC_POLY = 32'h04C11DB7;
- 
-+  localparam logic [7:0] PROTOCOL_TCP = 8'd6;
-+  localparam logic [7:0] FLAG_FIN     = 8'h01;
-+  localparam logic [7:0] FLAG_RST     = 8'h04;
-+
-   typedef logic [111:0] key_t;
- 
-   typedef struct {
-@@ -133,6 +138,19 @@
-     return value <= {8'h00, TIMEOUT_MAX};
-   endfunction
- 
-+  // End of flow detected
-+  function automatic bit end_seen(record_t entry);
-+    return entry.key[103:96] == PROTOCOL_TCP && (entry.flags & (FLAG_FIN | FLAG_RST)) != 0;
-+  endfunction
-+
-+  // The reason that a record leaves with, from the reason that its slice
-+  // gave and the end_detect_en that the export queue sampled.
-+  function automatic logic [2:0] export_reason(record_t entry, bit end_detect);
-+    if (end_detect && entry.reason == REASON_IDLE && end_seen(entry))
-+      return REASON_END;
-+    return entry.reason;
-+  endfunction
-+
-   // ------------------------------------------------------------------------
-   // Descriptors
-   // ------------------------------------------------------------------------
-@@ -527,7 +545,7 @@
-   class fmc_top_model;
- 
-     fmc_slice_model slice [SLICES];
--    logic [1:0]     control;
-+    logic [2:0]     control;
-     logic [23:0]    idle_timeout;
-     logic [23:0]    active_timeout;
-     logic [31:0]    seed;
-@@ -559,6 +577,10 @@
-       return control[1];
-     endfunction
- 
-+    function bit end_detect_en();
-+      return control[2];
-+    endfunction
-+
-     // Called for each edge that samples tick high, before a descriptor taken
-     // at the same edge, which is then stamped with the advanced count.
-     function void advance(int unsigned ticks = 1);
-@@ -596,7 +618,7 @@
-       case (command_type)
-         TYPE_CFG_WRITE:
-           case (address)
--            ADDR_CONTROL: control = wdata[1:0];
-+            ADDR_CONTROL: control = wdata[2:0];
-             ADDR_IDLE:
-               if (timeout_legal(wdata)) idle_timeout = wdata[23:0];
-               else reply.error = 1'b1;
-@@ -608,7 +630,7 @@
-           endcase
-         TYPE_CFG_READ:
-           case (address)
--            ADDR_CONTROL: reply.data = {62'd0, control};
-+            ADDR_CONTROL: reply.data = {61'd0, control};
-             ADDR_IDLE:    reply.data = {40'd0, idle_timeout};
-             ADDR_ACTIVE:  reply.data = {40'd0, active_timeout};
-             ADDR_SEED:    reply.data = {32'd0, seed};
