@@ -14,6 +14,17 @@ def   = "$build/eco/metal/fmc_top/results/final.def"
 gds   = "$build/eco/metal/fmc_top/results/final.gds"
 
 # --------------------------------------------------------------------------
+# The new register on a spare flop
+# --------------------------------------------------------------------------
+# The metal-only ECO makes end_detect_en of a spare flop, which keeps its
+# placed name (spare_gNN_flop0), so no register of the layout has the
+# RTL's name. make eco-equiv proves the ECO'd top equal to the patched RTL
+# with the flop paired by function.
+[[retimed]]
+registers = ["u_csr.end_detect_en"]
+reason    = "implemented on a spare flop that keeps its spare name in the metal-only ECO; proved by make eco-equiv"
+
+# --------------------------------------------------------------------------
 # End reason 3
 # --------------------------------------------------------------------------
 # The design's own runs are those of the base, at the limit of twelve, so
