@@ -252,7 +252,14 @@ $(ECO_OUT)/results/final.def: $(ECO_DONE)
 $(ECO_OUT)/results/final.gds: $(ECO_DONE) scripts/gds_fixed_dates.py
 	python3 scripts/gds_fixed_dates.py $(ECO_OUT)/results/6_final.gds $@
 
-eco-final: $(ECO_OUT)/results/final.def $(ECO_OUT)/results/final.gds
+eco-final: $(ECO_OUT)/results/final.def $(ECO_OUT)/results/final.gds $(if $(filter metal,$(ECO_PATH)),$(METAL)/synth/fmc_top_paired.v)
+
+# The variant's files.synth: the spare synthesis with each new register
+# named as the spare flop that the layout uses, which sign-off's equiv
+# pairs by name
+$(METAL)/synth/fmc_top_paired.v: $(METAL)/stamps/edits.done flow/eco/paired_netlist.py
+	python3 flow/eco/paired_netlist.py --edits $(METAL)/edits/edits.json --spares $(METAL)/edits/spares.txt \
+	  --netlist $(METAL)/synth/fmc_top.v --out $@
 
 # The [frozen] table of the sign-off variant. The metal path's table is
 # generated from the layers that changed and committed with its generator.

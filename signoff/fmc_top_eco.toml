@@ -6,10 +6,11 @@ design  = "designs/fmc_top_eco.json"
 
 # Paths start at the build folder of fmc_top.shared.toml, which make
 # eco-signoff sets to BUILD.
-# files.synth is the patched RTL synthesized on the spare cell types, so
-# that equiv compares the ECO'd layout with it.
+# files.synth is the patched RTL synthesized on the spare cell types, with
+# the new register named as its spare flop, so that equiv compares the
+# ECO'd layout with it.
 [files]
-synth = "$build/eco/metal/synth/fmc_top.v"
+synth = "$build/eco/metal/synth/fmc_top_paired.v"
 def   = "$build/eco/metal/fmc_top/results/final.def"
 gds   = "$build/eco/metal/fmc_top/results/final.gds"
 
