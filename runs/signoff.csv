@@ -1,17 +1,17 @@
 name,figure,value
 fmc_slice,bench_updates_per_kcycle,496.1
-fmc_slice,cell_area_um2,3174.5
+fmc_slice,cell_area_um2,3233.29
 fmc_slice,core_area_um2,17069.6
 fmc_slice,die_area_um2,17667.5
 fmc_slice,excepted_endpoints,0
 fmc_slice,exceptions,2
-fmc_slice,hold_slack_ns,0.010487
+fmc_slice,hold_slack_ns,0.006039
 fmc_slice,period_ns,0.889
-fmc_slice,power_mw,21.0244
-fmc_slice,setup_slack_ns,0.023244
+fmc_slice,power_mw,21.3169
+fmc_slice,setup_slack_ns,0.022193
 fmc_slice,synth_cells,14738
 fmc_slice,timed_endpoints,22494
-fmc_slice,wire_length_um,238836
+fmc_slice,wire_length_um,245569
 fmc_top,bench_desc_per_kcycle,1000
 fmc_top,bench_flush_desc_per_kcycle,1000
 fmc_top,bench_flush_low_four,17
