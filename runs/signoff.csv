@@ -22,7 +22,7 @@ fmc_top,bench_flush_low_two_240000,17
 fmc_top,bench_flush_low_two_60000,17
 fmc_top,bench_new_flow_desc_per_kcycle,498
 fmc_top,bench_slice_desc_per_kcycle,496
-fmc_top,cell_area_um2,3365.31
+fmc_top,cell_area_um2,3757.19
 fmc_top,core_area_um2,114091
 fmc_top,die_area_um2,115748
 fmc_top,excepted_endpoints,0
@@ -32,10 +32,10 @@ fmc_top,flush_low_excess_three,0
 fmc_top,flush_low_excess_two_0,0
 fmc_top,flush_low_excess_two_240000,0
 fmc_top,flush_low_excess_two_60000,0
-fmc_top,hold_slack_ns,0.012841
+fmc_top,hold_slack_ns,0.005702
 fmc_top,period_ns,0.889
-fmc_top,power_mw,93.4124
-fmc_top,setup_slack_ns,0.060555
-fmc_top,synth_cells,12475
+fmc_top,power_mw,95.3492
+fmc_top,setup_slack_ns,0.037179
+fmc_top,synth_cells,12487
 fmc_top,timed_endpoints,25322
-fmc_top,wire_length_um,369451
+fmc_top,wire_length_um,379114
