@@ -55,13 +55,21 @@ def main():
     parser.add_argument("--plan", required=True)
     parser.add_argument("--shape", choices=sorted(SHAPES), required=True)
     parser.add_argument("--design", required=True)
-    parser.add_argument("--groups", type=int, default=20)
+    parser.add_argument("--groups", type=int, help="default: the plan's groups for the design")
     parser.add_argument("--no-spares", action="store_true")
     parser.add_argument("--drop", action="append", default=[], help="GROUP:ROLE left out")
     parser.add_argument("--out", required=True)
     options = parser.parse_args()
 
     shape = SHAPES[options.shape]
+    if options.groups is None:
+        for line in open(options.plan):
+            fields = line.split()
+            if len(fields) >= 3 and fields[0] == "level" and fields[1] == options.design:
+                options.groups = int(fields[2])
+        if options.groups is None:
+            print(f"{options.plan} has no level line for {options.design}")
+            return 1
     roles = read_roles(options.plan)
     if not roles:
         print(f"{options.plan} has no cell lines")
