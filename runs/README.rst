@@ -43,4 +43,7 @@ release_1_3          d305359  ECO    +54.2   0       +11.5  --        0    3818 
 release_1_4          65e2eb6  GDS    +36.3   0       +11.8  --        --   --    crosstalk cures on, slack only
 release_1_4          8e05e8d  route  +23.2   0       +10.5  --        0    3175  gated SRAMs, slice, PASS
 release_1_4          8e05e8d  GDS    +60.6   0       +12.8  --        0    3365  cures off, top, PASS
+release_1_5          6f755c1  route  +22.2   0       +6.0   --        0    3233  spares, slice, PASS
+release_1_5          6f755c1  GDS    +37.2   0       +5.7   --        0    3757  spares, cures, top, power goal
+release_1_5          6f755c1  ECO    +12.4   0       +5.7   --        0    3757  metal-only ECO, wrong patch
 ===================  =======  =====  ======  ======  =====  ========  ===  ====  ============================

@@ -9,11 +9,81 @@ records and command replies on a 256-bit port. The slice `fmc_slice` is a
 update. It is hardened once and placed four times. The design holds 34
 SRAMs, eight in each slice and two in the top's export queue.
 
-![Routed top level, release 1.4 (commit 8e05e8d)](doc/fmc_top_route.png)
+![Routed base top level with spares, release 1.5 (layouts of commit 6f755c1)](doc/fmc_top_route.png)
+
+## Release 1.5
+
+Release 1.5 lays both levels out again with spare cells and makes one
+specification change, end reason 3, on the routed top by metal and via
+layers alone (`runs/release_1_5.rst`). Its figures come from the layouts
+of commit 6f755c1, signed off and checked on the working build, and from
+two clean `make signoff` runs, neither of which completed (below). The
+release is the base: the slice and the top from `rtl/` with spares. The
+ECO'd top is not released, because its patch is wrong.
+
+### Closed
+
+- Spares at both levels (specification, sections 12.1 and 13.1): 20
+  groups in the slice and 24 in the top, each of two `INVx2`, two `NAND2`,
+  three `NOR2`, a `NAND3`, `AO21`, `OA21`, `XOR2`, `AO22` (multiplexer) and
+  a `DFFHQNx1` on the clock tree, tied low by a `TIELOx1`, placed at the
+  centres of clusters of the placed logic. `make spare-report` passes:
+  every placed cell lies within 35.7 um of a spare of each role in the
+  slice (plan 40) and 62.1 um in the top (plan 85). Pictures:
+  `doc/fmc_slice_spares.png`, `doc/fmc_top_spares.png`.
+- The cause of the unneeded hold buffers: the router's hold repair padded
+  ends that already met its margin. Every hold repair now takes
+  `-hold_missed_only` (`tools/README.rst`). Buffers that no sign-off
+  corner needs fell in the slice from 187 register buffers to 12 of all,
+  and the top holds 800 hold buffers (release 1.4: 2,767).
+- Sign-off of the base on the working build: SIGNOFF PASS for `fmc_slice`
+  (slack +22.2/+6.0 ps), `fmc_top` 28 of 29 checks (slack +37.2/+5.7
+  ps). The clean run of 6f755c1 signed the slice off again (SIGNOFF PASS,
+  29 passed) with the same figures. Flat timing of the four slices with
+  the base top: +24.1/+5.7 ps, every port within both budgets. Whole
+  design 83.3 mW at TT on the workload window, drop 1.22% summed.
+- The change: plan (`eco/plan.rst`, interface sections 4 and 5), review
+  before the RTL (`doc/design_review.rst`, section 5, H1 to H11),
+  `eco/rtl.patch`, and the patched bench with `+test=end_reason`, which
+  passes on the patched RTL with the other twelve runs; `make
+  test-end-reason` fails on a copy that ignores the protocol.
+- The metal-only path of the ECO stage (`make eco-final`): synthesis on
+  the spare types, patch, assignment to spares by place, inverter chains
+  on long nets, tie cuts, incremental routing, and a generated `[frozen]`
+  table. On the base it adds, removes, moves and resizes no cell, passes
+  sign-off's frozen (base layers, pins, outline, clock tree and nine
+  layers), slack (+12.4/+5.7 ps), electrical and routing checks, and
+  changes M1 to M6 and V1 to V5.
+
+### Open
+
+- The ECO'd top fails: sign-off's gate-level run of the patched bench
+  reads `control` bit 2 back as 0, its equiv check fails on the new
+  register, and `make eco-equiv` is inconclusive. The patch took two
+  terms of the new register from `u_dispatch.credit_count` nets, which
+  the patch generator matched by simulation signature
+  (`runs/release_1_5.rst`, section 6). It does not ship.
+- The base top misses its power goal: 95.35 mW against 95.0 mW.
+- The router's crosstalk-only timing (`make xtalk-report`, the router's
+  estimate, not sign-off) fails at both levels: slice -188.8 ps setup and
+  -16.5 ps hold on its `evt_` outputs, whose port window has no room for
+  the router's deltas, and top -6.5 ps and -0.9 ps (release 1.4 top:
+  -16.1 and -21.5 ps). Seven slice flows were tried (record, section 4).
+- Slice hold buffers 1,432 against release 1.4's 1,308, slice
+  utilization 57.1% against the 55.5 to 56.5% window, and spares at 1.4%
+  of placed cells against about 1%.
+- Neither clean `make signoff` completed: the run of 3b8c446 failed the
+  slice's record (figures recorded afterwards) and was stopped, and the
+  run of 6f755c1 had signed off the slice and was still in the top when
+  the release landed.
+- No limit was found to misstate the requirements, `signoff/pending` is
+  empty, and no item waits on the sign-off command.
 
 ## Release 1.4
 
-Release 1.4 is commit 8e05e8d. It clocks each of the 34 SRAMs through a
+Release 1.4 is commit 8e05e8d (`runs/release_1_4.rst`). It rebuilds with
+`git checkout 8e05e8d` followed by `make signoff` in a clean checkout
+with the locked folder beside it. It clocks each of the 34 SRAMs through a
 clock gate of its own, enabled by the macro's enable register, so that a
 macro sees a clock edge only on an access (specification, section 2.1).
 The SRAM model charges its clock energy on every edge whatever its enable
@@ -123,35 +193,33 @@ layout is the one of release 1.1.
 ## Targets
 
 The following table gives the targets of the specification against the
-release 1.4 run (commit 8e05e8d). Power and IR drop are estimates.
+release 1.5 base (layouts of commit 6f755c1, sign-off of the working
+build, `runs/release_1_5.rst`, section 7). Power and IR drop are
+estimates.
 
 | Target | Specification | Slice | Top |
 |---|---|---|---|
-| Setup at SS, 889 ps, 25 ps uncertainty, 5% OCV | slack >= 0 | +23.2 ps | +60.6 ps |
-| Hold, SS, TT and FF, 8 ps uncertainty | slack >= 0 | +10.5 ps | +12.8 ps |
-| Flat setup and hold, four instances, both modes | +15 ps, +5 ps | | +35.4 ps, +10.5 ps |
+| Setup at SS, 889 ps, 25 ps uncertainty, 5% OCV | slack >= 0 | +22.2 ps | +37.2 ps |
+| Hold, SS, TT and FF, 8 ps uncertainty | slack >= 0 | +6.0 ps | +5.7 ps |
+| Flat setup and hold, four instances, both modes | +15 ps, +5 ps | | +24.1 ps, +5.7 ps |
 | Slice ports within both budgets (flat) | every port | | every port |
-| Slice utilization, core less SRAMs | 56% | 56.1% | |
-| SLVT share of placed cells | at most 32% | 11.8% | 1.8% |
-| Static IR drop | 0.5% slice, 2.5% top, 3% summed | 0.33% | 0.88% (1.22% summed) |
+| Slice utilization, core less SRAMs | 56% | 57.1% (56.6% without spares) | |
+| SLVT share of placed cells | at most 32% | 12.1% | 11.8% |
+| Static IR drop | 0.5% slice, 2.5% top, 3% summed | 0.43% | 0.90% (1.32% summed) |
 | Channel between slices | at most 10 um | | 4.43 um |
-| Port-register skew (sign-off, SS) | within the sign-off window | 15.9 ps | 7.0 ps |
-| Slice port registers against the top's (flat) | within 44.45 ps | | 18.6 ps |
+| Slice port registers against the top's (flat) | within 44.45 ps | | 43.0 ps |
 | DRC and LVS | clean | clean | clean |
 | Descriptor rate, 2,048 live flows | at least 990 per 1,000 cycles | | 1000 |
 | Slice update rate, back to back | at least 495 per 1,000 cycles | 496.1 | |
-| Mutants caught | 26 of 30, 14 of 20 control | 29, 20 | 29, 17 |
-| Coverage, lines and branches | 90% | 99.5%, 99.2% | 99.7%, 99.6% |
-| Power at TT, sign-off | goals 21.5 mW, 95.0 mW | 21.0 mW (own bench) | 93.4 mW with slices |
-| Power at TT, workload window | at most 100 mW | | 82.7 mW with slices |
+| Power at TT, sign-off | goals 21.5 mW, 95.0 mW | 21.3 mW (own bench) | 95.35 mW with slices (missed) |
+| Power at TT, workload window | at most 100 mW | | 83.3 mW with slices |
 | Longest `desc_ready` low run, two to four flushes | that of one flush | | 17 cycles (one flush: 17) |
-| Sign-off verdict | SIGNOFF PASS | PASS | PASS |
+| Spare cells, share of placed cells | about 1% | 1.42% | 1.44% |
+| Sign-off verdict | SIGNOFF PASS | PASS | FAIL (power goal) |
 
-The whole design places 95,785 cells (19,037 in the top and 19,187 in
-each slice), with 7,999 hold buffers (2,767 in the top), against the
-statement's estimate of about 112,000. Synthesis gives 14,738 cells for
-the slice and 12,475 for the top. Four ways is the only way count that
-gives the planned 34 SRAMs (specification, section 11).
+The whole design places 102,040 cells (23,384 in the top and 19,664 in
+each slice), with 6,528 hold buffers (800 in the top). Synthesis gives
+14,738 cells for the slice and 12,487 for the top.
 
 ## Layout of the repository
 
@@ -191,16 +259,21 @@ the tests and the hand-off views, is:
 
     make signoff
 
-It builds the slice and the top from `rtl/` and signs off both, and fails
-unless both end in SIGNOFF PASS and every check passes. It took 72
-minutes on 15 cores at release 1.4. The hand-off views alone, from the
+It builds the slice and the base top from `rtl/` with their spares and
+signs off both, applies the metal-only ECO of `eco/` to the routed top
+and signs off that variant, and fails unless all three end in SIGNOFF
+PASS and every check passes. It took 72 minutes on 15 cores at release
+1.4; at release 1.5 no run completed within the session. The hand-off views alone, from the
 signed-off databases, come from `make handoff` into `build/handoff/`.
 
 Other targets: `make slice-final slice-views` (routed slice and its
 hand-off views), `make top-final` (routed top with the slice merged;
 `NOISE_CURES=1` lays it out with the router's crosstalk repeaters),
 `make eco-null` (the ECO stage on the routed top with `rtl/`, which must
-find no change), `make sram-clock`, `make slice-gate-picture`,
+find no change), `make eco-final` and `make eco-slack` (the metal-only
+ECO and its sign-off slack), `make eco-tests` and `make test-end-reason`
+(the change's bench runs), `make spare-report`, `make spare-pictures`,
+`make xtalk-report` (the router's crosstalk timing), `make sram-clock`, `make slice-gate-picture`,
 `make flat-timing`, `make rebudget`, `make scan-sim`, `make xcheck`,
 `make targets-check`, `make cell-list`, `make hold-classes`,
 `make test-budget-views`, `make power-report`, `make ways-trial`, `make tests`
