@@ -59,9 +59,8 @@ ECO'd top is not released, because its patch is wrong.
 
 - The ECO'd top fails: sign-off's gate-level run of the patched bench
   reads `control` bit 2 back as 0, its equiv check fails on the new
-  register, and `make eco-equiv` is inconclusive. The patch took two
-  terms of the new register from `u_dispatch.credit_count` nets, which
-  the patch generator matched by simulation signature
+  register, and `make eco-equiv` is inconclusive. The patch matches the
+  patched synthesis by simulation signature, and the cause was not found
   (`runs/release_1_5.rst`, section 6). It does not ship.
 - The base top misses its power goal: 95.35 mW against 95.0 mW.
 - The router's crosstalk-only timing (`make xtalk-report`, the router's
