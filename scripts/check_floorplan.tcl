@@ -317,15 +317,24 @@ proc reaches_port {net port} {
   return 0
 }
 
+# Spare flops stay off the chains by the spare plan, and are counted apart
 run_check scan_flops {
   set plain {}
+  set spares 0
   set scan 0
   foreach inst $cells {
     set master [$inst getMaster]
     if {![is_flop $master]} continue
-    if {[string match SDF* [$master getName]]} { incr scan } else { lappend plain [$inst getName] }
+    if {[string match SDF* [$master getName]]} {
+      incr scan
+    } elseif {[regexp {^spare_g[0-9]+_flop[0-9]+$} [$inst getName]]} {
+      incr spares
+    } else {
+      lappend plain [$inst getName]
+    }
   }
-  verdict [expr {$scan > 0 && $plain eq ""}] scan_flops "$scan scan flops, [llength $plain] without scan [lrange $plain 0 2]"
+  verdict [expr {$scan > 0 && $plain eq ""}] scan_flops \
+    "$scan scan flops, $spares spare flops, [llength $plain] others without scan [lrange $plain 0 2]"
 }
 
 run_check scan_chains {
