@@ -313,22 +313,22 @@ on the working build, after the fixes below) fails the patched bench's
 ``commands`` run at every seed: a read of ``control`` after a write of
 0xFFFF_FFFC returns 0 where 0x4 is due. Its ``equiv`` check fails on the
 new register's next state, and ``make eco-equiv`` ends INCONCLUSIVE (exit
-2, no relation found between the registers). The cause was not found.
-The patch's cells and their inputs match the patched synthesis by
-simulation signature (65,536 patterns over register and port leaves), and
-the new register's D and the read-back term read as intended on the
-ECO'd netlist: the register loads data bit 2 when a configuration write
-to 0x00 is decoded, holds otherwise, and is cleared by the reset stage.
-A first reading of the patch, which named ``u_dispatch.credit_count``
-nets as its inputs, came from an edit list of the earlier base and was
-wrong. Since the failure is in simulation and not in timing, a fault in
-the read path or in a connection that the signature check does not see
-(a pin order, a tie left on an input) remains to be looked for, with a
-short gate-level run of the ``commands`` test on the ECO'd netlist. On
-the snapshot of the first base the same path passed ``eqcheck`` and
-sign-off's ``equiv``. Timing, the frozen layers, electrical and routing
-checks of the variant passed, and ``rtl`` passed on random runs, which
-never write ``control``.
+2, no relation found between the registers). A gate-level run of the
+``commands`` test on the ECO'd netlist, with the new flop's inputs
+printed at each clock edge, shows the cause: at the edge where the
+decoded write to 0x00 is asserted, the register's data input still holds
+bit 2 of the previous command and changes only after that edge, so the
+register loads 0. The data input that the patch took (``_08029_``, the
+value of ``u_ingress.stage_key[26]``) lies one pipeline stage off the
+write decode. ``edits.py`` matched it by simulation signature, which
+pairs registers by name and cannot see in which stage the synthesized
+netlist and the routed one take the command word. The read-back term and
+the hold and reset terms read as intended. A first reading of the patch,
+which named ``u_dispatch.credit_count`` nets as its inputs, came from an
+edit list of the earlier base and was wrong. On the snapshot of the first
+base the same path passed ``eqcheck`` and sign-off's ``equiv``. Timing,
+the frozen layers, electrical and routing checks of the variant passed,
+and ``rtl`` passed on random runs, which never write ``control``.
 
 Two faults of the variant itself were mended after the first clean run:
 the patched bench used ``inside`` over a set that is not constant, which
@@ -413,8 +413,11 @@ working build is described in section 6.
 - The ECO'd top is functionally wrong (section 6) and does not ship, so
   there is no hand-off of it. The metal path, its spare assignment,
   inverter chains, frozen-layer table and timing closure (+12.4 ps setup
-  at sign-off) work, but the patched netlist reads ``control`` bit 2
-  back as 0 in gate-level simulation, and the cause was not found.
+  at sign-off) work, but the patch loads the new register from a data
+  bit one pipeline stage off its write decode, so ``control`` bit 2
+  reads back as 0 in gate-level simulation. The patch generator's
+  matching by simulation signature needs a check of the stage of each
+  register it reads.
 - The base top misses its power goal (95.35 mW against 95.0).
 - The router's crosstalk-only timing fails at both levels (section 4):
   slice -188.8 ps setup and -16.5 ps hold, top -6.5 ps and -0.9 ps. The

@@ -59,9 +59,10 @@ ECO'd top is not released, because its patch is wrong.
 
 - The ECO'd top fails: sign-off's gate-level run of the patched bench
   reads `control` bit 2 back as 0, its equiv check fails on the new
-  register, and `make eco-equiv` is inconclusive. The patch matches the
-  patched synthesis by simulation signature, and the cause was not found
-  (`runs/release_1_5.rst`, section 6). It does not ship.
+  register, and `make eco-equiv` is inconclusive. The patch loads the
+  register from a data bit one pipeline stage off its write decode,
+  which the patch generator's matching by simulation signature did not
+  see (`runs/release_1_5.rst`, section 6). It does not ship.
 - The base top misses its power goal: 95.35 mW against 95.0 mW.
 - The router's crosstalk-only timing (`make xtalk-report`, the router's
   estimate, not sign-off) fails at both levels: slice -188.8 ps setup and
