@@ -250,9 +250,9 @@ It runs the sign-off groups lock, design, bench, mutants and coverage at
 both levels, takes the slice through global placement with its placed-design and
 floorplan checks and the equivalence proof, and runs the early sign-off of
 both levels, with the project's checks on their bad inputs and the SRAM
-clock tests. It took 600 s with an empty home folder on 15 cores at
-commit be1bcf5, with nothing beside it, and 724 s at f6645d7 with a `make
-signoff` and a sign-off run beside it.
+clock tests, the spare report's bad inputs and the change's bench runs
+on the patched RTL. It passed (17 steps) in 764 s with an empty home
+folder on 15 cores at commit e2e2ca3, with a `make signoff` beside it.
 
 The whole sign-off of both levels, with flat timing, the project checks,
 the tests and the hand-off views, is:
