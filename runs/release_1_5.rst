@@ -396,12 +396,16 @@ Commit     Result
            every check up to gate simulation when the run was stopped, to
            mend the ECO variant's bench and equivalence pairing found by a
            run beside it
-6f755c1    Slice SIGNOFF PASS (29 passed); the top's layout and sign-off
-           were still running when the release landed
+6f755c1    Slice SIGNOFF PASS (29 passed). Top SIGNOFF FAIL (28 passed,
+           goals failed on ``power_mw`` 95.349 mW, record failed because
+           the base top's rows were committed afterwards in ``e0dc64b``).
+           The ECO, its variant's sign-off and the own checks were still
+           running when the release landed
 =========  ==================================================================
 
 Both clean runs rebuilt the slice with the working build's figures
-exactly (setup +22.19, hold +6.04 ps, 21.317 mW). Beside them, the
+exactly (setup +22.19, hold +6.04 ps, 21.317 mW), and the run of 6f755c1
+the top too (setup +37.18, hold +5.70 ps, 95.349 mW). Beside them, the
 working build's sign-off with ``--record`` gave SIGNOFF PASS for the
 slice (28 passed, record not compared) and SIGNOFF FAIL for the base top
 (28 passed, goals failed on ``power_mw``). The variant's run on the

@@ -74,8 +74,10 @@ ECO'd top is not released, because its patch is wrong.
   of placed cells against about 1%.
 - Neither clean `make signoff` completed: the run of 3b8c446 failed the
   slice's record (figures recorded afterwards) and was stopped, and the
-  run of 6f755c1 had signed off the slice and was still in the top when
-  the release landed.
+  run of 6f755c1 signed off the slice (SIGNOFF PASS, 29 passed), failed
+  the top on its power goal and on record (its rows were committed
+  afterwards in e0dc64b), with the working build's figures exactly, and
+  was still in the ECO when the release landed.
 - No limit was found to misstate the requirements, `signoff/pending` is
   empty, and no item waits on the sign-off command.
 
