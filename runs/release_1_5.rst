@@ -399,8 +399,10 @@ Commit     Result
 6f755c1    Slice SIGNOFF PASS (29 passed). Top SIGNOFF FAIL (28 passed,
            goals failed on ``power_mw`` 95.349 mW, record failed because
            the base top's rows were committed afterwards in ``e0dc64b``).
-           The ECO, its variant's sign-off and the own checks were still
-           running when the release landed
+           The ECO rebuilt the same patch, and its variant's sign-off had
+           passed frozen, slack, electrical, routing, bench and rtl and
+           failed equiv when the release landed, with gate simulation,
+           mutants, the own checks and the hand-off still to run
 =========  ==================================================================
 
 Both clean runs rebuilt the slice with the working build's figures
