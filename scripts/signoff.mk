@@ -21,7 +21,7 @@ signoff:
 	$(MAKE) eco-final eco-tests-sources
 	set -o pipefail; $(MAKE) eco-signoff 2>&1 | tee $(BUILD)/signoff_fmc_top_eco.out || true
 	set -o pipefail; $(MAKE) -k own-checks sram-clock tests test-own-checks test-budget-views 2>&1 | tee $(BUILD)/own_checks.out; echo $$? > $(BUILD)/own_checks.status
-	set -o pipefail; $(MAKE) -k eco-frozen-check eco-own-checks eco-equiv test-eco-equiv eco-tests eco-tests-broken test-eco-metal-layers test-eco-metal-spares 2>&1 | tee $(BUILD)/eco_checks.out; echo $$? > $(BUILD)/eco_checks.status
+	set -o pipefail; $(MAKE) -k eco-frozen-check eco-own-checks eco-equiv test-eco-equiv eco-tests eco-tests-broken test-eco-metal-layers test-eco-metal-spares test-eco-cones 2>&1 | tee $(BUILD)/eco_checks.out; echo $$? > $(BUILD)/eco_checks.status
 	set -o pipefail; $(MAKE) eco-handoff 2>&1 | tee $(BUILD)/handoff.out; echo $$? > $(BUILD)/handoff.status
 	set -o pipefail; $(MAKE) -k hold-classes eco-hold-classes 2>&1 | tee $(BUILD)/hold_classes.out; echo $$? > $(BUILD)/hold_classes.status
 	grep -h '^SIGNOFF' $(SIGNOFF_OUTS)

@@ -14,8 +14,9 @@ import sys
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 import netlist as signatures  # noqa: E402
-from netlist import (Netlist, Simulation, base_of, kind_of, kit_lefs,  # noqa: E402
-                     kit_liberty, lef_directions, liberty_functions, register_key)
+from netlist import (Cones, Netlist, NetlistView, PatchView, Simulation, base_of,  # noqa: E402
+                     kind_of, kit_lefs, kit_liberty, lef_directions, liberty_functions,
+                     register_key)
 
 INVERTER = "INVx1_ASAP7_75t_R"
 
@@ -78,6 +79,9 @@ def main():
     parser.add_argument("--report", required=True)
     parser.add_argument("--spares", help="spare plan; new cells are then drawn from its cell types alone")
     parser.add_argument("--patterns", type=int, default=512, help="random patterns for each net")
+    parser.add_argument("--trust-patterns", action="store_true",
+                        help="reuse a net on equal random patterns alone, as release 1.5's first metal ECO did; "
+                             "for the test that the final check refuses such a patch")
     arguments = parser.parse_args()
     signatures.set_patterns(arguments.patterns)
     full = signatures.ALL
@@ -97,6 +101,9 @@ def main():
     routed = Netlist(arguments.routed, directions)
     new_values = Simulation(new, functions)
     routed_values = Simulation(routed, functions)
+    cones = Cones(functions)
+    new_view = NetlistView(new)
+    patch_view = PatchView(routed)
 
     # ----------------------------------------------------------------------
     # Functions of the routed netlist
@@ -115,15 +122,23 @@ def main():
             net = [pins[pin] for pin in sorted(pins) if routed.direction(cell_type, pin) != "OUTPUT"][0]
             steps += 1
 
+    # Every net of a function is kept, best first: random patterns choose
+    # the candidates, and a candidate stands for a net of the new netlist
+    # only where cones.same accepts it.
     ranked = {}
     for net in sorted(set(routed.driver)):
-        value = routed_values.of(net)
-        rank = (depth(net), net)
-        if value not in ranked or rank < ranked[value][0]:
-            ranked[value] = (rank, net)
-    available = {value: entry[1] for value, entry in ranked.items()}
-    for constant in ("1'b0", "1'b1"):
-        available.pop(full if constant == "1'b1" else 0, None)
+        ranked.setdefault(routed_values.of(net), []).append((depth(net), net))
+    candidates = {value: [net for _, net in sorted(entries)] for value, entries in ranked.items()}
+    for constant in (0, full):
+        candidates.pop(constant, None)
+    available = {value: nets[0] for value, nets in candidates.items()}
+
+    # Nets of the new netlist that the patch computes, by name
+    made = {}
+
+    def offer(value, net):
+        candidates.setdefault(value, []).insert(0, net)
+        available.setdefault(value, net)
 
     # ----------------------------------------------------------------------
     # Registers
@@ -163,7 +178,7 @@ def main():
     # ----------------------------------------------------------------------
     cells = []
     nets = []
-    made = set()
+    copied = set()
     counter = [0]
 
     def fresh(kind):
@@ -177,16 +192,35 @@ def main():
             if new.direction(cell_type, pin) == "OUTPUT":
                 value = new_values.of(net)
                 outputs.append(value)
-                if value not in available:
-                    target = fresh("net")
-                    nets.append(target)
-                    available[value] = target
+                target = fresh("net")
+                nets.append(target)
+                patch_view.add_leaf(target, name, pin)
+                made[net] = target
+                offer(value, target)
+
+    def accept(net, physical, invert=False):
+        if arguments.trust_patterns:
+            return True
+        return cones.same(new_view, net, patch_view, physical, invert)
+
+    def matching(net, value, invert=False):
+        for candidate in candidates.get(value, ()):
+            if accept(net, candidate, invert):
+                return candidate
+        return None
 
     def lookup(net):
         if net in ("1'b0", "1'b1"):
             return net
+        if net in made:
+            return made[net]
         value = new_values.of(net)
-        return available.get(value)
+        if value in (0, full):
+            return None
+        found = matching(net, value)
+        if found is not None:
+            made[net] = found
+        return found
 
     def resolve(net):
         pending = [net]
@@ -197,13 +231,16 @@ def main():
                 continue
             value = new_values.of(current)
             complement = full ^ value
-            if complement in available:
+            opposite = matching(current, complement, invert=True) if value not in (0, full) else None
+            if opposite is not None:
                 pending.pop()
                 target = fresh("net")
                 nets.append(target)
                 cells.append({"name": fresh("cell"), "type": inverter,
-                              "pins": {"A": available[complement], "Y": target}, "from": "complement"})
-                available[value] = target
+                              "pins": {"A": opposite, "Y": target}, "from": "complement"})
+                patch_view.add_gate(target, inverter, "Y", {"A": opposite})
+                made[current] = target
+                offer(value, target)
                 continue
             source = new.driver.get(current)
             if source is None or source[0] == "PORT":
@@ -218,18 +255,25 @@ def main():
                 pending.extend(missing)
                 continue
             pending.pop()
-            if instance in made:
+            if instance in copied:
                 continue
-            made.add(instance)
+            copied.add(instance)
             connections = {}
+            outputs_of_cell = []
             for name in sorted(pins):
                 if new.direction(cell_type, name) == "OUTPUT":
                     target = fresh("net")
                     nets.append(target)
                     connections[name] = target
-                    available.setdefault(new_values.of(pins[name]), target)
+                    outputs_of_cell.append((name, target))
                 else:
                     connections[name] = lookup(pins[name])
+            inputs_of_cell = {name: net for name, net in connections.items()
+                              if new.direction(cell_type, name) != "OUTPUT"}
+            for name, target in outputs_of_cell:
+                patch_view.add_gate(target, cell_type, name, inputs_of_cell)
+                made[pins[name]] = target
+                offer(new_values.of(pins[name]), target)
             cells.append({"name": fresh("cell"), "type": cell_type, "pins": connections, "from": instance})
         return lookup(net)
 
@@ -244,6 +288,7 @@ def main():
         target = fresh("net")
         nets.append(target)
         cells.append({"name": fresh("cell"), "type": cell_type, "pins": dict(pins, Y=target), "from": origin})
+        patch_view.add_gate(target, cell_type, "Y", pins)
         return target
 
     def literal(value):
@@ -260,7 +305,24 @@ def main():
         inverse = add_cell(roles["nand"], {"A": literal(first), "B": literal(second)}, "shortcut")
         return add_cell(inverter, {"A": inverse}, "shortcut")
 
+    rejected = []
+
     def shortcut(net, old):
+        """A shortcut is built from literals chosen by random patterns, so
+        it stays only where cones.same accepts it for the endpoint."""
+        saved = (len(cells), len(nets), dict(available))
+        target = shortcut_by_patterns(net, old)
+        if target is not None and accept(net, target):
+            return target
+        if target is not None:
+            rejected.append(net)
+        del cells[saved[0]:]
+        del nets[saved[1]:]
+        available.clear()
+        available.update(saved[2])
+        return None
+
+    def shortcut_by_patterns(net, old):
         value = new_values.of(net)
         base = routed_values.of(old)
         if base & ~value:
@@ -271,16 +333,16 @@ def main():
                     continue
                 mask = term & ~base
                 wanted = value & mask
-                candidates = []
+                options = []
                 for known in list(available):
                     for option in (known, full ^ known):
                         if not wanted & ~option and option not in (0, full):
-                            candidates.append(((option & mask).bit_count(), available[known], option))
-                candidates.sort(key=lambda item: (item[0], item[1]))
-                for _, _, option in candidates:
+                            options.append(((option & mask).bit_count(), available[known], option))
+                options.sort(key=lambda item: (item[0], item[1]))
+                for _, _, option in options:
                     if option & mask == wanted:
                         return add_cell(roles["andor"], {"A1": literal(option), "A2": literal(term), "B": old}, "shortcut")
-                nearest = candidates[:400]
+                nearest = options[:400]
                 for index, (_, _, first) in enumerate(nearest):
                     for _, _, second in nearest[index + 1:]:
                         if first & second & mask == wanted:
@@ -306,6 +368,30 @@ def main():
         cell_type, pins = new.cells[name]
         connections = {pin: resolve(net) for pin, net in sorted(pins.items()) if pin not in ("CLK", "clk")}
         registers.append({"name": name, "type": cell_type if spare_types else scan_twin(cell_type), "pins": connections})
+
+    # ----------------------------------------------------------------------
+    # Check of the whole patch
+    # ----------------------------------------------------------------------
+    # Every changed endpoint and every input of a new register, as the
+    # patched routed netlist drives it, against the new netlist
+    wrong = []
+    checks = []
+    for item in reconnect:
+        endpoint = next(point for point in changed if routed_endpoint(point)[0] == item["instance"]
+                        and point[1] == item["pin"])
+        checks.append(("%s/%s" % endpoint, endpoint_net(new, endpoint), item["net"]))
+    for register in registers:
+        cell_type, pins = new.cells[register["name"]]
+        for pin, net in sorted(register["pins"].items()):
+            if new.direction(cell_type, pin) != "OUTPUT":
+                checks.append(("%s/%s" % (register["name"], pin), pins[pin], net))
+    for label, net, physical in checks:
+        if net in ("1'b0", "1'b1") or physical in ("1'b0", "1'b1"):
+            if net != physical:
+                wrong.append(label)
+            continue
+        if not cones.same(new_view, net, patch_view, physical):
+            wrong.append(label)
 
     # A spare ECO takes no cell that the plan does not hold
     if spare_types:
@@ -344,6 +430,10 @@ def main():
             "  {%s %s %s}\n" % (word(item["instance"]), word(item["pin"]), word(item["net"])) for item in reconnect))
 
     lines = ["changed endpoints %d" % len(changed)]
+    lines += ["reused nets: %d proved on every assignment of their leaves, %d with over %d leaves taken on equal "
+              "leaves and random patterns, %d refused" % (cones.proved, cones.undecided, cones.exhaustive, cones.refused)]
+    lines += ["shortcuts refused by the cone check %d" % len(rejected)]
+    lines += ["patch checked at %d endpoints and register inputs, %d wrong" % (len(checks), len(wrong))]
     lines += ["  %s/%s" % item for item in changed]
     lines += ["added registers %d" % len(added)] + ["  " + name for name in added]
     lines += ["removed registers %d" % len(removed)] + ["  " + name for name in removed]
@@ -358,6 +448,8 @@ def main():
           % (len(changed), len(added), len(removed), len(cells)))
     if removed:
         raise SystemExit("edits: removed registers are not handled: %s" % ", ".join(removed))
+    if wrong:
+        raise SystemExit("edits: the patch does not compute %s" % ", ".join(wrong))
 
 
 if __name__ == "__main__":

@@ -401,3 +401,163 @@ class Simulation:
             values["ZERO"] = 0
             self.memo[current] = eval(expression, {}, values) & ALL
         return self.memo[net]
+
+
+# --------------------------------------------------------------------------
+# Exact comparison of two cones
+# --------------------------------------------------------------------------
+# Random patterns cannot tell two functions apart that differ only where a
+# wide condition holds: rst_n and rst_n & ~(write to one address with nine
+# data bits zero) differ in one pattern in 262,144. A net is therefore
+# reused only where its cone reads the same registers and ports as the one
+# it stands for, and, where those are few enough, where the two agree on
+# every assignment of them.
+EXHAUSTIVE = 20
+
+
+class NetlistView:
+    """Drivers of one netlist as leaves and gates."""
+
+    def __init__(self, netlist):
+        self.netlist = netlist
+
+    def source(self, net):
+        if net in ("1'b0", "1'b1"):
+            return ("const", 1 if net == "1'b1" else 0)
+        source = self.netlist.driver.get(net)
+        if source is None:
+            return ("const", 0)
+        instance, pin = source
+        if instance == "PORT":
+            return ("leaf", ("PORT", pin))
+        cell_type, pins = self.netlist.cells[instance]
+        if kind_of(cell_type) in ("register", "macro"):
+            return ("leaf", (register_key(instance), pin))
+        inputs = {name: pins[name] for name in pins if self.netlist.direction(cell_type, name) != "OUTPUT"}
+        return ("gate", cell_type, pin, inputs)
+
+
+class PatchView(NetlistView):
+    """The routed netlist with the patch's cells and registers beside it.
+    The patch drives new nets only, so no cone of the routed netlist
+    changes as the patch grows."""
+
+    def __init__(self, netlist):
+        NetlistView.__init__(self, netlist)
+        self.drivers = {}
+
+    def add_gate(self, net, cell_type, pin, inputs):
+        self.drivers[net] = ("gate", cell_type, pin, dict(inputs))
+
+    def add_leaf(self, net, name, pin):
+        self.drivers[net] = ("leaf", (register_key(name), pin))
+
+    def source(self, net):
+        if net in self.drivers:
+            return self.drivers[net]
+        return NetlistView.source(self, net)
+
+
+class Cones:
+    def __init__(self, functions, exhaustive=EXHAUSTIVE):
+        self.functions = functions
+        self.exhaustive = exhaustive
+        self.supports = {}
+        self.undecided = 0
+        self.refused = 0
+        self.proved = 0
+
+    def support(self, view, net):
+        memo = self.supports.setdefault(id(view), {})
+        stack = [net]
+        while stack:
+            current = stack[-1]
+            if current in memo:
+                stack.pop()
+                continue
+            source = view.source(current)
+            if source[0] == "const":
+                memo[current] = frozenset()
+                stack.pop()
+            elif source[0] == "leaf":
+                memo[current] = frozenset([source[1]])
+                stack.pop()
+            else:
+                missing = [item for item in source[3].values() if item not in memo]
+                if missing:
+                    stack.extend(missing)
+                    continue
+                stack.pop()
+                memo[current] = frozenset().union(*(memo[item] for item in source[3].values()))
+        return memo[net]
+
+    def value(self, view, net, leaf, full, memo):
+        stack = [net]
+        while stack:
+            current = stack[-1]
+            if current in memo:
+                stack.pop()
+                continue
+            source = view.source(current)
+            if source[0] == "const":
+                memo[current] = full if source[1] else 0
+                stack.pop()
+            elif source[0] == "leaf":
+                memo[current] = leaf(source[1])
+                stack.pop()
+            else:
+                _, cell_type, pin, inputs = source
+                missing = [item for item in inputs.values() if item not in memo]
+                if missing:
+                    stack.extend(missing)
+                    continue
+                stack.pop()
+                expression = self.functions.get(cell_type, {}).get(pin)
+                if expression is None:
+                    raise KeyError("no function of %s/%s" % (cell_type, pin))
+                values = {name: memo[item] for name, item in inputs.items()}
+                values["ALL"] = full
+                values["ZERO"] = 0
+                memo[current] = eval(expression, {}, values) & full
+        return memo[net]
+
+    def signature(self, view, net):
+        """The random patterns of Simulation, for a net of any view."""
+        return self.value(view, net, lambda key: digest("leaf", key[0], key[1]), ALL, {})
+
+    def same(self, view_a, net_a, view_b, net_b, invert=False):
+        """True where net_b computes net_a (its complement with invert),
+        False where it does not or reads other leaves. Above the
+        exhaustive limit, equal leaves and equal random patterns are taken
+        and counted as undecided; the ECO's equivalence run decides."""
+        support = self.support(view_a, net_a)
+        if support != self.support(view_b, net_b):
+            self.refused += 1
+            return False
+        if len(support) > self.exhaustive:
+            first = self.signature(view_a, net_a)
+            second = self.signature(view_b, net_b)
+            if (first ^ (ALL if invert else 0)) != second:
+                self.refused += 1
+                return False
+            self.undecided += 1
+            return True
+        order = sorted(support)
+        count = 1 << len(order)
+        full = (1 << count) - 1
+        patterns = {}
+        for index, key in enumerate(order):
+            block = 1 << index
+            pattern = ((1 << block) - 1) << block
+            length = block * 2
+            while length < count:
+                pattern |= pattern << length
+                length *= 2
+            patterns[key] = pattern
+        first = self.value(view_a, net_a, patterns.__getitem__, full, {})
+        second = self.value(view_b, net_b, patterns.__getitem__, full, {})
+        if (first ^ (full if invert else 0)) != second:
+            self.refused += 1
+            return False
+        self.proved += 1
+        return True
