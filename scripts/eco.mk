@@ -137,6 +137,12 @@ METAL_PATTERNS ?= 65536
 # along its way. 60 um gave the best setup at sign-off of 45 to 100 um.
 METAL_REACH    ?= 60
 
+# The spares are assigned again with the nets of the paths below this
+# setup slack in ps (slow corner, first session) weighed by METAL_WEIGHT
+METAL_SETUP_AIM ?= 15
+METAL_WEIGHT    ?= 4
+METAL_ROUNDS    ?= 5
+
 .PHONY: eco-metal-synth eco-metal-edits eco-metal eco-metal-layers
 
 $(METAL)/stamps/synth.sum: FORCE | $(ECO)/stamps/rtl.done
@@ -161,24 +167,41 @@ $(METAL)/stamps/edits.done: $(METAL)/stamps/edits.sum
 	python3 flow/eco/edits.py --new $(METAL)/synth/fmc_top.v --routed $(METAL)/edits/start.v $(ECO_LEFS) \
 	  --spares flow/spares.txt --patterns $(METAL_PATTERNS) \
 	  --out $(METAL)/edits/edits.json --tcl $(METAL)/edits/edits.tcl --report $(METAL)/edits/edits.txt
-	python3 flow/eco/spares.py --edits $(METAL)/edits/edits.json --routed $(METAL)/edits/start.v \
-	  --def $(METAL_BASE_DEF) $(ECO_LEFS) --reach $(METAL_REACH) \
-	  --tcl $(METAL)/edits/spares.tcl --report $(METAL)/edits/spares.txt
 	touch $@
 
 eco-metal-edits: $(METAL)/stamps/edits.done
 
 # The slice GDS is the base top's own copy, and must stay so byte for byte
 $(METAL)/stamps/layout.sum: FORCE | $(METAL)/stamps/edits.done
-	$(call stamp,$@,$(METAL)/stamps/edits.sum $(METAL)/edits/spares.tcl flow/eco/metal.tcl flow/slice/libraries.tcl flow/top/wire_rc.tcl flow/top/flow.sdc $(SLICE_BUDGETS))
+	$(call stamp,$@,$(METAL)/stamps/edits.sum flow/eco/metal.tcl flow/eco/spares.py flow/eco/best_round.py flow/slice/libraries.tcl flow/top/wire_rc.tcl flow/top/flow.sdc $(SLICE_BUDGETS) scripts/eco.mk)
 
+# METAL_ROUNDS sessions: the first on the assignment by wire length alone;
+# each later one weighs, by METAL_WEIGHT for every earlier session that
+# found them, the nets of the paths below METAL_SETUP_AIM at the slow
+# corner. The session with the best slow setup slack is the result.
 $(METAL)/stamps/layout.done: $(METAL)/stamps/layout.sum
 	rm -rf $(METAL_TOP)
 	mkdir -p $(METAL_TOP)/results $(METAL_TOP)/logs $(METAL_TOP)/objects
-	/usr/bin/time -f "metal session %e s" -o $(METAL_TOP)/time.txt \
-	  $(call router_script,flow/eco/metal.tcl,$(METAL_TOP)/metal.log,DATABASE=$(METAL_BASE_DB) OUT=$(METAL_TOP) \
-	  EDITS=$(METAL)/edits/spares.tcl SLICE_VIEWS=$(slice_VIEWS) METAL_LAYERS=$(METAL_LAYERS) PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7)
-	grep -E 'FLW-099[14]' $(METAL_TOP)/metal.log
+	set -e; critical=""; for round in $$(seq 1 $(METAL_ROUNDS)); do \
+	  folder=$(METAL_TOP)/round$$round; mkdir -p $$folder; \
+	  python3 flow/eco/spares.py --edits $(METAL)/edits/edits.json --routed $(METAL)/edits/start.v \
+	    --def $(METAL_BASE_DEF) $(ECO_LEFS) --reach $(METAL_REACH) $$critical \
+	    --weight $(METAL_WEIGHT) --tcl $$folder/spares.tcl --report $$folder/spares.txt; \
+	  /usr/bin/time -f "metal session %e s" -o $$folder/time.txt \
+	    $(call router_script,flow/eco/metal.tcl,$$folder/metal.log,DATABASE=$(METAL_BASE_DB) OUT=$$folder \
+	    EDITS=$$folder/spares.tcl SLICE_VIEWS=$(slice_VIEWS) METAL_LAYERS=$(METAL_LAYERS) METAL_SETUP_AIM=$(METAL_SETUP_AIM) \
+	    PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7); \
+	  grep -E 'FLW-099[146]' $$folder/metal.log; \
+	  critical="$$critical --critical $$folder/critical.txt"; \
+	done
+	best=$$(python3 flow/eco/best_round.py $$(seq -f '$(METAL_TOP)/round%g' 1 $(METAL_ROUNDS))) && \
+	  echo "best session $$best" > $(METAL_TOP)/best.txt && \
+	  cp $$best/eco.odb $$best/metal.log $$best/time.txt $$best/rerouted.txt $$best/critical.txt \
+	    $$best/before.spef $$best/after.spef $(METAL_TOP)/ && \
+	  cp $$best/spares.tcl $(METAL)/edits/spares.tcl && cp $$best/spares.txt $(METAL)/edits/spares.txt
+	cat $(METAL_TOP)/best.txt
+	rm -f $(METAL_TOP)/round*/eco.odb $(METAL_TOP)/round*/*.spef
+	grep -E 'FLW-099[146]' $(METAL_TOP)/metal.log
 	$(call router_script,scripts/write_def.tcl,$(METAL_TOP)/def.log,DATABASE=$(METAL_TOP)/eco.odb DEF=$(METAL_TOP)/results/6_final.def)
 	cp $(top_ECO)/objects/fmc_slice.gds $(METAL_TOP)/objects/fmc_slice.gds
 	$(call layout,$(top_CONFIG),$(METAL_TOP),do-gds)
@@ -225,6 +248,23 @@ test-eco-metal-spares: $(METAL)/stamps/edits.done
 	grep -q 'does not fit the free spares' $(METAL)/spares_test/spares.log
 	grep '^short of' $(METAL)/spares_test/spares.txt
 	@echo "PASS test-eco-metal-spares"
+
+# A net that agrees with the one it stands for on random patterns, but
+# reads other registers, is not reused; with --trust-patterns it is, and
+# the check of the whole patch refuses the result
+.PHONY: test-eco-cones
+test-eco-cones:
+	rm -rf $(METAL)/cones_test
+	mkdir -p $(METAL)/cones_test
+	python3 flow/eco/edits.py --new tests/eco_cones/new.v --routed tests/eco_cones/routed.v --spares flow/spares.txt \
+	  --patterns 4096 --out $(METAL)/cones_test/good.json --tcl $(METAL)/cones_test/good.tcl --report $(METAL)/cones_test/good.txt
+	grep -q '{A} {n_b}' $(METAL)/cones_test/good.tcl
+	grep -q ', 1 refused' $(METAL)/cones_test/good.txt
+	! python3 flow/eco/edits.py --new tests/eco_cones/new.v --routed tests/eco_cones/routed.v --spares flow/spares.txt \
+	  --patterns 4096 --trust-patterns --out $(METAL)/cones_test/bad.json --tcl $(METAL)/cones_test/bad.tcl \
+	  --report $(METAL)/cones_test/bad.txt > $(METAL)/cones_test/bad.log 2>&1
+	grep -q 'the patch does not compute flag/D' $(METAL)/cones_test/bad.log
+	@echo "PASS test-eco-cones"
 
 # --------------------------------------------------------------------------
 # Results of the ECO path in use

@@ -148,6 +148,27 @@ if {$moved || [llength [$block getInsts]] != [dict size $places]} {
 write_db $::env(OUT)/eco.odb
 extract after
 report_slack "after the ECO"
+
+# Nets of the paths below the setup aim at the slow corner, for a second
+# assignment of the spares that weighs them
+set aim [expr {[info exists ::env(METAL_SETUP_AIM)] ? $::env(METAL_SETUP_AIM) : 15.0}]
+set critical {}
+foreach path [find_timing_paths -path_delay max -corner slow -group_path_count 200 -endpoint_path_count 4 -slack_max $aim] {
+  puts [format "critical path %.1f ps from %s to %s" [get_property $path slack] \
+    [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
+  foreach point [get_property $path points] {
+    set pin [get_property $point pin]
+    foreach net [get_nets -quiet -of_objects $pin] {
+      lappend critical [get_full_name $net]
+    }
+  }
+}
+set critical [lsort -unique $critical]
+set stream [open $::env(OUT)/critical.txt w]
+puts -nonewline $stream [join $critical \n]
+if {[llength $critical]} { puts $stream "" }
+close $stream
+utl::info FLW 996 "[llength $critical] nets on paths below the setup aim of $aim ps"
 report_check_types -max_slew -max_capacitance -violators
 report_checks -path_delay max -group_path_count 5 -format end
 report_checks -path_delay min -group_path_count 5 -format end

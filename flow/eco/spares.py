@@ -51,6 +51,10 @@ def main():
     parser.add_argument("--tcl", required=True)
     parser.add_argument("--report", required=True)
     parser.add_argument("--reach", type=float, default=80.0, help="longest patch net in um without repeaters")
+    parser.add_argument("--critical", action="append", default=[],
+                        help="nets on the paths below the setup aim in an earlier ECO session; once per session")
+    parser.add_argument("--weight", type=float, default=4.0,
+                        help="weight added to a net's length for each session that found it critical")
     arguments = parser.parse_args()
 
     with open(arguments.edits) as stream:
@@ -82,8 +86,11 @@ def main():
     # ----------------------------------------------------------------------
     # Wanted places
     # ----------------------------------------------------------------------
-    # Each new cell wants the middle of what it connects to: the drivers
-    # and loads that are placed, and the other new cells where they stand.
+    # Each new cell wants the middle of what it connects to: the ends that
+    # the patch reconnects, the other new cells where they stand, and of
+    # each net that the routed top already has, its nearest pin. A net is
+    # tapped where the cell stands, so a reset or enable that spans the
+    # die does not pull the cell to the middle of the die.
     cells = [dict(cell, register=False) for cell in edits["cells"]]
     cells += [dict(cell, register=True) for cell in edits["added_registers"]]
     new_nets = set(edits["nets"])
@@ -100,13 +107,42 @@ def main():
                 points.append(placed[instance][1:])
         return points
 
+    def nearest(points, point):
+        return min(points, key=lambda item: distance(item, point))
+
+    def middle(points):
+        return (sum(p[0] for p in points) / len(points), sum(p[1] for p in points) / len(points))
+
+    # Nets on the paths that earlier sessions left below the setup aim
+    # weigh more, in the wanted places and in the swaps below, so that the
+    # cells of a late cone gather where its ends are: each session that
+    # found a net critical adds the weight once. A repeater's stage counts
+    # as the net it repeats.
+    found = {}
+    for path in arguments.critical:
+        with open(path) as stream:
+            for net in set(re.sub(r"_stage\d+$", "", line.strip()) for line in stream if line.strip()):
+                found[net] = found.get(net, 0) + 1
+    critical = set(found)
+
+    def weight(net):
+        return 1.0 + arguments.weight * found.get(net, 0)
+
+    def weighted_middle(items):
+        total = sum(factor for _, factor in items)
+        return (sum(p[0] * factor for p, factor in items) / total, sum(p[1] * factor for p, factor in items) / total)
+
     fixed = []
+    taps = []
     for cell in cells:
         points = []
+        sets = []
         for pin, net in cell["pins"].items():
-            points += net_points(net)
-            points += [placed[name][1:] for name in reconnect.get(net, []) if name in placed]
+            if net_points(net):
+                sets.append((net_points(net), weight(net)))
+            points += [(placed[name][1:], weight(net)) for name in reconnect.get(net, []) if name in placed]
         fixed.append(points)
+        taps.append(sets)
     users = {}
     for index, cell in enumerate(cells):
         for net in cell["pins"].values():
@@ -118,9 +154,15 @@ def main():
         for index, cell in enumerate(cells):
             points = list(fixed[index])
             for net in cell["pins"].values():
-                points += [where[other] for other in users.get(net, []) if other != index and where[other]]
+                points += [(where[other], weight(net)) for other in users.get(net, []) if other != index and where[other]]
+            guess = where[index]
+            if guess is None:
+                everything = [point for point, _ in points] + [point for group, _ in taps[index] for point in group]
+                guess = middle(everything) if everything else None
+            if guess is not None:
+                points += [(nearest(group, guess), factor) for group, factor in taps[index]]
             if points:
-                where[index] = (sum(p[0] for p in points) / len(points), sum(p[1] for p in points) / len(points))
+                where[index] = weighted_middle(points)
     if any(point is None for point in where):
         raise SystemExit("spares: a new cell connects to nothing placed")
 
@@ -156,7 +198,15 @@ def main():
                 anchors[net] = net_points(net) + [placed[name][1:] for name in reconnect.get(net, []) if name in placed]
 
     def wire(net, spare_of):
-        points = list(anchors[net]) + [placed[spare_of[index]][1:] for index in members.get(net, []) if index in spare_of]
+        """Half perimeter of a patch net; for a net that the routed top
+        has, the way from each spare on it to the net's nearest pin."""
+        spots = [placed[spare_of[index]][1:] for index in members.get(net, []) if index in spare_of]
+        if net not in new_nets and net not in ("1'b0", "1'b1") and anchors.get(net):
+            # A net of the routed top takes no repeater, so a tap beyond
+            # half the reach costs five times over
+            taps_of = [distance(spot, nearest(anchors[net], spot)) for spot in spots]
+            return sum(length + 4.0 * max(0.0, length - arguments.reach / 2) for length in taps_of)
+        points = list(anchors.get(net, [])) + spots
         if len(points) < 2:
             return 0.0
         return (max(p[0] for p in points) - min(p[0] for p in points)
@@ -169,7 +219,7 @@ def main():
             members.setdefault(net, []).append(index)
 
     def cost(index, spare_of):
-        return sum(wire(net, spare_of) for net in set(cells[index]["pins"].values()))
+        return sum(weight(net) * wire(net, spare_of) for net in set(cells[index]["pins"].values()))
 
     if not short:
         for _ in range(20):
@@ -217,37 +267,54 @@ def main():
             # One inverter pair beside the driver serves up to twice the
             # reach. A longer net takes an even chain of spare inverters
             # from the groups along the line to its far loads, so that no
-            # stage drives more than the reach.
-            ends = [placed[spare_of[index]][1:] for index, _ in far] + [placed[item["instance"]][1:] for item in far_ends]
-            target = (sum(p[0] for p in ends) / len(ends), sum(p[1] for p in ends) / len(ends))
-            stages = max(2, 2 * int(math.ceil(distance(origin, target) / (2 * arguments.reach))))
+            # stage drives more than the reach. Far loads more than the
+            # reach apart get chains of their own, so that no last stage
+            # spans the way between them.
+            ends = [(placed[spare_of[index]][1:], ("cell", index, pin)) for index, pin in far]
+            ends += [(placed[item["instance"]][1:], ("end", item)) for item in far_ends]
+            clusters = []
+            remaining = sorted(ends, key=lambda end: -distance(end[0], origin))
+            while remaining:
+                seed = remaining[0][0]
+                cluster = [end for end in remaining if distance(end[0], seed) <= arguments.reach]
+                remaining = [end for end in remaining if distance(end[0], seed) > arguments.reach]
+                clusters.append(cluster)
             taken_spares = set(spare_of.values())
-            chain = []
-            for step in range(stages):
-                share = step / float(stages) if stages > 2 else 0.0
-                point = (origin[0] + share * (target[0] - origin[0]), origin[1] + share * (target[1] - origin[1]))
-                options = sorted((distance(placed[name][1:], point), name) for name in inverters
-                                 if name not in taken_spares and name not in chain)
-                if not options:
+            stage_count = 0
+            for cluster in clusters:
+                target = middle([end[0] for end in cluster])
+                stages = max(2, 2 * int(math.ceil(distance(origin, target) / (2 * arguments.reach))))
+                chain = []
+                for step in range(stages):
+                    share = step / float(stages) if stages > 2 else 0.0
+                    point = (origin[0] + share * (target[0] - origin[0]), origin[1] + share * (target[1] - origin[1]))
+                    options = sorted((distance(placed[name][1:], point), name) for name in inverters
+                                     if name not in taken_spares and name not in chain)
+                    if not options:
+                        break
+                    chain.append(options[0][1])
+                if len(chain) < stages:
+                    short["repeater " + net] = (stages - len(chain), stages, len(chain))
                     break
-                chain.append(options[0][1])
-            if len(chain) < stages:
-                short["repeater " + net] = (stages - len(chain), stages, len(chain))
+                source = net
+                for spare in chain:
+                    stage_count += 1
+                    target_net = "%s_stage%d" % (net, stage_count)
+                    edits["nets"].append(target_net)
+                    cells.append({"name": "repeater_" + target_net, "type": routed.cells[spare][0],
+                                  "pins": {"A": source, "Y": target_net}, "register": False})
+                    spare_of[len(cells) - 1] = spare
+                    taken[len(cells) - 1] = (spare, distance(placed[spare][1:], origin))
+                    taken_spares.add(spare)
+                    source = target_net
+                for _, end in cluster:
+                    if end[0] == "cell":
+                        cells[end[1]]["pins"][end[2]] = source
+                    else:
+                        end[1]["net"] = source
+                repeated.append("%s: %d far loads behind %d inverters (%s)" % (net, len(cluster), len(chain), " ".join(chain)))
+            if short:
                 break
-            source = net
-            for step, spare in enumerate(chain):
-                target_net = "%s_stage%d" % (net, step + 1)
-                edits["nets"].append(target_net)
-                cells.append({"name": "repeater_" + target_net, "type": routed.cells[spare][0],
-                              "pins": {"A": source, "Y": target_net}, "register": False})
-                spare_of[len(cells) - 1] = spare
-                taken[len(cells) - 1] = (spare, distance(placed[spare][1:], origin))
-                source = target_net
-            for index, pin in far:
-                cells[index]["pins"][pin] = source
-            for item in far_ends:
-                item["net"] = source
-            repeated.append("%s: %d far loads behind %d inverters (%s)" % (net, len(far) + len(far_ends), len(chain), " ".join(chain)))
     members = {}
     for index, cell in enumerate(cells):
         for net in set(cell["pins"].values()):
@@ -281,11 +348,15 @@ def main():
         lines.append("spares used %d, distance mean %.1f um, largest %.1f um, patch wire %.0f um, longest net %s %.0f um"
                      % (len(lengths), sum(lengths) / len(lengths), max(lengths), total, longest, lengths_by_net[longest]))
     lines += ["repeater on " + line for line in repeated]
+    if arguments.critical:
+        lines.append("critical nets from %d earlier sessions %d: %s"
+                     % (len(arguments.critical), len(critical),
+                        " ".join("%s*%d" % (net, found[net]) for net in sorted(critical)) or "none"))
     for cell_type, (missing, wanted, spares) in sorted(short.items()):
         lines.append("short of %s: %d wanted, %d free" % (cell_type, wanted, spares))
     with open(arguments.report, "w") as stream:
         stream.write("\n".join(lines) + "\n")
-    print("\n".join(line for line in lines if line.startswith(("spares used", "repeater", "short of"))))
+    print("\n".join(line for line in lines if line.startswith(("spares used", "repeater", "short of", "critical"))))
     if short:
         raise SystemExit("spares: the change does not fit the free spares")
 
