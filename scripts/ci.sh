@@ -65,6 +65,7 @@ step scan_sim_fails_on_bad_input make test-scan-sim
 step xcheck_fails_on_bad_input make test-xcheck
 step targets_check_fails_on_bad_input make test-targets-check
 step spare_report_fails_on_bad_input make test-spare-report
+step eco_cone_check_fails_on_bad_input make test-eco-cones
 
 # The release 1.5 change on its patched RTL and bench
 step end_reason make eco-rtl eco-tests-sources eco-tests eco-tests-broken

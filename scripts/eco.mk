@@ -178,7 +178,9 @@ $(METAL)/stamps/layout.sum: FORCE | $(METAL)/stamps/edits.done
 # METAL_ROUNDS sessions: the first on the assignment by wire length alone;
 # each later one weighs, by METAL_WEIGHT for every earlier session that
 # found them, the nets of the paths below METAL_SETUP_AIM at the slow
-# corner. The session with the best slow setup slack is the result.
+# corner. The session with the best slow setup slack is the result; a
+# session without such nets ends the rounds, since the next would repeat
+# it.
 $(METAL)/stamps/layout.done: $(METAL)/stamps/layout.sum
 	rm -rf $(METAL_TOP)
 	mkdir -p $(METAL_TOP)/results $(METAL_TOP)/logs $(METAL_TOP)/objects
@@ -193,8 +195,9 @@ $(METAL)/stamps/layout.done: $(METAL)/stamps/layout.sum
 	    PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7); \
 	  grep -E 'FLW-099[146]' $$folder/metal.log; \
 	  critical="$$critical --critical $$folder/critical.txt"; \
+	  test -s $$folder/critical.txt || break; \
 	done
-	best=$$(python3 flow/eco/best_round.py $$(seq -f '$(METAL_TOP)/round%g' 1 $(METAL_ROUNDS))) && \
+	best=$$(python3 flow/eco/best_round.py $$(ls -d $(METAL_TOP)/round* | sort -V)) && \
 	  echo "best session $$best" > $(METAL_TOP)/best.txt && \
 	  cp $$best/eco.odb $$best/metal.log $$best/time.txt $$best/rerouted.txt $$best/critical.txt \
 	    $$best/before.spef $$best/after.spef $(METAL_TOP)/ && \

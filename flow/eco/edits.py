@@ -350,6 +350,91 @@ def main():
                             return add_cell(roles["andor"], {"A1": literal(first), "A2": both, "B": old}, "shortcut")
         return None
 
+    # ----------------------------------------------------------------------
+    # Patches at the endpoint's own driver
+    # ----------------------------------------------------------------------
+    # Where the routed endpoint's driver drives it alone and would compute
+    # the new function with one input taken from a net of the new cone,
+    # that input is reconnected and the driver stays. The endpoint then
+    # keeps the driver's place and the repaired timing of its other
+    # inputs: a spare copy of the driver is faster than the placed one and
+    # lost the hold that repair had built into the endpoint's other paths.
+    def cone_nets(net):
+        seen = []
+        pending = [net]
+        known = set()
+        while pending:
+            current = pending.pop(0)
+            if current in known or current in ("1'b0", "1'b1"):
+                continue
+            known.add(current)
+            seen.append(current)
+            source = new.driver.get(current)
+            if source is None or source[0] == "PORT":
+                continue
+            cell_type, pins = new.cells[source[0]]
+            if kind_of(cell_type) in ("register", "macro", "tie"):
+                continue
+            pending.extend(pins[item] for item in sorted(pins) if new.direction(cell_type, item) != "OUTPUT")
+        return seen
+
+    at_driver = []
+
+    def driver_patch(net, old):
+        source = routed.driver.get(old)
+        if source is None or source[0] == "PORT" or len(routed.loads.get(old, [])) != 1:
+            return None
+        instance, output = source
+        cell_type, pins = routed.cells[instance]
+        if kind_of(cell_type) not in ("logic", "inverter"):
+            return None
+        expression = functions.get(cell_type, {}).get(output)
+        if expression is None:
+            return None
+        inputs = {item: pins[item] for item in pins if routed.direction(cell_type, item) != "OUTPUT"}
+        wanted_value = new_values.of(net)
+        # Pins on one net move together
+        for shared in sorted(set(inputs.values())):
+            group = sorted(item for item in inputs if inputs[item] == shared)
+            values = {item: routed_values.of(inputs[item]) for item in inputs}
+            values.update(ALL=full, ZERO=0)
+            values.update({item: 0 for item in group})
+            low = eval(expression, {}, values) & full
+            values.update({item: full for item in group})
+            high = eval(expression, {}, values) & full
+            care = low ^ high
+            if ~care & (low ^ wanted_value) & full:
+                continue
+            goal = ~(wanted_value ^ high) & care & full
+            for candidate in cone_nets(net)[1:]:
+                value = new_values.of(candidate)
+                if value & care != goal:
+                    continue
+                saved = (len(cells), len(nets), dict(available), dict(made), set(copied),
+                         {value: list(entries) for value, entries in candidates.items()})
+                try:
+                    physical = resolve(candidate)
+                except SystemExit:
+                    physical = None
+                trial = dict(inputs)
+                trial.update({item: physical for item in group})
+                virtual = fresh("check")
+                patch_view.add_gate(virtual, cell_type, output, trial)
+                if physical is not None and accept(net, virtual):
+                    at_driver.extend((instance, item) for item in group)
+                    return [{"instance": instance, "pin": item, "net": physical, "check": virtual} for item in group]
+                del cells[saved[0]:]
+                del nets[saved[1]:]
+                available.clear()
+                available.update(saved[2])
+                made.clear()
+                made.update(saved[3])
+                copied.clear()
+                copied.update(saved[4])
+                candidates.clear()
+                candidates.update(saved[5])
+        return None
+
     reconnect = []
     for endpoint in changed:
         name, pin = endpoint
@@ -357,11 +442,16 @@ def main():
             raise SystemExit("edits: output port %s changed, which the frozen top cannot take" % pin)
         target = None
         if spare_types and name not in added:
+            patch = driver_patch(endpoint_net(new, endpoint), endpoint_net(routed, routed_endpoint(endpoint)))
+            if patch is not None:
+                reconnect.extend(dict(item, endpoint="%s/%s" % endpoint) for item in patch)
+                continue
             target = shortcut(endpoint_net(new, endpoint), endpoint_net(routed, routed_endpoint(endpoint)))
         if target is None:
             target = resolve(endpoint_net(new, endpoint))
         if name not in added:
-            reconnect.append({"instance": routed_endpoint(endpoint)[0], "pin": pin, "net": target})
+            reconnect.append({"instance": routed_endpoint(endpoint)[0], "pin": pin, "net": target,
+                              "endpoint": "%s/%s" % endpoint})
 
     registers = []
     for name in added:
@@ -377,9 +467,8 @@ def main():
     wrong = []
     checks = []
     for item in reconnect:
-        endpoint = next(point for point in changed if routed_endpoint(point)[0] == item["instance"]
-                        and point[1] == item["pin"])
-        checks.append(("%s/%s" % endpoint, endpoint_net(new, endpoint), item["net"]))
+        endpoint = next(point for point in changed if "%s/%s" % point == item["endpoint"])
+        checks.append(("%s/%s" % endpoint, endpoint_net(new, endpoint), item.get("check", item["net"])))
     for register in registers:
         cell_type, pins = new.cells[register["name"]]
         for pin, net in sorted(register["pins"].items()):
@@ -399,6 +488,9 @@ def main():
         if foreign:
             raise SystemExit("edits: %s not among the spare cells" % ", ".join(foreign))
 
+    for item in reconnect:
+        item.pop("check", None)
+        item.pop("endpoint", None)
     result = {
         "changed_endpoints": ["%s/%s" % item for item in changed],
         "added_registers": registers,
@@ -433,6 +525,8 @@ def main():
     lines += ["reused nets: %d proved on every assignment of their leaves, %d with over %d leaves taken on equal "
               "leaves and random patterns, %d refused" % (cones.proved, cones.undecided, cones.exhaustive, cones.refused)]
     lines += ["shortcuts refused by the cone check %d" % len(rejected)]
+    lines += ["patched at the endpoint's driver %d%s" % (len(at_driver), "".join(
+        " (%s/%s)" % item for item in at_driver))]
     lines += ["patch checked at %d endpoints and register inputs, %d wrong" % (len(checks), len(wrong))]
     lines += ["  %s/%s" % item for item in changed]
     lines += ["added registers %d" % len(added)] + ["  " + name for name in added]

@@ -53,9 +53,9 @@ module fixture (clk, rst_r_d, d_r_d, k0_d, k1_d, k2_d, k3_d, k4_d, k5_d, k6_d, k
  NOR2x1_ASAP7_75t_R g_na (.A(rst_r_q), .B(big), .Y(ka_d));
  INVx1_ASAP7_75t_R g_nb (.A(rst_r_q), .Y(n_b));
  DFFHQNx1_ASAP7_75t_R kb (.CLK(clk), .D(n_b), .QN(kb_q));
- INVx2_ASAP7_75t_R g_x (.A(rst_r_q), .Y(n_x));
- INVx2_ASAP7_75t_R g_d (.A(d_r_q), .Y(d_p));
- NAND2x1_ASAP7_75t_R g_e (.A(n_x), .B(d_p), .Y(e_n));
- INVx2_ASAP7_75t_R g_f (.A(e_n), .Y(flag_d));
+ INVx3_ASAP7_75t_R g_x (.A(rst_r_q), .Y(n_x));
+ INVx3_ASAP7_75t_R g_d (.A(d_r_q), .Y(d_p));
+ NAND2x2_ASAP7_75t_R g_e (.A(n_x), .B(d_p), .Y(e_n));
+ INVx3_ASAP7_75t_R g_f (.A(e_n), .Y(flag_d));
  DFFHQNx1_ASAP7_75t_R flag (.CLK(clk), .D(flag_d), .QN(flag_q));
 endmodule
