@@ -285,7 +285,7 @@ top_RESULTS := $(top_WORK)/results
 top_ECO      := $(top_WORK)/eco
 top_FINAL_DB := $(top_ECO)/eco.odb
 
-$(top_WORK)/stamps/eco.sum: FORCE | $(top_WORK)/stamps/finish.done
+$(top_WORK)/stamps/eco.sum: FORCE | $(top_WORK)/stamps/finish.done $(SLICE_BUDGETS)
 	$(call stamp,$@,$(top_WORK)/stamps/finish.sum flow/top/eco.tcl flow/slice/libraries.tcl flow/top/wire_rc.tcl flow/top/flow.sdc $(SLICE_BUDGETS) tools/tools.mk)
 
 $(top_WORK)/stamps/eco.done: $(top_WORK)/stamps/eco.sum

@@ -10,6 +10,7 @@ set level [$block getName]
 # Plan
 # --------------------------------------------------------------------------
 set groups 0
+set flop_clock ""
 set roles {}
 set stream [open $::env(SPARE_PLAN)]
 foreach line [split [read $stream] "\n"] {
@@ -17,6 +18,9 @@ foreach line [split [read $stream] "\n"] {
   switch [lindex $line 0] {
     level {
       if {[lindex $line 1] eq $level} { set groups [lindex $line 2] }
+    }
+    clock {
+      if {[lindex $line 1] eq $level} { set flop_clock [lindex $line 2] }
     }
     cell {
       lappend roles [lrange $line 1 3]
@@ -26,6 +30,9 @@ foreach line [split [read $stream] "\n"] {
 close $stream
 if {$groups == 0 || [llength $roles] == 0} {
   utl::error FLW 960 "$::env(SPARE_PLAN) has no spare plan for $level"
+}
+if {$flop_clock ni {tree tie}} {
+  utl::error FLW 965 "$::env(SPARE_PLAN) gives no clock line (tree or tie) for $level"
 }
 
 # --------------------------------------------------------------------------
@@ -136,8 +143,10 @@ utl::info FLW 964 [format "spares: largest distance to a group %.1f um, %.1f um 
 # --------------------------------------------------------------------------
 # Each group is a short row of cells from its cluster's centre. The
 # detailed placer makes it legal. Inputs go to the group's own tie cell
-# and outputs stay open. The flop is clocked from the start, so that the
-# tree takes it as a sink and a metal-only change needs no new clock wire.
+# and outputs stay open. On a level whose clock line says tree, the flop
+# is clocked from the start, so that the tree takes it as a sink and a
+# metal-only change needs no new clock wire; on tie, its clock pin goes to
+# the tie as well.
 set db [ord::get_db]
 set clock_net [[$block findBTerm clk] getNet]
 set site [[lindex [$block getRows] 0] getSite]
@@ -173,7 +182,7 @@ foreach centre $centres {
       foreach iterm [$inst getITerms] {
         set terminal [$iterm getMTerm]
         if {[$terminal getIoType] ne "INPUT" || [$terminal getSigType] in {POWER GROUND}} continue
-        if {[$terminal getSigType] eq "CLOCK"} {
+        if {[$terminal getSigType] eq "CLOCK" && $flop_clock eq "tree"} {
           $iterm connect $clock_net
         } else {
           $iterm connect $low
@@ -192,7 +201,7 @@ global_connect
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {![string match spare_g* $name]} continue
-  if {[[$inst getMaster] isSequential]} continue
+  if {[[$inst getMaster] isSequential] && $flop_clock eq "tree"} continue
   set_dont_touch [get_cells $name]
 }
 foreach net [$block getNets] {
@@ -200,4 +209,4 @@ foreach net [$block getNets] {
     set_dont_touch [get_nets [$net getName]]
   }
 }
-utl::info FLW 963 "spares: $group groups placed"
+utl::info FLW 963 "spares: $group groups placed, flops clocked by the $flop_clock"

@@ -43,6 +43,8 @@ def read_plan(path, level):
             if fields[0] == "cell" and len(fields) == 4:
                 roles.append((fields[1], fields[2], int(fields[3])))
                 continue
+            if fields[0] == "clock" and len(fields) == 3 and fields[2] in ("tree", "tie"):
+                continue
         except ValueError:
             pass
         raise Unreadable(f"{path} line {number} not understood: {line.strip()}")
