@@ -557,8 +557,8 @@ that of the top registers facing it at SS, and between 6.1 ps before and
 
 Both levels carry spare cells for changes after masks (specification,
 sections 12.1 and 13.1). The slice holds 20 groups and the top 24, each of
-thirteen spares and a tie: two ``INVx2``, two ``NAND2x1``, three ``NOR2x1``, one each
-of ``NAND3x1``, ``AO21x1``, ``OA21x2``, ``XOR2x1``, ``AO22x1`` (the
+thirteen spares and a tie: two ``INVx3``, two ``NAND2x2``, three ``NOR2x2``, one each
+of ``NAND3x2``, ``AO21x2``, ``OA21x2``, ``XOR2x2``, ``AO22x2`` (the
 multiplexer) and ``DFFHQNx1``, and the ``TIELOx1`` that ties the group's
 inputs. Instances are named ``spare_gNN_ROLEi`` (for example
 ``spare_g22_nor1``), the tie nets ``spare_gNN_low``. The slice's spares
@@ -566,9 +566,11 @@ come with each of its four instances. The groups stand at the centres of
 clusters of the placed logic, so at the top they lie along the spine and
 three (``g21`` to ``g23``) in the export column, as
 ``doc/fmc_top_spares.png`` shows. Every input of a spare gate is tied low
-and every output is open. The spare flops are sinks of the ungated clock
-tree, with D tied low, and are on no scan chain, so a used spare flop is
-unknown to scan patterns. ``make spare-report`` gives the groups, the
+and every output is open. The top's spare flops are sinks of the ungated
+clock tree; the slice's have their clock pin on the group's tie, off the
+tree, so a slice change that uses one also connects it to the nearest
+clock leaf. Every spare flop has D tied low and is on no scan chain, so a
+used spare flop is unknown to scan patterns. ``make spare-report`` gives the groups, the
 cells by type and the largest distance from any placed cell to a spare of
 each role.
 
@@ -579,7 +581,12 @@ patch cells from functions that the routed top already computes, assigns
 each patch cell to a free spare of its type by place, adds spare inverter
 pairs or chains on patch nets longer than 60 um, cuts the used spares' tie
 connections, and routes the changed nets again on M2 to M4 on the routed
-base. No cell is added, removed, moved or resized. ``make eco-frozen-table``
+base. A net of the routed top is reused only where its cone reads the same
+registers and ports as the function it stands for and, up to 20 of them,
+agrees on every assignment (``make test-eco-cones``). The assignment runs
+in five sessions, each weighing the nets of the paths that the earlier
+ones left below +15 ps at SS, and the session with the best setup slack is
+kept. No cell is added, removed, moved or resized. ``make eco-frozen-table``
 lists the metal and via layers that kept every shape, and the ECO
 variant's sign-off (``signoff/fmc_top_eco.toml``) freezes the base layers,
 pins, outline, clock tree and those layers against the base's DEF. ``make

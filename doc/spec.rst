@@ -861,22 +861,26 @@ The slice routes on M1 to M6.
 Both levels carry spare cells from release 1.5, so that a change after
 masks can be made in the metal and via layers alone. A metal-only patch is
 built from the cell types in the following table. ASAP7 has no
-two-input multiplexer cell, so the AND-OR ``AO22x1`` with a spare
+two-input multiplexer cell, so the AND-OR ``AO22x2`` with a spare
 inverter on the select serves as one. The flop is the plain ``DFFHQNx1``,
 whose synchronous reset and hold come from the AND-OR and OR-AND gates,
-as for the design's own registers.
+as for the design's own registers. The logic spares drive two or three
+times the input of the x1 cells, because a patch draws its cells from
+groups 45 to 80 um apart: the first end-reason ECO on x1 spares missed
+setup by 14 ps at SS with its best assignment, on wires between groups
+that x1 gates drive slowly.
 
 ==========  ========================  =========  ====================================
 Role        Cell                      Per group  Use in a patch
 ==========  ========================  =========  ====================================
-inverter    ``INVx2_ASAP7_75t_R``     2          Inversion, mux select, repeater
-nand        ``NAND2x1_ASAP7_75t_R``   2          AND with inversion
-nor         ``NOR2x1_ASAP7_75t_R``    3          OR with inversion
-nandwide    ``NAND3x1_ASAP7_75t_R``   1          Wide AND with inversion
-andor       ``AO21x1_ASAP7_75t_R``    1          AND-OR, set terms, reset gating
+inverter    ``INVx3_ASAP7_75t_R``     2          Inversion, mux select, repeater
+nand        ``NAND2x2_ASAP7_75t_R``   2          AND with inversion
+nor         ``NOR2x2_ASAP7_75t_R``    3          OR with inversion
+nandwide    ``NAND3x2_ASAP7_75t_R``   1          Wide AND with inversion
+andor       ``AO21x2_ASAP7_75t_R``    1          AND-OR, set terms, reset gating
 orand       ``OA21x2_ASAP7_75t_R``    1          OR-AND, clear terms
-xor         ``XOR2x1_ASAP7_75t_R``    1          Comparison, parity
-mux         ``AO22x1_ASAP7_75t_R``    1          Two-input multiplexer, hold loop
+xor         ``XOR2x2_ASAP7_75t_R``    1          Comparison, parity
+mux         ``AO22x2_ASAP7_75t_R``    1          Two-input multiplexer, hold loop
 flop        ``DFFHQNx1_ASAP7_75t_R``  1          New state bit
 tie         ``TIELOx1_ASAP7_75t_R``   1          Ties the group's inputs
 ==========  ========================  =========  ====================================
@@ -905,9 +909,17 @@ the top has 24. The figures are kept in ``flow/spares.txt``.
 Every input of a spare gate is tied to its group's ``TIELOx1``, and its
 output is left open. A patch cuts the tie connection of each input that it
 uses. The spare gates are marked so that repair neither resizes nor
-removes them. The spare flop's clock pin is on ``clk`` before the clock
-tree is built, so that it is a sink of the ungated tree like any register,
-and a patch needs no clock wire. Its D input is tied low. The spare flops
+removes them. In the top, the spare flop's clock pin is on ``clk`` before
+the clock tree is built, so that it is a sink of the ungated tree like any
+register, and a patch needs no clock wire; repair may size it, so it stays
+the x1 flop. In the slice, the spare flop's clock pin is on the group's tie
+with its other inputs, off the tree: on the tree, the slice's 20 spare
+flops and their clock wire made its first 1.5 layout draw 0.15 mW more in
+clock tree and spares than release 1.4's, and each slice counts four times
+in the top's 95 mW goal. A slice change that uses a spare flop connects its
+clock pin to the nearest leaf of the tree by metal; the clock tree is then
+changed and its freeze cannot be kept for that change. Its D input is tied
+low. The spare flops
 are not on the scan chains (``DFFHQNx1`` has no scan input). A used spare
 flop is therefore neither set nor read by scan, scan patterns treat it as
 unknown, and the stuck-at faults of a patch are tested only where they

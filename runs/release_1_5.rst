@@ -23,15 +23,16 @@ router's crosstalk-only timing failing hold (section 4).
 ==============
 
 The plan stands in the specification, sections 12.1 and 13.1, and its
-figures in ``flow/spares.txt``. A group holds two ``INVx2``, two
-``NAND2x1``, three ``NOR2x1`` and one each of ``NAND3x1``, ``AO21x1``,
-``OA21x2``, ``XOR2x1``, ``AO22x1`` and ``DFFHQNx1``, with a ``TIELOx1``
+figures in ``flow/spares.txt``. A group holds two ``INVx3``, two
+``NAND2x2``, three ``NOR2x2`` and one each of ``NAND3x2``, ``AO21x2``,
+``OA21x2``, ``XOR2x2``, ``AO22x2`` and ``DFFHQNx1``, with a ``TIELOx1``
 that ties its inputs. ``flow/spares.tcl`` places the groups after global
 placement at the centres of clusters of the placed logic (k-means, x plus
 y), pulls the centre nearest the farthest cell toward it while that
 shortens the largest distance, and leaves legalization to the detailed
-placer. Spare gates are kept from repair, spare flops are sinks of the
-ungated tree and on no chain.
+placer. Spare gates are kept from repair. The top's spare flops are sinks
+of the ungated tree; the slice's have their clock pin on the group's tie.
+No spare flop is on a chain.
 
 The groups first held nine spares (1.0% of each level). The first ECO
 (section 6) drew seven or eight NOR2 from a few groups and an AND of about
@@ -40,6 +41,29 @@ and a second NAND2 when the export column's two nearest groups still held
 too few NOR2. The top went from 20 to 24 groups when its crosstalk cures
 and hold buffers, placed after the spares, left cells 96 um from a spare
 against the plan's 85 um.
+
+The plan was then redesigned for both levels, from two findings of the
+first layouts (commit 6f755c1) and not for one change:
+
+- Drive. The corrected end-reason patch (section 6) needs eleven logic
+  cells in the cone of the export register's bit 241, five of them NOR2,
+  and the nearest group holds nine of them, so the patch draws from three
+  groups 45 to 80 um apart. On x1 spares, with the
+  best of five weighted assignments, it missed SS setup by 14.2 ps in the
+  router's timing: x1 gates drove 10 to 13 fF of wire between groups with
+  124 to 210 ps slews. Every logic spare now drives x2 (``INVx3`` for the
+  inverters), in the same cells per group. The flop stays x1: on the tree
+  it cannot be kept from repair, which sized an x2 flop without loads down
+  to x1 in the first trial, so a patch net of its output takes repeaters.
+- Clock power of the slice's flops. The first 1.5 slice drew 21.32 mW
+  against 21.02 mW at release 1.4 in sign-off's power, 0.125 mW of it in
+  the clock tree and 0.027 mW in the spares (sign-off power by instance),
+  and the slice counts four times in the top's 95 mW goal, which the top
+  missed at 95.35 mW. The slice's spare flops now take their clock pin
+  from the group's tie, off the tree; a slice change that uses one wires
+  its clock to the nearest leaf by metal, and that change cannot keep the
+  clock tree frozen. The top's flops stay on the tree, since the ECO of
+  this release uses one there.
 
 The following pictures show the spares of each level (``make
 spare-pictures``), the slice first.
@@ -89,30 +113,32 @@ global-route repair runs in ``flow/slice/grt_repair.tcl`` so that it can.
 The two-corner session and the margin were ruled out by the same replay.
 
 ``make hold-classes`` on the released layouts gives the following. A
-spare buffer is one that no sign-off corner needs.
+spare buffer is one that no sign-off corner needs. The 1.5 columns are
+those of the working build of commit fbbd79d's layouts.
 
 ==========================  =============  =============  =============  =============
 Class                       Slice, 1.4     Slice, 1.5     Top, 1.4       Top, 1.5
 ==========================  =============  =============  =============  =============
-Register to register        195 (187       273 (10
-                            spare)         spare)
-``evt_*`` outputs           835            831
-SRAM inputs                 not split      224
-Scan hops                   not split      104            not split      34
-Top inputs (``desc_*``,                                                  458
-``exp_ready``, others)
-To slice inputs and from                                                 256 (256
+Register to register        195 (187       5              not split      16 (16 spare)
+                            spare)
+``evt_*`` outputs           835            743 (2 spare)
+SRAM inputs                 not split      53 (1 spare)
+Scan hops                   not split      48 (4 spare)   not split      23
+Top inputs (``desc_*``,                                                  388 (11
+``exp_ready``, others)                                                   spare)
+To slice inputs and from                                                 252 (252
 slice outputs                                                            spare)
-To SRAM inputs                                                           52
-All                         1,308          1,432          2,767          800
+To SRAM inputs                                                           6
+All                         1,308          849 (7 spare)  2,767          685 (279
+                                                                         spare)
 ==========================  =============  =============  =============  =============
 
-The padding that sign-off does not need is gone from the slice (12 spare
-buffers of 1,432). The slice still holds more than at release 1.4, since
-its thirteen-spare placement needs 273 register hold buffers at FF where
-the 1.4 placement needed 8, and other slice layouts of the same flow
-during the release held 633 to 1,558. The top's 256 spare buffers serve
-the slice views' minimum budgets at its side, as at release 1.4.
+Both levels hold fewer hold buffers than at release 1.4. The first 1.5
+slice (spare flops on the clock tree, x1 spares) held 1,432, 273 of them
+register to register; the released slice, with its spare flops off the
+tree, needs 5 there. The top's 252 spare buffers serve the slice views'
+minimum budgets at its side, as at release 1.4, and its 16 register
+buffers are needed at no corner at sign-off.
 
 4. Crosstalk
 ============
@@ -166,26 +192,29 @@ setup room.
 The released slice keeps double spacing on every net from the eviction
 output registers to the ``evt_`` ports (``flow/slice/evt_spacing.tcl``)
 and repairs on plain timing only. The following table gives the figures
-before and after.
+before and after, the 1.5 columns from ``make xtalk-report`` on the
+working build of commit fbbd79d's layouts, and the ECO'd top's from the
+same report of ``make eco-own-checks``.
 
-==============================  =================  =================  =================  =================
-Crosstalk only (router)         Slice, 1.4         Slice, 1.5         Top, 1.4           Top, 1.5
-==============================  =================  =================  =================  =================
-SS setup, worst, failing ends   -81.2 ps, 588      -188.8 ps, 911     -16.1 ps, 13       -6.5 ps, 14
-FF hold, worst, failing ends    -11.7 ps, 40       -16.5 ps, 149      -21.5 ps, 109      -0.9 ps, 5
-Whole aim, SS setup             -197.9 ps, 1,157   -325.1 ps, 1,565   -81.7 ps, 162      -18.4 ps, 100
-Whole aim, FF hold              -43.0 ps, 1,066    -80.5 ps, 1,194    -44.0 ps, 284      -15.3 ps, 136
-Plain, SS setup and FF hold     +2.7, +5.0 ps      -2.1, +4.9 ps      +59.5, +12.8 ps    +36.9, +5.7 ps
-==============================  =================  =================  =================  =================
+==============================  =================  =================  =================  =================  =================
+Crosstalk only (router)         Slice, 1.4         Slice, 1.5         Top, 1.4           Base top, 1.5      ECO'd top, 1.5
+==============================  =================  =================  =================  =================  =================
+SS setup, worst, failing ends   -81.2 ps, 588      -129.0 ps, 720     -16.1 ps, 13       +22.5 ps, 0        -5.9 ps, 1
+FF hold, worst, failing ends    -11.7 ps, 40       -19.2 ps, 57       -21.5 ps, 109      +1.9 ps, 0         +1.9 ps, 0
+Whole aim, SS setup             -197.9 ps, 1,157   -260.4 ps, 1,200   -81.7 ps, 162      +11.9 ps, 0        -58.0 ps, 1
+Whole aim, FF hold              -43.0 ps, 1,066    -60.7 ps, 1,210    -44.0 ps, 284      -14.0 ps, 51       -14.0 ps, 52
+Plain, SS setup and FF hold     +2.7, +5.0 ps      -1.5, +3.1 ps      +59.5, +12.8 ps    +59.3, +7.6 ps     +59.2, +7.7 ps
+==============================  =================  =================  =================  =================  =================
 
 The router's plain figures are its own on the same parasitics, and read
-the slice 20 to 25 ps worse in setup than sign-off's slack check, which
-passes it at +22.2 ps. Both levels fail the report. The top's failing
-crosstalk-only hold ends fell from 109 to 5 and its worst from -21.5 to
--0.9 ps. Two earlier top layouts of the same flow during the release
-passed it (+30.1 and +34.3 ps setup, +7.2 and +6.4 ps hold), and the
-released top, laid out on the final slice and spare plan, does not. The
-slice is worse than at release 1.4.
+the slice about 25 ps worse in setup than sign-off's slack check, which
+passes it at +23.1 ps. The base top passes the report, with no
+crosstalk-only end below 0 (release 1.4: 109 hold ends to -21.5 ps). The
+slice fails, at its ``evt_data`` outputs and the write data of its SRAMs
+in hold, and at the pair and update registers in setup. The ECO'd top
+fails on one end, ``exp_data[241]``, by 5.9 ps: its patch nets are routed
+again on M2 to M4 with no crosstalk weighing, and the ECO's sessions judge
+plain timing. A crosstalk-aware session was not tried.
 
 5. End reason 3
 ===============
@@ -233,45 +262,67 @@ base and the ECO'd DEF shape by shape and writes the ``[frozen]`` table.
 
 The patch has three changed endpoints (``u_export.exp_data[241]``, the
 read-back bit ``u_hash.hashed_key[31]`` and the new register's input) and
-one new register. The following table gives the spares used, 28 of the
-top's 312, by type.
+one new register. Two improvements of this release's last layouts carry
+it:
+
+- A net of the routed top stands for a net of the patched synthesis only
+  where its cone reads the same registers and ports and, up to 20 of
+  them, agrees on every assignment; above 20, equal leaves and equal
+  random patterns are taken, and ``make eco-equiv`` decides. The whole
+  patch is checked so at its end. ``make test-eco-cones`` shows the right
+  pick on a fixture where two nets agree on random patterns, and the final
+  check refusing the patch that trusts the patterns.
+- An endpoint whose placed driver drives it alone, and would compute the
+  new function with one input net taken from the new cone, keeps that
+  driver, and only the net's pins are reconnected. ``exp_data[241]``'s
+  ``AO32`` keeps its place and the repaired hold of its ``exp_ready``
+  path; its pins A2 and A3 take the new word bit.
+
+The spares are assigned in up to five sessions (``METAL_ROUNDS``), each
+weighing by 4 the nets of the paths that the earlier sessions left below
++15 ps at SS, and the best session is kept; a session without such paths
+ends the rounds. A net of the routed top counts by the way from a spare to
+its nearest pin, so a reset that spans the die no longer pulls its NAND
+to the middle of the die. On the released base the first session met the
+aim, so one ran.
+
+The following table gives the spares used, 25 of the top's 312, by type
+(``build/eco/metal/edits/spares.txt``).
 
 ==================  ====  ==================================
 Spare type          Used  Groups
 ==================  ====  ==================================
-``NOR2x1``          6     g04, g22 (2), g23 (3)
-``INVx2``           12    g04 (2), g22 (2), g23 (2), and one
-                          each in g05, g09, g12, g14, g18,
-                          g20 as the ``end_detect_en`` chain
-``NAND2x1``         3     g04, g22, g23
-``NAND3x1``         1     g23
-``AO21x1``          2     g04, g23
-``OA21x2``          1     g23
-``AO22x1``          2     g04, g23
-``DFFHQNx1``        1     g04 (``end_detect_en``)
+``NOR2x2``          7     g06, g09, g22 (2), g23 (3)
+``INVx3``           9     g09 (2), g10, g12, g13, g16, g18,
+                          g22, g23
+``NAND2x2``         2     g23 (2)
+``NAND3x2``         1     g23
+``AO21x2``          3     g03, g06, g23
+``OA21x2``          2     g03, g23
+``DFFHQNx1``        1     g09 (``end_detect_en``)
 ==================  ====  ==================================
 
-The spares stand 53.7 um from the logic they serve on average. The
+The spares stand 54.0 um from the logic they serve on average. The
 register stands beside the configuration logic, and its net to the export
-column runs through a chain of six spare inverters over about 400 um. 61
-nets were routed again, and the router moved 7 more (two of them clock
-nets, whose sinks did not change). The following table gives the shapes
-of each changed layer.
+column runs through a chain of six spare inverters. 55 nets were routed
+again, and the router moved 4 more whose pins did not change. The metal
+session took 7 s. The following table gives the shapes of each changed
+layer (``make eco-frozen-table``).
 
 =====  ======  =====  ====
 Layer  Gone    New    Nets
 =====  ======  =====  ====
-M1     79      105    62
-V1     79      105    62
-M2     337     757    65
-V2     96      352    58
-M3     216     992    60
-V3     29      283    38
-M4     62      437    39
-V4     9       1      5
-M5     25      2      5
-V5     4       0      2
-M6     6       0      2
+M1     72      97     57
+V1     72      97     57
+M2     319     716    59
+V2     98      342    52
+M3     229     987    53
+V3     38      286    42
+M4     93      438    42
+V4     21      1      9
+M5     59      3      9
+V5     10      0      4
+M6     15      0      4
 =====  ======  =====  ====
 
 Eleven masks changed (M1 to M6 and V1 to V5). V0 and V6 to V9, M7 to M9
@@ -281,9 +332,15 @@ the router routed again every net whose pins changed, and some of those
 had wires there. Holding them would need the old wires kept and spliced,
 which was not tried.
 
+In the ECO session's own timing the ECO'd top keeps its base's worst
+slack, +55.6 ps setup at SS and +9.3 ps hold at FF. ``make eco-equiv``
+proves it EQUIVALENT to the patched RTL (eqcheck, certificate accepted),
+and ``make test-eco-equiv`` sees the same netlist NOT-EQUIVALENT to the
+RTL of record. Sign-off of the ECO variant is given in section 8.
+
 The following table gives the attempts in order. The flow's figure is the
 ECO session's own timing at SS with its extraction, and the sign-off
-figure is that of ``make eco-slack``.
+figure is that of ``make eco-slack`` or of the variant's sign-off.
 
 =========================================  ========  ============  ============
 Attempt                                    Spares a  SS setup,     SS setup,
@@ -296,42 +353,42 @@ Same                                       13        -55.3 ps      -18.8 ps, 2
 Rewrite on the SRAM read word              13        -176.4 ps     not run
 Separate tests of SRAM and skid words      13        -258.4 ps     not run
 ``exp_data`` word, inverter chains, 60 um  13        -38.8 ps      +12.4 ps
+  (wrong patch, below)
+Corrected patch, x1 spares, five           13        -57.1, -39.0, not run
+  weighted sessions                                  -21.8,
+                                                     -14.2, -177.9
+Corrected patch, x2 spares, new base       13        +50.7 ps,     not run
+                                                     FF hold -11.8
+Same, patched at the driver (released)     13        +55.6 ps      section 8
 =========================================  ========  ============  ============
 
-The granted word reaches the queue's write register 100 to 175 ps before
-its required time, and four spare levels did not fit. On the read side the
-two groups beside the export column could not hold the cone, which drew
-spares from groups 50 to 100 um away behind repeaters. The last row
-closes sign-off's slack and electrical checks with the released layout.
-Against the plan, what was short is spare logic within reach of the
-export column: the clusters follow the placed cell count, and the export
-column has three of the top's 24 groups.
+The patch of the first base was wrong. Sign-off's gate-level run of the
+patched bench read ``control`` bit 2 back as 0, its ``equiv`` check
+failed on the new register, and ``make eco-equiv`` ended INCONCLUSIVE. The
+register's next state took ``_08022_``, which is ``rst_n & ~(write to
+address 0x01 with data bits 31 to 23 zero)``, for ``rst_n``: the two
+differ in one assignment of 2^18 and agreed on all 65,536 random patterns
+with which ``edits.py`` matched nets. A write of the idle timeout cleared
+the bit, and the ``commands`` test writes it before reading ``control``
+back. An earlier reading of the fault in this record, a data bit one
+pipeline stage off the write decode, was wrong: the data input is
+``u_ingress.stage_key[26]``, command bit 2 of the same stage as the
+decode, and the reset term was the fault. The cone check above fixed the
+cause.
 
-The ECO'd top is wrong, and it does not ship. Sign-off's gate-level
-simulation of the ECO variant (``signoff run signoff/fmc_top_eco.toml``
-on the working build, after the fixes below) fails the patched bench's
-``commands`` run at every seed: a read of ``control`` after a write of
-0xFFFF_FFFC returns 0 where 0x4 is due. Its ``equiv`` check fails on the
-new register's next state, and ``make eco-equiv`` ends INCONCLUSIVE (exit
-2, no relation found between the registers). A gate-level run of the
-``commands`` test on the ECO'd netlist, with the new flop's inputs
-printed at each clock edge, shows the cause: at the edge where the
-decoded write to 0x00 is asserted, the register's data input still holds
-bit 2 of the previous command and changes only after that edge, so the
-register loads 0. The data input that the patch took (``_08029_``, the
-value of ``u_ingress.stage_key[26]``) lies one pipeline stage off the
-write decode. ``edits.py`` matched it by simulation signature, which
-pairs registers by name and cannot see in which stage the synthesized
-netlist and the routed one take the command word. The read-back term and
-the hold and reset terms read as intended. A first reading of the patch,
-which named ``u_dispatch.credit_count`` nets as its inputs, came from an
-edit list of the earlier base and was wrong. On the snapshot of the first
-base the same path passed ``eqcheck`` and sign-off's ``equiv``. Timing,
-the frozen layers, electrical and routing checks of the variant passed,
-and ``rtl`` passed on random runs, which never write ``control``.
+With the correct patch on the first base's x1 spares, the best of five
+weighted sessions missed SS setup by 14.2 ps: the cone of bit 241 needs
+eleven cells, five NOR2, and the export register's nearest group holds
+nine of them, so the patch drew spares from groups 45 to 80 um away,
+which x1 gates drove with 124 to 210 ps slews. That finding redesigned
+the plan (section 2) for both levels. On the x2 spares the patch met setup
+with 50.7 ps, but the spare ``AO22x2`` that replaced the endpoint's placed
+``AO32`` was faster and lost the hold that repair had built into the
+``exp_ready`` path (-11.8 ps at FF); patching at the driver keeps that
+path as it was.
 
-Two faults of the variant itself were mended after the first clean run:
-the patched bench used ``inside`` over a set that is not constant, which
+Two faults of the variant itself were mended during the release: the
+patched bench used ``inside`` over a set that is not constant, which
 Verilator's build for sign-off refused (``eco/tb.patch``), and the new
 register, carried by a spare flop that keeps its spare name, had no
 partner in sign-off's ``equiv`` and ``rtl`` checks. The variant's
@@ -344,40 +401,37 @@ partner in sign-off's ``equiv`` and ``rtl`` checks. The variant's
 
 The following table compares the targets at release 1.4
 (``runs/release_1_4.rst``, section 5) and at release 1.5, from the
-sign-off runs of the working build with ``--record`` (slice and base top,
-commit ``6f755c1`` for the slice and ``e0dc64b`` for the top's rows),
-``make own-checks``, ``make hold-classes`` and ``make power-report`` on
-the same build. The layouts are those of the release commit.
+sign-off runs of the working build with ``--record`` on the layouts of
+commit fbbd79d, ``make own-checks``, ``make eco-own-checks``, ``make
+hold-classes`` and ``make power-report`` on the same build.
 
 ==================================  ==================  ==================  =====================
 Target                              Release 1.4         Release 1.5         Limit
 ==================================  ==================  ==================  =====================
-Slice setup, hold (sign-off)        +23.24, +10.49 ps   +22.19, +6.04 ps    >= 0
-Top setup, hold (sign-off)          +60.55, +12.84 ps   +37.18, +5.70 ps    >= 0
-Flat setup, hold, four slices       +35.35, +10.49 ps   +24.14, +5.70 ps    +15, +5 ps
+Slice setup, hold (sign-off)        +23.24, +10.49 ps   +23.07, +7.18 ps    >= 0
+Base top setup, hold (sign-off)     +60.55, +12.84 ps   +63.24, +7.63 ps    >= 0
+Flat setup, hold, four slices       +35.35, +10.49 ps   +23.41, +7.15 ps    +15, +5 ps
 Slice ports outside a budget        0                   0                   0
-SLVT share, slice and top           11.8%, 1.8%         12.1%, 11.8%        at most 32%
-Port register skew (flat)           18.6 ps             43.0 ps             at most 44.45 ps
+SLVT share, slice and top           11.8%, 1.8%         11.1%, 12.6%        at most 32%
+Port register skew (flat)           18.6 ps             17.9 ps             at most 44.45 ps
 Channel between slices              4.428 um            4.428 um            at most 10 um
-Slice utilization                   56.1%               57.1%               56% (55.5 to 56.5)
-Hold buffers, slice and top         1,308, 2,767        1,432, 800          at most 1.4's
-Static IR drop, summed (sign-off)   1.215%              1.320%              at most 3%
-Static IR drop, summed (floor)      1.22%               1.22%               at most 3%
+Slice utilization                   56.1%               56.5%               56% (55.5 to 56.5)
+Hold buffers, slice and top         1,308, 2,767        849, 685            at most 1.4's
+Static IR drop, summed (sign-off)   1.215%              1.172%              at most 3%
 Descriptor rate, 2,048 flows        1000                1000                at least 990
 Slice update rate                   496.1               496.1               at least 495
 ``desc_ready`` low, 2 to 4 flushes  17 cycles           17 cycles           that of one flush
-Power at TT, workload               82.75 mW            83.34 mW            at most 100 mW
-Power at TT, sign-off, slice, top   21.02, 93.41 mW     21.32, 95.35 mW     21.5, 95.0 mW (goals)
+Power at TT, sign-off, slice, top   21.02, 93.41 mW     21.07, 94.29 mW     21.5, 95.0 mW (goals)
 Spares, slice and top               none                280, 336            about 1%
 ==================================  ==================  ==================  =====================
 
-Missed: the top's power goal by 0.35 mW (the router's cures and the
-slice's 0.3 mW more, four times), the slice's utilization window by
-0.6 points (spares 0.5 points), the slice's hold buffers, the router's
-crosstalk figures at both levels, and the spares' share. The top's SLVT
-share rose with the cures and the repair on crosstalk timing. The top's
-hold slack at sign-off fell to +5.70 ps and the flat port register skew
-to 43.0 ps of its 44.45 ps window.
+The flat figures of the ECO'd top equal the base's (``make
+eco-own-checks``: every mode and corner met, skew 17.9 ps). Missed: the
+router's crosstalk figures of the slice and of one end of the ECO'd top
+(section 4), and the spares' share, 1.47% and 1.43% of the placed cells,
+because the groups grew from nine to thirteen spares. The top's SLVT
+share rose with the router's cures and the repair on crosstalk timing;
+its hold slack at sign-off is +7.63 ps against +12.84 ps.
 
 8. Sign-off run
 ===============
@@ -416,30 +470,20 @@ working build is described in section 6.
 9. Open and unchecked
 =====================
 
-- The ECO'd top is functionally wrong (section 6) and does not ship, so
-  there is no hand-off of it. The metal path, its spare assignment,
-  inverter chains, frozen-layer table and timing closure (+12.4 ps setup
-  at sign-off) work, but the patch loads the new register from a data
-  bit one pipeline stage off its write decode, so ``control`` bit 2
-  reads back as 0 in gate-level simulation. The patch generator's
-  matching by simulation signature needs a check of the stage of each
-  register it reads.
-- The base top misses its power goal (95.35 mW against 95.0).
-- The router's crosstalk-only timing fails at both levels (section 4):
-  slice -188.8 ps setup and -16.5 ps hold, top -6.5 ps and -0.9 ps. The
-  slice's ``evt_`` window has no room for the router's deltas under the
-  unchanged budgets. These are the router's estimates, not sign-off's.
-- Slice hold buffers 1,432 against 1,308; slice utilization 57.1%
-  against the 55.5 to 56.5% window; spares at 1.4% of placed cells
-  against about 1%.
-- The spare plan's finding: the export column, where the change lands,
-  holds three of the top's 24 groups, because the clusters follow the
-  cell count. The cone drew spares 50 to 100 um away.
+- The router's crosstalk-only timing fails on the slice (-129.0 ps
+  setup, -19.2 ps hold) after the seven slice flows of section 4, and on
+  one end of the ECO'd top (-5.9 ps setup at ``exp_data[241]``), where a
+  crosstalk-aware ECO session was not tried. These are the router's
+  estimates, not sign-off's, but ``make signoff`` fails on them by design
+  of its own check.
+- Spares are 1.47% and 1.43% of the levels' placed cells against the
+  plan's aim of about 1%.
 - M5, M6 and V5 changed only by the removal of old wires of rerouted
   nets. Keeping those wires was not tried.
-- ``make signoff`` of the release commit did not finish within the
-  session (table of section 8). Own checks, hold classes and power ran on
-  the working build of the same layouts.
+- The patch's reuse of nets with more than 20 leaves (five nets) rests on
+  equal leaves and random patterns; ``make eco-equiv`` proves the whole.
+- A slice change that uses a spare flop must wire its clock by metal,
+  and that change cannot keep the slice's clock tree frozen.
 - Power and drop are estimates, as at release 1.4. Counter overflow with
   FIN is not tested.
 - No limit was found to misstate the requirements, ``signoff/pending`` is

@@ -9,75 +9,64 @@ records and command replies on a 256-bit port. The slice `fmc_slice` is a
 update. It is hardened once and placed four times. The design holds 34
 SRAMs, eight in each slice and two in the top's export queue.
 
-![Routed base top level with spares, release 1.5 (layouts of commit 6f755c1)](doc/fmc_top_route.png)
+![Routed base top level with spares, release 1.5 (layouts of commit fbbd79d)](doc/fmc_top_route.png)
 
 ## Release 1.5
 
 Release 1.5 lays both levels out again with spare cells and makes one
 specification change, end reason 3, on the routed top by metal and via
-layers alone (`runs/release_1_5.rst`). Its figures come from the layouts
-of commit 6f755c1, signed off and checked on the working build, and from
-two clean `make signoff` runs, neither of which completed (below). The
-release is the base: the slice and the top from `rtl/` with spares. The
-ECO'd top is not released, because its patch is wrong.
+layers alone (`runs/release_1_5.rst`). The top that ships is the ECO'd
+top. Its figures come from the layouts of commit fbbd79d (flow unchanged
+since), signed off with `--record` and checked on the working build; the
+clean `make signoff` of the release commit is reported in
+`runs/release_1_5.rst`, section 8.
 
 ### Closed
 
 - Spares at both levels (specification, sections 12.1 and 13.1): 20
-  groups in the slice and 24 in the top, each of two `INVx2`, two `NAND2`,
-  three `NOR2`, a `NAND3`, `AO21`, `OA21`, `XOR2`, `AO22` (multiplexer) and
-  a `DFFHQNx1` on the clock tree, tied low by a `TIELOx1`, placed at the
-  centres of clusters of the placed logic. `make spare-report` passes:
-  every placed cell lies within 35.7 um of a spare of each role in the
-  slice (plan 40) and 62.1 um in the top (plan 85). Pictures:
+  groups in the slice and 24 in the top, each of two `INVx3`, two
+  `NAND2x2`, three `NOR2x2`, a `NAND3x2`, `AO21x2`, `OA21x2`, `XOR2x2`,
+  `AO22x2` (multiplexer) and a `DFFHQNx1`, tied low by a `TIELOx1`, at
+  the centres of clusters of the placed logic. The top's spare flops sit
+  on the clock tree, the slice's on the group's tie. `make spare-report`
+  passes: every placed cell lies within 36.5 um of a spare of each role in
+  the slice (plan 40) and 58.6 um in the top (plan 85). Pictures:
   `doc/fmc_slice_spares.png`, `doc/fmc_top_spares.png`.
-- The cause of the unneeded hold buffers: the router's hold repair padded
-  ends that already met its margin. Every hold repair now takes
-  `-hold_missed_only` (`tools/README.rst`). Buffers that no sign-off
-  corner needs fell in the slice from 187 register buffers to 12 of all,
-  and the top holds 800 hold buffers (release 1.4: 2,767).
-- Sign-off of the base on the working build: SIGNOFF PASS for `fmc_slice`
-  (slack +22.2/+6.0 ps), `fmc_top` 28 of 29 checks (slack +37.2/+5.7
-  ps). The clean run of 6f755c1 signed the slice off again (SIGNOFF PASS,
-  29 passed) with the same figures. Flat timing of the four slices with
-  the base top: +24.1/+5.7 ps, every port within both budgets. Whole
-  design 83.3 mW at TT on the workload window, drop 1.22% summed.
+- Hold buffers: every hold repair takes `-hold_missed_only`, since the
+  router's repair padded ends that already met its margin
+  (`tools/README.rst`). Slice 849 (release 1.4: 1,308), top 685 (2,767).
+- Sign-off on the working build: SIGNOFF PASS for `fmc_slice` (setup
+  +23.1, hold +7.2 ps, 21.07 mW) and for the base `fmc_top` (setup +63.2,
+  hold +7.6 ps, 94.29 mW against the 95.0 mW goal). Flat timing of the four
+  slices with the top: +23.4/+7.2 ps, every port within both budgets.
+  Slice utilization 56.5% (window 55.5 to 56.5%), port register skew
+  17.9 ps, summed drop 1.17%.
 - The change: plan (`eco/plan.rst`, interface sections 4 and 5), review
   before the RTL (`doc/design_review.rst`, section 5, H1 to H11),
-  `eco/rtl.patch`, and the patched bench with `+test=end_reason`, which
-  passes on the patched RTL with the other twelve runs; `make
+  `eco/rtl.patch`, and the patched bench with `+test=end_reason`; `make
   test-end-reason` fails on a copy that ignores the protocol.
-- The metal-only path of the ECO stage (`make eco-final`): synthesis on
-  the spare types, patch, assignment to spares by place, inverter chains
-  on long nets, tie cuts, incremental routing, and a generated `[frozen]`
-  table. On the base it adds, removes, moves and resizes no cell, passes
-  sign-off's frozen (base layers, pins, outline, clock tree and nine
-  layers), slack (+12.4/+5.7 ps), electrical and routing checks, and
-  changes M1 to M6 and V1 to V5.
+- The metal-only ECO (`make eco-final`): 25 spares, no cell added,
+  removed, moved or resized, M1 to M6 and V1 to V5 changed. `make
+  eco-equiv` proves the ECO'd top EQUIVALENT to the patched RTL and `make
+  test-eco-equiv` sees it NOT-EQUIVALENT to the RTL of record; sign-off's
+  gate-level run of the patched bench passes. The first ECO's patch was
+  wrong: it took a net that agrees with the reset on 65,536 random
+  patterns but clears the new bit on a write of the idle timeout. The
+  patch generator now reuses a net only where its cone reads the same
+  registers and agrees on every assignment of up to 20 of them (`make
+  test-eco-cones`).
+- The router's crosstalk-only timing (`make xtalk-report`, the router's
+  estimate, not sign-off) passes on the base top: +22.5 ps setup, +1.9 ps
+  hold (release 1.4: -16.1 and -21.5 ps).
 
 ### Open
 
-- The ECO'd top fails: sign-off's gate-level run of the patched bench
-  reads `control` bit 2 back as 0, its equiv check fails on the new
-  register, and `make eco-equiv` is inconclusive. The patch loads the
-  register from a data bit one pipeline stage off its write decode,
-  which the patch generator's matching by simulation signature did not
-  see (`runs/release_1_5.rst`, section 6). It does not ship.
-- The base top misses its power goal: 95.35 mW against 95.0 mW.
-- The router's crosstalk-only timing (`make xtalk-report`, the router's
-  estimate, not sign-off) fails at both levels: slice -188.8 ps setup and
-  -16.5 ps hold on its `evt_` outputs, whose port window has no room for
-  the router's deltas, and top -6.5 ps and -0.9 ps (release 1.4 top:
-  -16.1 and -21.5 ps). Seven slice flows were tried (record, section 4).
-- Slice hold buffers 1,432 against release 1.4's 1,308, slice
-  utilization 57.1% against the 55.5 to 56.5% window, and spares at 1.4%
-  of placed cells against about 1%.
-- Neither clean `make signoff` completed: the run of 3b8c446 failed the
-  slice's record (figures recorded afterwards) and was stopped, and the
-  run of 6f755c1 signed off the slice (SIGNOFF PASS, 29 passed), failed
-  the top on its power goal and on record (its rows were committed
-  afterwards in e0dc64b), with the working build's figures exactly, and
-  was still in the ECO when the release landed.
+- The router's crosstalk-only timing fails on the slice (-129.0 ps setup,
+  -19.2 ps hold, its `evt_` outputs and SRAM write data) after seven slice
+  flows, and on one end of the ECO'd top (`exp_data[241]`, -5.9 ps
+  setup), so `make signoff`'s own checks fail on it.
+- Spares are 1.47% of the slice's placed cells and 1.43% of the top's,
+  against the plan's aim of about 1%.
 - No limit was found to misstate the requirements, `signoff/pending` is
   empty, and no item waits on the sign-off command.
 
@@ -194,34 +183,34 @@ layout is the one of release 1.1.
 
 ## Targets
 
-The following table gives the targets of the specification against the
-release 1.5 base (layouts of commit 6f755c1, sign-off of the working
-build, `runs/release_1_5.rst`, section 7). Power and IR drop are
+The following table gives the targets of the specification against
+release 1.5 (layouts of commit fbbd79d, sign-off of the working build,
+`runs/release_1_5.rst`, section 7). The top column is the base top; the
+ECO'd top's flat figures and skew equal it. Power and IR drop are
 estimates.
 
 | Target | Specification | Slice | Top |
 |---|---|---|---|
-| Setup at SS, 889 ps, 25 ps uncertainty, 5% OCV | slack >= 0 | +22.2 ps | +37.2 ps |
-| Hold, SS, TT and FF, 8 ps uncertainty | slack >= 0 | +6.0 ps | +5.7 ps |
-| Flat setup and hold, four instances, both modes | +15 ps, +5 ps | | +24.1 ps, +5.7 ps |
+| Setup at SS, 889 ps, 25 ps uncertainty, 5% OCV | slack >= 0 | +23.1 ps | +63.2 ps |
+| Hold, SS, TT and FF, 8 ps uncertainty | slack >= 0 | +7.2 ps | +7.6 ps |
+| Flat setup and hold, four instances, both modes | +15 ps, +5 ps | | +23.4 ps, +7.2 ps |
 | Slice ports within both budgets (flat) | every port | | every port |
-| Slice utilization, core less SRAMs | 56% | 57.1% (56.6% without spares) | |
-| SLVT share of placed cells | at most 32% | 12.1% | 11.8% |
-| Static IR drop | 0.5% slice, 2.5% top, 3% summed | 0.43% | 0.90% (1.32% summed) |
+| Slice utilization, core less SRAMs | 56% (55.5 to 56.5%) | 56.5% | |
+| SLVT share of placed cells | at most 32% | 11.1% | 12.6% |
+| Static IR drop | 0.5% slice, 2.5% top, 3% summed | 0.29% | 0.88% (1.17% summed) |
 | Channel between slices | at most 10 um | | 4.43 um |
-| Slice port registers against the top's (flat) | within 44.45 ps | | 43.0 ps |
+| Slice port registers against the top's (flat) | within 44.45 ps | | 17.9 ps |
 | DRC and LVS | clean | clean | clean |
 | Descriptor rate, 2,048 live flows | at least 990 per 1,000 cycles | | 1000 |
 | Slice update rate, back to back | at least 495 per 1,000 cycles | 496.1 | |
-| Power at TT, sign-off | goals 21.5 mW, 95.0 mW | 21.3 mW (own bench) | 95.35 mW with slices (missed) |
-| Power at TT, workload window | at most 100 mW | | 83.3 mW with slices |
+| Power at TT, sign-off | goals 21.5 mW, 95.0 mW | 21.07 mW (own bench) | 94.29 mW with slices |
 | Longest `desc_ready` low run, two to four flushes | that of one flush | | 17 cycles (one flush: 17) |
-| Spare cells, share of placed cells | about 1% | 1.42% | 1.44% |
-| Sign-off verdict | SIGNOFF PASS | PASS | FAIL (power goal) |
+| Spare cells, share of placed cells | about 1% | 1.47% | 1.43% |
+| Sign-off verdict | SIGNOFF PASS | PASS | PASS |
 
-The whole design places 102,040 cells (23,384 in the top and 19,664 in
-each slice), with 6,528 hold buffers (800 in the top). Synthesis gives
-14,738 cells for the slice and 12,487 for the top.
+The whole design places 99,903 cells (23,551 in the top and 19,088 in
+each slice), with 4,081 hold buffers (685 in the top). Synthesis gives
+14,738 cells for the slice and 12,528 for the top.
 
 ## Layout of the repository
 
