@@ -4,6 +4,8 @@
 .PHONY: spare-report spare-pictures test-spare-report
 
 SPARE_PLAN           ?= flow/spares.txt
+# The plan's NAND2, which the wrong-cell case of test-spare-report swaps
+SPARE_NAND            = $(shell awk '$$1 == "cell" && $$2 == "nand" { print $$3 }' $(SPARE_PLAN))
 SPARE_SLICE_DEF      ?= $(BUILD)/fmc_slice/results/final.def
 SPARE_TOP_DEF        ?= $(BUILD)/fmc_top/results/final.def
 SPARE_LEF_DIR        ?= $(FLOW_HOME)/platforms/asap7/lef
@@ -77,8 +79,8 @@ test-spare-report:
 	$(call spare_case,missing,$(SPARE_TESTS)/none.def,$(SPARE_TESTS)/top.def)
 	grep '^FAIL spare-report: .*/none.def is missing$$' $(SPARE_TESTS)/missing/fmc_slice.txt
 	grep '^FAIL spare-report: .*/none.def is missing$$' $(SPARE_TESTS)/missing/fmc_top.txt
-	sed 's/ spare_g03_nand0 NAND2x1_ASAP7_75t_R / spare_g03_nand0 NAND2x2_ASAP7_75t_R /' $(SPARE_TESTS)/slice.def > $(SPARE_TESTS)/slice_cell.def
+	sed 's/ spare_g03_nand0 $(SPARE_NAND) / spare_g03_nand0 NAND2xp5_ASAP7_75t_R /' $(SPARE_TESTS)/slice.def > $(SPARE_TESTS)/slice_cell.def
 	sed 's/ spare_g11_flop0 \(DFFHQNx1_ASAP7_75t_R\) + PLACED .*/ spare_g11_flop0 \1 ;/' $(SPARE_TESTS)/top.def > $(SPARE_TESTS)/top_unplaced.def
 	$(call spare_case,cell,$(SPARE_TESTS)/slice_cell.def,$(SPARE_TESTS)/top_unplaced.def)
-	grep '^FAIL spare-report: fmc_slice: spare_g03_nand0 is NAND2x2_ASAP7_75t_R, planned NAND2x1_ASAP7_75t_R$$' $(SPARE_TESTS)/cell/fmc_slice.txt
+	grep '^FAIL spare-report: fmc_slice: spare_g03_nand0 is NAND2xp5_ASAP7_75t_R, planned $(SPARE_NAND)$$' $(SPARE_TESTS)/cell/fmc_slice.txt
 	grep '^FAIL spare-report: fmc_top: spare_g11_flop0 is unplaced$$' $(SPARE_TESTS)/cell/fmc_top.txt
