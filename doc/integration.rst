@@ -598,28 +598,29 @@ is never changed by a top-level patch, and its GDS stays byte for byte.
 ===================
 
 The state of both levels and of the flat timing is given in the following
-table.
+table, from the sign-off of the working build on the layouts of release
+1.5 (``runs/release_1_5.rst``, sections 7 and 8). The top column is the
+ECO'd top, which the release ships; the base top's figures differ by
+less than 0.5 ps and 0.01 mW.
 
-.. table:: Run figures: sign-off, the sign-off of release 1.4 (``runs/release_1_4.rst``)
+.. table:: Run figures: sign-off with ``--record`` of the working build, release 1.5
 
    ====================  ================  ==================  =======================
-   Figure                Slice             Top                 Flat
+   Figure                Slice             Top (ECO'd)         Flat
    ====================  ================  ==================  =======================
    Verdict               SIGNOFF PASS      SIGNOFF PASS        PASS (own check)
-   Setup slack, SS       +23.2 ps          +60.6 ps            +35.35 ps
-   Hold slack            +10.5 ps (FF)     +12.8 ps (FF)       +10.49 ps (FF)
-   Port register skew    15.9 ps (SS)      11.4 ps (FF)        18.6 ps (SS)
-   Static drop, VDD      0.33%             0.88%
-   Power                 21.0 mW           93.4 mW
+   Setup slack, SS       +23.1 ps          +63.5 ps            +23.41 ps
+   Hold slack            +7.2 ps (FF)      +7.6 ps (FF)        +7.15 ps (FF)
+   Static drop, VDD      0.29%             0.88%
+   Power                 21.07 mW          94.29 mW
    ====================  ================  ==================  =======================
 
-Both levels were signed off from one ``make signoff`` of a clean checkout,
-which also ran every own check (:doc:`own_checks`) and wrote the hand-off
-views. The flat figures are those of the functional mode, and the flat
-port register skew is the farthest port register from the joint mean of a
-slice and the top registers that face it. The final netlists hold 1,308
-hold buffers in the slice and 2,767 at the top, counted as the instances
-named ``hold*``. ``signoff/pending`` holds no open item at this commit.
+The flat figures are those of the functional mode, and the flat port
+register skew, the farthest port register from the joint mean of a slice
+and the top registers that face it, is 17.9 ps. The final netlists hold
+849 hold buffers in the slice and 685 at the top, counted as the
+instances named ``hold*``. ``signoff/pending`` holds no open item at this
+commit.
 
 14. Figures not given
 =====================

@@ -46,4 +46,7 @@ release_1_4          8e05e8d  GDS    +60.6   0       +12.8  --        0    3365 
 release_1_5          6f755c1  route  +22.2   0       +6.0   --        0    3233  spares, slice, PASS
 release_1_5          6f755c1  GDS    +37.2   0       +5.7   --        0    3757  spares, cures, top, power goal
 release_1_5          6f755c1  ECO    +12.4   0       +5.7   --        0    3757  metal-only ECO, wrong patch
+release_1_5          fbbd79d  route  +23.1   0       +7.2   --        0    3197  x2 spares, flops off tree, PASS
+release_1_5          fbbd79d  GDS    +63.2   0       +7.6   --        0    3765  spares, cures, top, PASS
+release_1_5          fbbd79d  ECO    +63.5   0       +7.6   --        0    3765  metal-only ECO, 25 spares, PASS
 ===================  =======  =====  ======  ======  =====  ========  ===  ====  ============================

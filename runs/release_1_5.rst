@@ -418,9 +418,11 @@ Channel between slices              4.428 um            4.428 um            at m
 Slice utilization                   56.1%               56.5%               56% (55.5 to 56.5)
 Hold buffers, slice and top         1,308, 2,767        849, 685            at most 1.4's
 Static IR drop, summed (sign-off)   1.215%              1.172%              at most 3%
+Static IR drop, summed (floor)      1.22%               1.18%               at most 3%
 Descriptor rate, 2,048 flows        1000                1000                at least 990
 Slice update rate                   496.1               496.1               at least 495
 ``desc_ready`` low, 2 to 4 flushes  17 cycles           17 cycles           that of one flush
+Power at TT, workload               82.75 mW            83.76 mW            at most 100 mW
 Power at TT, sign-off, slice, top   21.02, 93.41 mW     21.07, 94.29 mW     21.5, 95.0 mW (goals)
 Spares, slice and top               none                280, 336            about 1%
 ==================================  ==================  ==================  =====================

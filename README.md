@@ -40,7 +40,9 @@ clean `make signoff` of the release commit is reported in
   hold +7.6 ps, 94.29 mW against the 95.0 mW goal). Flat timing of the four
   slices with the top: +23.4/+7.2 ps, every port within both budgets.
   Slice utilization 56.5% (window 55.5 to 56.5%), port register skew
-  17.9 ps, summed drop 1.17%.
+  17.9 ps, summed drop 1.17%. Whole design 83.8 mW at TT on the workload
+  window (`make power-report`), drop 1.18% summed with each SRAM at no
+  less than 2 mW.
 - The change: plan (`eco/plan.rst`, interface sections 4 and 5), review
   before the RTL (`doc/design_review.rst`, section 5, H1 to H11),
   `eco/rtl.patch`, and the patched bench with `+test=end_reason`; `make
@@ -204,6 +206,7 @@ estimates.
 | Descriptor rate, 2,048 live flows | at least 990 per 1,000 cycles | | 1000 |
 | Slice update rate, back to back | at least 495 per 1,000 cycles | 496.1 | |
 | Power at TT, sign-off | goals 21.5 mW, 95.0 mW | 21.07 mW (own bench) | 94.29 mW with slices |
+| Power at TT, workload window | at most 100 mW | | 83.8 mW with slices |
 | Longest `desc_ready` low run, two to four flushes | that of one flush | | 17 cycles (one flush: 17) |
 | Spare cells, share of placed cells | about 1% | 1.47% | 1.43% |
 | Sign-off verdict | SIGNOFF PASS | PASS | PASS |
@@ -242,8 +245,9 @@ both levels, takes the slice through global placement with its placed-design and
 floorplan checks and the equivalence proof, and runs the early sign-off of
 both levels, with the project's checks on their bad inputs and the SRAM
 clock tests, the spare report's bad inputs and the change's bench runs
-on the patched RTL. It passed (17 steps) in 764 s with an empty home
-folder on 15 cores at commit e2e2ca3, with a `make signoff` beside it.
+on the patched RTL, and the patch generator's cone check on its fixture.
+It passed (18 steps) in 743 s with an empty home folder on 15 cores at
+commit b666b9c, with a `make signoff` beside it.
 
 The whole sign-off of both levels, with flat timing, the project checks,
 the tests and the hand-off views, is:
