@@ -443,6 +443,9 @@ ECO'd top, and runs the project checks on both tops (with ``make
 spare-report`` and ``make xtalk-report``), the ECO's proofs and tests,
 the ECO'd top's hand-off and the hold classes (``scripts/signoff.mk``).
 It ran from clean clones on six threads, with other runs beside it.
+It cannot exit 0 at this release: its own check of the router's
+crosstalk figures fails on the slice and on one end of the ECO'd top
+(section 4).
 
 =========  ==================================================================
 Commit     Result
@@ -459,9 +462,23 @@ Commit     Result
            passed frozen, slack, electrical, routing, bench and rtl and
            failed equiv when the release landed, with gate simulation,
            mutants, the own checks and the hand-off still to run
+bb7fc76    Slice SIGNOFF PASS (29 passed, record compared), base top
+           SIGNOFF PASS (30 passed), ECO'd top SIGNOFF PASS (31 passed).
+           The slice, base top and ECO'd top GDS equal the working build's
+           byte for byte. Own checks failed on ``make xtalk-report`` (the
+           slice's crosstalk-only figures, section 4) and on ``make
+           test-spare-report``, whose wrong-cell case still named the old
+           plan's ``NAND2x1`` (mended in b666b9c, which changes no layout;
+           the test passes there). ECO checks failed only on the ECO'd
+           top's ``make xtalk-report`` (one end, -5.9 ps); ``make
+           eco-equiv`` EQUIVALENT, ``make test-eco-equiv`` NOT-EQUIVALENT,
+           ECO tests, broken copies, frozen check, layer, spare and cone
+           tests passed. Hand-off from the ECO'd top and hold classes
+           (849, 685) passed. 2 h 15 min on six threads, exit 2
 =========  ==================================================================
 
-Both clean runs rebuilt the slice with the working build's figures
+The run of bb7fc76 took its figures from, and matched, the working
+build's records (commit 2c322e9). Earlier, both clean runs rebuilt the slice with the working build's figures
 exactly (setup +22.19, hold +6.04 ps, 21.317 mW), and the run of 6f755c1
 the top too (setup +37.18, hold +5.70 ps, 95.349 mW). Beside them, the
 working build's sign-off with ``--record`` gave SIGNOFF PASS for the
@@ -478,6 +495,10 @@ working build is described in section 6.
   crosstalk-aware ECO session was not tried. These are the router's
   estimates, not sign-off's, but ``make signoff`` fails on them by design
   of its own check.
+- ``make signoff`` of the release commit bb7fc76 exits 2 on the check
+  above and on the stale ``test-spare-report`` fixture (mended in b666b9c,
+  not rerun as a whole ``make signoff``; the test passes on its own and
+  in CI at b666b9c).
 - Spares are 1.47% and 1.43% of the levels' placed cells against the
   plan's aim of about 1%.
 - M5, M6 and V5 changed only by the removal of old wires of rerouted

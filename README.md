@@ -13,13 +13,19 @@ SRAMs, eight in each slice and two in the top's export queue.
 
 ## Release 1.5
 
-Release 1.5 lays both levels out again with spare cells and makes one
+Release 1.5 is commit bb7fc76; a test fixture and documents follow in
+later commits. It rebuilds with `git checkout bb7fc76` followed by `make
+signoff` in a clean checkout with the locked folder beside it. It lays both levels out again with spare cells and makes one
 specification change, end reason 3, on the routed top by metal and via
 layers alone (`runs/release_1_5.rst`). The top that ships is the ECO'd
 top. Its figures come from the layouts of commit fbbd79d (flow unchanged
-since), signed off with `--record` and checked on the working build; the
-clean `make signoff` of the release commit is reported in
-`runs/release_1_5.rst`, section 8.
+since), signed off with `--record` and checked on the working build. A
+clean `make signoff` of commit bb7fc76 (2 h 15 min, six threads) rebuilt
+all three GDS byte for byte and gave SIGNOFF PASS for `fmc_slice`,
+`fmc_top` and `fmc_top_eco` with their records compared, the ECO's proof,
+tests, hand-off and hold classes; it exited 2 on the own crosstalk check
+(below) and on a stale fixture of `make test-spare-report`, mended in
+b666b9c without a layout change (`runs/release_1_5.rst`, section 8).
 
 ### Closed
 
@@ -37,7 +43,10 @@ clean `make signoff` of the release commit is reported in
   (`tools/README.rst`). Slice 849 (release 1.4: 1,308), top 685 (2,767).
 - Sign-off on the working build: SIGNOFF PASS for `fmc_slice` (setup
   +23.1, hold +7.2 ps, 21.07 mW) and for the base `fmc_top` (setup +63.2,
-  hold +7.6 ps, 94.29 mW against the 95.0 mW goal). Flat timing of the four
+  hold +7.6 ps, 94.29 mW against the 95.0 mW goal), and for the ECO'd
+  `fmc_top_eco` (30 passed; setup +63.5, hold +7.6 ps, 94.29 mW; frozen
+  base layers, pins, outline, clock tree and nine layers). `make
+  eco-handoff` writes and reads back the ECO'd top's views. Flat timing of the four
   slices with the top: +23.4/+7.2 ps, every port within both budgets.
   Slice utilization 56.5% (window 55.5 to 56.5%), port register skew
   17.9 ps, summed drop 1.17%. Whole design 83.8 mW at TT on the workload
@@ -66,7 +75,10 @@ clean `make signoff` of the release commit is reported in
 - The router's crosstalk-only timing fails on the slice (-129.0 ps setup,
   -19.2 ps hold, its `evt_` outputs and SRAM write data) after seven slice
   flows, and on one end of the ECO'd top (`exp_data[241]`, -5.9 ps
-  setup), so `make signoff`'s own checks fail on it.
+  setup), so `make signoff`'s own checks fail on it and it exits 2. A
+  crosstalk-aware ECO session was not tried.
+- No clean `make signoff` of b666b9c or later was run; those commits
+  change a test fixture and documents only.
 - Spares are 1.47% of the slice's placed cells and 1.43% of the top's,
   against the plan's aim of about 1%.
 - No limit was found to misstate the requirements, `signoff/pending` is
@@ -258,7 +270,7 @@ It builds the slice and the base top from `rtl/` with their spares and
 signs off both, applies the metal-only ECO of `eco/` to the routed top
 and signs off that variant, and fails unless all three end in SIGNOFF
 PASS and every check passes. It took 72 minutes on 15 cores at release
-1.4; at release 1.5 no run completed within the session. The hand-off views alone, from the
+1.4 and 2 h 15 min on six threads at release 1.5 (commit bb7fc76). The hand-off views alone, from the
 signed-off databases, come from `make handoff` into `build/handoff/`.
 
 Other targets: `make slice-final slice-views` (routed slice and its
