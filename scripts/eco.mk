@@ -173,14 +173,15 @@ eco-metal-edits: $(METAL)/stamps/edits.done
 
 # The slice GDS is the base top's own copy, and must stay so byte for byte
 $(METAL)/stamps/layout.sum: FORCE | $(METAL)/stamps/edits.done
-	$(call stamp,$@,$(METAL)/stamps/edits.sum flow/eco/metal.tcl flow/eco/spares.py flow/eco/best_round.py flow/slice/libraries.tcl flow/top/wire_rc.tcl flow/top/flow.sdc $(SLICE_BUDGETS) scripts/eco.mk)
+	$(call stamp,$@,$(METAL)/stamps/edits.sum flow/eco/metal.tcl flow/eco/spares.py flow/eco/best_round.py flow/slice/libraries.tcl flow/top/wire_rc.tcl flow/top/flow.sdc $(SLICE_BUDGETS) $(CROSSTALK_AIM_TCL) $(CROSSTALK_PLAIN_TCL) scripts/eco.mk)
 
 # METAL_ROUNDS sessions: the first on the assignment by wire length alone;
 # each later one weighs, by METAL_WEIGHT for every earlier session that
 # found them, the nets of the paths below METAL_SETUP_AIM at the slow
-# corner. The session with the best slow setup slack is the result; a
-# session without such nets ends the rounds, since the next would repeat
-# it.
+# corner, in plain timing or, through the rerouted nets, in the router's
+# crosstalk timing. The session with the best slow setup slack, the lower
+# of the two timings, is the result; a session without such nets ends the
+# rounds, since the next would repeat it.
 $(METAL)/stamps/layout.done: $(METAL)/stamps/layout.sum
 	rm -rf $(METAL_TOP)
 	mkdir -p $(METAL_TOP)/results $(METAL_TOP)/logs $(METAL_TOP)/objects
@@ -193,7 +194,7 @@ $(METAL)/stamps/layout.done: $(METAL)/stamps/layout.sum
 	    $(call router_script,flow/eco/metal.tcl,$$folder/metal.log,DATABASE=$(METAL_BASE_DB) OUT=$$folder \
 	    EDITS=$$folder/spares.tcl SLICE_VIEWS=$(slice_VIEWS) METAL_LAYERS=$(METAL_LAYERS) METAL_SETUP_AIM=$(METAL_SETUP_AIM) \
 	    PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7); \
-	  grep -E 'FLW-099[146]' $$folder/metal.log; \
+	  grep -E 'FLW-099[1467]' $$folder/metal.log; \
 	  critical="$$critical --critical $$folder/critical.txt"; \
 	  test -s $$folder/critical.txt || break; \
 	done
@@ -204,7 +205,7 @@ $(METAL)/stamps/layout.done: $(METAL)/stamps/layout.sum
 	  cp $$best/spares.tcl $(METAL)/edits/spares.tcl && cp $$best/spares.txt $(METAL)/edits/spares.txt
 	cat $(METAL_TOP)/best.txt
 	rm -f $(METAL_TOP)/round*/eco.odb $(METAL_TOP)/round*/*.spef
-	grep -E 'FLW-099[146]' $(METAL_TOP)/metal.log
+	grep -E 'FLW-099[1467]' $(METAL_TOP)/metal.log
 	$(call router_script,scripts/write_def.tcl,$(METAL_TOP)/def.log,DATABASE=$(METAL_TOP)/eco.odb DEF=$(METAL_TOP)/results/6_final.def)
 	cp $(top_ECO)/objects/fmc_slice.gds $(METAL_TOP)/objects/fmc_slice.gds
 	$(call layout,$(top_CONFIG),$(METAL_TOP),do-gds)

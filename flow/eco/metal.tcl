@@ -65,6 +65,11 @@ foreach inst [$block getInsts] {
 if {[info exists ::env(METAL_LAYERS)]} {
   set_routing_layers -signal $::env(METAL_LAYERS)
 }
+# The changed nets are routed on the router's crosstalk timing, as the
+# top's own routed repair is, so that their wires keep off neighbours that
+# would throw the patch's late paths. The database is written with plain
+# timing.
+source $::env(CROSSTALK_AIM_TCL)
 global_route -start_incremental
 
 # --------------------------------------------------------------------------
@@ -145,6 +150,7 @@ if {$moved || [llength [$block getInsts]] != [dict size $places]} {
 # --------------------------------------------------------------------------
 # Result
 # --------------------------------------------------------------------------
+source $::env(CROSSTALK_PLAIN_TCL)
 write_db $::env(OUT)/eco.odb
 extract after
 report_slack "after the ECO"
@@ -163,12 +169,34 @@ foreach path [find_timing_paths -path_delay max -corner slow -group_path_count 2
     }
   }
 }
+# The same under the router's crosstalk timing, for the paths through the
+# rerouted nets, since the base's own crosstalk ends are no concern of the
+# spares' assignment
+source $::env(CROSSTALK_AIM_TCL)
+foreach corner {slow fast} {
+  utl::info FLW 997 [format "after the ECO, crosstalk, %s: setup %.1f ps, hold %.1f ps" $corner \
+    [worst_slack -max -corner $corner] [worst_slack -min -corner $corner]]
+}
+set through [get_nets [lmap name $changed { string map {[ \\[ ] \\]} $name }]]
+foreach path [find_timing_paths -path_delay max -corner slow -through $through -group_path_count 200 -endpoint_path_count 4 -slack_max $aim] {
+  puts [format "critical crosstalk path %.1f ps from %s to %s" [get_property $path slack] \
+    [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
+  foreach point [get_property $path points] {
+    set pin [get_property $point pin]
+    foreach net [get_nets -quiet -of_objects $pin] {
+      lappend critical [get_full_name $net]
+    }
+  }
+}
+report_checks -through $through -path_delay max -corner slow -fields {slew cap fanout} -digits 1
+report_checks -through $through -path_delay min -corner fast -digits 1
+source $::env(CROSSTALK_PLAIN_TCL)
 set critical [lsort -unique $critical]
 set stream [open $::env(OUT)/critical.txt w]
 puts -nonewline $stream [join $critical \n]
 if {[llength $critical]} { puts $stream "" }
 close $stream
-utl::info FLW 996 "[llength $critical] nets on paths below the setup aim of $aim ps"
+utl::info FLW 996 "[llength $critical] nets on paths below the setup aim of $aim ps, plain or crosstalk"
 report_check_types -max_slew -max_capacitance -violators
 report_checks -path_delay max -group_path_count 5 -format end
 report_checks -path_delay min -group_path_count 5 -format end
