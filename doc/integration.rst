@@ -585,8 +585,10 @@ base. A net of the routed top is reused only where its cone reads the same
 registers and ports as the function it stands for and, up to 20 of them,
 agrees on every assignment (``make test-eco-cones``). The assignment runs
 in five sessions, each weighing the nets of the paths that the earlier
-ones left below +15 ps at SS, and the session with the best setup slack is
-kept. No cell is added, removed, moved or resized. ``make eco-frozen-table``
+ones left below +15 ps at SS, in plain timing or, through the rerouted
+nets, in the router's crosstalk timing, on which the patch is also
+routed; the session with the best setup slack, the lower of the two
+timings, is kept. No cell is added, removed, moved or resized. ``make eco-frozen-table``
 lists the metal and via layers that kept every shape, and the ECO
 variant's sign-off (``signoff/fmc_top_eco.toml``) freezes the base layers,
 pins, outline, clock tree and those layers against the base's DEF. ``make

@@ -199,11 +199,11 @@ same report of ``make eco-own-checks``.
 ==============================  =================  =================  =================  =================  =================
 Crosstalk only (router)         Slice, 1.4         Slice, 1.5         Top, 1.4           Base top, 1.5      ECO'd top, 1.5
 ==============================  =================  =================  =================  =================  =================
-SS setup, worst, failing ends   -81.2 ps, 588      -129.0 ps, 720     -16.1 ps, 13       +22.5 ps, 0        -5.9 ps, 1
+SS setup, worst, failing ends   -81.2 ps, 588      -129.0 ps, 720     -16.1 ps, 13       +22.5 ps, 0        +18.7 ps, 0
 FF hold, worst, failing ends    -11.7 ps, 40       -19.2 ps, 57       -21.5 ps, 109      +1.9 ps, 0         +1.9 ps, 0
-Whole aim, SS setup             -197.9 ps, 1,157   -260.4 ps, 1,200   -81.7 ps, 162      +11.9 ps, 0        -58.0 ps, 1
-Whole aim, FF hold              -43.0 ps, 1,066    -60.7 ps, 1,210    -44.0 ps, 284      -14.0 ps, 51       -14.0 ps, 52
-Plain, SS setup and FF hold     +2.7, +5.0 ps      -1.5, +3.1 ps      +59.5, +12.8 ps    +59.3, +7.6 ps     +59.2, +7.7 ps
+Whole aim, SS setup             -197.9 ps, 1,157   -260.4 ps, 1,200   -81.7 ps, 162      +11.9 ps, 0        -35.1 ps, 1
+Whole aim, FF hold              -43.0 ps, 1,066    -60.7 ps, 1,210    -44.0 ps, 284      -14.0 ps, 51       -14.0 ps, 51
+Plain, SS setup and FF hold     +2.7, +5.0 ps      -1.5, +3.1 ps      +59.5, +12.8 ps    +59.3, +7.6 ps     +60.9, +7.6 ps
 ==============================  =================  =================  =================  =================  =================
 
 The router's plain figures are its own on the same parasitics, and read
@@ -212,9 +212,68 @@ passes it at +23.1 ps. The base top passes the report, with no
 crosstalk-only end below 0 (release 1.4: 109 hold ends to -21.5 ps). The
 slice fails, at its ``evt_data`` outputs and the write data of its SRAMs
 in hold, and at the pair and update registers in setup. The ECO'd top
-fails on one end, ``exp_data[241]``, by 5.9 ps: its patch nets are routed
-again on M2 to M4 with no crosstalk weighing, and the ECO's sessions judge
-plain timing. A crosstalk-aware session was not tried.
+passes since commit 07aee3c (below).
+
+The ECO'd top first failed on one end, ``exp_data[241]``, by 5.9 ps: the
+patch's nets were routed on plain timing and its sessions judged plain
+timing alone. The path runs from ``u_export.skid_valid`` through the
+existing logic to the endpoint's ``AO32`` and, since the patch, through
+three spares in between (``NAND2x2`` g23, ``NOR2x2`` g22, ``AO21x2``
+g23). On sign-off's parasitics it had +114.9 ps in the router's plain
+timing and -5.9 ps in its crosstalk-only timing. Of the 120.8 ps between
+them, 64 ps fell on two nets that the ECO does not touch (the register's
+output, +41.6 ps, and the ``AO32``'s 0.5 fF output to the register,
++22.3 ps), and the three spares added 11.3 ps; the ``NOR2x2`` stood
+50 um from the ``NAND2x2`` that drives it, since the three ``NOR2x2`` of
+group g23 served other cells of the patch.
+
+The second attempt, the crosstalk-aware ECO session (commit 07aee3c),
+routes the patch on the router's crosstalk timing, as the top's own
+routed repair does, weighs in later sessions the nets of crosstalk paths
+through the rerouted nets that fall below the +15 ps aim, and keeps the
+session with the best of the lower of plain and crosstalk setup slack
+(``flow/eco/metal.tcl``, ``flow/eco/best_round.py``). Its own timing,
+with the flow's extraction and constraints, read that path at -49.0 ps
+in the first session and -36.9 ps in the second, which gave the critical
+``NOR2x2`` to group g23 (18.2 um) and the other cell to g22; sessions 3
+to 5 read -98.1, -82.1 and -495.9 ps. On sign-off's parasitics the kept
+second session leaves ``exp_data[241]`` at +18.7 ps crosstalk-only, and
+the ECO'd top passes the report with no end below 0 (the figures above,
+from ``make eco-own-checks`` on the working build). The path that now
+reads worst in the session's own crosstalk timing starts at the new
+register, whose net to the export column runs through six spare
+inverters.
+
+The slice's crosstalk-only setup ends were traced on the released slice
+with ``make xtalk-steps`` (``tools/xtalk/stage_steps.tcl``: each end's
+worst crosstalk-only path, pin by pin against the pins' plain arrivals;
+``build/own/xtalk_steps/summary.txt``). In 600 of the 720 failing ends the
+largest single step between the two timings lies at a register's output,
+and in 554 that one step alone exceeds the end's miss. Two x1 scan
+registers of the issue stage, ``u_issue.iss_key_q[78]`` and ``[40]``,
+carry 482 ends, and
+the worst end, ``u_update.wb_record_q[71]`` at -129.0 ps, starts at
+``g_pair[0].u_pair.carried_record_q[46]``, an ``SDFHx1`` whose
+clock-to-output arc grows by 162.3 ps under crosstalk: its output net
+holds 15.2 fF, 10.3 fF of it coupled, over 43 um of M6. The same path's
+plain slack is +114.5 ps. The cause is weak drivers, x1 scan registers
+and the repair's own x1 inverters, on long nets with mostly coupled
+capacitance, not the ``evt_`` paths that the seven flows above spaced.
+
+An eighth slice flow was laid out beside the release to test that cause,
+and is not in it: at global route every x1 or x2 scan register whose
+clock-to-output arc grew by more than 25 ps under the router's crosstalk
+timing took the x3 size (1,116 of 4,948 registers; the step is kept as
+``runs/release_1_5_slice_attempt_8.patch``). Sign-off's slack check
+passed it (+22.8 ps setup, +5.9 ps hold), and the crosstalk-only figures
+rose from -129.0 to -81.9 ps in setup (660 ends) and from -19.2 to
+-18.5 ps in hold (80 ends). The worst path then starts at a repair
+``INVx1`` driving 13.9 fF, 9.9 fF of it coupled. A cure of the whole
+cause bounds the load of every x1 driver where its net is coupled, and
+was not tried; nor was the hold side, whose ends stay at the ``evt_data``
+outputs and the SRAM write data. The upsized registers also add about
+32 um2 of cell area against the slice's utilization window, which was
+not measured.
 
 5. End reason 3
 ===============
@@ -283,8 +342,12 @@ weighing by 4 the nets of the paths that the earlier sessions left below
 +15 ps at SS, and the best session is kept; a session without such paths
 ends the rounds. A net of the routed top counts by the way from a spare to
 its nearest pin, so a reset that spans the die no longer pulls its NAND
-to the middle of the die. On the released base the first session met the
-aim, so one ran.
+to the middle of the die. Since commit 07aee3c the sessions route the
+patch on the router's crosstalk timing, the aim also counts crosstalk
+paths through the rerouted nets, and the kept session has the best of the
+lower of plain and crosstalk setup slack (section 4). On the released
+base all five sessions ran and the second was kept; before that change
+the first met the plain aim alone, so one ran.
 
 The following table gives the spares used, 25 of the top's 312, by type
 (``build/eco/metal/edits/spares.txt``).
@@ -302,23 +365,24 @@ Spare type          Used  Groups
 ``DFFHQNx1``        1     g09 (``end_detect_en``)
 ==================  ====  ==================================
 
-The spares stand 54.0 um from the logic they serve on average. The
-register stands beside the configuration logic, and its net to the export
-column runs through a chain of six spare inverters. 55 nets were routed
-again, and the router moved 4 more whose pins did not change. The metal
-session took 7 s. The following table gives the shapes of each changed
+The spares stand 54.5 um from the logic they serve on average (54.0 um
+in the first session, whose ``NOR2x2`` of group g22 and g23 served the
+cells the other way round). The register stands beside the configuration
+logic, and its net to the export column runs through a chain of six spare
+inverters. 55 nets were routed again, and the router moved 2 more whose
+pins did not change. Each metal session took 8 to 9 s. The following table gives the shapes of each changed
 layer (``make eco-frozen-table``).
 
 =====  ======  =====  ====
 Layer  Gone    New    Nets
 =====  ======  =====  ====
-M1     72      97     57
-V1     72      97     57
-M2     319     716    59
-V2     98      342    52
-M3     229     987    53
-V3     38      286    42
-M4     93      438    42
+M1     81      106    57
+V1     81      106    57
+M2     367     789    57
+V2     117     373    53
+M3     264     1029   53
+V3     39      286    40
+M4     94      441    40
 V4     21      1      9
 M5     59      3      9
 V5     10      0      4
@@ -333,7 +397,10 @@ had wires there. Holding them would need the old wires kept and spliced,
 which was not tried.
 
 In the ECO session's own timing the ECO'd top keeps its base's worst
-slack, +55.6 ps setup at SS and +9.3 ps hold at FF. ``make eco-equiv``
+slack, +55.7 ps setup at SS and +9.3 ps hold at FF, and reads -36.9 ps
+setup at SS and -3.1 ps hold at FF in the router's crosstalk timing with
+the flow's extraction and derates; the base reads -3.1 ps there too, and
+sign-off's parasitics give the figures of section 4. ``make eco-equiv``
 proves it EQUIVALENT to the patched RTL (eqcheck, certificate accepted),
 and ``make test-eco-equiv`` sees the same netlist NOT-EQUIVALENT to the
 RTL of record. Sign-off of the ECO variant is given in section 8.
@@ -359,7 +426,11 @@ Corrected patch, x1 spares, five           13        -57.1, -39.0, not run
                                                      -14.2, -177.9
 Corrected patch, x2 spares, new base       13        +50.7 ps,     not run
                                                      FF hold -11.8
-Same, patched at the driver (released)     13        +55.6 ps      section 8
+Same, patched at the driver               13        +55.6 ps      +63.5 ps
+  (crosstalk-only -5.9 ps at sign-off's
+  parasitics)
+Same, crosstalk-aware sessions             13        +55.7 ps      section 8
+  (released, section 4)
 =========================================  ========  ============  ============
 
 The patch of the first base was wrong. Sign-off's gate-level run of the

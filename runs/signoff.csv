@@ -59,10 +59,10 @@ fmc_top_eco,flush_low_excess_three,0
 fmc_top_eco,flush_low_excess_two_0,0
 fmc_top_eco,flush_low_excess_two_240000,0
 fmc_top_eco,flush_low_excess_two_60000,0
-fmc_top_eco,hold_slack_ns,0.00764
+fmc_top_eco,hold_slack_ns,0.007619
 fmc_top_eco,period_ns,0.889
 fmc_top_eco,power_mw,94.2906
-fmc_top_eco,setup_slack_ns,0.06348
+fmc_top_eco,setup_slack_ns,0.062379
 fmc_top_eco,synth_cells,17329
 fmc_top_eco,timed_endpoints,25324
-fmc_top_eco,wire_length_um,379632
+fmc_top_eco,wire_length_um,379594

@@ -37,6 +37,30 @@ xtalk-report:
 	$(call xtalk_run,$(XTALK_VIEWS),$(XTALK_OUT),$(XTALK_LEVELS),$(XTALK_SETUP_FLOOR_PS),$(XTALK_HOLD_FLOOR_PS))
 
 # --------------------------------------------------------------------------
+# Where the crosstalk-only setup ends lose their time
+# --------------------------------------------------------------------------
+# For one level at SS: for each failing end, the pin where the router's
+# crosstalk-only arrival grows most over the plain one
+# (tools/xtalk/stage_steps.tcl), and a summary. A report, not a check.
+XTALK_STEPS_LEVEL ?= fmc_slice
+XTALK_STEPS_OUT   ?= $(OWN)/xtalk_steps
+
+.PHONY: xtalk-steps
+xtalk-steps: THREADS := 4
+xtalk-steps:
+	rm -rf $(XTALK_STEPS_OUT) && mkdir -p $(XTALK_STEPS_OUT)
+	env LEVEL=$(XTALK_STEPS_LEVEL) CORNER=SS SETUP_FLOOR=$(XTALK_SETUP_FLOOR_PS) \
+	  DATABASE=$(XTALK_VIEWS)/$(XTALK_STEPS_LEVEL)/layout/final.def SPEF=$(XTALK_VIEWS)/$(XTALK_STEPS_LEVEL)/parasitics/SS.spef \
+	  SDC=constraints/$(XTALK_STEPS_LEVEL)_func.sdc \
+	  EXTRA_LEF="$(if $(filter fmc_top,$(XTALK_STEPS_LEVEL)),$(XTALK_SLICE_VIEWS)/fmc_slice.lef)" \
+	  EXTRA_LIBERTY="$(if $(filter fmc_top,$(XTALK_STEPS_LEVEL)),$(XTALK_SLICE_VIEWS)/fmc_slice_slow.lib)" \
+	  STEPS=$(XTALK_STEPS_OUT)/steps.txt OUTPUT_PREFIX=$(XTALK_STEPS_OUT)/$(XTALK_STEPS_LEVEL)_SS \
+	  timeout 1200 $(ROUTER) -threads $(THREADS) -no_init -exit tools/xtalk/stage_steps.tcl > $(XTALK_STEPS_OUT)/session.log 2>&1 \
+	  || { tail -5 $(XTALK_STEPS_OUT)/session.log; exit 1; }
+	grep '^DONE stage-steps' $(XTALK_STEPS_OUT)/session.log
+	python3 tools/xtalk/steps_summary.py $(XTALK_STEPS_OUT)/steps.txt | tee $(XTALK_STEPS_OUT)/summary.txt
+
+# --------------------------------------------------------------------------
 # Bad inputs
 # --------------------------------------------------------------------------
 # A slice without parasitics, the views under floors far below every
