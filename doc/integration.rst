@@ -603,7 +603,7 @@ The state of both levels and of the flat timing is given in the following
 table, from the sign-off of the working build on the layouts of release
 1.5 (``runs/release_1_5.rst``, sections 7 and 8). The top column is the
 ECO'd top, which the release ships; the base top's figures differ by
-less than 0.5 ps and 0.01 mW.
+less than 1 ps and 0.01 mW.
 
 .. table:: Run figures: sign-off with ``--record`` of the working build, release 1.5
 
@@ -611,7 +611,7 @@ less than 0.5 ps and 0.01 mW.
    Figure                Slice             Top (ECO'd)         Flat
    ====================  ================  ==================  =======================
    Verdict               SIGNOFF PASS      SIGNOFF PASS        PASS (own check)
-   Setup slack, SS       +23.1 ps          +63.5 ps            +23.41 ps
+   Setup slack, SS       +23.1 ps          +62.4 ps            +23.41 ps
    Hold slack            +7.2 ps (FF)      +7.6 ps (FF)        +7.15 ps (FF)
    Static drop, VDD      0.29%             0.88%
    Power                 21.07 mW          94.29 mW

@@ -49,4 +49,6 @@ release_1_5          6f755c1  ECO    +12.4   0       +5.7   --        0    3757 
 release_1_5          fbbd79d  route  +23.1   0       +7.2   --        0    3197  x2 spares, flops off tree, PASS
 release_1_5          fbbd79d  GDS    +63.2   0       +7.6   --        0    3765  spares, cures, top, PASS
 release_1_5          fbbd79d  ECO    +63.5   0       +7.6   --        0    3765  metal-only ECO, 25 spares, PASS
+release_1_5          07aee3c  ECO    +62.4   0       +7.6   --        0    3765  crosstalk-aware ECO, PASS
+release_1_5          8b7efb1  route  +22.8   0       +5.9   --        --   --    slice flow 8 (not adopted)
 ===================  =======  =====  ======  ======  =====  ========  ===  ====  ============================

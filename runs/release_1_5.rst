@@ -467,6 +467,13 @@ partner in sign-off's ``equiv`` and ``rtl`` checks. The variant's
 (``flow/eco/paired_netlist.py``), and ``[[retimed]]`` lists it for the
 ``rtl`` check.
 
+Sign-off's timing before and after the ECO, on the working build with
+``--record``: the base top has +63.24 ps setup at SS and +7.63 ps hold at
+FF; the ECO'd top of the crosstalk-aware sessions has +62.38 ps and
++7.62 ps (SIGNOFF PASS, 30 passed, 39 min on six threads; records in
+commit 8b7efb1), and that of the first sessions had +63.48 ps and
++7.64 ps. Both draw 94.29 mW.
+
 7. Targets
 ==========
 
@@ -500,8 +507,7 @@ Spares, slice and top               none                280, 336            abou
 
 The flat figures of the ECO'd top equal the base's (``make
 eco-own-checks``: every mode and corner met, skew 17.9 ps). Missed: the
-router's crosstalk figures of the slice and of one end of the ECO'd top
-(section 4), and the spares' share, 1.47% and 1.43% of the placed cells,
+router's crosstalk figures of the slice (section 4), and the spares' share, 1.47% and 1.43% of the placed cells,
 because the groups grew from nine to thirteen spares. The top's SLVT
 share rose with the router's cures and the repair on crosstalk timing;
 its hold slack at sign-off is +7.63 ps against +12.84 ps.
@@ -515,8 +521,8 @@ spare-report`` and ``make xtalk-report``), the ECO's proofs and tests,
 the ECO'd top's hand-off and the hold classes (``scripts/signoff.mk``).
 It ran from clean clones on six threads, with other runs beside it.
 It cannot exit 0 at this release: its own check of the router's
-crosstalk figures fails on the slice and on one end of the ECO'd top
-(section 4).
+crosstalk figures fails on the slice (section 4); before commit 07aee3c
+it failed on one end of the ECO'd top too.
 
 =========  ==================================================================
 Commit     Result
@@ -561,15 +567,15 @@ working build is described in section 6.
 =====================
 
 - The router's crosstalk-only timing fails on the slice (-129.0 ps
-  setup, -19.2 ps hold) after the seven slice flows of section 4, and on
-  one end of the ECO'd top (-5.9 ps setup at ``exp_data[241]``), where a
-  crosstalk-aware ECO session was not tried. These are the router's
-  estimates, not sign-off's, but ``make signoff`` fails on them by design
-  of its own check.
-- ``make signoff`` of the release commit bb7fc76 exits 2 on the check
-  above and on the stale ``test-spare-report`` fixture (mended in b666b9c,
-  not rerun as a whole ``make signoff``; the test passes on its own and
-  in CI at b666b9c).
+  setup, 720 ends; -19.2 ps hold, 57 ends) after the seven slice flows of
+  section 4, and an eighth laid out beside the release (-81.9 and
+  -18.5 ps) that was not adopted. The setup ends were traced to weak
+  drivers of long, mostly coupled nets; a bound on the load of every x1
+  driver of a coupled net was not tried, nor a cure of the hold ends at
+  the ``evt_data`` outputs and the SRAM write data. These are the
+  router's estimates, not sign-off's, but ``make signoff`` fails on them
+  by design of its own check. The ECO'd top passes the check since commit
+  07aee3c.
 - Spares are 1.47% and 1.43% of the levels' placed cells against the
   plan's aim of about 1%.
 - M5, M6 and V5 changed only by the removal of old wires of rerouted

@@ -13,19 +13,24 @@ SRAMs, eight in each slice and two in the top's export queue.
 
 ## Release 1.5
 
-Release 1.5 is commit bb7fc76; a test fixture and documents follow in
-later commits. It rebuilds with `git checkout bb7fc76` followed by `make
-signoff` in a clean checkout with the locked folder beside it. It lays both levels out again with spare cells and makes one
-specification change, end reason 3, on the routed top by metal and via
-layers alone (`runs/release_1_5.rst`). The top that ships is the ECO'd
-top. Its figures come from the layouts of commit fbbd79d (flow unchanged
-since), signed off with `--record` and checked on the working build. A
-clean `make signoff` of commit bb7fc76 (2 h 15 min, six threads) rebuilt
-all three GDS byte for byte and gave SIGNOFF PASS for `fmc_slice`,
-`fmc_top` and `fmc_top_eco` with their records compared, the ECO's proof,
-tests, hand-off and hold classes; it exited 2 on the own crosstalk check
-(below) and on a stale fixture of `make test-spare-report`, mended in
-b666b9c without a layout change (`runs/release_1_5.rst`, section 8).
+Release 1.5 is declared on commit bb7fc76 until the clean `make signoff`
+of commit 8b7efb1 ends; documents follow in later commits. Commit 8b7efb1
+makes the ECO's sessions crosstalk-aware (07aee3c) and records the ECO'd
+top's sign-off again; the slice and the base top are unchanged. It
+rebuilds with `git checkout 8b7efb1` followed by `make signoff` in a
+clean checkout with the locked folder beside it. It lays both levels out
+again with spare cells and makes one specification change, end reason 3,
+on the routed top by metal and via layers alone (`runs/release_1_5.rst`).
+The top that ships is the ECO'd top. Its figures come from the layouts of
+commit fbbd79d and the ECO of commit 07aee3c, signed off with `--record`
+and checked on the working build. A clean `make signoff` of commit
+bb7fc76 (2 h 15 min, six threads) rebuilt all three GDS byte for byte and
+gave SIGNOFF PASS for `fmc_slice`, `fmc_top` and `fmc_top_eco` with their
+records compared, the ECO's proof, tests, hand-off and hold classes; it
+exited 2 on the own crosstalk check (below) and on a stale fixture of
+`make test-spare-report`, mended in b666b9c without a layout change
+(`runs/release_1_5.rst`, section 8). The clean run of 8b7efb1 had not
+ended at this commit.
 
 ### Closed
 
@@ -44,7 +49,7 @@ b666b9c without a layout change (`runs/release_1_5.rst`, section 8).
 - Sign-off on the working build: SIGNOFF PASS for `fmc_slice` (setup
   +23.1, hold +7.2 ps, 21.07 mW) and for the base `fmc_top` (setup +63.2,
   hold +7.6 ps, 94.29 mW against the 95.0 mW goal), and for the ECO'd
-  `fmc_top_eco` (30 passed; setup +63.5, hold +7.6 ps, 94.29 mW; frozen
+  `fmc_top_eco` (30 passed; setup +62.4, hold +7.6 ps, 94.29 mW; frozen
   base layers, pins, outline, clock tree and nine layers). `make
   eco-handoff` writes and reads back the ECO'd top's views. Flat timing of the four
   slices with the top: +23.4/+7.2 ps, every port within both budgets.
@@ -68,17 +73,24 @@ b666b9c without a layout change (`runs/release_1_5.rst`, section 8).
   test-eco-cones`).
 - The router's crosstalk-only timing (`make xtalk-report`, the router's
   estimate, not sign-off) passes on the base top: +22.5 ps setup, +1.9 ps
-  hold (release 1.4: -16.1 and -21.5 ps).
+  hold (release 1.4: -16.1 and -21.5 ps), and on the ECO'd top: +18.7 ps
+  setup, +1.9 ps hold. The ECO first left one end, `exp_data[241]`, at
+  -5.9 ps; its sessions now route the patch on the router's crosstalk
+  timing and keep the assignment with the best of plain and crosstalk
+  slack (commit 07aee3c, `runs/release_1_5.rst`, section 4).
 
 ### Open
 
 - The router's crosstalk-only timing fails on the slice (-129.0 ps setup,
-  -19.2 ps hold, its `evt_` outputs and SRAM write data) after seven slice
-  flows, and on one end of the ECO'd top (`exp_data[241]`, -5.9 ps
-  setup), so `make signoff`'s own checks fail on it and it exits 2. A
-  crosstalk-aware ECO session was not tried.
-- No clean `make signoff` of b666b9c or later was run; those commits
-  change a test fixture and documents only.
+  720 ends; -19.2 ps hold, 57 ends, at its `evt_` outputs and SRAM write
+  data), so `make signoff`'s own checks fail on it and it exits 2. Seven
+  slice flows were laid out for the release. `make xtalk-steps` traced the
+  setup ends to weak drivers of long, mostly coupled nets: in 600 of the
+  720 ends the largest step lies at a register's output, and the worst
+  end's x1 scan register grows by 162 ps. An eighth flow, which gave 1,116
+  such registers the x3 size at global route, reached -81.9 ps setup and
+  -18.5 ps hold and is not in the release (`runs/release_1_5.rst`,
+  section 4).
 - Spares are 1.47% of the slice's placed cells and 1.43% of the top's,
   against the plan's aim of about 1%.
 - No limit was found to misstate the requirements, `signoff/pending` is
@@ -280,7 +292,8 @@ hand-off views), `make top-final` (routed top with the slice merged;
 find no change), `make eco-final` and `make eco-slack` (the metal-only
 ECO and its sign-off slack), `make eco-tests` and `make test-end-reason`
 (the change's bench runs), `make spare-report`, `make spare-pictures`,
-`make xtalk-report` (the router's crosstalk timing), `make sram-clock`, `make slice-gate-picture`,
+`make xtalk-report` (the router's crosstalk timing), `make xtalk-steps`
+(where its setup ends lose their time), `make sram-clock`, `make slice-gate-picture`,
 `make flat-timing`, `make rebudget`, `make scan-sim`, `make xcheck`,
 `make targets-check`, `make cell-list`, `make hold-classes`,
 `make test-budget-views`, `make power-report`, `make ways-trial`, `make tests`
