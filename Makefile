@@ -382,3 +382,4 @@ include scripts/signoff.mk
 include scripts/handoff.mk
 include scripts/power.mk
 include scripts/eco.mk
+include scripts/eco_picture.mk
