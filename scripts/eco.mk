@@ -171,9 +171,11 @@ $(METAL)/stamps/edits.done: $(METAL)/stamps/edits.sum
 
 eco-metal-edits: $(METAL)/stamps/edits.done
 
-# The slice GDS is the base top's own copy, and must stay so byte for byte
+# The slice GDS is the base top's own copy, and must stay so byte for byte.
+# The crosstalk scripts are named from the checkout, so that the stamp
+# follows their content and not the checkout's folder.
 $(METAL)/stamps/layout.sum: FORCE | $(METAL)/stamps/edits.done
-	$(call stamp,$@,$(METAL)/stamps/edits.sum flow/eco/metal.tcl flow/eco/spares.py flow/eco/best_round.py flow/slice/libraries.tcl flow/top/wire_rc.tcl flow/top/flow.sdc $(SLICE_BUDGETS) $(CROSSTALK_AIM_TCL) $(CROSSTALK_PLAIN_TCL) scripts/eco.mk)
+	$(call stamp,$@,$(METAL)/stamps/edits.sum flow/eco/metal.tcl flow/eco/spares.py flow/eco/best_round.py flow/slice/libraries.tcl flow/top/wire_rc.tcl flow/top/flow.sdc $(SLICE_BUDGETS) $(patsubst $(CURDIR)/%,%,$(CROSSTALK_AIM_TCL) $(CROSSTALK_PLAIN_TCL)) scripts/eco.mk)
 
 # METAL_ROUNDS sessions: the first on the assignment by wire length alone;
 # each later one weighs, by METAL_WEIGHT for every earlier session that
