@@ -370,7 +370,10 @@ in the first session, whose ``NOR2x2`` of group g22 and g23 served the
 cells the other way round). The register stands beside the configuration
 logic, and its net to the export column runs through a chain of six spare
 inverters. 55 nets were routed again, and the router moved 2 more whose
-pins did not change. Each metal session took 8 to 9 s. The following table gives the shapes of each changed
+pins did not change. Each metal session took 8 to 9 s.
+``doc/fmc_top_metal_eco.png`` (``make eco-metal-picture``, from the clean
+build of commit 921f7f4) draws the used spares and the rerouted wiring:
+368 um on M2, 321 um on M3 and 569 um on M4. The following table gives the shapes of each changed
 layer (``make eco-frozen-table``).
 
 =====  ======  =====  ====
@@ -421,15 +424,18 @@ Rewrite on the SRAM read word              13        -176.4 ps     not run
 Separate tests of SRAM and skid words      13        -258.4 ps     not run
 ``exp_data`` word, inverter chains, 60 um  13        -38.8 ps      +12.4 ps
   (wrong patch, below)
-Corrected patch, x1 spares, five           13        -57.1, -39.0, not run
-  weighted sessions                                  -21.8,
-                                                     -14.2, -177.9
+Corrected patch, x1 spares, five           13        -57.1,        not run
+  weighted sessions                                  -39.0,
+                                                     -21.8,
+                                                     -14.2,
+                                                     -177.9
 Corrected patch, x2 spares, new base       13        +50.7 ps,     not run
-                                                     FF hold -11.8
-Same, patched at the driver               13        +55.6 ps      +63.5 ps
+                                                     FF hold
+                                                     -11.8 ps
+Same, patched at the driver                13        +55.6 ps      +63.5 ps
   (crosstalk-only -5.9 ps at sign-off's
   parasitics)
-Same, crosstalk-aware sessions             13        +55.7 ps      section 8
+Same, crosstalk-aware sessions             13        +55.7 ps      +62.4 ps
   (released, section 4)
 =========================================  ========  ============  ============
 
@@ -552,10 +558,33 @@ bb7fc76    Slice SIGNOFF PASS (29 passed, record compared), base top
            ECO tests, broken copies, frozen check, layer, spare and cone
            tests passed. Hand-off from the ECO'd top and hold classes
            (849, 685) passed. 2 h 15 min on six threads, exit 2
+921f7f4    Slice SIGNOFF PASS (29 passed, record compared: setup +23.07,
+           hold +7.18 ps, 21.068 mW), base top SIGNOFF PASS (30 passed,
+           +63.24, +7.63 ps, 94.287 mW), ECO'd top SIGNOFF PASS (31
+           passed, +62.38, +7.62 ps, 94.291 mW). Own checks and ECO checks
+           failed only on ``make xtalk-report``, on the slice (-129.0 ps
+           setup, 720 ends; -19.2 ps hold, 57 ends); the ECO'd top passes
+           it (+18.7, +1.9 ps). Flat timing +23.41, +7.15 ps; ``make
+           eco-equiv`` EQUIVALENT, ``make test-eco-equiv`` NOT-EQUIVALENT;
+           ``make tests``, ECO tests and broken copies, frozen check,
+           layer, spare and cone tests, hand-off from the ECO'd top and
+           hold classes (849, 685) passed. The ECO kept session 2 of 5, as
+           on the working build. 2 h 20 min 28 s on six threads, peak
+           9.5 GB, exit 2
 =========  ==================================================================
 
 The run of bb7fc76 took its figures from, and matched, the working
-build's records (commit 2c322e9). Earlier, both clean runs rebuilt the slice with the working build's figures
+build's records (commit 2c322e9). The run of 921f7f4 matched the records
+of commit 8b7efb1 in every figure given above. The working build was lost
+with its machine before that run ended, so its GDS were not compared with
+the working build's; their sha256 digests, for later runs, are
+``9284caa3b959b72f...`` (slice ``final.gds``), ``b58efb648a66a340...``
+(base top) and ``fe394c1102c2838b...`` (ECO'd top). The ECO'd top's slice
+GDS equals the base top's copy (``cmp`` in the ECO stage). On that build
+the metal-only ECO was laid out twice more, once because its stamp held
+the crosstalk scripts' absolute paths and the build was used from another
+checkout (mended in ddfbf49), and once after that change; both rebuilt
+the ECO'd GDS with the same digest. Earlier, both clean runs rebuilt the slice with the working build's figures
 exactly (setup +22.19, hold +6.04 ps, 21.317 mW), and the run of 6f755c1
 the top too (setup +37.18, hold +5.70 ps, 95.349 mW). Beside them, the
 working build's sign-off with ``--record`` gave SIGNOFF PASS for the
@@ -586,5 +615,11 @@ working build is described in section 6.
   and that change cannot keep the slice's clock tree frozen.
 - Power and drop are estimates, as at release 1.4. Counter overflow with
   FIN is not tested.
+- The GDS of the clean run of 921f7f4 were not compared byte for byte
+  with the working build's, which was lost before the run ended; their
+  digests are given in section 8.
+- ``doc/fmc_top_eco.png`` is release 1.3's picture of the functional ECO;
+  ``make eco-picture`` draws it only with ``ECO_PATH=functional``. The
+  metal-only ECO's picture is ``doc/fmc_top_metal_eco.png``.
 - No limit was found to misstate the requirements, ``signoff/pending`` is
   empty, and no item waits on the sign-off command.

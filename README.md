@@ -13,24 +13,24 @@ SRAMs, eight in each slice and two in the top's export queue.
 
 ## Release 1.5
 
-Release 1.5 is declared on commit bb7fc76 until the clean `make signoff`
-of commit 8b7efb1 ends; documents follow in later commits. Commit 8b7efb1
-makes the ECO's sessions crosstalk-aware (07aee3c) and records the ECO'd
-top's sign-off again; the slice and the base top are unchanged. It
-rebuilds with `git checkout 8b7efb1` followed by `make signoff` in a
-clean checkout with the locked folder beside it. It lays both levels out
-again with spare cells and makes one specification change, end reason 3,
-on the routed top by metal and via layers alone (`runs/release_1_5.rst`).
-The top that ships is the ECO'd top. Its figures come from the layouts of
-commit fbbd79d and the ECO of commit 07aee3c, signed off with `--record`
-and checked on the working build. A clean `make signoff` of commit
-bb7fc76 (2 h 15 min, six threads) rebuilt all three GDS byte for byte and
-gave SIGNOFF PASS for `fmc_slice`, `fmc_top` and `fmc_top_eco` with their
-records compared, the ECO's proof, tests, hand-off and hold classes; it
-exited 2 on the own crosstalk check (below) and on a stale fixture of
-`make test-spare-report`, mended in b666b9c without a layout change
-(`runs/release_1_5.rst`, section 8). The clean run of 8b7efb1 had not
-ended at this commit.
+Release 1.5 is commit 921f7f4; documents, a picture and one build fix
+follow in later commits. It rebuilds with `git checkout 921f7f4` followed
+by `make signoff` in a clean checkout with the locked folder beside it.
+It lays both levels out again with spare cells and makes one
+specification change, end reason 3, on the routed top by metal and via
+layers alone (`runs/release_1_5.rst`). The top that ships is the ECO'd
+top (`doc/fmc_top_metal_eco.png`).
+
+A clean `make signoff` of 921f7f4 (2 h 20 min, six threads) gave SIGNOFF
+PASS for `fmc_slice` (29 passed), the base `fmc_top` (30) and the ECO'd
+`fmc_top_eco` (31), each with its record compared, and every figure below
+equal to the working build's records. Flat timing, every project check
+but one, the tests, the ECO's proof and tests, the hand-off from the
+ECO'd top and the hold classes passed. It exited 2, because the own check
+of the router's crosstalk-only timing fails on the slice (Open, below).
+The working build was lost with its machine before this run ended, so the
+GDS were not compared with it byte for byte; their digests are in
+`runs/release_1_5.rst`, section 8. CI passed at 921f7f4 in 674 s.
 
 ### Closed
 
@@ -62,7 +62,9 @@ ended at this commit.
   `eco/rtl.patch`, and the patched bench with `+test=end_reason`; `make
   test-end-reason` fails on a copy that ignores the protocol.
 - The metal-only ECO (`make eco-final`): 25 spares, no cell added,
-  removed, moved or resized, M1 to M6 and V1 to V5 changed. `make
+  removed, moved or resized, M1 to M6 and V1 to V5 changed; 55 nets
+  routed again on M2 to M4 (`doc/fmc_top_metal_eco.png`, `make
+  eco-metal-picture`). `make
   eco-equiv` proves the ECO'd top EQUIVALENT to the patched RTL and `make
   test-eco-equiv` sees it NOT-EQUIVALENT to the RTL of record; sign-off's
   gate-level run of the patched bench passes. The first ECO's patch was
@@ -270,8 +272,8 @@ floorplan checks and the equivalence proof, and runs the early sign-off of
 both levels, with the project's checks on their bad inputs and the SRAM
 clock tests, the spare report's bad inputs and the change's bench runs
 on the patched RTL, and the patch generator's cone check on its fixture.
-It passed (18 steps) in 743 s with an empty home folder on 15 cores at
-commit b666b9c, with a `make signoff` beside it.
+It passed (18 steps) in 674 s with an empty home folder on 15 cores at
+commit 921f7f4, with a `make signoff` beside it.
 
 The whole sign-off of both levels, with flat timing, the project checks,
 the tests and the hand-off views, is:
@@ -282,7 +284,7 @@ It builds the slice and the base top from `rtl/` with their spares and
 signs off both, applies the metal-only ECO of `eco/` to the routed top
 and signs off that variant, and fails unless all three end in SIGNOFF
 PASS and every check passes. It took 72 minutes on 15 cores at release
-1.4 and 2 h 15 min on six threads at release 1.5 (commit bb7fc76). The hand-off views alone, from the
+1.4 and 2 h 20 min on six threads at release 1.5 (commit 921f7f4). The hand-off views alone, from the
 signed-off databases, come from `make handoff` into `build/handoff/`.
 
 Other targets: `make slice-final slice-views` (routed slice and its
@@ -290,7 +292,8 @@ hand-off views), `make top-final` (routed top with the slice merged;
 `NOISE_CURES=1` lays it out with the router's crosstalk repeaters),
 `make eco-null` (the ECO stage on the routed top with `rtl/`, which must
 find no change), `make eco-final` and `make eco-slack` (the metal-only
-ECO and its sign-off slack), `make eco-tests` and `make test-end-reason`
+ECO and its sign-off slack), `make eco-metal-picture` (its spares and
+rerouted nets), `make eco-tests` and `make test-end-reason`
 (the change's bench runs), `make spare-report`, `make spare-pictures`,
 `make xtalk-report` (the router's crosstalk timing), `make xtalk-steps`
 (where its setup ends lose their time), `make sram-clock`, `make slice-gate-picture`,
