@@ -268,12 +268,29 @@ timing took the x3 size (1,116 of 4,948 registers; the step is kept as
 passed it (+22.8 ps setup, +5.9 ps hold), and the crosstalk-only figures
 rose from -129.0 to -81.9 ps in setup (660 ends) and from -19.2 to
 -18.5 ps in hold (80 ends). The worst path then starts at a repair
-``INVx1`` driving 13.9 fF, 9.9 fF of it coupled. A cure of the whole
-cause bounds the load of every x1 driver where its net is coupled, and
-was not tried; nor was the hold side, whose ends stay at the ``evt_data``
-outputs and the SRAM write data. The upsized registers also add about
-32 um2 of cell area against the slice's utilization window, which was
+``INVx1`` driving 13.9 fF, 9.9 fF of it coupled. Its utilization was
 not measured.
+
+A ninth slice flow, also beside the release, widened the step to every
+x1 gate outside the clock tree, the spares, the ties and the hold
+buffers, which takes the next size of its kind (x2, else x3) where its
+arc grows by more than 25 ps (``runs/release_1_5_slice_attempt_9.patch``,
+on commit c8f6408, four threads; ``make slice-slack``, ``make
+xtalk-report`` and ``make xtalk-steps`` on its sign-off views). It resized
+the same 1,116 registers and 364 of 8,402 x1 gates. Sign-off's slack
+check passed it (+22.8 ps setup, +4.5 ps hold, with 849 hold buffers),
+and the crosstalk-only figures rose to -52.5 ps in setup (349 ends) and
+-17.9 ps in hold (77 ends). Its cells grew by 39 um2, which takes the
+slice's utilization to 57.2% against the window of 55.5 to 56.5%
+(``scripts/check_floorplan.tcl`` on its DEF), so it cannot be released
+as it is. Its worst steps now lie at x2 and x3 inverters: an ``INVx2``
+on the output of ``u_issue.iss_key_q[78]`` grows by 57 ps and carries
+126 ends, and a repair ``INVx3`` grows by 53 ps. Their nets hold 13.3
+and 16.7 fF, about 10 and 11 fF of it coupled, on M2 to M6. The drivers
+are no longer weak by size; the nets' coupling is the rest of the cause,
+and spacing or shielding those nets was not tried in the slice beyond the
+``evt_`` paths. The hold side, whose ends stay at the
+``evt_data`` outputs and the SRAM write data, was not attempted.
 
 5. End reason 3
 ===============
@@ -597,11 +614,13 @@ working build is described in section 6.
 
 - The router's crosstalk-only timing fails on the slice (-129.0 ps
   setup, 720 ends; -19.2 ps hold, 57 ends) after the seven slice flows of
-  section 4, and an eighth laid out beside the release (-81.9 and
-  -18.5 ps) that was not adopted. The setup ends were traced to weak
-  drivers of long, mostly coupled nets; a bound on the load of every x1
-  driver of a coupled net was not tried, nor a cure of the hold ends at
-  the ``evt_data`` outputs and the SRAM write data. These are the
+  section 4, and an eighth and a ninth laid out beside the release
+  (-81.9 and -18.5 ps; -52.5 and -17.9 ps, with the slice's utilization
+  at 57.2%, over its window) that were not adopted. The setup ends were
+  traced to weak drivers of long, mostly coupled nets, and, once those
+  were sized up, to the coupling of those nets; spacing or shielding them
+  was not tried, nor a cure of the hold ends at the
+  ``evt_data`` outputs and the SRAM write data. These are the
   router's estimates, not sign-off's, but ``make signoff`` fails on them
   by design of its own check. The ECO'd top passes the check since commit
   07aee3c.
