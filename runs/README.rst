@@ -52,5 +52,6 @@ release_1_5          fbbd79d  ECO    +63.5   0       +7.6   --        0    3765 
 release_1_5          07aee3c  ECO    +62.4   0       +7.6   --        0    3765  crosstalk-aware ECO, PASS
 release_1_5          8b7efb1  route  +22.8   0       +5.9   --        --   --    slice flow 8 (not adopted)
 release_1_5          c8f6408  route  +22.8   0       +4.5   --        --   3236  slice flow 9, 57.2% (no)
+release_1_5          cec1d4a  route  --      --      --     --        30k  --    slice flow 10, no route
 release_1_5          921f7f4  ECO    +62.4   0       +7.6   --        0    3765  clean make signoff, 3 PASS
 ===================  =======  =====  ======  ======  =====  ========  ===  ====  ============================

@@ -288,9 +288,22 @@ on the output of ``u_issue.iss_key_q[78]`` grows by 57 ps and carries
 126 ends, and a repair ``INVx3`` grows by 53 ps. Their nets hold 13.3
 and 16.7 fF, about 10 and 11 fF of it coupled, on M2 to M6. The drivers
 are no longer weak by size; the nets' coupling is the rest of the cause,
-and spacing or shielding those nets was not tried in the slice beyond the
+and that flow did not space or shield those nets beyond the
 ``evt_`` paths. The hold side, whose ends stay at the
 ``evt_data`` outputs and the SRAM write data, was not attempted.
+
+A tenth slice flow, beside the release, took the coupling itself: at
+global route the output net of every cell (clock tree and spares left
+out) whose arc grows by more than 25 ps under the router's crosstalk
+timing got double spacing on M2 to M6 and was routed again, with no cell
+resized (``runs/release_1_5_slice_attempt_10.patch``, on commit cec1d4a,
+four threads). That named 2,189 of 18,470 drivers' nets. Detailed routing
+ended with no violation, but wrote 133,322 um of those nets' wire without
+the spacing (as taper). The routed repair stage then left 30,044
+violations after rerouting 166 nets, most where more nets than tracks met
+near the ``evt_`` pins on the south edge, and extraction refused the
+layout (4,058 faults). No crosstalk figure exists for it. Double spacing
+on that many nets does not fit the slice's tracks at its utilization.
 
 5. End reason 3
 ===============
@@ -616,11 +629,12 @@ working build is described in section 6.
   setup, 720 ends; -19.2 ps hold, 57 ends) after the seven slice flows of
   section 4, and an eighth and a ninth laid out beside the release
   (-81.9 and -18.5 ps; -52.5 and -17.9 ps, with the slice's utilization
-  at 57.2%, over its window) that were not adopted. The setup ends were
+  at 57.2%, over its window) that were not adopted; a tenth, with double
+  spacing on 2,189 coupled nets, did not route. The setup ends were
   traced to weak drivers of long, mostly coupled nets, and, once those
-  were sized up, to the coupling of those nets; spacing or shielding them
-  was not tried, nor a cure of the hold ends at the
-  ``evt_data`` outputs and the SRAM write data. These are the
+  were sized up, to the coupling of those nets; shielding them was not
+  tried, nor a cure of the hold ends at the ``evt_data`` outputs and the
+  SRAM write data. These are the
   router's estimates, not sign-off's, but ``make signoff`` fails on them
   by design of its own check. The ECO'd top passes the check since commit
   07aee3c.

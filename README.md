@@ -93,7 +93,9 @@ GDS were not compared with it byte for byte; their digests are in
   such registers the x3 size at global route, reached -81.9 ps setup and
   -18.5 ps hold, and a ninth, which also sized up 364 x1 gates, -52.5 ps
   and -17.9 ps, with the slice's utilization at 57.2%, over its window.
-  Neither is in the release (`runs/release_1_5.rst`, section 4).
+  A tenth, with double spacing on the 2,189 nets whose drivers' arcs grow
+  most, did not route. None is in the release (`runs/release_1_5.rst`,
+  section 4).
 - Spares are 1.47% of the slice's placed cells and 1.43% of the top's,
   against the plan's aim of about 1%.
 - No limit was found to misstate the requirements, `signoff/pending` is
