@@ -601,6 +601,14 @@ bb7fc76    Slice SIGNOFF PASS (29 passed, record compared), base top
            hold classes (849, 685) passed. The ECO kept session 2 of 5, as
            on the working build. 2 h 20 min 28 s on six threads, peak
            9.5 GB, exit 2
+bb7b53d    Adds ``make eco-metal-picture`` and the ECO stamp fix of
+           ddfbf49. Same three SIGNOFF PASS, records compared, figures
+           equal to 921f7f4's; the slice, base top and ECO'd top GDS equal
+           921f7f4's byte for byte (digests below). Own checks and ECO
+           checks failed only on the slice's ``make xtalk-report``;
+           hand-off and hold classes passed. 2 h 27 min 46 s on six
+           threads, with the ninth and tenth slice flows and CI beside it,
+           exit 2
 =========  ==================================================================
 
 The run of bb7fc76 took its figures from, and matched, the working
@@ -614,7 +622,8 @@ GDS equals the base top's copy (``cmp`` in the ECO stage). On that build
 the metal-only ECO was laid out twice more, once because its stamp held
 the crosstalk scripts' absolute paths and the build was used from another
 checkout (mended in ddfbf49), and once after that change; both rebuilt
-the ECO'd GDS with the same digest. Earlier, both clean runs rebuilt the slice with the working build's figures
+the ECO'd GDS with the same digest. The clean run of bb7b53d rebuilt the
+three GDS with the same three digests. Earlier, both clean runs rebuilt the slice with the working build's figures
 exactly (setup +22.19, hold +6.04 ps, 21.317 mW), and the run of 6f755c1
 the top too (setup +37.18, hold +5.70 ps, 95.349 mW). Beside them, the
 working build's sign-off with ``--record`` gave SIGNOFF PASS for the

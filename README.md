@@ -30,7 +30,11 @@ ECO'd top and the hold classes passed. It exited 2, because the own check
 of the router's crosstalk-only timing fails on the slice (Open, below).
 The working build was lost with its machine before this run ended, so the
 GDS were not compared with it byte for byte; their digests are in
-`runs/release_1_5.rst`, section 8. CI passed at 921f7f4 in 674 s.
+`runs/release_1_5.rst`, section 8. A second clean `make signoff`, of
+commit bb7b53d (the ECO picture target and a build fix of the ECO stage's
+stamp), rebuilt all three GDS byte for byte equal to that run's, with
+the same figures and the same single failing check (2 h 28 min). CI
+passed at 921f7f4 in 674 s and at 3d36039 in 612 s.
 
 ### Closed
 
@@ -275,8 +279,8 @@ floorplan checks and the equivalence proof, and runs the early sign-off of
 both levels, with the project's checks on their bad inputs and the SRAM
 clock tests, the spare report's bad inputs and the change's bench runs
 on the patched RTL, and the patch generator's cone check on its fixture.
-It passed (18 steps) in 674 s with an empty home folder on 15 cores at
-commit 921f7f4, with a `make signoff` beside it.
+It passed (18 steps) in 612 s with an empty home folder on 15 cores at
+commit 3d36039, with a `make signoff` beside it.
 
 The whole sign-off of both levels, with flat timing, the project checks,
 the tests and the hand-off views, is:
