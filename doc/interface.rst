@@ -126,7 +126,8 @@ exported with reason 1 and those exported with reason 3.
 
 The statistics counters are 48 bits wide, count from reset, wrap, and are
 read by a statistics read with the index below. Each counts over all four
-slices.
+slices. A statistics read of an index above 7 returns 0 with ``error``
+set. A read of ``packets`` counts exactly the packets accepted before it.
 
 =====  ================  =====================================================
 Index  Counter           Event
@@ -219,7 +220,8 @@ recently used.
 
 A packet whose packet count or octet count would wrap exports the record
 with reason 2, and then creates a new record from the packet in the same
-way.
+way of the set, whatever the value of ``learn_en``. The packet counts in
+``created``.
 
 Packets of one flow are applied in the order of acceptance. A packet behind
 another of the same flow, even in the next cycle, sees the record that the
@@ -228,7 +230,8 @@ first one left.
 7. Expiry and flush
 ===================
 
-The expiry scanner visits sets in turn. A valid record whose idle time
+The expiry scanner visits the sets in ascending order, from set 255 back
+to set 0. A valid record whose idle time
 (``now`` minus last tick) or active time (``now`` minus first tick), taken
 modulo 2^24, has reached a non-zero timeout is exported with reason 1 or 2.
 Idle takes precedence where both are reached. A record is visited at least
@@ -240,7 +243,8 @@ reason 4, every record that exists when its pass first visits the set. A
 packet accepted before the flush is applied before it, and its record is
 exported by that flush. Packets behind the flush go on while the pass
 runs. The pass notes the valid ways of a set at its first visit and
-expires only those. A noted record whose idle or active timeout has also
+flushes only those. A visit of the pass whose mask is empty expires a
+record whose timeout has been reached, as any visit does. A noted record whose idle or active timeout has also
 been reached when the pass visits it is exported with reason 4. A record
 that a later packet creates in a set that the pass has not yet visited is
 exported by the flush, and one created in a set already visited survives
@@ -274,8 +278,10 @@ A packet and an expiry of its record             Either order. The packet either
                                                  before it expires, or creates a new one after
 A packet after a ``learn_en`` write              The write applies to every packet accepted after it
 A packet after a ``hash_seed`` write             The new seed applies to every packet accepted after
-                                                 it. Records under the old seed are not found again
-                                                 and leave by timeout, eviction or flush
+                                                 it. Records under the old seed are found again only
+                                                 by packets whose key the new seed maps to the same
+                                                 slice and set. The others leave by timeout,
+                                                 eviction or flush
 Replies against replies                          In the order of their commands
 Replies against records                          Free, except that a flush reply follows every record
                                                  of its flush
@@ -308,7 +314,8 @@ seed share one under every seed.
 The top accepts at most one descriptor per cycle. A slice completes one
 operation every two cycles. While packets wait, the expiry scanner still
 takes one read slot in 128. The export port moves at most one word every two
-cycles. If a fraction m of packets creates a record, the sustained rate is
+cycles, and one word every two cycles while words wait and ``exp_ready``
+is high. If a fraction m of packets creates a record, the sustained rate is
 at most 0.5/m descriptors per cycle. Traffic that sends more than about half
 of its packets to one slice is held to that slice's rate.
 

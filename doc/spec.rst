@@ -441,8 +441,9 @@ packets already queued in a slice are applied as they were accepted.
 
 A seed write loads the seed at the end of hash A (cycle 3), and the seed is
 used in hash A, so the new seed applies to every descriptor accepted after
-the write. Records stored under the old seed are not found again and leave
-by timeout, eviction or flush, so no count is lost.
+the write. Records under the old seed are found again only by packets
+whose key the new seed maps to the same slice and set. The others leave by
+timeout, eviction or flush, so no count is lost.
 
 The CRC has no final XOR, so it is linear in its initial value and the
 message together: the CRC of key k from seed s equals the CRC of k from
@@ -460,7 +461,8 @@ counted at the top.
 7. Expiry scanner
 =================
 
-The expiry scanner of each slice visits the 256 sets in turn. A visit is
+The expiry scanner of each slice visits the sets in ascending order, from
+set 255 back to set 0. A visit is
 an operation like an update. It reads one set, passes the forwarding
 overlay, and expires at most one way, the lowest-numbered valid way whose
 idle age (``now`` minus the last tick) or active age (``now`` minus the
@@ -543,7 +545,7 @@ lowest way of the mask with reason 4, in preference to a way whose timeout
 has been reached. A mask bit is cleared when its record is expired for any
 reason or replaced by an eviction or a counter overflow, because that
 record has then left with its own reason. The pass visits the set again
-until its mask is empty and then moves on. The mask never gains a bit, so a
+until its mask is empty, and moves on as section 7 states. The mask never gains a bit, so a
 busy set cannot hold the pass, and a record created in a set after its
 first visit survives the flush.
 
