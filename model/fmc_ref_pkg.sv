@@ -23,7 +23,7 @@ package fmc_ref_pkg;
   localparam logic [7:0] ADDR_SEED    = 8'h03;
   localparam logic [7:0] ADDR_NOW     = 8'h04;
 
-  localparam logic [1:0]  RESET_CONTROL = 2'b11;
+  localparam logic [2:0]  RESET_CONTROL = 3'b011;
   localparam logic [23:0] RESET_IDLE    = 24'h000400;
   localparam logic [23:0] RESET_ACTIVE  = 24'h004000;
   localparam logic [31:0] RESET_SEED    = 32'hFFFFFFFF;
@@ -40,6 +40,7 @@ package fmc_ref_pkg;
 
   localparam logic [2:0] REASON_IDLE    = 3'd1;
   localparam logic [2:0] REASON_ACTIVE  = 3'd2;
+  localparam logic [2:0] REASON_END     = 3'd3;
   localparam logic [2:0] REASON_FORCED  = 3'd4;
   localparam logic [2:0] REASON_EVICTED = 3'd5;
 
@@ -48,6 +49,10 @@ package fmc_ref_pkg;
   localparam logic [1:0] KIND_MARKER = 2'd2;
 
   localparam logic [31:0] CRC_POLY = 32'h04C11DB7;
+
+  localparam logic [7:0] PROTOCOL_TCP = 8'd6;
+  localparam logic [7:0] FLAG_FIN     = 8'h01;
+  localparam logic [7:0] FLAG_RST     = 8'h04;
 
   typedef logic [111:0] key_t;
 
@@ -131,6 +136,19 @@ package fmc_ref_pkg;
 
   function automatic bit timeout_legal(logic [31:0] value);
     return value <= {8'h00, TIMEOUT_MAX};
+  endfunction
+
+  // End of flow detected
+  function automatic bit end_seen(record_t entry);
+    return entry.key[103:96] == PROTOCOL_TCP && (entry.flags & (FLAG_FIN | FLAG_RST)) != 0;
+  endfunction
+
+  // The reason that a record leaves with, from the reason that its slice
+  // gave and the end_detect_en that the export queue sampled.
+  function automatic logic [2:0] export_reason(record_t entry, bit end_detect);
+    if (end_detect && entry.reason == REASON_IDLE && end_seen(entry))
+      return REASON_END;
+    return entry.reason;
   endfunction
 
   // ------------------------------------------------------------------------
@@ -527,7 +545,7 @@ package fmc_ref_pkg;
   class fmc_top_model;
 
     fmc_slice_model slice [SLICES];
-    logic [1:0]     control;
+    logic [2:0]     control;
     logic [23:0]    idle_timeout;
     logic [23:0]    active_timeout;
     logic [31:0]    seed;
@@ -557,6 +575,10 @@ package fmc_ref_pkg;
 
     function bit expire_en();
       return control[1];
+    endfunction
+
+    function bit end_detect_en();
+      return control[2];
     endfunction
 
     // Called for each edge that samples tick high, before a descriptor taken
@@ -596,7 +618,7 @@ package fmc_ref_pkg;
       case (command_type)
         TYPE_CFG_WRITE:
           case (address)
-            ADDR_CONTROL: control = wdata[1:0];
+            ADDR_CONTROL: control = wdata[2:0];
             ADDR_IDLE:
               if (timeout_legal(wdata)) idle_timeout = wdata[23:0];
               else reply.error = 1'b1;
@@ -608,7 +630,7 @@ package fmc_ref_pkg;
           endcase
         TYPE_CFG_READ:
           case (address)
-            ADDR_CONTROL: reply.data = {62'd0, control};
+            ADDR_CONTROL: reply.data = {61'd0, control};
             ADDR_IDLE:    reply.data = {40'd0, idle_timeout};
             ADDR_ACTIVE:  reply.data = {40'd0, active_timeout};
             ADDR_SEED:    reply.data = {32'd0, seed};

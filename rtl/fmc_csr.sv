@@ -30,6 +30,7 @@ module fmc_csr (
   output logic [31:0]  hash_seed,
   output logic         learn_en,
   output logic         cfg_expire_en,
+  output logic         end_detect_en,
   output logic [23:0]  cfg_idle_timeout,
   output logic [23:0]  cfg_active_timeout,
   output logic [23:0]  now
@@ -86,11 +87,13 @@ module fmc_csr (
       cfg_idle_timeout   <= 24'h000400;
       cfg_active_timeout <= 24'h004000;
       hash_seed          <= 32'hFFFFFFFF;
+      end_detect_en      <= 1'b0;
     end else if (stage_write) begin
       case (command_address)
         8'h00: begin
           learn_en      <= command_data[0];
           cfg_expire_en <= command_data[1];
+          end_detect_en <= command_data[2];
         end
         8'h01: begin
           if (timeout_legal) begin
@@ -163,7 +166,7 @@ module fmc_csr (
 
     if (stage_read) begin
       case (command_address)
-        8'h00: reply_data = {46'd0, cfg_expire_en, learn_en};
+        8'h00: reply_data = {45'd0, end_detect_en, cfg_expire_en, learn_en};
         8'h01: reply_data = {24'd0, cfg_idle_timeout};
         8'h02: reply_data = {24'd0, cfg_active_timeout};
         8'h03: reply_data = {16'd0, hash_seed};

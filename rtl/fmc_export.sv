@@ -6,6 +6,7 @@ module fmc_export (
   input  logic             rst_n,
   input  logic             scan_en,
   input  logic             slices_ready,
+  input  logic             end_detect_en,
 
   // Slice eviction buses
   input  logic [3:0]       evt_valid,
@@ -335,7 +336,15 @@ module fmc_export (
 
   assign output_move      = ~exp_valid | exp_ready;
   assign output_load      = output_move & (skid_valid | read_pending);
-  assign output_candidate = skid_valid ? skid_data : ram_read_data;
+  // Idle reason 1 becomes 3 on TCP with FIN or RST as the word enters the
+  // output register. A reply never matches, because its bits 242:240 are 0.
+  always_comb begin
+    output_candidate = skid_valid ? skid_data : ram_read_data;
+    if (end_detect_en & output_candidate[240] & ~output_candidate[242]
+        & (output_candidate[103:96] == 8'd6) & (output_candidate[232] | output_candidate[234])) begin
+      output_candidate[241] = 1'b1;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

@@ -6,6 +6,7 @@ module fmc_ingress #(
 ) (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         rst_early_n,
   input  logic         scan_en,
 
   // Descriptor port
@@ -77,11 +78,14 @@ module fmc_ingress #(
   assign room_if_pop  = queue_claim <= 4'(QUEUE_DEPTH);
   assign room_if_stay = queue_claim <= 4'(QUEUE_DEPTH - 1);
 
+  // rst_early_n is the reset one register stage ahead of rst_n, so that
+  // desc_ready is already low at the first edge at which rst_n holds the
+  // port registers and everything behind them in reset.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       desc_ready <= 1'b0;
     end else begin
-      desc_ready <= slices_ready & (queue_pop ? room_if_pop : room_if_stay);
+      desc_ready <= rst_early_n & slices_ready & (queue_pop ? room_if_pop : room_if_stay);
     end
   end
 

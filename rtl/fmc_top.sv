@@ -50,6 +50,7 @@ module fmc_top (
   logic [31:0]  hash_seed;
   logic         learn_en;
   logic         cfg_expire_en;
+  logic         end_detect_en;
   logic [23:0]  cfg_idle_timeout;
   logic [23:0]  cfg_active_timeout;
   logic [23:0]  now;
@@ -106,7 +107,8 @@ module fmc_top (
   // ------------------------------------------------------------------------
   // Each slice takes its own copy of the second stage, placed beside that
   // instance's rst_n pin so that all four reset paths are equally short.
-  // Synthesis must keep the copies apart from rst_stage2.
+  // Synthesis must keep the copies apart from rst_stage2. The ingress also
+  // takes rst_stage1, which clears desc_ready one edge ahead of its logic.
   always_ff @(posedge clk) begin
     rst_stage1 <= rst_n;
     rst_stage2 <= rst_stage1;
@@ -124,6 +126,7 @@ module fmc_top (
   ) u_ingress (
     .clk              (clk),
     .rst_n            (rst_stage2),
+    .rst_early_n      (rst_stage1),
     .scan_en          (scan_en),
     .desc_valid       (desc_valid),
     .desc_data        (desc_data[139:0]),
@@ -167,6 +170,7 @@ module fmc_top (
     .hash_seed          (hash_seed),
     .learn_en           (learn_en),
     .cfg_expire_en      (cfg_expire_en),
+    .end_detect_en      (end_detect_en),
     .cfg_idle_timeout   (cfg_idle_timeout),
     .cfg_active_timeout (cfg_active_timeout),
     .now                (now)
@@ -389,6 +393,7 @@ module fmc_top (
     .rst_n         (rst_stage2),
     .scan_en       (scan_en),
     .slices_ready  (slices_ready),
+    .end_detect_en (end_detect_en),
     .evt_valid     (evt_valid),
     .evt_data      (evt_data),
     .evt_credit    (evt_credit),
