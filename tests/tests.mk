@@ -7,7 +7,7 @@ SLICE_RTL    = $(call json,designs/fmc_slice.json,d["files"])
 TOP_RTL      = $(call json,design.json,d["files"])
 
 .PHONY: tests test-overflow test-wrap test-flush-hold bench-sim
-tests: test-overflow test-wrap test-flush-hold test-flush-park test-visit-three test-active-age test-reset-copies test-sram-clock test-sram-clock-late test-sram-read-window
+tests: test-overflow test-wrap test-flush-hold test-flush-park test-visit-three test-active-age test-reset-copies test-sram-clock test-sram-clock-late test-sram-read-window test-end-reason test-reset-ready
 
 # $(call broken_rtl,folder,file,sed expression)
 # A copy of the RTL with one rule broken. A pattern that no longer matches
@@ -229,21 +229,22 @@ test-active-age:
 # Slice reset copies
 # --------------------------------------------------------------------------
 # The copies are proven equal to rst_stage2 from the first clock edge on,
-# and the top equal to the top of release 1.1 with its units cut at their
-# ports. The full target cuts only the SRAM macros and clock gate cells and
-# takes four to five minutes a run, so it stays out of the tests.
+# and the top equal, with its units cut at their ports, to a copy of itself
+# whose slices all take rst_stage2. The full target cuts only the SRAM
+# macros and clock gate cells and takes four to five minutes a run, so it
+# stays out of the tests.
 RESET_COPIES        := $(TESTS_WORK)/reset_copies
-RELEASE_1_1         := 6337895
 RESET_COPIES_INDUCT  = RESET_COPIES_RTL=$(2) tests/reset_copies/expect_proof.sh $(1) $(3).log '$(4)' \
                        sby -f -d $(3) tests/reset_copies/fmc_reset_copies.sby
-RESET_COPIES_EQUIV   = RESET_COPIES_RTL=$(2) RESET_COPIES_GOLD=$(RESET_COPIES)/fmc_top_1_1.sv RESET_COPIES_SCOPE=$(5) \
+RESET_COPIES_EQUIV   = RESET_COPIES_RTL=$(2) RESET_COPIES_GOLD=$(RESET_COPIES)/fmc_top_single.sv RESET_COPIES_SCOPE=$(5) \
                        tests/reset_copies/expect_proof.sh $(1) $(3).log '$(4)' yosys -c tests/reset_copies/fmc_top_equiv.tcl
 
 .PHONY: test-reset-copies test-reset-copies-full reset-copies-gold
 reset-copies-gold:
 	mkdir -p $(RESET_COPIES)
-	git show $(RELEASE_1_1):rtl/fmc_top.sv | sed -e 's/^module fmc_top (/module fmc_top_1_1 (/' > $(RESET_COPIES)/fmc_top_1_1.sv
-	grep -q '^module fmc_top_1_1 (' $(RESET_COPIES)/fmc_top_1_1.sv
+	sed -e 's/^module fmc_top (/module fmc_top_single (/' -e 's/(rst_slice[0-3])/(rst_stage2)/' rtl/fmc_top.sv > $(RESET_COPIES)/fmc_top_single.sv
+	grep -q '^module fmc_top_single (' $(RESET_COPIES)/fmc_top_single.sv
+	test "$$(grep -c '\.rst_n *(rst_stage2)' $(RESET_COPIES)/fmc_top_single.sv)" = 9
 
 test-reset-copies: reset-copies-gold
 	$(call broken_rtl,$(RESET_COPIES)/from_rst_n,fmc_top.sv,'s/rst_slice2 <= rst_stage1;/rst_slice2 <= rst_n;/')
@@ -259,3 +260,6 @@ test-reset-copies-full: reset-copies-gold
 	$(call broken_rtl,$(RESET_COPIES)/late,fmc_top.sv,'s/rst_slice1 <= rst_stage1;/rst_slice1 <= rst_stage2;/')
 	$(call RESET_COPIES_EQUIV,pass,rtl,$(RESET_COPIES)/design_good,Equivalence successfully proven,design)
 	$(call RESET_COPIES_EQUIV,fail,$(RESET_COPIES)/late/rtl,$(RESET_COPIES)/design_late,Unproven .* .u_slice1\.rst_n_gate$$,design)
+
+include tests/end_reason/end_reason.mk
+include tests/reset_ready/reset_ready.mk

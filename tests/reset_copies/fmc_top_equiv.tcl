@@ -1,5 +1,5 @@
 # ==========================================================================
-# fmc_top_equiv.tcl : top against its release 1.1 RTL
+# fmc_top_equiv.tcl : top against its single reset stage copy
 # ==========================================================================
 package require json
 
@@ -10,7 +10,7 @@ set scope $::env(RESET_COPIES_SCOPE)
 # --------------------------------------------------------------------------
 # Sources
 # --------------------------------------------------------------------------
-# The release 1.1 top comes renamed fmc_top_1_1, so that both tops load at once.
+# The reference comes renamed fmc_top_single, so that both tops load at once.
 set channel [open design.json]
 set design [json::json2dict [read $channel]]
 close $channel
@@ -32,7 +32,7 @@ foreach module $cut {
   lappend boxes --blackboxed-module $module
 }
 
-yosys read_slang {*}$files --top fmc_top_1_1 --top fmc_top {*}$boxes
+yosys read_slang {*}$files --top fmc_top_single --top fmc_top {*}$boxes
 yosys proc
 
 # RTL assertions have no model in the induction and leave the comparison.
@@ -45,7 +45,7 @@ yosys opt_clean
 # --------------------------------------------------------------------------
 # Equally named registers, ports and instances are matched. A cut instance
 # takes one set of outputs for both tops, and its inputs must match.
-yosys equiv_make fmc_top_1_1 fmc_top equiv
+yosys equiv_make fmc_top_single fmc_top equiv
 yosys hierarchy -top equiv
 yosys cutpoint -blackbox
 yosys equiv_simple -seq 2
