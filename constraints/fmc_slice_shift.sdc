@@ -13,8 +13,9 @@ set_clock_uncertainty -hold 8 [get_clocks clk]
 # --------------------------------------------------------------------------
 # Mode
 # --------------------------------------------------------------------------
-# Shift mode: the scan enable is held high at the top.
-set_case_analysis 1 [get_ports scan_en]
+# scan_en is left free, so that its setup and hold at every scan multiplexer
+# and clock gate test enable are signed off at the shift period, against
+# the port budget below. The functional mode holds it at 0.
 
 # --------------------------------------------------------------------------
 # Variation

@@ -24,9 +24,9 @@ set_timing_derate -late  -cell_delay 1.10 [get_lib_cells */fakeram_256x128]
 # --------------------------------------------------------------------------
 # Mode
 # --------------------------------------------------------------------------
-# Scan shift is on: every flop takes its scan input and every clock gate is
-# held open through its test enable.
-set_case_analysis 1 [get_ports scan_en]
+# scan_en is left free, so that its setup and hold at every scan multiplexer
+# and clock gate test enable are signed off at the shift period. The
+# functional mode holds it at 0.
 
 # --------------------------------------------------------------------------
 # Port environment

@@ -162,7 +162,9 @@ Ports                           Dir  Max before  Min        Max after  Min after
 ==============================  ===  ==========  =========  =========  =====================
 
 The same values stand in ``constraints/fmc_slice_func.sdc`` and
-``constraints/fmc_slice_shift.sdc``, with no instance-specific value.
+``constraints/fmc_slice_shift.sdc``, with no instance-specific value. The
+``scan_en`` budget is checked in the shift mode, where sign-off times
+``scan_en`` at the 10 ns period. The functional mode holds it at 0.
 ``make flat-timing`` now also fails where any port of any instance leaves
 its budget, so that a later top layout is held to them.
 

@@ -197,11 +197,11 @@ HOLD_CORNERS    ?= FF SS
 # HOLD_SLACK_MARGIN of both layouts
 HOLD_MARGIN     ?= 10
 
-# $(call hold_run,views,work folder,levels,corners,mode), one command:
+# $(call hold_run,views,work folder,levels,corners,mode[,SDC folder]), one command:
 # every session at once on one thread each, then the table
 hold_run = mkdir -p $(2) && rm -f $(2)/*.tsv $(2)/*.log && pids= && \
   for level in $(3); do for corner in $(4); do \
-    env LEVEL=$$level CORNER=$$corner SIGNOFF_CORNER=$$corner VIEWS=$(1) SDC=constraints/$${level}_$(5).sdc \
+    env LEVEL=$$level CORNER=$$corner SIGNOFF_CORNER=$$corner VIEWS=$(1) SDC=$(or $(6),constraints)/$${level}_$(5).sdc \
       SLICE_LIBS=$(HOLD_SLICE_LIBS) RESULT=$(2)/$${level}_$$corner.tsv \
       timeout 1200 sta -no_init -no_splash -threads 1 -exit scripts/own/hold_classes.tcl > $(2)/$${level}_$$corner.log 2>&1 & \
     pids="$$pids $$!"; \
@@ -217,9 +217,9 @@ hold-classes:
 	$(call hold_run,$(HOLD_VIEWS),$(HOLD_OUT),$(HOLD_LEVELS),$(HOLD_CORNERS),func)
 
 # The slice at FF with a missing netlist, a SPEF of one net, no hold
-# buffers and the shift constraints, under which many buffers of the
-# functional paths have no hold path; then results with a buffer missing
-# at SS
+# buffers and the shift constraints with scan_en held high, under which
+# many buffers of the functional paths have no hold path; then results
+# with a buffer missing at SS
 HOLD_TESTS := $(OWN_TESTS)/hold
 
 test-hold-classes:
@@ -237,7 +237,7 @@ test-hold-classes:
 	! grep -q ' hold[0-9]' $(HOLD_TESTS)/renamed_views/fmc_slice/layout/final.v
 	! ( $(call hold_run,$(HOLD_TESTS)/renamed_views,$(HOLD_TESTS)/renamed,fmc_slice,FF,func) ) > $(HOLD_TESTS)/renamed.log 2>&1
 	grep '^FAIL hold-classes: fmc_slice: no hold buffers among [1-9][0-9]* cells' $(HOLD_TESTS)/renamed.log
-	! ( $(call hold_run,$(HOLD_VIEWS),$(HOLD_TESTS)/shift,fmc_slice,FF,shift) ) > $(HOLD_TESTS)/shift.log 2>&1
+	! ( $(call hold_run,$(HOLD_VIEWS),$(HOLD_TESTS)/shift,fmc_slice,FF,scan_held,tests/cases) ) > $(HOLD_TESTS)/shift.log 2>&1
 	grep '^FAIL hold-classes: fmc_slice FF: [0-9]* of [0-9]* hold buffers have no hold path in the mode' $(HOLD_TESTS)/shift.log
 	python3 tests/cases/hold_unmatched.py $(HOLD_TESTS)/unmatched
 	! python3 scripts/own/hold_classes.py --results $(HOLD_TESTS)/unmatched --levels fmc_slice --corners FF,SS \

@@ -4,11 +4,13 @@
 source constraints/fmc_top_func.sdc
 
 # The layout flow leaves scan_en free, so that shift paths are repaired for
-# hold alongside the functional ones. Sign-off holds it in each mode.
+# hold alongside the functional ones. Sign-off holds it at 0 in the
+# functional mode and times it at the 10 ns period in the shift mode.
 unset_case_analysis [get_ports scan_en]
 
-# scan_en is constant in functional mode and changes on a 10 ns clock in
-# shift mode, where sign-off times it. Its setup paths at 889 ps would only
+# scan_en is constant in functional mode and changes only in shift mode,
+# whose sign-off times its setup and hold at every load at 10 ns
+# (constraints/fmc_top_shift.sdc). Its setup paths at 889 ps would only
 # draw the placer and repair towards the scan enable tree.
 set_false_path -setup -from [get_ports scan_en]
 
