@@ -341,10 +341,10 @@ top-route-picture: $(top_RESULTS)/final.def
 	  RUN_LOG_NAME_STEM=route_image OPENROAD_EXE=$$(command -v openroad) IMAGE_DEF=$(abspath $<) \
 	  IMAGE_PNG=$(abspath doc/fmc_top_route.png) IMAGE_WIDTH=1000 IMAGE_ROUTED=1) > /dev/null
 
-top-signoff: top-final
+top-signoff: top-final end-reason-bench
 	signoff run signoff/fmc_top.toml -j $(THREADS) --out $(BUILD)/signoff/fmc_top
 
-top-slack: top-final
+top-slack: top-final end-reason-bench
 	signoff run signoff/fmc_top.toml -j $(THREADS) --only slack,electrical --out $(BUILD)/signoff/fmc_top_slack
 
 # --------------------------------------------------------------------------
@@ -381,5 +381,3 @@ include scripts/ways.mk
 include scripts/signoff.mk
 include scripts/handoff.mk
 include scripts/power.mk
-include scripts/eco.mk
-include scripts/eco_picture.mk

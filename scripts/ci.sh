@@ -65,10 +65,10 @@ step scan_sim_fails_on_bad_input make test-scan-sim
 step xcheck_fails_on_bad_input make test-xcheck
 step targets_check_fails_on_bad_input make test-targets-check
 step spare_report_fails_on_bad_input make test-spare-report
-step eco_cone_check_fails_on_bad_input make test-eco-cones
 
-# The release 1.5 change on its patched RTL and bench
-step end_reason make eco-rtl eco-tests-sources eco-tests eco-tests-broken
+# Directed top runs, each seen to fail on a broken copy of the RTL
+step end_reason make test-end-reason
+step reset_ready make test-reset-ready
 
 # Constraints and taps before routing
 step slice_early early_check fmc_slice build/fmc_slice/results/3_place.def

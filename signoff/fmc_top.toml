@@ -10,6 +10,18 @@ def   = "build/fmc_top/results/final.def"
 gds   = "build/fmc_top/results/final.gds"
 
 # --------------------------------------------------------------------------
+# End reason 3
+# --------------------------------------------------------------------------
+# The design's own runs are at the limit of twelve, so the end reason run
+# and the commands run, whose control write sets end_detect_en, run as an
+# extra bench: the top testbench with the end reason checks added, which
+# make end-reason-bench writes from tests/end_reason/fmc_top_tb.patch.
+[[extra_bench]]
+top      = "fmc_top_tb"
+files    = ["model/fmc_ref_pkg.sv", "$build/bench/end_reason/fmc_top_tb.sv"]
+plusargs = ["+test=end_reason", "+test=commands"]
+
+# --------------------------------------------------------------------------
 # Flushes behind flushes, at the ports
 # --------------------------------------------------------------------------
 # The traffic of the flush-hold runs: a full cache and a new flow of slice
