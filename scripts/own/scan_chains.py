@@ -9,7 +9,8 @@ import sys
 
 FLOP = re.compile(r"^SDFH")
 REPEATER = re.compile(r"^(BUF|HB\d)")
-INVERTER = re.compile(r"^INV")
+# Repair also drives long scan nets with the kit's clock inverters.
+INVERTER = re.compile(r"^(INV|CKINVDC)")
 PORT = re.compile(r"^(input|output|inout)\s*(\[(\d+):(\d+)\])?\s*(.+)$", re.S)
 
 
