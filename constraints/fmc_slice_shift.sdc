@@ -74,7 +74,11 @@ set_output_delay {*}$outside -max 525 [get_ports stat_*]
 set_output_delay {*}$outside -min [by_corner 65 25 5] [get_ports stat_*]
 
 # Scan
-set_input_delay  {*}$outside -max 530 [get_ports {scan_en scan_in*}]
+# scan_en comes from the top's port with the 4.0 ns shift-mode input delay
+# and crosses the top's enable tree, so its maximum is that of the shift
+# period. The budget document derives it.
+set_input_delay  {*}$outside -max 5600 [get_ports scan_en]
+set_input_delay  {*}$outside -max 530 [get_ports scan_in*]
 set_input_delay  {*}$outside -min [by_corner 110 85 65] [get_ports {scan_en scan_in*}]
 set_output_delay {*}$outside -max 525 [get_ports scan_out*]
 set_output_delay {*}$outside -min [by_corner 85 40 15] [get_ports scan_out*]

@@ -162,9 +162,15 @@ Ports                           Dir  Max before  Min        Max after  Min after
 ==============================  ===  ==========  =========  =========  =====================
 
 The same values stand in ``constraints/fmc_slice_func.sdc`` and
-``constraints/fmc_slice_shift.sdc``, with no instance-specific value. The
-``scan_en`` budget is checked in the shift mode, where sign-off times
-``scan_en`` at the 10 ns period. The functional mode holds it at 0.
+``constraints/fmc_slice_shift.sdc``, with no instance-specific value, but
+for the maximum of ``scan_en`` in the shift mode. The functional mode holds
+``scan_en`` at 0, and sign-off times it in the shift mode at the 10 ns
+period. There the top's port has the input delay of 4.0 ns that the limits
+give every port in shift, and the top's enable tree adds 858 to 1,344 ps
+on the way to the slice pins (flat timing of release 1.6 at SS, 5,344 ps
+at ``u_slice0``). The shift maximum of ``scan_en`` is therefore 5,600 ps,
+which leaves the slice 4,375 ps of the period. Its minimum is that of the
+table.
 ``make flat-timing`` now also fails where any port of any instance leaves
 its budget, so that a later top layout is held to them.
 
