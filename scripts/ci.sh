@@ -44,7 +44,9 @@ early_check() {
 
 FUNCTION_CHECKS=${FUNCTION_CHECKS:-lock,design,bench,mutants,coverage}
 
-# Function of both levels, beside the slice layout
+# Function of both levels, beside the slice layout. The top's extra bench
+# is written into build/ first.
+step end_reason_bench make end-reason-bench
 step slice_function function_check fmc_slice &
 slice_job=$!
 step top_function function_check fmc_top &
