@@ -260,8 +260,8 @@ signoff`` of release 1.2 (commit ``f73ef39``, ``runs/release_1_2.rst``).
        (``rst_slice0`` to ``rst_slice3``), placed beside its pin, with
        the same edge as ``rst_stage2`` (specification, section 2;
        :doc:`floorplan_top`, section 9).
-     - ``make test-reset-copies`` (induction and equivalence with the
-       release 1.1 top), top bench ``+test=reset``, ``make scan-sim``,
+     - ``make test-reset-copies`` (induction, and equivalence with the
+       top whose slices take ``rst_stage2``), top bench ``+test=reset``, ``make scan-sim``,
        ``make flat-timing``.
 
 3. Review of the release 1.3 change

@@ -236,9 +236,10 @@ at least 8 cycles. It passes two registers of the top and one more in each
 slice, and has the input budget of 445 ps in section 4. The second stage
 of the top is built five times. ``rst_stage2`` resets the top's own units,
 and each slice takes ``rst_n`` from its own copy (``rst_slice0`` to
-``rst_slice3``), which is placed beside that instance's ``rst_n`` pin. The
-reset timing at the ports is unchanged from release 1.1, as
-``make test-reset-copies`` proves (:doc:`spec`, section 2). A reset clears no
+``rst_slice3``), which is placed beside that instance's ``rst_n`` pin.
+``desc_ready`` is cleared from the first stage, so that no descriptor is
+taken at the first edge at which the top's units are in reset
+(``make test-reset-ready``). A reset clears no
 SRAM. Each slice clears its 256 sets after the reset, so ``desc_ready``
 first rises about 271 edges after the first edge that samples ``rst_n``
 high. The behaviour of both ports at each edge around a reset is given in
@@ -252,7 +253,9 @@ output). The ten chains enter on ``scan_in`` at the west edge and leave on
 ``scan_out`` at the east edge. Chains 0 to 7 run through the slices
 (chain ``2k`` and ``2k+1`` through slice ``k``) and pass three pipeline
 registers of the top, and chains 8 and 9 are the top's own. ``scan_en`` is
-high for shift, which runs at 100 MHz. The chains are listed in the
+high for shift, which runs at 100 MHz. Sign-off times ``scan_en`` in the
+shift mode at every scan multiplexer and clock gate test enable of both
+levels, against the slice budget of section 4. The chains are listed in the
 following table, as ``scripts/own/scan_chains.py`` traced them through the
 netlists of both levels that the sign-off of release 1.2 (commit f73ef39,
 ``runs/release_1_2.rst``) timed. A chain with an odd count of inversions
@@ -574,27 +577,30 @@ used spare flop is unknown to scan patterns. ``make spare-report`` gives the gro
 cells by type and the largest distance from any placed cell to a spare of
 each role.
 
-A metal-only change runs as the ECO stage's metal path (``scripts/eco.mk``,
-``flow/eco/``). ``make eco-final`` synthesizes the patched RTL on the spare
-cell types alone, finds the endpoints whose function changed, writes the
-patch cells from functions that the routed top already computes, assigns
-each patch cell to a free spare of its type by place, adds spare inverter
-pairs or chains on patch nets longer than 60 um, cuts the used spares' tie
-connections, and routes the changed nets again on M2 to M4 on the routed
-base. A net of the routed top is reused only where its cone reads the same
-registers and ports as the function it stands for and, up to 20 of them,
-agrees on every assignment (``make test-eco-cones``). The assignment runs
-in five sessions, each weighing the nets of the paths that the earlier
-ones left below +15 ps at SS, in plain timing or, through the rerouted
-nets, in the router's crosstalk timing, on which the patch is also
-routed; the session with the best setup slack, the lower of the two
-timings, is kept. No cell is added, removed, moved or resized. ``make eco-frozen-table``
-lists the metal and via layers that kept every shape, and the ECO
-variant's sign-off (``signoff/fmc_top_eco.toml``) freezes the base layers,
-pins, outline, clock tree and those layers against the base's DEF. ``make
-eco-equiv`` proves the ECO'd top equal to the patched RTL, and ``make
-test-eco-equiv`` sees the proof fail against the RTL of record. The slice
-is never changed by a top-level patch, and its GDS stays byte for byte.
+The metal-only path of release 1.5 (``scripts/eco.mk``, ``flow/eco/``,
+``eco/``) stays in the tree outside the build and CI, since the top is now
+laid out from an RTL of record that holds that change. It runs at commit
+c50c592, on that release's base top, where ``make eco-final`` synthesizes
+the patched RTL on the spare cell types alone, finds the endpoints whose
+function changed, writes the patch cells from functions that the routed top
+already computes, assigns each patch cell to a free spare of its type by
+place, adds spare inverter pairs or chains on patch nets longer than 60 um,
+cuts the used spares' tie connections, and routes the changed nets again on
+M2 to M4 on the routed base. A net of the routed top is reused only where
+its cone reads the same registers and ports as the function it stands for
+and, up to 20 of them, agrees on every assignment (``make
+test-eco-cones``). The assignment runs in five sessions, each weighing the
+nets of the paths that the earlier ones left below +15 ps at SS, in plain
+timing or, through the rerouted nets, in the router's crosstalk timing, on
+which the patch is also routed; the session with the best setup slack, the
+lower of the two timings, is kept. No cell is added, removed, moved or
+resized. ``make eco-frozen-table`` lists the metal and via layers that kept
+every shape, and the ECO variant's sign-off (``signoff/fmc_top_eco.toml``)
+freezes the base layers, pins, outline, clock tree and those layers against
+the base's DEF. ``make eco-equiv`` proves the ECO'd top equal to the
+patched RTL, and ``make test-eco-equiv`` sees the proof fail against the
+RTL of record. The slice is never changed by a top-level patch, and its GDS
+stays byte for byte.
 
 13. Sign-off status
 ===================

@@ -360,10 +360,13 @@ The ports behave as follows.
 ==========================  =================================================
 Edge                        Behaviour
 ==========================  =================================================
-up to R + 2                 Transfers still take place on both ports. A
-                            descriptor taken at these edges, and every
-                            descriptor and word still inside, is discarded
-R + 3 to D + 2              ``desc_ready`` and ``exp_valid`` are sampled low
+up to R + 1                 Descriptors are still taken. A descriptor taken
+                            at these edges, and every descriptor still
+                            inside, is discarded
+up to R + 2                 Words are still taken on the export port. Every
+                            word still inside after R + 2 is discarded
+R + 2 to D + 2              ``desc_ready`` is sampled low
+R + 3 to D + 2              ``exp_valid`` is sampled low
 D + 1 on                    Ticks count toward ``now``
 D + 3 on                    Slices sweep their sets, 256 cycles, then return
                             their input credits. ``exp_valid`` stays low

@@ -68,8 +68,8 @@ the four paths are equally short and each can meet the window of the slice
 port (:doc:`budgets`), which one register on the spine cannot do for all
 four instances. Synthesis must keep the copies as separate registers. The
 copies and ``rst_stage2`` power up with any value and hold the same value
-at every edge after the first, so the reset timing at every port is that
-of release 1.1, cycle for cycle. ``make test-reset-copies`` proves both
+at every edge after the first, so every port behaves as if each slice took
+``rst_stage2``, cycle for cycle. ``make test-reset-copies`` proves both
 facts with the units cut at their ports, and ``make test-reset-copies-full``
 proves the second on the whole design with only the SRAM macros and clock
 gate cells cut at their pins.
@@ -80,8 +80,9 @@ port of its key banks. A slice returns its initial input queue credits
 only when this sweep is complete. The top holds ``desc_ready`` low from
 the reset until all four slices have returned their credits, so that no
 descriptor is accepted while any logic behind the port is in reset or
-still sweeping. ``desc_ready`` is reset in the same register stage as the
-ingress registers. The behaviour of both ports at each edge around a
+still sweeping. ``desc_ready`` is cleared from the first reset stage, one
+edge ahead of the ingress registers, so that it is sampled low at the
+first edge at which they are held in reset. The behaviour of both ports at each edge around a
 reset, including the descriptors taken before the reset reaches the logic,
 is given in :doc:`interface`, section 10.
 
@@ -227,6 +228,10 @@ Mode       ``clk``    ``scan_en``  Use
 ``func``   1.125 GHz  low          Normal operation
 ``shift``  100 MHz    high         Shift through every scan chain
 =========  =========  ===========  ================================
+
+Sign-off holds ``scan_en`` low in ``func``. In ``shift`` it is timed as
+an input at the 10 ns period, so that its setup and hold at every scan
+multiplexer and clock gate test enable are signed off.
 
 The design is full scan, and every flip-flop is a scan flip-flop. Every
 clock gate is an integrated gate behind the wrapper ``fmc_clock_gate``.
