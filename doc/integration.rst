@@ -257,28 +257,27 @@ high for shift, which runs at 100 MHz. Sign-off times ``scan_en`` in the
 shift mode at every scan multiplexer and clock gate test enable of both
 levels, against the slice budget of section 4. The chains are listed in the
 following table, as ``scripts/own/scan_chains.py`` traced them through the
-netlists of both levels that the sign-off of release 1.2 (commit f73ef39,
-``runs/release_1_2.rst``) timed. A chain with an odd count of inversions
-gives its data inverted at ``scan_out``. The four copies of the top's
-second reset stage joined chains 8 and 9, which hold 2,762 flip-flops
-each. These chains visit the top's clock leaves one after another
-(``flow/top/scan_reorder.tcl``), and change leaf 146 and 139 times where
-the stitch by place alone changed 1,767 and 1,974 times, as the clock tree
-stage of the same run logged them. Each starts behind a buffer of its own
-at ``scan_in``.
+netlists of both levels that the sign-off of the working build of release
+1.6 timed (``runs/release_1_6.rst``). A chain with an odd count of
+inversions gives its data inverted at ``scan_out``. Chains 8 and 9 hold
+2,764 flip-flops each. They visit the top's clock leaves one after another
+(``flow/top/scan_reorder.tcl``), and change leaf 133 and 144 times where
+the stitch by place alone changed 1,755 and 1,933 times, as the clock tree
+stage of the same layout logged them. Each starts behind a buffer of its
+own at ``scan_in``.
 
-.. table:: Run figures: scan chains, the sign-off of release 1.2 (commit f73ef39, ``runs/release_1_2.rst``)
+.. table:: Run figures: scan chains, sign-off of the working build, release 1.6
 
    ===========  =====================  ==========  ==========  ==============
    Chains       Through                Flip-flops  Inversions  At ``scan_out``
    ===========  =====================  ==========  ==========  ==============
-   0, 2, 4, 6   slice chain 0          2,482       2,497       inverted
-   1, 3, 5, 7   slice chain 1          2,481       2,510       true
-   8, 9         top only               2,762       2,762       true
+   0, 2, 4, 6   slice chain 0          2,482       2,485       inverted
+   1, 3, 5, 7   slice chain 1          2,481       2,484       true
+   8, 9         top only               2,764       2,764       true
    ===========  =====================  ==========  ==========  ==============
 
-The slice chains alone hold 2,479 and 2,478 flip-flops, with 2,491 and
-2,504 inversions. The own checks of the same run shifted a pattern through
+The slice chains alone hold 2,479 and 2,478 flip-flops, with 2,479 and
+2,478 inversions. The own checks of the same run shifted a pattern through
 the ten chains of the routed top and the two of the slice in the
 simulator, and compared 300 bits at every ``scan_out`` with no mismatch.
 The simulation runs without cell delays (:doc:`own_checks`, section 4), so
@@ -606,29 +605,28 @@ stays byte for byte.
 ===================
 
 The state of both levels and of the flat timing is given in the following
-table, from the sign-off of the working build on the layouts of release
-1.5 (``runs/release_1_5.rst``, sections 7 and 8). The top column is the
-ECO'd top, which the release ships; the base top's figures differ by
-less than 1 ps and 0.01 mW.
+table, from the sign-off of the working build with ``--record`` on the
+layouts of release 1.6 (``runs/release_1_6.rst``, section 6).
 
-.. table:: Run figures: sign-off with ``--record`` of the working build, release 1.5
+.. table:: Run figures: sign-off with ``--record`` of the working build, release 1.6
 
    ====================  ================  ==================  =======================
-   Figure                Slice             Top (ECO'd)         Flat
+   Figure                Slice             Top                 Flat
    ====================  ================  ==================  =======================
    Verdict               SIGNOFF PASS      SIGNOFF PASS        PASS (own check)
-   Setup slack, SS       +23.1 ps          +62.4 ps            +23.41 ps
-   Hold slack            +7.2 ps (FF)      +7.6 ps (FF)        +7.15 ps (FF)
+   Setup slack, SS       +23.1 ps          +58.4 ps            +23.41 ps
+   Hold slack            +7.2 ps (FF)      +7.7 ps (FF)        +7.15 ps (FF)
    Static drop, VDD      0.29%             0.88%
-   Power                 21.07 mW          94.29 mW
+   Power                 21.07 mW          94.31 mW
    ====================  ================  ==================  =======================
 
 The flat figures are those of the functional mode, and the flat port
 register skew, the farthest port register from the joint mean of a slice
-and the top registers that face it, is 17.9 ps. The final netlists hold
-849 hold buffers in the slice and 685 at the top, counted as the
-instances named ``hold*``. ``signoff/pending`` holds no open item at this
-commit.
+and the top registers that face it, is 25.5 ps. The final netlists hold
+849 hold buffers in the slice and 690 at the top, counted as the
+instances named ``hold*``. ``signoff/pending`` holds one open item, the
+project's check of the router's crosstalk-only timing on the slice
+(``xtalk_report``).
 
 14. Figures not given
 =====================
@@ -639,7 +637,6 @@ or by the measurements above.
 * An abstract (LEF) and a timing model (Liberty) of ``fmc_top``.
 * The keep-out around each instance, the spacing between the two instances,
   and the orientations allowed in the chip.
-* Port slack in shift mode, and the timing of a change of ``scan_en``.
 * Dynamic drop, electromigration, and drop with the chip's own bumps and
   package in place of ideal sources.
 * SRAM layout, SRAM timing at SS and FF, and SRAM power beyond the
