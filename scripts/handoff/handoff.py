@@ -91,8 +91,7 @@ def view_table(folders, signoff):
     return views
 
 
-# A level's build folder, under --build unless --level gives it, as the
-# ECO'd top's own folder
+# A level's build folder, under --build unless --level gives another
 def level_folders(arguments):
     folders = {level: os.path.join(arguments.build, level) for level in LEVELS}
     for entry in arguments.level or []:
