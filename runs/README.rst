@@ -54,4 +54,6 @@ release_1_5          8b7efb1  route  +22.8   0       +5.9   --        --   --   
 release_1_5          c8f6408  route  +22.8   0       +4.5   --        --   3236  slice flow 9, 57.2% (no)
 release_1_5          cec1d4a  route  --      --      --     --        30k  --    slice flow 10, no route
 release_1_5          921f7f4  ECO    +62.4   0       +7.6   --        0    3765  clean make signoff, 3 PASS
+release_1_6          3da0563  route  +23.1   0       +7.2   --        0    3197  slice of 1.5, shift, PASS
+release_1_6          3da0563  GDS    +58.4   0       +7.7   --        0    3761  new top, full scan, PASS
 ===================  =======  =====  ======  ======  =====  ========  ===  ====  ============================

@@ -9,7 +9,76 @@ records and command replies on a 256-bit port. The slice `fmc_slice` is a
 update. It is hardened once and placed four times. The design holds 34
 SRAMs, eight in each slice and two in the top's export queue.
 
-![Routed base top level with spares, release 1.5 (layouts of commit fbbd79d)](doc/fmc_top_route.png)
+![Routed top level, release 1.6](doc/fmc_top_route.png)
+
+## Release 1.6
+
+Release 1.6 is commit 3da0563 (`runs/release_1_6.rst`). It rebuilds
+with `git checkout 3da0563` followed by `make signoff` in a clean
+checkout with the locked folder beside it. The slice is that of release
+1.5, byte for byte. The top is a new layout from the RTL of record, which
+now holds the end reason 3 change that release 1.5 made by metal.
+
+A clean `make signoff` of 3da0563 (1 h 24 min, six threads, with CI
+beside it) gave SIGNOFF PASS for `fmc_slice` (29 passed) and `fmc_top`
+(30 passed), each with its record compared, and every figure below equal
+to the working build's records. Both GDS equal the working build's byte
+for byte (sha256 9284caa3b959b72f... for the slice, f23c36c01949e92e...
+for the top). Flat timing, every project check but one, the tests, the
+hand-off and the hold classes passed. It exited 2, because the own check
+of the router's crosstalk-only timing fails on the slice, which stands in
+`signoff/pending` (Open, below). Documents, records and two comments
+follow in later commits. CI passed at 3da0563 in 854 s (19 steps).
+
+### Closed
+
+- `desc_ready` is cleared from the first reset stage, one edge ahead of
+  the ingress logic, so it is sampled low from R + 2, the first edge at
+  which the logic behind the port is in reset. Descriptors are taken up
+  to R + 1 (interface, section 10; specification, section 2). `make
+  test-reset-ready` offers a packet at every edge into single and
+  repeated resets, requires `desc_ready` low from R + 2, and fails at
+  R + 2 on a copy with the old reset.
+- `scan_en` is timed by sign-off in the shift mode of both levels, at
+  10 ns, at every scan multiplexer and clock gate test enable; the
+  functional mode holds it at 0. The slice's `scan_en` budget in shift is
+  5,600 ps (`doc/budgets.rst`, section 5), since the top's port has the
+  4.0 ns shift input delay of the limits and its enable tree adds up to
+  1,344 ps. The layout's setup exception on `scan_en` stays, with that
+  reason (`flow/top/flow.sdc`).
+- Full scan: `u_csr.end_detect_en` is an `SDFHx1` on a chain of the new
+  top, and `make scan-sim` shifts 300 bits through all ten chains of the
+  top and both of the slice with no mismatch. The end reason run and the
+  commands run of the top testbench with the end reason checks
+  (`tests/end_reason/fmc_top_tb.patch`) are an extra bench of the top's
+  sign-off, and `make test-end-reason` fails on a copy that ignores the
+  protocol.
+- Sign-off on the working build with `--record`: SIGNOFF PASS for
+  `fmc_slice` (setup +23.07, hold +7.18 ps, 21.07 mW) and `fmc_top` (setup
+  +58.44, hold +7.69 ps, 94.31 mW against the 95.0 mW goal). Flat timing
+  of the four slices with the top: +23.41/+7.15 ps in the functional mode
+  and +4,308.2/+7.15 ps in shift, every port within both budgets. Port
+  register skew 25.5 ps, hold buffers 849 in the slice and 690 at the
+  top. The router's crosstalk-only timing passes on the top (+16.5 ps
+  setup, +1.3 ps hold).
+- The metal-only ECO of release 1.5 (`scripts/eco.mk`,
+  `scripts/eco_tests.mk`, `scripts/eco_picture.mk`, `flow/eco/`, `eco/`,
+  `signoff/fmc_top_eco*.toml`, `designs/fmc_top_eco.json`) stays in the
+  tree outside the build and CI, and runs at commit c50c592.
+
+### Open
+
+- The router's crosstalk-only timing fails on the slice (-129.0 ps
+  setup, 720 ends; -19.2 ps hold, 57 ends), as at release 1.5, so `make
+  signoff`'s own checks fail on it and it exits 2. It stands in
+  `signoff/pending` under the project's key `xtalk_report`. Its causes
+  and the ten flows tried are in `runs/release_1_5.rst`, section 4.
+- Spares are 1.47% of the slice's placed cells and 1.43% of the top's,
+  against the plan's aim of about 1%.
+- `make test-reset-ready` runs one seed and one traffic shape, and does
+  not check the export port around a reset.
+- No limit was found to misstate the requirements, and no item waits on
+  the sign-off command.
 
 ## Release 1.5
 
@@ -19,7 +88,9 @@ by `make signoff` in a clean checkout with the locked folder beside it.
 It lays both levels out again with spare cells and makes one
 specification change, end reason 3, on the routed top by metal and via
 layers alone (`runs/release_1_5.rst`). The top that ships is the ECO'd
-top (`doc/fmc_top_metal_eco.png`).
+top (`doc/fmc_top_metal_eco.png`). The ECO targets named in this section
+(`make eco-*`) run at that commit and at c50c592, and are outside the
+build since release 1.6.
 
 A clean `make signoff` of 921f7f4 (2 h 20 min, six threads) gave SIGNOFF
 PASS for `fmc_slice` (29 passed), the base `fmc_top` (30) and the ECO'd
@@ -219,34 +290,36 @@ layout is the one of release 1.1.
 ## Targets
 
 The following table gives the targets of the specification against
-release 1.5 (layouts of commit fbbd79d, sign-off of the working build,
-`runs/release_1_5.rst`, section 7). The top column is the base top; the
-ECO'd top's flat figures and skew equal it. Power and IR drop are
-estimates.
+release 1.6 (sign-off of the working build with `--record`, own checks
+and `make power-report` on the same build, `runs/release_1_6.rst`,
+section 6). Power and IR drop are estimates.
 
 | Target | Specification | Slice | Top |
 |---|---|---|---|
-| Setup at SS, 889 ps, 25 ps uncertainty, 5% OCV | slack >= 0 | +23.1 ps | +63.2 ps |
-| Hold, SS, TT and FF, 8 ps uncertainty | slack >= 0 | +7.2 ps | +7.6 ps |
+| Setup at SS, 889 ps, 25 ps uncertainty, 5% OCV | slack >= 0 | +23.1 ps | +58.4 ps |
+| Hold, SS, TT and FF, 8 ps uncertainty | slack >= 0 | +7.2 ps | +7.7 ps |
+| Shift at 100 MHz, setup and hold, `scan_en` timed | slack >= 0 | signed off | signed off |
 | Flat setup and hold, four instances, both modes | +15 ps, +5 ps | | +23.4 ps, +7.2 ps |
 | Slice ports within both budgets (flat) | every port | | every port |
+| Full scan | every flip-flop on a chain | 2 chains | 10 chains |
+| No descriptor taken while the logic behind the port is in reset | `desc_ready` low from R + 2 | | `make test-reset-ready` |
 | Slice utilization, core less SRAMs | 56% (55.5 to 56.5%) | 56.5% | |
-| SLVT share of placed cells | at most 32% | 11.1% | 12.6% |
+| SLVT share of placed cells | at most 32% | 11.1% | 12.4% |
 | Static IR drop | 0.5% slice, 2.5% top, 3% summed | 0.29% | 0.88% (1.17% summed) |
 | Channel between slices | at most 10 um | | 4.43 um |
-| Slice port registers against the top's (flat) | within 44.45 ps | | 17.9 ps |
+| Slice port registers against the top's (flat) | within 44.45 ps | | 25.5 ps |
 | DRC and LVS | clean | clean | clean |
 | Descriptor rate, 2,048 live flows | at least 990 per 1,000 cycles | | 1000 |
 | Slice update rate, back to back | at least 495 per 1,000 cycles | 496.1 | |
-| Power at TT, sign-off | goals 21.5 mW, 95.0 mW | 21.07 mW (own bench) | 94.29 mW with slices |
+| Power at TT, sign-off | goals 21.5 mW, 95.0 mW | 21.07 mW (own bench) | 94.31 mW with slices |
 | Power at TT, workload window | at most 100 mW | | 83.8 mW with slices |
 | Longest `desc_ready` low run, two to four flushes | that of one flush | | 17 cycles (one flush: 17) |
 | Spare cells, share of placed cells | about 1% | 1.47% | 1.43% |
 | Sign-off verdict | SIGNOFF PASS | PASS | PASS |
 
-The whole design places 99,903 cells (23,551 in the top and 19,088 in
-each slice), with 4,081 hold buffers (685 in the top). Synthesis gives
-14,738 cells for the slice and 12,528 for the top.
+The whole design places 99,797 cells (23,445 in the top and 19,088 in
+each slice), with 4,086 hold buffers (690 in the top). Synthesis gives
+14,738 cells for the slice and 12,527 for the top.
 
 ## Layout of the repository
 
@@ -276,32 +349,28 @@ The landing check, which CI runs, is:
 It runs the sign-off groups lock, design, bench, mutants and coverage at
 both levels, takes the slice through global placement with its placed-design and
 floorplan checks and the equivalence proof, and runs the early sign-off of
-both levels, with the project's checks on their bad inputs and the SRAM
-clock tests, the spare report's bad inputs and the change's bench runs
-on the patched RTL, and the patch generator's cone check on its fixture.
-It passed (18 steps) in 612 s with an empty home folder on 15 cores at
-commit 3d36039, with a `make signoff` beside it.
+both levels, with the project's checks on their bad inputs, the SRAM
+clock tests, the spare report's bad inputs, `make test-end-reason` and
+`make test-reset-ready`. It passed
+(19 steps) in 854 s with an empty home folder on 15 cores at commit
+3da0563, with a `make signoff` beside it.
 
 The whole sign-off of both levels, with flat timing, the project checks,
 the tests and the hand-off views, is:
 
     make signoff
 
-It builds the slice and the base top from `rtl/` with their spares and
-signs off both, applies the metal-only ECO of `eco/` to the routed top
-and signs off that variant, and fails unless all three end in SIGNOFF
-PASS and every check passes. It took 72 minutes on 15 cores at release
-1.4 and 2 h 20 min on six threads at release 1.5 (commit 921f7f4). The hand-off views alone, from the
-signed-off databases, come from `make handoff` into `build/handoff/`.
+It builds the slice and the top from `rtl/` with their spares, signs off
+both, and fails unless both end in SIGNOFF PASS and every check passes.
+It took 1 h 24 min on six threads at release 1.6 (commit 3da0563), where it
+exits 2 on the listed crosstalk check. The hand-off views alone, from the signed-off databases, come
+from `make handoff` into `build/handoff/`.
 
 Other targets: `make slice-final slice-views` (routed slice and its
 hand-off views), `make top-final` (routed top with the slice merged;
 `NOISE_CURES=1` lays it out with the router's crosstalk repeaters),
-`make eco-null` (the ECO stage on the routed top with `rtl/`, which must
-find no change), `make eco-final` and `make eco-slack` (the metal-only
-ECO and its sign-off slack), `make eco-metal-picture` (its spares and
-rerouted nets), `make eco-tests` and `make test-end-reason`
-(the change's bench runs), `make spare-report`, `make spare-pictures`,
+`make test-end-reason` and `make test-reset-ready` (directed top runs),
+`make spare-report`, `make spare-pictures`,
 `make xtalk-report` (the router's crosstalk timing), `make xtalk-steps`
 (where its setup ends lose their time), `make sram-clock`, `make slice-gate-picture`,
 `make flat-timing`, `make rebudget`, `make scan-sim`, `make xcheck`,
