@@ -9,7 +9,7 @@ records and command replies on a 256-bit port. The slice `fmc_slice` is a
 update. It is hardened once and placed four times. The design holds 34
 SRAMs, eight in each slice and two in the top's export queue.
 
-![Routed top level, release 1.6](doc/fmc_top_route.png)
+![Routed top level, release 1.6 (make top-route-picture on the layout of commit 3da0563)](doc/fmc_top_route.png)
 
 ## Release 1.6
 
