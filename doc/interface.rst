@@ -348,7 +348,7 @@ clears the valid bits of its 256 sets, one set per cycle, after reset.
 A flush that is outstanding or parked at reset is discarded with its
 reply, and none of its records or markers reaches the export port after
 reset. A flush accepted after reset runs as the only flush, and its reply
-follows every record of its own pass. ``make eco-park-tests`` asserts reset
+follows every record of its own pass. ``make test-flush-park`` asserts reset
 with one flush outstanding and two or three parked (runs ``reset_three``
 and ``reset_four``).
 
