@@ -230,8 +230,8 @@ first one left.
 7. Expiry and flush
 ===================
 
-The expiry scanner visits the sets in ascending order, from set 255 back
-to set 0. A valid record whose idle time
+The expiry scanner visits the sets in ascending order, wrapping from set
+255 to set 0. A valid record whose idle time
 (``now`` minus last tick) or active time (``now`` minus first tick), taken
 modulo 2^24, has reached a non-zero timeout is exported with reason 1 or 2.
 Idle takes precedence where both are reached. A record is visited at least

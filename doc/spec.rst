@@ -466,8 +466,8 @@ counted at the top.
 7. Expiry scanner
 =================
 
-The expiry scanner of each slice visits the sets in ascending order, from
-set 255 back to set 0. A visit is
+The expiry scanner of each slice visits the sets in ascending order, wrapping
+from set 255 to set 0. A visit is
 an operation like an update. It reads one set, passes the forwarding
 overlay, and expires at most one way, the lowest-numbered valid way whose
 idle age (``now`` minus the last tick) or active age (``now`` minus the
@@ -519,7 +519,7 @@ The scanner keeps running while it is 0, so that a flush pass completes.
 7.1 End of flow detected
 ------------------------
 
-From release 1.5 the top rewrites end reason 1 to 3 (end of flow detected)
+The top rewrites end reason 1 to 3 (end of flow detected)
 on a TCP record (protocol 6) whose OR of TCP flags holds FIN or RST, while
 ``end_detect_en`` (bit 2 of ``control``, reset 0) is set. The slices are
 not changed. They expire the record on its idle timeout with reason 1 and
@@ -528,9 +528,7 @@ that enters its output register, after the export queue. The register
 lives in
 ``fmc_csr`` beside the other ``control`` bits. A record expired on both
 timeouts has reason 1 from its slice and so can become 3. The rule itself
-is given in :doc:`interface`, section 5. The change is made on the routed
-top by spare cells alone (sections 12 and 13), and ``eco/plan.rst`` gives
-its cases.
+is given in :doc:`interface`, section 5.
 
 8. Flush
 ========
